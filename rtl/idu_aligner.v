@@ -299,7 +299,7 @@ module idu_aligner #(
     lookup <= record[6];
     memory_form <= memory_operand;
     prefix_none <= ~pf2 & ~pf3;
-    prefix_66 <= p66 & ~pf2 & ~pf3;
+    prefix_66 <= p66;
     prefix_f3 <= pf3 & ~pf2;
     prefix_f2 <= pf2 & ~pf3;
     prefix_lock <= pf0;

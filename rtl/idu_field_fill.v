@@ -40,7 +40,7 @@ module idu_field_fill (
   wire [1:0] size_b;
 
   assign rule = selects[23:22];
-  assign prefix_counted = selects[29:28] == 2'd0;
+  assign prefix_counted = selects[29:28] != 2'd1;
 
   always @(*) begin
     case (rule)

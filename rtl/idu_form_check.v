@@ -14,16 +14,19 @@ module idu_form_check (
   wire repeat_allowed;
   reg prefix_allowed;
 
+  wire size_allowed;
+
   assign form_allowed = memory_form ? selects[27] : selects[26];
   assign repeat_allowed = selects[30];
+  assign size_allowed = ~prefix_66 | selects[25];
 
   // mandatory prefix
   always @(*) begin
     case (selects[29:28])
-      2'd1: prefix_allowed = prefix_66;
-      2'd2: prefix_allowed = prefix_f3;
-      2'd3: prefix_allowed = prefix_f2;
-      default: prefix_allowed = prefix_none | repeat_allowed;
+      2'd1: prefix_allowed = prefix_66 & prefix_none;
+      2'd2: prefix_allowed = prefix_f3 & size_allowed;
+      2'd3: prefix_allowed = prefix_f2 & size_allowed;
+      default: prefix_allowed = (prefix_none | repeat_allowed) & size_allowed;
     endcase
   end
 

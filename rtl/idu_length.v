@@ -57,7 +57,7 @@ module idu_length (
 );
 
   localparam BODY = 48;
-  localparam ELEMENT = BODY + 10;
+  localparam ELEMENT = BODY + 11;
 
   genvar x;
   genvar e;
@@ -130,7 +130,8 @@ module idu_length (
   generate
     for (x = 0; x < 31; x = x + 1) begin : g_opcode
       wire [BODY-1:0] body;
-      wire [4:0] flags;
+      wire [5:0] flags;
+      wire segment;
       wire [7:0] value;
       wire rex_before;
       wire [3:0] rex_value;
@@ -178,7 +179,11 @@ module idu_length (
       assign body[29] = rex_before;
       assign body[33:30] = rex_value;
 
-      assign flags = {value == 8'hF3, value == 8'hF2, value == 8'hF0, value == 8'h67, value == 8'h66};
+      // segment overrides that the operations cannot carry
+      assign segment = (value == 8'h64) | (value == 8'h65) |
+                       (~m64 & ((value == 8'h26) | (value == 8'h2E) | (value == 8'h36) | (value == 8'h3E)));
+
+      assign flags = {segment, value == 8'hF3, value == 8'hF2, value == 8'hF0, value == 8'h67, value == 8'h66};
       assign level0[ELEMENT*x +: ELEMENT] = {body, flags, 4'd0, prefix[x]};
     end
   endgenerate
@@ -205,7 +210,7 @@ module idu_length (
       wire [BODY-1:0] body;
 
       assign run = level4[ELEMENT*x +: ELEMENT];
-      assign body = run[ELEMENT-1:10];
+      assign body = run[ELEMENT-1:11];
 
       idu_start #(.POSITION(x)) u_start (
         .m64(m64),
@@ -219,6 +224,7 @@ module idu_length (
         .pf0(run[7]),
         .pf2(run[8]),
         .pf3(run[9]),
+        .segment(run[10]),
         .rex_here(body[29]),
         .rex_bits(body[33:30]),
         .structural(body[2:0]),

@@ -1,6 +1,6 @@
 module idu_length_scan #(
   parameter SPAN = 1,
-  parameter ELEMENT = 44
+  parameter ELEMENT = 59
 ) (
   input [31*ELEMENT-1:0] below,
   output [31*ELEMENT-1:0] above
@@ -24,7 +24,7 @@ module idu_length_scan #(
       end
 
       assign distance = far[4:1] | SPAN[3:0];
-      assign above[ELEMENT*x +: ELEMENT] = near[0] ? {far[ELEMENT-1:10], near[9:5] | far[9:5], distance, far[0]} : near;
+      assign above[ELEMENT*x +: ELEMENT] = near[0] ? {far[ELEMENT-1:11], near[10:5] | far[10:5], distance, far[0]} : near;
     end
   endgenerate
 

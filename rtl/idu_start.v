@@ -12,6 +12,7 @@ module idu_start #(
   input pf0,
   input pf2,
   input pf3,
+  input segment,
   input rex_here,
   input [3:0] rex_bits,
   input [2:0] structural,
@@ -126,6 +127,10 @@ module idu_start #(
 
   // fields for the lanes
   wire [3:0] opcode_offset;
+  wire foreign;
+
+  // the operations carry neither a segment base nor an address size, so those prefixes go to software
+  assign foreign = p67 | segment;
 
   assign opcode_offset = distance + {1'b0, structural} - 4'd1;
 
@@ -143,8 +148,8 @@ module idu_start #(
     has_modrm,
     opcode_offset,
     index,
-    lookup & ~stop,
-    software & ~stop,
+    lookup & ~foreign & ~stop,
+    (software | foreign) & ~stop,
     stop,
     decided
   };
