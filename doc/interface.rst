@@ -132,6 +132,10 @@ taken. The only exception is the cycle after a redirect, in which
 operations of the older stream have been discarded. While ``hop_valid`` is
 low the other ``hop_`` outputs carry no meaning.
 
+``hop_valid`` never waits for ``hop_ready``. While the output buffer is not
+full, decoded groups and responses are presented whatever ``hop_ready`` is,
+so an issue stage may hold ``hop_ready`` low until it sees ``hop_valid``.
+
 Reset
 -----
 
@@ -169,11 +173,14 @@ a window is ignored. Byte ``i`` of a window is ``fetch_data[8i+7:8i]``, at
 address ``fetch_addr[47:4]*16 + i``.
 
 A transfer accepted in the cycle of a redirect belongs to the old stream.
-The redirect discards every window and every decoded instruction of older
-streams that the issue stage has not taken, including those in the output
-buffer. Configuration packets and their responses are never discarded by a
-redirect. A transfer on the host-operation link in the cycle of a redirect
-has taken place and is not repeated.
+The redirect discards every window, instruction and operation of older
+streams that the issue stage has not taken by the edge that samples
+``redir_valid``, including those in the output buffer. This holds whatever
+``hop_ready`` is, and however many redirects arrive before ``hop_ready``
+rises. Nothing of an older stream is presented after that edge. A group
+presented in the cycle of the redirect may still be taken in that cycle, and
+such a transfer has taken place and is not repeated. Configuration packets
+and their responses are never discarded by a redirect.
 
 A stream ends at a configuration packet, at an instruction with the stop
 flag, and at a reset. Each of these ends only the stream it belongs to. From
@@ -271,14 +278,24 @@ Stop
   Where no length can be formed the instruction gets the stop flag: ``8F``
   with ModRM.reg other than 0, and any instruction longer than 15 bytes. A
   stop instruction is presented with length 0 and the stop flag alone, and it
-ends its stream. For latency it belongs to the window of the byte that
-decides the stop (the ModRM byte of ``8F``, or the byte at which the length
-passes 15), and it carries flag 3 when that byte lies in a later window than
-its first byte. A stop that the end of its stream leaves undecided is
-discarded like any incomplete instruction.
+  ends its stream. For latency it belongs to the window of the byte that
+  decides the stop (the ModRM byte of ``8F``, or the byte at which the length
+  passes 15), and it carries flag 3 when that byte lies in a later window
+  than its first byte. A stop that the end of its stream leaves undecided is
+  discarded like any incomplete instruction.
 
 Instructions from the 0F38 and 0F3A maps and with a VEX or EVEX prefix are
 presented with the software flag and without a template lookup.
+
+The same holds for an instruction with a prefix that the host operations
+cannot express. These are ``64`` and ``65`` (FS and GS segment override) and
+``67`` (address size) in both modes, and ``26``, ``2E``, ``36`` and ``3E``
+in 32-bit mode. Every legacy prefix in front of the opcode counts, including
+one in front of a REX prefix that is ignored. In 64-bit mode ``26``, ``2E``,
+``36`` and ``3E`` are ignored. The length of such an instruction is formed
+as for any other, so ``67`` still sets the address size used by the length
+rules. A stop instruction carries the stop flag alone, whatever its
+prefixes.
 
 Template index
 --------------
@@ -344,7 +361,7 @@ Bits        Field
 ``[21:20]`` B immediate select
 ``[23:22]`` size rule, both operations
 ``24``      scale from SIB, both operations
-``25``      reserved, ignored
+``25``      ``66`` allowed as operand-size prefix
 ``26``      register form allowed
 ``27``      memory form allowed
 ``[29:28]`` mandatory prefix: 0 none, 1 ``66``, 2 ``F3``, 3 ``F2``
@@ -366,17 +383,27 @@ when all of these hold:
   is; with 2, ``F3`` is present and ``F2`` is not; with 3, ``F2`` is present
   and ``F3`` is not; with 0, ``F2`` and ``F3`` are present only if bit 30 is
   set;
+* with mandatory prefix 0, 2 or 3, ``66`` is present only if bit 25 is set
+  (with 1, bit 25 is ignored);
 * ``F0`` is present only if bit 30 is set;
 * REX.W is set only if bit 31 is set.
 
 An instruction without a template, or that fails the form check, is
 presented with the software flag.
 
+Bit 25 is set in a template whose instruction takes ``66`` as an
+operand-size prefix, and clear where the ``66`` form is another instruction.
+For example, IMUL ``0F AF`` (mandatory prefix 0, bit 25 set) passes as
+``66 0F AF`` with the 16-bit size, and POPCNT ``F3 0F B8`` (mandatory prefix
+2, bit 25 set) passes as ``66 F3 0F B8`` with the 16-bit size. A template of
+ADDPS ``0F 58`` has bit 25 clear, because ``66 0F 58`` is ADDPD, which gets
+the software flag.
+
 Field fill
 ~~~~~~~~~~
 
-Prefix ``66`` counts as an operand-size prefix for the size rule only when the
-mandatory prefix field is 0. The size of both operations follows the size
+Prefix ``66`` counts as an operand-size prefix for the size rule unless the
+mandatory prefix field is 1. The size of both operations follows the size
 rule:
 
 ===== ======================================================================
@@ -467,18 +494,19 @@ more than one group. How the starts of a window are divided into groups is
 free, and the bench checks only the order of instructions, the rules above
 and the content of each lane. For each valid lane:
 
-=============== ===========================================================
-Field           Content
-=============== ===========================================================
-``hop_len``     length in bytes, prefixes included, 0 for a stop
+================ ==========================================================
+Field            Content
+================ ==========================================================
+``hop_len``      length in bytes, prefixes included, 0 for a stop
 ``hop_flags[0]`` software: no template, form check failed, 0F38 or 0F3A
-                map, VEX or EVEX, or invalid in 64-bit mode
+                 map, VEX or EVEX, invalid in 64-bit mode, or a prefix that
+                 cannot be applied
 ``hop_flags[1]`` stop
 ``hop_flags[2]`` first instruction of its stream
 ``hop_flags[3]`` the instruction continues into the next window
-``hop_op``      the two filled operations, or 0 with the software or stop
-                flag
-=============== ===========================================================
+``hop_op``       the two filled operations, or 0 with the software or stop
+                 flag
+================ ==========================================================
 
 Every field of a lane that is not valid is 0.
 
@@ -532,6 +560,13 @@ order with the groups of the windows around them.
 Memory BIST
 -----------
 
+The template tables are not reset. After power-up their contents are
+unknown, and an unknown entry may look like a valid template that passes
+the form check. Before the first redirect after power-up, software must
+either run BIST start, whose march leaves every entry at 0 (no template), or
+write every entry of every lane, including the entries without a template
+(skeleton A not valid).
+
 BIST start runs a March C- over all the macros at once: write 0 in any
 order, then read 0 and write 1 upwards, read 1 and write 0 upwards, read 0
 and write 1 downwards, read 1 and write 0 downwards, and read 0 in any order,
@@ -540,7 +575,8 @@ in the cycle after each read, and a mismatch sets that macro's fail bit. The
 march takes about 2,600 cycles. Its start clears the fail bits and the done
 bit, and its end sets the done bit and sends the response. The march leaves
 every entry at 0, so every instruction gets the software flag until the
-templates are written again. The access sequence is:
+templates are written again. The access sequence, also used after power-up,
+is:
 
 1. BIST start, with any lane mask and index;
 2. wait for its response, and read the pass bits and the done bit from it;
@@ -561,8 +597,13 @@ redirect and packet in the same cycle          the packet belongs to the old str
                                                is answered, and does not end the new stream
 redirect one cycle after a packet              as above; the new stream decodes after the
                                                response
-redirect against windows and decoded groups    every group of older streams not yet taken is
-                                               discarded, the output buffer included
+redirect against windows and decoded groups    every window and group of older streams not
+                                               taken by the edge that samples the redirect is
+                                               discarded, the output buffer included, whatever
+                                               ``hop_ready`` is
+several redirects with ``hop_ready`` low       nothing of the older streams is presented after
+                                               the edge that samples each redirect; only the
+                                               last stream decodes, and responses are kept
 redirect during reset                          held and applied when the reset ends, the last
                                                one winning
 packet behind an incomplete instruction        the instruction is discarded; the groups before
@@ -575,6 +616,11 @@ BIST against windows                           windows of later streams wait in 
 packet against packet                          they run and answer in link order
 ``hop_ready`` low against the fetch link       windows are accepted while the fetch queue has
                                                room, and none is lost
+``hop_ready`` held low until ``hop_valid``     groups are presented while the output buffer has
+                                               room, so the link does not wait
+first redirect after power-up                  the table must have been cleared by BIST start or
+                                               written in full, else an unknown entry may
+                                               decode as a template
 reset against traffic                          everything in flight is discarded, no response
                                                is sent for an unanswered packet
 transfer on the host link with a redirect      the transfer has taken place
@@ -586,8 +632,12 @@ Latency and throughput
 A window is taken at the clock edge that ends the cycle of its transfer
 (edge 0). It has a latency of ``N`` cycles when the last of its instructions
 is first presented after edge ``N``. An instruction belongs to the window
-that holds its last byte. With ``hop_ready`` high and
-no packet ahead of it still unanswered, every window has a latency of at most
-10 cycles. ``fetch_ready`` falls where a further window could not meet that.
-With ``hop_ready`` high and at most ``L`` instruction starts in each window,
-one window is accepted every cycle.
+that holds its last byte. With ``hop_ready`` high and no packet ahead of it
+still unanswered, every window has a latency of at most 10 cycles.
+
+``fetch_ready`` is low where a further window could not meet that, for
+example because the windows ahead hold more than ``L`` instruction starts.
+This is backpressure on the fetch link, and the time a window waits to be
+taken does not count towards its latency, so every window that is taken
+meets the 10 cycles. With ``hop_ready`` high and at most ``L`` instruction
+starts in each window, one window is taken every cycle.
