@@ -23,8 +23,8 @@ The model uses the Python 3 standard library only.
      - Content
    * - ``model/decode.py``
      - length decode in 64-bit and 32-bit modes: legacy prefixes, REX, the
-       one-byte, 0F, 0F38 and 0F3A maps, VEX, EVEX, 16-bit addressing and the
-       stop conditions
+       one-byte, 0F, 0F38 and 0F3A maps, VEX, EVEX, 16-bit addressing, the
+       stop conditions and the prefixes that cannot be applied
    * - ``model/templates.py``
      - template entry encoding and the 1,024-entry table that every case loads
    * - ``model/hostops.py``
@@ -32,8 +32,8 @@ The model uses the Python 3 standard library only.
    * - ``model/fill.py``
      - template index, form check and field fill
    * - ``model/idu.py``
-     - streams, line compare, redirects, packets, BIST result, reset, and the
-       record formats below
+     - streams, line compare, redirects, packets, BIST result, reset, the
+       table contents, and the record formats below
    * - ``model/x86.py``
      - instruction encoders and the instruction mix of the workload case
    * - ``model/gen_cases.py``
@@ -63,6 +63,26 @@ redirect, stop), mode order around a BIST start, reset, packet responses,
 the record widths and the placement rules of the offsets case. Two of them
 run the generator, one to show that the committed cases are current and one
 to show that ``--check`` reports an edited expected file.
+
+Three groups cover the prefix rules and the table contents:
+
+* prefixes that cannot be applied: ``64``, ``65`` and ``67`` flagged in
+  64-bit mode, also after and in front of an ignored REX, ``26``, ``2E``,
+  ``36`` and ``3E`` flagged in 32-bit mode and ignored in 64-bit mode (the
+  same operations as without them), the length of ``67`` forms unchanged,
+  the stop flag alone on a prefixed stop, and flagged spaces unchanged;
+* field select bit 25: ``66 0F AF`` and ``66 F3 0F B8`` passing with the
+  16-bit size, an ADDPS template with bit 25 clear refusing ``66 0F 58``,
+  bit 25 set and clear where the table needs it, and ``66`` with mandatory
+  prefix 1 passing either way with the size left at 32 or 64 bits;
+* table contents: a decode or template read of an entry never written
+  stops the model, an instruction with a flagged prefix needs no entry, and
+  a BIST start clears a table written with valid-looking entries.
+
+Against the model as it stood before these rules, the flagging and bit 25
+tests and the table test fail, while the length, stop and flagged-space
+tests pass, because those rules did not change. The generator's check of the
+powerup case fails when the model's march leaves the table as it was.
 
 Conventions of the model
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -94,12 +114,15 @@ settles them as below, and no case depends on the points marked as avoided.
   template, and the model gives register 0 and none (63) for it.
 * A mode write keeps both bits as written, and ``d32`` has no effect in
   64-bit mode.
+* The table is unknown until it is written or cleared by a march, and the
+  model refuses to decode from or read back an unknown entry, so no case can
+  depend on power-up contents.
 
 Template table
 --------------
 
-Every case starts by loading the whole table from ``model/templates.py``,
-the same entry into every lane. The opcodes that get a template follow the
+Every case except the powerup case starts by loading the whole table from
+``model/templates.py``, the same entry into every lane. The opcodes that get a template follow the
 division of x86 instructions into those that become a single operation and
 those that do not, from *Composite-ISA Cores: Enabling Multi-ISA
 Heterogeneity Using a Single ISA*, Section III, "Instruction Complexity". A
@@ -241,7 +264,12 @@ through them goes to software.
      - mandatory ``66``, REX.W gives 64 bits
 
 REX.W is allowed wherever it selects the operand size and refused on the
-branches, ``setcc`` and the scalar SSE forms. Instructions without a template
+branches, ``setcc`` and the scalar SSE forms. Field select bit 25 (``66``
+as operand-size prefix) is set in every integer template and clear in the
+SSE templates, whose ``66`` forms are other instructions (``movapd``,
+``xorpd``, ``addpd``) or carry ``66`` as the mandatory prefix. Of the two
+templates with mandatory ``66``, ``66 0F 6E`` has bit 25 set and
+``66 0F 7E`` clear, so the bench sees the bit ignored both ways. Instructions without a template
 include ``push`` and ``pop`` (a memory access and a stack-pointer update),
 ``call`` and ``ret``, the string instructions, ``mul`` and ``div`` (two
 destinations), ``xchg``, ``90`` (with REX.B it is an exchange, which the form
@@ -402,13 +430,15 @@ group and the content of each lane.
 Cases
 -----
 
-Every case uses the template table above, and every decoded instruction reads
-an entry that is the same in every lane, so that its result does not depend
-on its lane. The offsets case also writes entries for the groups of 0F 71,
-0F 72 and 0F 73, which the table leaves empty. The generator checks the
-lanes, and it checks that the model splits the generated code of the length
-sweep, the spanning case and the offsets case at the boundaries it was built
-with.
+Every case except powerup uses the template table above, and every decoded
+instruction reads an entry that is the same in every lane, so that its
+result does not depend on its lane. The offsets case also writes entries for
+the groups of 0F 71, 0F 72 and 0F 73, which the table leaves empty. The
+generator checks the lanes, and it checks that the model splits the
+generated code of the length sweep, the spanning case, the offsets case and
+the powerup case at the boundaries it was built with. In the powerup case
+it also checks that exactly the instructions without a template are
+flagged.
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +494,10 @@ with.
    * - span
      - Long and short instructions of every class placed across a window
        boundary at every split, both modes, including ``C4``, ``C5`` and
-       ``62`` with the byte that tells VEX from ``LES`` in the next window.
-     - 1,191, 158, 456, 1,026
+       ``62`` with the byte that tells VEX from ``LES`` in the next window,
+       and an FS load, a ``67`` form and a DS override with the flagging
+       prefix in the earlier window.
+     - 1,210, 177, 510, 1,026
    * - forms
      - Each form-check bit with a passing and a flagged form, the three forms
        of review finding R6, operand sizes from ``66``, REX.W and the mode,
@@ -473,8 +505,16 @@ with.
        operations of ``mov r64, imm64`` and ``mov [mem], imm``, the software
        flag for 0F38, 0F3A, VEX, EVEX, invalid and untemplated opcodes, VEX
        and EVEX streams that continue after each flagged instruction (R8),
-       and the stop flag, in 64-bit, 32-bit and 16-bit default modes.
-     - 1,106, 62, 252, 1,027
+       and the stop flag, in 64-bit, 32-bit and 16-bit default modes. The
+       prefixes that cannot be applied are flagged, among them
+       ``mov rax, fs:[0x28]`` (``64 48 8B 04 25 28 00 00 00``), ``67`` memory
+       accesses in 64-bit mode, FS and GS on either side of an ignored REX,
+       and ``3E``, ``2E``, ``26`` and ``36`` in 32-bit mode, while the same
+       four pass in 64-bit mode. ``66`` meets bit 25 set (``66 0F AF``,
+       ``66 F3 0F B8``, ``66 0F B6``) and clear (``66 0F 28``, ``66 0F 57``,
+       ``66 F2 0F 10``). A prefixed ``8F`` /1 in each mode carries the stop
+       flag alone.
+     - 1,125, 77, 287, 1,027
    * - redirect
      - A redirect 0 to 11 idle cycles behind a stream (every pipeline stage),
        a window in the cycle of a redirect, a redirect in the cycle of a stale
@@ -523,7 +563,34 @@ with.
        crosses the boundary. The prefix runs hold ignored REX bytes in 64-bit mode, and
        the padding keeps every window at four starts or fewer. The groups
        of 0F 71 to 0F 73 get entries, so that a group index read from the
-       wrong byte changes the result. Separate streams place ``8F`` /1 and
-       instructions of more than 15 bytes at every start, with the byte
-       that decides the stop in either window.
+       wrong byte changes the result. In 64-bit mode the prefix runs use the
+       ignored segment prefixes, so every instance still reads its template.
+       In 32-bit mode every segment prefix flags the instance, so the runs
+       show a flagging prefix at every distance from the opcode and across
+       the boundary. Separate streams place ``8F`` /1 and instructions of
+       more than 15 bytes at every start, with the byte that decides the
+       stop in either window.
      - 10,349, 8,796, 17,732, 1,050
+   * - powerup
+     - Power-up contents and the access sequence. After the reset, 1,024
+       template writes put random entries into every lane, each with
+       skeleton A valid, both forms allowed and every prefix allowed, so that
+       every instruction would pass the form check. A BIST start follows,
+       its response with every pass bit, template reads of one entry in each
+       bank of every lane (all 0), template writes for seven entries only,
+       and a stream of 72 instructions that mixes those seven opcodes with
+       16 others. The others must carry the software flag. Power-up contents
+       that are really random are also simulated by the gate-level runs of
+       sign-off, which start the macros from random values.
+     - 1,069, 15, 81, 1,049
+   * - stall
+     - Redirects while the output link is stalled. Each of six rounds sends
+       a stream of 2 to 20 windows, an idle gap of 24 to 60 cycles in which
+       the output buffer fills under a low ``hop_ready``, and then four
+       redirects in consecutive cycles. Only the last of them gets windows.
+       The old stream is marked as one that may be cut, the three middle
+       streams have no instructions, and every instruction of the last one
+       must appear. The last target is a new line, the line the old stream
+       would fetch next, or the old stream's first line, and one round has a
+       mode read behind the old stream, whose response must appear.
+     - 1,151, 82, 373, 1,025

@@ -4,6 +4,10 @@ MAX_LENGTH = 15
 
 LEGACY_PREFIXES = frozenset([0xF0, 0xF2, 0xF3, 0x2E, 0x36, 0x3E, 0x26, 0x64, 0x65, 0x66, 0x67])
 
+# prefixes the host operations cannot express; the first group in every mode, the second outside 64-bit mode
+UNAPPLIED_PREFIXES = frozenset([0x64, 0x65, 0x67])
+UNAPPLIED_PREFIXES_32 = frozenset([0x26, 0x2E, 0x36, 0x3E])
+
 
 def byte_set(*items):
     result = set()
@@ -100,8 +104,14 @@ class Decoded:
         return self.rex != 0
 
     @property
+    def unapplied_prefix(self):
+        if self.prefixes & UNAPPLIED_PREFIXES:
+            return True
+        return not self.m64 and bool(self.prefixes & UNAPPLIED_PREFIXES_32)
+
+    @property
     def software_space(self):
-        return self.opcode_map in (MAP_0F38, MAP_0F3A, MAP_VEX, MAP_EVEX) or self.invalid_64
+        return self.opcode_map in (MAP_0F38, MAP_0F3A, MAP_VEX, MAP_EVEX) or self.invalid_64 or self.unapplied_prefix
 
     def operand_size(self):
         return operand_size(self.m64, self.d32, 0x66 in self.prefixes, self.rex_w)

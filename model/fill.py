@@ -44,6 +44,8 @@ def form_check(selects, decoded):
         return False
     if mandatory == 0 and (has_f2 or has_f3) and not repeat:
         return False
+    if mandatory != 1 and has_66 and not (selects >> 25) & 1:
+        return False
     if 0xF0 in prefixes and not repeat:
         return False
     if decoded.rex_w and not (selects >> 31) & 1:
@@ -144,7 +146,7 @@ def fill_operation(skeleton, selects, rule, size, scale_from_sib, decoded):
 def fill(entry, decoded):
     skeleton_a, skeleton_b, selects = template_fields(entry)
     rule = (selects >> 22) & 3
-    operand_prefix = 0x66 in decoded.prefixes and ((selects >> 28) & 3) == 0
+    operand_prefix = 0x66 in decoded.prefixes and ((selects >> 28) & 3) != 1
     size = rule_size(rule, decoded, operand_prefix) if rule != RULE_OWN else None
     scale_from_sib = (selects >> 24) & 1
     op_a = fill_operation(skeleton_a, selects & 0x7FF, rule, size, scale_from_sib, decoded)

@@ -9,10 +9,11 @@ import tempfile
 
 from decode import INVALID_64, LEGACY_PREFIXES, MODRM_ONE, NO_MODRM_0F, decode
 from idu import (BIST_READ, BIST_START, DRAIN, END, FETCH, FLAG_PACKET, FLAG_TOGETHER, GAP, GENERATED_LINE,
-                 INSTRUCTION, MODE_READ, MODE_WRITE, REDIRECT, RESET, TEMPLATE_READ, TEMPLATE_WRITE, Expected,
-                 Stimulus, Unit, packet_address)
+                 INSTRUCTION, MODE_READ, MODE_WRITE, REDIRECT, RESET, SOFTWARE, TEMPLATE_READ, TEMPLATE_WRITE,
+                 Expected, Stimulus, Unit, packet_address)
 from hostops import NONE
-from templates import GROUPS_0F, GROUPS_ONE, RULE_OWN, Operation, build_table, escape_group, template
+from templates import (GROUPS_0F, GROUPS_ONE, RULE_OWN, TABLE_ENTRIES, Operation, build_table, escape_group,
+                       one_byte_group, template)
 from x86 import Workload
 
 ALL_LANES = 0x1F
@@ -587,6 +588,8 @@ SPANNING_64 = [
     [0x48, 0x8D, 0x05, 0xF0, 0xFF, 0xFF, 0xFF],
     [0x66, 0x44, 0x0F, 0x6E, 0xC8],
     [0x41, 0x0F, 0xB6, 0x44, 0x24, 0x07],
+    [0x64, 0x48, 0x8B, 0x04, 0x25, 0x28, 0x00, 0x00, 0x00],
+    [0x67, 0x48, 0x8D, 0x04, 0x8B],
 ]
 
 SPANNING_32 = [
@@ -602,6 +605,7 @@ SPANNING_32 = [
     [0xF3, 0x0F, 0xB8, 0xC1],
     [0x66, 0x0F, 0x84, 0x00, 0x01],
     [0xE8, 0x00, 0x01, 0x00, 0x00],
+    [0x3E, 0x8B, 0x84, 0x24, 0x00, 0x01, 0x00, 0x00],
 ]
 
 FILLERS_64 = [[0x48, 0x01, 0xC8], [0x01, 0xD1], [0x48, 0x83, 0xC0, 0x01], [0x0F, 0x1F, 0x44, 0x00, 0x00],
@@ -709,7 +713,22 @@ def build_forms(lanes):
         [0xC5, 0xFE, 0x6F, 0x06], [0x62, 0xF1, 0x7C, 0x48, 0x10, 0x06], [0x06], [0x27], [0x60], [0xD6], [0x82],
         [0x48, 0x63, 0xC1], [0x01, 0x04, 0x24],
     ]
-    pieces = forms_64 + software_64
+    prefixes_64 = [
+        # fs, gs and address size flagged, the other segment prefixes ignored
+        [0x64, 0x48, 0x8B, 0x04, 0x25, 0x28, 0x00, 0x00, 0x00], [0x65, 0x48, 0x8B, 0x04, 0x25, 0x30, 0x00, 0x00, 0x00],
+        [0x64, 0x01, 0xC8], [0x67, 0x8B, 0x45, 0xF8], [0x67, 0x48, 0x8D, 0x04, 0x8B],
+        [0x67, 0xA1, 0x00, 0x10, 0x00, 0x00], [0x48, 0x64, 0x01, 0xC8], [0x65, 0x48, 0x66, 0x01, 0xC8],
+        [0x64, 0xC5, 0xFE, 0x6F, 0x06], [0x67, 0x0F, 0x38, 0xF0, 0x06], [0x65, 0x06],
+        [0x2E, 0x74, 0x10], [0x3E, 0xFF, 0xE0], [0x26, 0x8B, 0x04, 0x24], [0x36, 0x89, 0x44, 0x24, 0x08],
+        [0x2E, 0x3E, 0x48, 0x8B, 0x45, 0xF8],
+        # 66 against field select bit 25, set and clear
+        [0x66, 0xF3, 0x0F, 0xB8, 0xC1], [0xF3, 0x66, 0x0F, 0xB8, 0xC1], [0x66, 0x0F, 0x28, 0xC1],
+        [0x66, 0x0F, 0x57, 0xC0], [0x66, 0x0F, 0x58, 0xC1], [0x66, 0xF2, 0x0F, 0x10, 0x45, 0xF0],
+        [0x66, 0xF2, 0x0F, 0x59, 0xC1],
+        [0x66, 0x0F, 0xB6, 0x45, 0xF8], [0x66, 0x8B, 0x45, 0xF8], [0x66, 0x0F, 0xBC, 0xC1], [0x66, 0x0F, 0x44, 0xC1],
+        [0x66, 0x0F, 0xA3, 0xC8], [0x66, 0x6B, 0xC1, 0xF0], [0x66, 0x48, 0x0F, 0x7E, 0xC1],
+    ]
+    pieces = forms_64 + software_64 + prefixes_64
     case.stream(0x300000 + 5, [byte for piece in pieces for byte in piece])
     case.drain()
 
@@ -729,6 +748,8 @@ def build_forms(lanes):
     case.drain()
     case.stream(0x320100, [0x66] * 15 + [0x90] + [0x01, 0xC8] * 12)
     case.drain()
+    case.stream(0x320200, [0x01, 0xC8, 0x64, 0x67, 0x8F, 0xC8, 0x01, 0xC8] + [0x90] * 20)
+    case.drain()
 
     # 32-bit mode with 32-bit and 16-bit defaults
     case.mode(0, 1)
@@ -738,10 +759,16 @@ def build_forms(lanes):
         [0x66, 0x74, 0x10], [0xE3, 0x10], [0x67, 0xE3, 0x10], [0xC5, 0xFE, 0x6F, 0x06], [0xC5, 0x06],
         [0xC4, 0x44, 0x24, 0x08], [0x62, 0x05, 0x00, 0x20, 0x00, 0x00], [0x62, 0xF1, 0x7C, 0x48, 0x10, 0x06],
         [0x06], [0x60], [0x82, 0xC0, 0x01], [0xB4, 0x01], [0x88, 0x65, 0xF8],
+        # segment prefixes flagged, and 66 against bit 25
+        [0x3E, 0x8B, 0x45, 0xF8], [0x2E, 0x74, 0x10], [0x26, 0x01, 0xC8], [0x36, 0x8B, 0x04, 0x24],
+        [0x64, 0xA1, 0x00, 0x00, 0x00, 0x00], [0x65, 0x8B, 0x05, 0x00, 0x10, 0x00, 0x00], [0x66, 0x3E, 0x01, 0xC8],
+        [0x66, 0x0F, 0xAF, 0xC1], [0x66, 0xF3, 0x0F, 0xB8, 0xC1], [0x66, 0x0F, 0x28, 0xC1],
     ]
     case.stream(0x330000, [byte for piece in forms_32 for byte in piece] + copy_loop[0] + copy_loop[1])
     case.drain()
     case.stream(0x340000, [0x66] * 14 + [0x0F, 0x05] + [0x01, 0xC8] * 10)
+    case.drain()
+    case.stream(0x340100, [0x01, 0xC8, 0x3E, 0x8F, 0xC8, 0x01, 0xC8] + [0x90] * 20)
     case.drain()
     case.mode(0, 0)
     forms_16 = [
@@ -815,17 +842,22 @@ OFFSET_LONG = [(15, "90"), (11, "05 78 56 34 12"), (5, "c7 84 24 10 20 30 40 78 
 
 SEGMENT_PREFIXES = [0x2E, 0x3E, 0x26, 0x64, 0x65, 0x36]
 
+# in 64-bit mode the runs keep to the ignored segment prefixes, so that every instance there still reads its
+# template; in 32-bit mode every segment prefix flags the instance
+IGNORED_SEGMENT_PREFIXES = [0x2E, 0x3E, 0x26, 0x36]
+
 OFFSET_FILLERS_32 = FILLERS_32 + [[0x8D, 0x44, 0x24, 0x08], [0x66, 0x0F, 0x1F, 0x44, 0x00, 0x00]]
 
 
 def prefix_run(count, m64, seed):
     # rex bytes in the run are ignored because a segment prefix always follows them
+    segments = IGNORED_SEGMENT_PREFIXES if m64 else SEGMENT_PREFIXES
     run = []
     for number in range(count):
         if m64 and number % 3 == 1 and number < count - 1:
             run.append(0x40 | ((number * 5 + seed) & 15))
         else:
-            run.append(SEGMENT_PREFIXES[(number + seed) % len(SEGMENT_PREFIXES)])
+            run.append(segments[(number + seed) % len(segments)])
     return run
 
 
@@ -907,7 +939,8 @@ def build_offsets(lanes):
     for opcode in (0x71, 0x72, 0x73):
         for reg in range(8):
             entry = template(Operation("li", "rm", NONE, NONE, "imm"),
-                             Operation("nop", immediate=(opcode << 4) | reg), rule=RULE_OWN, forms="rm")
+                             Operation("nop", immediate=(opcode << 4) | reg), rule=RULE_OWN, forms="rm",
+                             operand_66=False)
             case.template_write(escape_group(opcode, reg), entry)
 
     checks = []
@@ -1237,6 +1270,96 @@ def build_bist(lanes):
     return case
 
 
+# power-up contents
+
+POWERUP_WRITTEN = [0x01, 0x89, 0x8B, 0xB8, 0x74, 0x100 + 0xAF, one_byte_group(0x83, 0)]
+POWERUP_TEMPLATED = [[0x01, 0xC8], [0x48, 0x01, 0xD1], [0x89, 0x45, 0xF8], [0x48, 0x8B, 0x44, 0x24, 0x08],
+                     [0xB8, 0x01, 0x00, 0x00, 0x00], [0x74, 0x10], [0x0F, 0xAF, 0xC1], [0x48, 0x83, 0xC0, 0x08]]
+POWERUP_UNTEMPLATED = [[0x03, 0xC1], [0x29, 0xD0], [0x31, 0xC0], [0x48, 0x8D, 0x04, 0x8B],
+                       [0xB9, 0x01, 0x00, 0x00, 0x00], [0x75, 0x10], [0x0F, 0xB6, 0x45, 0xF8],
+                       [0x48, 0x83, 0xE8, 0x08], [0xFF, 0xC0], [0xC7, 0x45, 0xF8, 0x01, 0x00, 0x00, 0x00],
+                       [0x0F, 0x1F, 0x00], [0x85, 0xC0], [0x0F, 0x44, 0xC1], [0x0F, 0x94, 0xC0], [0x83, 0xF8, 0x01],
+                       [0xD1, 0xE0]]
+POWERUP_READS = [0x03, 0x100 + 0xB6, one_byte_group(0xFF, 0), 1000]
+POWERUP_ALLOWED = (1 << 25) | (1 << 26) | (1 << 27) | (1 << 30) | (1 << 31)
+PREFIX_CODE_MASK = 3 << 28
+
+
+def powerup_code(rng, repeats):
+    pieces = (POWERUP_TEMPLATED + POWERUP_UNTEMPLATED) * repeats
+    rng.shuffle(pieces)
+    return pieces
+
+
+def build_powerup(lanes):
+    # stands for unknown power-up contents: every entry a valid template that lets every prefix pass. the
+    # gate-level runs of sign-off also start the macros from random contents.
+    case = Case("powerup", 111, lanes)
+    rng = case.random
+    case.reset(4)
+    for index in range(TABLE_ENTRIES):
+        selects = (rng.getrandbits(32) & ~PREFIX_CODE_MASK) | POWERUP_ALLOWED
+        entry = (selects << 96) | (rng.getrandbits(48) << 48) | rng.getrandbits(48) | (1 << 47)
+        case.template_write(index, entry)
+
+    # the march clears every entry of every lane
+    case.packet(BIST_START, lane_mask=rng.randrange(32), index=rng.randrange(1024))
+    for lane in range(lanes):
+        for index in POWERUP_READS:
+            case.packet(TEMPLATE_READ, read_lane=lane, index=index)
+
+    # a few templates, then a stream that mixes them with entries the march left empty
+    for index in POWERUP_WRITTEN:
+        case.template_write(index, case.table[index])
+    repeats = 3
+    pieces = powerup_code(rng, repeats)
+    case.stream(0x900000, [byte for piece in pieces for byte in piece])
+    case.drain()
+    case.packet(BIST_READ)
+    case.finish()
+
+    items = case.instructions()
+    check_boundaries(case, 0x900000, pieces, items)
+    flagged = sum(1 for item in items[:len(pieces)] if item.flags & SOFTWARE)
+    if flagged != repeats * len(POWERUP_UNTEMPLATED):
+        raise ValueError("powerup: %d instructions flagged, not those without a template" % flagged)
+    return case
+
+
+# redirects while the output link is stalled
+
+STALL_ROUNDS = [
+    # old stream windows, idle cycles, target of the last redirect relative to the old stream, packet
+    (12, 40, 0x10000, False),
+    (4, 30, 0x40 + 5, False),
+    (12, 40, 0x20000 + 3, True),
+    (20, 60, 9, False),
+    (8, 40, 0x30000 + 15, False),
+    (2, 24, 0x40000 + 7, False),
+]
+
+
+def build_stall(lanes):
+    case = Case("stall", 112, lanes)
+    case.start()
+    rng = case.random
+    for number, (windows, idle, target, with_packet) in enumerate(STALL_ROUNDS):
+        old = 0xB00000 + 0x100000 * number
+        case.stream(old, short_block(rng, 16 * windows)[:16 * windows])
+        if with_packet:
+            case.packet(MODE_READ)
+        case.gap(idle)
+
+        # four redirects in consecutive cycles; only the last one gets windows
+        for middle in range(3):
+            case.redirect(old + 0x8000 + 0x1000 * middle + rng.randrange(16))
+        case.redirect(old + target)
+        case.code(old + target, short_block(rng, 48))
+        case.drain()
+    case.finish()
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "dense": build_dense,
@@ -1248,6 +1371,8 @@ BUILDERS = {
     "reset": build_reset,
     "bist": build_bist,
     "offsets": build_offsets,
+    "powerup": build_powerup,
+    "stall": build_stall,
 }
 
 

@@ -114,7 +114,8 @@ class Stream:
 class Unit:
     def __init__(self, lanes=4):
         self.lanes = lanes
-        self.tables = [[0] * TABLE_ENTRIES for _ in range(lanes)]
+        # the tables are not reset, so an entry is unknown until it is written or cleared by a march
+        self.tables = [[None] * TABLE_ENTRIES for _ in range(lanes)]
         self.streams = 0
         self.reset()
 
@@ -237,6 +238,8 @@ class Unit:
         if decoded.software_space:
             return
         index = template_index(decoded)
+        if any(table[index] is None for table in self.tables):
+            raise ValueError("template %d is read before it is written" % index)
         if any(table[index] != self.tables[0][index] for table in self.tables[1:]):
             raise ValueError("template %d differs between lanes" % index)
 
@@ -257,6 +260,8 @@ class Unit:
         elif command == TEMPLATE_READ:
             if read_lane < self.lanes:
                 data = self.tables[read_lane][table_index]
+                if data is None:
+                    raise ValueError("template %d of lane %d is read before it is written" % (table_index, read_lane))
             else:
                 error = 1
         elif command == MODE_WRITE:

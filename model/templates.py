@@ -90,11 +90,12 @@ def address_operation(name, data, size=8, condition=None):
                      condition=condition)
 
 
-def template(op_a, op_b=None, rule=RULE_OPERAND, forms="r", prefix=PREFIX_NONE, repeat=False, rex_w=True):
+def template(op_a, op_b=None, rule=RULE_OPERAND, forms="r", prefix=PREFIX_NONE, repeat=False, rex_w=True,
+             operand_66=True):
     skeleton_a, selects_a = op_a.encode()
     skeleton_b, selects_b = (0, 0) if op_b is None else op_b.encode()
     uses_address = any(operation is not None and operation.immediate == "disp" for operation in (op_a, op_b))
-    selects = (selects_a | (selects_b << 11) | (rule << 22) | (int(uses_address) << 24)
+    selects = (selects_a | (selects_b << 11) | (rule << 22) | (int(uses_address) << 24) | (int(operand_66) << 25)
                | (int("r" in forms) << 26) | (int("m" in forms) << 27) | (prefix << 28) | (int(repeat) << 30)
                | (int(rex_w) << 31))
     return (selects << 96) | (skeleton_b << 48) | skeleton_a
@@ -202,18 +203,21 @@ def build_table():
                                             rex_w=False)
     table[escape_group(0xBA, 4)] = template(Operation("bt", NONE, "rm", NONE, "imm"))
 
-    # scalar sse forms that are one operation
+    # scalar sse forms that are one operation; with 66 each is another instruction (movapd, xorpd, addpd)
     table[0x100 + 0x10] = template(address_operation("ldsd", "reg", size=64), rule=RULE_OWN, forms="m",
-                                   prefix=PREFIX_F2, rex_w=False)
+                                   prefix=PREFIX_F2, rex_w=False, operand_66=False)
     table[0x100 + 0x11] = template(address_operation("stsd", "reg", size=64), rule=RULE_OWN, forms="m",
-                                   prefix=PREFIX_F2, rex_w=False)
-    table[0x100 + 0x28] = template(Operation("movaps", "reg", "rm", size=64), rule=RULE_OWN, rex_w=False)
-    table[0x100 + 0x57] = template(Operation("xorps", "reg", "reg", "rm", size=64), rule=RULE_OWN, rex_w=False)
+                                   prefix=PREFIX_F2, rex_w=False, operand_66=False)
+    table[0x100 + 0x28] = template(Operation("movaps", "reg", "rm", size=64), rule=RULE_OWN, rex_w=False,
+                                   operand_66=False)
+    table[0x100 + 0x57] = template(Operation("xorps", "reg", "reg", "rm", size=64), rule=RULE_OWN, rex_w=False,
+                                   operand_66=False)
     table[0x100 + 0x58] = template(Operation("addss", "reg", "reg", "rm", size=32), rule=RULE_OWN,
-                                   prefix=PREFIX_F3, rex_w=False)
+                                   prefix=PREFIX_F3, rex_w=False, operand_66=False)
     table[0x100 + 0x59] = template(Operation("mulsd", "reg", "reg", "rm", size=64), rule=RULE_OWN,
-                                   prefix=PREFIX_F2, rex_w=False)
+                                   prefix=PREFIX_F2, rex_w=False, operand_66=False)
+    # bit 25 is ignored under a mandatory 66, so 6E sets it and 7E clears it to show both
     table[0x100 + 0x6E] = template(Operation("movd", "reg", "rm"), prefix=PREFIX_66)
-    table[0x100 + 0x7E] = template(Operation("movdr", "rm", "reg"), prefix=PREFIX_66)
+    table[0x100 + 0x7E] = template(Operation("movdr", "rm", "reg"), prefix=PREFIX_66, operand_66=False)
 
     return [table.get(index, 0) for index in range(TABLE_ENTRIES)]

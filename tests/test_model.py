@@ -14,7 +14,7 @@ from hostops import HOST_OPCODES, NONE, POINTER, TEMPORARY  # noqa: E402
 from idu import (BIST_READ, BIST_START, CONTINUES, DRAIN, END, FETCH, FIRST, FLAG_PACKET, FLAG_TOGETHER,  # noqa: E402
                  INSTRUCTION, MODE_READ, MODE_WRITE, REDIRECT, RESET, RESPONSE, SOFTWARE, STOP, TEMPLATE_READ,
                  TEMPLATE_WRITE, Expected, Stimulus, Unit, packet_address)
-from templates import build_table, template_fields  # noqa: E402
+from templates import RULE_OWN, Operation, build_table, template, template_fields  # noqa: E402
 from gen_cases import (EDGE_ONES, FILLERS_64, OFFSET_COMMON, OFFSET_FILLERS_32, OFFSET_ONLY_32,  # noqa: E402
                        OFFSET_ONLY_64, SPARSE_ONES, build_workload, check_sparse_ones, edge_windows, hex_bytes,
                        lay_out, offset_instances, one_byte_opcodes, pad_pieces, sparse_ones_windows)
@@ -176,8 +176,10 @@ class TemplateTest(unittest.TestCase):
 
     def test_mandatory_prefix_excludes_the_other(self):
         _, _, selects = template_fields(self.table[0x158])
+        self.assertTrue(form_check(selects, decode(code("f3 0f 58 c1"))))
         self.assertFalse(form_check(selects, decode(code("f3 f2 0f 58 c1"))))
-        self.assertTrue(form_check(selects, decode(code("66 f3 0f 58 c1"))))
+        _, _, selects = template_fields(self.table[0x159])
+        self.assertFalse(form_check(selects, decode(code("f2 f3 0f 59 c1"))))
 
     def test_fill_registers_and_sizes(self):
         _, op_a, op_b = look_up(self.table, decode(code("66 01 c8")))
@@ -192,8 +194,10 @@ class TemplateTest(unittest.TestCase):
         _, op_a, _ = look_up(self.table, decode(code("74 10")))
         self.assertEqual(operation(op_a)["size"], 3)
         self.assertEqual(operation(op_a)["opcode"], HOST_OPCODES["jcc"] + 4)
-        _, op_a, _ = look_up(self.table, decode(code("67 e3 10")))
-        self.assertEqual(operation(op_a)["size"], 2)
+        _, op_a, _ = look_up(self.table, decode(code("e3 10")))
+        self.assertEqual(operation(op_a)["size"], 3)
+        _, op_a, _ = look_up(self.table, decode(code("e3 10"), 0, 0))
+        self.assertEqual(operation(op_a)["size"], 1)
 
     def test_fill_addresses(self):
         fields = operation(look_up(self.table, decode(code("8b 05 00 01 00 00")))[1])
@@ -299,16 +303,40 @@ class UnitTest(unittest.TestCase):
     def test_packets(self):
         unit = Unit(4)
         entry = (0xA5 << 120) | 0x1234
-        records = [packet(TEMPLATE_WRITE, entry, lane_mask=0b00100, index=7),
+        records = [packet(TEMPLATE_WRITE, 0, lane_mask=0b11111, index=7),
+                   packet(TEMPLATE_WRITE, entry, lane_mask=0b00100, index=7),
                    packet(TEMPLATE_READ, read_lane=2, index=7), packet(TEMPLATE_READ, read_lane=1, index=7),
                    packet(TEMPLATE_READ, read_lane=4, index=7), packet(9, data=5), Stimulus(END)]
         output = unit.run(records)
         data = [item.payload & ((1 << 128) - 1) for item in output]
         errors = [item.payload >> 176 for item in output]
-        self.assertEqual(data, [0, entry, 0, 0, 0])
-        self.assertEqual(errors, [0, 0, 0, 1, 1])
-        self.assertEqual((output[1].payload >> 128) & ((1 << 48) - 1), packet_address(TEMPLATE_READ, read_lane=2,
+        self.assertEqual(data, [0, 0, entry, 0, 0, 0])
+        self.assertEqual(errors, [0, 0, 0, 0, 1, 1])
+        self.assertEqual((output[2].payload >> 128) & ((1 << 48) - 1), packet_address(TEMPLATE_READ, read_lane=2,
                                                                                         index=7))
+
+    def test_table_unknown_until_written(self):
+        decoding = [Stimulus(REDIRECT, address=0x7000), window(0x7000, code("01 c8")), Stimulus(END)]
+        with self.assertRaises(ValueError):
+            Unit(4).run(decoding)
+        with self.assertRaises(ValueError):
+            Unit(4).run([packet(TEMPLATE_READ, read_lane=0, index=1), Stimulus(END)])
+        flagged = code("64 01 c8" + "64 90" * 6 + "64")
+        items = instructions(Unit(4).run([Stimulus(REDIRECT, address=0x7000), window(0x7000, flagged),
+                                          Stimulus(END)]))
+        self.assertEqual(items[0].flags, FIRST | SOFTWARE)
+
+    def test_march_clears_power_up_contents(self):
+        unit = Unit(4)
+        garbage = (0xCE000000 << 96) | (1 << 47) | 0x123456789A
+        records = [packet(TEMPLATE_WRITE, garbage, lane_mask=0b11111, index=index) for index in range(1024)]
+        records += [packet(BIST_START), Stimulus(REDIRECT, address=0x7000), window(0x7000, code("01 c8")),
+                    Stimulus(END)]
+        items = instructions(unit.run(records))
+        self.assertEqual((items[0].flags, items[0].payload), (FIRST | SOFTWARE, 0))
+        unit = Unit(4)
+        items = instructions(unit.run(records[:1024] + records[1025:]))
+        self.assertEqual(items[0].flags, FIRST)
 
     def test_stop_ends_stream(self):
         unit = loaded_unit()
@@ -330,6 +358,108 @@ class UnitTest(unittest.TestCase):
         item = Expected(INSTRUCTION, 15, 15, 7, 6, (1 << 48) - 1, 255, 1, 1, (1 << 177) - 1)
         self.assertEqual(len(item.encode()), 80)
         self.assertEqual(Expected.parse(item.encode()), item)
+
+
+class PrefixTest(unittest.TestCase):
+    def setUp(self):
+        self.table = build_table()
+
+    def software(self, text, m64=1, d32=1):
+        return look_up(self.table, decode(code(text), m64, d32))[0]
+
+    def test_fs_gs_and_address_size_flagged(self):
+        for text in ("64 48 8b 04 25 28 00 00 00", "65 48 8b 04 25 30 00 00 00", "64 01 c8", "67 8b 45 f8",
+                     "67 48 8d 04 8b", "48 64 01 c8", "65 48 66 01 c8", "64 40 01 c8", "67 e3 10"):
+            self.assertTrue(self.software(text), text)
+            self.assertEqual(decode(code(text)).length, len(code(text)), text)
+        for text in ("64 8b 04 25 28 00 00 00", "65 01 c8", "67 8b 46 08", "66 67 01 c8"):
+            self.assertTrue(self.software(text, 0, 1), text)
+            self.assertTrue(self.software(text, 0, 0), text)
+        self.assertFalse(self.software("48 8b 04 25 28 00 00 00"))
+        self.assertFalse(self.software("8b 46 08", 0, 1))
+
+    def test_segment_prefixes_by_mode(self):
+        for text in ("2e 74 10", "3e 8b 45 f8", "26 01 c8", "36 8b 04 24", "2e 3e 48 8b 45 f8", "66 2e 01 c8"):
+            plain = " ".join(byte for byte in text.split() if byte not in ("2e", "3e", "26", "36"))
+            self.assertFalse(self.software(text), text)
+            self.assertEqual(look_up(self.table, decode(code(text)))[1:], look_up(self.table, decode(code(plain)))[1:],
+                             text)
+        for text in ("2e 74 10", "3e 8b 45 f8", "26 01 c8", "36 8b 04 24", "66 2e 01 c8"):
+            self.assertTrue(self.software(text, 0, 1), text)
+            self.assertTrue(self.software(text, 0, 0), text)
+            self.assertFalse(self.software(text.replace("2e", "66").replace("3e", "66").replace("26", "66")
+                                           .replace("36", "66"), 0, 1), text)
+
+    def test_address_size_prefix_keeps_its_length(self):
+        self.assertEqual(decode(code("67 a1 11 22 33 44")).length, 6)
+        self.assertEqual(decode(code("a1 11 22 33 44 55 66 77 88")).length, 9)
+        self.assertEqual(decode(code("67 8b 06 34 12"), 0, 1).length, 5)
+        self.assertEqual(decode(code("67 8b 04 24"), 0, 0).length, 4)
+        unit = loaded_unit()
+        records = [Stimulus(REDIRECT, address=0x8000), window(0x8000, code("67 a1 11 22 33 44 01 c8")), Stimulus(END)]
+        items = instructions(unit.run(records))
+        self.assertEqual([(item.address, item.length, item.flags) for item in items[:2]],
+                         [(0x8000, 6, FIRST | SOFTWARE), (0x8006, 2, 0)])
+
+    def test_stop_wins(self):
+        for text, m64 in (("01 c8 64 67 8f c8 01 c8", 1), ("01 c8 3e 8f c8 01 c8", 0), ("64" * 15 + "90", 1)):
+            unit = loaded_unit()
+            if not m64:
+                unit.m64 = 0
+            records = [Stimulus(REDIRECT, address=0x9000), window(0x9000, code(text)),
+                       window(0x9010, code("90" * 16)), Stimulus(END)]
+            items = instructions(unit.run(records))
+            self.assertEqual(items[-1].flags & (STOP | SOFTWARE), STOP, text)
+
+    def test_already_flagged_unchanged(self):
+        for text in ("64 c5 fe 6f 06", "67 0f 38 f0 06", "65 06", "2e 62 f1 7c 48 10 06"):
+            self.assertTrue(self.software(text), text)
+
+
+class OperandPrefixTest(unittest.TestCase):
+    def setUp(self):
+        self.table = build_table()
+
+    def check(self, text, m64=1, d32=1):
+        software, op_a, _ = look_up(self.table, decode(code(text), m64, d32))
+        return software, operation(op_a)["size"]
+
+    def test_review_examples(self):
+        self.assertEqual(self.check("66 0f af c1"), (False, 1))
+        self.assertEqual(self.check("0f af c1"), (False, 2))
+        self.assertEqual(self.check("66 f3 0f b8 c1"), (False, 1))
+        self.assertEqual(self.check("f3 66 0f b8 c1"), (False, 1))
+        self.assertEqual(self.check("f3 0f b8 c1"), (False, 2))
+        self.assertEqual(self.check("66 f3 0f b8 c1", 0, 1), (False, 1))
+        addps = template(Operation("addss", "reg", "reg", "rm", size=32), rule=RULE_OWN, rex_w=False,
+                         operand_66=False)
+        _, _, selects = template_fields(addps)
+        self.assertTrue(form_check(selects, decode(code("0f 58 c1"))))
+        self.assertFalse(form_check(selects, decode(code("66 0f 58 c1"))))
+        self.assertTrue(form_check(selects | (1 << 25), decode(code("66 0f 58 c1"))))
+
+    def test_bit_25_in_the_table(self):
+        for index in (0x01, 0x8B, 0x1AF, 0x1B8, 0x1B6):
+            self.assertEqual((template_fields(self.table[index])[2] >> 25) & 1, 1, hex(index))
+        for index in (0x128, 0x157, 0x158, 0x159, 0x110):
+            self.assertEqual((template_fields(self.table[index])[2] >> 25) & 1, 0, hex(index))
+        for text in ("66 0f 28 c1", "66 0f 57 c0", "66 f2 0f 10 45 f0", "66 f2 0f 59 c1", "66 f3 0f 58 c1"):
+            self.assertTrue(self.check(text)[0], text)
+        self.assertFalse(self.check("0f 28 c1")[0])
+
+    def test_mandatory_66_ignores_bit_25(self):
+        for index in (0x16E, 0x17E):
+            _, _, selects = template_fields(self.table[index])
+            for value in (selects | (1 << 25), selects & ~(1 << 25)):
+                self.assertTrue(form_check(value, decode(code("66 0f 6e c0"))))
+                self.assertFalse(form_check(value, decode(code("0f 6e c0"))))
+                self.assertFalse(form_check(value, decode(code("66 f3 0f 6e c0"))))
+        self.assertNotEqual((template_fields(self.table[0x16E])[2] >> 25) & 1,
+                            (template_fields(self.table[0x17E])[2] >> 25) & 1)
+        self.assertEqual(self.check("66 0f 6e c0"), (False, 2))
+        self.assertEqual(self.check("66 48 0f 7e c1"), (False, 3))
+        self.assertEqual(self.check("66 0f 6e c0", 0, 1), (False, 2))
+        self.assertEqual(self.check("66 0f 6e c0", 0, 0), (False, 1))
 
 
 class OffsetsTest(unittest.TestCase):
