@@ -48,7 +48,11 @@
       "tests/cases/bist.stim.hex",
       "tests/cases/bist.exp.hex",
       "tests/cases/offsets.stim.hex",
-      "tests/cases/offsets.exp.hex"
+      "tests/cases/offsets.exp.hex",
+      "tests/cases/powerup.stim.hex",
+      "tests/cases/powerup.exp.hex",
+      "tests/cases/stall.stim.hex",
+      "tests/cases/stall.exp.hex"
     ],
     "seconds": 5,
     "plusargs": [
@@ -57,13 +61,13 @@
       "+case=length +seed=1",
       "+case=length,span,forms +ready=high",
       "+case=span,forms,offsets +seed=2",
-      "+case=redirect +seed=4",
-      "+case=redirect +ready=high",
-      "+case=packets +seed=5",
+      "+case=redirect,packets +seed=4",
+      "+case=redirect,stall,powerup +ready=high",
       "+case=packets +ready=high",
-      "+case=reset +seed=6",
+      "+case=reset,bist +seed=6",
       "+case=reset,bist +ready=high",
-      "+case=bist +seed=7"
+      "+case=stall,redirect,reset +ready=late +seed=8 +stall_redirects=4",
+      "+case=powerup,packets,forms,offsets +ready=wait +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,6 +5,8 @@ module idu_tb;
   localparam int NONE = -1;
   localparam int LINGER_CYCLES = 40;
   localparam int STALL_LIMIT = 6000;
+  localparam int SPEC_LATENCY = 10;
+  localparam int QUIET_LIMIT = 100;
 
   localparam logic [3:0] STIM_END = 4'd0;
   localparam logic [3:0] STIM_FETCH = 4'd1;
@@ -28,6 +30,13 @@ module idu_tb;
     DRIVE_END,
     DRIVE_DONE
   } drive_state_t;
+
+  typedef enum int {
+    READY_RANDOM,
+    READY_HIGH,
+    READY_WAIT,
+    READY_LATE
+  } ready_pattern_t;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -78,6 +87,8 @@ module idu_tb;
   string case_list = "";
   string case_name = "";
   int seed = 1;
+  string ready_name = "random";
+  ready_pattern_t ready_pattern = READY_RANDOM;
   bit ready_high = 1'b0;
   int gaps_on = 1;
   bit rate_figure = 1'b0;
@@ -85,6 +96,7 @@ module idu_tb;
   real rate_limit = 0.0;
   bit trace = 1'b0;
   int latency_limit = NONE;
+  int stall_redirects_needed = NONE;
 
   // case data
   logic [255:0] stim [STIM_DEPTH];
@@ -160,6 +172,29 @@ module idu_tb;
   int drop_left = 0;
   int phase_left = 0;
   int drop_percent = 15;
+  bit ready_level = 1'b0;
+  int ready_wait_left = 0;
+  int ready_takes_left = 0;
+
+  // redirects against a stalled link
+  int redirect_burst = 0;
+  int last_redirect_cycle = NONE;
+  int last_redirect_record = NONE;
+  bit stall_open = 1'b0;
+  int stall_redirects = 0;
+  int stall_redirects_case = 0;
+  bit stall_case_seen = 1'b0;
+
+  // first window into an empty unit
+  int empty_window = NONE;
+  int empty_target = NONE;
+  int empty_deadline = 0;
+  int empty_ready_low = 0;
+  int empty_windows_checked = 0;
+  int empty_windows_low = 0;
+  int empty_checked_before = 0;
+  int empty_low_before = 0;
+  int quiet_cycles = 0;
 
   // figures
   int windows_accepted = 0;
@@ -339,9 +374,14 @@ module idu_tb;
         else if (hop_op[128*lane +: 128] != entry[127:0])
           why = $sformatf("lane %0d operations differ", lane);
       end
+      if (why != "" && older_match(at) != NONE)
+        why = $sformatf("lane 0 holds an instruction of an older stream, cut by stimulus record %0d in cycle %0d, after the edge that samples it",
+                        cut_record[older_match(at)], apply_cycle[cut_record[older_match(at)]]);
       if (why == "" && commit) begin
         if (trace)
           $display("trace: cycle %0d group %0d..%0d", cycle, index, index + lanes - 1);
+        for (int lane = 0; lane < lanes; lane++)
+          check_after_redirect(index + lane, at);
         note_skipped(expect_next, index);
         // latency runs from the edge that takes the window to the edge that puts the group on the outputs
         for (int lane = 0; lane < lanes; lane++) begin
@@ -366,6 +406,43 @@ module idu_tb;
       return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  // a record due long after its source was accepted, with hop_valid and hop_ready both low, means the unit
+  // waits for hop_ready. A BIST march is the only wait that long which the interface allows.
+  function automatic void check_quiet();
+    int index;
+    int owner;
+    index = skip_dead(expect_next, cycle);
+    if (index >= expect_count)
+      return;
+    owner = expect_owner(index);
+    if (accept_cycle[owner] == NONE || cycle - accept_cycle[owner] < QUIET_LIMIT)
+      return;
+    if (stim[owner][249] && stim[owner][195:192] == 4'd4)
+      return;
+    error($sformatf("hop_valid and hop_ready both low for %0d cycles while a record is due from stimulus record %0d, accepted in cycle %0d\n  %s",
+                    QUIET_LIMIT, owner, accept_cycle[owner], expect_text(index)));
+  endfunction
+
+  // a dead record of an older stream that the presented group repeats
+  function automatic int older_match(int at);
+    for (int index = expect_next; index < expect_count && cut_applied(index, at); index++)
+      if (expect_kind(index) == EXPECT_INSTRUCTION && hop_len[3:0] == expect_rec[index][311:308] &&
+          hop_flags[3:0] == expect_rec[index][315:312] && hop_op[127:0] == expect_rec[index][127:0])
+        return index;
+    return NONE;
+  endfunction
+
+  // the window of a taken instruction must have been accepted after the latest redirect applied before this cycle
+  function automatic void check_after_redirect(int index, int at);
+    int owner;
+    owner = expect_owner(index);
+    if (accept_cycle[owner] == NONE)
+      error($sformatf("taken before the window holding its last byte was accepted\n  %s", expect_text(index)));
+    else if (last_redirect_cycle != NONE && last_redirect_cycle < at && accept_cycle[owner] <= last_redirect_cycle)
+      error($sformatf("taken after the redirect of stimulus record %0d in cycle %0d, but its window %0d was accepted in cycle %0d, in an older stream\n  %s",
+                      last_redirect_record, last_redirect_cycle, owner, accept_cycle[owner], expect_text(index)));
   endfunction
 
   function automatic void note_skipped(int from, int to);
@@ -438,6 +515,27 @@ module idu_tb;
     cycle_limit += 8 * expect_count;
     if (!ready_high)
       cycle_limit *= 3;
+
+    // longest run of redirect records outside a reset
+    redirect_burst = 0;
+    begin
+      int run;
+      bit with_reset;
+      run = 0;
+      with_reset = 1'b0;
+      for (int index = 0; index < stim_count; index++) begin
+        if (stim_kind(index) == STIM_REDIRECT && !with_reset)
+          run++;
+        else
+          run = 0;
+        if (run > redirect_burst)
+          redirect_burst = run;
+        if (stim_kind(index) == STIM_RESET)
+          with_reset = stim_flags(index)[0];
+        else if (stim_kind(index) != STIM_REDIRECT || !stim_flags(index)[0])
+          with_reset = 1'b0;
+      end
+    end
     find_cuts();
     return 1'b1;
   endfunction
@@ -456,6 +554,29 @@ module idu_tb;
     if (cycle == first_access_cycle && !fetch_ready)
       error("fetch_ready low in the first cycle after the reset");
 
+    if (hop_valid || hop_ready || !prev_rst_n)
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
+    if (quiet_cycles >= QUIET_LIMIT)
+      check_quiet();
+
+    if (empty_window != NONE) begin
+      if (hop_valid) begin
+        empty_windows_checked++;
+        if (empty_ready_low == cycle - accept_cycle[empty_window])
+          empty_windows_low++;
+        empty_window = NONE;
+      end else if (cut_applied(empty_target, cycle))
+        empty_window = NONE;
+      else if (cycle >= empty_deadline) begin
+        error($sformatf("hop_valid still low %0d cycles after window %0d was accepted into an empty unit with no packet unanswered, hop_ready low in %0d of the %0d cycles from its transfer\n  next expected %s",
+                        cycle - 1 - accept_cycle[empty_window], empty_window, empty_ready_low, cycle - accept_cycle[empty_window],
+                        expect_text(empty_target)));
+        empty_window = NONE;
+      end
+    end
+
     held = prev_valid && !prev_ready && !prev_redirect && prev_rst_n;
     same = prev_valid && !prev_ready && hop_valid && hop_type == prev_type && hop_lane_valid == prev_lane_valid &&
            hop_len == prev_len && hop_flags == prev_flags && hop_op == prev_op;
@@ -473,8 +594,10 @@ module idu_tb;
   task automatic start_record();
     logic [3:0] kind;
     logic [3:0] flags;
+    bit back_to_back;
     kind = stim_kind(record);
     flags = stim_flags(record);
+    back_to_back = kind == STIM_REDIRECT && record > 0 && stim_kind(record - 1) == STIM_REDIRECT;
     gap_left = 0;
     offer_redirect = NONE;
     offer_with_ready = 1'b0;
@@ -550,10 +673,11 @@ module idu_tb;
       end
     endcase
 
+    // redirects back to back go out in consecutive cycles, so that a burst falls inside one stall
     if (kind == STIM_FETCH || kind == STIM_REDIRECT && !flags[0]) begin
       if (after_reset && state == DRIVE_OFFER)
         first_access_cycle = cycle + 1;
-      else if (gaps_on && !previous_linked && !after_reset)
+      else if (gaps_on && !previous_linked && !after_reset && !back_to_back)
         gap_left = random_gap();
     end
     if (kind == STIM_REDIRECT && flags[0] && after_reset && state == DRIVE_OFFER)
@@ -661,7 +785,11 @@ module idu_tb;
       default: ;
     endcase
 
-    hop_ready = ready_high ? 1'b1 : backpressure();
+    case (ready_pattern)
+      READY_HIGH: hop_ready = 1'b1;
+      READY_RANDOM: hop_ready = backpressure();
+      default: hop_ready = in_reset_phase ? 1'b0 : ready_level;
+    endcase
   endtask
 
   function automatic bit backpressure();
@@ -683,6 +811,71 @@ module idu_tb;
     return random_below(100) >= drop_percent;
   endfunction
 
+  // issue stage that raises hop_ready only after it has seen hop_valid for a while
+  task automatic follow_valid();
+    if (ready_pattern != READY_WAIT && ready_pattern != READY_LATE)
+      return;
+    if (in_reset_phase || !rst_n) begin
+      ready_level = 1'b0;
+      ready_wait_left = draw_wait();
+    end else if (hop_ready && hop_valid) begin
+      ready_takes_left--;
+      if (ready_takes_left <= 0) begin
+        ready_level = 1'b0;
+        ready_wait_left = draw_wait();
+      end
+    end else if (!hop_ready && hop_valid) begin
+      ready_wait_left--;
+      if (ready_wait_left <= 0) begin
+        ready_level = 1'b1;
+        ready_takes_left = draw_takes();
+      end
+    end
+  endtask
+
+  function automatic int draw_wait();
+    if (ready_pattern == READY_LATE)
+      return 24 + random_below(160);
+    return 1 + random_below(6);
+  endfunction
+
+  function automatic int draw_takes();
+    if (ready_pattern == READY_LATE)
+      return 1 + random_below(24);
+    return random_below(3) == 0 ? 2 + random_below(3) : 1;
+  endfunction
+
+  // with the unit empty and no packet unanswered, a window's first instruction must be presented
+  // within the latency limit whatever hop_ready does
+  function automatic void arm_empty_check();
+    int index;
+    if (empty_window != NONE || outstanding_packets != 0 || !drained(offer_record, cycle))
+      return;
+    index = skip_dead(expect_next, cycle);
+    if (index >= expect_count || expect_kind(index) != EXPECT_INSTRUCTION || expect_owner(index) != offer_record)
+      return;
+    empty_window = offer_record;
+    empty_target = index;
+    empty_deadline = cycle + 1 + (latency_limit != NONE ? latency_limit : SPEC_LATENCY);
+    empty_ready_low = 0;
+  endfunction
+
+  // redirects that arrive while hop_ready stays low behind a presented entry
+  function automatic void count_stall_redirects();
+    if (!rst_n || hop_ready) begin
+      stall_open = 1'b0;
+      stall_redirects = 0;
+      return;
+    end
+    if (hop_valid)
+      stall_open = 1'b1;
+    if (stall_open && redir_valid) begin
+      stall_redirects++;
+      if (stall_redirects > stall_redirects_case)
+        stall_redirects_case = stall_redirects;
+    end
+  endfunction
+
   // transfers at the end of the cycle
   task automatic account();
     if (hop_valid && hop_ready && armed && !failed) begin
@@ -701,6 +894,7 @@ module idu_tb;
       if (fetch_type)
         outstanding_packets++;
       else begin
+        arm_empty_check();
         window_counted[offer_record] = outstanding_packets == 0;
         windows_accepted++;
         if (first_window_cycle == NONE)
@@ -711,9 +905,19 @@ module idu_tb;
       finish_record(offer_record + 1 + (offer_redirect > offer_record ? 1 : 0));
     end
 
+    if (empty_window != NONE && !hop_ready)
+      empty_ready_low++;
+    count_stall_redirects();
+    follow_valid();
+    if (redir_valid) begin
+      last_redirect_cycle = cycle;
+      last_redirect_record = redirect_index();
+    end
+
     if (!rst_n && prev_rst_n) begin
       int index;
       armed = 1'b1;
+      empty_window = NONE;
       outstanding_packets = 0;
       last_progress = cycle;
       index = skip_dead(expect_next, cycle + 1);
@@ -788,6 +992,18 @@ module idu_tb;
     if (ready_high && latency_limit != NONE && latency_case > latency_limit)
       error($sformatf("latency of %0d cycles at stimulus record %0d, over the limit of %0d", latency_case, worst,
                       latency_limit));
+
+    $display("case %s: %0d windows into an empty unit presented in time, %0d of them with hop_ready low until then",
+             case_name, empty_windows_checked - empty_checked_before, empty_windows_low - empty_low_before);
+    if (!ready_high)
+      $display("case %s: at most %0d redirects in one stall of hop_ready, %0d back to back in the stimulus", case_name,
+               stall_redirects_case, redirect_burst);
+    if (stall_redirects_needed != NONE && redirect_burst >= stall_redirects_needed) begin
+      stall_case_seen = 1'b1;
+      if (stall_redirects_case < stall_redirects_needed)
+        error($sformatf("only %0d redirects fell in one stall of hop_ready, %0d needed", stall_redirects_case,
+                        stall_redirects_needed));
+    end
   endtask
 
   task automatic run_case();
@@ -803,6 +1019,14 @@ module idu_tb;
     instructions_taken = 0;
     responses_taken = 0;
     skipped_records = 0;
+    stall_open = 1'b0;
+    stall_redirects = 0;
+    stall_redirects_case = 0;
+    last_redirect_cycle = NONE;
+    last_redirect_record = NONE;
+    empty_window = NONE;
+    empty_checked_before = empty_windows_checked;
+    empty_low_before = empty_windows_low;
     if (!load_case(case_name))
       return;
     $display("case %s: %0d stimulus and %0d expected records, limit %0d cycles", case_name, stim_count, expect_count, cycle_limit);
@@ -840,8 +1064,17 @@ module idu_tb;
       period_ns = 1.25;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gaps=%d", gaps_on));
-    if ($test$plusargs("ready=high"))
-      ready_high = 1'b1;
+    void'($value$plusargs("ready=%s", ready_name));
+    if (ready_name == "high")
+      ready_pattern = READY_HIGH;
+    else if (ready_name == "wait")
+      ready_pattern = READY_WAIT;
+    else if (ready_name == "late")
+      ready_pattern = READY_LATE;
+    else if (ready_name != "random")
+      error($sformatf("unknown +ready=%s", ready_name));
+    ready_high = ready_pattern == READY_HIGH;
+    void'($value$plusargs("stall_redirects=%d", stall_redirects_needed));
     if ($test$plusargs("rate"))
       rate_figure = 1'b1;
     if ($value$plusargs("min_rate=%f", rate_limit)) begin
@@ -884,6 +1117,10 @@ module idu_tb;
       else
         $display("FIGURE latency_cycles %0d", latency_max);
     end
+    if (!failed && stall_redirects_needed != NONE && !stall_case_seen)
+      error($sformatf("no case of this run sends %0d redirects back to back", stall_redirects_needed));
+    if (!failed && (ready_pattern == READY_WAIT || ready_pattern == READY_LATE) && empty_windows_low == 0)
+      error("no window reached an empty unit while hop_ready was low");
     if (failed) begin
       if (error_count > 8)
         $display("%0d further errors not shown", error_count - 8);
