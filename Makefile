@@ -152,8 +152,27 @@ ci: model reset-sim bench flow-ci floorplan-bad constraints-bad netlist-checks n
 
 signoff: gds
 	status=0; \
-	for check in scan-sim reset-sim reset-sim-netlist netlist-checks; do \
+	for check in power-sources-current scan-sim reset-sim reset-sim-netlist netlist-checks final-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	signoff run signoff/idu.toml --out build/signoff/idu -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
+
+# feed points of the IR check, one pad for each rail every 50 um, written from the routed database;
+# the committed file must equal a fresh one
+.PHONY: power-sources power-sources-current final-floorplan
+
+SOURCES_FILE ?= signoff/idu.sources.toml
+
+power-sources:
+	SOURCES_DB=$(ROUTE_RESULTS)/6_final.odb SOURCES_FILE=$(abspath $(SOURCES_FILE)) \
+	  $(FLOW_RUN) RUN_SCRIPT=$(PROJECT_HOME)/flow/power_sources.tcl RUN_LOG_NAME_STEM=power_sources
+
+power-sources-current:
+	mkdir -p $(FLOW_WORK)/sources
+	$(MAKE) --no-print-directory power-sources SOURCES_FILE=$(FLOW_WORK)/sources/idu.sources.toml
+	cmp $(FLOW_WORK)/sources/idu.sources.toml signoff/idu.sources.toml
+
+# outline, utilization, macros, pins and supply layers of the routed design
+final-floorplan:
+	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(ROUTE_RESULTS)/6_final.odb

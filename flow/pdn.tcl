@@ -50,7 +50,7 @@ foreach center $channels {
       $center $pitch $miss]
   }
 }
-set strap_width 0.6
+set strap_width 0.96
 set strap_spacing 0.5
 set strap_offset [expr {fmod($first - ($strap_width + $strap_spacing) / 2.0 - $core_x, $pitch)}]
 utl::info FLW 921 [format "M9 straps every %.3f um from %.3f um." $pitch $strap_offset]

@@ -1,4 +1,4 @@
-include = "signoff/idu.limits.toml"
+include = ["signoff/idu.limits.toml", "signoff/idu.sources.toml"]
 design = "design.json"
 
 [files]
