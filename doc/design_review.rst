@@ -34,7 +34,7 @@ on. A row whose test exists and still fails is open.
      - high
      - The packet ends its stream. The incomplete instruction is discarded,
        and the window leaves without a lookahead window.
-     - ``case=packets,seed=5`` and ``case=packets,ready=high``
+     - ``case=redirect,packets,seed=4`` and ``case=packets,ready=high``
      - covered
    * - R2
      - A template write waits behind old windows with ``hop_ready`` low. A
@@ -47,7 +47,7 @@ on. A row whose test exists and still fails is open.
        stream number was not needed: a redirect clears every older window in
        place, in the queue and in each stage, and keeps the packets, so no
        older window is left to compare.
-     - ``case=packets,seed=5`` (random ``hop_ready``) and
+     - ``case=redirect,packets,seed=4`` (random ``hop_ready``) and
        ``case=packets,ready=high``
      - covered
    * - R3
@@ -60,7 +60,7 @@ on. A row whose test exists and still fails is open.
        which gates ``fetch_ready`` and ``hop_valid``. Clock-gate enables are
        forced on during reset, and a redirect seen during reset is applied
        when it ends.
-     - ``case=reset,seed=6``, ``case=reset,bist,ready=high`` and the
+     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high`` and the
        four-state reset simulation (``scripts/reset_sim.sh``) on the RTL
      - covered on the RTL; the netlist run is open
    * - R4
@@ -70,7 +70,8 @@ on. A row whose test exists and still fails is open.
      - high
      - FQ compares every window with the expected line, which advances by one
        line for each window taken, and discards a mismatch.
-     - ``case=redirect,seed=4`` and ``case=redirect,ready=high``
+     - ``case=redirect,packets,seed=4`` and
+       ``case=redirect,stall,powerup,ready=high``
      - covered
    * - R5
      - A BIST start, a mode write to 64-bit mode and a redirect to
@@ -80,7 +81,7 @@ on. A row whose test exists and still fails is open.
      - medium
      - A mode write takes effect in FQ in fetch-link order, and every queue
        entry carries its mode bits.
-     - ``case=bist,seed=7`` and ``case=reset,bist,ready=high``
+     - ``case=reset,bist,seed=6`` and ``case=reset,bist,ready=high``
      - covered
    * - R6
      - ``F3 48 AB``, ``F2 0F 58 C1`` and ``66 81 84 24 disp32 imm16`` read
@@ -153,3 +154,96 @@ on. A row whose test exists and still fails is open.
      - planned: the tap check passes on the global placement of
        ``place-3`` and hold is +8.3 ps with ideal clocks, the clock tree has
        not been run
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, without runs, gave
+six more cases. Each was worked through the design as built and given a test
+of its own. The design as built already handled R13, R14 and R15, through
+R9's latency credit, a stall on a full output buffer and R2's clearing in
+place, and the specification now states those rules. R12, R16 and R17 were
+fixed in the specification, the reference model and, for R12 and R17, the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R12
+     - In 64-bit mode ``64 48 8B 04 25 28 00 00 00`` (a load from fs:0x28)
+       passes the form check of ``8B``, and the lane presents a load from
+       0x28 without the software flag. A ``67`` prefix is lost the same
+       way, so ``[eax]`` is read as ``[rax]``.
+     - high
+     - The operations carry neither a segment base nor an address size, so
+       ``64``, ``65`` and ``67``, and outside 64-bit mode ``26``, ``2E``,
+       ``36`` and ``3E``, send the instruction to software without a
+       template read. The prefix run carries a sixth flag for them.
+     - ``case=length,span,forms,ready=high`` and
+       ``case=span,forms,offsets,seed=2``
+     - covered
+   * - R13
+     - Windows of 16 one-byte instructions arrive back to back. The marker
+       needs four cycles a window, so the second window is presented after
+       11 cycles and the third after 14, while ``fetch_ready`` stays high.
+     - high
+     - Holding ``fetch_ready`` low behind windows with more than ``LANES``
+       starts is backpressure on the fetch link, and latency counts from
+       acceptance. R9's latency credit does this, and windows with at most
+       ``LANES`` starts are still taken every cycle.
+     - ``case=dense,ready=high,gaps=0,latency=10`` and the workload run's
+       ``bench_window_rate``
+     - covered
+   * - R14
+     - The issue stage holds ``hop_ready`` low until it sees ``hop_valid``.
+       If LA and later stages stalled on a copy of ``hop_ready``, nothing
+       would reach the empty output buffer and the link would hang.
+     - high
+     - The stages stall only when both output-buffer entries are full, so
+       ``hop_valid`` never waits for ``hop_ready``.
+     - ``case=powerup,packets,forms,offsets,ready=wait,seed=9``, with a
+       check that a window into an empty unit is presented within 10 cycles
+       whatever ``hop_ready`` does
+     - covered
+   * - R15
+     - Four redirects arrive while ``hop_ready`` is low. With a 2-bit stream
+       number that wraps, the old window and operations carry the current
+       number again and are presented as the new target's.
+     - high
+     - A redirect clears every older window and operation in place, on
+       registers that a stall does not hold, so no number is compared.
+     - ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``,
+       with a check that nothing of an older stream is taken after the
+       redirect's edge
+     - covered
+   * - R16
+     - After power-up software writes templates only for the opcodes that
+       have one. The other entries hold random bits, and a fair share of
+       them pass the form check, so random operations leave without a flag.
+     - high
+     - Before the first redirect after power-up, software runs BIST start,
+       which leaves every entry at 0 (no template), or writes every entry of
+       every lane. The reference model refuses to read an entry that was
+       never written.
+     - ``case=redirect,stall,powerup,ready=high`` (random contents, then
+       BIST and a few templates) and the gate-level runs of the sign-off
+       command, which start from random memory contents
+     - covered
+   * - R17
+     - ``66 0F AF`` (16-bit IMUL) must pass with the size from ``66``, and
+       ``66 0F 58`` (ADDPD) must fail against the ADDPS template, but both
+       templates have mandatory prefix code 0 and no bit tells them apart.
+     - high
+     - Field-select bit 25 allows ``66`` as an operand-size prefix beside
+       mandatory codes 0, 2 and 3, and ``66`` counts for the size rule
+       whenever the code is not 1.
+     - ``case=length,span,forms,ready=high`` and
+       ``case=powerup,packets,forms,offsets,ready=wait,seed=9``
+     - covered
