@@ -513,8 +513,11 @@ flagged.
        four pass in 64-bit mode. ``66`` meets bit 25 set (``66 0F AF``,
        ``66 F3 0F B8``, ``66 0F B6``) and clear (``66 0F 28``, ``66 0F 57``,
        ``66 F2 0F 10``). A prefixed ``8F`` /1 in each mode carries the stop
-       flag alone.
-     - 1,125, 77, 287, 1,027
+       flag alone. ``66 0F 6E`` and ``66 0F 7E`` take every lane in two
+       windows of four starts, in 64-bit mode with ``d32`` set and clear and
+       in 32-bit mode with 32-bit and 16-bit defaults, so the size they get
+       without the operand-size rule of ``66`` is checked in each lane.
+     - 1,142, 85, 319, 1,028
    * - redirect
      - A redirect 0 to 11 idle cycles behind a stream (every pipeline stage),
        a window in the cycle of a redirect, a redirect in the cycle of a stale
@@ -570,7 +573,22 @@ flagged.
        the boundary. Separate streams place ``8F`` /1 and instructions of
        more than 15 bytes at every start, with the byte that decides the
        stop in either window.
-     - 10,349, 8,796, 17,732, 1,050
+
+       Two further streams hold 15-byte instructions of 14 prefixes and
+       ``98``, ordered so that the start mostly falls by one from each
+       instance to the next. Each run holds one prefix that changes the
+       result among prefixes that do not. In 64-bit mode the others are
+       ignored segment prefixes and REX bytes, and the one prefix is ``64``,
+       ``65``, ``66``, ``67``, ``F0``, ``F2`` or ``F3``. Its 241 instances
+       put every one of these prefixes at every byte 0 to 12 of the next
+       window. They also carry each prefix flag through every half of every
+       node of the four prefix-run levels of the length decoder that
+       reaches into the next window and that such a run can reach. In
+       32-bit mode the others are ``66`` bytes, and ``26``, ``2E``, ``36``
+       and ``3E`` each stand at every byte 0 to 12 of the next window (52
+       instances). The generator checks that each of these prefixes,
+       replaced by one of the others, changes the model's result.
+     - 10,648, 9,091, 18,098, 1,050
    * - powerup
      - Power-up contents and the access sequence. After the reset, 1,024
        template writes put random entries into every lane, each with

@@ -8,6 +8,7 @@ import sys
 import tempfile
 
 from decode import INVALID_64, LEGACY_PREFIXES, MODRM_ONE, NO_MODRM_0F, decode
+from fill import look_up
 from idu import (BIST_READ, BIST_START, DRAIN, END, FETCH, FLAG_PACKET, FLAG_TOGETHER, GAP, GENERATED_LINE,
                  INSTRUCTION, MODE_READ, MODE_WRITE, REDIRECT, RESET, SOFTWARE, TEMPLATE_READ, TEMPLATE_WRITE,
                  Expected, Stimulus, Unit, packet_address)
@@ -655,6 +656,16 @@ def build_span(lanes):
 
 # form check, field fill and flags
 
+def mandatory_66_code():
+    # four starts a window, so movd and movdr each take every lane
+    code = []
+    for window in range(2):
+        for lane in range(4):
+            opcode = (0x6E, 0x7E)[(window + lane) % 2]
+            code += [0x66, 0x0F, opcode, 0xC0 | (lane << 3) | (window + 2 * lane)]
+    return code
+
+
 def build_forms(lanes):
     case = Case("forms", 105, lanes)
     case.start()
@@ -750,6 +761,8 @@ def build_forms(lanes):
     case.drain()
     case.stream(0x320200, [0x01, 0xC8, 0x64, 0x67, 0x8F, 0xC8, 0x01, 0xC8] + [0x90] * 20)
     case.drain()
+    mandatory = [case.stream(0x321000, mandatory_66_code())]
+    case.drain()
 
     # 32-bit mode with 32-bit and 16-bit defaults
     case.mode(0, 1)
@@ -770,6 +783,8 @@ def build_forms(lanes):
     case.drain()
     case.stream(0x340100, [0x01, 0xC8, 0x3E, 0x8F, 0xC8, 0x01, 0xC8] + [0x90] * 20)
     case.drain()
+    mandatory.append(case.stream(0x341000, mandatory_66_code()))
+    case.drain()
     case.mode(0, 0)
     forms_16 = [
         [0x8B, 0x00], [0x8B, 0x41, 0x08], [0x8B, 0x82, 0x00, 0x01], [0x8B, 0x06, 0x00, 0x20], [0x8B, 0x46, 0xFE],
@@ -779,8 +794,17 @@ def build_forms(lanes):
     ]
     case.stream(0x350000, [byte for piece in forms_16 for byte in piece] + [0x8F, 0xD0] + [0x90] * 16)
     case.drain()
+    mandatory.append(case.stream(0x351000, mandatory_66_code()))
+    case.drain()
+    case.mode(1, 0)
+    mandatory.append(case.stream(0x360000, mandatory_66_code()))
+    case.drain()
     case.mode(1, 1)
     case.finish()
+
+    starts = starts_by_window(case)
+    if any(starts.get(index) != 4 for indices in mandatory for index in indices):
+        raise ValueError("forms: a window of mandatory 66 forms does not hold four starts")
     return case
 
 
@@ -931,6 +955,71 @@ def offset_stop_streams(case, base, m64, fillers):
                 address += 0x100
 
 
+# one legacy prefix at a time inside a run that crosses the boundary
+
+PROBE_RUN = 14
+PROBE_BODY = [0x98]
+PROBES_64 = [0x64, 0x65, 0x66, 0x67, 0xF0, 0xF2, 0xF3]
+PROBES_32 = [0x26, 0x2E, 0x36, 0x3E]
+PROBE_FLAGS = {0x66: "66", 0x67: "67", 0xF0: "f0", 0xF2: "f2", 0xF3: "f3"}
+
+
+def probe_targets(prefix, start, position, scan):
+    # the byte compare at the prefix's place, and the node of each level of the run scan that merges its flag.
+    # a node merges only when its lower half lies wholly in the run.
+    place = start + position
+    found = {("compare", prefix, place)} if place >= 16 else set()
+    if scan:
+        flag = PROBE_FLAGS.get(prefix, "segment")
+        for level in range(1, 5):
+            size = 1 << level
+            node = start + position // size * size
+            lower = position % size < size // 2
+            if node + size > 16 and (not lower or node + size // 2 <= start + PROBE_RUN):
+                found.add(("scan", flag, level, node, lower))
+    return found
+
+
+def probe_choice(prefixes, scan):
+    candidates = [(prefix, start, position) for prefix in prefixes for start in range(16)
+                  for position in range(PROBE_RUN)]
+    covers = {candidate: probe_targets(*candidate, scan) for candidate in candidates}
+    wanted = set().union(*covers.values())
+    chosen = []
+    while wanted:
+        best = max(candidates, key=lambda candidate: len(covers[candidate] & wanted))
+        chosen.append(best)
+        wanted -= covers[best]
+    return chosen
+
+
+def probe_instances(m64, d32):
+    # the run around the prefix has no effect on the body, so the prefix alone decides the result
+    prefixes, scan, filler = (PROBES_64, True, 0x2E) if m64 else (PROBES_32, False, 0x66)
+    table = build_table()
+    buckets = {start: [] for start in range(16)}
+    for number, (prefix, start, position) in enumerate(probe_choice(prefixes, scan)):
+        run = prefix_run(PROBE_RUN, m64, number) if m64 else [filler] * PROBE_RUN
+        results = []
+        for byte in (prefix, filler):
+            instruction = run[:position] + [byte] + run[position + 1:] + PROBE_BODY
+            decoded = decode(instruction, m64, d32)
+            if decoded.stop or decoded.length != len(instruction):
+                raise ValueError("offsets: probe %s is not one instruction" % bytes(instruction).hex())
+            results.append((instruction, look_up(table, decoded)))
+        if results[0][1] == results[1][1]:
+            raise ValueError("offsets: prefix %02x at run byte %d changes nothing" % (prefix, position))
+        buckets[start].append((start, results[0][0]))
+
+    # starts falling by one, so that each instance begins where the one before ends
+    instances = []
+    while any(buckets.values()):
+        for start in range(15, -1, -1):
+            if buckets[start]:
+                instances.append(buckets[start].pop(0))
+    return instances
+
+
 def build_offsets(lanes):
     case = Case("offsets", 110, lanes)
     case.start()
@@ -955,6 +1044,10 @@ def build_offsets(lanes):
         case.stream(base, [byte for piece in pieces for byte in piece])
         case.drain()
         checks.append((base, pieces))
+        pieces = lay_out(probe_instances(m64, d32), fillers)
+        case.stream(base + 0x40000, [byte for piece in pieces for byte in piece])
+        case.drain()
+        checks.append((base + 0x40000, pieces))
         offset_stop_streams(case, base + 0x80000, m64, fillers)
     case.mode(1, 1)
     case.finish()
