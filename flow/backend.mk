@@ -1,9 +1,10 @@
-ROUTE_RESULTS := $(FLOW_WORK)/results/asap7/idu/route
-ROUTE_LOGS := $(FLOW_WORK)/logs/asap7/idu/route
+ROUTE_VARIANT ?= route
+ROUTE_RESULTS := $(FLOW_WORK)/results/asap7/idu/$(ROUTE_VARIANT)
+ROUTE_LOGS := $(FLOW_WORK)/logs/asap7/idu/$(ROUTE_VARIANT)
 
 ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_HOME)/flow/route.mk \
-	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=route NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ROUTE_VARIANT) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
 
 .PHONY: cts route gds route-image
@@ -41,3 +42,28 @@ ROUTE_IMAGE ?= $(FLOW_WORK)/route.png
 route-image:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 klayout -zz -rd layout=$(ROUTE_RESULTS)/6_final.def \
 	  -rd image=$(ROUTE_IMAGE) -r flow/layout_image.py
+
+# ECO on the routed database: repair with extracted parasitics, route the changed nets again,
+# then the final report and the GDS of their own variant
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/idu/eco
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_HOME)/flow/route.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
+
+.PHONY: eco
+
+eco: route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(ROUTE_RESULTS)/5_route.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final_report.tcl
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds

@@ -139,12 +139,16 @@ proc bus_bits {name width} {
   return $bits
 }
 
-# fetch and redirect over the middle band of the west edge
+# fetch and redirect in the middle of the west edge
+# the dense-window count gathers all 128 data bits into the fetch_ready register within the 690 ps
+# that the input delay leaves, so the group stands at four M4 tracks a pin to keep that gather short
 set band_low [expr {$south_y + $macro_height + 2.0}]
 set band_high [expr {$north_y - 2.0}]
 set west_pins [concat redir_valid [bus_bits redir_addr 48] fetch_ready fetch_valid fetch_type \
   [bus_bits fetch_addr 48] [bus_bits fetch_data 128]]
-place_edge_pins $west_pins west M4 $band_low $band_high
+set west_span [expr {[llength $west_pins] * 4 * $track_pitch}]
+set west_low [expr {($band_low + $band_high - $west_span) / 2.0}]
+place_edge_pins $west_pins west M4 $west_low [expr {$west_low + $west_span}]
 
 # host operations over the whole east edge, each lane beside its macros and the control bits
 # in the middle
