@@ -43,12 +43,15 @@ controller's paths at 800 MHz, with ``scan_en`` low.
 Power
 -----
 
-The block's supply pins are its M9 straps, 0.6 um wide, in VSS and VDD pairs
+The block's supply pins are its M9 straps, 0.96 um wide, in VSS and VDD pairs
 0.5 um apart with one pair every 7.896 um. Below them the block has M8 straps
 0.36 um wide, one of each supply every 10.8 um. The core's grid is assumed
-to feed the M9 straps of each rail at points 50 um apart in both directions,
-and the block's IR budget of 3% of the supply on each rail counts from those
-points. The drop of the core's grid up to the feed points adds to the block's
+to feed each rail through pads of 16 um by 16 um, 50 um apart in both
+directions, the VSS pads offset from the VDD pads by 25 um in both directions,
+and each pad joins every M9 strap of its rail that runs under it. The
+block's IR budget of 3% of the supply on each rail counts from those pads,
+and the sign-off IR check is given the points where the pads meet the straps
+(``signoff/idu.sources.toml``, written by ``flow/power_sources.tcl``). The drop of the core's grid up to the feed points adds to the block's
 own drop and must be budgeted at the chip level. Nothing of the block is
 routed on M8 or M9 except the power straps, and signals stay on M1 to M7.
 
@@ -61,9 +64,12 @@ lower drop, the march needs closer feed points or a stronger grid.
 Pin order
 ---------
 
-The pins are placed on three edges, and the north edge has none. On each edge
-they are spread evenly over the span below, in the order given, and each pin
-is 0.096 um by 0.024 um at the die boundary.
+The pins are placed on three edges, and the north edge has none. On the east
+and south edges they are spread evenly over the span below, and on the west
+edge they stand at four M4 tracks, in a group centred on the middle band, so
+that the fetch window's bits reach the fetch buffer over short wires. Each
+edge takes the order given, and each pin is 0.096 um by 0.024 um at the die
+boundary.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +82,8 @@ is 0.096 um by 0.024 um at the die boundary.
      - Order
    * - west
      - M4
-     - y from 88.184 to 196.672
-     - 0.476
+     - y from 119.580 to 163.164
+     - 0.192
      - From south to north: ``redir_valid``, ``redir_addr[0]`` to
        ``redir_addr[47]``, ``fetch_ready``, ``fetch_valid``, ``fetch_type``,
        ``fetch_addr[0]`` to ``fetch_addr[47]``, ``fetch_data[0]`` to
@@ -98,8 +104,8 @@ is 0.096 um by 0.024 um at the die boundary.
      - From west to east: ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``,
        ``rst_n``, ``clk``, ``scan_out[0]`` to ``scan_out[7]``.
 
-The west span is the middle band between the halos of the two macro rows, and
-the south span is the gap at the middle of the south row. Each lane's
+The west group lies in the middle band between the halos of the two macro
+rows, and the south span is the gap at the middle of the south row. Each lane's
 operation bits on the east edge lie beside that lane's macros, lanes 2 and 3
 in the south half and lanes 0 and 1 in the north half.
 

@@ -254,8 +254,9 @@ The band between the rows holds the pipeline. The front end (FQ to BM) lies
 at its west end behind the fetch pins, the lane logic (AT and TR) under
 each lane's macros, and the output buffer in a strip 20 um wide along the
 east edge. That strip is free of macros, so the east pins spread over the
-whole edge. The west pins spread over the middle band of the west edge, and
-the clock, reset and test pins sit in the middle gap of the south row. The
+whole edge. The west pins stand in a group at the middle of the west edge,
+close enough for the dense-window count to gather every fetch byte in one
+cycle, and the clock, reset and test pins sit in the middle gap of the south row. The
 north edge has no pins.
 
 Power is carried on M8 (horizontal) and M9 (vertical) straps over the whole
@@ -275,7 +276,7 @@ Signals route on M1 to M7.
      - 10.8 (40 rows)
      - centred on a rail of its own supply, VDD 19 rows above VSS
    * - M9
-     - 0.6
+     - 0.96
      - 7.896
      - VSS and VDD pairs 0.5 um apart, one pair over every channel
    * - M1, M2
@@ -495,8 +496,12 @@ With four lanes the west edge carries 228 pins (fetch link inputs 178,
 ``hop_valid``, ``hop_type`` and ``hop_ready`` 3, lane valid 4, lengths 16,
 flags 16) and the south edge 19 (``clk``, ``rst_n``, ``scan_en``, eight scan
 inputs and eight scan outputs). Pins stand at least two tracks apart,
-0.096 um on M4 and M5. The west pins span the middle band between the halos
-of the placed rows, and the east pins span the core height.
+0.096 um on M4 and M5. The west pins stand four tracks apart in a group at
+the middle of the band between the halos of the placed rows, and the east
+pins span the core height. The group keeps the wires of the dense-window
+count short: with the west pins spread over the band, run ``place-4`` missed
+the fetch link by 75 ps (``fetch_data[120]`` to ``u_fetch.credit[3]``), and
+with the group the same netlist met it in run ``place-5``.
 
 .. list-table::
    :header-rows: 1
@@ -508,13 +513,13 @@ of the placed rows, and the east pins span the core height.
      - Pitch (um)
      - Tracks a pin
      - Capacity
-   * - west, middle band
+   * - west, middle of the band
      - 228
-     - 108.49
+     - 43.78
      - M4
-     - 0.476
-     - 9.9
-     - 1,130
+     - 0.192
+     - 4
+     - 456
    * - east, whole edge
      - 551
      - 280.53
@@ -530,7 +535,8 @@ of the placed rows, and the east pins span the core height.
      - 8.8
      - 83
 
-Every edge uses less than a quarter of its capacity.
+The east and south edges use less than a quarter of their capacity at two
+tracks a pin, and the west group half of its own span.
 
 Channel tracks
 ~~~~~~~~~~~~~~
