@@ -127,6 +127,8 @@ constraints-bad:
 include scripts/checks.mk
 include flow/backend.mk
 
+export ROUTE_VARIANT
+
 # verification: model, cases, reset simulation and the sign-off command's function checks
 SIGNOFF_JOBS ?= 4
 
@@ -155,7 +157,7 @@ signoff: gds
 	for check in power-sources-current scan-sim reset-sim reset-sim-netlist netlist-checks final-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/idu.toml --out build/signoff/idu -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/idu.toml -D variant=$(ROUTE_VARIANT) --out build/signoff/idu -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 # feed points of the IR check, one pad for each rail every 50 um, written from the routed database;

@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-route=build/flow/results/asap7/idu/route
+route=build/flow/results/asap7/idu/${ROUTE_VARIANT:-route}
 if [ -f "$route/6_final.v" ]; then
   echo "$route/6_final.v $route/scan_chains.txt $route/6_final.odb"
   exit 0

@@ -1,10 +1,14 @@
 include = ["signoff/idu.limits.toml", "signoff/idu.sources.toml"]
 design = "design.json"
 
+# the back-end variant whose database is judged (make's ROUTE_VARIANT)
+[vars]
+variant = "route"
+
 [files]
 synth = "build/flow/results/asap7/idu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/idu/route/6_final.odb"
-gds = "build/flow/results/asap7/idu/route/6_final.gds"
+odb = "build/flow/results/asap7/idu/$variant/6_final.odb"
+gds = "build/flow/results/asap7/idu/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
