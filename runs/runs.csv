@@ -7,6 +7,6 @@ place-merge,2026-12-21,67fea54,detailed placement with setup repair,-0.003,not r
 cts-1,2026-12-21,before c713461,clock tree (trial),-0.025,-0.408,0.006,not run,not run,60231,79144,macro pairs tapped straight from root nets with long wires; all registers 100 ps later; place-3 database
 route-1,2026-12-21,c713461,global route; detailed route stopped in its first pass,-0.033,-0.191,0.015,0,not run,60231,79199,two-buffer macro taps within 13 ps of target; 4298 hold buffers at the tree; fetch link fails on 7 endpoints; stopped when the RTL moved to 67fea54
 route-2,2026-12-21,092979c,global route,-0.026,-0.110,0.014,0,not run,60231,79672,9 buffers ahead of early clock gates; 54 ports beyond 30 ps of the mean against 186
-place-4,2026-12-21,a04e907,detailed placement with setup repair,-0.075,-0.353,0.009,0 placement,not run,59301,not read,west pins over the middle band; fetch link 75 ps short; flow of f50519f
+place-4,2026-12-21,a04e907,detailed placement with setup repair,-0.075,-0.353,0.009,0.100 placement,not run,59301,not read,west pins over the middle band; fetch link 75 ps short; flow of f50519f
 route-3,2026-12-21,a04e907,global route; detailed route stopped in its first pass,-0.100,-0.687,0.015,0,not run,59301,not read,place-4 database; 2075 hold buffers at the tree; fetch link only; stopped for the variant of place-5
-place-5,2026-12-21,a04e907,detailed placement with setup repair,0.000,0.000,0.008,0 placement,not run,59301,not read,west pins grouped at 0.192 um (flow of f8d43da); same netlist as place-4
+place-5,2026-12-21,a04e907,detailed placement with setup repair,0.000,0.000,0.008,0.099 placement,not run,59301,not read,west pins grouped at 0.192 um (flow of f8d43da); same netlist as place-4
