@@ -27,6 +27,8 @@ export SYNTH_REPEATABLE_BUILD = 1
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.3
 export CORE_MARGIN = 2.16
+# outline of the RTL freeze (commit a04e907), which 52% gave in run place-5
+export FROZEN_CORE = 213.03 278.37
 export POST_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/floorplan.tcl
 export TAPCELL_TCL = $(PROJECT_HOME)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_HOME)/flow/pdn.tcl

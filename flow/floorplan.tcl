@@ -37,6 +37,12 @@ set die_width [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)
 set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set core_height [expr {round(($aspect * $die_width - 2 * $margin) / $row_height) * $row_height}]
+
+# the outline is fixed at RTL freeze, and later netlists keep it
+if {[info exists ::env(FROZEN_CORE)]} {
+  lassign $::env(FROZEN_CORE) core_width core_height
+  set die_width [expr {$core_width + 2 * $margin}]
+}
 set die_height [expr {$core_height + 2 * $margin}]
 utl::info FLW 910 [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um." \
   $cell_area $macro_area $core_width $core_height]
