@@ -162,7 +162,7 @@ foreach group $groups {
 
   set tap [odb::dbInst_create $block $buffer_master macro_clock_tap_$index]
   $tap setPlacementStatus PLACED
-  set net [odb::dbNet_create $block macro_clock_tap_$index]
+  set net [odb::dbNet_create $block macro_clock_tap_net_$index]
   $net setSigType CLOCK
   [$tap findITerm Y] connect $net
   [$buffer findITerm A] connect $net
@@ -321,7 +321,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set buffer [odb::dbInst_create $block $balance_master clock_balance_$balance_buffers]
     $buffer setLocation {*}[$gate getLocation]
     $buffer setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block clock_balance_$balance_buffers]
+    set delayed [odb::dbNet_create $block clock_balance_net_$balance_buffers]
     $delayed setSigType CLOCK
     $clock_pin disconnect
     [$buffer findITerm A] connect $net

@@ -36,6 +36,84 @@ set before [net_signatures]
 remove_fillers
 global_route -start_incremental
 
+# fetch link skew
+# the dense-window count reaches the credit and ready registers of the fetch buffer last, and
+# only they and the fetch_ready output read those registers, so their clock is taken later by a
+# buffer in front of each clock pin while they stay within 25 ps of the mean arrival
+proc clock_arrival {pin_name corner} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $corner " [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+proc mean_arrival {corner} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set arrival [clock_arrival "[$inst getName]/CLK" $corner]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+set skewed {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_fetch\.(credit\\?\[[0-9]\\?\]|ready)\$} [$inst getName]]} {
+    lappend skewed $inst
+  }
+}
+if {[llength $skewed] != 5} {
+  utl::error FLW 993 "Found [llength $skewed] credit and ready registers in the fetch buffer, expected 5."
+}
+set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set skew_buffers 0
+sta::worst_slack_cmd max
+for {set pass 0} {$pass < 3} {incr pass} {
+  set mean [mean_arrival slow]
+  set latest 0.0
+  foreach inst $skewed {
+    set latest [expr {max($latest, [clock_arrival "[$inst getName]/CLK" slow] - $mean)}]
+  }
+  utl::info FLW 994 [format "Pass %d: worst setup slack %.1f ps, fetch credit clock %.1f ps after the mean." \
+    $pass [expr {[sta::worst_slack_cmd max] * 1e12}] $latest]
+  if {[sta::worst_slack_cmd max] >= 0.0 || $latest > 10.0} {
+    break
+  }
+  foreach inst $skewed {
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $skew_master fetch_clock_skew_$skew_buffers]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block fetch_clock_skew_net_$skew_buffers]
+    $delayed setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $clock_pin connect $delayed
+    incr skew_buffers
+  }
+}
+utl::info FLW 995 "$skew_buffers clock buffers delay the fetch credit and ready registers."
+
 # setup, then hold with the flow's margin; new buffers are placed beside their loads
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

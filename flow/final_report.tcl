@@ -2,3 +2,5 @@
 # extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+source [file join [file dirname [info script]] net_names.tcl]
