@@ -492,7 +492,9 @@ consecutive in program order, in lanes 0 upwards. Every instruction of a
 group starts in the same window. A window with more than ``L`` starts gives
 more than one group. How the starts of a window are divided into groups is
 free, and the bench checks only the order of instructions, the rules above
-and the content of each lane. For each valid lane:
+and the content of each lane. The first instruction of a stream therefore
+always stands in lane 0, and flag 2 below is 0 in every other lane. For each
+valid lane:
 
 ================ ==========================================================
 Field            Content

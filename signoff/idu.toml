@@ -46,3 +46,8 @@ says = "RESET FAIL"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock-gate branch to another; they are open only while the clock is low and hold the shifted bit across the branch skew"
+
+[[allow]]
+what = "constant_output"
+names = ["hop_flags[6]", "hop_flags[10]", "hop_flags[14]"]
+reason = "flag 2 marks the first instruction of a stream, which always opens a group in lane 0, so lanes 1 to 3 present it as 0"
