@@ -62,7 +62,8 @@ on. A row whose test exists and still fails is open.
        when it ends.
      - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high`` and the
        four-state reset simulation (``scripts/reset_sim.sh``) on the RTL
-     - covered on the RTL; the netlist run is open
+     - covered: the netlist run passes on the routed netlist of run
+       ``route-4``
    * - R4
      - A 2-byte ``jz`` at 0x100C jumps to 0x101A. The fall-through window
        0x1010 decodes from byte 10, the refetched 0x1010 is taken as 0x1020,
@@ -139,8 +140,9 @@ on. A row whose test exists and still fails is open.
        rails and to the macros' M4 supply stripes.
      - routing-layer check of ``scripts/check_floorplan.py`` in
        ``make flow-ci``, and global routing without overflow in the channels
-     - planned: the layer check passes on the global placement of
-       ``place-3``, global routing has not been run
+     - covered: the layer check passes, and global routing of runs
+       ``route-3`` and ``route-4`` had no overflow on any layer, with 17.7%
+       of the M2 to M7 resource used
    * - R11
      - Widening the four channels of a row to 14 um needs
        133.76 + 56 + 8 + 20 = 217.76 um against a core of 204.71 um, and the
@@ -151,9 +153,9 @@ on. A row whose test exists and still fails is open.
        drivers, and the width is fixed before RTL freeze.
      - placement runs ``place-1`` to ``place-3`` with the tap check of
        ``signoff run --early``, and the hold report after the clock tree
-     - planned: the tap check passes on the global placement of
-       ``place-3`` and hold is +8.3 ps with ideal clocks, the clock tree has
-       not been run
+     - covered: the tap check passes, and after the tree of run
+       ``route-4`` (macros within 11 ps of their 25 ps lead, 3,983 hold
+       buffers) hold is +13.9 ps at FF
 
 Second review
 -------------
