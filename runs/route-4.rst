@@ -76,13 +76,49 @@ standard cells) and chain lengths (ratio 1.001).
 Detailed routing
 ----------------
 
-Detailed routing is the slowest stage. Its first pass took 37 minutes and left
-36,839 violations, most of them on M2 (14,088 end-of-line keep-out, 3,295
-shorts, 2,703 end-of-line spacing), the layer on which the rails and the cell
-pins meet the first routing tracks. The first optimization pass took another
-48 minutes and left 7,154::
+Detailed routing did not converge in the time of this pass. Its first pass
+took 37 minutes and each optimization pass 38 to 48 minutes, at eight threads
+and 26 to 31 GB, and the violations fell slowly after the first optimization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - M2
+     - M3
+     - Largest kind
+   * - first
+     - 36,839
+     - 24,881
+     - 7,767
+     - end-of-line keep-out on M2 (14,088)
+   * - optimization 1
+     - 7,154
+     - not read
+     - not read
+     - not read
+   * - optimization 2
+     - 6,265
+     - 3,720
+     - 1,750
+     - end-of-line keep-out on M2 (2,493)
+
+::
 
     [INFO DRT-0199]   Number of violations = 36839.
     [INFO DRT-0199]   Number of violations = 7154.
+    [INFO DRT-0199]   Number of violations = 6265.
 
-The record is updated when routing ends.
+The run was still in its third optimization pass when this pass of work ended,
+so there is no routed database, GDS, extracted timing, IR drop or DRC and LVS
+result for the frozen RTL. The violations sit where the cell pins meet the
+first routing layers, and the logic is packed into the middle band between the
+macro rows (``place-5.png``), whose local density is well above the 52% of the
+whole core. The next run is to be judged at global routing for these changes,
+each of which addresses that cause: a lower global-placement density, so that
+logic spreads into the channel rows and the east strip; global-route layer
+adjustments that keep M2 and M3 lighter; and fewer M2 to M8 via stacks under
+the M8 straps, which sit on the rails along every strap. The ECO stage
+(``make eco``) was written for the fetch link but has not run, since it needs
+the routed database.

@@ -14,8 +14,10 @@ The block is **not signed off**. The frozen RTL passes the bench, coverage, muta
 faults, its placed design meets timing with ideal clocks, and its routed
 netlist passes the sign-off command's gate-level simulation, equivalence and
 structure checks and the project's scan, reset and netlist scripts. Clock tree
-and global routing are done; detailed routing, the GDS and the full sign-off
-run in every mode have not finished (run route-4).
+and global routing are done. Detailed routing did not converge in this pass
+(6,265 violations after three passes of 37 to 48 minutes each, mostly on M2),
+so there is no GDS yet and the full sign-off run in every mode has not run
+(run route-4).
 
 ## RTL freeze and outline
 
@@ -47,7 +49,7 @@ that of commit a04e907.
 | Outline | 1:1.3, long edges west and east, 52% start | die 217.35 x 282.69 um (1:1.3006), core 213.03 x 278.37 um at 52.0%, frozen | place-5, 0948212 |
 | Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check passes; global routing uses M2 to M7 only | place-5; route-4 |
 | Global routing | no overflow | 0 on every layer, 17.7% of M2-M7 used | route-4 |
-| Detailed routing, DRC, LVS, antennas | clean | not finished: 7,154 router violations after its second pass | route-4 |
+| Detailed routing, DRC, LVS, antennas | clean | not converged: 6,265 router violations after three passes | route-4 |
 | Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | `signoff run --early` passes in `make ci` | `make ci` on c7ad6a5 |
 | Bench on the RTL | every run passes | 12 of 12 runs pass | `make ci` on c7ad6a5 |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | coverage, f04e719 |
@@ -60,10 +62,16 @@ that of commit a04e907.
 
 ## Open items
 
-- Detailed routing of route-4 is slow (37 minutes for the first pass, 48 for
-  the first optimization pass, most violations on M2), so the GDS and the
-  full sign-off run in every mode have not been reached in this pass. The
-  first full `signoff run` will give the pending list.
+- Detailed routing of route-4 did not converge: 36,839, 7,154 and 6,265
+  violations after its first three passes, most of them end-of-line
+  keep-out and shorts on M2 where the cell pins meet the first routing
+  layers, with the logic packed into the middle band. The GDS, extraction,
+  timing in every mode and corner, power, IR, DRC and LVS therefore have no
+  result for the frozen RTL, and `signoff/pending` stays empty until the
+  first full `signoff run` gives its misses. The next run is to be judged at
+  global routing with a lower placement density, global-route adjustments on
+  M2 and M3 and fewer power via stacks under the M8 straps
+  (`runs/route-4.rst`).
 - The fetch link (the dense-window count into `u_fetch.credit[]` and
   `u_fetch.ready`) is the limiting path: it met timing at placement once the
   west pins were grouped (runs place-4 and place-5) and missed by 36 ps at
