@@ -52,7 +52,7 @@ floorplan: synth
 
 place: floorplan
 	$(call restart,3_3_place_gp.odb,flow/global_place.tcl,placement reports)
-	$(call restart,3_5_place_dp.odb,flow/detail_place.tcl)
+	$(call restart,3_5_place_dp.odb,flow/detail_place.tcl flow/timing.tcl)
 	$(ORFS) place
 	$(MAKE) check-floorplan PLACED_DB=$(FLOW_RESULTS)/3_place.odb
 

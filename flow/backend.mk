@@ -26,13 +26,13 @@ $(ROUTE_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.odb
 	cp $< $@
 
 $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb flow/route.mk flow/cts_setup.tcl \
-  flow/scan_stitch.tcl flow/cts.tcl constraints/func.sdc
+  flow/scan_stitch.tcl flow/cts.tcl flow/timing.tcl constraints/func.sdc
 	$(ROUTE_ORFS) do-cts
 
-$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/4_cts.odb flow/global_route.tcl
+$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/4_cts.odb flow/global_route.tcl flow/timing.tcl
 	$(ROUTE_ORFS) do-route
 
-$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb flow/final_report.tcl
+$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb flow/final_report.tcl flow/net_names.tcl
 	$(ROUTE_ORFS) do-finish
 	$(ROUTE_ORFS) do-gds
 
@@ -57,13 +57,13 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb flow/eco.tcl
+$(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb flow/eco.tcl flow/timing.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(ROUTE_RESULTS)/5_route.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final_report.tcl
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final_report.tcl flow/net_names.tcl
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds

@@ -1,27 +1,8 @@
+source [file join [file dirname [info script]] timing.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-
-proc slow_arrival {pin_name} {
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    return ""
-  }
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ slow } [$path tag]]} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$arrival eq "" || $time > $arrival} {
-        set arrival $time
-      }
-    }
-  }
-  $paths finish
-  return $arrival
-}
 
 proc box_center {box} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -56,7 +37,7 @@ while {[llength $queue]} {
       set leaf 1
     }
   }
-  lappend tree [list $net $driver_name {*}[box_center $driver_box] [slow_arrival $driver_name] $leaf]
+  lappend tree [list $net $driver_name {*}[box_center $driver_box] [clock_arrival $driver_name slow] $leaf]
 }
 
 # macro pairs
@@ -140,7 +121,7 @@ foreach group $groups {
   lassign $group x y members
   set arrivals {}
   foreach name [input_registers $members] {
-    set arrival [slow_arrival $name/CLK]
+    set arrival [clock_arrival $name/CLK slow]
     if {$arrival ne ""} {
       lappend arrivals $arrival
     }
@@ -221,9 +202,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
   set worst 0.0
   foreach branch $updated {
     lassign $branch tap members target x y delay miss location
-    set actual [slow_arrival "[[lindex $members 0] getName]/clk"]
+    set actual [clock_arrival "[[lindex $members 0] getName]/clk" slow]
     set net [[$tap findITerm A] getNet]
-    set driver_arrival [slow_arrival "[$tap getName]/A"]
+    set driver_arrival [clock_arrival "[$tap getName]/A" slow]
     lassign $location tap_x tap_y
     set length [expr {abs($tap_x / double($dbu) - $x) + abs($tap_y / double($dbu) - $y)}]
     utl::info FLW 961 [format "Pass %d: %s from %s, target %.1f ps, arrival %.1f ps." $pass \
@@ -256,7 +237,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach branch $branches {
   lassign $branch tap members target
-  set actual [slow_arrival "[[lindex $members 0] getName]/clk"]
+  set actual [clock_arrival "[[lindex $members 0] getName]/clk" slow]
   utl::info FLW 963 [format "%s from %s, arrival %.1f ps against %.1f ps." [$tap getName] \
     [[[$tap findITerm A] getNet] getName] $actual $target]
 }
@@ -292,7 +273,7 @@ proc branch_arrivals {} {
     if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
       continue
     }
-    set arrival [slow_arrival "[$inst getName]/CLK"]
+    set arrival [clock_arrival "[$inst getName]/CLK" slow]
     if {$arrival ne ""} {
       dict lappend arrivals [clock_gate_of $inst] $arrival
     }
@@ -358,11 +339,5 @@ estimate_parasitics -placement
 global_connect
 
 set report $::env(REPORTS_DIR)/4_cts_timing.rpt
-report_worst_slack -max -digits 3 > $report
-report_tns -max -digits 3 >> $report
-report_worst_slack -min -digits 3 >> $report
+timing_report $report
 report_clock_skew -digits 1 >> $report
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 >> $report

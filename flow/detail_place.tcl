@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] timing.tcl]
+
 # setup repair on the placed wires, then legalize the cells it changed
 repair_timing_helper -setup
 detailed_placement
@@ -8,11 +10,7 @@ estimate_parasitics -placement
 global_connect
 
 set report $::env(REPORTS_DIR)/3_place_timing.rpt
-report_worst_slack -max -digits 3 > $report
-report_tns -max -digits 3 >> $report
-report_worst_slack -min -digits 3 >> $report
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 >> $report
+timing_report $report
 
 # the boundary marker's start-to-start loop, which pipelining cannot shorten
 set start_register [get_cells -quiet u_marker.start*]

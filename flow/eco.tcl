@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] timing.tcl]
 load_design eco_start.odb eco_start.sdc
 
 set block [ord::get_db_block]
@@ -40,23 +41,6 @@ global_route -start_incremental
 # the dense-window count reaches the credit and ready registers of the fetch buffer last, and
 # only they and the fetch_ready output read those registers, so their clock is taken later by a
 # buffer in front of each clock pin while they stay within 25 ps of the mean arrival
-proc clock_arrival {pin_name corner} {
-  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp "^\\S+ $corner " [$path tag]]} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$arrival eq "" || $time > $arrival} {
-        set arrival $time
-      }
-    }
-  }
-  $paths finish
-  return $arrival
-}
-
 proc mean_arrival {corner} {
   set total 0.0
   set count 0
@@ -157,13 +141,6 @@ write_spef $::env(RESULTS_DIR)/eco_after.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
 }
-set report $::env(REPORTS_DIR)/eco_timing.rpt
-report_worst_slack -max -digits 3 > $report
-report_tns -max -digits 3 >> $report
-report_worst_slack -min -digits 3 >> $report
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 >> $report
+timing_report $::env(REPORTS_DIR)/eco_timing.rpt
 
 write_db $::env(RESULTS_DIR)/5_route.odb

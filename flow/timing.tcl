@@ -1,0 +1,32 @@
+# latest arrival at a pin in one corner, in ps, or empty where the pin has none
+proc clock_arrival {pin_name corner} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $corner " [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# setup at the slow corner and hold at the fast corner, with the worst paths of each
+proc timing_report {report} {
+  report_worst_slack -max -digits 3 > $report
+  report_tns -max -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $report
+}
