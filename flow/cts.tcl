@@ -297,17 +297,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$gate eq "" || $early < $early_limit} {
       continue
     }
-    set clock_pin [$gate findITerm CLK]
-    set net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block $balance_master clock_balance_$balance_buffers]
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block clock_balance_net_$balance_buffers]
-    $delayed setSigType CLOCK
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $clock_pin connect $delayed
+    clock_buffer_before $gate $balance_master clock_balance_$balance_buffers
     utl::info FLW 965 [format "Pass %d: %s arrives %.1f ps before the mean of %.1f ps." $pass \
       [$gate getName] $early $mean]
     incr balance_buffers

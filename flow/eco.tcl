@@ -82,17 +82,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
   foreach inst $skewed {
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block $skew_master fetch_clock_skew_$skew_buffers]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block fetch_clock_skew_net_$skew_buffers]
-    $delayed setSigType CLOCK
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $clock_pin connect $delayed
+    clock_buffer_before $inst $skew_master fetch_clock_skew_$skew_buffers
     incr skew_buffers
   }
 }

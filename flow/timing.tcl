@@ -30,3 +30,20 @@ proc timing_report {report} {
   report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 >> $report
 }
+
+# a buffer in front of the clock pin of one instance, placed on it, which delays that pin alone
+proc clock_buffer_before {inst master name} {
+  set block [ord::get_db_block]
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block ${name}_net]
+  $delayed setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $clock_pin connect $delayed
+  return $buffer
+}
