@@ -113,9 +113,10 @@ and 26 to 31 GB, and the violations fell slowly after the first optimization:
 The run was still in its third optimization pass when this pass of work ended,
 so there is no routed database, GDS, extracted timing, IR drop or DRC and LVS
 result for the frozen RTL. The violations sit where the cell pins meet the
-first routing layers, and the logic is packed into the middle band between the
-macro rows (``place-5.png``), whose local density is well above the 52% of the
-whole core. The next run is to be judged at global routing for these changes,
+first routing layers. The placer packs the logic into one cluster in the
+middle band between the macro rows (``place-5.png``) at its target density of
+60%, while the band as a whole holds 8,523 um2 of cells in 23,503 um2 (36%),
+so the cells could stand further apart. The next run is to be judged at global routing for these changes,
 each of which addresses that cause: a lower global-placement density, so that
 logic spreads into the channel rows and the east strip; global-route layer
 adjustments that keep M2 and M3 lighter; and fewer M2 to M8 via stacks under

@@ -65,7 +65,8 @@ that of commit a04e907.
 - Detailed routing of route-4 did not converge: 36,839, 7,154 and 6,265
   violations after its first three passes, most of them end-of-line
   keep-out and shorts on M2 where the cell pins meet the first routing
-  layers, with the logic packed into the middle band. The GDS, extraction,
+  layers, with the logic packed into one cluster at the placer's target
+  density of 60% although the middle band is only 36% full. The GDS, extraction,
   timing in every mode and corner, power, IR, DRC and LVS therefore have no
   result for the frozen RTL, and `signoff/pending` stays empty until the
   first full `signoff run` gives its misses. The next run is to be judged at
