@@ -76,50 +76,85 @@ standard cells) and chain lengths (ratio 1.001).
 Detailed routing
 ----------------
 
-Detailed routing did not converge in the time of this pass. Its first pass
-took 37 minutes and each optimization pass 38 to 48 minutes, at eight threads
-and 26 to 31 GB, and the violations fell slowly after the first optimization:
+Detailed routing took 2 h 43 min at eight threads and 31 GB. The first three
+passes were slow and the violations fell slowly, and the fourth pass cleared
+almost all of them:
 
 .. list-table::
    :header-rows: 1
 
    * - Pass
      - Violations
-     - M2
-     - M3
-     - Largest kind
+     - Minutes
    * - first
-     - 36,839
-     - 24,881
-     - 7,767
-     - end-of-line keep-out on M2 (14,088)
+     - 36,839 (24,881 on M2, 14,088 of them end-of-line keep-out)
+     - 37
    * - optimization 1
      - 7,154
-     - not read
-     - not read
-     - not read
+     - 48
    * - optimization 2
-     - 6,265
-     - 3,720
-     - 1,750
-     - end-of-line keep-out on M2 (2,493)
+     - 6,265 (3,720 on M2)
+     - 38
+   * - optimization 3
+     - 242
+     - 21
+   * - 4 to 7
+     - 16, 2, 2, 0
+     - 19
 
-::
-
-    [INFO DRT-0199]   Number of violations = 36839.
-    [INFO DRT-0199]   Number of violations = 7154.
-    [INFO DRT-0199]   Number of violations = 6265.
-
-The run was still in its third optimization pass when this pass of work ended,
-so there is no routed database, GDS, extracted timing, IR drop or DRC and LVS
-result for the frozen RTL. The violations sit where the cell pins meet the
+No antenna violation was found. Fill, the final report and the GDS followed in
+ten minutes. The slow first passes come from where the cell pins meet the
 first routing layers. The placer packs the logic into one cluster in the
-middle band between the macro rows (``place-5.png``) at its target density of
-60%, while the band as a whole holds 8,523 um2 of cells in 23,503 um2 (36%),
-so the cells could stand further apart. The next run is to be judged at global routing for these changes,
-each of which addresses that cause: a lower global-placement density, so that
-logic spreads into the channel rows and the east strip; global-route layer
-adjustments that keep M2 and M3 lighter; and fewer M2 to M8 via stacks under
-the M8 straps, which sit on the rails along every strap. The ECO stage
-(``make eco``) was written for the fetch link but has not run, since it needs
-the routed database.
+middle band between the macro rows at its target density of 60%, while the
+band as a whole holds 8,523 um2 of cells in 23,503 um2 (36%). A trial
+placement of the same netlist at a density of 45% (run ``place-6``, variant
+``spread``) gave
+WNS -21.8 ps with ideal clocks, against +0.02 ps at 60%, so spreading costs
+the fetch link time that the grouped pins had won.
+
+Sign-off
+--------
+
+``signoff run signoff/idu.toml -D variant=route_pins --record`` ran every check
+in every mode at every corner on this database (45 minutes at eight jobs). It
+ended with SIGNOFF FAIL: 25 checks passed, four failed and five had nothing to
+judge. The four misses are listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - slack
+     - setup -37.2 ps at SS in ``func`` and ``bist`` (291 endpoints, TNS
+       -2.95 ns); hold -2.0 ps on one endpoint (``scan_in[2]`` into a chain's
+       first flop)
+     - the queue-to-length path and the fetch link on routed wires; the ECO
+       stage has not run
+   * - electrical
+     - 20 pins over the 0.32 ns slew limit at SS (worst 0.352 ns), 16 at FF,
+       one pin 0.25 fF over its capacitance limit
+     - no slew repair after detailed routing
+   * - ir
+     - 19.3% on VDD (135 mV) and 24.7% on VSS (173 mV) against 3%, at
+       103.1 mW, worst at the west edge of the middle band
+     - current spreads from the pads' M9 straps through M8 straps 0.36 um wide
+       every 10.8 um
+   * - drc
+     - 5,262 markers of V6.S.1-2-3 (45 nm between V6 cuts) in the 128 windows
+       checked
+     - the grid's via stacks through V6 have no ``-cut_pitch``
+
+Everything else passed: lock, design, bench, coverage, mutants, faults,
+gatesim (24 runs on both netlists), size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, lvs, corners, parasitics, clocks
+(port registers within the window of the mean arrival at every corner), sdc,
+constrained, exceptions and goals. The project's own scripts passed on the
+final netlist and database: the scan shift simulation, the four-state reset
+simulation, the SLVT share (1.33%) and chain lengths, the floorplan check
+(52.0% starting utilization, 1:1.3006, pin sides, supply layers) and the
+comparison of the committed feed points with the routed grid. The run wrote
+``runs/signoff.csv``.
+
+.. image:: route-4.png

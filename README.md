@@ -8,16 +8,15 @@ one flat block, `idu`, in ASAP7 at 800 MHz, with 16 `fakeram_256x128`
 macros (four per lane), a March C- memory BIST and full scan, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed design, run place-5](runs/place-5.png)
+![Routed design, run route-4](runs/route-4.png)
 
-The block is **not signed off**. The frozen RTL passes the bench, coverage, mutants and
-faults, its placed design meets timing with ideal clocks, and its routed
-netlist passes the sign-off command's gate-level simulation, equivalence and
-structure checks and the project's scan, reset and netlist scripts. Clock tree
-and global routing are done. Detailed routing did not converge in this pass
-(6,265 violations after three passes of 37 to 48 minutes each, mostly on M2),
-so there is no GDS yet and the full sign-off run in every mode has not run
-(run route-4).
+The block is **not signed off**. The frozen RTL was taken to a routed GDS
+(run route-4), and `signoff run` in every mode at every corner ended with
+SIGNOFF FAIL: 25 checks pass, and slack (setup -37 ps), electrical (slew on
+36 pins), IR drop (19% and 25% against 3%) and DRC (V6 spacing in the power
+grid's via stacks) fail. Each miss is in `signoff/pending` with its figure and
+cause. The figures below come from that run, on the RTL of commit a04e907 and
+the flow of commit 58ac093, unless a row says otherwise.
 
 ## RTL freeze and outline
 
@@ -40,52 +39,42 @@ that of commit a04e907.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, SS, 5% OCV, 38 ps setup uncertainty | 1.25 ns | placed, ideal clocks: WNS +0.02 ps; after the tree -3.8 ps (1 endpoint); global route -36.2 ps, TNS -138 ps (fetch link, 5 endpoints) | place-5 and route-4, flow of f8d43da |
-| Hold at FF | 0 ps, 10 ps uncertainty | after the tree +13.9 ps (3,983 hold buffers), global route +15.0 ps | route-4, flow of f8d43da |
-| Window rate, workload with at most 4 starts a window | at least 0.99 | 1.0000 | bench `case=workload`, 60e88da |
+| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup -37.2 ps at SS in `func` and `bist` (291 endpoints, TNS -2.95 ns); `shift` meets | signoff, route-4 |
+| Hold at every corner, 10 ps uncertainty | 0 ps | -2.0 ps on one endpoint (`scan_in[2]` into a chain's first flop), the rest meet | signoff, route-4 |
+| Port registers near the mean clock arrival | signoff's window | pass at every corner | signoff `clocks`, route-4 |
+| Slew, capacitance | Liberty and SDC limits | 20 pins over 0.32 ns at SS (worst 0.352 ns), 16 at FF; one pin 0.25 fF over | signoff `electrical`, route-4 |
+| Window rate, workload with at most 4 starts a window | at least 0.99 | 1.0 | signoff `goals`, route-4 run |
 | Latency with `hop_ready` high | at most 10 cycles | 10 at most over the runs | bench, 60e88da |
-| Cells | about 50,000 planned, 100,000 bar | 69,866 at synthesis (62,762 without buffers); 75,278 standard cells after global routing | synth and route-4, a04e907 |
+| Cells | about 50,000 planned, 100,000 bar | 69,850 at synthesis; 75,278 standard cells in the routed netlist | signoff `size`; `make netlist-checks` on route-4 |
 | SLVT share | at most 25% of cells | 1.33% of 75,278 | `make netlist-checks` on route-4 |
-| Outline | 1:1.3, long edges west and east, 52% start | die 217.35 x 282.69 um (1:1.3006), core 213.03 x 278.37 um at 52.0%, frozen | place-5, 0948212 |
-| Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check passes; global routing uses M2 to M7 only | place-5; route-4 |
-| Global routing | no overflow | 0 on every layer, 17.7% of M2-M7 used | route-4 |
-| Detailed routing, DRC, LVS, antennas | clean | not converged: 6,265 router violations after three passes | route-4 |
-| Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | `signoff run --early` passes in `make ci` | `make ci` on c7ad6a5 |
-| Bench on the RTL | every run passes | 12 of 12 runs pass | `make ci` on c7ad6a5 |
+| Outline | 1:1.3, long edges west and east, 52% start | die 217.35 x 282.69 um (1:1.3006), core 213.03 x 278.37 um at 52.0%, frozen | place-5, 0948212; `make final-floorplan` on route-4 |
+| Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check passes; signoff `routing` passes with signals on M7 and below | route-4 |
+| Routing | no overflow, no violation | global route 0 overflow (17.7% of M2-M7); detailed route 0 violations after 8 passes (2 h 43 min) | route-4 |
+| DRC | no rule beyond a stock block's | 5,262 markers of V6.S.1-2-3 in the power grid's via stacks | signoff `drc`, route-4 |
+| LVS, antennas | clean | LVS passes; the kit has no antenna rules, and the router found none | signoff, route-4 |
+| Static IR drop | 3% per rail | 19.3% on VDD (135 mV), 24.7% on VSS (173 mV), at 103.1 mW, pads every 50 um | signoff `ir`, route-4 |
+| Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff, route-4 |
+| Bench on the RTL | every run passes | 12 of 12 runs pass | signoff, route-4 run |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | coverage, f04e719 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutants, 60e88da |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff `--only` on the global-route netlist of route-4 |
-| BIST fault and reset fault | each caught | both caught (`faults`) | `make ci` on c7ad6a5 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutants, 60e88da; pass in the route-4 run |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff, route-4 |
+| BIST fault and reset fault | each caught | both caught (`faults`) | signoff, route-4 run |
 | Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist` on route-4 |
 | Scan | eight chains within 10% | 733 or 734 flops in each chain, 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` on route-4 |
-| Static IR drop | 3% per rail | not run | open |
 
 ## Open items
 
-- Detailed routing of route-4 did not converge: 36,839, 7,154 and 6,265
-  violations after its first three passes, most of them end-of-line
-  keep-out and shorts on M2 where the cell pins meet the first routing
-  layers, with the logic packed into one cluster at the placer's target
-  density of 60% although the middle band is only 36% full. The GDS, extraction,
-  timing in every mode and corner, power, IR, DRC and LVS therefore have no
-  result for the frozen RTL, and `signoff/pending` stays empty until the
-  first full `signoff run` gives its misses. The next run is to be judged at
-  global routing with a lower placement density, global-route adjustments on
-  M2 and M3 and fewer power via stacks under the M8 straps
-  (`runs/route-4.rst`).
-- The fetch link (the dense-window count into `u_fetch.credit[]` and
-  `u_fetch.ready`) is the limiting path: it met timing at placement once the
-  west pins were grouped (runs place-4 and place-5) and missed by 36 ps at
-  global routing. The ECO stage (`make eco`, `flow/eco.tcl`) delays the
-  clock of those five registers within the port window and repairs with
-  extracted parasitics; it is written but has not run.
-- Port registers against signoff's window of the mean clock arrival: run
-  route-2 left 54 port registers beyond 30 ps; the routed design has not been
-  measured.
-- The static IR drop has not been measured. The grid's M9 straps were widened
-  to 0.96 um and the IR check is fed from 16 um pads every 50 um on each rail
-  (`signoff/idu.sources.toml`); the plan's estimate for the narrower straps
-  and single feed points was about 40 mV against 21 mV.
+- The four misses of the route-4 sign-off run are in `signoff/pending`. The
+  next pass is to rebuild the grid, with `-cut_pitch` on every
+  `add_pdn_connect` through V6 and a far stronger M8 (the lateral spread
+  between the pads' straps sets the drop), and then run the ECO stage
+  (`make eco`, written but not yet run) for setup, hold and slew on the
+  routed wires.
+- Detailed routing took 2 h 43 min, most of it in three slow passes on M2
+  where the cell pins meet the first routing layers. The placer packs the
+  logic into one cluster at its density of 60%, although the middle band is
+  only 36% full, but a trial at 45% (run place-6) left the fetch link 22 ps
+  short at placement.
 - The lane count stays at 4. Three lanes would come nearest the planned 50,000
   cells (59,892 at synthesis), but a 16-start window then needs six marker groups
   and the bench measured 13 to 15 cycles of latency. The record is
@@ -94,9 +83,6 @@ that of commit a04e907.
   lane 2) survived, and no test was found for it. By reasoning it changes only
   a hold register that no output reads in those cycles, but its proof did not
   finish. The current draw is caught in full.
-- The timing-report lines (worst slack, TNS, report_checks) are repeated in
-  `flow/detail_place.tcl`, `flow/cts.tcl`, `flow/global_route.tcl` and
-  `flow/eco.tcl`.
 
 ## Using it
 
