@@ -15,8 +15,9 @@ The block is **not signed off**. The frozen RTL was taken to a routed GDS
 SIGNOFF FAIL: 25 checks pass, and slack (setup -37 ps), electrical (slew on
 36 pins), IR drop (19% and 25% against 3%) and DRC (V6 spacing in the power
 grid's via stacks) fail. Each miss is in `signoff/pending` with its figure and
-cause. The figures below come from that run, on the RTL of commit a04e907 and
-the flow of commit 58ac093, unless a row says otherwise.
+cause. The figures below come from that run, on the RTL of commit a04e907, with
+the flow of commit f8d43da up to detailed routing and the final stage of
+commit 58ac093, unless a row says otherwise.
 
 ## RTL freeze and outline
 
