@@ -268,15 +268,8 @@ proc clock_gate_of {inst} {
 
 proc branch_arrivals {} {
   set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    set arrival [clock_arrival "[$inst getName]/CLK" slow]
-    if {$arrival ne ""} {
-      dict lappend arrivals [clock_gate_of $inst] $arrival
-    }
+  dict for {inst arrival} [register_arrivals slow] {
+    dict lappend arrivals [clock_gate_of $inst] $arrival
   }
   return $arrivals
 }

@@ -42,20 +42,8 @@ global_route -start_incremental
 # only they and the fetch_ready output read those registers, so their clock is taken later by a
 # buffer in front of each clock pin while they stay within 25 ps of the mean arrival
 proc mean_arrival {corner} {
-  set total 0.0
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    set arrival [clock_arrival "[$inst getName]/CLK" $corner]
-    if {$arrival ne ""} {
-      set total [expr {$total + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
+  set arrivals [dict values [register_arrivals $corner]]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 set skewed {}
@@ -69,16 +57,16 @@ if {[llength $skewed] != 5} {
 }
 set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set skew_buffers 0
-sta::worst_slack_cmd max
 for {set pass 0} {$pass < 3} {incr pass} {
+  set worst [sta::worst_slack_cmd max]
   set mean [mean_arrival slow]
   set latest 0.0
   foreach inst $skewed {
     set latest [expr {max($latest, [clock_arrival "[$inst getName]/CLK" slow] - $mean)}]
   }
   utl::info FLW 994 [format "Pass %d: worst setup slack %.1f ps, fetch credit clock %.1f ps after the mean." \
-    $pass [expr {[sta::worst_slack_cmd max] * 1e12}] $latest]
-  if {[sta::worst_slack_cmd max] >= 0.0 || $latest > 10.0} {
+    $pass [expr {$worst * 1e12}] $latest]
+  if {$worst >= 0.0 || $latest > 10.0} {
     break
   }
   foreach inst $skewed {

@@ -20,6 +20,22 @@ proc clock_arrival {pin_name corner} {
   return $arrival
 }
 
+# latest clock arrival of every flip-flop in one corner, by instance
+proc register_arrivals {corner} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set arrival [clock_arrival "[$inst getName]/CLK" $corner]
+    if {$arrival ne ""} {
+      dict set arrivals $inst $arrival
+    }
+  }
+  return $arrivals
+}
+
 # setup at the slow corner and hold at the fast corner, with the worst paths of each
 proc timing_report {report} {
   report_worst_slack -max -digits 3 > $report
