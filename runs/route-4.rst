@@ -108,9 +108,34 @@ first routing layers. The placer packs the logic into one cluster in the
 middle band between the macro rows at its target density of 60%, while the
 band as a whole holds 8,523 um2 of cells in 23,503 um2 (36%). A trial
 placement of the same netlist at a density of 45% (run ``place-6``, variant
-``spread``) gave
-WNS -21.8 ps with ideal clocks, against +0.02 ps at 60%, so spreading costs
-the fetch link time that the grouped pins had won.
+``spread``, ``place-6.png``) spread the cluster but left the fetch link short
+with ideal clocks::
+
+    Startpoint: fetch_data[109] (input port clocked by clk)
+    Endpoint: u_fetch.credit[3]$_SDFF_PP0_
+                                 -21.8   slack (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement density
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - ``place-5``
+     - 0.60
+     - +0.02
+     - 0
+     - +8.3
+   * - ``place-6``
+     - 0.45
+     - -21.8
+     - -51.6
+     - +8.8
+
+Spreading therefore costs the fetch link the time that the grouped pins had
+won, and ``place-6`` was not taken further.
 
 Sign-off
 --------
