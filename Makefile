@@ -48,10 +48,12 @@ synth:
 
 floorplan: synth
 	$(call restart,2_1_floorplan.odb,flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc,floorplan)
+	$(call restart,2_4_floorplan_pdn.odb,flow/pdn.tcl flow/pdn_m8.tcl)
 	$(ORFS) floorplan
 
 place: floorplan
 	$(call restart,3_3_place_gp.odb,flow/global_place.tcl,placement reports)
+	$(call restart,3_4_place_resized.odb,,repair)
 	$(call restart,3_5_place_dp.odb,flow/detail_place.tcl flow/timing.tcl)
 	$(ORFS) place
 	$(MAKE) check-floorplan PLACED_DB=$(FLOW_RESULTS)/3_place.odb

@@ -32,11 +32,18 @@ export FROZEN_CORE = 213.03 278.37
 export POST_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/floorplan.tcl
 export TAPCELL_TCL = $(PROJECT_HOME)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_HOME)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_HOME)/flow/pdn_m8.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/detail_place.tcl
+
+# repair
+# routed wires load the drivers more than the placement's estimate, so design repair keeps a fifth
+# of each slew and capacitance limit in hand (run route-4 missed both after routing)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # reports
 # the flow writes its own at placement; the stock ones cost about half a minute a stage

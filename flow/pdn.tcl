@@ -20,9 +20,6 @@ foreach inst [$block getInsts] {
   }
   if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
     lappend north_row [list [$box xMin] [$box xMax]]
-    dict set row_bottom north [expr {[$box yMin] / double($dbu)}]
-  } else {
-    dict set row_bottom south [expr {[$box yMin] / double($dbu)}]
   }
 }
 set north_row [lsort -integer -index 0 $north_row]
@@ -50,7 +47,7 @@ foreach center $channels {
       $center $pitch $miss]
   }
 }
-set strap_width 0.96
+set strap_width 1.9
 set strap_spacing 0.5
 set strap_offset [expr {fmod($first - ($strap_width + $strap_spacing) / 2.0 - $core_x, $pitch)}]
 utl::info FLW 921 [format "M9 straps every %.3f um from %.3f um." $pitch $strap_offset]
@@ -62,32 +59,49 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
-# M8 runs parallel to the rails, so each strap stays narrow and centred on a rail of its own net;
-# a wider one would cover the other net's rails and cut them off from M9, and the rail beneath
-# joins the strap directly; the VDD strap stands 19 rows above the VSS strap, over a VDD rail
-set m8_width 0.36
-set m8_spacing 4.77
-set m8_pitch 10.8
-set m8_offset 2.7
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
-  -offset $m8_offset
-add_pdn_connect -grid core -layers {M2 M8} -max_columns 2
+# M8 over the rails is drawn after the generator, by flow/pdn_m8.tcl: a strap that the generator
+# lays over a rail takes the rail's via stacks away
 
-# M9 ties the rails and the M8 straps together; it runs to the die edge so that the rail on the
-# core's top edge gets its via stack, which a strap ending at the core cannot hold
+# M9 joins every rail by a via stack where it crosses one of its net; it runs to the die edge so
+# that the rail on the core's top edge gets its stack, which a strap ending at the core cannot
+# hold
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $pitch -extend_to_boundary \
   -offset $strap_offset
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+# the stacks' cuts from V6 up stand 0.114 um apart: arrays at the default pitch break the V6
+# spacing of 45 nm
+set cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch $cut_pitch
 
-# macros through their M4 supply stripes, with M8 continued over them in step with the core
+# a second pair of M9 straps, 1 um wide, in each gap between the pairs above: most current of a
+# macro climbs the M9 straps over it from the middle band, unless a feed point lies on one of
+# them, and these straps share it. flow/pdn_m8.tcl draws them, with a cut to every M8 strip of
+# their net that they cross and no via stack below M8, so that they take no track on the signal
+# layers; the generator can't lay a strap without a stack. Here go their centres.
+set ::spreading_strap_width 1.0
+set spreading_half [expr {$::spreading_strap_width / 2.0}]
+set spreading_gap [expr {($pitch - 2 * $strap_width - 2 * $::spreading_strap_width \
+  - 2 * $strap_spacing) / 2.0}]
+if {$spreading_gap < $strap_spacing} {
+  utl::error FLW 922 [format "The spreading straps leave only %.3f um to the supply straps." \
+    $spreading_gap]
+}
+set spreading_first [expr {$core_x + $strap_offset + 1.5 * $strap_width + $strap_spacing \
+  + $spreading_gap + $spreading_half - $pitch}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set ::spreading_straps {}
+for {set x $spreading_first} {$x < $core_right} {set x [expr {$x + $pitch}]} {
+  set vdd_x [expr {$x + $::spreading_strap_width + $strap_spacing}]
+  foreach net_name {VSS VDD} center [list $x $vdd_x] {
+    if {$center - $spreading_half > $core_x && $center + $spreading_half < $core_right} {
+      lappend ::spreading_straps [list $net_name $center]
+    }
+  }
+}
+
+# macros through their M4 supply stripes, where an M9 strap of the stripe's net crosses it; the
+# M8 over them is drawn after the generator too
 foreach {row orientations} {north {R0 MY} south {MX R180}} {
-  set row_y [dict get $row_bottom $row]
-  set offset [expr {fmod([$core yMin] / double($dbu) + $m8_offset - $row_y + 100 * $m8_pitch, $m8_pitch)}]
   define_pdn_grid -name macros_$row -voltage_domains CORE -macro -cells fakeram_256x128 \
     -orient $orientations -halo {0 0 0 0} -starts_with GROUND
-  add_pdn_stripe -grid macros_$row -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
-    -offset $offset
-  add_pdn_connect -grid macros_$row -layers {M4 M9} -max_columns 2
-  add_pdn_connect -grid macros_$row -layers {M8 M9} -cut_pitch 0.114
+  add_pdn_connect -grid macros_$row -layers {M4 M9} -max_columns 2 -cut_pitch $cut_pitch
 }

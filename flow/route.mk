@@ -7,6 +7,10 @@ export TREE_SDC_FILE = $(PROJECT_HOME)/constraints/func.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
+# extracted wires cost the paths that repair left at zero on global-route estimates up to 37 ps
+# (run route-4); the tree and global-route repairs keep 20 ps and the ECO on extracted parasitics
+# does the rest
+export SETUP_SLACK_MARGIN = 20
 
 # global route
 export MIN_ROUTING_LAYER = M2
