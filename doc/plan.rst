@@ -259,41 +259,76 @@ close enough for the dense-window count to gather every fetch byte in one
 cycle, and the clock, reset and test pins sit in the middle gap of the south row. The
 north edge has no pins.
 
-Power is carried on M8 (horizontal) and M9 (vertical) straps over the whole
-block, macros included, and the rails are on M1 and M2. No strap stands on
-M3 to M7, because the macro pins route over the macros on those layers.
-Signals route on M1 to M7.
+Power is carried on M8 and M9 over the whole block, macros included, and the
+rails are on M1 and M2. No strap stands on M3 to M7, because the macro pins
+route over the macros on those layers. Signals route on M1 to M7.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
+     - Shape
      - Width (um)
      - Pitch of each supply (um)
      - Placement
-   * - M8
-     - 0.36
-     - 10.8 (40 rows)
-     - centred on a rail of its own supply, VDD 19 rows above VSS
    * - M9
-     - 0.96
+     - supply straps
+     - 1.9
      - 7.896
-     - VSS and VDD pairs 0.5 um apart, one pair over every channel
+     - VSS and VDD pairs 0.5 um apart, one pair over every channel, from die
+       edge to die edge
+   * - M9
+     - spreading straps
+     - 1.0
+     - 7.896
+     - VSS and VDD pairs 0.5 um apart, one pair in each gap between supply
+       pairs and 0.548 um from them, from die edge to die edge
+   * - M8
+     - rail strips
+     - 0.15
+     - 0.54
+     - centred on every rail and of its supply, 0.12 um apart
+   * - M8
+     - stripe strips
+     - 0.2
+     - 0.768
+     - centred on every M4 supply stripe of a macro, inside the macro's
+       outline, 0.184 um apart
    * - M1, M2
+     - rails
      - 0.018
      - 0.54
-     - rails on the row boundaries
+     - followpins on the row boundaries
 
-An M8 strap stays narrow because it runs along the rails, and a wider strap
-would cover the rails of the other supply. The M9 pitch is fitted to the
-channel centres, which are 39.44 um apart within each half of a row and
-47.44 um apart across the middle gap. The fit gives 7.896 um, which places a
-pair over the 2 um rows of every channel and over the middle gap. Each M9
-strap is joined to every rail of its supply that it crosses and to the
-macros' M4 supply stripes by via stacks, and to the M8 straps by arrays of
-3 by 5 cuts. The stacks are two cuts wide at every level except V5, which
-has one cut. The rows in each channel are fed by the two stack columns of
-the pair above them. The M9 straps are the block's supply pins.
+The M9 pitch is fitted to the channel centres, which are 39.44 um apart
+within each half of a row and 47.44 um apart across the middle gap. The fit
+gives 7.896 um, which places a supply pair over the 2 um rows of every
+channel and over the middle gap. The supply straps are the block's supply
+pins. Each is joined by a via stack to every rail of its supply that it
+crosses and to the macros' M4 supply stripes. The stacks are two cuts wide at
+every level except V5, which has one cut, and their cuts stand 0.114 um
+apart. The generator's default pitch put the V6 cuts 34 nm apart, and the
+DRC deck asks for 45 nm, which gave 5,262 markers in run ``route-4`` (*Back
+end of place-5*, section "Sign-off"). The rows in each channel are fed by
+the two stack columns of the pair above them.
+
+The M8 strips carry current sideways between the supply straps. A strip
+overlaps the M8 landing of every stack on its rail or stripe, so it is joined
+to each supply strap that crosses it. Rail pieces shorter than 1.2 um get no
+strip. The strips are drawn after the grid generator has built its stacks,
+because a generator strap laid over a rail of its own supply takes the rail's
+stacks away and joins the two by one via array at one end of the rail, while
+a strap over a rail of the other supply blocks its stacks. The grid of run
+``route-4`` had M8 straps 0.36 um wide every 10.8 um, and each rail under one
+of them had a single stack over the width of the core (*Grid trial*, section
+"Cause"). Those straps and the macro grid's M8 have been removed.
+
+The spreading straps have no via below M8, so they take no signal track.
+Each is joined to every M8 strip of its supply that it crosses by a row of
+nine V8 cuts 0.114 um apart. A macro draws most of its current through the
+M9 straps over it, which are fed from their ends in the middle band unless a
+feed point lies on one of them, and the spreading straps share that current.
+They are not supply pins.
 
 Sizes and margins
 -----------------
@@ -546,83 +581,70 @@ write data, 8 address, ``ce_in``, ``we_in`` and ``clk``), so a mirrored pair
 brings 534 pin nets into its channel. The M1 to M4 layers are blocked over
 the macros. The technology LEF gives vertical pitches of 0.036 um on M3,
 0.048 um on M5 and 0.064 um on M7, so a 6 um channel holds 166 + 125 + 93 =
-384 vertical tracks. The two stack columns of the strap pair over the
-channel have pads of 0.08 to 0.11 um on these layers and take about three
-tracks each on each of them, which leaves about 366. At least
-534 - 366 = 168 nets must therefore leave the channel over the macros on M5
+384 vertical tracks. The two stack columns of the supply pair over the
+channel have pads of 0.13 to 0.15 um on these layers and take about four
+tracks each on each of them, which leaves about 360. At least
+534 - 360 = 174 nets must therefore leave the channel over the macros on M5
 to M7. A macro 16.72 um wide spans 348 tracks on M5 and 261 on M7, enough
 for its own 267 nets even if the channel cells take all of M3 and the four
-stack columns over the macro take about 12 tracks of each layer. Widening the
+stack columns over the macro take about 16 tracks of each layer. The
+spreading straps take none. Widening the
 channels instead does not fit, since four channels of 14 um make a row of
 133.76 + 56 + 8 + 20 = 217.76 um against a core of 214.70 um.
 
 IR drop
 ~~~~~~~
 
-The figures in this section are estimates. The static IR analysis has not
-been run.
-
 The limit is 3% of the 0.7 V typical supply on each rail, 21 mV on VDD and
-21 mV on VSS. The core's grid is assumed to feed the M9 straps of each rail at
-points 50 um apart in both directions, and the sign-off IR check is given
-these points as its sources. Each macro is taken at 3 mW at one read per
-cycle, the specification's estimate, which is 4.29 mA at 0.7 V or
-3.05 uA/um2 over its outline. This covers the march, in which all 16 macros
-are accessed in every cycle. In decoding only one macro of each lane reads
-in a cycle.
+21 mV on VSS. The core's grid is assumed to feed the block through pads of
+16 um, 50 um apart in both directions, with the VSS pads offset from the VDD
+pads by 25 um in both directions. Each pad joins every M9 strap of its supply
+that runs under it, spreading straps included, and the sign-off IR check is
+given these points as its sources. The specification takes each macro at
+3 mW at one read per cycle. This covers the march, in which all 16 macros
+are accessed in every cycle, while in decoding only one macro of each lane
+reads in a cycle. The macro power is an estimate, so every figure below is an
+estimate too.
 
-M8 and M9 are taken at 0.4 ohm a square, a little above the kit's extraction
-rules (0.34 and 0.36). For each rail the M8 straps (0.36 um every 10.8 um)
-give 0.4 x 10.8 / 0.36 = 12.0 ohm a square from west to east, and the M9
-straps (0.6 um every 7.896 um) give 0.4 x 7.896 / 0.6 = 5.26 ohm a square
-from south to north. This uneven sheet drops as an even sheet of
-sqrt(12.0 x 5.26) = 7.95 ohm a square. A sheet fed at one point in each
-50 um cell drops J Rs (R^2 / 2) (ln(R / r0) - 1/2) from the feed to the edge
-of the cell, with R = 50 / sqrt(pi) = 28.2 um (the radius of a circle of the
-cell's area) and r0 = 0.3 um (half an M9 strap). That is
-J x 7.95 x 398 x 4.04 = J x 12,790 ohm um2.
+Current enters the M9 straps at the feed points and runs north and south
+along them. The supply straps pass it down through their stacks to the rails
+and to the macros' M4 stripes. The M8 strips join every stack on a rail or
+stripe, so current moves sideways from a strap with a feed point to its
+neighbours, and the spreading straps, joined to the strips, add M9 width in
+parallel. The macros whose straps carry no feed point take their current from
+the middle band and are expected to drop most.
 
-The via resistances are those of the platform's RC settings (17.2 ohm a cut
-on V2 and V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8). A stack to a
-rail has two cuts at each level except V5, so it has 46.3 ohm from V2 to V8,
-and it carries the current of 0.54 um by 7.896 um of cells. A stack to a
-macro's M4 stripes has 29.1 ohm from V4 to V8, and each macro has 196 of
-them for each supply, so one carries 4.29 mA / 196 = 22 uA. The rails (M1 and
-M2, 0.018 um wide, 15.2 ohm/um in parallel) drop
-J x 0.54 x 7.896^2 x 15.2 / 8 = J x 64 ohm um2 halfway between stacks.
+No sign-off run has yet checked this grid. The trial recorded in *Grid
+trial*, section "Steps", rebuilt it on the routed database of run
+``route-4`` and solved it with sign-off's own IR script, with sign-off's feed
+points and instance powers. Sign-off takes each macro at its Liberty power (2.2 to 2.5 mW) plus
+the 3 mW of the limits, about 5.4 mW, so the 16 macros draw 86.4 mW of the
+103.1 mW.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load
-     - Straps (mV)
-     - Via stacks (mV)
-     - Rails (mV)
-     - Total (mV)
-     - Share of 21 mV
-   * - macro rows in the march, 3.05 uA/um2
-     - 39.0
-     - 0.6
-     - none
-     - 39.7
-     - 189%
-   * - macro rows in decoding, 0.76 uA/um2
-     - 9.76
-     - 0.16
-     - none
-     - 9.92
-     - 47%
-   * - cells, for each 1 uA/um2
-     - 12.79
-     - 0.20
-     - 0.06
-     - 13.05
-     - 62%
+   * - Grid
+     - Macro power
+     - VDD
+     - VSS
+   * - run ``route-4``, at sign-off
+     - Liberty plus 3 mW
+     - 19.3% (135 mV)
+     - 24.7% (173 mV)
+   * - rebuilt, trial
+     - Liberty plus 3 mW
+     - 2.75% (19.3 mV)
+     - 2.69% (18.8 mV)
+   * - rebuilt, trial
+     - 3 mW
+     - 1.61%
+     - 1.56%
 
-By this estimate the grid meets the limit in decoding but not in the march,
-which would meet it only with macros of at most about 1.6 mW each.
-The narrow M8 straps set most of the drop. At the limit the cells may draw
-21 / 13.05 = 1.61 uA/um2, or 1.13 uW/um2, which is about 27 mW over the
-24,160 um2 of the middle band. The measured power of the workload run and the
-sign-off IR check replace these estimates. The drop of the core's grid up to
-the feed points is outside this budget and adds to it.
+The worst points of ``route-4`` lay on the rails under its M8 straps, which
+had one stack each. In the trial at sign-off's power they lie on the macros
+whose M9 straps carry no feed point, and the standard cells read at most
+14.4 mV on VDD and 9.6 mV on VSS. No DRC or routing check ran on the trial's
+database. The drop of the next run depends on its own placement and routing,
+and it will be measured at sign-off. The drop of the core's grid up to the
+feed points is outside this budget and adds to it.
