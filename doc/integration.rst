@@ -43,23 +43,33 @@ controller's paths at 800 MHz, with ``scan_en`` low.
 Power
 -----
 
-The block's supply pins are its M9 straps, 0.96 um wide, in VSS and VDD pairs
-0.5 um apart with one pair every 7.896 um. Below them the block has M8 straps
-0.36 um wide, one of each supply every 10.8 um. The core's grid is assumed
-to feed each rail through pads of 16 um by 16 um, 50 um apart in both
-directions, the VSS pads offset from the VDD pads by 25 um in both directions,
-and each pad joins every M9 strap of its rail that runs under it. The
-block's IR budget of 3% of the supply on each rail counts from those pads,
-and the sign-off IR check is given the points where the pads meet the straps
-(``signoff/idu.sources.toml``, written by ``flow/power_sources.tcl``). The drop of the core's grid up to the feed points adds to the block's
-own drop and must be budgeted at the chip level. Nothing of the block is
-routed on M8 or M9 except the power straps, and signals stay on M1 to M7.
+The block's supply pins are its M9 supply straps, 1.9 um wide, in VSS and VDD
+pairs 0.5 um apart with one pair every 7.896 um, from die edge to die edge.
+Each gap between two supply pairs holds a pair of M9 spreading straps, 1 um
+wide and also die edge to die edge, which are joined only to the block's M8
+and are not pins. M8 holds no strap of its own, only strips over every rail
+and over the macros' M4 supply stripes that join the supply straps sideways.
+The core's grid is assumed to feed each rail through pads of 16 um by 16 um,
+50 um apart in both directions, the VSS pads offset from the VDD pads by 25 um
+in both directions, and each pad joins every M9 strap of its rail that runs
+under it. Spreading straps under a pad are fed too, so the sign-off figures
+assume that the chip's grid reaches them there as well as the pins. The
+block's IR budget of 3% of the supply on each rail counts from those pads, and
+the sign-off IR check is given the points where the pads meet the straps
+(``signoff/idu.sources.toml``, written by ``flow/power_sources.tcl``). The
+drop of the core's grid up to the feed points adds to the block's own drop and
+must be budgeted at the chip level. Nothing of the block is routed on M8 or M9
+except the power grid, and signals stay on M1 to M7.
 
-The static IR analysis has not been run. The estimate in *Plan of the decode
-unit*, section "IR drop", gives about 40 mV on each rail over the macro rows
-in the march, when all 16 macros read in every cycle, against the limit of
-21 mV, and about 10 mV in decoding. Unless the sign-off IR check finds a
-lower drop, the march needs closer feed points or a stronger grid.
+Run ``route-4``, on the grid that preceded this one, read 19.3% on VDD and
+24.7% on VSS at sign-off, against 3% (*Back end of place-5*, section
+"Sign-off"). The present grid was solved on that run's routed database with
+sign-off's own IR script and read 2.75% on VDD and 2.69% on VSS at sign-off's
+power of 103.1 mW, in which each macro draws about 5.4 mW. With 3 mW for each
+macro, as the specification assumes, it read 1.61% and 1.56% (*Grid trial*,
+section "Steps"). The trial's worst points lie at the macros whose straps
+carry no feed point. The drop of the next run will be measured at sign-off and
+is not known yet.
 
 Pin order
 ---------
