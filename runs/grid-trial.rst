@@ -82,9 +82,26 @@ others read 2 to 5 mV. Each of the ten and the eight is fed through M9 straps
 that no feed point reaches, from their ends in the middle band, and before
 the spreading straps these macros read 22 to 26 mV on VDD.
 
+Design rules
+------------
+
+The grid of commit 8142b6f was then built on the placed database of run
+``place-5``, without signal routing, streamed to GDS with the flow's own
+script and given to sign-off's DRC alone (``signoff run --only drc``, 128 of
+the die's 638 windows). No judged rule failed, and the V6 spacing markers of
+route-4 are gone::
+
+    FAIL  drc          3 of 4 items passed, 835 s
+            fail pending/rule/V6.S.1-2-3: nothing fails under the pending row idu:drc:rule/V6.S.1-2-3: remove the row
+            note: 28816 markers lie in 12 rules that stock blocks break too, and are not judged
+
+The one failure is the pending row of route-4, which stays until the next
+full run replaces it.
+
 What was not checked
 --------------------
 
-The grid of commit 8142b6f has not been through DRC, LVS or the router's
-checks; the new run of the flow takes it through all of them. The drop of the
-new run will differ, because its placement and routing are its own.
+LVS, the router's checks and the other 510 windows of the deck did not run on
+the trial databases; the new run of the flow takes the grid through all of
+them. The drop of the new run will differ, because its placement and routing
+are its own.
