@@ -150,16 +150,18 @@ bench:
 # the test command of continuous integration
 ci: model reset-sim bench flow-ci floorplan-bad constraints-bad netlist-checks netlist-checks-bad
 
-# from a clean checkout to GDS, then the project's own checks and the whole sign-off run;
-# every part runs, and the target fails at the end if any part failed
+# from a clean checkout to the GDS after the ECO, then the project's own checks and the whole
+# sign-off run on it; every part runs, and the target fails at the end if any part failed
 .PHONY: signoff
 
-signoff: gds
+SIGNOFF_VARIANT ?= eco
+
+signoff: eco
 	status=0; \
 	for check in power-sources-current scan-sim reset-sim reset-sim-netlist netlist-checks final-floorplan; do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check ROUTE_VARIANT=$(SIGNOFF_VARIANT) || { echo "$$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/idu.toml -D variant=$(ROUTE_VARIANT) --out build/signoff/idu -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/idu.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/idu -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 # feed points of the IR check, one pad for each rail every 50 um, written from the routed database;

@@ -57,7 +57,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 eco: route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb flow/eco.tcl flow/timing.tcl
+$(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb flow/eco.tcl flow/timing.tcl flow/net_names.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(ROUTE_RESULTS)/5_route.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/eco_start.sdc

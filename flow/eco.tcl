@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] timing.tcl]
 load_design eco_start.odb eco_start.sdc
+source [file join [file dirname [info script]] net_names.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -76,10 +77,29 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 utl::info FLW 995 "$skew_buffers clock buffers delay the fetch credit and ready registers."
 
-# setup, then hold with the flow's margin; new buffers are placed beside their loads
-repair_timing -setup -repair_tns 100 -verbose
+# slew and capacitance on the routed wires, then setup and hold with the flow's margins
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# only new and resized cells move in legalisation, so few wires need routing again
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 utl::info FLW 990 "Placement violations after the repair: [check_placement -verbose]."
 
 # wires of changed nets are removed, so that the router lays them again
@@ -98,11 +118,7 @@ dict for {name pins} $after {
 utl::info FLW 991 "$rerouted nets changed by the repair are routed again."
 global_route -end_incremental
 
-set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-if {[env_var_exists_and_non_empty MIN_ROUTING_LAYER]} {
-  lappend drt_args -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-}
-detailed_route {*}$drt_args
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
