@@ -22,40 +22,38 @@ FLOW_RUN = $(ORFS) run
 
 .PHONY: synth floorplan place flow-ci global-place flow-checks early check-floorplan floorplan-bad constraints-bad layout-image
 
-# the flow tracks its inputs and the tap and grid scripts only, so a stage whose hook or
-# settings changed is removed and rebuilt with every stage after it; settings are the lines of
-# their section in config.mk
-define restart
-	@for script in $(2); do \
-	  if [ -f $(FLOW_RESULTS)/$(1) ] && [ $$script -nt $(FLOW_RESULTS)/$(1) ]; then \
-	    echo "$$script changed, redoing $(1)"; rm -f $(FLOW_RESULTS)/$(1); \
-	  fi; \
-	done
-	@mkdir -p $(FLOW_WORK)/settings
-	@awk -v sections="$(3)" 'BEGIN { section = "design" } \
-	  /^# / && previous == "" { section = substr($$0, 3) } { previous = $$0 } \
-	  !/^#/ && NF && index(" " sections " ", " " section " ") { print }' flow/config.mk \
-	  > $(FLOW_WORK)/settings/$(1).new
-	@if [ -f $(FLOW_WORK)/settings/$(1) ] && ! cmp -s $(FLOW_WORK)/settings/$(1).new $(FLOW_WORK)/settings/$(1); then \
-	  echo "settings of $(1) changed, redoing it"; rm -f $(FLOW_RESULTS)/$(1); \
-	fi
-	@mv $(FLOW_WORK)/settings/$(1).new $(FLOW_WORK)/settings/$(1)
-endef
+# a fresh checkout gives every file a new date, which would redo every stage, so scripts/stamp.py
+# compares the content of each stage's inputs, its settings and the stage before with a stamp of
+# the last run. It removes the results when they differ and dates them as current otherwise.
+STAMP = scripts/stamp.py $(FLOW_WORK)
+RTL_FILES = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 
 synth:
-	$(call restart,1_synth.odb,flow/synth.tcl,design template macros corners synthesis)
+	@$(STAMP) check $(FLOW_VARIANT)/1_synth.odb --sections 'design template macros corners synthesis' \
+	  --value 'DONT_USE_CELLS=$(DONT_USE_CELLS)' $(RTL_FILES) flow/synth.tcl constraints/func.sdc
 	$(ORFS) synth
+	@$(STAMP) record $(FLOW_VARIANT)/1_synth.odb
 
 floorplan: synth
-	$(call restart,2_1_floorplan.odb,flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc,floorplan)
-	$(call restart,2_4_floorplan_pdn.odb,flow/pdn.tcl flow/pdn_m8.tcl)
+	@$(STAMP) check $(FLOW_VARIANT)/2_1_floorplan.odb --after $(FLOW_VARIANT)/1_synth.odb \
+	  --sections floorplan flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc
+	@$(STAMP) check $(FLOW_VARIANT)/2_4_floorplan_pdn.odb --after $(FLOW_VARIANT)/2_1_floorplan.odb \
+	  flow/tapcell.tcl flow/pdn.tcl flow/pdn_m8.tcl
 	$(ORFS) floorplan
+	@$(STAMP) record $(FLOW_VARIANT)/2_1_floorplan.odb $(FLOW_VARIANT)/2_4_floorplan_pdn.odb
+
+GLOBAL_PLACE_STAMP = $(FLOW_VARIANT)/3_3_place_gp.odb --after $(FLOW_VARIANT)/2_4_floorplan_pdn.odb \
+  --sections 'placement reports' flow/global_place.tcl
 
 place: floorplan
-	$(call restart,3_3_place_gp.odb,flow/global_place.tcl,placement reports)
-	$(call restart,3_4_place_resized.odb,,repair)
-	$(call restart,3_5_place_dp.odb,flow/detail_place.tcl flow/timing.tcl)
+	@$(STAMP) check $(GLOBAL_PLACE_STAMP)
+	@$(STAMP) check $(FLOW_VARIANT)/3_4_place_resized.odb --after $(FLOW_VARIANT)/3_3_place_gp.odb \
+	  --sections repair
+	@$(STAMP) check $(FLOW_VARIANT)/3_5_place_dp.odb --after $(FLOW_VARIANT)/3_4_place_resized.odb \
+	  flow/detail_place.tcl flow/timing.tcl
 	$(ORFS) place
+	@$(STAMP) record $(FLOW_VARIANT)/3_3_place_gp.odb $(FLOW_VARIANT)/3_4_place_resized.odb \
+	  $(FLOW_VARIANT)/3_5_place_dp.odb
 	$(MAKE) check-floorplan PLACED_DB=$(FLOW_RESULTS)/3_place.odb
 
 # picture of the placed design
@@ -75,8 +73,9 @@ flow-ci: global-place
 	$(MAKE) check-floorplan
 
 global-place: floorplan
-	$(call restart,3_3_place_gp.odb,flow/global_place.tcl,placement reports)
+	@$(STAMP) check $(GLOBAL_PLACE_STAMP)
 	$(ORFS) $(CI_DB)
+	@$(STAMP) record $(FLOW_VARIANT)/3_3_place_gp.odb
 
 flow-checks:
 	CHECK_DB=$(CI_DB) $(FLOW_RUN) RUN_SCRIPT=$(PROJECT_HOME)/flow/ci_layout.tcl RUN_LOG_NAME_STEM=ci_layout
