@@ -11,28 +11,42 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # the route variant starts from a copy of the placed base variant, and each stage runs again
 # when its input or its own scripts changed
+CTS_INPUTS = flow/route.mk flow/cts_setup.tcl flow/scan_stitch.tcl flow/cts.tcl flow/timing.tcl \
+  constraints/func.sdc
+ROUTE_INPUTS = flow/global_route.tcl flow/timing.tcl
+FINAL_INPUTS = flow/final_report.tcl flow/net_names.tcl
+
 cts: place
+	@$(STAMP) check $(ROUTE_VARIANT)/4_cts.odb --after $(FLOW_VARIANT)/3_5_place_dp.odb $(CTS_INPUTS)
 	$(MAKE) --no-print-directory $(ROUTE_RESULTS)/4_cts.odb
+	@$(STAMP) record $(ROUTE_VARIANT)/4_cts.odb
 
 route: cts
+	@$(STAMP) check $(ROUTE_VARIANT)/5_route.odb --after $(ROUTE_VARIANT)/4_cts.odb $(ROUTE_INPUTS)
 	$(MAKE) --no-print-directory $(ROUTE_RESULTS)/5_route.odb
+	@$(STAMP) record $(ROUTE_VARIANT)/5_route.odb
 
 gds: route
+	@$(STAMP) check $(ROUTE_VARIANT)/6_final.gds --after $(ROUTE_VARIANT)/5_route.odb $(FINAL_INPUTS)
 	$(MAKE) --no-print-directory $(ROUTE_RESULTS)/6_final.gds
+	@$(STAMP) record $(ROUTE_VARIANT)/6_final.gds
+
+# the place target makes the base result, and the empty rule lets a dry run in an empty build
+# folder plan the stages after it
+$(FLOW_RESULTS)/3_place.odb: ;
 
 $(ROUTE_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(ROUTE_RESULTS)
 	cp $(FLOW_RESULTS)/3_place.sdc $(ROUTE_RESULTS)/3_place.sdc
 	cp $< $@
 
-$(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb flow/route.mk flow/cts_setup.tcl \
-  flow/scan_stitch.tcl flow/cts.tcl flow/timing.tcl constraints/func.sdc
+$(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb $(CTS_INPUTS)
 	$(ROUTE_ORFS) do-cts
 
-$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/4_cts.odb flow/global_route.tcl flow/timing.tcl
+$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_INPUTS)
 	$(ROUTE_ORFS) do-route
 
-$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb flow/final_report.tcl flow/net_names.tcl
+$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb $(FINAL_INPUTS)
 	$(ROUTE_ORFS) do-finish
 	$(ROUTE_ORFS) do-gds
 
@@ -54,16 +68,21 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: eco
 
-eco: route
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+ECO_INPUTS = flow/eco.tcl flow/timing.tcl
 
-$(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb flow/eco.tcl flow/timing.tcl
+eco: route
+	@$(STAMP) check eco/5_route.odb --after $(ROUTE_VARIANT)/5_route.odb $(ECO_INPUTS)
+	@$(STAMP) check eco/6_final.gds --after eco/5_route.odb $(FINAL_INPUTS)
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+	@$(STAMP) record eco/5_route.odb eco/6_final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb $(ECO_INPUTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ROUTE_RESULTS)/5_route.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final_report.tcl flow/net_names.tcl
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FINAL_INPUTS)
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
