@@ -125,6 +125,28 @@ constraints-bad:
 	grep -q "hop_op\[0\]" $(FLOW_LOGS)/ci_partial.log
 	@echo "The constraint check failed on both bad constraint files, as it must."
 
+# stamps: make with stand-in tools on a copy of the checkout, new dates and edited inputs
+.PHONY: stamp-test stamp-test-bad
+
+stamp-test:
+	python3 tests/test_stamps.py
+
+# the stamp test must fail on a stamp script that reads no file content
+STAMP_BAD := $(FLOW_WORK)/bad/stamp_blind.py
+
+stamp-test-bad:
+	mkdir -p $(FLOW_WORK)/bad
+	sed 's/digest.update(block)/pass/' scripts/stamp.py > $(STAMP_BAD)
+	! cmp -s scripts/stamp.py $(STAMP_BAD)
+	if python3 tests/test_stamps.py --stamp $(STAMP_BAD) --work build/stamp_test_bad \
+	  > $(FLOW_WORK)/bad/stamp_test.log 2>&1; then \
+	  echo "the stamp test passed a stamp script that reads no file content"; exit 1; \
+	fi
+	cat $(FLOW_WORK)/bad/stamp_test.log
+	grep -q "^FAIL: RTL comment, synthesis: ran nothing" $(FLOW_WORK)/bad/stamp_test.log
+	grep -q "^STAMP TEST FAIL" $(FLOW_WORK)/bad/stamp_test.log
+	@echo "The stamp test failed on the stamp script that reads no file content, as it must."
+
 include scripts/checks.mk
 include flow/backend.mk
 
@@ -147,7 +169,8 @@ bench:
 	  --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # the test command of continuous integration
-ci: model reset-sim bench flow-ci floorplan-bad constraints-bad netlist-checks netlist-checks-bad
+ci: model reset-sim bench flow-ci floorplan-bad constraints-bad netlist-checks netlist-checks-bad \
+  stamp-test stamp-test-bad
 
 # from a clean checkout to GDS, then the project's own checks and the whole sign-off run;
 # every part runs, and the target fails at the end if any part failed
