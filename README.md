@@ -96,7 +96,7 @@ Icarus Verilog on the path.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, and the bad-input runs of the floorplan, constraint and chain checks (about 30 minutes at eight threads) |
+| `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, the stamp test with stand-in tools, and the bad-input runs of the floorplan, constraint, chain and stamp checks (about 30 minutes at eight threads) |
 | `make model` | the reference model's unit tests and a check that the committed cases are current |
 | `make bench` | `signoff run` of lock, design, bench, coverage, mutants and faults |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
@@ -106,6 +106,11 @@ Icarus Verilog on the path.
 | `make scan-sim`, `make reset-sim-netlist`, `make netlist-checks`, `make final-floorplan` | the scan shift simulation, the four-state reset simulation, the SLVT and chain checks and the floorplan check on the final netlist and database |
 | `make power-sources` | writes the IR check's feed points from the routed database |
 | `make signoff` | everything from a clean checkout to GDS, the own checks above and the whole `signoff run` |
+
+Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
+its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
+of the stage before. A stage runs again when one of these changed, and a fresh
+checkout over a kept build folder redoes no stage.
 
 ## Documents
 
