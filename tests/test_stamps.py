@@ -120,6 +120,12 @@ expect("no stamps, placement hook newer", make("place"), {"base/3_5_place_dp"})
 checkout()
 expect("no stamps, then a new checkout", make("gds", "eco"), ROUTE | ECO)
 
+shutil.rmtree(project / "build/flow/stamps")
+(project / "build/flow/settings").mkdir()
+(project / "build/flow/settings/2_1_floorplan.odb").write_text("export CORE_UTILIZATION = 50\n")
+expect("no stamps, floorplan settings of the earlier scheme differ", make("place"),
+       FLOORPLAN | GRID | PLACE)
+
 if failures:
     print(f"STAMP TEST FAIL: {len(failures)} of the cases")
     sys.exit(1)
