@@ -1,17 +1,3 @@
-# M8 strips over the rails and over the macros' supply stripes, and the spreading straps on M9,
-# added after the grid generator has built its via stacks
-#
-# Every rail gets an M8 strip of its own net, 0.15 um wide and as long as the rail, and every M4
-# supply stripe of a macro one 0.2 um wide and as long as the stripe. A strip overlaps the M8
-# landing of each via stack that joins its rail or stripe to an M9 strap of its net, so the strips
-# spread the current sideways between the M9 straps, through a quarter of the layer or more for
-# each net, and join M9 through those stacks. The grid generator can't draw these strips itself:
-# a strap over a rail or stripe of its own net takes the stacks away (it joins the two with a
-# single via array at one end), and a strap over one of the other net blocks them.
-#
-# Rail strips stand 0.12 um apart, stripe strips 0.184 um, at least the M8 spacing of an edge
-# under 0.5 um long. A stripe strip stays inside its macro. Rails shorter than 1.2 um get no strip.
-
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,6 +7,12 @@ set stripe_half_width [expr {round(0.1 * $dbu)}]
 set shortest [expr {round(1.2 * $dbu)}]
 set strip_boxes [dict create]
 
+# M8 strips over the rails and the macros' supply stripes
+# the grid generator can't lay M8 over a rail or stripe: over one of its own net it takes the via
+# stacks to M9 away and joins the two by one via array at an end, and over one of the other net it
+# blocks them. These strips are drawn once the stacks stand, each over the M8 landings of its own
+# rail's or stripe's stacks, so they join M9 through them. Rail strips stand 0.12 um apart and
+# stripe strips 0.184 um, at least the spacing of an edge under 0.5 um long.
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set strips [odb::dbSWire_create $net ROUTED]
@@ -90,8 +82,9 @@ foreach net_name {VDD VSS} {
   utl::info FLW 931 "$rails M8 strips over the $net_name rails and $stripes over macro stripes."
 }
 
-# the spreading straps of flow/pdn.tcl, from the die's bottom edge to its top edge like the
-# supply straps, with a row of cuts to each M8 strip of their net that they cross whole
+# spreading straps
+# die edge to die edge like the supply straps, with a row of cuts to each M8 strip of their net
+# that they cross whole, and no stack below M8
 if {![info exists ::spreading_straps] || ![llength $::spreading_straps]} {
   utl::error FLW 933 "flow/pdn.tcl has placed no spreading strap."
 }
