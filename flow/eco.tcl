@@ -61,7 +61,7 @@ set skew_buffers 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set worst [sta::worst_slack_cmd max]
   set mean [mean_arrival slow]
-  set latest 0.0
+  set latest -1e9
   foreach inst $skewed {
     set latest [expr {max($latest, [clock_arrival "[$inst getName]/CLK" slow] - $mean)}]
   }
