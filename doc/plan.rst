@@ -246,9 +246,9 @@ reset and test nets from the south edge.
 
 The channels are open to placement behind a 2 um halo, which leaves a 2 um
 column of rows for the hold buffers and the drivers of the macro pins, and
-every row there ends in a tap. Their width is fixed before RTL freeze, since
-the outline cannot grow for them afterwards. The west end of each row is a
-strip of 28.94 um and the east end a strip of 20 um.
+every row there ends in a tap. Their width was set before the RTL freeze,
+since the outline cannot grow for them afterwards. The west end of each row is
+a strip of 27.27 um and the east end a strip of 20 um.
 
 The band between the rows holds the pipeline. The front end (FQ to BM) lies
 at its west end behind the fetch pins, the lane logic (AT and TR) under
@@ -339,17 +339,21 @@ Outline
 The core area is the area of the cells and macros over the starting
 utilization of 52%. The macro outline in the kit's LEF is 16.72 um by 84 um,
 1,404.48 um2, so the 16 macros take 22,471.68 um2 (about 22,472 um2). The
-cells take 8,835 um2 after the scan swap, as measured in run ``place-3`` on
-the RTL of commit 5f4b53c. The core area is then
-(8,835 + 22,472) / 0.52 = 60,205 um2.
+cells take 8,351 um2 after the scan swap, as measured in run ``place-5`` on
+the RTL of commit a04e907. The core area is then
+(8,351 + 22,472) / 0.52 = 59,275 um2.
 
 The core lies 2.16 um (eight rows) inside the die on every side. Solving
-(w - 4.32) (1.3 w - 4.32) = 60,205 for the die width gives w = 219.02 um.
-Rounded to the placement grid, the core is 214.704 um wide (3,976 sites of
-0.054 um) and 280.53 um tall (1,039 rows of 0.27 um), or 60,231 um2, and the
-die is 219.024 um by 284.85 um (1:1.3005). The utilization is
-31,307 / 60,231 = 52.0%. The outline is taken from run ``place-3`` and is
-fixed at RTL freeze.
+(w - 4.32) (1.3 w - 4.32) = 59,275 for the die width gives w = 217.35 um.
+Rounded to the placement grid, the core is 213.03 um wide (3,945 sites of
+0.054 um) and 278.37 um tall (1,031 rows of 0.27 um), or 59,301.2 um2, and the
+die is 217.35 um by 282.69 um (1:1.3006), or 61,442.7 um2. The utilization is
+30,823 / 59,301 = 52.0%.
+
+The outline is fixed at the RTL freeze (commit a04e907). The floorplan takes
+the core size from ``FROZEN_CORE`` in the flow configuration instead of
+deriving it from the cell area, so a later netlist keeps this die, the rows,
+the macro places and the pins, and only its utilization moves.
 
 The widths across each macro row are these:
 
@@ -367,14 +371,14 @@ The widths across each macro row are these:
    * - east strip
      - 20.00
    * - west strip, the remainder
-     - 28.94
+     - 27.27
    * - core
-     - 214.70
+     - 213.03
 
 The rows take 2 x 84 = 168 um of the height, so the middle band is
-280.53 - 168 = 112.53 um tall between the rows and 108.53 um outside the
-halos. Each row sits on the M4 track grid, which leaves 112.49 um between the
-placed rows. The cells fill 8,835 of the 37,759 um2 outside the macros,
+278.37 - 168 = 110.37 um tall between the rows and 106.37 um outside the
+halos. Each row sits on the M4 track grid, which leaves 110.33 um between the
+placed rows. The cells fill 8,351 of the 36,829 um2 outside the macros,
 about 23%, so the floorplan is set by the macros, the channels and the pins
 rather than by the cell area.
 
@@ -506,9 +510,9 @@ clock-to-output of its register, so it has
 and 330 ps inside. It must hold a 550-bit output (512 bits of operations and 38
 bits of valid, type, lane valid, length and flags). In the two-entry output
 buffer that is 2 x 550 = 1,100 load enables of about 0.55 fF, which with
-their wire come to about 1 pF spread along the 280 um east edge. An inverter
-tree at a fan-out of about four needs six stages at about 23 ps each at SS,
-about 140 ps. With about 30 ps of wire from the middle of the edge and about
+their wire come to about 1 pF spread over the 278 um of the east pins. An
+inverter tree at a fan-out of about four needs six stages at about 23 ps each
+at SS, about 140 ps. With about 30 ps of wire from the middle of the edge and about
 25 ps for the enable multiplexer, the path takes about 195 ps and leaves
 about 135 ps. Letting ``hop_ready`` stall the pipeline directly would add the
 clock-gate enables of every stage, up to about 200 um to the west, and the
@@ -557,11 +561,11 @@ with the group the same netlist met it in run ``place-5``.
      - 456
    * - east, whole edge
      - 551
-     - 280.53
+     - 278.37
      - M4
-     - 0.509
-     - 10.6
-     - 2,922
+     - 0.505
+     - 10.5
+     - 2,899
    * - south, middle gap
      - 19
      - 8.0
@@ -590,7 +594,7 @@ for its own 267 nets even if the channel cells take all of M3 and the four
 stack columns over the macro take about 16 tracks of each layer. The
 spreading straps take none. Widening the
 channels instead does not fit, since four channels of 14 um make a row of
-133.76 + 56 + 8 + 20 = 217.76 um against a core of 214.70 um.
+133.76 + 56 + 8 + 20 = 217.76 um against a core of 213.03 um.
 
 IR drop
 ~~~~~~~
