@@ -4,9 +4,11 @@ Integration notes
 The decode unit ``idu`` is one flat hard block, placed once in the front end
 of each core. Its west edge faces the instruction cache and the branch unit,
 and its east edge faces the issue stage, which sits across the core. The die
-is 219.024 um by 284.85 um, taken from run ``place-3`` and fixed at RTL
-freeze. Its ports and their behaviour are specified in *Interface of the
-decode unit*, and its floorplan and budgets in *Plan of the decode unit*.
+is 217.35 um by 282.69 um (61,442.7 um2), with a core of 213.03 um by
+278.37 um that lies 2.16 um inside it on every side. The outline is that of
+run ``place-5`` on the RTL of commit a04e907 and is fixed at the RTL freeze.
+Its ports and their behaviour are specified in *Interface of the decode
+unit*, and its floorplan and budgets in *Plan of the decode unit*.
 
 Clock and reset
 ---------------
@@ -75,9 +77,12 @@ Pin order
 ---------
 
 The pins are placed on three edges, and the north edge has none. On the east
-and south edges they are spread evenly over the span below, and on the west
-edge they stand at four M4 tracks, in a group centred on the middle band, so
-that the fetch window's bits reach the fetch buffer over short wires. Each
+edge they are spread evenly over the core height (y from 2.16 to 280.53 um)
+and on the south edge over the middle gap of the south row (x from 108.31 to
+116.31 um). On the west edge they stand at four M4 tracks, in a group centred
+on the middle band, so that the fetch window's bits reach the fetch buffer
+over short wires. Every pin centre lies on a routing track, so on the east
+and south edges the spacing varies by one track about the pitch given. Each
 edge takes the order given, and each pin is 0.096 um by 0.024 um at the die
 boundary.
 
@@ -87,7 +92,7 @@ boundary.
 
    * - Edge
      - Layer
-     - Span (um from the die's south-west corner)
+     - First to last pin centre (um from the die's south-west corner)
      - Pitch (um)
      - Order
    * - west
@@ -100,8 +105,8 @@ boundary.
        ``fetch_data[127]``.
    * - east
      - M4
-     - y from 2.16 to 282.69
-     - 0.509
+     - y from 2.412 to 280.284
+     - 0.505
      - From south to north: ``hop_op[511]`` down to ``hop_op[256]`` (lane 3,
        then lane 2), ``hop_valid``, ``hop_type``, ``hop_ready``,
        ``hop_lane_valid[0]`` to ``[3]``, ``hop_len[0]`` to ``[15]``,
@@ -109,15 +114,14 @@ boundary.
        ``hop_op[0]`` (lane 1, then lane 0).
    * - south
      - M5
-     - x from 109.984 to 117.984
+     - x from 108.540 to 116.076
      - 0.421
      - From west to east: ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``,
        ``rst_n``, ``clk``, ``scan_out[0]`` to ``scan_out[7]``.
 
 The west group lies in the middle band between the halos of the two macro
-rows, and the south span is the gap at the middle of the south row. Each lane's
-operation bits on the east edge lie beside that lane's macros, lanes 2 and 3
-in the south half and lanes 0 and 1 in the north half.
+rows. Each lane's operation bits on the east edge lie beside that lane's
+macros, lanes 2 and 3 in the south half and lanes 0 and 1 in the north half.
 
 Scan
 ----
@@ -176,5 +180,5 @@ is timed at every corner with a 10% derate. Every setup and hold figure of a
 path into or out of a macro is therefore an estimate. The macro power of
 3 mW at one read per cycle is the specification's estimate, and every IR
 figure that uses it is an estimate too. Reports mark these figures as
-estimates. The outline rests on the cell area measured in run ``place-3``
-and is no longer an estimate.
+estimates. The outline rests on the cell area measured in run ``place-5``
+and is fixed, so it is no longer an estimate.
