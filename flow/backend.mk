@@ -81,6 +81,7 @@ $(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb $(ECO_INPUTS)
 	cp $(ROUTE_RESULTS)/5_route.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ROUTE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FINAL_INPUTS)
