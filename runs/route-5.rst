@@ -1,0 +1,114 @@
+Back end with the rebuilt grid
+==============================
+
+Run ``route-5`` took the frozen RTL (commit a04e907) through the whole flow
+again with the power grid of commit 8142b6f, in the variants ``grid`` (floorplan
+and placement) and ``route_grid`` (clock tree and routing). Synthesis was taken
+over unchanged from run ``place-5``, whose netlist equals the freeze's. Besides
+the grid, the run differs from ``route-4`` in its repair margins: design repair
+keeps 20% of each slew and capacitance limit in hand, and the repairs after the
+tree and after global routing aim at 20 ps of setup slack. Every stage ran at
+eight threads.
+
+Placement
+---------
+
+The floorplan check passed on the placed database (die 217.35 x 282.69 um,
+52.0% starting utilization). With the new repair margins the placement is not
+that of ``place-5``, and the fetch link misses with ideal clocks::
+
+    Startpoint: fetch_data[93] (input port clocked by clk)
+    Endpoint: u_fetch.credit[3]$_SDFF_PP0_
+                                 -17.2   slack (VIOLATED)
+
+An AOI211x1 in the dense-window count drives 8.5 fF there with a slew of
+133 ps. The picture is ``place-7.png``.
+
+Scan and clock tree
+-------------------
+
+The stitch gave the same eight chains of 733 and 734 flops with 17 lockup
+latches. The macro taps landed within 10 ps of their target of 362.9 ps, 25 ps
+before the mean, and three early clock gates got a buffer::
+
+    [INFO FLW-0963] macro_clock_tap_1 from clk_regs, arrival 355.9 ps against 362.9 ps.
+    [INFO FLW-0963] macro_clock_tap_7 from clk_regs, arrival 372.5 ps against 362.9 ps.
+    [INFO FLW-0966] Inserted 3 buffers ahead of clock gates.
+
+Setup repair started at -39.9 ps and stopped at -27.9 ps on the fetch link.
+Hold repair found 3,602 endpoints under its margin of 15 ps and inserted 1,267
+hold buffers (3,983 in ``route-4``), ending at +15.0 ps. The stage took 29
+minutes.
+
+Global routing
+--------------
+
+Global routing had no overflow and used 17.9% of the M2 to M7 resource (M7
+1.8%). Its repair ran for 22 minutes, resized 885 cells, inserted 183 buffers
+and 84 hold buffers, and left the fetch link 57 ps short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Worst path
+   * - placement
+     - -17.2
+     - -24.5
+     - +8.5
+     - ``fetch_data`` to ``u_fetch.credit[3]``
+   * - clock tree
+     - -28.5
+     - -123.9
+     - +14.9
+     - ``fetch_data`` to ``u_fetch.credit[3]``
+   * - global route
+     - -56.8
+     - -2,859.9
+     - +14.3
+     - ``fetch_data`` to ``u_fetch.ready``
+
+On that path the launch counts from the mean clock arrival of 406.7 ps, and
+``u_fetch.ready`` is clocked at 374.5 ps, so the register gives away 32 ps.
+The ECO stage delays the clocks of the five credit and ready registers towards
+the mean before it repairs.
+
+Detailed routing
+----------------
+
+Detailed routing converged to no violation in 2 h 32 min at eight threads and
+31 GB, eleven minutes faster than in ``route-4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Minutes
+   * - first
+     - 37,613
+     - 38
+   * - optimization 1
+     - 8,693
+     - 48
+   * - optimization 2
+     - 7,481
+     - 31
+   * - optimization 3
+     - 411
+     - 19
+   * - 4 to 7
+     - 37, 5, 5, 0
+     - 8
+
+Fill, the final report and the GDS followed. The final report renamed no net,
+so the clock-tree step of commit 58ac093 now names its nets apart from their
+buffers. The flow's own IR analysis in the final report, which feeds the grid
+at all of its pins, read 1.78% on VDD and 1.67% on VSS; sign-off's figure from
+the pads follows below. The feed points of the rebuilt grid were written from
+this database (``make power-sources``): 540 points under 30 VDD pads and 425
+under 20 VSS pads, in place of 470 in all, because each pad now also covers
+spreading straps and wider supply straps.
