@@ -57,7 +57,7 @@ foreach net_name {VDD VSS} {
           set x_min [expr {[$outline xMin] + $width - [$geometry xMax]}]
           set x_max [expr {[$outline xMin] + $width - [$geometry xMin]}]
         } else {
-          utl::error FLW 932 \
+          utl::error FLW 925 \
             "[$inst getName] stands in $orientation, which the M8 strips don't handle."
         }
         if {$orientation in {R0 MY}} {
@@ -77,16 +77,16 @@ foreach net_name {VDD VSS} {
   }
 
   if {!$rails || !$stripes} {
-    utl::error FLW 930 "$net_name has $rails rails and $stripes macro stripes for the M8 strips."
+    utl::error FLW 923 "$net_name has $rails rails and $stripes macro stripes for the M8 strips."
   }
-  utl::info FLW 931 "$rails M8 strips over the $net_name rails and $stripes over macro stripes."
+  utl::info FLW 924 "$rails M8 strips over the $net_name rails and $stripes over macro stripes."
 }
 
 # spreading straps
 # die edge to die edge like the supply straps, with a row of cuts to each M8 strip of their net
 # that they cross whole, and no stack below M8
 if {![info exists ::spreading_straps] || ![llength $::spreading_straps]} {
-  utl::error FLW 933 "flow/pdn.tcl has placed no spreading strap."
+  utl::error FLW 926 "flow/pdn.tcl has placed no spreading strap."
 }
 set m9 [$tech findLayer M9]
 set v8 [$tech findLayer V8]
@@ -129,6 +129,6 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  utl::info FLW 935 \
+  utl::info FLW 927 \
     "$count spreading straps of $net_name, joined to its M8 strips by $joined rows of cuts."
 }

@@ -7,7 +7,7 @@ from pathlib import Path
 OUTPUTS = {
     "1_synth": ["1_synth.odb", "1_synth.sdc"],
     "2_1_floorplan": ["2_1_floorplan.odb", "2_1_floorplan.sdc"],
-    "4_1_cts": ["4_1_cts.odb", "4_cts.sdc"],
+    "4_1_cts": ["4_1_cts.odb", "4_cts.sdc", "scan_chains.txt"],
     "5_1_grt": ["5_1_grt.odb", "5_1_grt.sdc"],
     "6_report": ["6_final.odb", "6_final.def", "6_final.v"],
 }
