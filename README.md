@@ -8,16 +8,20 @@ one flat block, `idu`, in ASAP7 at 800 MHz, with 16 `fakeram_256x128`
 macros (four per lane), a March C- memory BIST and full scan, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed design, run route-4](runs/route-4.png)
+![Routed design, run route-5](runs/route-5.png)
 
-The block is **not signed off**. The frozen RTL was taken to a routed GDS
-(run route-4), and `signoff run` in every mode at every corner ended with
-SIGNOFF FAIL: 25 checks pass, and slack (setup -37 ps), electrical (slew on
-36 pins), IR drop (19% and 25% against 3%) and DRC (V6 spacing in the power
-grid's via stacks) fail. Each miss is in `signoff/pending` with its figure and
-cause. The figures below come from that run, on the RTL of commit a04e907, with
-the flow of commit f8d43da up to detailed routing and the final stage of
-commit 58ac093, unless a row says otherwise.
+The block is **not signed off**. Run route-5 took the frozen RTL (commit
+a04e907) with the rebuilt power grid of commit 8142b6f to a routed GDS with no
+router violation. On its database the sign-off checks of placement, macros,
+grid, routing, LVS, power and IR drop pass: the drop is 2.43% on VDD and 2.29%
+on VSS against 3% (19.3% and 24.7% in route-4). Its DRC and clock checks were
+still running when these figures were written, and the whole sign-off run
+waits for the ECO stage, whose repair on route-5 left the fetch link 25 ps
+short in the flow's own timing. The last whole sign-off run is that of
+route-4 (RTL of commit a04e907, flow of commit f8d43da with the final stage of
+commit 58ac093), which ended SIGNOFF FAIL on slack, electrical, IR and DRC;
+the rows below name the run behind each figure, and the misses still open are
+in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -50,10 +54,10 @@ that of commit a04e907.
 | SLVT share | at most 25% of cells | 1.33% of 75,278 | `make netlist-checks` on route-4 |
 | Outline | 1:1.3, long edges west and east, 52% start | die 217.35 x 282.69 um (1:1.3006), core 213.03 x 278.37 um at 52.0%, frozen | place-5, 0948212; `make final-floorplan` on route-4 |
 | Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check passes; signoff `routing` passes with signals on M7 and below | route-4 |
-| Routing | no overflow, no violation | global route 0 overflow (17.7% of M2-M7); detailed route 0 violations after 8 passes (2 h 43 min) | route-4 |
+| Routing | no overflow, no violation | global route 0 overflow (17.9% of M2-M7); detailed route 0 violations after 8 passes (2 h 32 min); signoff `routing` passes | route-5 |
 | DRC | no rule beyond a stock block's | 5,262 markers of V6.S.1-2-3 in the power grid's via stacks | signoff `drc`, route-4 |
-| LVS, antennas | clean | LVS passes; the kit has no antenna rules, and the router found none | signoff, route-4 |
-| Static IR drop | 3% per rail | 19.3% on VDD (135 mV), 24.7% on VSS (173 mV), at 103.1 mW, pads every 50 um | signoff `ir`, route-4 |
+| LVS, antennas | clean | LVS passes; the kit has no antenna rules, and the router found none | signoff, route-5 |
+| Static IR drop | 3% per rail | 2.43% on VDD (17.0 mV), 2.29% on VSS (16.0 mV), at 103 mW, pads every 50 um; worst at macros | signoff `ir`, route-5 |
 | Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff, route-4 |
 | Bench on the RTL | every run passes | 12 of 12 runs pass | signoff, route-4 run |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | coverage, f04e719 |
@@ -65,21 +69,35 @@ that of commit a04e907.
 
 ## Open items
 
-- The four misses of the route-4 sign-off run are in `signoff/pending`. The
-  next pass is to rebuild the grid, with `-cut_pitch` on every
-  `add_pdn_connect` through V6 and a far stronger M8 (the lateral spread
-  between the pads' straps sets the drop), and then run the ECO stage
-  (`make eco`, written but not yet run) for setup, hold and slew on the
-  routed wires.
-- Detailed routing took 2 h 43 min, most of it in three slow passes on M2
-  where the cell pins meet the first routing layers. The placer packs the
-  logic into one cluster at its density of 60%, although the middle band is
-  only 36% full, but a trial at 45% (run place-6) left the fetch link 22 ps
-  short at placement.
+- Setup and slew are not yet met on routed wires. The ECO stage (`make eco`)
+  reads extracted parasitics, repairs slew and capacitance, setup with 5 ps in
+  hand and hold, moves only new and resized cells and routes the changed nets
+  again. On route-4's database its repair took setup from -37.2 ps to +5.0 ps
+  in its own timing, and that trial was stopped before its routing. On
+  route-5's it repaired 12 slew and 6 capacitance misses and 137
+  hold endpoints, but setup stopped at -25.0 ps on seven fetch-link endpoints
+  (`fetch_data` to `u_fetch.ready` and `u_fetch.credit[]`, about 20 gates
+  behind the 560 ps input budget). The five credit and ready registers are
+  clocked 16.7 ps after the mean arrival, so the stage gave them no further
+  delay; the clock check allows 30 ps. The first ECO run on route-5 ran out of
+  memory in detailed routing while sign-off's router check ran beside it, and
+  it was started again.
+- The DRC row and the slack and electrical rows of `signoff/pending` are those
+  of route-4 until the sign-off run on the ECO's database replaces them.
+- Sign-off counts each macro at its Liberty power (about 2.4 mW) plus the
+  3 mW of the limits, about 5.4 mW, where the requirements assume 3 mW for each
+  macro. The IR check passes at the higher figure.
+- The spreading straps on M9 are not block pins; the sign-off figures assume
+  that the chip's grid reaches them under the pads (*Notes for integration*,
+  section "Power").
+- Detailed routing takes about 2.5 hours at eight threads, most of it in three
+  slow passes on M2 where the cell pins meet the first routing layers. The
+  placer packs the logic into one cluster at its density of 60%, but a trial at
+  45% (run place-6) left the fetch link 22 ps short at placement.
 - The lane count stays at 4. Three lanes would come nearest the planned 50,000
-  cells (59,892 at synthesis), but a 16-start window then needs six marker groups
-  and the bench measured 13 to 15 cycles of latency. The record is
-  `runs/synth-lanes.rst`.
+  cells (59,892 at synthesis), but a 16-start window then needs six marker
+  groups and the bench measured 13 to 15 cycles of latency (run record
+  *Trial synthesis and the lane count*).
 - Control mutant 108 of an earlier draw (the aligner's `access` stuck at 1 in
   lane 2) survived, and no test was found for it. By reasoning it changes only
   a hold register that no output reads in those cycles, but its proof did not
@@ -105,7 +123,7 @@ Icarus Verilog on the path.
 | `make eco` | repair of the routed database with extracted parasitics, the changed nets routed again, and its own final database and GDS (variant `eco`) |
 | `make scan-sim`, `make reset-sim-netlist`, `make netlist-checks`, `make final-floorplan` | the scan shift simulation, the four-state reset simulation, the SLVT and chain checks and the floorplan check on the final netlist and database |
 | `make power-sources` | writes the IR check's feed points from the routed database |
-| `make signoff` | everything from a clean checkout to GDS, the own checks above and the whole `signoff run` |
+| `make signoff` | everything from a clean checkout to the ECO's GDS, the own checks above and the whole `signoff run` on the ECO's database (`SIGNOFF_VARIANT`, default `eco`) |
 
 Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
 its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
