@@ -140,5 +140,11 @@ passed, and the IR check passed with the feed points above:
      - 2.29
      - a macro at 16.0 mV; cells at most 7.7 mV
 
-The power was 103 mW as before. The check also reported that nothing failed
-under the two IR rows of ``signoff/pending``, which were then removed.
+The power was 103 mW as before. DRC found no marker of a judged rule in its
+128 windows (52 min at four jobs); 52,454 markers lie in 17 rules that stock
+blocks break too. Both checks reported that nothing failed any more under the
+IR and V6 spacing rows of ``signoff/pending``, which were then removed::
+
+    FAIL  drc          3 of 4 items passed, 3155 s
+            fail pending/rule/V6.S.1-2-3: nothing fails under the pending row idu:drc:rule/V6.S.1-2-3: remove the row
+            note: 52454 markers lie in 17 rules that stock blocks break too, and are not judged

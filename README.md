@@ -13,10 +13,10 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 The block is **not signed off**. Run route-5 took the frozen RTL (commit
 a04e907) with the rebuilt power grid of commit 8142b6f to a routed GDS with no
 router violation. On its database the sign-off checks of placement, macros,
-grid, routing, LVS, power and IR drop pass: the drop is 2.43% on VDD and 2.29%
-on VSS against 3% (19.3% and 24.7% in route-4). Its DRC and clock checks were
-still running when these figures were written, and the whole sign-off run
-waits for the ECO stage, whose repair on route-5 left the fetch link 25 ps
+grid, routing, LVS, power, IR drop and DRC pass: the drop is 2.43% on VDD and
+2.29% on VSS against 3% (19.3% and 24.7% in route-4), and the V6 spacing
+markers of route-4 are gone. Its clock check was still running when these
+figures were written, and the whole sign-off run waits for the ECO stage, whose repair on route-5 left the fetch link 25 ps
 short in the flow's own timing. The last whole sign-off run is that of
 route-4 (RTL of commit a04e907, flow of commit f8d43da with the final stage of
 commit 58ac093), which ended SIGNOFF FAIL on slack, electrical, IR and DRC;
@@ -55,7 +55,7 @@ that of commit a04e907.
 | Outline | 1:1.3, long edges west and east, 52% start | die 217.35 x 282.69 um (1:1.3006), core 213.03 x 278.37 um at 52.0%, frozen | place-5, 0948212; `make final-floorplan` on route-4 |
 | Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check passes; signoff `routing` passes with signals on M7 and below | route-4 |
 | Routing | no overflow, no violation | global route 0 overflow (17.9% of M2-M7); detailed route 0 violations after 8 passes (2 h 32 min); signoff `routing` passes | route-5 |
-| DRC | no rule beyond a stock block's | 5,262 markers of V6.S.1-2-3 in the power grid's via stacks | signoff `drc`, route-4 |
+| DRC | no rule beyond a stock block's | no judged marker in the 128 windows checked; 52,454 markers in 17 rules that stock blocks break too | signoff `drc`, route-5 |
 | LVS, antennas | clean | LVS passes; the kit has no antenna rules, and the router found none | signoff, route-5 |
 | Static IR drop | 3% per rail | 2.43% on VDD (17.0 mV), 2.29% on VSS (16.0 mV), at 103 mW, pads every 50 um; worst at macros | signoff `ir`, route-5 |
 | Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff, route-4 |
@@ -82,8 +82,8 @@ that of commit a04e907.
   delay; the clock check allows 30 ps. The first ECO run on route-5 ran out of
   memory in detailed routing while sign-off's router check ran beside it, and
   it was started again.
-- The DRC row and the slack and electrical rows of `signoff/pending` are those
-  of route-4 until the sign-off run on the ECO's database replaces them.
+- The slack and electrical rows of `signoff/pending` are those of route-4
+  until the sign-off run on the ECO's database replaces them.
 - Sign-off counts each macro at its Liberty power (about 2.4 mW) plus the
   3 mW of the limits, about 5.4 mW, where the requirements assume 3 mW for each
   macro. The IR check passes at the higher figure.
