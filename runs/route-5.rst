@@ -148,3 +148,31 @@ IR and V6 spacing rows of ``signoff/pending``, which were then removed::
     FAIL  drc          3 of 4 items passed, 3155 s
             fail pending/rule/V6.S.1-2-3: nothing fails under the pending row idu:drc:rule/V6.S.1-2-3: remove the row
             note: 52454 markers lie in 17 rules that stock blocks break too, and are not judged
+
+ECO
+---
+
+The ECO stage (``flow/eco.tcl`` of commit cc1e167) read its own extraction of
+the routed wires, which gave the same figures as sign-off on route-4, and
+found on this database::
+
+    worst slack max -39.014
+    tns max -806.574
+    worst slack min -2.389
+    [INFO FLW-0994] Pass 0: worst setup slack -39.0 ps, fetch credit clock 16.7 ps after the mean.
+
+The credit and ready registers already stand 16.7 ps after the mean arrival,
+so the stage gave them no further clock delay. Design repair mended 12 slew
+and 6 capacitance misses with 23 buffers. Setup repair resized 89 cells and
+stopped at -25.0 ps on seven fetch-link endpoints (``fetch_data`` to
+``u_fetch.ready`` and ``u_fetch.credit[]``), and hold repair inserted 137
+buffers and reached +15.0 ps. Legalisation moved only the new and resized
+cells, and 369 changed nets lost their wires to be routed again.
+
+The stage's detailed routing did not finish. The first attempt was killed for
+want of memory while sign-off's router check ran beside it. The second ran
+alone: its first pass reported no violation at 20% of the die and 1,390,383 at
+30%, at 37 GB, and was stopped. The cause was not found in the time left; the
+closing notes of the sign-off tool suggest destroying every wire and keeping
+the guides, or destroying the wires of nets that the router cannot reach. No
+sign-off figure in this record comes from an ECO database.
