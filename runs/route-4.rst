@@ -171,6 +171,10 @@ judge. The four misses are listed in ``signoff/pending``:
        checked
      - the grid's via stacks through V6 have no ``-cut_pitch``
 
+The cause given for the IR drop was found later to be incomplete: the rails
+under the M8 straps had one via stack each, which set the worst points (run
+record *Grid trial*, section "Cause").
+
 Everything else passed: lock, design, bench, coverage, mutants, faults,
 gatesim (24 runs on both netlists), size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, power, lvs, corners, parasitics, clocks

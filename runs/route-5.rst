@@ -176,3 +176,57 @@ alone: its first pass reported no violation at 20% of the die and 1,390,383 at
 closing notes of the sign-off tool suggest destroying every wire and keeping
 the guides, or destroying the wires of nets that the router cannot reach. No
 sign-off figure in this record comes from an ECO database.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/idu.toml -D variant=route_grid --record`` then ran every
+check in every mode at every corner on the routed database (41 minutes at
+eight jobs) and wrote ``runs/signoff.csv``::
+
+    SIGNOFF FAIL idu (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - slack
+     - setup -37.1 ps at SS in ``func`` and ``bist`` (117 endpoints, TNS
+       -0.79 ns), worst ``fetch_data[4]`` to ``u_fetch.ready``; hold -0.7 ps
+       at TT and -3.8 ps at FF on ``scan_in[6]`` into a chain's first flop
+     - the fetch link, about 20 gates behind the 560 ps input budget; hold
+       repaired on estimated wires only
+   * - electrical
+     - 131 pins over the 0.32 ns slew limit at SS (worst 0.386 ns), 126 at TT,
+       133 at FF (0.406 ns); capacitance passes
+     - the loads of net16719 (72) and net16539 (59), each one BUFx10 driving
+       over 100 pins
+
+The slack items were open under the rows of ``signoff/pending``, and the slew
+items too; electrical failed because the capacitance row of route-4 had
+nothing left under it. The pending rows now carry these figures, and the
+capacitance row is gone.
+
+Against ``route-4``, setup failed on 117 endpoints instead of 291 (TNS -0.79
+against -2.95 ns): the queue-to-length paths of route-4 no longer miss, with
+the tree and global-route repairs now aiming at 20 ps of setup slack. The slew misses rose from 20 pins to
+131, on two nets that the repairs left alone. Everything else passed: lock,
+design, bench, coverage, mutants, faults, gatesim (24 runs), size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power (103.2 mW), ir,
+lvs, drc, corners, parasitics, clocks, sdc, constrained, exceptions and goals.
+
+The project's own scripts passed on the final netlist and database: the scan
+shift simulation (8 of 8 chains), the four-state reset simulation, the SLVT
+share (2.11% of 75,631 standard cells) and chain lengths (ratio 1.001), the
+floorplan check (52.0% starting utilization, pin sides, supply layers) and
+the comparison of the committed feed points with the routed grid.
+
+.. image:: route-5.png
+
+What failed or went unchecked
+-----------------------------
+
+The ECO's database was never finished, so no sign-off figure comes from it.
+The DRC ran on 128 of the die's 638 windows.

@@ -11,17 +11,18 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 ![Routed design, run route-5](runs/route-5.png)
 
 The block is **not signed off**. Run route-5 took the frozen RTL (commit
-a04e907) with the rebuilt power grid of commit 8142b6f to a routed GDS with no
-router violation. On its database the sign-off checks of placement, macros,
-grid, routing, LVS, power, IR drop and DRC pass: the drop is 2.43% on VDD and
-2.29% on VSS against 3% (19.3% and 24.7% in route-4), and the V6 spacing
-markers of route-4 are gone. Its clock check was still running when these
-figures were written, and the whole sign-off run waits for the ECO stage, whose repair on route-5 left the fetch link 25 ps
-short in the flow's own timing. The last whole sign-off run is that of
-route-4 (RTL of commit a04e907, flow of commit f8d43da with the final stage of
-commit 58ac093), which ended SIGNOFF FAIL on slack, electrical, IR and DRC;
-the rows below name the run behind each figure, and the misses still open are
-in `signoff/pending`.
+a04e907) with the rebuilt power grid and the flow of commit 8142b6f to a
+routed GDS with no router violation, and `signoff run` in every mode at every
+corner ended with SIGNOFF FAIL: 27 checks pass, slack is open and electrical
+fails. The IR drop is now 2.43% on VDD and 2.29% on VSS against 3% (19.3% and
+24.7% in route-4), and DRC, LVS, routing and the clock check pass. The misses
+left are setup on the fetch link (-37.1 ps at SS), hold on one scan input
+(-3.8 ps at FF) and slew on the loads of two buffered nets (0.386 ns against
+0.32 ns at SS), each in `signoff/pending` with its cause; electrical failed
+only because the capacitance row of that list had nothing left under it, and
+the row is gone. The ECO stage meant to repair these on the routed wires did
+not finish its routing (see the open items). The figures below come from
+route-5 unless a row names another run.
 
 ## RTL freeze and outline
 
@@ -44,51 +45,59 @@ that of commit a04e907.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup -37.2 ps at SS in `func` and `bist` (291 endpoints, TNS -2.95 ns); `shift` meets | signoff, route-4 |
-| Hold at every corner, 10 ps uncertainty | 0 ps | -2.0 ps on one endpoint (`scan_in[2]` into a chain's first flop), the rest meet | signoff, route-4 |
-| Port registers near the mean clock arrival | signoff's window | pass at every corner | signoff `clocks`, route-4 |
-| Slew, capacitance | Liberty and SDC limits | 20 pins over 0.32 ns at SS (worst 0.352 ns), 16 at FF; one pin 0.25 fF over | signoff `electrical`, route-4 |
-| Window rate, workload with at most 4 starts a window | at least 0.99 | 1.0 | signoff `goals`, route-4 run |
+| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup -37.1 ps at SS in `func` and `bist` (117 endpoints, TNS -0.79 ns), all on the fetch link; `shift` meets | signoff, route-5 |
+| Hold at every corner, 10 ps uncertainty | 0 ps | -0.7 ps at TT and -3.8 ps at FF on one endpoint (`scan_in[6]` into a chain's first flop), the rest meet | signoff, route-5 |
+| Port registers near the mean clock arrival | signoff's window | pass at every corner | signoff `clocks`, route-5 |
+| Slew, capacitance | Liberty and SDC limits | 131 pins over 0.32 ns at SS (worst 0.386 ns), 133 at FF, all loads of two buffered nets of over 100 pins; capacitance passes | signoff `electrical`, route-5 |
+| Window rate, workload with at most 4 starts a window | at least 0.99 | 1.0 | signoff `goals`, route-5 run |
 | Latency with `hop_ready` high | at most 10 cycles | 10 at most over the runs | bench, 60e88da |
-| Cells | about 50,000 planned, 100,000 bar | 69,850 at synthesis; 75,278 standard cells in the routed netlist | signoff `size`; `make netlist-checks` on route-4 |
-| SLVT share | at most 25% of cells | 1.33% of 75,278 | `make netlist-checks` on route-4 |
-| Outline | 1:1.3, long edges west and east, 52% start | die 217.35 x 282.69 um (1:1.3006), core 213.03 x 278.37 um at 52.0%, frozen | place-5, 0948212; `make final-floorplan` on route-4 |
-| Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check passes; signoff `routing` passes with signals on M7 and below | route-4 |
+| Cells | about 50,000 planned, 100,000 bar | 69,850 at synthesis; 75,631 standard cells in the routed netlist | signoff `size`; `make netlist-checks` on route-5 |
+| SLVT share | at most 25% of cells | 2.11% of 75,631 | `make netlist-checks` on route-5 |
+| Outline | 1:1.3, long edges west and east, 52% start | die 217.35 x 282.69 um (1:1.3006), core 213.03 x 278.37 um at 52.0%, frozen | place-5, 0948212; `make final-floorplan` on route-5 |
+| Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check passes; signoff `routing` passes with signals on M7 and below | route-5 |
 | Routing | no overflow, no violation | global route 0 overflow (17.9% of M2-M7); detailed route 0 violations after 8 passes (2 h 32 min); signoff `routing` passes | route-5 |
 | DRC | no rule beyond a stock block's | no judged marker in the 128 windows checked; 52,454 markers in 17 rules that stock blocks break too | signoff `drc`, route-5 |
 | LVS, antennas | clean | LVS passes; the kit has no antenna rules, and the router found none | signoff, route-5 |
 | Static IR drop | 3% per rail | 2.43% on VDD (17.0 mV), 2.29% on VSS (16.0 mV), at 103 mW, pads every 50 um; worst at macros | signoff `ir`, route-5 |
-| Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff, route-4 |
-| Bench on the RTL | every run passes | 12 of 12 runs pass | signoff, route-4 run |
+| Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff, route-5 |
+| Bench on the RTL | every run passes | every run passes (15 of 15 items) | signoff, route-5 run |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | coverage, f04e719 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutants, 60e88da; pass in the route-4 run |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff, route-4 |
-| BIST fault and reset fault | each caught | both caught (`faults`) | signoff, route-4 run |
-| Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist` on route-4 |
-| Scan | eight chains within 10% | 733 or 734 flops in each chain, 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` on route-4 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutants, 60e88da; pass in the route-5 run |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff, route-5 |
+| BIST fault and reset fault | each caught | both caught (`faults`) | signoff, route-5 run |
+| Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist` on route-5 |
+| Scan | eight chains within 10% | 733 or 734 flops in each chain, 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` on route-5 |
 
 ## Open items
 
-- Setup and slew are not yet met on routed wires. The ECO stage (`make eco`)
+- Setup, hold and slew are not yet met on routed wires. The ECO stage (`make eco`)
   reads extracted parasitics, repairs slew and capacitance, setup with 5 ps in
   hand and hold, moves only new and resized cells and routes the changed nets
   again. On route-4's database its repair took setup from -37.2 ps to +5.0 ps
   in its own timing, and that trial was stopped before its routing. On
-  route-5's it repaired 12 slew and 6 capacitance misses and 137
-  hold endpoints, but setup stopped at -25.0 ps on seven fetch-link endpoints
+  route-5's it mended 12 slew and 6 capacitance misses and inserted 137 hold
+  buffers, but setup stopped at -25.0 ps on seven fetch-link endpoints
   (`fetch_data` to `u_fetch.ready` and `u_fetch.credit[]`, about 20 gates
   behind the 560 ps input budget). The five credit and ready registers are
   clocked 16.7 ps after the mean arrival, so the stage gave them no further
-  delay; the clock check allows 30 ps. The first ECO run on route-5 ran out of
-  memory in detailed routing while sign-off's router check ran beside it, and
-  it was started again.
-- The slack and electrical rows of `signoff/pending` are those of route-4
-  until the sign-off run on the ECO's database replaces them.
+  delay; the clock check allows 30 ps. The stage's detailed routing did not
+  finish on route-5: the first run ran out of memory beside sign-off's router
+  check, and the second reported 1,390,383 violations a third of the way
+  through its first pass and was stopped, for a cause not yet found. The fetch
+  link itself needs either more clock delay on those registers than the check
+  allows or a shorter path in the RTL (the dense-window count taken from a
+  registered window).
+- The slew misses lie on two nets, each driven by one BUFx10 to over 100
+  pins. The flow's repairs keep 20% in hand against the limits that they
+  read, yet left both nets alone, and the ECO's own timing found only 12 slew
+  misses where sign-off finds 131. Why the two differ was not found; a
+  `set_max_transition` of sign-off's limit in the constraints is the next
+  thing to try.
 - Sign-off counts each macro at its Liberty power (about 2.4 mW) plus the
   3 mW of the limits, about 5.4 mW, where the requirements assume 3 mW for each
   macro. The IR check passes at the higher figure.
 - The spreading straps on M9 are not block pins; the sign-off figures assume
-  that the chip's grid reaches them under the pads (*Notes for integration*,
+  that the chip's grid reaches them under the pads (*Integration notes*,
   section "Power").
 - Detailed routing takes about 2.5 hours at eight threads, most of it in three
   slow passes on M2 where the cell pins meet the first routing layers. The
