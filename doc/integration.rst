@@ -70,8 +70,9 @@ sign-off's own IR script and read 2.75% on VDD and 2.69% on VSS at sign-off's
 power of 103.1 mW, in which each macro draws about 5.4 mW. With 3 mW for each
 macro, as the specification assumes, it read 1.61% and 1.56% (*Grid trial*,
 section "Steps"). The trial's worst points lie at the macros whose straps
-carry no feed point. The drop of the next run will be measured at sign-off and
-is not known yet.
+carry no feed point. Run ``route-5``, the first on this grid, read 2.43% on
+VDD and 2.29% on VSS at sign-off, with its worst points at macros (*Back end
+with the rebuilt grid*, section "Sign-off of the routed database").
 
 Pin order
 ---------

@@ -644,11 +644,16 @@ the 3 mW of the limits, about 5.4 mW, so the 16 macros draw 86.4 mW of the
      - 3 mW
      - 1.61%
      - 1.56%
+   * - rebuilt, run ``route-5``, at sign-off
+     - Liberty plus 3 mW
+     - 2.43% (17.0 mV)
+     - 2.29% (16.0 mV)
 
 The worst points of ``route-4`` lay on the rails under its M8 straps, which
 had one stack each. In the trial at sign-off's power they lie on the macros
 whose M9 straps carry no feed point, and the standard cells read at most
 14.4 mV on VDD and 9.6 mV on VSS. No DRC or routing check ran on the trial's
-database. The drop of the next run depends on its own placement and routing,
-and it will be measured at sign-off. The drop of the core's grid up to the
+database. Run ``route-5`` placed and routed the design afresh on this grid,
+and at sign-off its worst points again lie on macros, while the standard cells
+read at most 10.6 mV on VDD and 7.7 mV on VSS. The drop of the core's grid up to the
 feed points is outside this budget and adds to it.
