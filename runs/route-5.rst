@@ -207,7 +207,12 @@ eight jobs) and wrote ``runs/signoff.csv``::
 The slack items were open under the rows of ``signoff/pending``, and the slew
 items too; electrical failed because the capacitance row of route-4 had
 nothing left under it. The pending rows now carry these figures, and the
-capacitance row is gone.
+capacitance row is gone. With the new list, ``signoff run --only
+electrical,slack`` on the same database ended::
+
+    SIGNOFF PARTIAL idu (not signed off): 0 passed; open: slack, electrical; not run: ...
+
+so every miss of the whole run is now on the pending list.
 
 Against ``route-4``, setup failed on 117 endpoints instead of 291 (TNS -0.79
 against -2.95 ns): the queue-to-length paths of route-4 no longer miss, with

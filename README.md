@@ -18,9 +18,10 @@ fails. The IR drop is now 2.43% on VDD and 2.29% on VSS against 3% (19.3% and
 24.7% in route-4), and DRC, LVS, routing and the clock check pass. The misses
 left are setup on the fetch link (-37.1 ps at SS), hold on one scan input
 (-3.8 ps at FF) and slew on the loads of two buffered nets (0.386 ns against
-0.32 ns at SS), each in `signoff/pending` with its cause; electrical failed
-only because the capacitance row of that list had nothing left under it, and
-the row is gone. The ECO stage meant to repair these on the routed wires did
+0.32 ns at SS), each in `signoff/pending` with its cause. Electrical failed
+only because the capacitance row of that list had nothing left under it; with
+the row gone, a re-run of electrical and slack found both open, so every miss
+is now on the list. The ECO stage meant to repair these on the routed wires did
 not finish its routing (see the open items). The figures below come from
 route-5 unless a row names another run.
 
