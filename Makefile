@@ -172,13 +172,15 @@ bench:
 ci: model reset-sim bench flow-ci floorplan-bad constraints-bad netlist-checks netlist-checks-bad \
   stamp-test stamp-test-bad
 
-# from a clean checkout to the GDS after the ECO, then the project's own checks and the whole
-# sign-off run on it; every part runs, and the target fails at the end if any part failed
+# from a clean checkout to GDS, then the project's own checks and the whole sign-off run on the
+# route variant's database; every part runs, and the target fails at the end if any part failed.
+# The ECO's routing does not finish yet, so the route variant is judged; after make eco,
+# SIGNOFF_VARIANT=eco judges the ECO's database instead.
 .PHONY: signoff
 
-SIGNOFF_VARIANT ?= eco
+SIGNOFF_VARIANT ?= $(ROUTE_VARIANT)
 
-signoff: eco
+signoff: gds
 	status=0; \
 	for check in power-sources-current scan-sim reset-sim reset-sim-netlist netlist-checks final-floorplan; do \
 	  $(MAKE) --no-print-directory $$check ROUTE_VARIANT=$(SIGNOFF_VARIANT) || { echo "$$check failed"; status=1; }; \

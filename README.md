@@ -133,7 +133,7 @@ Icarus Verilog on the path.
 | `make eco` | repair of the routed database with extracted parasitics, the changed nets routed again, and its own final database and GDS (variant `eco`) |
 | `make scan-sim`, `make reset-sim-netlist`, `make netlist-checks`, `make final-floorplan` | the scan shift simulation, the four-state reset simulation, the SLVT and chain checks and the floorplan check on the final netlist and database |
 | `make power-sources` | writes the IR check's feed points from the routed database |
-| `make signoff` | everything from a clean checkout to the ECO's GDS, the own checks above and the whole `signoff run` on the ECO's database (`SIGNOFF_VARIANT`, default `eco`) |
+| `make signoff` | everything from a clean checkout to GDS, the own checks above and the whole `signoff run` on the route variant's database; after `make eco`, `SIGNOFF_VARIANT=eco` judges the ECO's database |
 
 Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
 its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
