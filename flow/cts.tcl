@@ -304,6 +304,48 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 utl::info FLW 966 "Inserted $balance_buffers buffers ahead of clock gates."
 
+# fetch link skew
+# the dense-window count reaches the five credit and ready registers of the fetch buffer last
+# (route-5: 20 gates behind the 560 ps input budget, -37.1 ps at sign-off), and the tree clocked
+# them about 32 ps before the mean arrival that the port budgets count from. Each gets buffers in
+# front of its clock pin, one a pass, until it is clocked about 15 ps after the mean, inside the
+# clock check's window for port registers. The paths that these registers launch go to the
+# fetch_ready port (560 ps output budget) and to the queue's write enables, whose inputs settle
+# hundreds of ps later, so the later launch costs them nothing that binds.
+set skewed {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_fetch\.(credit\\?\[[0-9]\\?\]|ready)\$} [$inst getName]]} {
+    lappend skewed $inst
+  }
+}
+if {[llength $skewed] != 5} {
+  utl::error FLW 967 "Found [llength $skewed] credit and ready registers in the fetch buffer, expected 5."
+}
+set skew_master [$db findMaster BUFx4_ASAP7_75t_L]
+set skew_target 15.0
+set skew_buffers 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set all [dict values [register_arrivals slow]]
+  set skew_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set inserted 0
+  foreach inst $skewed {
+    set offset [expr {[clock_arrival "[$inst getName]/CLK" slow] - $skew_mean}]
+    utl::info FLW 968 [format "Pass %d: %s clocked %.1f ps after the mean of %.1f ps." $pass \
+      [$inst getName] $offset $skew_mean]
+    if {$offset < $skew_target - 6.0} {
+      clock_buffer_before $inst $skew_master fetch_clock_skew_$skew_buffers
+      incr skew_buffers
+      incr inserted
+    }
+  }
+  if {!$inserted} {
+    break
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+utl::info FLW 969 "$skew_buffers clock buffers delay the fetch credit and ready registers."
+
 # timing after the tree
 # the port budgets count from the mean clock arrival, so the constraints are read again now that
 # the tree is built
@@ -313,6 +355,13 @@ source $::env(TREE_SDC_FILE)
 # the flow leaves the scan enable free, so that repair buffers its net and times the shift
 # paths too; sign-off holds it in each mode by case analysis
 unset_case_analysis [get_ports scan_en]
+
+# each scan input runs straight from its port to a chain's first flop, so the whole hold margin
+# lies in the estimate of one wire; route-5 met hold there by 15 ps on estimated wires and
+# missed by 3.8 ps at sign-off. The flow alone lets these inputs change 20 ps earlier, which is
+# a tighter budget than the constraints' and no exception; it is written into the flow's
+# SDC and so holds for the later repairs too.
+set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
 
 estimate_parasitics -placement
 repair_timing_helper

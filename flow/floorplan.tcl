@@ -175,3 +175,11 @@ place_edge_pins $east_pins east M4 $margin [expr {$margin + $core_height}]
 # clock, reset and test in the middle gap of the south row
 set south_pins [concat [bus_bits scan_in 8] scan_en rst_n clk [bus_bits scan_out 8]]
 place_edge_pins $south_pins south M5 $gap_x [expr {$gap_x + $middle_gap}]
+
+# fanout
+# in route-5 two nets of over 100 loads, each driven by one BUFx10 that placement repair had
+# inserted, broke the 0.32 ns slew limit at 131 pins on the routed wires, while the flow's own
+# estimate kept them inside its 20% margin. A fanout limit makes repair split such nets whatever
+# the estimate says. It is the flow's own design rule: the flow writes it into the SDC that each
+# later stage reads, and the constraints that sign-off reads do not set it.
+set_max_fanout 32 [current_design]
