@@ -57,8 +57,9 @@ route-image:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 klayout -zz -rd layout=$(ROUTE_RESULTS)/6_final.def \
 	  -rd image=$(ROUTE_IMAGE) -r flow/layout_image.py
 
-# ECO on the routed database: repair with extracted parasitics, route the changed nets again,
-# then the final report and the GDS of their own variant
+# ECO on the routed database: repair with extracted parasitics and global routing of the changed
+# nets in the project's script, then the flow's own detailed routing, fill, final report and GDS
+# steps in the ECO's variant
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/idu/eco
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -83,6 +84,7 @@ $(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb $(ECO_INPUTS)
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(ROUTE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FINAL_INPUTS)
 	$(ECO_ORFS) do-finish

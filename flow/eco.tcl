@@ -117,24 +117,9 @@ dict for {name pins} $after {
 }
 utl::info FLW 991 "$rerouted nets changed by the repair are routed again."
 global_route -end_incremental
+timing_report $::env(REPORTS_DIR)/eco_repair_timing.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-if {![design_is_routed]} {
-  utl::error FLW 992 "The design has unrouted nets after the ECO."
-}
-
-# timing on the new wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
-}
-timing_report $::env(REPORTS_DIR)/eco_timing.rpt
-
-write_db $::env(RESULTS_DIR)/5_route.odb
+# the flow's own detailed routing and fill steps take it from here, in sessions of their own,
+# as after global routing: the router keeps the wires of every unchanged net
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
