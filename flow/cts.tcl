@@ -305,13 +305,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
 utl::info FLW 966 "Inserted $balance_buffers buffers ahead of clock gates."
 
 # fetch link skew
-# the dense-window count reaches the five credit and ready registers of the fetch buffer last
-# (route-5: 20 gates behind the 560 ps input budget, -37.1 ps at sign-off), and the tree clocked
-# them about 32 ps before the mean arrival that the port budgets count from. Each gets buffers in
-# front of its clock pin, one a pass, until it is clocked about 15 ps after the mean, inside the
-# clock check's window for port registers. The paths that these registers launch go to the
-# fetch_ready port (560 ps output budget) and to the queue's write enables, whose inputs settle
-# hundreds of ps later, so the later launch costs them nothing that binds.
+# the dense-window count reaches the five credit and ready registers last, and the tree clocks
+# them about 30 ps before the mean that the port budgets count from (route-5), so buffers move
+# them to about 15 ps after it, inside the clock check's window; every path that they launch
+# meets fetch inputs that arrive 560 ps into the cycle, so the later launch does not bind
 set skewed {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_fetch\.(credit\\?\[[0-9]\\?\]|ready)\$} [$inst getName]]} {
@@ -356,11 +353,9 @@ source $::env(TREE_SDC_FILE)
 # paths too; sign-off holds it in each mode by case analysis
 unset_case_analysis [get_ports scan_en]
 
-# each scan input runs straight from its port to a chain's first flop, so the whole hold margin
-# lies in the estimate of one wire; route-5 met hold there by 15 ps on estimated wires and
-# missed by 3.8 ps at sign-off. The flow alone lets these inputs change 20 ps earlier, which is
-# a tighter budget than the constraints' and no exception; it is written into the flow's
-# SDC and so holds for the later repairs too.
+# a scan input reaches its chain's first flop by one wire, so the estimate's error eats the whole
+# hold margin (route-5: +15 ps in the flow, -3.8 ps at sign-off); the flow alone gives these
+# inputs 20 ps more hold margin, which later stages read from the written SDC
 set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
 
 estimate_parasitics -placement
