@@ -10,6 +10,13 @@ proc box_center {box} {
 }
 
 set_propagated_clock [all_clocks]
+
+# long tree wires
+# the tree builder left two leaf buffers of the register tree 113 and 126 um from their
+# drivers, and the fetch buffer behind one of them was clocked 44 ps after the mean at the slow
+# corner and over 100 ps at the fast one, where wire delay does not scale; repeaters on every
+# tree wire over 60 um keep the port registers near the mean at both corners
+repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
