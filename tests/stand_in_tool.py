@@ -34,7 +34,7 @@ elif any(argument.startswith("out_file=") for argument in arguments):
     step = written[0].stem
 elif any(Path(argument).name == "eco.tcl" for argument in arguments):
     step = "eco"
-    written = [results / "5_route.odb"]
+    written = [results / "5_1_grt.odb", results / "5_1_grt.sdc"]
 
 for path in written:
     path.parent.mkdir(parents=True, exist_ok=True)

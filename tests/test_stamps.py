@@ -87,7 +87,7 @@ PLACE = {"base/" + step for step in ["3_1_place_gp_skip_io", "3_2_place_iop", "3
                                      "3_4_place_resized", "3_5_place_dp"]}
 FINISH = ["6_1_fill", "6_report", "6_1_merged"]
 ROUTE = {"route/" + step for step in ["4_1_cts", "5_1_grt", "5_2_route", "5_3_fillcell"] + FINISH}
-ECO = {"eco/" + step for step in ["eco"] + FINISH}
+ECO = {"eco/" + step for step in ["eco", "5_2_route", "5_3_fillcell"] + FINISH}
 EVERY = SYNTH | FLOORPLAN | GRID | PLACE | ROUTE | ECO
 
 expect("empty build folder", make("gds", "eco"), EVERY)
