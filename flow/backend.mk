@@ -11,7 +11,7 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # the route variant starts from a copy of the placed base variant, and each stage runs again
 # when its input or its own scripts changed
-CTS_INPUTS = flow/route.mk flow/cts_setup.tcl flow/scan_stitch.tcl flow/cts.tcl flow/timing.tcl \
+CTS_INPUTS = flow/route.mk flow/cts_setup.tcl flow/scan_stitch.tcl flow/cts.tcl flow/port_window.tcl flow/timing.tcl \
   constraints/func.sdc
 ROUTE_INPUTS = flow/global_route.tcl flow/timing.tcl
 FINAL_INPUTS = flow/final_report.tcl flow/net_names.tcl

@@ -4,11 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-proc box_center {box} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
 set_propagated_clock [all_clocks]
 
 # the tree as the builder left it, for work on the steps below without building it again
@@ -23,38 +18,71 @@ repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# ungated tree
-# only buffers are followed from the clock port, so every net found carries the free clock;
-# nets that reach registers or clock gates directly are marked, since a load there would move
-# the registers too. Each net is listed with its driver, the driver's place and its arrival at
-# the slow and fast corners.
-proc clock_tree_nets {} {
-  set block [ord::get_db_block]
-  set tree {}
-  set queue [list [[$block findBTerm clk] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set driver_name clk
-    set driver_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-    set leaf 0
+# gated branch balance
+# the tree builder balances clock gates against the free registers coarsely, and a gated
+# branch that arrives early takes its lead from the port budgets, which count from the mean
+# arrival; such a branch gets a buffer in front of its clock gate in each pass, measured against
+# the mean before the first
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
       if {[$iterm isOutputSignal]} {
-        set driver_name "[$inst getName]/[[$iterm getMTerm] getName]"
-        set driver_box [$inst getBBox]
-      } elseif {[string match BUF* [$master getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[$master isSequential] || [string match ICG* [$master getName]]} {
-        set leaf 1
+        set driver [$iterm getInst]
       }
     }
-    lappend tree [list $net $driver_name {*}[box_center $driver_box] [clock_arrival $driver_name slow] \
-      $leaf [clock_arrival $driver_name fast]]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return $tree
 }
+
+proc branch_arrivals {} {
+  set arrivals {}
+  dict for {inst arrival} [register_arrivals slow] {
+    dict lappend arrivals [clock_gate_of $inst] $arrival
+  }
+  return $arrivals
+}
+
+set balance_master [$db findMaster BUFx4_ASAP7_75t_L]
+set early_limit 10.0
+set balance_buffers 0
+set mean ""
+for {set pass 0} {$pass < 3} {incr pass} {
+  set arrivals [branch_arrivals]
+  if {$mean eq ""} {
+    set all [concat {*}[dict values $arrivals]]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  }
+  set inserted 0
+  dict for {gate times} $arrivals {
+    set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$gate eq "" || $early < $early_limit} {
+      continue
+    }
+    clock_buffer_before $gate $balance_master clock_balance_$balance_buffers
+    utl::info FLW 965 [format "Pass %d: %s arrives %.1f ps before the mean of %.1f ps." $pass \
+      [$gate getName] $early $mean]
+    incr balance_buffers
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+utl::info FLW 966 "Inserted $balance_buffers buffers ahead of clock gates."
+
+source [file join [file dirname [info script]] port_window.tcl]
+
+# ungated tree, as the steps above left it
 set tree [clock_tree_nets]
 
 # macro pairs
@@ -168,11 +196,6 @@ foreach group $groups {
   incr index
 }
 
-# M5 wire from the tap to the buffer at the pins, in ps for a length in um
-proc tap_wire_delay {length} {
-  return [expr {0.05 * $length + 0.00166 * $length * $length}]
-}
-
 set closest {}
 for {set pass 0} {$pass < 6} {incr pass} {
   set updated {}
@@ -187,7 +210,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
         if {$arrival eq "" || $leaf || $length > $radius} {
           continue
         }
-        set candidate_miss [expr {abs($arrival + [tap_wire_delay $length] + $delay - $target)}]
+        set candidate_miss [expr {abs($arrival + [clock_wire_delay $length] + $delay - $target)}]
         if {$best eq "" || $candidate_miss < $best_miss} {
           set best $candidate
           set best_miss $candidate_miss
@@ -232,7 +255,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
       dict set closest [$tap getName] [list $net $miss $location]
     }
     lappend branches [list $tap $members $target $x $y \
-      [expr {$actual - $driver_arrival - [tap_wire_delay $length]}] $miss]
+      [expr {$actual - $driver_arrival - [clock_wire_delay $length]}] $miss]
   }
   if {$worst < $tolerance || !$changed} {
     break
@@ -258,315 +281,6 @@ foreach branch $branches {
   utl::info FLW 963 [format "%s from %s, arrival %.1f ps against %.1f ps." [$tap getName] \
     [[[$tap findITerm A] getNet] getName] $actual $target]
 }
-
-# gated branch balance
-# the tree builder balances clock gates against the free registers coarsely, and a gated
-# branch that arrives early takes its lead from the port budgets, which count from the mean
-# arrival; such a branch gets a buffer in front of its clock gate in each pass, measured against
-# the mean before the first
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-proc branch_arrivals {} {
-  set arrivals {}
-  dict for {inst arrival} [register_arrivals slow] {
-    dict lappend arrivals [clock_gate_of $inst] $arrival
-  }
-  return $arrivals
-}
-
-set balance_master [$db findMaster BUFx4_ASAP7_75t_L]
-set early_limit 10.0
-set balance_buffers 0
-set mean ""
-for {set pass 0} {$pass < 3} {incr pass} {
-  set arrivals [branch_arrivals]
-  if {$mean eq ""} {
-    set all [concat {*}[dict values $arrivals]]
-    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  }
-  set inserted 0
-  dict for {gate times} $arrivals {
-    set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$gate eq "" || $early < $early_limit} {
-      continue
-    }
-    clock_buffer_before $gate $balance_master clock_balance_$balance_buffers
-    utl::info FLW 965 [format "Pass %d: %s arrives %.1f ps before the mean of %.1f ps." $pass \
-      [$gate getName] $early $mean]
-    incr balance_buffers
-    incr inserted
-  }
-  if {!$inserted} {
-    break
-  }
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-utl::info FLW 966 "Inserted $balance_buffers buffers ahead of clock gates."
-
-# port register window
-# the port budgets count from the mean clock arrival, and sign-off holds the registers on port
-# paths to 30 ps of it at every corner. The tree builder left a cluster of fetch, marker and
-# reset registers 51 to 60 ps after the mean at the slow corner and 43 to 50 ps at the fast one,
-# and output registers up to 32 ps before it (run route-6 trial). A leaf buffer whose port
-# registers are late moves to the tree net that brings them nearest the mean at both corners,
-# predicted from that net's arrival and the new wire; one whose port registers are early gets a
-# buffer in front of it. Each pass measures again.
-
-# registers reached from the ports through logic alone; the clock and the scan enable, which
-# reach every register, are left out
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set found {}
-  set seen {}
-  set forward {}
-  set backward {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in {clk scan_en}} {
-      continue
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend forward $net
-    } else {
-      lappend backward $net
-    }
-  }
-  while {[llength $forward]} {
-    set net [lindex $forward end]
-    set forward [lrange $forward 0 end-1]
-    if {[dict exists $seen f[$net getName]]} {
-      continue
-    }
-    dict set seen f[$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        dict set found [$inst getName] $inst
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend forward [$output getNet]
-        }
-      }
-    }
-  }
-  while {[llength $backward]} {
-    set net [lindex $backward end]
-    set backward [lrange $backward 0 end-1]
-    if {[dict exists $seen b[$net getName]]} {
-      continue
-    }
-    dict set seen b[$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        dict set found [$inst getName] $inst
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend backward [$input getNet]
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
-# offsets from the mean of every register at one corner: {mean {inst offset ...}}
-proc port_offsets {registers corner} {
-  set all [dict values [register_arrivals $corner]]
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set offsets {}
-  foreach inst $registers {
-    set arrival [clock_arrival "[$inst getName]/CLK" $corner]
-    if {$arrival ne ""} {
-      dict set offsets $inst [expr {$arrival - $mean}]
-    }
-  }
-  return [list $mean $offsets]
-}
-
-# the buffer or gate that drives a register's clock pin
-proc clock_driver {inst} {
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# nets below a buffer, which it may not be hung from
-proc nets_below {buffer} {
-  set below {}
-  set queue [list [[$buffer findITerm Y] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    dict set below [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $below
-}
-
-set port_regs [port_registers]
-utl::info FLW 970 "[llength $port_regs] registers lie on port paths."
-set window_late 15.0
-set window_early -15.0
-set window_radius 80.0
-set window_master [$db findMaster BUFx4_ASAP7_75t_L]
-set window_moves 0
-set window_buffers 0
-for {set pass 0} {$pass < 5} {incr pass} {
-  # worst late and early offset of the port registers behind each driver, over both corners
-  set leaves {}
-  foreach corner {slow fast} {
-    lassign [port_offsets $port_regs $corner] mean offsets
-    set low 1e9
-    set high -1e9
-    dict for {inst offset} $offsets {
-      set low [expr {min($low, $offset)}]
-      set high [expr {max($high, $offset)}]
-      set driver [clock_driver $inst]
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        continue
-      }
-      set key [$driver getName]
-      if {![dict exists $leaves $key]} {
-        dict set leaves $key [dict create driver $driver slow_high -1e9 slow_low 1e9 fast_high -1e9 fast_low 1e9]
-      }
-      if {$offset > [dict get $leaves $key ${corner}_high]} {
-        dict set leaves $key ${corner}_high $offset
-      }
-      if {$offset < [dict get $leaves $key ${corner}_low]} {
-        dict set leaves $key ${corner}_low $offset
-      }
-    }
-    utl::info FLW 971 [format "Pass %d, %s corner: port registers from %.1f to %.1f ps about the mean of %.1f ps." \
-      $pass $corner $low $high $mean]
-  }
-  if {$pass == 4} {
-    break
-  }
-  set tree [clock_tree_nets]
-  set ungated {}
-  foreach candidate $tree {
-    dict set ungated [[lindex $candidate 0] getName] 1
-  }
-  set changed 0
-  dict for {key leaf} $leaves {
-    set driver [dict get $leaf driver]
-    set high [expr {max([dict get $leaf slow_high], [dict get $leaf fast_high])}]
-    set low [expr {min([dict get $leaf slow_low], [dict get $leaf fast_low])}]
-    if {$high > $window_late && $low < $window_early} {
-      utl::warn FLW 972 [format "%s clocks port registers from %.1f to %.1f ps about the mean, too wide to move." \
-        $key $low $high]
-      continue
-    }
-    if {$high > $window_late && ![dict exists $ungated [[[$driver findITerm A] getNet] getName]]} {
-      utl::warn FLW 977 [format "%s clocks port registers up to %.1f ps late below a clock gate, and stays." $key $high]
-    } elseif {$high > $window_late} {
-      # the tree net that brings the latest port register nearest the mean at both corners
-      set input [$driver findITerm A]
-      set now_slow [clock_arrival "$key/A" slow]
-      set now_fast [clock_arrival "$key/A" fast]
-      lassign [box_center [$driver getBBox]] x y
-      set below [nets_below $driver]
-      set best ""
-      foreach candidate $tree {
-        lassign $candidate net driver_name driver_x driver_y arrival_slow leaf arrival_fast
-        set length [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$arrival_slow eq "" || $arrival_fast eq "" || $length > $window_radius ||
-            [dict exists $below [$net getName]] || $net eq [$input getNet] ||
-            [string match macro_clock* [$net getName]]} {
-          continue
-        }
-        set wire [tap_wire_delay $length]
-        set shift_slow [expr {$arrival_slow + $wire - $now_slow}]
-        set shift_fast [expr {$arrival_fast + $wire - $now_fast}]
-        set worst [expr {max(abs([dict get $leaf slow_high] + $shift_slow), abs([dict get $leaf slow_low] + $shift_slow),
-          abs([dict get $leaf fast_high] + $shift_fast), abs([dict get $leaf fast_low] + $shift_fast))}]
-        if {$best eq "" || $worst < $best_worst} {
-          set best $net
-          set best_worst $worst
-        }
-      }
-      if {$best eq "" || $best_worst >= $high} {
-        utl::warn FLW 973 [format "No tree net within %.0f um brings %s nearer the mean than %.1f ps." \
-          $window_radius $key $high]
-        continue
-      }
-      $input disconnect
-      $input connect $best
-      utl::info FLW 974 [format "Pass %d: %s, port registers up to %.1f ps late, moves to %s, predicted %.1f ps at worst." \
-        $pass $key $high [$best getName] $best_worst]
-      incr window_moves
-      incr changed
-    } elseif {$low < $window_early} {
-      # a buffer in front of the leaf buffer delays all of its registers
-      set input [$driver findITerm A]
-      set net [$input getNet]
-      set name port_window_buffer_$window_buffers
-      set buffer [odb::dbInst_create $block $window_master $name]
-      $buffer setLocation {*}[$driver getLocation]
-      $buffer setPlacementStatus PLACED
-      set delayed [odb::dbNet_create $block ${name}_net]
-      $delayed setSigType CLOCK
-      $input disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $delayed
-      $input connect $delayed
-      utl::info FLW 975 [format "Pass %d: %s, port registers up to %.1f ps early, gets %s." $pass $key $low $name]
-      incr window_buffers
-      incr changed
-    }
-  }
-  if {!$changed} {
-    break
-  }
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-utl::info FLW 976 "$window_moves leaf buffers moved and $window_buffers buffers inserted for the port register window."
 
 # fetch link skew
 # the dense-window count reaches the five credit and ready registers last, and the tree clocks

@@ -63,3 +63,47 @@ proc clock_buffer_before {inst master name} {
   $clock_pin connect $delayed
   return $buffer
 }
+
+# middle of an odb box in um
+proc box_center {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# delay of an M5 clock wire driven by a BUFx12, in ps for a length in um
+proc clock_wire_delay {length} {
+  return [expr {0.05 * $length + 0.00166 * $length * $length}]
+}
+
+# ungated clock tree
+# only buffers are followed from the clock port, so every net found carries the free clock;
+# nets that reach registers or clock gates directly are marked, since a load there would move
+# the registers too. Each net is listed with its driver, the driver's place and its arrival at
+# the slow and fast corners.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set tree {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver_name clk
+    set driver_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set driver_box [$inst getBBox]
+      } elseif {[string match BUF* [$master getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[$master isSequential] || [string match ICG* [$master getName]]} {
+        set leaf 1
+      }
+    }
+    lappend tree [list $net $driver_name {*}[box_center $driver_box] [clock_arrival $driver_name slow] \
+      $leaf [clock_arrival $driver_name fast]]
+  }
+  return $tree
+}
