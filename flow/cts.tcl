@@ -283,10 +283,10 @@ foreach branch $branches {
 }
 
 # fetch link skew
-# the dense-window count reaches the five credit and ready registers last, and the tree clocks
-# them about 30 ps before the mean that the port budgets count from (route-5), so buffers move
-# them to about 15 ps after it, inside the clock check's window; every path that they launch
-# meets fetch inputs that arrive 560 ps into the cycle, so the later launch does not bind
+# the dense-window count reaches the five credit and ready registers last, so a buffer in front
+# of each moves them to about 15 ps after the mean that the port budgets count from, inside the
+# clock check's window; every path that they launch meets fetch inputs that arrive 560 ps into
+# the cycle, so the later launch does not bind
 set skewed {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_fetch\.(credit\\?\[[0-9]\\?\]|ready)\$} [$inst getName]]} {
@@ -296,30 +296,66 @@ foreach inst [$block getInsts] {
 if {[llength $skewed] != 5} {
   utl::error FLW 967 "Found [llength $skewed] credit and ready registers in the fetch buffer, expected 5."
 }
-set skew_master [$db findMaster BUFx4_ASAP7_75t_L]
-set skew_target 15.0
-set skew_buffers 0
-for {set pass 0} {$pass < 6} {incr pass} {
-  set all [dict values [register_arrivals slow]]
-  set skew_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set inserted 0
+# one buffer of the strength that lands nearest the target without passing 22 ps is kept; with
+# none, the registers stay where the window left them (in a trial, a BUFx4 took them from the
+# mean to 27.8 ps after it, too near the 30 ps of the check)
+proc skew_offsets {skewed corner} {
+  set all [dict values [register_arrivals $corner]]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set offsets {}
   foreach inst $skewed {
-    set offset [expr {[clock_arrival "[$inst getName]/CLK" slow] - $skew_mean}]
-    utl::info FLW 968 [format "Pass %d: %s clocked %.1f ps after the mean of %.1f ps." $pass \
-      [$inst getName] $offset $skew_mean]
-    if {$offset < $skew_target - 6.0} {
-      clock_buffer_before $inst $skew_master fetch_clock_skew_$skew_buffers
-      incr skew_buffers
-      incr inserted
+    lappend offsets [expr {[clock_arrival "[$inst getName]/CLK" $corner] - $mean}]
+  }
+  return $offsets
+}
+
+set skew_target 15.0
+set skew_limit 22.0
+set skew_buffers {}
+set offsets [skew_offsets $skewed slow]
+utl::info FLW 968 [format "Fetch credit and ready registers clocked %.1f to %.1f ps after the mean at the slow corner." \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+if {[tcl::mathfunc::max {*}$offsets] < $skew_target - 6.0} {
+  foreach inst $skewed {
+    lappend skew_buffers [clock_buffer_before $inst [$db findMaster BUFx12_ASAP7_75t_L] \
+      fetch_clock_skew_[llength $skew_buffers]]
+  }
+  set best ""
+  foreach name {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+    foreach buffer $skew_buffers {
+      $buffer swapMaster [$db findMaster $name]
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set offsets [skew_offsets $skewed slow]
+    set latest [tcl::mathfunc::max {*}$offsets]
+    utl::info FLW 968 [format "With %s: %.1f to %.1f ps after the mean." $name [tcl::mathfunc::min {*}$offsets] $latest]
+    if {$latest <= $skew_limit && ($best eq "" || abs($latest - $skew_target) < $best_miss)} {
+      set best $name
+      set best_miss [expr {abs($latest - $skew_target)}]
     }
   }
-  if {!$inserted} {
-    break
+  if {$best eq ""} {
+    foreach buffer $skew_buffers inst $skewed {
+      set net [[$buffer findITerm A] getNet]
+      set delayed [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $net
+      odb::dbNet_destroy $delayed
+    }
+    set skew_buffers {}
+  } else {
+    foreach buffer $skew_buffers {
+      $buffer swapMaster [$db findMaster $best]
+    }
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
-utl::info FLW 969 "$skew_buffers clock buffers delay the fetch credit and ready registers."
+set offsets [skew_offsets $skewed slow]
+utl::info FLW 969 [format "%d clock buffers delay the fetch credit and ready registers to %.1f to %.1f ps after the mean." \
+  [llength $skew_buffers] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # timing after the tree
 # the port budgets count from the mean clock arrival, so the constraints are read again now that
