@@ -285,7 +285,7 @@ foreach branch $branches {
 # fetch link skew
 # the dense-window count reaches the five credit and ready registers last, so a buffer in front
 # of each moves them to about 15 ps after the mean that the port budgets count from, inside the
-# clock check's window; every path that they launch meets fetch inputs that arrive 560 ps into
+# plan's 30 ps spread; every path that they launch meets fetch inputs that arrive 560 ps into
 # the cycle, so the later launch does not bind
 set skewed {}
 foreach inst [$block getInsts] {
@@ -298,7 +298,7 @@ if {[llength $skewed] != 5} {
 }
 # one buffer of the strength that lands nearest the target without passing 22 ps is kept; with
 # none, the registers stay where the window left them (in a trial, a BUFx4 took them from the
-# mean to 27.8 ps after it, too near the 30 ps of the check)
+# mean to 27.8 ps after it, beyond the 30 ps spread that the plan's port budgets allow)
 proc skew_offsets {skewed corner} {
   set all [dict values [register_arrivals $corner]]
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]

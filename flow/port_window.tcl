@@ -1,8 +1,9 @@
 # Port register window, a step of the clock tree stage (sourced by cts.tcl after the tree is
 # built and the macros are hung on it; needs timing.tcl).
 #
-# The port budgets count from the mean clock arrival, and sign-off holds the registers on port
-# paths to 30 ps of it at every corner. The tree builder left fetch, marker and reset registers
+# The port budgets count from the mean clock arrival, and the plan's budgets allow the registers
+# on port paths 30 ps about it (sign-off's clock check allows 5% of the period, 62.5 ps, at every
+# corner). The tree builder left fetch, marker and reset registers
 # 51 to 60 ps after the mean at the slow corner and 43 to 50 ps at the fast one, and output
 # registers up to 32 ps before it (run route-6 trial). The buffer or clock gate that clocks late
 # port registers moves to the free tree net that brings them nearest the mean at both corners,

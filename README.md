@@ -8,22 +8,23 @@ one flat block, `idu`, in ASAP7 at 800 MHz, with 16 `fakeram_256x128`
 macros (four per lane), a March C- memory BIST and full scan, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed design, run route-5](runs/route-5.png)
+![Routed design, run route-6](runs/route-6.png)
 
-The block is **not signed off**. Run route-5 took the frozen RTL (commit
-a04e907) with the rebuilt power grid and the flow of commit 8142b6f to a
+The block is **not signed off**. Run route-6 took the frozen RTL (commit
+a04e907) from an empty build folder with the flow of commit 2639b62 to a
 routed GDS with no router violation, and `signoff run` in every mode at every
-corner ended with SIGNOFF FAIL: 27 checks pass, slack is open and electrical
-fails. The IR drop is now 2.43% on VDD and 2.29% on VSS against 3% (19.3% and
-24.7% in route-4), and DRC, LVS, routing and the clock check pass. The misses
-left are setup on the fetch link (-37.1 ps at SS), hold on one scan input
-(-3.8 ps at FF) and slew on the loads of two buffered nets (0.386 ns against
-0.32 ns at SS), each in `signoff/pending` with its cause. Electrical failed
-only because the capacitance row of that list had nothing left under it; with
-the row gone, a re-run of electrical and slack found both open, so every miss
-is now on the list. The ECO stage meant to repair these on the routed wires did
-not finish its routing (see the open items). The figures below come from
-route-5 unless a row names another run.
+corner leaves one miss: setup at SS, -33.0 ps on 45 endpoints (route-5:
+-37.1 ps on 117), in `signoff/pending` with its cause. Slew (131 pins over in
+route-5) and hold (-3.8 ps in route-5) now pass, as do the clock check (port
+registers within 20.1 ps of the mean, against 62.5), IR drop (2.46% on VDD,
+2.28% on VSS, against 3%), DRC, LVS and routing. That run's verdict was
+SIGNOFF FAIL, because the slew and hold rows of the pending list no longer had
+anything under them. With the rows removed, a second whole run on the same
+database (`--record`, which wrote `runs/signoff.csv`) ended SIGNOFF OPEN: 28
+checks pass and slack is open on the listed setup miss.
+The commits after 2639b62 change only comments in the flow, the pending list
+and the records. The figures below come from route-6 unless a row names
+another run.
 
 ## RTL freeze and outline
 
@@ -46,64 +47,67 @@ that of commit a04e907.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup -37.1 ps at SS in `func` and `bist` (117 endpoints, TNS -0.79 ns), all on the fetch link; `shift` meets | signoff, route-5 |
-| Hold at every corner, 10 ps uncertainty | 0 ps | -0.7 ps at TT and -3.8 ps at FF on one endpoint (`scan_in[6]` into a chain's first flop), the rest meet | signoff, route-5 |
-| Port registers near the mean clock arrival | signoff's window | pass at every corner | signoff `clocks`, route-5 |
-| Slew, capacitance | Liberty and SDC limits | 131 pins over 0.32 ns at SS (worst 0.386 ns), 133 at FF, all loads of two buffered nets of over 100 pins; capacitance passes | signoff `electrical`, route-5 |
-| Window rate, workload with at most 4 starts a window | at least 0.99 | 1.0 | signoff `goals`, route-5 run |
+| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup -33.0 ps at SS in `func` and `bist` (45 endpoints, TNS -0.34 ns): 7 on the fetch link, 37 from the fetch buffer into the length decoder (worst -13.1 ps); TT +105.7 ps, FF +160.5 ps; `shift` meets | signoff, route-6 |
+| Hold at every corner, 10 ps uncertainty | 0 ps | +8.2 ps at FF, +15.6 ps at TT, +33.0 ps at SS | signoff, route-6 |
+| Port registers near the mean clock arrival | 5% of the period, 62.5 ps | 20.1 ps at SS, 17.9 ps at TT, 18.6 ps at FF; 0 of 1,700 over; clock-pin slew 29.7 ps at TT (limit 60) | signoff `clocks`, route-6 |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.296 ns of 0.32 at SS, worst capacitance 20.18 fF of 23.04 at FF | signoff `electrical`, route-6 |
+| Window rate, workload with at most 4 starts a window | at least 0.99 | 1.0 | signoff `goals`, route-6 run |
 | Latency with `hop_ready` high | at most 10 cycles | 10 at most over the runs | bench, 60e88da |
-| Cells | about 50,000 planned, 100,000 bar | 69,850 at synthesis; 75,631 standard cells in the routed netlist | signoff `size`; `make netlist-checks` on route-5 |
-| SLVT share | at most 25% of cells | 2.11% of 75,631 | `make netlist-checks` on route-5 |
-| Outline | 1:1.3, long edges west and east, 52% start | die 217.35 x 282.69 um (1:1.3006), core 213.03 x 278.37 um at 52.0%, frozen | place-5, 0948212; `make final-floorplan` on route-5 |
-| Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check passes; signoff `routing` passes with signals on M7 and below | route-5 |
-| Routing | no overflow, no violation | global route 0 overflow (17.9% of M2-M7); detailed route 0 violations after 8 passes (2 h 32 min); signoff `routing` passes | route-5 |
-| DRC | no rule beyond a stock block's | no judged marker in the 128 windows checked; 52,454 markers in 17 rules that stock blocks break too | signoff `drc`, route-5 |
-| LVS, antennas | clean | LVS passes; the kit has no antenna rules, and the router found none | signoff, route-5 |
-| Static IR drop | 3% per rail | 2.43% on VDD (17.0 mV), 2.29% on VSS (16.0 mV), at 103 mW, pads every 50 um; worst at macros | signoff `ir`, route-5 |
-| Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff, route-5 |
-| Bench on the RTL | every run passes | every run passes (15 of 15 items) | signoff, route-5 run |
+| Cells | about 50,000 planned, 100,000 bar | 69,850 at synthesis; 76,317 standard cells in the routed netlist | signoff `size`; `make netlist-checks` on route-6 |
+| SLVT share | at most 25% of cells | 1.90% of 76,317 | `make netlist-checks` on route-6 |
+| Outline | 1:1.3, long edges west and east, 52% start | die 217.35 x 282.69 um (1:1.3006), core 213.03 x 278.37 um at 52.0%, frozen | place-5, 0948212; `make final-floorplan` on route-6 |
+| Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check passes; signoff `routing` passes with no net above M7 | route-6 |
+| Routing | no overflow, no violation | global route 0 overflow (17.8% of M2-M7); detailed route 0 violations after 8 passes (1 h 04 min at eight threads); signoff `routing` passes, 0 of 78,087 nets open | route-6 |
+| DRC | no rule beyond a stock block's | no judged marker in the 128 windows checked; 53,020 markers in 18 rules that stock blocks break too | signoff `drc`, route-6 |
+| LVS, antennas | clean | LVS passes; the kit has no antenna rules, and the router found none | signoff, route-6 |
+| Static IR drop | 3% per rail | 2.46% on VDD (17.2 mV), 2.28% on VSS (16.0 mV), at 103.09 mW, pads every 50 um; worst at macros | signoff `ir`, route-6 |
+| Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff, route-6 |
+| Bench on the RTL | every run passes | every run passes (15 of 15 items) | signoff, route-6 run |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | coverage, f04e719 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutants, 60e88da; pass in the route-5 run |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff, route-5 |
-| BIST fault and reset fault | each caught | both caught (`faults`) | signoff, route-5 run |
-| Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist` on route-5 |
-| Scan | eight chains within 10% | 733 or 734 flops in each chain, 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` on route-5 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutants, 60e88da; pass in the route-6 run |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff, route-6 |
+| BIST fault and reset fault | each caught | both caught (`faults`) | signoff, route-6 run |
+| Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist` on route-6 |
+| Scan | eight chains within 10% | 733 or 734 flops in each chain (longest 1.001 times the shortest), 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` on route-6 |
 
 ## Open items
 
-- Setup, hold and slew are not yet met on routed wires. The ECO stage (`make eco`)
-  reads extracted parasitics, repairs slew and capacitance, setup with 5 ps in
-  hand and hold, moves only new and resized cells and routes the changed nets
-  again. On route-4's database its repair took setup from -37.2 ps to +5.0 ps
-  in its own timing, and that trial was stopped before its routing. On
-  route-5's it mended 12 slew and 6 capacitance misses and inserted 137 hold
-  buffers, but setup stopped at -25.0 ps on seven fetch-link endpoints
-  (`fetch_data` to `u_fetch.ready` and `u_fetch.credit[]`, about 20 gates
-  behind the 560 ps input budget). The five credit and ready registers are
-  clocked 16.7 ps after the mean arrival, so the stage gave them no further
-  delay; the clock check allows 30 ps. The stage's detailed routing did not
-  finish on route-5: the first run ran out of memory beside sign-off's router
-  check, and the second reported 1,390,383 violations a third of the way
-  through its first pass and was stopped, for a cause not yet found. The fetch
-  link itself needs either more clock delay on those registers than the check
-  allows or a shorter path in the RTL (the dense-window count taken from a
-  registered window).
-- The slew misses lie on two nets, each driven by one BUFx10 to over 100
-  pins. The flow's repairs keep 20% in hand against the limits that they
-  read, yet left both nets alone, and the ECO's own timing found only 12 slew
-  misses where sign-off finds 131. Why the two differ was not found; a
-  `set_max_transition` of sign-off's limit in the constraints is the next
-  thing to try.
+- Setup at SS is the one sign-off miss (route-6: -33.0 ps, 45 endpoints).
+  Seven endpoints lie on the fetch link (`fetch_data` through the dense-window
+  count into `u_fetch.ready`, `u_fetch.credit[]` and two queue bits, worst
+  -31.6 ps in OpenROAD on sign-off's parasitics). The five credit and ready
+  registers stand 20 ps after the mean clock arrival, but the launch counts
+  from the late mean (403.0 ps after the tree) while the capture clock is
+  derated early (369.7 ps), which costs more than the skew gives. The flow
+  kept them within the 30 ps of spread that the plan's port budgets allow;
+  sign-off's clock check allows 62.5 ps (5% of the period), so a later skew
+  on these five registers is the next flow step to try. The RTL change that
+  would close the path without it takes the dense-window count from a
+  registered window. The other 37 endpoints run from the fetch buffer's
+  entries into the length decoder's entry registers (worst -13.1 ps), which
+  the repairs left near zero on estimated wires.
+- The ECO stage (`make eco`) is meant to repair such paths on extracted
+  parasitics. It now ends after global routing of the changed nets and hands
+  detailed routing and fill to the flow's own steps, as after global routing;
+  that hand-over is tested only with the stand-in tools of the stamp test, and
+  the stage was not run on route-6. On route-5 its repair reached -25.0 ps in
+  its own timing, but its detailed routing, then run inside the stage, did not
+  finish (1,390,383 violations a third of the way through its first pass).
+- Hold repair after the clock tree inserted 3,845 buffers in route-6 against
+  1,267 in route-5, for the same 3,601 endpoints. Trials without the wire
+  repeaters, without the window step's changes to large groups and without the
+  fanout limit each needed 3,677 to 3,882 (run record *Port register window
+  and fanout limit*); the cause was not found. Hold passes at sign-off.
 - Sign-off counts each macro at its Liberty power (about 2.4 mW) plus the
   3 mW of the limits, about 5.4 mW, where the requirements assume 3 mW for each
   macro. The IR check passes at the higher figure.
 - The spreading straps on M9 are not block pins; the sign-off figures assume
   that the chip's grid reaches them under the pads (*Integration notes*,
   section "Power").
-- Detailed routing takes about 2.5 hours at eight threads, most of it in three
-  slow passes on M2 where the cell pins meet the first routing layers. The
-  placer packs the logic into one cluster at its density of 60%, but a trial at
-  45% (run place-6) left the fetch link 22 ps short at placement.
+- Detailed routing took 1 h 04 min at eight threads in route-6 (2 h 32 min
+  in route-5, beside other runs), most of it in the first three passes. The
+  placer packs the logic into one cluster at its density of 60%, but a trial at 45% (run place-6) left the
+  fetch link 22 ps short at placement.
 - The lane count stays at 4. Three lanes would come nearest the planned 50,000
   cells (59,892 at synthesis), but a 16-start window then needs six marker
   groups and the bench measured 13 to 15 cycles of latency (run record
