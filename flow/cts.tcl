@@ -300,13 +300,7 @@ if {[llength $skewed] != 5} {
 # none, the registers stay where the window left them (in a trial, a BUFx4 took them from the
 # mean to 27.8 ps after it, beyond the 30 ps spread that the plan's port budgets allow)
 proc skew_offsets {skewed corner} {
-  set all [dict values [register_arrivals $corner]]
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set offsets {}
-  foreach inst $skewed {
-    lappend offsets [expr {[clock_arrival "[$inst getName]/CLK" $corner] - $mean}]
-  }
-  return $offsets
+  return [dict values [lindex [port_offsets $skewed $corner] 1]]
 }
 
 set skew_target 15.0

@@ -42,10 +42,6 @@ global_route -start_incremental
 # the dense-window count reaches the credit and ready registers of the fetch buffer last, and
 # only they and the fetch_ready output read those registers, so their clock is taken later by a
 # buffer in front of each clock pin while they stay within 25 ps of the mean arrival
-proc mean_arrival {corner} {
-  set arrivals [dict values [register_arrivals $corner]]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
 
 set skewed {}
 foreach inst [$block getInsts] {
@@ -60,7 +56,7 @@ set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set skew_buffers 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set worst [sta::worst_slack_cmd max]
-  set mean [mean_arrival slow]
+  set mean [mean_register_arrival slow]
   set latest -1e9
   foreach inst $skewed {
     set latest [expr {max($latest, [clock_arrival "[$inst getName]/CLK" slow] - $mean)}]

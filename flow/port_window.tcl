@@ -13,15 +13,51 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# registers reached from the ports through logic alone; the clock and the scan enable, which
-# reach every register, are left out
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set found {}
+# registers reached from nets through logic alone, forward (side input: a net enters a cell by an
+# input and leaves by an output) or backward (side output); macros and clock gates end a path
+proc pin_on_side {iterm side} {
+  return [expr {$side eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+}
+
+proc registers_reached {nets side found} {
+  set other [expr {$side eq "input" ? "output" : "input"}]
   set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![pin_on_side $iterm $side]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[pin_on_side $next $other] && [$next getNet] ne "NULL"} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# registers reached from the ports; the clock and the scan enable, which reach every register,
+# are left out
+proc port_registers {} {
   set forward {}
   set backward {}
-  foreach bterm [$block getBTerms] {
+  foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getName] in {clk scan_en}} {
       continue
@@ -32,67 +68,12 @@ proc port_registers {} {
       lappend backward $net
     }
   }
-  while {[llength $forward]} {
-    set net [lindex $forward end]
-    set forward [lrange $forward 0 end-1]
-    if {[dict exists $seen f[$net getName]]} {
-      continue
-    }
-    dict set seen f[$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        dict set found [$inst getName] $inst
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend forward [$output getNet]
-        }
-      }
-    }
-  }
-  while {[llength $backward]} {
-    set net [lindex $backward end]
-    set backward [lrange $backward 0 end-1]
-    if {[dict exists $seen b[$net getName]]} {
-      continue
-    }
-    dict set seen b[$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        dict set found [$inst getName] $inst
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend backward [$input getNet]
-        }
-      }
-    }
-  }
-  return [dict values $found]
+  return [dict values [registers_reached $backward output [registers_reached $forward input {}]]]
 }
 
 # offsets from the mean of every register at one corner: {mean {inst offset ...}}
 proc port_offsets {registers corner} {
-  set all [dict values [register_arrivals $corner]]
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set mean [mean_register_arrival $corner]
   set offsets {}
   foreach inst $registers {
     set arrival [clock_arrival "[$inst getName]/CLK" $corner]
@@ -343,17 +324,8 @@ for {set pass 0} {$pass <= $window_passes} {incr pass} {
       incr changed
     } else {
       # a buffer in front of the driver delays all of its registers
-      set net [$input getNet]
       set name port_window_buffer_$window_buffers
-      set buffer [odb::dbInst_create $block $window_master $name]
-      $buffer setLocation {*}[$driver getLocation]
-      $buffer setPlacementStatus PLACED
-      set delayed [odb::dbNet_create $block ${name}_net]
-      $delayed setSigType CLOCK
-      $input disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $delayed
-      $input connect $delayed
+      clock_buffer_before $driver $window_master $name [[$input getMTerm] getName]
       utl::info FLW 975 [format "Pass %d: %s, port registers up to %.1f ps early, gets %s." $pass $key $low $name]
       incr window_buffers
       incr changed

@@ -36,6 +36,12 @@ proc register_arrivals {corner} {
   return $arrivals
 }
 
+# mean clock arrival of every flip-flop in one corner
+proc mean_register_arrival {corner} {
+  set arrivals [dict values [register_arrivals $corner]]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 # setup at the slow corner and hold at the fast corner, with the worst paths of each
 proc timing_report {report} {
   report_worst_slack -max -digits 3 > $report
@@ -47,10 +53,11 @@ proc timing_report {report} {
     -fields {slew cap fanout} -digits 1 >> $report
 }
 
-# a buffer in front of the clock pin of one instance, placed on it, which delays that pin alone
-proc clock_buffer_before {inst master name} {
+# a buffer in front of the clock pin of one instance (CLK, or the A of a tree buffer), placed on
+# it, which delays that pin alone
+proc clock_buffer_before {inst master name {pin CLK}} {
   set block [ord::get_db_block]
-  set clock_pin [$inst findITerm CLK]
+  set clock_pin [$inst findITerm $pin]
   set net [$clock_pin getNet]
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation {*}[$inst getLocation]
