@@ -22,8 +22,11 @@ SIGNOFF FAIL, because the slew and hold rows of the pending list no longer had
 anything under them. With the rows removed, a second whole run on the same
 database (`--record`, which wrote `runs/signoff.csv`) ended SIGNOFF OPEN: 28
 checks pass and slack is open on the listed setup miss.
-The commits after 2639b62 change only comments in the flow, the pending list
-and the records. The figures below come from route-6 unless a row names
+The commits after 2639b62 change comments in the flow, the pending list and
+the records, and commit fb99022 restructures the clock-tree and ECO scripts
+without a change in behaviour: its clock-tree stage, run again on route-6's
+placement at eight threads, wrote a database identical to route-6's (sha1
+b4d5293a...). The figures below come from route-6 unless a row names
 another run.
 
 ## RTL freeze and outline
