@@ -75,3 +75,9 @@ min = 0.99
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# outline fixed at the RTL freeze: 52% starting utilization at 1:1.3 gave a die of 217.35 x 282.69 um
+[[goal]]
+figure = "die_area_um2"
+min = 61442.0
+max = 61443.0
