@@ -30,7 +30,7 @@ RTL_FILES = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 
 synth:
 	@$(STAMP) check $(FLOW_VARIANT)/1_synth.odb --sections 'design template macros corners synthesis' \
-	  --value 'DONT_USE_CELLS=$(DONT_USE_CELLS)' $(RTL_FILES) flow/synth.tcl constraints/func.sdc
+	  --value 'DONT_USE_CELLS=$(DONT_USE_CELLS)' $(RTL_FILES) flow/synth.tcl flow/abc_delay.script constraints/func.sdc
 	$(ORFS) synth
 	@$(STAMP) record $(FLOW_VARIANT)/1_synth.odb
 
