@@ -2,10 +2,15 @@ ROUTE_VARIANT ?= route
 ROUTE_RESULTS := $(FLOW_WORK)/results/asap7/idu/$(ROUTE_VARIANT)
 ROUTE_LOGS := $(FLOW_WORK)/logs/asap7/idu/$(ROUTE_VARIANT)
 
+# the scan flops come from the swap after synthesis as SDFHx1 in LVT; from the clock tree on,
+# repair may size them and change their threshold voltage (route-6: 124 ps from clock to QN on
+# fetch buffer entries with twelve loads); the falling-edge twins stay out
+ROUTE_DONT_USE := $(filter-out SDF*,$(DONT_USE_CELLS)) SDFL*
+
 ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_HOME)/flow/route.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ROUTE_VARIANT) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
+	DONT_USE_CELLS='$(ROUTE_DONT_USE)' $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
 
 .PHONY: cts route gds route-image
 
@@ -17,7 +22,8 @@ ROUTE_INPUTS = flow/global_route.tcl flow/timing.tcl
 FINAL_INPUTS = flow/final_report.tcl flow/net_names.tcl
 
 cts: place
-	@$(STAMP) check $(ROUTE_VARIANT)/4_cts.odb --after $(FLOW_VARIANT)/3_5_place_dp.odb $(CTS_INPUTS)
+	@$(STAMP) check $(ROUTE_VARIANT)/4_cts.odb --after $(FLOW_VARIANT)/3_5_place_dp.odb \
+	  --value 'DONT_USE_CELLS=$(ROUTE_DONT_USE)' $(CTS_INPUTS)
 	$(MAKE) --no-print-directory $(ROUTE_RESULTS)/4_cts.odb
 	@$(STAMP) record $(ROUTE_VARIANT)/4_cts.odb
 
@@ -65,7 +71,7 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/idu/eco
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_HOME)/flow/route.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
+	DONT_USE_CELLS='$(ROUTE_DONT_USE)' $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
 
 .PHONY: eco
 

@@ -1,5 +1,5 @@
-# Port register window, a step of the clock tree stage (sourced by cts.tcl after the tree is
-# built and the macros are hung on it; needs timing.tcl).
+# port register window, sourced by cts.tcl after the gated-branch balance and before the macro
+# taps, so that the taps aim at the final arrivals
 #
 # The port budgets count from the mean clock arrival, and the plan's budgets allow the registers
 # on port paths 30 ps about it (sign-off's clock check allows 5% of the period, 62.5 ps, at every
