@@ -10,22 +10,26 @@ listed once. Every finding below has been fixed in *Plan of the decode unit*
 and *Interface of the decode unit*. A later change to the architecture gets
 the same review.
 
-Each finding names the test or run that covers it. Bench runs are named after
-their plusargs (``case`` is a stream in tests/cases, ``seed`` sets the gaps
-and the ``hop_ready`` drops, and ``ready=high`` holds ``hop_ready`` high). A
-row stays planned until its test exists and passes, and is covered from then
-on. A row whose test exists and still fails is open.
+Each finding names the test or run that covers it. Bench runs are named as
+the sign-off command names them, after their plusargs (``case`` is a stream
+in tests/cases, ``seed`` sets the gaps and the ``hop_ready`` drops, and
+``ready=high`` holds ``hop_ready`` high). A row stays planned until its test
+exists and passes, and is covered from then on. A row whose test exists and
+still fails is open. The last column names the run in which the test last
+passed. The sign-off run of ``route-6`` ran every bench run below on the RTL
+of commit a04e907, and all of them passed. The model's unit tests named in
+rows R1 and R6 run in ``make model``, and they passed on commit eb45f07.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 28 20 6
+   :widths: 5 27 7 24 22 15
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
-     - Status
+     - Result
    * - R1
      - A window ends with the first three bytes of ``C7 45 F8 imm32`` and a
        template write follows. The marker waits for the next window and the
@@ -34,8 +38,10 @@ on. A row whose test exists and still fails is open.
      - high
      - The packet ends its stream. The incomplete instruction is discarded,
        and the window leaves without a lookahead window.
-     - ``case=redirect,packets,seed=4`` and ``case=packets,ready=high``
-     - covered
+     - ``case=redirect,packets,seed=4`` and ``case=packets,ready=high``,
+       and the model's unit test of a packet behind an incomplete
+       instruction
+     - covered, ``route-6``
    * - R2
      - A template write waits behind old windows with ``hop_ready`` low. A
        redirect to 0x2000 discards the windows and keeps the packet, which
@@ -49,7 +55,7 @@ on. A row whose test exists and still fails is open.
        older window is left to compare.
      - ``case=redirect,packets,seed=4`` (random ``hop_ready``) and
        ``case=packets,ready=high``
-     - covered
+     - covered, ``route-6``
    * - R3
      - ``rst_n`` falls while ``fetch_ready`` is high. Gating the pins with
        ``rst_n`` needs 500 + 560 + 38 ps to the west edge and 500 + 810 ps to
@@ -60,10 +66,14 @@ on. A row whose test exists and still fails is open.
        which gates ``fetch_ready`` and ``hop_valid``. Clock-gate enables are
        forced on during reset, and a redirect seen during reset is applied
        when it ends.
-     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high`` and the
-       four-state reset simulation (``scripts/reset_sim.sh``) on the RTL
-     - covered: the netlist run passes on the routed netlist of run
-       ``route-4``
+     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
+       ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``
+       (reset with ``hop_ready`` low), the four-state reset simulation
+       (``make reset-sim`` and ``make reset-sim-netlist``), and the
+       sign-off fault run in which the reset no longer clears a valid
+       register
+     - covered, ``route-6``: the reset simulation passes on the RTL and the
+       routed netlist, and the fault is caught
    * - R4
      - A 2-byte ``jz`` at 0x100C jumps to 0x101A. The fall-through window
        0x1010 decodes from byte 10, the refetched 0x1010 is taken as 0x1020,
@@ -73,7 +83,7 @@ on. A row whose test exists and still fails is open.
        line for each window taken, and discards a mismatch.
      - ``case=redirect,packets,seed=4`` and
        ``case=redirect,stall,powerup,ready=high``
-     - covered
+     - covered, ``route-6``
    * - R5
      - A BIST start, a mode write to 64-bit mode and a redirect to
        ``48 B8 imm64`` are sent together. The target window is classified in
@@ -83,7 +93,7 @@ on. A row whose test exists and still fails is open.
      - A mode write takes effect in FQ in fetch-link order, and every queue
        entry carries its mode bits.
      - ``case=reset,bist,seed=6`` and ``case=reset,bist,ready=high``
-     - covered
+     - covered, ``route-6``
    * - R6
      - ``F3 48 AB``, ``F2 0F 58 C1`` and ``66 81 84 24 disp32 imm16`` read
        entries that they share with other forms, so one form leaves wrong
@@ -93,8 +103,9 @@ on. A row whose test exists and still fails is open.
        software flag. AT forms the operand size from ``66``, REX.W and the
        mode bits, and TR fills it in.
      - ``case=span,forms,offsets,seed=2`` and
-       ``case=length,span,forms,ready=high``
-     - covered
+       ``case=length,span,forms,ready=high``, and the model's unit tests of
+       each form-check bit
+     - covered, ``route-6``
    * - R7
      - ``hop_ready`` is low for one cycle. The registered copy stops the fetch
        stage while ``fetch_ready`` stays high, so a window is lost, and the
@@ -105,9 +116,11 @@ on. A row whose test exists and still fails is open.
        enabled in a stall cycle. FQ runs on the fetch handshake, and the
        registered ``fetch_ready`` keeps a queue entry free for a window in
        flight.
-     - every run with a ``seed``, which drops ``hop_ready`` for single
+     - every run with a ``seed`` (``case=length,seed=1``,
+       ``case=span,forms,offsets,seed=2``, ``case=redirect,packets,seed=4``,
+       ``case=reset,bist,seed=6``), which drops ``hop_ready`` for single
        cycles and for long spells on full pipelines
-     - covered
+     - covered, ``route-6``
    * - R8
      - An AVX copy loop (``C5 FE 6F 06``, ``C5 FE 7F 07``) stops its stream
        at every VEX instruction, so the window rate on such code falls far
@@ -117,7 +130,7 @@ on. A row whose test exists and still fails is open.
        stop flag stays for ``8F`` with ModRM.reg other than 0 and for
        instructions over 15 bytes.
      - ``case=length,seed=1`` and ``case=span,forms,offsets,seed=2``
-     - covered
+     - covered, ``route-6``
    * - R9
      - In a back-to-back stream a window of 16 one-byte instructions is
        presented after 11 cycles, and a second dense window pushes the
@@ -130,7 +143,8 @@ on. A row whose test exists and still fails is open.
      - ``case=dense,ready=high,gaps=0,latency=10`` and the goal
        ``bench_max_latency_cycles`` at most 10 over every run with
        ``hop_ready`` high
-     - covered, with 8 cycles in the dense run and 10 in the length sweep
+     - covered, ``route-6``: 8 cycles in the dense run and 10 in the length
+       sweep
    * - R10
      - Each 6 um channel takes 534 pin nets and has about 384 vertical
        tracks, so at least 150 nets cross the macros on M5 to M7, where
@@ -139,10 +153,11 @@ on. A row whose test exists and still fails is open.
      - No strap stands on M3 to M7. Via stacks join the M9 straps to the
        rails and to the macros' M4 supply stripes.
      - routing-layer check of ``scripts/check_floorplan.py`` in
-       ``make flow-ci``, and global routing without overflow in the channels
-     - covered: the layer check passes, and global routing of runs
-       ``route-3`` and ``route-4`` had no overflow on any layer, with 17.7%
-       of the M2 to M7 resource used
+       ``make flow-ci`` and ``make final-floorplan``, global routing without
+       overflow in the channels, and the sign-off routing check
+     - covered, ``route-6``: the layer check passes, global routing had no
+       overflow with 17.8% of the M2 to M7 resource used, and no net
+       runs above M7
    * - R11
      - Widening the four channels of a row to 14 um needs
        133.76 + 56 + 8 + 20 = 217.76 um against a core of 204.71 um, and the
@@ -151,11 +166,12 @@ on. A row whose test exists and still fails is open.
      - The channels stay 6 um, open to placement behind a 2 um halo with a
        tap at each row end. The macros are clocked about 25 ps ahead of their
        drivers, and the width is fixed before RTL freeze.
-     - placement runs ``place-1`` to ``place-3`` with the tap check of
-       ``signoff run --early``, and the hold report after the clock tree
-     - covered: the tap check passes, and after the tree of run
-       ``route-4`` (macros within 11 ps of their 25 ps lead, 3,983 hold
-       buffers) hold is +13.9 ps at FF
+     - the tap check of ``signoff run --early`` on every placement in CI,
+       and hold at sign-off
+     - covered, ``route-6``: the tap check passes, the macro taps landed
+       within 7 ps of their 25 ps lead, and after 3,845 hold buffers at the
+       tree hold is +8.2 ps at FF, +30.9 ps at the macro inputs (an
+       estimate, since the macro has a typical view only)
 
 Second review
 -------------
@@ -170,14 +186,14 @@ RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 28 20 6
+   :widths: 5 27 7 24 22 15
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
-     - Status
+     - Result
    * - R12
      - In 64-bit mode ``64 48 8B 04 25 28 00 00 00`` (a load from fs:0x28)
        passes the form check of ``8B``, and the lane presents a load from
@@ -190,7 +206,7 @@ RTL.
        template read. The prefix run carries a sixth flag for them.
      - ``case=length,span,forms,ready=high`` and
        ``case=span,forms,offsets,seed=2``
-     - covered
+     - covered, ``route-6``
    * - R13
      - Windows of 16 one-byte instructions arrive back to back. The marker
        needs four cycles a window, so the second window is presented after
@@ -202,7 +218,7 @@ RTL.
        ``LANES`` starts are still taken every cycle.
      - ``case=dense,ready=high,gaps=0,latency=10`` and the workload run's
        ``bench_window_rate``
-     - covered
+     - covered, ``route-6``: 8 cycles, and a window rate of 1.0
    * - R14
      - The issue stage holds ``hop_ready`` low until it sees ``hop_valid``.
        If LA and later stages stalled on a copy of ``hop_ready``, nothing
@@ -213,7 +229,7 @@ RTL.
      - ``case=powerup,packets,forms,offsets,ready=wait,seed=9``, with a
        check that a window into an empty unit is presented within 10 cycles
        whatever ``hop_ready`` does
-     - covered
+     - covered, ``route-6``
    * - R15
      - Four redirects arrive while ``hop_ready`` is low. With a 2-bit stream
        number that wraps, the old window and operations carry the current
@@ -224,7 +240,7 @@ RTL.
      - ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``,
        with a check that nothing of an older stream is taken after the
        redirect's edge
-     - covered
+     - covered, ``route-6``
    * - R16
      - After power-up software writes templates only for the opcodes that
        have one. The other entries hold random bits, and a fair share of
@@ -237,7 +253,8 @@ RTL.
      - ``case=redirect,stall,powerup,ready=high`` (random contents, then
        BIST and a few templates) and the gate-level runs of the sign-off
        command, which start from random memory contents
-     - covered
+     - covered, ``route-6``: every gate-level run passes on the synthesized
+       and the routed netlist
    * - R17
      - ``66 0F AF`` (16-bit IMUL) must pass with the size from ``66``, and
        ``66 0F 58`` (ADDPD) must fail against the ADDPS template, but both
@@ -248,4 +265,4 @@ RTL.
        whenever the code is not 1.
      - ``case=length,span,forms,ready=high`` and
        ``case=powerup,packets,forms,offsets,ready=wait,seed=9``
-     - covered
+     - covered, ``route-6``

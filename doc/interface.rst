@@ -152,7 +152,8 @@ either link. A reset does the following:
 * the mode register returns to 64-bit mode with a default operand size of 32
   bits;
 * the BIST result register is cleared (done 0, every fail bit 0);
-* the template tables keep their contents.
+* the template tables keep their contents, except that a march cut short by
+  the reset leaves them partly written.
 
 A redirect seen while the reset is in effect is held and applied when the
 reset ends. Where several are seen, the last one is applied. It takes
@@ -548,10 +549,9 @@ Every packet gets exactly one response (``hop_type`` = 1) with
 error bit in ``hop_op[176]`` and every other bit 0. A template read of a lane
 that does not exist gives data 0 and the error bit. Mode data is ``m64`` in
 bit 0 and ``d32`` in bit 1. A result has one pass bit for each macro, at bit
-``4i+b`` for lane ``i`` and bank ``b``, and the done bit at bit 31. A pass
-bit is set when the last march has ended and its macro has not failed. The
-done bit is set when a march has ended since the reset and no march has
-started after it.
+``4i+b`` for lane ``i`` and bank ``b``, and the done bit at bit 31. The done
+bit is set when a march has ended since the reset. A pass bit is set when
+the done bit is set and its macro did not fail in the last march.
 
 A mode write takes effect in link order: every window accepted before it
 decodes in the old mode and every window after it in the new one, and a mode
@@ -574,59 +574,136 @@ order, then read 0 and write 1 upwards, read 1 and write 0 upwards, read 0
 and write 1 downwards, read 1 and write 0 downwards, and read 0 in any order,
 with words of all zeros or all ones. The read data of each macro is compared
 in the cycle after each read, and a mismatch sets that macro's fail bit. The
-march takes about 2,600 cycles. Its start clears the fail bits and the done
-bit, and its end sets the done bit and sends the response. The march leaves
-every entry at 0, so every instruction gets the software flag until the
-templates are written again. The access sequence, also used after power-up,
-is:
+march makes ten accesses to each of the 256 words, so it takes 2,560 cycles.
+Its start clears the fail bits, and its end sets the done bit and sends the
+response. The march does not wait for ``hop_ready``, and only its response
+does. The march leaves every entry at 0, so every instruction gets the
+software flag until the templates are written again. *Integration notes*,
+section "BIST access", gives the access sequence for software and the time
+of the response.
 
-1. BIST start, with any lane mask and index;
-2. wait for its response, and read the pass bits and the done bit from it;
-3. template writes for every entry in use;
-4. a redirect to start decoding.
-
-A BIST result read returns the same result at any later time.
+A BIST result read returns the same result at any later time. A reset
+during the march abandons it without a response and clears the result, and
+the tables then hold whatever the march had written.
 
 Where requests meet
 -------------------
 
-============================================== ==============================================
-Requests                                       Outcome
-============================================== ==============================================
-redirect and window in the same cycle          the window belongs to the old stream and is
-                                               discarded
-redirect and packet in the same cycle          the packet belongs to the old stream, runs and
-                                               is answered, and does not end the new stream
-redirect one cycle after a packet              as above; the new stream decodes after the
-                                               response
-redirect against windows and decoded groups    every window and group of older streams not
-                                               taken by the edge that samples the redirect is
-                                               discarded, the output buffer included, whatever
-                                               ``hop_ready`` is
-several redirects with ``hop_ready`` low       nothing of the older streams is presented after
-                                               the edge that samples each redirect; only the
-                                               last stream decodes, and responses are kept
-redirect during reset                          held and applied when the reset ends, the last
-                                               one winning
-packet behind an incomplete instruction        the instruction is discarded; the groups before
-                                               it and then the response are presented
-stop flag                                      the stop instruction is presented; the rest of
-                                               its stream is discarded
-mode write against queued windows              windows accepted before it use the old mode
-BIST against windows                           windows of later streams wait in the fetch queue
-                                               until the march ends; none is lost
-packet against packet                          they run and answer in link order
-``hop_ready`` low against the fetch link       windows are accepted while the fetch queue has
-                                               room, and none is lost
-``hop_ready`` held low until ``hop_valid``     groups are presented while the output buffer has
-                                               room, so the link does not wait
-first redirect after power-up                  the table must have been cleared by BIST start or
-                                               written in full, else an unknown entry may
-                                               decode as a template
-reset against traffic                          everything in flight is discarded, no response
-                                               is sent for an unanswered packet
-transfer on the host link with a redirect      the transfer has taken place
-============================================== ==============================================
+The table gives the outcome wherever two requests meet on one stream, table
+entry, macro or link, and says where the order is free. Bench runs are
+named as the sign-off command names them, after their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Requests
+     - Outcome
+     - Bench run
+   * - redirect and a window in the same cycle
+     - The window belongs to the old stream and is discarded, and the
+       expected line does not advance.
+     - ``case=redirect,packets,seed=4``,
+       ``case=redirect,stall,powerup,ready=high``
+   * - redirect and a packet in the same cycle
+     - The packet belongs to the old stream. It runs and is answered, and it
+       does not end the new stream.
+     - ``case=redirect,packets,seed=4``, ``case=packets,ready=high``
+   * - redirect one cycle after a packet
+     - The packet has ended the old stream, and the new stream decodes after
+       its response.
+     - ``case=redirect,packets,seed=4``, ``case=packets,ready=high``
+   * - redirect against windows and groups of older streams
+     - Every window and group of an older stream that the issue stage has
+       not taken by the edge that samples the redirect is discarded, the
+       output buffer included, whatever ``hop_ready`` is. How many of them
+       were taken before that edge is free, but those taken are a prefix of
+       the stream in program order. Responses are kept.
+     - ``case=redirect,packets,seed=4``,
+       ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``
+   * - redirect and a transfer on the host link in the same cycle
+     - The transfer has taken place and is not repeated.
+     - ``case=redirect,packets,seed=4``,
+       ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``
+   * - several redirects while ``hop_ready`` is low
+     - Nothing of an older stream is presented after the edge that samples
+       each redirect. Only the last stream decodes.
+     - ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``
+   * - mode write and the windows behind it
+     - Every window taken after the mode write's transfer, in any stream, is
+       classified and filled in the new mode, and every window taken before
+       it in the old mode, even when it is still in the decoder. The mode
+       write applies whether or not a stream is active, and a redirect does
+       not undo it. A mode read gives the mode at its own place in link
+       order.
+     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
+       ``case=packets,ready=high``
+   * - template write and a lookup of the same entry
+     - The write acts at its place in link order. Instructions of windows
+       taken before the packet read the old entry, and those taken after it
+       (a later stream, since the packet ends its stream) read the new one.
+     - ``case=packets,ready=high``, ``case=redirect,packets,seed=4``
+   * - template write and a template read of the same entry
+     - A read behind the write, back to back or later, returns the written
+       entry. Two writes to one entry leave the later one.
+     - ``case=packets,ready=high``, ``case=redirect,packets,seed=4``
+   * - packet against packet
+     - Packets run and are answered one at a time in link order.
+     - ``case=packets,ready=high``
+   * - packet behind an incomplete instruction
+     - The instruction is discarded. The groups before it and then the
+       response are presented.
+     - ``case=redirect,packets,seed=4``, ``case=packets,ready=high``
+   * - stop flag and the windows behind it
+     - The stop instruction is presented, and the rest of its stream is
+       discarded until the next redirect.
+     - ``case=length,seed=1``, ``case=span,forms,offsets,seed=2``
+   * - BIST start during decoding
+     - The march starts once every window taken before the packet has left
+       the decoder, and the groups of those windows are presented. During
+       the march LA, BM and AT hold, the fetch queue takes windows and
+       packets while ``fetch_ready`` allows, and a redirect discards older
+       windows as usual. Packets behind the start wait and are answered
+       after it. Windows of a later stream then decode with the cleared
+       table, unless templates were written in between.
+     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
+       ``case=redirect,stall,powerup,ready=high``
+   * - ``hop_ready`` low during a march
+     - The march runs to its end, and only its response waits.
+     - ``case=reset,bist,seed=6``
+   * - reset during a march
+     - The march is abandoned without a response, the result is cleared and
+       the tables are left partly written.
+     - none
+   * - reset against traffic
+     - Everything in flight is discarded, and no response is sent for an
+       unanswered packet. Which groups and responses were taken before the
+       reset is free, but they are a prefix of the link order.
+     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
+   * - redirect or transfer at the edge that first samples ``rst_n`` low
+     - It takes place before the reset. A window, packet or redirect taken
+       there is then discarded with everything in flight.
+     - none
+   * - redirect during reset
+     - Held and applied when the reset ends, the last one winning, ahead of
+       any transfer in the first cycle after the reset.
+     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
+   * - transfer in the first cycle after reset
+     - ``fetch_ready`` is high and the transfer is taken as in any other
+       cycle.
+     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
+   * - ``hop_ready`` low against the fetch link
+     - Windows are taken while the fetch queue has room, and none is lost.
+     - every run with a ``seed``
+   * - ``hop_ready`` held low until ``hop_valid``
+     - Groups are presented while the output buffer has room, so the link
+       does not wait.
+     - ``case=powerup,packets,forms,offsets,ready=wait,seed=9``
+   * - first redirect after power-up
+     - The tables must have been cleared by BIST start or written in full,
+       or an unknown entry may decode as a template.
+     - ``case=redirect,stall,powerup,ready=high``,
+       ``case=powerup,packets,forms,offsets,ready=wait,seed=9``
 
 Latency and throughput
 ----------------------

@@ -7,9 +7,10 @@ passes host VLIW operations to the issue stage of its core. It takes one
 instruction starts in it, looks each instruction up in its lane's template
 table and fills registers, displacement and immediate into two host-operation
 skeletons per lane. The unit is one flat level in ASAP7 at 800 MHz (1.25 ns),
-with 16 ``fakeram_256x128`` macros and 69,011 standard cells after placement
-(run ``place-merge``), against the specification's estimate of about
-50,000. There is one instance in the front end of each core.
+with 16 ``fakeram_256x128`` macros. In run ``route-6`` sign-off counts
+69,850 cells in the synthesized netlist and 76,317 standard cells in the
+routed one, against the specification's estimate of about 50,000. There is one instance in the
+front end of each core.
 
 The ports, packets, ordering rules and template format are specified in
 *Interface of the decode unit* and are not repeated here. The number of
@@ -162,31 +163,50 @@ through a multiplexer and holds ``ce_in`` low while ``scan_en`` is high.
 The macro has a typical view only (0.7 V, 25 C), with 218 ps clock-to-output
 and 50 ps setup and hold. It is timed at every corner with a 10% derate, so
 its clock-to-output counts as 240 ps, and every path through a macro is an
-estimate. The clock tree is to place the macro clock pins about 25 ps
-ahead of the registers that drive them. On the input side this leaves
-(1250 - 38 - 25 - 50) / 1.05 - 80 = 1003 ps for the index and bank
-selection, the BIST multiplexer and the wire.
-On the output side the data leaves at -25 + 240 = 215 ps, which leaves
-(1250 - 38 - 25 - 215) / 1.05 = 926 ps for the bank multiplexer, the form
-check, the field selects, the size rule and the zeroing into the output
-buffer. At placement (run ``place-merge``, ideal clocks) the macro read
-reaches the output buffer at 1,077 ps, 837 ps of logic after the 240 ps of
-the macro, with 102 ps of slack. AT has 97 ps of slack, and the macro inputs
-have 56 ps, or about 31 ps once the early macro clock of 25 ps is counted.
+estimate. The clock tree places the macro clock pins about 25 ps ahead of
+the registers that drive them (section "Clock tree"). On the input side this
+leaves (1250 - 38 - 25 - 50) / 1.05 - 80 = 1003 ps for the index and bank
+selection, the BIST multiplexer and the wire. On the output side the data
+leaves at -25 + 240 = 215 ps, which leaves (1250 - 38 - 25 - 215) / 1.05 =
+926 ps for the bank multiplexer, the form check, the field selects, the size
+rule and the zeroing into the output buffer.
 
 At FF, hold at the 138 inputs of each macro needs the data 50 + 10 - 25 =
 35 ps after the drivers' clock edge. A scan flip-flop gives about 40 ps
 there, so hold is met by about 5 ps before clock skew, and hold buffers in
 the channels cover the skew.
 
+The routed design meets these budgets. The figures below were read in
+OpenSTA on the final database of run ``route-6`` with sign-off's extracted
+parasitics and the ``func`` constraints. Every one of them rests on the
+macro's typical view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+     - Run
+   * - register to macro input
+     - +4.5 (``u_marker.group_entry`` to ``wd_in[49]`` of lane 1, bank 3)
+     - +30.9
+     - ``route-6``, estimate
+   * - macro output to the output buffer and the hold register
+     - +96.9 (to ``u_out.head_op[265]``)
+     - +175.6
+     - ``route-6``, estimate
+
 One controller runs a March C- over all 16 macros in parallel. The march has
 ten operations a word (one write, four read-write pairs and one read), so it
-takes 10 x 256 = 2,560 operation cycles, about 2,600 cycles or 3.25 us with
-its start and end. Each macro's read data is compared in the cycle after each
-read, and the result holds one sticky fail bit per macro and a done bit. The
-multiplexer sits in AT and the comparators tap the macro outputs in TR, ahead
-of the bank multiplexer, so BIST adds no cycle to the latency. The march
-leaves every entry at 0, so the templates are written after it.
+takes 10 x 256 = 2,560 cycles. Its response is presented 2,566 cycles after
+the start is taken (3.21 us), as *Integration notes*, section "BIST
+access", derives and the bench confirms. Each macro's read data is compared
+in the cycle after each read, and the result holds one sticky fail bit per
+macro and a done bit. The multiplexer sits in AT and the comparators tap the
+macro outputs in TR, ahead of the bank multiplexer, so BIST adds no cycle to
+the latency. The march leaves every entry at 0, so the templates are written
+after it.
 
 Clock, reset and test
 ---------------------
@@ -205,8 +225,10 @@ Each pipeline register group has its own clock gate (``idu_clock_gate``, an
 ICG whose test enable is ``scan_en``). All flip-flops are scanned, in eight
 chains whose longest is at most 1.1 times the shortest. The chains are
 stitched by location after placement, with ``scan_in[7:0]`` and
-``scan_out[7:0]`` on the south edge. The placements recorded so far are not
-stitched. The macros are outside the chains and are tested by the BIST.
+``scan_out[7:0]`` on the south edge. In run ``route-6`` each chain holds 733
+or 734 flip-flops (the longest 1.001 times the shortest), with 17 lockup
+latches, and the scan shift simulation passes through all eight. The macros
+are outside the chains and are tested by the BIST.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +250,88 @@ stitched. The macros are outside the chains and are tested by the BIST.
      - 0
      - the march, with the BIST select held at 1
 
-At most 25% of the cells are SLVT. Run ``place-3`` has 443 SLVT cells
-(0.6%).
+At most 25% of the cells are SLVT. The routed netlist of run ``route-6`` has
+1.90% of its 76,317 standard cells in SLVT.
+
+Clock tree
+----------
+
+The flow's clock-tree stage builds the tree from ``BUFx12_ASAP7_75t_L``,
+routed on M5 in its estimate, and the project's hooks then shape it in this
+order:
+
+1. The macro clock pins are taken off the tree before it is built, because
+   the builder would give the macros a tree of their own, clocked far ahead
+   of the registers.
+2. Every tree wire over 60 um gets repeaters, because wire delay does not
+   scale with the corner and two long leaf wires clocked the fetch buffer
+   late at both corners.
+3. Each clock gate whose registers arrive 10 ps or more before the mean gets
+   a ``BUFx4_ASAP7_75t_L`` in front of it, in up to three passes.
+4. The port register window step measures the 1,700 registers on port
+   paths at both corners, in up to four passes. The highest buffer or clock
+   gate whose port registers all lie more than 15 ps after the mean moves to
+   the tree net that brings them nearest it, and one whose port registers lie
+   more than 15 ps before the mean gets a buffer ahead.
+5. Each mirrored macro pair is clocked by a buffer beside its pins, fed
+   through a tap buffer from the tree net that lands the pair nearest 25 ps
+   ahead of the mean arrival of the registers that drive its inputs.
+6. The five credit and ready registers of the fetch buffer each get one
+   buffer of the strength that lands them nearest 15 ps after the mean
+   without passing 22 ps, because the dense-window count reaches them last.
+7. The constraints are read again on the built tree, so that the port
+   budgets count from its mean arrival, and timing repair follows.
+
+The figures of the flow come from its own estimate after the tree, and those
+of sign-off from extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source, run
+   * - repeaters on long tree wires
+     - 9 buffers on 6 nets
+     - flow, ``route-6``
+   * - buffers ahead of early clock gates
+     - 3
+     - flow, ``route-6``
+   * - port register window
+     - 6 buffers or clock gates moved and 19 buffers added; port registers
+       from -10.6 to +19.6 ps about the mean at SS
+     - flow, ``route-6``
+   * - macro taps
+     - within 7 ps of their target of 371.0 ps at SS
+     - flow, ``route-6``
+   * - fetch-link skew
+     - ``BUFx6f_ASAP7_75t_L``, 18.8 to 19.9 ps after the mean at SS
+     - flow, ``route-6``
+   * - hold buffers inserted after the tree
+     - 3,845
+     - flow, ``route-6``
+   * - mean clock arrival at the registers
+     - 356.2 ps at SS, 266.7 ps at TT, 216.0 ps at FF
+     - sign-off, ``route-6``
+   * - register clock arrival at SS
+     - 337.8 to 409.8 ps
+     - sign-off, ``route-6``
+   * - macro clock arrival at SS
+     - 291.7 to 331.4 ps, mean 314.7 ps
+     - OpenSTA on sign-off's parasitics, ``route-6``
+   * - port registers about the mean
+     - within 20.1 ps at SS, 17.9 ps at TT and 18.6 ps at FF, against the
+       30 ps of the port budgets and the 62.5 ps of sign-off's check
+     - sign-off, ``route-6``
+   * - clock-pin slew at TT
+     - 29.7 ps, against 60 ps
+     - sign-off, ``route-6``
+   * - clock power
+     - 5.02 mW of 103.09 mW
+     - sign-off, ``route-6``
+
+The latency at FF and the earliest and latest arrivals are tabled in
+*Integration notes*, section "Constraints".
 
 Floorplan
 ---------
@@ -255,9 +357,12 @@ at its west end behind the fetch pins, the lane logic (AT and TR) under
 each lane's macros, and the output buffer in a strip 20 um wide along the
 east edge. That strip is free of macros, so the east pins spread over the
 whole edge. The west pins stand in a group at the middle of the west edge,
-close enough for the dense-window count to gather every fetch byte in one
-cycle, and the clock, reset and test pins sit in the middle gap of the south row. The
-north edge has no pins.
+to keep short the wires on which the dense-window count gathers every fetch
+byte, and the clock, reset and test pins sit in the middle gap of the south
+row. The north edge has no pins. The floorplan check (``make
+final-floorplan``) passes on the final database of run ``route-6``: outline,
+utilization, macro quadrants, orientations, channels, halos, pin sides and
+supply pin layers.
 
 Power is carried on M8 and M9 over the whole block, macros included, and the
 rails are on M1 and M2. No strap stands on M3 to M7, because the macro pins
@@ -353,7 +458,9 @@ die is 217.35 um by 282.69 um (1:1.3006), or 61,442.7 um2. The utilization is
 The outline is fixed at the RTL freeze (commit a04e907). The floorplan takes
 the core size from ``FROZEN_CORE`` in the flow configuration instead of
 deriving it from the cell area, so a later netlist keeps this die, the rows,
-the macro places and the pins, and only its utilization moves.
+the macro places and the pins, and only its utilization moves. In run
+``route-6`` sign-off measures 9,045.3 um2 of standard cells, with the clock
+tree, the repair buffers and the hold buffers, and a utilization of 53.7%.
 
 The widths across each macro row are these:
 
@@ -410,31 +517,34 @@ and the latency credit holds ``fetch_ready`` low while they would take a new
 window past the limit. With at most four starts in each window the marker
 takes one cycle a window, so one window is accepted every cycle.
 
-The bench measures the longest latency of each run with ``hop_ready`` high
-(``signoff run --only design,bench``). On the RTL of commit 67fea54 it gives
-these figures:
+The bench measures the longest latency of each case in the runs with
+``hop_ready`` high. The sign-off run of ``route-6`` (RTL of commit a04e907)
+gave these figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Case
      - Longest latency (cycles)
+     - Run
    * - workload, at most four starts a window
      - 5
+     - ``route-6``
    * - span
      - 6
+     - ``route-6``
+   * - powerup
+     - 7
+     - ``route-6``
    * - dense, windows of 16 one-byte instructions back to back
      - 8
-   * - forms
+     - ``route-6``
+   * - forms, packets, reset, redirect, stall
      - 8
-   * - packets
-     - 8
-   * - reset
-     - 8
-   * - redirect
-     - 9
+     - ``route-6``
    * - length sweep
      - 10
+     - ``route-6``
 
 ``bench_max_latency_cycles`` is therefore 10, which meets the limit of 10.
 The length sweep exceeds the 8 cycles derived above because the credit is
@@ -454,10 +564,10 @@ and only the data path takes the 5% OCV derate. The loop then has
 (1250 - 38 - 25) / 1.05 = 1130 ps from the clock pin, and
 1130 - 80 = 1050 ps after the clock-to-output. About 50 ps are kept for the
 select between the carried start and the fifth start, which leaves
-(1050 - 50) / 4 = 250 ps for each one-hot step. At placement (run
-``place-3``, ideal clocks) the loop arrives at 923 ps with 256 ps of slack.
-Five lanes would leave 1000 / 5 = 200 ps a step, which needs SLVT cells in
-the loop or a shorter step.
+(1050 - 50) / 4 = 250 ps for each one-hot step. In run ``route-6`` the loop
+from the start register back to itself has 225.9 ps of setup slack at SS
+(OpenSTA on sign-off's parasitics). Five lanes would leave 1000 / 5 = 200 ps
+a step, which needs SLVT cells in the loop or a shorter step.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -520,12 +630,49 @@ macro enables, whose setup and early clock alone take 50 + 25 = 75 ps. The
 skid buffer keeps the path inside the east strip, and the rest of the
 pipeline stalls one cycle later on the registered copy.
 
-At placement (run ``place-merge``, ideal clocks) ``hop_ready`` reaches the
-head of the output buffer with 14 ps of slack. The worst path of the block
-ends at the credit register (``u_fetch.credit``) with -2.7 ps, which is within
-the placement target of -62 ps. In run ``place-3`` the fetch link reached the
-queue entries with 9.9 ps. The clock tree and routing have not been run, so
-these are the paths with the least margin for them.
+The table gives the worst path of each port in run ``route-6``, read in
+OpenSTA on sign-off's extracted parasitics with the ``func`` constraints.
+Sign-off's own timing gives the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+     - Run
+   * - ``fetch_*`` inputs
+     - -33.0 (``fetch_data[53]`` to ``u_fetch.ready``)
+     - +15.6
+     - ``route-6``
+   * - ``redir_*``
+     - +52.5
+     - +16.7
+     - ``route-6``
+   * - ``hop_ready``
+     - -1.0 (to ``u_out.head_op[378]``)
+     - +13.0
+     - ``route-6``
+   * - ``rst_n``
+     - +417.9
+     - +19.3
+     - ``route-6``
+   * - ``fetch_ready``
+     - +403.2
+     - +94.5
+     - ``route-6``
+   * - ``hop_*`` outputs
+     - +126.8
+     - +48.6
+     - ``route-6``
+
+The fetch link misses because the dense-window count reaches the five credit
+and ready registers last, and the launch counts from the late mean arrival
+while the capture clock is derated early. With the 37 register paths from
+the fetch buffer into the length decoder (worst -13.1 ps) and the one
+``hop_ready`` path, 45 endpoints miss setup at SS in ``func`` and ``bist``.
+They are the one open item of sign-off for this run. Every shift path meets
+with at least 4,277 ps at SS.
 
 Pins
 ~~~~
@@ -592,9 +739,11 @@ tracks each on each of them, which leaves about 360. At least
 to M7. A macro 16.72 um wide spans 348 tracks on M5 and 261 on M7, enough
 for its own 267 nets even if the channel cells take all of M3 and the four
 stack columns over the macro take about 16 tracks of each layer. The
-spreading straps take none. Widening the
-channels instead does not fit, since four channels of 14 um make a row of
-133.76 + 56 + 8 + 20 = 217.76 um against a core of 213.03 um.
+spreading straps take none. Widening the channels instead does not fit,
+since four channels of 14 um make a row of 133.76 + 56 + 8 + 20 = 217.76 um
+against a core of 213.03 um. In run ``route-6`` global routing had no
+overflow and used 17.8% of the M2 to M7 resource, and detailed routing ended
+with no violation.
 
 IR drop
 ~~~~~~~
@@ -618,11 +767,12 @@ neighbours, and the spreading straps, joined to the strips, add M9 width in
 parallel. The macros whose straps carry no feed point take their current from
 the middle band and are expected to drop most.
 
-No sign-off run has yet checked this grid. The trial recorded in *Grid
-trial*, section "Steps", rebuilt it on the routed database of run
-``route-4`` and solved it with sign-off's own IR script, with sign-off's feed
-points and instance powers. Sign-off takes each macro at its Liberty power (2.2 to 2.5 mW) plus
-the 3 mW of the limits, about 5.4 mW, so the 16 macros draw 86.4 mW of the
+The trial recorded in *Grid trial*, section "Steps", first rebuilt this grid
+on the routed database of run ``route-4`` and solved it with sign-off's own
+IR script, with sign-off's feed points and instance powers. Runs ``route-5``
+and ``route-6`` placed and routed the design on it, and sign-off checked
+both. Sign-off takes each macro at its Liberty power (2.2 to 2.5 mW) plus the
+3 mW of the limits, about 5.4 mW, so the 16 macros draw 86.4 mW of the
 103.1 mW.
 
 .. list-table::
@@ -648,12 +798,17 @@ the 3 mW of the limits, about 5.4 mW, so the 16 macros draw 86.4 mW of the
      - Liberty plus 3 mW
      - 2.43% (17.0 mV)
      - 2.29% (16.0 mV)
+   * - rebuilt, run ``route-6``, at sign-off
+     - Liberty plus 3 mW
+     - 2.46% (17.2 mV)
+     - 2.28% (16.0 mV)
 
 The worst points of ``route-4`` lay on the rails under its M8 straps, which
 had one stack each. In the trial at sign-off's power they lie on the macros
 whose M9 straps carry no feed point, and the standard cells read at most
 14.4 mV on VDD and 9.6 mV on VSS. No DRC or routing check ran on the trial's
-database. Run ``route-5`` placed and routed the design afresh on this grid,
-and at sign-off its worst points again lie on macros, while the standard cells
-read at most 10.6 mV on VDD and 7.7 mV on VSS. The drop of the core's grid up to the
-feed points is outside this budget and adds to it.
+database. At sign-off the worst points of runs ``route-5`` and ``route-6``
+again lie on macros (in ``route-6`` lane 1, bank 3 on VDD and lane 3, bank 2
+on VSS), while the standard cells read at most 10.6 mV on VDD and 7.7 mV on
+VSS in ``route-5`` and 11.0 mV and 7.5 mV in ``route-6``. The drop of the
+core's grid up to the feed points is outside this budget and adds to it.
