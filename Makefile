@@ -149,6 +149,9 @@ stamp-test-bad:
 
 include scripts/checks.mk
 include flow/backend.mk
+include scripts/views.mk
+include scripts/hold.mk
+include scripts/unit_image.mk
 
 export ROUTE_VARIANT
 
@@ -182,10 +185,12 @@ SIGNOFF_VARIANT ?= $(ROUTE_VARIANT)
 
 signoff: gds
 	status=0; \
-	for check in power-sources-current scan-sim reset-sim reset-sim-netlist netlist-checks final-floorplan; do \
+	for check in power-sources-current pin-order-current scan-sim reset-sim reset-sim-netlist netlist-checks \
+	  final-floorplan; do \
 	  $(MAKE) --no-print-directory $$check ROUTE_VARIANT=$(SIGNOFF_VARIANT) || { echo "$$check failed"; status=1; }; \
 	done; \
 	signoff run signoff/idu.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/idu -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory views ROUTE_VARIANT=$(SIGNOFF_VARIANT) || { echo "views failed"; status=1; }; \
 	exit $$status
 
 # feed points of the IR check, one pad for each rail every 50 um, written from the routed database;
