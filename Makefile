@@ -175,21 +175,23 @@ bench:
 ci: model reset-sim bench flow-ci floorplan-bad constraints-bad netlist-checks netlist-checks-bad \
   stamp-test stamp-test-bad
 
-# from a clean checkout to GDS, then the project's own checks and the whole sign-off run on the
-# route variant's database; every part runs, and the target fails at the end if any part failed.
-# The ECO's routing does not finish yet, so the route variant is judged; after make eco,
-# SIGNOFF_VARIANT=eco judges the ECO's database instead.
+# from a clean checkout to GDS through the ECO on extracted parasitics, then the project's own
+# checks, the whole sign-off run and the hand-off views of the ECO's database; every part runs, and
+# the target fails at the end if any part failed. SIGNOFF_VARIANT=route judges the database before
+# the ECO, and SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 .PHONY: signoff
 
-SIGNOFF_VARIANT ?= $(ROUTE_VARIANT)
+SIGNOFF_VARIANT ?= eco
+SIGNOFF_ARGS ?=
 
-signoff: gds
+signoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,gds)
 	status=0; \
 	for check in power-sources-current pin-order-current scan-sim reset-sim reset-sim-netlist netlist-checks \
 	  final-floorplan; do \
 	  $(MAKE) --no-print-directory $$check ROUTE_VARIANT=$(SIGNOFF_VARIANT) || { echo "$$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/idu.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/idu -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/idu.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/idu -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views ROUTE_VARIANT=$(SIGNOFF_VARIANT) || { echo "views failed"; status=1; }; \
 	exit $$status
 
