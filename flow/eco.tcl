@@ -17,7 +17,7 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
-# pins and places of every signal net, to find the nets whose wires the repair invalidates
+# pins, places and masters of every signal net, to find the nets whose wires the repair invalidates
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
@@ -27,7 +27,7 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -38,48 +38,13 @@ set before [net_signatures]
 remove_fillers
 global_route -start_incremental
 
-# fetch link skew
-# the dense-window count reaches the credit and ready registers of the fetch buffer last, and
-# only they and the fetch_ready output read those registers, so their clock is taken later by a
-# buffer in front of each clock pin while they stay within 25 ps of the mean arrival
-
-set skewed {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_fetch\.(credit\\?\[[0-9]\\?\]|ready)\$} [$inst getName]]} {
-    lappend skewed $inst
-  }
-}
-if {[llength $skewed] != 5} {
-  utl::error FLW 993 "Found [llength $skewed] credit and ready registers in the fetch buffer, expected 5."
-}
-set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set skew_buffers 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set worst [sta::worst_slack_cmd max]
-  set mean [mean_register_arrival slow]
-  set latest -1e9
-  foreach inst $skewed {
-    set latest [expr {max($latest, [clock_arrival "[$inst getName]/CLK" slow] - $mean)}]
-  }
-  utl::info FLW 994 [format "Pass %d: worst setup slack %.1f ps, fetch credit clock %.1f ps after the mean." \
-    $pass [expr {$worst * 1e12}] $latest]
-  if {$worst >= 0.0 || $latest > 10.0} {
-    break
-  }
-  foreach inst $skewed {
-    clock_buffer_before $inst $skew_master fetch_clock_skew_$skew_buffers
-    incr skew_buffers
-  }
-}
-utl::info FLW 995 "$skew_buffers clock buffers delay the fetch credit and ready registers."
-
 # slew and capacitance on the routed wires, then setup and hold with the flow's margins
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # only new and resized cells move in legalisation, so few wires need routing again
@@ -115,7 +80,21 @@ utl::info FLW 991 "$rerouted nets changed by the repair are routed again."
 global_route -end_incremental
 timing_report $::env(REPORTS_DIR)/eco_repair_timing.rpt
 
+# every signal net is routed again from its guide
+# Read back with its old wires, the router reached 1,390,383 violations a third of the way through
+# its first pass (route-5), and with the unchanged nets held as special wires it stopped at three
+# that it could not rip up (trials on route-6). From the guides alone it converges as at the first
+# routing, and the repair keeps 10 ps of setup margin for the new wires.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 992 "$cleared signal nets are routed again from their guides."
+
 # the flow's own detailed routing and fill steps take it from here, in sessions of their own,
-# as after global routing: the router keeps the wires of every unchanged net
+# as after global routing
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
