@@ -110,7 +110,7 @@ result after a reset. Case ``powerup`` (runs
 ``case=powerup,packets,forms,offsets,ready=wait,seed=9``) runs it from a
 table full of valid-looking entries. A failing macro is checked only by the
 sign-off command's fault run, in which every macro model reads bit 77 of
-word 90 as 0. In run ``route-6`` that fault was caught by
+word 90 as 0. In run ``route-7`` after the ECO that fault was caught by
 ``case=redirect,stall,powerup,ready=high``. It clears all 16 pass bits, so
 no run checks the bit of a single failing macro.
 
@@ -204,60 +204,397 @@ Clock latency
 
 The table gives the latency from ``clk`` to the clock pins of the registers
 (5,868 flip-flops and 17 lockup latches, clock gates not counted) and of the
-16 macros. Minimum, mean and maximum are taken over the pins, each pin
-midway between its early and late arrival as sign-off measures the mean.
-Earliest and latest are the early and late arrivals with the derates. The
-macros are clocked ahead of the registers that drive them to cover their
-hold (*Plan of the decode unit*, section "Clock tree"). The figures were
-read in OpenSTA on the final database of run ``route-6`` with sign-off's
-extracted parasitics and ``constraints/func.sdc``. The register figures
-equal those of sign-off's own timing reports. The rows of the final run
-replace them.
+16 macros. Minimum, mean and maximum are taken over the pins, each pin midway
+between its early and late arrival as sign-off measures the mean. Earliest and
+latest are the early and late arrivals with the derates. The macros are
+clocked ahead of the registers that drive them to cover their hold (*Plan of
+the decode unit*, section "Clock tree"). The figures are those that ``make
+views`` reports for the final database of run ``route-7`` after the ECO, with
+sign-off's extracted parasitics and ``constraints/func.sdc``, one corner a
+session. The rows "from the pin" start at ``clk`` with an ideal edge, as the
+timing models and the chip's tree see the block. The rows "as signed off" keep
+the input driver of the constraints in front of ``clk``, as sign-off does, and
+equal sign-off's own figures. The driver adds about 8 ps at SS, 6 ps at TT and
+4 ps at FF. The register maximum is that of a lockup latch, which counts at
+the falling edge. The flip-flops reach 378.2 ps at SS, 286.8 ps at TT and
+235.7 ps at FF from the pin. The chip's clock tree must take the mean latency
+from the pin as the insertion delay of ``clk``: 353.3 ps at SS, 266.2 ps at TT
+and 217.3 ps at FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 10 10 10 12 12 24
+   :widths: 8 12 16 9 9 9 11 11
 
    * - Corner
      - Sinks
+     - Start
      - Min (ps)
      - Mean (ps)
      - Max (ps)
      - Earliest (ps)
      - Latest (ps)
-     - Run
    * - SS
      - registers
+     - from the pin
+     - 329.5
+     - 353.3
+     - 409.6
+     - 308.0
+     - 437.4
+   * - SS
+     - registers
+     - as signed off
      - 337.8
-     - 356.2
-     - 409.8
-     - 315.6
-     - 439.0
-     - ``route-6``, not final
+     - 361.5
+     - 416.9
+     - 315.2
+     - 445.6
    * - SS
      - macros
-     - 291.7
-     - 314.7
-     - 331.4
-     - 274.2
-     - 351.6
-     - ``route-6``, not final
+     - from the pin
+     - 288.9
+     - 315.0
+     - 342.3
+     - 271.8
+     - 362.4
+   * - SS
+     - macros
+     - as signed off
+     - 297.2
+     - 323.2
+     - 350.6
+     - 279.0
+     - 371.7
+   * - TT
+     - registers
+     - from the pin
+     - 247.2
+     - 266.2
+     - 301.7
+     - 231.3
+     - 322.5
+   * - TT
+     - registers
+     - as signed off
+     - 252.9
+     - 271.9
+     - 307.2
+     - 236.4
+     - 328.6
+   * - TT
+     - macros
+     - from the pin
+     - 223.6
+     - 244.4
+     - 268.7
+     - 210.5
+     - 284.3
+   * - TT
+     - macros
+     - as signed off
+     - 229.4
+     - 250.1
+     - 274.4
+     - 215.6
+     - 290.7
    * - FF
      - registers
-     - 202.4
-     - 216.0
-     - 242.4
-     - 189.5
-     - 259.8
-     - ``route-6``, not final
+     - from the pin
+     - 201.1
+     - 217.3
+     - 243.3
+     - 188.3
+     - 260.0
+   * - FF
+     - registers
+     - as signed off
+     - 205.3
+     - 221.4
+     - 247.5
+     - 192.0
+     - 264.7
    * - FF
      - macros
-     - 188.1
-     - 201.0
-     - 212.7
-     - 176.9
-     - 225.0
-     - ``route-6``, not final
+     - from the pin
+     - 185.9
+     - 203.7
+     - 225.8
+     - 175.0
+     - 238.8
+   * - FF
+     - macros
+     - as signed off
+     - 190.0
+     - 207.9
+     - 229.9
+     - 178.7
+     - 243.4
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of the database that sign-off judged
+into ``build/views``. It runs at the end of ``make signoff``, since it takes
+the parasitics and the constraints from sign-off's own run. It stops when
+sign-off's netlist differs from the flow's final netlist. It takes about
+seven minutes at four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``idu.gds``
+     - the signed-off layout, a copy of the flow's final GDS
+   * - ``idu.v``
+     - the final netlist, without the physical-only cells (taps, fillers,
+       decaps)
+   * - ``idu.pg.v``
+     - the same netlist with the supply pins ``VDD`` and ``VSS`` of every
+       cell
+   * - ``idu.lef``
+     - the abstract: outline 217.35 um by 282.69 um, 798 signal pins with
+       their layer and position, ``VDD`` and ``VSS`` as their M9 straps, and
+       every layer from M1 to M9, and the threshold-voltage implant layers,
+       blocked over the whole outline
+   * - ``idu_SS.lib``, ``idu_TT.lib``, ``idu_FF.lib``
+     - timing models in mode ``func``, each written from the routed database
+       and the extracted parasitics at its corner alone
+   * - ``idu_SS.spef``, ``idu_TT.spef``, ``idu_FF.spef``
+     - sign-off's extracted parasitics. The kit has one set of extraction
+       rules, so the three files are equal.
+   * - ``idu_func.sdc``, ``idu_shift.sdc``, ``idu_bist.sdc``
+     - the constraints of each mode as sign-off applied them at SS, in ns and
+       fF, with every port delay counted from the clock arrival at a named
+       register
+
+The constraint files are sign-off's own record of each mode at SS, headed by a
+``set_units`` line. Every port budget counts from the clock arrival at the
+register that lies nearest the mean, which at SS in run ``route-7`` after the
+ECO is ``u_fetch.g_entry[0].value[213]$_DFF_P_``. At TT and FF, sign-off chose
+registers of the length decoder (``u_length.g_entry[0].value_record[630]``
+and ``u_length.g_entry[1].value_bytes[113]``). OpenSTA reads the files after
+``set_cmd_units -time ns -capacitance fF``. Without that command it warns
+that the units differ and reads the period as 1.25 ps.
+
+Each timing model is written in an OpenSTA session of its own. With several
+corners loaded, the fast model would take the slow clock-to-output delays. The
+models are written from a copy of ``constraints/func.sdc`` without the input
+drivers and the output loads. A driver on ``clk`` would add its delay to every
+arc. A load that is set before the constraints measure the mean clock arrival
+stays in the delays of the output nets, so the model would count it twice (12
+ps on ``fetch_ready`` at SS in run ``route-6``). The models carry the block's
+clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
+(286.1 to 385.5 ps at SS, 221.5 to 291.9 ps at TT and 184.2 to 239.6 ps at FF
+in run ``route-7`` after the ECO). A top must time them with a propagated
+clock, because with an ideal clock OpenSTA takes the tree out of their arcs.
+
+The target reads every view back with the tool that an integrator uses, and
+it fails when a view can't be read. In run ``route-7`` after the ECO all
+checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Read back
+   * - ``idu.lef``
+     - OpenROAD with the kit's technology LEF: the outline equals the die,
+       and all 798 signal pins of the database are there, each with its
+       direction and one shape on a signal layer at the outline. ``VDD`` has
+       78 shapes and ``VSS`` 81, all on M9.
+   * - ``idu_*.lib``
+     - OpenSTA: each model holds every port of the block with its direction,
+       and is timed alone under the functional constraints (table below)
+   * - ``idu.v`` with ``idu_SS.spef`` and each ``idu_<mode>.sdc``
+     - OpenSTA at SS: every driver of a net with a load has parasitics (the
+       520 dummy loads of the clock tree drive nothing). Setup is -2.0 ps in
+       ``func`` and ``bist`` (``fetch_data[62]`` into ``u_fetch.ready``, TNS
+       -2.0 ps), hold is +16.3 ps, and ``shift`` meets both. These are
+       sign-off's figures.
+
+Timing models against the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models reproduce the block's nominal timing, but not its on-chip
+variation. ``write_timing_model`` sets the derates aside while it writes, so
+every arc is the nominal one. A top's cell derates then reach the models'
+clock-to-output arcs, but not their setup and hold checks. Each output arc
+also holds one table, the latest arrival, which a top uses for the earliest
+arrival too.
+
+The table compares the models with the routed block at each corner, in ps
+after the clock edge at ``clk``, for run ``route-7`` after the ECO. "Model" is
+the model alone under the functional constraints, with their 5% derates, as a
+top times it. "Block" is OpenSTA on the routed database with the extracted
+parasitics, under the same constraints without the input drivers. "Sign-off"
+keeps the drivers as well, which adds the driver's delay to ``clk`` and to
+``fetch_data``. For ``fetch_data`` the table gives the latest and earliest
+arrival that its worst bit allows. For setup that is 1,212 ps less the setup
+time at the pin, and for hold it is the hold time at the pin plus the 10 ps of
+hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 10 10 15 15
+
+   * - Corner
+     - Port
+     - Model
+     - Block
+     - Sign-off
+     - Model - block
+     - Model - sign-off
+   * - SS
+     - ``fetch_ready``, latest
+     - 648.7
+     - 649.0
+     - 658.3
+     - -0.3
+     - -9.6
+   * - SS
+     - ``fetch_ready``, earliest
+     - 585.1
+     - 507.0
+     - 514.3
+     - +78.1
+     - +70.8
+   * - SS
+     - ``hop_op[0]``, latest
+     - 609.1
+     - 615.3
+     - 624.6
+     - -6.2
+     - -15.5
+   * - SS
+     - ``hop_op[0]``, earliest
+     - 535.8
+     - 526.8
+     - 534.1
+     - +9.0
+     - +1.7
+   * - SS
+     - ``fetch_data``, latest allowed
+     - 994.3
+     - 949.4
+     - 945.6
+     - +44.9
+     - +48.7
+   * - SS
+     - ``fetch_data``, earliest allowed
+     - 295.3
+     - 316.9
+     - 319.2
+     - -21.6
+     - -23.9
+   * - TT
+     - ``fetch_ready``, latest
+     - 474.1
+     - 474.3
+     - 480.7
+     - -0.2
+     - -6.6
+   * - TT
+     - ``fetch_ready``, earliest
+     - 426.1
+     - 376.3
+     - 381.4
+     - +49.8
+     - +44.7
+   * - TT
+     - ``hop_op[0]``, latest
+     - 448.5
+     - 456.1
+     - 462.5
+     - -7.6
+     - -14.0
+   * - TT
+     - ``hop_op[0]``, earliest
+     - 401.3
+     - 397.9
+     - 403.0
+     - +3.4
+     - -1.7
+   * - TT
+     - ``fetch_data``, latest allowed
+     - 1,071.4
+     - 1,038.4
+     - 1,035.8
+     - +33.0
+     - +35.6
+   * - TT
+     - ``fetch_data``, earliest allowed
+     - 222.2
+     - 238.7
+     - 238.1
+     - -16.5
+     - -15.9
+   * - FF
+     - ``fetch_ready``, latest
+     - 375.3
+     - 375.6
+     - 380.1
+     - -0.3
+     - -4.8
+   * - FF
+     - ``fetch_ready``, earliest
+     - 335.0
+     - 301.2
+     - 304.9
+     - +33.8
+     - +30.1
+   * - FF
+     - ``hop_op[0]``, latest
+     - 358.5
+     - 367.3
+     - 371.8
+     - -8.8
+     - -13.3
+   * - FF
+     - ``hop_op[0]``, earliest
+     - 324.0
+     - 324.2
+     - 327.9
+     - -0.2
+     - -3.9
+   * - FF
+     - ``fetch_data``, latest allowed
+     - 1,110.6
+     - 1,084.2
+     - 1,082.3
+     - +26.4
+     - +28.3
+   * - FF
+     - ``fetch_data``, earliest allowed
+     - 184.6
+     - 198.0
+     - 196.1
+     - -13.4
+     - -11.5
+
+The latest output arrivals agree. ``fetch_ready`` is within 0.3 ps of the
+block at every corner. ``hop_op[0]`` is 6 to 9 ps early, and the cause was not
+traced. Its port wire holds 14.4 fF, against 0.3 fF on ``fetch_ready``
+(OpenSTA at SS). Sign-off reads these outputs 4.5 to 9.3 ps later than the
+block only because of the driver in front of ``clk``, which a top replaces
+with its own tree.
+
+The other figures of the models are optimistic for a top. The earliest arrival
+of ``fetch_ready`` lies 78.1 ps (SS), 49.8 ps (TT) and 33.8 ps (FF) later in
+the model than in the block, so hold on the fetch link looks better at the top
+than it is. On ``hop_op[0]`` the same error is 9.0 ps at SS and 3.4 ps at TT,
+and at FF the model is 0.2 ps earlier than the block. ``fetch_data`` may
+arrive 44.9, 33.0 and 26.4 ps later for setup, and 21.6, 16.5 and 13.4 ps
+earlier for hold, than the block allows. A top that times the block by its
+models must keep these margins on the fetch and host-operation links, or time
+the links flat with ``idu.v`` and its parasitics. For setup every analysis
+has its worst ``fetch_data`` bit at ``fetch_data[62]``, the bit that misses at
+sign-off. For hold the worst bit changes between the analyses. The models have
+``fetch_data[116]`` at SS and TT, the block ``fetch_data[116]`` at SS and
+``fetch_data[9]`` at TT, and sign-off ``fetch_data[85]``, while all three have
+``fetch_data[111]`` at FF.
 
 Power
 -----
@@ -289,12 +626,21 @@ Pin order
 The pins are placed on three edges, and the north edge has none. On the east
 edge they are spread evenly over the core height (y from 2.16 to 280.53 um)
 and on the south edge over the middle gap of the south row (x from 108.31 to
-116.31 um). On the west edge they stand at four M4 tracks, in a group centred
-on the middle band, so that the fetch window's bits reach the fetch buffer
-over short wires. Every pin centre lies on a routing track, so on the east
-and south edges the spacing varies by one track about the pitch given. Each
-edge takes the order given, and each pin is 0.096 um by 0.024 um at the die
-boundary.
+116.31 um). On the west edge they stand four M4 tracks apart, in a group
+centred on the middle band, so that the fetch window's bits reach the fetch
+buffer over short wires. Every pin centre lies on a routing track. Because of
+this, the east pins stand 0.480 or 0.528 um apart (10 or 11 M4 tracks), and
+the south pins one track either side of the pitch given. Each pin is
+0.096 um by 0.024 um at the die boundary.
+
+The table ``doc/pin_order.csv`` lists every pin of the west and east edges in
+edge order, from south to north. Each line gives the pin's name, its layer,
+its centre in um from the die's south-west corner and its distance from the
+pin before. ``scripts/pin_order.tcl`` writes the table from the routed
+database (``make pin-order``), and ``make pin-order-current``, part of
+``make signoff``, fails when the committed table differs from a new one. The
+committed table was written from run ``route-6``, and run ``route-7`` gave
+the same one. It holds 228 west and 551 east pins. The table below summarizes the three edges.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +662,7 @@ boundary.
    * - east
      - M4
      - y from 2.412 to 280.284
-     - 0.505
+     - 0.480 or 0.528, 0.505 on average
      - From south to north: ``hop_op[511]`` down to ``hop_op[256]`` (lane 3,
        then lane 2), ``hop_valid``, ``hop_type``, ``hop_ready``,
        ``hop_lane_valid[0]`` to ``[3]``, ``hop_len[0]`` to ``[15]``,
@@ -359,7 +705,7 @@ Scan
 Every flip-flop is on one of eight chains, whose longest is at most 1.1 times
 the shortest. The chains are stitched by location after placement, so
 ``scan_out`` is tied low in the RTL and only the netlist carries the chains.
-In run ``route-6`` each chain holds 733 or 734 flip-flops, with 17 lockup
+In run ``route-7`` each chain holds 733 or 734 flip-flops, with 17 lockup
 latches where a chain passes from one clock-gate branch to another. The
 macros are outside the chains and stay disabled while ``scan_en`` is high.
 The clock period, ``scan_en`` and the port budgets of each mode are given in

@@ -7,10 +7,10 @@ passes host VLIW operations to the issue stage of its core. It takes one
 instruction starts in it, looks each instruction up in its lane's template
 table and fills registers, displacement and immediate into two host-operation
 skeletons per lane. The unit is one flat level in ASAP7 at 800 MHz (1.25 ns),
-with 16 ``fakeram_256x128`` macros. In run ``route-6`` sign-off counts
-69,850 cells in the synthesized netlist and 76,317 standard cells in the
-routed one, against the specification's estimate of about 50,000. There is one instance in the
-front end of each core.
+with 16 ``fakeram_256x128`` macros. In run ``route-7`` sign-off counts
+72,010 cells in the synthesized netlist and 75,206 standard cells in
+the routed one after the ECO, against the specification's estimate of about
+50,000. There is one instance in the front end of each core.
 
 The ports, packets, ordering rules and template format are specified in
 *Interface of the decode unit* and are not repeated here. The number of
@@ -177,9 +177,9 @@ there, so hold is met by about 5 ps before clock skew, and hold buffers in
 the channels cover the skew.
 
 The routed design meets these budgets. The figures below were read in
-OpenSTA on the final database of run ``route-6`` with sign-off's extracted
-parasitics and the ``func`` constraints. Every one of them rests on the
-macro's typical view and is an estimate.
+OpenSTA on the final database of run ``route-7`` after the ECO, with
+sign-off's extracted parasitics and the ``func`` constraints. Every one of
+them rests on the macro's typical view and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -189,13 +189,13 @@ macro's typical view and is an estimate.
      - Hold slack at FF (ps)
      - Run
    * - register to macro input
-     - +4.5 (``u_marker.group_entry`` to ``wd_in[49]`` of lane 1, bank 3)
-     - +30.9
-     - ``route-6``, estimate
+     - +31.4 (``u_marker.group_entry`` to ``wd_in[66]`` of lane 1, bank 3)
+     - +46.4
+     - ``route-7``, estimate
    * - macro output to the output buffer and the hold register
-     - +96.9 (to ``u_out.head_op[265]``)
-     - +175.6
-     - ``route-6``, estimate
+     - +19.1 (to ``u_out.head_op[350]``)
+     - +163.8
+     - ``route-7``, estimate
 
 One controller runs a March C- over all 16 macros in parallel. The march has
 ten operations a word (one write, four read-write pairs and one read), so it
@@ -225,7 +225,7 @@ Each pipeline register group has its own clock gate (``idu_clock_gate``, an
 ICG whose test enable is ``scan_en``). All flip-flops are scanned, in eight
 chains whose longest is at most 1.1 times the shortest. The chains are
 stitched by location after placement, with ``scan_in[7:0]`` and
-``scan_out[7:0]`` on the south edge. In run ``route-6`` each chain holds 733
+``scan_out[7:0]`` on the south edge. In run ``route-7`` each chain holds 733
 or 734 flip-flops (the longest 1.001 times the shortest), with 17 lockup
 latches, and the scan shift simulation passes through all eight. The macros
 are outside the chains and are tested by the BIST.
@@ -250,8 +250,8 @@ are outside the chains and are tested by the BIST.
      - 0
      - the march, with the BIST select held at 1
 
-At most 25% of the cells are SLVT. The routed netlist of run ``route-6`` has
-1.90% of its 76,317 standard cells in SLVT.
+At most 25% of the cells are SLVT. The routed netlist of run ``route-7``
+after the ECO has 1.99% of its 75,206 standard cells in SLVT.
 
 Clock tree
 ----------
@@ -292,43 +292,47 @@ of sign-off from extracted parasitics.
      - Figure
      - Source, run
    * - repeaters on long tree wires
-     - 9 buffers on 6 nets
-     - flow, ``route-6``
+     - 5 buffers on 4 nets, besides 2 buffers on 1 net from the builder's
+       own repair
+     - flow, ``route-7``
    * - buffers ahead of early clock gates
-     - 3
-     - flow, ``route-6``
+     - 7
+     - flow, ``route-7``
    * - port register window
-     - 6 buffers or clock gates moved and 19 buffers added; port registers
-       from -10.6 to +19.6 ps about the mean at SS
-     - flow, ``route-6``
+     - 4 tree buffers moved and none added. Port registers from -9.0 to
+       +16.7 ps about the mean at SS.
+     - flow, ``route-7``
    * - macro taps
-     - within 7 ps of their target of 371.0 ps at SS
-     - flow, ``route-6``
+     - within 17.1 ps of their target of 375.4 ps at SS
+     - flow, ``route-7``
    * - fetch-link skew
-     - ``BUFx6f_ASAP7_75t_L``, 18.8 to 19.9 ps after the mean at SS
-     - flow, ``route-6``
+     - none kept, because every strength passed 22 ps (24.4 ps at best).
+       The registers lie 3.5 to 3.6 ps after the mean at SS.
+     - flow, ``route-7``
    * - hold buffers inserted after the tree
-     - 3,845
-     - flow, ``route-6``
+     - 1,631, counted in the stage's database by ``make hold-classes``
+     - flow, ``route-7``
    * - mean clock arrival at the registers
-     - 356.2 ps at SS, 266.7 ps at TT, 216.0 ps at FF
-     - sign-off, ``route-6``
+     - 361.5 ps at SS, 271.9 ps at TT, 221.4 ps at FF
+     - sign-off, ``route-7`` after the ECO
    * - register clock arrival at SS
-     - 337.8 to 409.8 ps
-     - sign-off, ``route-6``
+     - 337.8 to 416.9 ps
+     - sign-off, ``route-7`` after the ECO
    * - macro clock arrival at SS
-     - 291.7 to 331.4 ps, mean 314.7 ps
-     - OpenSTA on sign-off's parasitics, ``route-6``
+     - 297.2 to 350.6 ps, mean 323.2 ps
+     - OpenSTA on sign-off's parasitics (``make views``), ``route-7`` after
+       the ECO
    * - port registers about the mean
-     - within 20.1 ps at SS, 17.9 ps at TT and 18.6 ps at FF, against the
-       30 ps of the port budgets and the 62.5 ps of sign-off's check
-     - sign-off, ``route-6``
+     - within 19.6 ps at SS, 12.4 ps at TT and 12.4 ps at FF,
+       against the 30 ps of the port budgets and the 62.5 ps of sign-off's
+       check
+     - sign-off, ``route-7`` after the ECO
    * - clock-pin slew at TT
-     - 29.7 ps, against 60 ps
-     - sign-off, ``route-6``
+     - 39.1 ps, against 60 ps
+     - sign-off, ``route-7`` after the ECO
    * - clock power
-     - 5.02 mW of 103.09 mW
-     - sign-off, ``route-6``
+     - 5.02 mW of 103.07 mW
+     - sign-off, ``route-7`` after the ECO
 
 The latency at FF and the earliest and latest arrivals are tabled in
 *Integration notes*, section "Constraints".
@@ -360,9 +364,9 @@ whole edge. The west pins stand in a group at the middle of the west edge,
 to keep short the wires on which the dense-window count gathers every fetch
 byte, and the clock, reset and test pins sit in the middle gap of the south
 row. The north edge has no pins. The floorplan check (``make
-final-floorplan``) passes on the final database of run ``route-6``: outline,
-utilization, macro quadrants, orientations, channels, halos, pin sides and
-supply pin layers.
+final-floorplan``) passes on the final database of run ``route-7`` after the
+ECO: outline, utilization, macro quadrants, orientations, channels, halos, pin
+sides and supply pin layers.
 
 Power is carried on M8 and M9 over the whole block, macros included, and the
 rails are on M1 and M2. No strap stands on M3 to M7, because the macro pins
@@ -459,8 +463,9 @@ The outline is fixed at the RTL freeze (commit a04e907). The floorplan takes
 the core size from ``FROZEN_CORE`` in the flow configuration instead of
 deriving it from the cell area, so a later netlist keeps this die, the rows,
 the macro places and the pins, and only its utilization moves. In run
-``route-6`` sign-off measures 9,045.3 um2 of standard cells, with the clock
-tree, the repair buffers and the hold buffers, and a utilization of 53.7%.
+``route-7`` after the ECO sign-off measures 8,976.9 um2 of standard
+cells, with the clock tree, the repair buffers and the hold buffers, and a
+utilization of 53.6%.
 
 The widths across each macro row are these:
 
@@ -518,8 +523,8 @@ window past the limit. With at most four starts in each window the marker
 takes one cycle a window, so one window is accepted every cycle.
 
 The bench measures the longest latency of each case in the runs with
-``hop_ready`` high. The sign-off run of ``route-6`` (RTL of commit a04e907)
-gave these figures:
+``hop_ready`` high. The sign-off run of ``route-7`` after the ECO (RTL of
+commit a04e907) gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -529,22 +534,22 @@ gave these figures:
      - Run
    * - workload, at most four starts a window
      - 5
-     - ``route-6``
+     - ``route-7``
    * - span
      - 6
-     - ``route-6``
+     - ``route-7``
    * - powerup
      - 7
-     - ``route-6``
+     - ``route-7``
    * - dense, windows of 16 one-byte instructions back to back
      - 8
-     - ``route-6``
+     - ``route-7``
    * - forms, packets, reset, redirect, stall
      - 8
-     - ``route-6``
+     - ``route-7``
    * - length sweep
      - 10
-     - ``route-6``
+     - ``route-7``
 
 ``bench_max_latency_cycles`` is therefore 10, which meets the limit of 10.
 The length sweep exceeds the 8 cycles derived above because the credit is
@@ -564,10 +569,11 @@ and only the data path takes the 5% OCV derate. The loop then has
 (1250 - 38 - 25) / 1.05 = 1130 ps from the clock pin, and
 1130 - 80 = 1050 ps after the clock-to-output. About 50 ps are kept for the
 select between the carried start and the fifth start, which leaves
-(1050 - 50) / 4 = 250 ps for each one-hot step. In run ``route-6`` the loop
-from the start register back to itself has 225.9 ps of setup slack at SS
-(OpenSTA on sign-off's parasitics). Five lanes would leave 1000 / 5 = 200 ps
-a step, which needs SLVT cells in the loop or a shorter step.
+(1050 - 50) / 4 = 250 ps for each one-hot step. In run ``route-7`` after the
+ECO the loop from the start register back to itself has 218.5 ps of
+setup slack at SS (OpenSTA on sign-off's parasitics). Five lanes would leave
+1000 / 5 = 200 ps a step, which needs SLVT cells in the loop or a shorter
+step.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -630,9 +636,9 @@ macro enables, whose setup and early clock alone take 50 + 25 = 75 ps. The
 skid buffer keeps the path inside the east strip, and the rest of the
 pipeline stalls one cycle later on the registered copy.
 
-The table gives the worst path of each port in run ``route-6``, read in
-OpenSTA on sign-off's extracted parasitics with the ``func`` constraints.
-Sign-off's own timing gives the same figures.
+The table gives the worst path of each port in run ``route-7`` after the
+ECO, read in OpenSTA on sign-off's extracted parasitics with the ``func``
+constraints. Sign-off's own timing gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -642,37 +648,38 @@ Sign-off's own timing gives the same figures.
      - Hold slack at FF (ps)
      - Run
    * - ``fetch_*`` inputs
-     - -33.0 (``fetch_data[53]`` to ``u_fetch.ready``)
-     - +15.6
-     - ``route-6``
+     - -2.0 (``fetch_data[62]`` to ``u_fetch.ready``)
+     - +9.8
+     - ``route-7``
    * - ``redir_*``
-     - +52.5
-     - +16.7
-     - ``route-6``
+     - +67.9
+     - +15.2
+     - ``route-7``
    * - ``hop_ready``
-     - -1.0 (to ``u_out.head_op[378]``)
-     - +13.0
-     - ``route-6``
+     - +22.3
+     - +29.8
+     - ``route-7``
    * - ``rst_n``
-     - +417.9
-     - +19.3
-     - ``route-6``
+     - +410.3
+     - +43.9
+     - ``route-7``
    * - ``fetch_ready``
-     - +403.2
-     - +94.5
-     - ``route-6``
+     - +381.3
+     - +89.0
+     - ``route-7``
    * - ``hop_*`` outputs
-     - +126.8
-     - +48.6
-     - ``route-6``
+     - +135.6
+     - +50.7
+     - ``route-7``
 
-The fetch link misses because the dense-window count reaches the five credit
-and ready registers last, and the launch counts from the late mean arrival
-while the capture clock is derated early. With the 37 register paths from
-the fetch buffer into the length decoder (worst -13.1 ps) and the one
-``hop_ready`` path, 45 endpoints miss setup at SS in ``func`` and ``bist``.
-They are the one open item of sign-off for this run. Every shift path meets
-with at least 4,277 ps at SS.
+The fetch link meets at placement since synthesis maps the dense-window
+count and the rest of the credit and ready cone for delay (run record *Fetch
+link mapped for delay*). The ECO on extracted parasitics repaired the paths
+from the fetch buffer into the length decoder, which missed by up to 15.8 ps
+before it, and they now meet by 2.5 ps at least. One endpoint still misses
+setup at SS in ``func`` and ``bist``, ``u_fetch.ready`` from
+``fetch_data[62]`` by 2.0 ps. It is the one open item of sign-off for this
+run. Every shift path meets with at least 4,308 ps at SS.
 
 Pins
 ~~~~
@@ -741,9 +748,10 @@ for its own 267 nets even if the channel cells take all of M3 and the four
 stack columns over the macro take about 16 tracks of each layer. The
 spreading straps take none. Widening the channels instead does not fit,
 since four channels of 14 um make a row of 133.76 + 56 + 8 + 20 = 217.76 um
-against a core of 213.03 um. In run ``route-6`` global routing had no
-overflow and used 17.8% of the M2 to M7 resource, and detailed routing ended
-with no violation.
+against a core of 213.03 um. In run ``route-7`` global routing had no
+overflow and used 18.2% of the M2 to M7 resource. Detailed routing ended with
+no violation, and so did the ECO's routing of every signal net from its
+guide.
 
 IR drop
 ~~~~~~~
@@ -770,10 +778,10 @@ the middle band and are expected to drop most.
 The trial recorded in *Grid trial*, section "Steps", first rebuilt this grid
 on the routed database of run ``route-4`` and solved it with sign-off's own
 IR script, with sign-off's feed points and instance powers. Runs ``route-5``
-and ``route-6`` placed and routed the design on it, and sign-off checked
-both. Sign-off takes each macro at its Liberty power (2.2 to 2.5 mW) plus the
-3 mW of the limits, about 5.4 mW, so the 16 macros draw 86.4 mW of the
-103.1 mW.
+to ``route-7`` placed and routed the design on it, and sign-off checked each
+of them. Sign-off takes each macro at its Liberty power (2.2 to 2.5 mW) plus
+the 3 mW of the limits, about 5.4 mW, so in run ``route-7`` after the ECO the
+16 macros draw 86.5 mW of the 103.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -798,17 +806,17 @@ both. Sign-off takes each macro at its Liberty power (2.2 to 2.5 mW) plus the
      - Liberty plus 3 mW
      - 2.43% (17.0 mV)
      - 2.29% (16.0 mV)
-   * - rebuilt, run ``route-6``, at sign-off
+   * - rebuilt, run ``route-7`` after the ECO, at sign-off
      - Liberty plus 3 mW
-     - 2.46% (17.2 mV)
-     - 2.28% (16.0 mV)
+     - 2.45% (17.1 mV)
+     - 2.29% (16.0 mV)
 
 The worst points of ``route-4`` lay on the rails under its M8 straps, which
 had one stack each. In the trial at sign-off's power they lie on the macros
 whose M9 straps carry no feed point, and the standard cells read at most
 14.4 mV on VDD and 9.6 mV on VSS. No DRC or routing check ran on the trial's
-database. At sign-off the worst points of runs ``route-5`` and ``route-6``
-again lie on macros (in ``route-6`` lane 1, bank 3 on VDD and lane 3, bank 2
+database. At sign-off the worst points of runs ``route-5`` and ``route-7``
+again lie on macros (in ``route-7`` lane 1, bank 3 on VDD and lane 1, bank 2
 on VSS), while the standard cells read at most 10.6 mV on VDD and 7.7 mV on
-VSS in ``route-5`` and 11.0 mV and 7.5 mV in ``route-6``. The drop of the
+VSS in ``route-5`` and 11.4 mV and 7.6 mV in ``route-7``. The drop of the
 core's grid up to the feed points is outside this budget and adds to it.

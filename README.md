@@ -8,117 +8,120 @@ one flat block, `idu`, in ASAP7 at 800 MHz, with 16 `fakeram_256x128`
 macros (four per lane), a March C- memory BIST and full scan, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed design, run route-6](runs/route-6.png)
+<img src="runs/route-7.png" alt="Routed design, run route-7 after the ECO" width="300">
 
-The block is **not signed off**. Run route-6 took the frozen RTL (commit
-a04e907) from an empty build folder with the flow of commit 2639b62 to a
-routed GDS with no router violation, and `signoff run` in every mode at every
-corner leaves one miss: setup at SS, -33.0 ps on 45 endpoints (route-5:
--37.1 ps on 117), in `signoff/pending` with its cause. Slew (131 pins over in
-route-5) and hold (-3.8 ps in route-5) now pass, as do the clock check (port
-registers within 20.1 ps of the mean, against 62.5), IR drop (2.46% on VDD,
-2.28% on VSS, against 3%), DRC, LVS and routing. That run's verdict was
-SIGNOFF FAIL, because the slew and hold rows of the pending list no longer had
-anything under them. With the rows removed, a second whole run on the same
-database (`--record`, which wrote `runs/signoff.csv`) ended SIGNOFF OPEN: 28
-checks pass and slack is open on the listed setup miss.
-The commits after 2639b62 change comments in the flow, the pending list and
-the records, and commit fb99022 restructures the clock-tree and ECO scripts
-without a change in behaviour: its clock-tree stage, run again on route-6's
-placement at eight threads, wrote a database identical to route-6's (sha1
-b4d5293a...). The figures below come from route-6 unless a row names
+Release 1.0 is the routed database of run route-7 after its ECO. **The block
+is not signed off**: `signoff run` ends SIGNOFF OPEN on one endpoint, setup
+at SS misses by 2.0 ps from `fetch_data[62]` into `u_fetch.ready`, which is
+in `signoff/pending` with its cause. Every other check passes.
+
+Run route-7 took a clean checkout of commit 3dccd81 and an empty build folder
+through `make signoff` (route variant: setup -15.8 ps on 50 paths). The ECO of
+commit 161ae6c then ran in the same build folder, where the stamps held every
+earlier stage since their inputs are unchanged, and `make signoff
+SIGNOFF_ARGS=--record` judged the ECO's database and wrote `runs/signoff.csv`.
+`signoff run --release` on that database is recorded in `runs/route-7.rst`.
+The commits after 161ae6c change only the records, the documents and the
+pending list. No clean-checkout run of 161ae6c from an empty build folder was
+made. The figures below come from route-7 after the ECO unless a row names
 another run.
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit a04e907 (the last change to `rtl/`). The outline
 that 52% starting utilization at 1:1.3 gave for it in run place-5 is fixed
-from then on in `flow/config.mk` (`FROZEN_CORE`):
+from then on in `flow/config.mk` (`FROZEN_CORE`), and the specification's
+limits hold it as a goal on the die area:
 
 | | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
 | Die | 217.35 | 282.69 | 61,442.7 |
 | Core | 213.03 | 278.37 | 59,301.2 |
 
-A later RTL change needs a reason from a report, a review or a failing test.
-
 ## Targets and results
-
-Each figure names the run and the commit that produced it. Runs are listed in
-`runs/runs.csv` with a record in `runs/`. The RTL of all back-end figures is
-that of commit a04e907.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup -33.0 ps at SS in `func` and `bist` (45 endpoints, TNS -0.34 ns): 7 on the fetch link, 37 from the fetch buffer into the length decoder (worst -13.1 ps); TT +105.7 ps, FF +160.5 ps; `shift` meets | signoff, route-6 |
-| Hold at every corner, 10 ps uncertainty | 0 ps | +8.2 ps at FF, +15.6 ps at TT, +33.0 ps at SS | signoff, route-6 |
-| Port registers near the mean clock arrival | 5% of the period, 62.5 ps | 20.1 ps at SS, 17.9 ps at TT, 18.6 ps at FF; 0 of 1,700 over; clock-pin slew 29.7 ps at TT (limit 60) | signoff `clocks`, route-6 |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.296 ns of 0.32 at SS, worst capacitance 20.18 fF of 23.04 at FF | signoff `electrical`, route-6 |
-| Window rate, workload with at most 4 starts a window | at least 0.99 | 1.0 | signoff `goals`, route-6 run |
-| Latency with `hop_ready` high | at most 10 cycles | 10 at most over the runs | bench, 60e88da |
-| Cells | about 50,000 planned, 100,000 bar | 69,850 at synthesis; 76,317 standard cells in the routed netlist | signoff `size`; `make netlist-checks` on route-6 |
-| SLVT share | at most 25% of cells | 1.90% of 76,317 | `make netlist-checks` on route-6 |
-| Outline | 1:1.3, long edges west and east, 52% start | die 217.35 x 282.69 um (1:1.3006), core 213.03 x 278.37 um at 52.0%, frozen | place-5, 0948212; `make final-floorplan` on route-6 |
-| Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check passes; signoff `routing` passes with no net above M7 | route-6 |
-| Routing | no overflow, no violation | global route 0 overflow (17.8% of M2-M7); detailed route 0 violations after 8 passes (1 h 04 min at eight threads); signoff `routing` passes, 0 of 78,087 nets open | route-6 |
-| DRC | no rule beyond a stock block's | no judged marker in the 128 windows checked; 53,020 markers in 18 rules that stock blocks break too | signoff `drc`, route-6 |
-| LVS, antennas | clean | LVS passes; the kit has no antenna rules, and the router found none | signoff, route-6 |
-| Static IR drop | 3% per rail | 2.46% on VDD (17.2 mV), 2.28% on VSS (16.0 mV), at 103.09 mW, pads every 50 um; worst at macros | signoff `ir`, route-6 |
-| Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff, route-6 |
-| Bench on the RTL | every run passes | every run passes (15 of 15 items) | signoff, route-6 run |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | coverage, f04e719 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | mutants, 60e88da; pass in the route-6 run |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff, route-6 |
-| BIST fault and reset fault | each caught | both caught (`faults`) | signoff, route-6 run |
-| Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist` on route-6 |
-| Scan | eight chains within 10% | 733 or 734 flops in each chain (longest 1.001 times the shortest), 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` on route-6 |
+| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup -2.0 ps at SS in `func` and `bist` on one endpoint (`fetch_data[62]` to `u_fetch.ready`); TT +120.8 ps, FF +168.5 ps; `shift` meets | signoff, route-7 after the ECO, 161ae6c |
+| Hold at every corner, 10 ps uncertainty | 0 ps | +9.8 ps at FF, +14.4 ps at TT, +16.3 ps at SS | signoff, route-7 after the ECO |
+| Port registers near the mean clock arrival | 5% of the period, 62.5 ps | 19.6 ps at SS, 12.4 ps at TT and FF; 0 of 1,697 over; clock-pin slew 39.1 ps at TT (limit 60) | signoff `clocks`, route-7 after the ECO |
+| Clock latency from `clk` (mean, min to max over the registers) | given to the chip | 353.3 ps (329.5 to 409.6) at SS, 217.3 ps at FF; macros 315.0 ps at SS | `make views`, route-7 after the ECO |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.261 ns of 0.32 at SS, worst capacitance 18.42 fF of 23.04 at FF | signoff `electrical`, route-7 after the ECO |
+| Window rate, workload with at most 4 starts a window | at least 0.99 | 1.0 | signoff `goals`, route-7 |
+| Latency with `hop_ready` high | at most 10 cycles | 10 at most over the runs | signoff bench, route-7 |
+| Cells | about 50,000 planned, 100,000 bar | 72,010 at synthesis; 75,206 standard cells in the routed netlist | signoff `size`; `make netlist-checks`, route-7 after the ECO |
+| SLVT share | at most 25% of cells | 1.99% of 75,206 | `make netlist-checks`, route-7 after the ECO |
+| Outline | 1:1.3, long edges west and east, 52% start, die 61,442 to 61,443 um2 | die 217.35 x 282.69 um, core 213.03 x 278.37 um, frozen | signoff `goals`; `make final-floorplan`, route-7 |
+| Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check and pin-order comparison pass; no net above M7 | route-7 after the ECO |
+| Routing | no overflow, no violation | global route 0 overflow (18.2% of M2-M7); detailed route 0 violations, first routing 1 h 07 min, the ECO's 1 h 10 min at eight threads; 0 of 76,973 nets open | route-7 |
+| DRC | no rule beyond a stock block's | no judged marker in 128 windows; 50,259 markers in rules that stock blocks break too | signoff `drc`, route-7 after the ECO |
+| LVS, antennas | clean | LVS passes; the kit has no antenna rules | signoff, route-7 after the ECO |
+| Static IR drop | 3% per rail | 2.45% on VDD (17.1 mV), 2.29% on VSS (16.0 mV), at 103.07 mW, pads every 50 um | signoff `ir`, route-7 after the ECO |
+| Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff, route-7 after the ECO |
+| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items; 99.7% lines, 99.2% branches; 30 of 30, 20 of 20; both faults caught | signoff, route-7 |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff, route-7 after the ECO |
+| Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist`, route-7 after the ECO |
+| Scan | eight chains within 10% | 733 or 734 flops in each chain (longest 1.001 times the shortest), 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks`, route-7 after the ECO |
+| Hand-off views | read back by the integrator's tools | GDS, netlists, LEF, Liberty at SS/TT/FF, SPEF, SDC of each mode all read back | `make views`, route-7 after the ECO |
+
+## Closed in this release
+
+- The fetch link (route-6: -33.0 ps on 7 endpoints): ABC had buried the
+  dense-window count under six cells of credit selection because it sees
+  every input at time zero. Synthesis now maps the count, the logic after it
+  and the rest of the credit and ready cone alone and for delay (commit
+  34eadac, run record *Fetch link mapped for delay*). At placement the link
+  went from -9.8 to +7.1 ps, and the tree stage's repair, no longer stuck on
+  it, ended at +20.1 ps. No useful skew was needed, and the credit and ready
+  registers stand 3.5 ps after the mean.
+- The 37 to 50 paths from the fetch buffer's entries into the length
+  decoder's entries: their entry flops were held at `SDFHx1` in LVT, and
+  they lost up to 17 ps from global-route estimates to extracted wires. Repair
+  may now size scan flops from the tree on, and the ECO on extracted
+  parasitics closed them.
+- Hold buffers: the log's count was wrong (the counter resets), and the real
+  cause was the 15 ps margin stacked on the 10 ps uncertainty, which buffered
+  nearly every scan connection (route-6: 4,083 buffers). With 12 ps the tree
+  stage inserted 1,631 (run record *Hold buffers by class*), and hold passes
+  at every corner.
+- The ECO stage converges: its router, read back with the kept wires, had
+  not (route-5: 1,390,383 violations); every net is now routed again from its
+  guide.
+- Hand-off views, pin order, BIST access sequence, constraints and clock
+  latency in the integration notes, the plan as built.
 
 ## Open items
 
-- Setup at SS is the one sign-off miss (route-6: -33.0 ps, 45 endpoints).
-  Seven endpoints lie on the fetch link (`fetch_data` through the dense-window
-  count into `u_fetch.ready`, `u_fetch.credit[]` and two queue bits, worst
-  -31.6 ps in OpenROAD on sign-off's parasitics). The five credit and ready
-  registers stand 20 ps after the mean clock arrival, but the launch counts
-  from the late mean (403.0 ps after the tree) while the capture clock is
-  derated early (369.7 ps), which costs more than the skew gives. The flow
-  kept them within the 30 ps of spread that the plan's port budgets allow;
-  sign-off's clock check allows 62.5 ps (5% of the period), so a later skew
-  on these five registers is the next flow step to try. The RTL change that
-  would close the path without it takes the dense-window count from a
-  registered window. The other 37 endpoints run from the fetch buffer's
-  entries into the length decoder's entry registers (worst -13.1 ps), which
-  the repairs left near zero on estimated wires.
-- The ECO stage (`make eco`) is meant to repair such paths on extracted
-  parasitics. It now ends after global routing of the changed nets and hands
-  detailed routing and fill to the flow's own steps, as after global routing;
-  that hand-over is tested only with the stand-in tools of the stamp test, and
-  the stage was not run on route-6. On route-5 its repair reached -25.0 ps in
-  its own timing, but its detailed routing, then run inside the stage, did not
-  finish (1,390,383 violations a third of the way through its first pass).
-- Hold repair after the clock tree inserted 3,845 buffers in route-6 against
-  1,267 in route-5, for the same 3,601 endpoints. Trials without the wire
-  repeaters, without the window step's changes to large groups and without the
-  fanout limit each needed 3,677 to 3,882 (run record *Port register window
-  and fanout limit*); the cause was not found. Hold passes at sign-off.
-- Sign-off counts each macro at its Liberty power (about 2.4 mW) plus the
-  3 mW of the limits, about 5.4 mW, where the requirements assume 3 mW for each
-  macro. The IR check passes at the higher figure.
+- Setup at SS, -2.0 ps on `fetch_data[62]` into `u_fetch.ready` (pending).
+  The ECO's hold repair put an 82 ps delay cell on that input for the hold of
+  a fetch-buffer entry, keeping setup at zero rather than at its margin, and
+  the new routing cost the path 2 ps. A hold repair that keeps the setup
+  margin, or a threshold-voltage swap of the path's cells on the routed
+  database, is the next step; neither was run.
+- The release is not a single run from an empty build folder: the ECO and
+  the final sign-off ran at commit 161ae6c over the build folder of the
+  clean-checkout run of 3dccd81.
+- The Liberty models are optimistic for a top on the early output arrivals
+  and on the `fetch_data` setup and hold checks, by up to tens of picoseconds
+  at SS, since `write_timing_model` writes arcs without the derates
+  (*Integration notes*, section "Hand-off views").
+- Clock insertion delay is about 353 ps at SS from the pin: 118 ps from the
+  south pin to the tree's root over four repeaters, about 85 ps to the clock
+  gates, 26 ps in the gate and 90 to 125 ps below it. It was measured, not
+  shortened.
+- Sign-off counts each macro at its Liberty power plus the 3 mW of the
+  limits, about 5.4 mW, where the requirements assume 3 mW for each macro.
+  The IR check passes at the higher figure.
 - The spreading straps on M9 are not block pins; the sign-off figures assume
   that the chip's grid reaches them under the pads (*Integration notes*,
   section "Power").
-- Detailed routing took 1 h 04 min at eight threads in route-6 (2 h 32 min
-  in route-5, beside other runs), most of it in the first three passes. The
-  placer packs the logic into one cluster at its density of 60%, but a trial at 45% (run place-6) left the
-  fetch link 22 ps short at placement.
-- The lane count stays at 4. Three lanes would come nearest the planned 50,000
-  cells (59,892 at synthesis), but a 16-start window then needs six marker
-  groups and the bench measured 13 to 15 cycles of latency (run record
-  *Trial synthesis and the lane count*).
-- Control mutant 108 of an earlier draw (the aligner's `access` stuck at 1 in
-  lane 2) survived, and no test was found for it. By reasoning it changes only
-  a hold register that no output reads in those cycles, but its proof did not
-  finish. The current draw is caught in full.
+- The lane count stays at 4 (run record *Trial synthesis and the lane
+  count*).
+- Control mutant 108 of an earlier draw survived and no test was found for
+  it; the current draw is caught in full.
+- No bench run covers a reset during a BIST march, a redirect at the first
+  reset edge, or the pass bit of a single failing macro (*Interface of the
+  decode unit*).
 
 ## Using it
 
@@ -131,16 +134,20 @@ Icarus Verilog on the path.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, the stamp test with stand-in tools, and the bad-input runs of the floorplan, constraint, chain and stamp checks (about 30 minutes at eight threads) |
+| `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, the stamp test with stand-in tools, and the bad-input runs of the floorplan, constraint, chain and stamp checks (about 18 minutes at eight threads) |
 | `make model` | the reference model's unit tests and a check that the committed cases are current |
 | `make bench` | `signoff run` of lock, design, bench, coverage, mutants and faults |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make flow-ci` | the flow through global placement and its checks |
 | `make cts`, `make route`, `make gds` | scan stitching and the clock tree, routing, and the final database and GDS of the back-end variant (`ROUTE_VARIANT`, default `route`) |
-| `make eco` | repair of the routed database with extracted parasitics, the changed nets routed again, and its own final database and GDS (variant `eco`) |
+| `make eco` | repair of the routed database on extracted parasitics, every signal net routed again from its guide, and the ECO's own final database and GDS (variant `eco`) |
 | `make scan-sim`, `make reset-sim-netlist`, `make netlist-checks`, `make final-floorplan` | the scan shift simulation, the four-state reset simulation, the SLVT and chain checks and the floorplan check on the final netlist and database |
-| `make power-sources` | writes the IR check's feed points from the routed database |
-| `make signoff` | everything from a clean checkout to GDS, the own checks above and the whole `signoff run` on the route variant's database; after `make eco`, `SIGNOFF_VARIANT=eco` judges the ECO's database |
+| `make power-sources`, `make pin-order` | write the IR check's feed points and the pin order of the west and east edges (`doc/pin_order.csv`) from the routed database; the `-current` targets compare them with the committed files |
+| `make views` | the hand-off views of the signed-off database in `build/views` (GDS, netlists with and without supply pins, LEF abstract, Liberty models at SS, TT and FF, SPEF, the SDC of each mode), each read back by OpenROAD or OpenSTA; it reports the clock latency and its spread at every corner |
+| `make hold-classes` | hold endpoints and hold buffers by class on a clock-tree database (`HOLD_DB`) |
+| `make unit-image`, `make route-image` | pictures of the routed design, with the cells coloured by unit, and of its layout |
+| `make views-bad`, `make pin-order-bad` | the read-back on a truncated Liberty model and the pin-order comparison on a changed table, each of which must fail |
+| `make signoff` | everything from a clean checkout to GDS and through the ECO, the own checks above, the whole `signoff run` on the ECO's database and the views; `SIGNOFF_VARIANT=route` judges the database before the ECO, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 
 Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
 its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
