@@ -193,6 +193,18 @@ stays in ``signoff/pending``; a hold repair that keeps the setup margin, or a
 threshold-voltage swap on the routed database (cell and SLVT twin share their
 footprint), is the next step. Neither was run.
 
+Release 1.0
+-----------
+
+``signoff run signoff/idu.toml -D variant=eco --release`` on the same
+database and records (commit 116c7f2, whose code equals 161ae6c) ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL idu (not signed off): 29 passed; failed: slack
+
+The release bars allow nothing open, so the setup miss fails there. Release
+1.0 is this database, tagged ``v1.0``, and it is not signed off.
+
 The picture colours the cells of the ECO's database by unit:
 
 .. image:: route-7-units.png

@@ -20,7 +20,9 @@ through `make signoff` (route variant: setup -15.8 ps on 50 paths). The ECO of
 commit 161ae6c then ran in the same build folder, where the stamps held every
 earlier stage since their inputs are unchanged, and `make signoff
 SIGNOFF_ARGS=--record` judged the ECO's database and wrote `runs/signoff.csv`.
-`signoff run --release` on that database is recorded in `runs/route-7.rst`.
+`signoff run --release` on that database and its records ended SIGNOFF FAIL
+(29 pass, slack failed, since the release allows nothing open), as recorded
+in `runs/route-7.rst`; the release is tagged `v1.0`.
 The commits after 161ae6c change only the records, the documents and the
 pending list. No clean-checkout run of 161ae6c from an empty build folder was
 made. The figures below come from route-7 after the ECO unless a row names
