@@ -109,3 +109,8 @@ scan connections in ``u_out``) had lost 5 to 9 ps from the tree's estimate,
 so a margin of 12 ps was expected to leave about 3 ps at sign-off, and 10 ps
 about 1 ps. ``flow/route.mk`` takes 12 ps from commit a119823. The first
 whole run with it is ``route-7``.
+
+The trials changed no placement: they ran on copies of ``route-6``'s tree,
+whose layout is ``route-6.png``.
+
+.. image:: route-6.png

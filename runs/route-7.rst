@@ -205,6 +205,9 @@ database and records (commit 116c7f2, whose code equals 161ae6c) ended::
 The release bars allow nothing open, so the setup miss fails there. Release
 1.0 is this database, tagged ``v1.0``, and it is not signed off.
 
-The picture colours the cells of the ECO's database by unit:
+The picture colours the cells of the ECO's database by unit, and the second
+shows its routed layout:
 
 .. image:: route-7-units.png
+
+.. image:: route-7.png

@@ -42,6 +42,11 @@ limits hold it as a goal on the die area:
 
 ## Targets and results
 
+A row that names route-7 after the ECO comes from the sign-off run at commit
+161ae6c (ECO and `make signoff SIGNOFF_ARGS=--record`, over the build folder
+of the clean run of 3dccd81); a row that names route-7 alone holds the same
+figure in both of route-7's sign-off runs. Setup at SS is the one open item.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup -2.0 ps at SS in `func` and `bist` on one endpoint (`fetch_data[62]` to `u_fetch.ready`); TT +120.8 ps, FF +168.5 ps; `shift` meets | signoff, route-7 after the ECO, 161ae6c |
