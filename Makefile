@@ -175,16 +175,17 @@ bench:
 ci: model reset-sim bench flow-ci floorplan-bad constraints-bad netlist-checks netlist-checks-bad \
   stamp-test stamp-test-bad
 
-# from a clean checkout to GDS through the ECO on extracted parasitics, then the project's own
-# checks, the whole sign-off run and the hand-off views of the ECO's database; every part runs, and
-# the target fails at the end if any part failed. SIGNOFF_VARIANT=route judges the database before
-# the ECO, and SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# from a clean checkout to GDS through the ECO on extracted parasitics and the threshold-voltage
+# swap, then the project's own checks, the whole sign-off run and the hand-off views of the swap's
+# database; every part runs, and the target fails at the end if any part failed. SIGNOFF_VARIANT
+# eco or route judges an earlier database, and SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
 .PHONY: signoff
 
-SIGNOFF_VARIANT ?= eco
+SIGNOFF_VARIANT ?= vt
 SIGNOFF_ARGS ?=
 
-signoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,gds)
+signoff: $(or $(filter vt-swap eco,$(SIGNOFF_VARIANT:vt=vt-swap)),gds)
 	status=0; \
 	for check in power-sources-current pin-order-current scan-sim reset-sim reset-sim-netlist netlist-checks \
 	  final-floorplan; do \

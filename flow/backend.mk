@@ -95,3 +95,34 @@ $(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb $(ECO_INPUTS)
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FINAL_INPUTS)
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
+
+# threshold-voltage swap on the ECO's routed database, which needs no routing, then the final
+# report and GDS steps in a variant of its own
+VT_RESULTS := $(FLOW_WORK)/results/asap7/idu/vt
+
+VT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_HOME)/flow/route.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=vt NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(ROUTE_DONT_USE)' $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
+
+.PHONY: vt-swap
+
+VT_INPUTS = flow/vt_swap.tcl constraints/func.sdc
+
+vt-swap: eco
+	@$(STAMP) check vt/5_route.odb --after eco/5_route.odb $(VT_INPUTS)
+	@$(STAMP) check vt/6_final.gds --after vt/5_route.odb $(FINAL_INPUTS)
+	$(MAKE) --no-print-directory $(VT_RESULTS)/6_final.gds
+	@$(STAMP) record vt/5_route.odb vt/6_final.gds
+
+$(VT_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_route.odb $(VT_INPUTS)
+	mkdir -p $(VT_RESULTS)
+	cp $(ECO_RESULTS)/5_route.odb $(VT_RESULTS)/vt_start.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(VT_RESULTS)/vt_start.sdc
+	cp $(ECO_RESULTS)/5_route.sdc $(VT_RESULTS)/5_route.sdc
+	cp $(ECO_RESULTS)/scan_chains.txt $(VT_RESULTS)/scan_chains.txt
+	$(VT_ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap
+
+$(VT_RESULTS)/6_final.gds: $(VT_RESULTS)/5_route.odb $(FINAL_INPUTS)
+	$(VT_ORFS) do-finish
+	$(VT_ORFS) do-gds

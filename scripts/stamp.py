@@ -9,7 +9,8 @@ from pathlib import Path
 DESIGN = "asap7/idu"
 
 # result files of each stage in the order the flow writes them, which is the order their dates
-# must keep. The route and ECO variants share stage names, and a file a variant lacks is skipped.
+# must keep. The route, ECO and swap variants share stage names, and a file a variant lacks is
+# skipped.
 RESULTS = {
     "1_synth.odb": ["clock_period.txt", "1_1_yosys_canonicalize.rtlil", "1_2_yosys.v",
                     "1_2_yosys.sdc", "1_synth.odb", "1_synth.sdc"],
@@ -20,7 +21,7 @@ RESULTS = {
     "3_4_place_resized.odb": ["3_4_place_resized.odb"],
     "3_5_place_dp.odb": ["3_5_place_dp.odb", "3_place.odb", "3_place.sdc"],
     "4_cts.odb": ["3_place.sdc", "3_place.odb", "4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
-    "5_route.odb": ["eco_start.odb", "eco_start.sdc", "5_1_grt.odb", "5_1_grt.sdc",
+    "5_route.odb": ["eco_start.odb", "eco_start.sdc", "vt_start.odb", "vt_start.sdc", "5_1_grt.odb", "5_1_grt.sdc",
                     "5_2_route.odb", "5_3_fillcell.odb", "5_route.sdc", "5_route.odb"],
     "6_final.gds": ["6_1_fill.odb", "6_1_fill.sdc", "6_final.sdc", "6_final.odb", "6_final.v",
                     "6_final.def", "6_1_merged.gds", "6_final.gds"],

@@ -1,0 +1,130 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design vt_start.odb vt_start.sdc
+set_propagated_clock [all_clocks]
+
+# Threshold-voltage swap on the routed database of the ECO.
+# The ECO repairs on its own extraction and then routes every signal net again, which moves the
+# last picoseconds of the paths that repair left near zero (run route-7: -2.0 ps at sign-off into
+# u_fetch.ready, behind an input that hold repair had given an 82 ps delay cell, on a path of LVT
+# cells). A cell and its SLVT twin share footprint and pins, so a swap needs no placement or
+# routing: the wires stay as routed, and the GDS is written again.
+
+# Cuts get the platform's via resistances (kOhm in its RC file, Ohm in the database): the
+# technology LEF gives them none, and extraction would count every via as free, which reads
+# setup better than the sign-off extraction does.
+set tech [ord::get_db_tech]
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set cuts 0
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
+    set layer [$tech findLayer $cut]
+    if {$layer eq "NULL"} {
+      utl::error FLW 1203 "Via layer $cut of the platform's RC file is not in the technology."
+    }
+    $layer setResistance [expr {$kohm * 1000.0}]
+    incr cuts
+  }
+}
+close $rc_file
+if {$cuts == 0} {
+  utl::error FLW 1204 "No via resistance found in $::env(PLATFORM_DIR)/setRC.tcl."
+}
+utl::info FLW 1205 "$cuts via layers get the platform's resistance."
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/vt_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/vt_before.spef
+}
+
+# the port budgets count from the built tree on these parasitics, as at sign-off; the stage's SDC
+# holds the reference registers chosen at the clock-tree stage (run route-7: the launch of
+# fetch_data 5.9 ps later than sign-off's, which read setup 5.9 ps worse)
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+# with the scan enable free, as in the flow's other stages, the hold check below sees the shift
+# paths too
+unset_case_analysis [get_ports scan_en]
+
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# every path of the slow corner under the margin has its combinational cells swapped to SLVT,
+# from the start of the path; a swap that lowers the worst hold slack below where it stood is
+# taken back. Sequential cells, clock cells, and cells without an SLVT twin stay.
+set setup_margin 10.0
+set hold_floor [ps [sta::worst_slack_cmd min]]
+utl::info FLW 1200 [format "Before the swap: setup %.2f ps, hold %.2f ps." \
+  [ps [sta::worst_slack_cmd max]] $hold_floor]
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap} -digits 2
+
+set swapped {}
+set reverted {}
+set tried {}
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  # the cells of every path are listed before any swap, since a swap updates the timing and the
+  # paths found before it are no longer valid
+  set names {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port]} {
+        lappend names [[sta::sta_to_db_inst [$pin instance]] getName]
+      }
+    }
+  }
+  set changed 0
+  foreach name $names {
+    if {[dict exists $tried $name]} {
+      continue
+    }
+    dict set tried $name 1
+    set inst [[ord::get_db_block] findInst $name]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$inst isFixed] ||
+        ![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} {
+      continue
+    }
+    set twin ${base}_ASAP7_75t_SL
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+      continue
+    }
+    replace_cell $name $twin
+    if {[ps [sta::worst_slack_cmd min]] < $hold_floor} {
+      replace_cell $name [$master getName]
+      lappend reverted "$name [$master getName]"
+    } else {
+      lappend swapped "$name [$master getName] $twin"
+      incr changed
+    }
+  }
+  utl::info FLW 1206 [format "Pass %d: %d paths under %.1f ps, %d cells swapped, worst setup %.2f ps." \
+    $pass [llength $paths] $setup_margin $changed [ps [sta::worst_slack_cmd max]]]
+  if {!$changed} {
+    break
+  }
+}
+
+set out [open $::env(REPORTS_DIR)/vt_swap.txt w]
+puts $out "# cells swapped to SLVT by flow/vt_swap.tcl: instance, old master, new master"
+foreach line $swapped {
+  puts $out $line
+}
+puts $out "# swaps taken back for hold: instance, master"
+foreach line $reverted {
+  puts $out $line
+}
+close $out
+utl::info FLW 1201 "[llength $swapped] cells swapped to SLVT, [llength $reverted] taken back for hold."
+set setup [ps [sta::worst_slack_cmd max]]
+set hold [ps [sta::worst_slack_cmd min]]
+utl::info FLW 1202 [format "After the swap: setup %.2f ps, hold %.2f ps." $setup $hold]
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap} -digits 2
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap} -digits 2
+
+write_db $::env(RESULTS_DIR)/5_route.odb
