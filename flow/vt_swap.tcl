@@ -97,9 +97,9 @@ for {set pass 1} {$pass <= 20} {incr pass} {
     replace_cell $name $twin
     if {[ps [sta::worst_slack_cmd min]] < $hold_floor} {
       replace_cell $name [$master getName]
-      lappend reverted "$name [$master getName]"
+      lappend reverted [list $name [$master getName]]
     } else {
-      lappend swapped "$name [$master getName] $twin"
+      lappend swapped [list $name [$master getName] $twin]
       incr changed
     }
   }
@@ -127,4 +127,27 @@ utl::info FLW 1202 [format "After the swap: setup %.2f ps, hold %.2f ps." $setup
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap} -digits 2
 report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap} -digits 2
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+# The swaps are made on a second copy of the routed database, read as the ECO wrote it. Extraction
+# reorders the wires of this session's database, and one written from it lost three M2 shapes in
+# the GDS (run route-7: sign-off's comparison of database and GDS failed).
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/vt_start.odb
+set routed_block [[$routed getChip] getBlock]
+set count 0
+foreach line $swapped {
+  lassign $line name old new
+  set inst [$routed_block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1211 "No instance $name in the routed database."
+  }
+  if {[[$inst getMaster] getName] ne $old} {
+    utl::error FLW 1212 "$name is [[$inst getMaster] getName] in the routed database, not $old."
+  }
+  set master [$routed findMaster $new]
+  if {$master eq "NULL" || ![$inst swapMaster $master]} {
+    utl::error FLW 1213 "$name could not take $new."
+  }
+  incr count
+}
+utl::info FLW 1214 "$count cells swapped to SLVT on the routed database."
+odb::write_db $routed $::env(RESULTS_DIR)/5_route.odb
