@@ -11,7 +11,7 @@ VIEWS_MODES := func shift bist
 VIEWS_THREADS := 4
 
 VIEWS_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_HOME)/flow/config.mk \
-	WORK_HOME=$(VIEWS)/work FLOW_VARIANT=views NUM_CORES=$(VIEWS_THREADS) run
+	WORK_HOME=$(VIEWS)/work FLOW_VARIANT=views NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS) run
 
 views:
 	$(MAKE) --no-print-directory views-inputs
