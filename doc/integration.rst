@@ -110,7 +110,7 @@ result after a reset. Case ``powerup`` (runs
 ``case=powerup,packets,forms,offsets,ready=wait,seed=9``) runs it from a
 table full of valid-looking entries. A failing macro is checked only by the
 sign-off command's fault run, in which every macro model reads bit 77 of
-word 90 as 0. In run ``route-7`` after the ECO that fault was caught by
+word 90 as 0. In run ``route-8`` that fault was caught by
 ``case=redirect,stall,powerup,ready=high``. It clears all 16 pass bits, so
 no run checks the bit of a single failing macro.
 
@@ -209,7 +209,7 @@ between its early and late arrival as sign-off measures the mean. Earliest and
 latest are the early and late arrivals with the derates. The macros are
 clocked ahead of the registers that drive them to cover their hold (*Plan of
 the decode unit*, section "Clock tree"). The figures are those that ``make
-views`` reports for the final database of run ``route-7`` after the ECO, with
+views`` reports for the final database of run ``route-8``, with
 sign-off's extracted parasitics and ``constraints/func.sdc``, one corner a
 session. The rows "from the pin" start at ``clk`` with an ideal edge, as the
 timing models and the chip's tree see the block. The rows "as signed off" keep
@@ -371,8 +371,8 @@ seven minutes at four threads.
 
 The constraint files are sign-off's own record of each mode at SS, headed by a
 ``set_units`` line. Every port budget counts from the clock arrival at the
-register that lies nearest the mean, which at SS in run ``route-7`` after the
-ECO is ``u_fetch.g_entry[0].value[213]$_DFF_P_``. At TT and FF, sign-off chose
+register that lies nearest the mean, which at SS in run ``route-8`` is
+``u_fetch.g_entry[0].value[213]$_DFF_P_``. At TT and FF, sign-off chose
 registers of the length decoder (``u_length.g_entry[0].value_record[630]``
 and ``u_length.g_entry[1].value_bytes[113]``). OpenSTA reads the files after
 ``set_cmd_units -time ns -capacitance fF``. Without that command it warns
@@ -387,12 +387,11 @@ stays in the delays of the output nets, so the model would count it twice (12
 ps on ``fetch_ready`` at SS in run ``route-6``). The models carry the block's
 clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
 (286.1 to 385.5 ps at SS, 221.5 to 291.9 ps at TT and 184.2 to 239.6 ps at FF
-in run ``route-7`` after the ECO). A top must time them with a propagated
+in run ``route-8``). A top must time them with a propagated
 clock, because with an ideal clock OpenSTA takes the tree out of their arcs.
 
 The target reads every view back with the tool that an integrator uses, and
-it fails when a view can't be read. In run ``route-7`` after the ECO all
-checks passed.
+it fails when a view can't be read. In run ``route-8`` all checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -410,10 +409,10 @@ checks passed.
        and is timed alone under the functional constraints (table below)
    * - ``idu.v`` with ``idu_SS.spef`` and each ``idu_<mode>.sdc``
      - OpenSTA at SS: every driver of a net with a load has parasitics (the
-       520 dummy loads of the clock tree drive nothing). Setup is -2.0 ps in
-       ``func`` and ``bist`` (``fetch_data[62]`` into ``u_fetch.ready``, TNS
-       -2.0 ps), hold is +16.3 ps, and ``shift`` meets both. These are
-       sign-off's figures.
+       520 dummy loads of the clock tree drive nothing). Setup is +10.7 ps
+       in ``func`` and ``bist`` (a fetch-buffer entry into the length
+       decoder), hold is +16.3 ps, and ``shift`` meets both. These are
+       sign-off's figures at SS.
 
 Timing models against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,7 +425,7 @@ also holds one table, the latest arrival, which a top uses for the earliest
 arrival too.
 
 The table compares the models with the routed block at each corner, in ps
-after the clock edge at ``clk``, for run ``route-7`` after the ECO. "Model" is
+after the clock edge at ``clk``, for run ``route-8``. "Model" is
 the model alone under the functional constraints, with their 5% derates, as a
 top times it. "Block" is OpenSTA on the routed database with the extracted
 parasitics, under the same constraints without the input drivers. "Sign-off"
@@ -449,18 +448,18 @@ hold uncertainty.
      - Model - sign-off
    * - SS
      - ``fetch_ready``, latest
-     - 648.7
-     - 649.0
-     - 658.3
+     - 648.9
+     - 649.2
+     - 658.5
      - -0.3
      - -9.6
    * - SS
      - ``fetch_ready``, earliest
-     - 585.1
+     - 585.3
      - 507.0
      - 514.3
-     - +78.1
-     - +70.8
+     - +78.3
+     - +71.0
    * - SS
      - ``hop_op[0]``, latest
      - 609.1
@@ -477,11 +476,11 @@ hold uncertainty.
      - +1.7
    * - SS
      - ``fetch_data``, latest allowed
-     - 994.3
-     - 949.4
-     - 945.6
-     - +44.9
-     - +48.7
+     - 1,036.2
+     - 994.8
+     - 990.3
+     - +41.4
+     - +45.9
    * - SS
      - ``fetch_data``, earliest allowed
      - 295.3
@@ -491,18 +490,18 @@ hold uncertainty.
      - -23.9
    * - TT
      - ``fetch_ready``, latest
-     - 474.1
-     - 474.3
-     - 480.7
-     - -0.2
-     - -6.6
+     - 474.2
+     - 474.5
+     - 480.9
+     - -0.3
+     - -6.7
    * - TT
      - ``fetch_ready``, earliest
-     - 426.1
+     - 426.2
      - 376.3
      - 381.4
-     - +49.8
-     - +44.7
+     - +49.9
+     - +44.8
    * - TT
      - ``hop_op[0]``, latest
      - 448.5
@@ -519,11 +518,11 @@ hold uncertainty.
      - -1.7
    * - TT
      - ``fetch_data``, latest allowed
-     - 1,071.4
-     - 1,038.4
-     - 1,035.8
-     - +33.0
-     - +35.6
+     - 1,098.9
+     - 1,068.5
+     - 1,066.1
+     - +30.4
+     - +32.8
    * - TT
      - ``fetch_data``, earliest allowed
      - 222.2
@@ -533,18 +532,18 @@ hold uncertainty.
      - -15.9
    * - FF
      - ``fetch_ready``, latest
-     - 375.3
-     - 375.6
-     - 380.1
+     - 375.4
+     - 375.7
+     - 380.3
      - -0.3
-     - -4.8
+     - -4.9
    * - FF
      - ``fetch_ready``, earliest
-     - 335.0
+     - 335.1
      - 301.2
      - 304.9
-     - +33.8
-     - +30.1
+     - +33.9
+     - +30.2
    * - FF
      - ``hop_op[0]``, latest
      - 358.5
@@ -561,11 +560,11 @@ hold uncertainty.
      - -3.9
    * - FF
      - ``fetch_data``, latest allowed
-     - 1,110.6
-     - 1,084.2
-     - 1,082.3
-     - +26.4
-     - +28.3
+     - 1,127.6
+     - 1,102.1
+     - 1,100.5
+     - +25.5
+     - +27.1
    * - FF
      - ``fetch_data``, earliest allowed
      - 184.6
@@ -582,16 +581,17 @@ block only because of the driver in front of ``clk``, which a top replaces
 with its own tree.
 
 The other figures of the models are optimistic for a top. The earliest arrival
-of ``fetch_ready`` lies 78.1 ps (SS), 49.8 ps (TT) and 33.8 ps (FF) later in
+of ``fetch_ready`` lies 78.3 ps (SS), 49.9 ps (TT) and 33.9 ps (FF) later in
 the model than in the block, so hold on the fetch link looks better at the top
 than it is. On ``hop_op[0]`` the same error is 9.0 ps at SS and 3.4 ps at TT,
 and at FF the model is 0.2 ps earlier than the block. ``fetch_data`` may
-arrive 44.9, 33.0 and 26.4 ps later for setup, and 21.6, 16.5 and 13.4 ps
+arrive 41.4, 30.4 and 25.5 ps later for setup, and 21.6, 16.5 and 13.4 ps
 earlier for hold, than the block allows. A top that times the block by its
 models must keep these margins on the fetch and host-operation links, or time
 the links flat with ``idu.v`` and its parasitics. For setup every analysis
-has its worst ``fetch_data`` bit at ``fetch_data[62]``, the bit that misses at
-sign-off. For hold the worst bit changes between the analyses. The models have
+has its worst ``fetch_data`` bit at ``fetch_data[62]``, the bit of the last
+setup miss before the threshold-voltage swap (run ``route-7``). For hold the
+worst bit changes between the analyses. The models have
 ``fetch_data[116]`` at SS and TT, the block ``fetch_data[116]`` at SS and
 ``fetch_data[9]`` at TT, and sign-off ``fetch_data[85]``, while all three have
 ``fetch_data[111]`` at FF.
@@ -639,8 +639,9 @@ its centre in um from the die's south-west corner and its distance from the
 pin before. ``scripts/pin_order.tcl`` writes the table from the routed
 database (``make pin-order``), and ``make pin-order-current``, part of
 ``make signoff``, fails when the committed table differs from a new one. The
-committed table was written from run ``route-6``, and run ``route-7`` gave
-the same one. It holds 228 west and 551 east pins. The table below summarizes the three edges.
+committed table was written from run ``route-6``, and runs ``route-7`` and
+``route-8`` gave the same one. It holds 228 west and 551 east pins. The table
+below summarizes the three edges.
 
 .. list-table::
    :header-rows: 1
@@ -705,7 +706,8 @@ Scan
 Every flip-flop is on one of eight chains, whose longest is at most 1.1 times
 the shortest. The chains are stitched by location after placement, so
 ``scan_out`` is tied low in the RTL and only the netlist carries the chains.
-In run ``route-7`` each chain holds 733 or 734 flip-flops, with 17 lockup
+In runs ``route-7`` and ``route-8`` each chain holds 733 or 734 flip-flops,
+with 17 lockup
 latches where a chain passes from one clock-gate branch to another. The
 macros are outside the chains and stay disabled while ``scan_en`` is high.
 The clock period, ``scan_en`` and the port budgets of each mode are given in

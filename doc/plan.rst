@@ -7,9 +7,10 @@ passes host VLIW operations to the issue stage of its core. It takes one
 instruction starts in it, looks each instruction up in its lane's template
 table and fills registers, displacement and immediate into two host-operation
 skeletons per lane. The unit is one flat level in ASAP7 at 800 MHz (1.25 ns),
-with 16 ``fakeram_256x128`` macros. In run ``route-7`` sign-off counts
+with 16 ``fakeram_256x128`` macros. In run ``route-8`` sign-off counts
 72,010 cells in the synthesized netlist and 75,206 standard cells in
-the routed one after the ECO, against the specification's estimate of about
+the routed one after the threshold-voltage swap, against the specification's
+estimate of about
 50,000. There is one instance in the front end of each core.
 
 The ports, packets, ordering rules and template format are specified in
@@ -177,7 +178,7 @@ there, so hold is met by about 5 ps before clock skew, and hold buffers in
 the channels cover the skew.
 
 The routed design meets these budgets. The figures below were read in
-OpenSTA on the final database of run ``route-7`` after the ECO, with
+OpenSTA on the final database of run ``route-8``, with
 sign-off's extracted parasitics and the ``func`` constraints. Every one of
 them rests on the macro's typical view and is an estimate.
 
@@ -191,11 +192,11 @@ them rests on the macro's typical view and is an estimate.
    * - register to macro input
      - +31.4 (``u_marker.group_entry`` to ``wd_in[66]`` of lane 1, bank 3)
      - +46.4
-     - ``route-7``, estimate
+     - ``route-8``, estimate
    * - macro output to the output buffer and the hold register
      - +19.1 (to ``u_out.head_op[350]``)
      - +163.8
-     - ``route-7``, estimate
+     - ``route-8``, estimate
 
 One controller runs a March C- over all 16 macros in parallel. The march has
 ten operations a word (one write, four read-write pairs and one read), so it
@@ -250,8 +251,9 @@ are outside the chains and are tested by the BIST.
      - 0
      - the march, with the BIST select held at 1
 
-At most 25% of the cells are SLVT. The routed netlist of run ``route-7``
-after the ECO has 1.99% of its 75,206 standard cells in SLVT.
+At most 25% of the cells are SLVT. The routed netlist of run ``route-8``
+has 2.18% of its 75,206 standard cells in SLVT, 140 of them from the
+threshold-voltage swap after the ECO (run ``route-7`` before it: 1.99%).
 
 Clock tree
 ----------
@@ -314,25 +316,24 @@ of sign-off from extracted parasitics.
      - flow, ``route-7``
    * - mean clock arrival at the registers
      - 361.5 ps at SS, 271.9 ps at TT, 221.4 ps at FF
-     - sign-off, ``route-7`` after the ECO
+     - sign-off, ``route-8``
    * - register clock arrival at SS
      - 337.8 to 416.9 ps
-     - sign-off, ``route-7`` after the ECO
+     - sign-off, ``route-8``
    * - macro clock arrival at SS
      - 297.2 to 350.6 ps, mean 323.2 ps
-     - OpenSTA on sign-off's parasitics (``make views``), ``route-7`` after
-       the ECO
+     - OpenSTA on sign-off's parasitics (``make views``), ``route-8``
    * - port registers about the mean
      - within 19.6 ps at SS, 12.4 ps at TT and 12.4 ps at FF,
        against the 30 ps of the port budgets and the 62.5 ps of sign-off's
        check
-     - sign-off, ``route-7`` after the ECO
+     - sign-off, ``route-8``
    * - clock-pin slew at TT
      - 39.1 ps, against 60 ps
-     - sign-off, ``route-7`` after the ECO
+     - sign-off, ``route-8``
    * - clock power
      - 5.02 mW of 103.07 mW
-     - sign-off, ``route-7`` after the ECO
+     - sign-off, ``route-8``
 
 The latency at FF and the earliest and latest arrivals are tabled in
 *Integration notes*, section "Constraints".
@@ -364,8 +365,8 @@ whole edge. The west pins stand in a group at the middle of the west edge,
 to keep short the wires on which the dense-window count gathers every fetch
 byte, and the clock, reset and test pins sit in the middle gap of the south
 row. The north edge has no pins. The floorplan check (``make
-final-floorplan``) passes on the final database of run ``route-7`` after the
-ECO: outline, utilization, macro quadrants, orientations, channels, halos, pin
+final-floorplan``) passes on the final database of run ``route-8``: outline,
+utilization, macro quadrants, orientations, channels, halos, pin
 sides and supply pin layers.
 
 Power is carried on M8 and M9 over the whole block, macros included, and the
@@ -463,7 +464,7 @@ The outline is fixed at the RTL freeze (commit a04e907). The floorplan takes
 the core size from ``FROZEN_CORE`` in the flow configuration instead of
 deriving it from the cell area, so a later netlist keeps this die, the rows,
 the macro places and the pins, and only its utilization moves. In run
-``route-7`` after the ECO sign-off measures 8,976.9 um2 of standard
+``route-8`` sign-off measures 8,976.9 um2 of standard
 cells, with the clock tree, the repair buffers and the hold buffers, and a
 utilization of 53.6%.
 
@@ -523,8 +524,10 @@ window past the limit. With at most four starts in each window the marker
 takes one cycle a window, so one window is accepted every cycle.
 
 The bench measures the longest latency of each case in the runs with
-``hop_ready`` high. The sign-off run of ``route-7`` after the ECO (RTL of
-commit a04e907) gave these figures:
+``hop_ready`` high. The sign-off run of ``route-7`` (RTL of
+commit a04e907) gave these figures. In ``route-8`` the runs that print their
+longest latency gave the same (workload 5, dense 8, length sweep 10, the
+others 8 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -569,8 +572,8 @@ and only the data path takes the 5% OCV derate. The loop then has
 (1250 - 38 - 25) / 1.05 = 1130 ps from the clock pin, and
 1130 - 80 = 1050 ps after the clock-to-output. About 50 ps are kept for the
 select between the carried start and the fifth start, which leaves
-(1050 - 50) / 4 = 250 ps for each one-hot step. In run ``route-7`` after the
-ECO the loop from the start register back to itself has 218.5 ps of
+(1050 - 50) / 4 = 250 ps for each one-hot step. In run ``route-8`` the loop
+from the start register back to itself has 218.5 ps of
 setup slack at SS (OpenSTA on sign-off's parasitics). Five lanes would leave
 1000 / 5 = 200 ps a step, which needs SLVT cells in the loop or a shorter
 step.
@@ -628,7 +631,8 @@ bits of valid, type, lane valid, length and flags). In the two-entry output
 buffer that is 2 x 550 = 1,100 load enables of about 0.55 fF, which with
 their wire come to about 1 pF spread over the 278 um of the east pins. An
 inverter tree at a fan-out of about four needs six stages at about 23 ps each
-at SS, about 140 ps. With about 30 ps of wire from the middle of the edge and about
+at SS, about 140 ps. With about 30 ps of wire from the middle of the edge and
+about
 25 ps for the enable multiplexer, the path takes about 195 ps and leaves
 about 135 ps. Letting ``hop_ready`` stall the pipeline directly would add the
 clock-gate enables of every stage, up to about 200 um to the west, and the
@@ -636,9 +640,9 @@ macro enables, whose setup and early clock alone take 50 + 25 = 75 ps. The
 skid buffer keeps the path inside the east strip, and the rest of the
 pipeline stalls one cycle later on the registered copy.
 
-The table gives the worst path of each port in run ``route-7`` after the
-ECO, read in OpenSTA on sign-off's extracted parasitics with the ``func``
-constraints. Sign-off's own timing gives the same figures.
+The table gives the worst path of each port in run ``route-8``, read in
+OpenSTA on sign-off's extracted parasitics with the ``func`` constraints.
+Sign-off's own timing gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -648,38 +652,40 @@ constraints. Sign-off's own timing gives the same figures.
      - Hold slack at FF (ps)
      - Run
    * - ``fetch_*`` inputs
-     - -2.0 (``fetch_data[62]`` to ``u_fetch.ready``)
+     - +42.8 (``fetch_data[62]`` to ``u_fetch.g_entry[1].value[344]``)
      - +9.8
-     - ``route-7``
+     - ``route-8``
    * - ``redir_*``
      - +67.9
      - +15.2
-     - ``route-7``
+     - ``route-8``
    * - ``hop_ready``
      - +22.3
      - +29.8
-     - ``route-7``
+     - ``route-8``
    * - ``rst_n``
      - +410.3
      - +43.9
-     - ``route-7``
+     - ``route-8``
    * - ``fetch_ready``
-     - +381.3
+     - +381.0
      - +89.0
-     - ``route-7``
+     - ``route-8``
    * - ``hop_*`` outputs
      - +135.6
      - +50.7
-     - ``route-7``
+     - ``route-8``
 
 The fetch link meets at placement since synthesis maps the dense-window
 count and the rest of the credit and ready cone for delay (run record *Fetch
 link mapped for delay*). The ECO on extracted parasitics repaired the paths
 from the fetch buffer into the length decoder, which missed by up to 15.8 ps
-before it, and they now meet by 2.5 ps at least. One endpoint still misses
-setup at SS in ``func`` and ``bist``, ``u_fetch.ready`` from
-``fetch_data[62]`` by 2.0 ps. It is the one open item of sign-off for this
-run. Every shift path meets with at least 4,308 ps at SS.
+before it. It left one endpoint at -2.0 ps, ``u_fetch.ready`` from
+``fetch_data[62]`` behind an 82 ps hold delay cell (run ``route-7``). The
+threshold-voltage swap after the ECO gave the cells of every path under
+10 ps their SLVT twins, and the worst setup path at SS is now a fetch-buffer
+entry into the length decoder at +10.7 ps. Every shift path meets with at
+least 4,352 ps at SS.
 
 Pins
 ~~~~
@@ -748,8 +754,9 @@ for its own 267 nets even if the channel cells take all of M3 and the four
 stack columns over the macro take about 16 tracks of each layer. The
 spreading straps take none. Widening the channels instead does not fit,
 since four channels of 14 um make a row of 133.76 + 56 + 8 + 20 = 217.76 um
-against a core of 213.03 um. In run ``route-7`` global routing had no
-overflow and used 18.2% of the M2 to M7 resource. Detailed routing ended with
+against a core of 213.03 um. In runs ``route-7`` and ``route-8`` global
+routing had no overflow and used 18.2% of the M2 to M7 resource. Detailed
+routing ended with
 no violation, and so did the ECO's routing of every signal net from its
 guide.
 
@@ -778,9 +785,9 @@ the middle band and are expected to drop most.
 The trial recorded in *Grid trial*, section "Steps", first rebuilt this grid
 on the routed database of run ``route-4`` and solved it with sign-off's own
 IR script, with sign-off's feed points and instance powers. Runs ``route-5``
-to ``route-7`` placed and routed the design on it, and sign-off checked each
+to ``route-8`` placed and routed the design on it, and sign-off checked each
 of them. Sign-off takes each macro at its Liberty power (2.2 to 2.5 mW) plus
-the 3 mW of the limits, about 5.4 mW, so in run ``route-7`` after the ECO the
+the 3 mW of the limits, about 5.4 mW, so in run ``route-8`` the
 16 macros draw 86.5 mW of the 103.1 mW.
 
 .. list-table::
@@ -806,7 +813,7 @@ the 3 mW of the limits, about 5.4 mW, so in run ``route-7`` after the ECO the
      - Liberty plus 3 mW
      - 2.43% (17.0 mV)
      - 2.29% (16.0 mV)
-   * - rebuilt, run ``route-7`` after the ECO, at sign-off
+   * - rebuilt, run ``route-8``, at sign-off
      - Liberty plus 3 mW
      - 2.45% (17.1 mV)
      - 2.29% (16.0 mV)

@@ -8,8 +8,8 @@ idu,excepted_endpoints,0
 idu,exceptions,4
 idu,hold_slack_ns,0.009818
 idu,period_ns,1.25
-idu,power_mw,103.075
-idu,setup_slack_ns,-0.001958
+idu,power_mw,103.078
+idu,setup_slack_ns,0.010698
 idu,synth_cells,72010
 idu,timed_endpoints,43573
 idu,wire_length_um,736249
