@@ -68,11 +68,11 @@ Run route-8
 Every stage up to the ECO gave what it gave in ``route-7``: 72,010 cells at
 synthesis, 13.8 minutes for the tree stage, global routing without overflow,
 detailed routing to no violation in 1 h 16 min (``route-7``: 1 h 07 min; this
-time the trials' sign-off runs and a CI run shared the machine), the ECO at -15.75 ps before
-its repair with 103 hold buffers after it, and its routing to no violation in
-1 h 17 min. The swap stage read -2.54 ps and +9.79 ps, swapped the same 140
-cells in one pass and took none back, and ended at +10.70 ps. Its database,
-netlist and DEF are byte for byte those of the second trial.
+time the trials' sign-off runs and a CI run shared the machine), the ECO at
+-15.75 ps before its repair with 103 hold buffers after it, and its routing to
+no violation in 1 h 17 min. The swap stage read -2.54 ps and +9.79 ps, swapped
+the same 140 cells in one pass and took none back, and ended at +10.70 ps. Its
+database, netlist and DEF are byte for byte those of the second trial.
 
 The swaps by cell type (``build/flow/reports/asap7/idu/vt/vt_swap.txt``):
 15 ``BUFx2``, 13 ``OA21x2``, 10 ``AND4x1``, 9 ``AND2x2``, 8 ``AO21x1``,
@@ -88,12 +88,12 @@ points and pin order. ``signoff run`` ended::
 
     PASS  slack        54 of 54 items passed, 640 s
     PASS  drc          3 of 3 items passed, 1892 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS idu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-The lock is not applicable because the checkout had no folder of locked
-files beside it; the release run below had one, and compared it. The views
+The lock check was not applicable there, because the checkout had no folder
+of locked files beside it; the release run below had one, and its lock check
+passed. The views
 were built and read back, and their reports are byte for byte those of the
 second trial. ``make signoff`` took 4 h 12 min.
 
@@ -151,7 +151,8 @@ locked files beside it, ended::
     SIGNOFF PASS idu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Release 1.1 is this database, of commit 4cd85d3, which carries the tag
-``v1.1``; it is signed off. Release 1.0 (tag ``v1.0``, run ``route-7``) stays as it was.
+``v1.1``; it is signed off. Release 1.0 (tag ``v1.0``, run ``route-7``) stays
+as it was.
 
 The picture colours the cells of the swap's database by unit; the routed
 layout of ``route-8`` draws the same picture as that of ``route-7``, since the
