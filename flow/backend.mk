@@ -75,7 +75,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: eco
 
-ECO_INPUTS = flow/eco.tcl flow/timing.tcl flow/net_names.tcl
+ECO_INPUTS = flow/eco.tcl flow/timing.tcl flow/net_names.tcl constraints/func.sdc
 
 eco: route
 	@$(STAMP) check eco/5_route.odb --after $(ROUTE_VARIANT)/5_route.odb $(ECO_INPUTS)
@@ -107,7 +107,7 @@ VT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: vt-swap
 
-VT_INPUTS = flow/vt_swap.tcl constraints/func.sdc
+VT_INPUTS = flow/vt_swap.tcl flow/timing.tcl constraints/func.sdc
 
 vt-swap: eco
 	@$(STAMP) check vt/5_route.odb --after eco/5_route.odb $(VT_INPUTS)

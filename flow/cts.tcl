@@ -50,7 +50,7 @@ proc branch_arrivals {} {
   return $arrivals
 }
 
-set balance_master [$db findMaster BUFx4_ASAP7_75t_L]
+set balance_master [clock_master BUFx4]
 set early_limit 10.0
 set balance_buffers 0
 set mean ""
@@ -156,7 +156,7 @@ proc input_registers {insts} {
 # drives the wire to a buffer beside the pins, so the tree itself takes one buffer input as
 # its only extra load; the delay of the two buffers and the wire is measured after each choice,
 # and the choice is made again with it
-set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [clock_master BUFx12]
 set lead 25.0
 set radius 250.0
 set tolerance 8.0
@@ -311,13 +311,13 @@ utl::info FLW 968 [format "Fetch credit and ready registers clocked %.1f to %.1f
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 if {[tcl::mathfunc::max {*}$offsets] < $skew_target - 6.0} {
   foreach inst $skewed {
-    lappend skew_buffers [clock_buffer_before $inst [$db findMaster BUFx12_ASAP7_75t_L] \
+    lappend skew_buffers [clock_buffer_before $inst [clock_master BUFx12] \
       fetch_clock_skew_[llength $skew_buffers]]
   }
   set best ""
-  foreach name {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+  foreach name {BUFx12 BUFx6f BUFx4 BUFx2} {
     foreach buffer $skew_buffers {
-      $buffer swapMaster [$db findMaster $name]
+      $buffer swapMaster [clock_master $name]
     }
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -341,7 +341,7 @@ if {[tcl::mathfunc::max {*}$offsets] < $skew_target - 6.0} {
     set skew_buffers {}
   } else {
     foreach buffer $skew_buffers {
-      $buffer swapMaster [$db findMaster $best]
+      $buffer swapMaster [clock_master $best]
     }
   }
   estimate_parasitics -placement

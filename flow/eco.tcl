@@ -6,13 +6,8 @@ source [file join [file dirname [info script]] net_names.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# extracted parasitics of the routed wires, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
-}
+# extraction, via resistances and constraints as at sign-off
+signoff_parasitics $::env(RESULTS_DIR)/eco_before.spef
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

@@ -182,7 +182,7 @@ set window_early -15.0
 set window_spread 25.0
 set window_radius 80.0
 set window_passes 4
-set window_master [$db findMaster BUFx4_ASAP7_75t_L]
+set window_master [clock_master BUFx4]
 set window_moves 0
 set window_buffers 0
 for {set pass 0} {$pass <= $window_passes} {incr pass} {

@@ -4,7 +4,10 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export PRE_CTS_TCL = $(PROJECT_HOME)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(PROJECT_HOME)/flow/cts.tcl
 export TREE_SDC_FILE = $(PROJECT_HOME)/constraints/func.sdc
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# an SLVT tree: on route-8's placement the mean register arrival after the tree fell from 402.3 to
+# 356.3 ps at the slow corner (243.7 to 227.9 ps fast), and port paths pay a tenth of it to the
+# derates; the tree's 714 buffers leak about 50 uW more at TT
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 # most scan links between neighbouring flops keep 10 to 15 ps of hold slack after the 10 ps
 # uncertainty, so a 15 ps margin buffered nearly every one (run route-6: 3,601 endpoints, 4,083

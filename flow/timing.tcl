@@ -77,6 +77,19 @@ proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# cells that the flow's own steps add to the clock tree take the threshold voltage of the tree
+# builder's buffer list
+proc clock_master {base} {
+  if {![regexp {_ASAP7_75t_[A-Z]+$} [lindex $::env(CTS_BUF_LIST) 0] suffix]} {
+    utl::error FLW 979 "CTS_BUF_LIST names no ASAP7 cell: $::env(CTS_BUF_LIST)."
+  }
+  set master [[ord::get_db] findMaster $base$suffix]
+  if {$master eq "NULL"} {
+    utl::error FLW 979 "No clock cell $base$suffix."
+  }
+  return $master
+}
+
 # delay of an M5 clock wire driven by a BUFx12, in ps for a length in um
 proc clock_wire_delay {length} {
   return [expr {0.05 * $length + 0.00166 * $length * $length}]
@@ -113,4 +126,48 @@ proc clock_tree_nets {} {
       $leaf [clock_arrival $driver_name fast]]
   }
   return $tree
+}
+
+# Sign-off's view of a routed database, for the stages that repair or swap on it. The wires are
+# extracted with sign-off's rules into one SPEF, read at both corners, and the constraints are read
+# again on the extracted tree, so that each port budget counts from the register nearest the mean
+# as at sign-off (the stage SDC holds the reference registers chosen at the clock-tree stage; run
+# route-7: the launch of fetch_data 5.9 ps later than sign-off's, which read setup 5.9 ps worse).
+# The scan enable stays free, as in the flow's other stages, so that hold repair and hold checks
+# see the shift paths too. The technology LEF gives the cuts no resistance and the platform's RC
+# file, which the flow's loader reads, sets them; extraction would count a cut without one as
+# free, so the stage stops if one differs.
+proc signoff_parasitics {spef} {
+  set tech [ord::get_db_tech]
+  set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set cuts 0
+  foreach line [split [read $rc_file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
+      set layer [$tech findLayer $cut]
+      if {$layer eq "NULL"} {
+        utl::error FLW 1203 "Via layer $cut of the platform's RC file is not in the technology."
+      }
+      if {abs([$layer getResistance] - $kohm * 1000.0) > 1e-6 * $kohm * 1000.0} {
+        utl::error FLW 1203 "Via layer $cut has [$layer getResistance] Ohm, the platform's RC file [expr {$kohm * 1000.0}]."
+      }
+      incr cuts
+    }
+  }
+  close $rc_file
+  if {$cuts == 0} {
+    utl::error FLW 1204 "No via resistance found in $::env(PLATFORM_DIR)/setRC.tcl."
+  }
+  utl::info FLW 1205 "$cuts via layers carry the platform's resistance."
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+
+  set ::clock_tree_built 1
+  source $::env(TREE_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
 }

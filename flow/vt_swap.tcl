@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] timing.tcl]
 load_design vt_start.odb vt_start.sdc
 set_propagated_clock [all_clocks]
 
@@ -9,44 +10,8 @@ set_propagated_clock [all_clocks]
 # cells). A cell and its SLVT twin share footprint and pins, so a swap needs no placement or
 # routing: the wires stay as routed, and the GDS is written again.
 
-# Cuts get the platform's via resistances (kOhm in its RC file, Ohm in the database): the
-# technology LEF gives them none, and extraction would count every via as free, which reads
-# setup better than the sign-off extraction does.
-set tech [ord::get_db_tech]
-set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-set cuts 0
-foreach line [split [read $rc_file] \n] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
-    set layer [$tech findLayer $cut]
-    if {$layer eq "NULL"} {
-      utl::error FLW 1203 "Via layer $cut of the platform's RC file is not in the technology."
-    }
-    $layer setResistance [expr {$kohm * 1000.0}]
-    incr cuts
-  }
-}
-close $rc_file
-if {$cuts == 0} {
-  utl::error FLW 1204 "No via resistance found in $::env(PLATFORM_DIR)/setRC.tcl."
-}
-utl::info FLW 1205 "$cuts via layers get the platform's resistance."
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/vt_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/vt_before.spef
-}
-
-# the port budgets count from the built tree on these parasitics, as at sign-off; the stage's SDC
-# holds the reference registers chosen at the clock-tree stage (run route-7: the launch of
-# fetch_data 5.9 ps later than sign-off's, which read setup 5.9 ps worse)
-set ::clock_tree_built 1
-source $::env(TREE_SDC_FILE)
-set_propagated_clock [all_clocks]
-# with the scan enable free, as in the flow's other stages, the hold check below sees the shift
-# paths too
-unset_case_analysis [get_ports scan_en]
+# extraction, via resistances and constraints as at sign-off
+signoff_parasitics $::env(RESULTS_DIR)/vt_before.spef
 
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
@@ -127,9 +92,10 @@ utl::info FLW 1202 [format "After the swap: setup %.2f ps, hold %.2f ps." $setup
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap} -digits 2
 report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap} -digits 2
 
-# The swaps are made on a second copy of the routed database, read as the ECO wrote it. Extraction
-# reorders the wires of this session's database, and one written from it lost three M2 shapes in
-# the GDS (run route-7: sign-off's comparison of database and GDS failed).
+# The swaps are made on a second copy of the routed database, read as the ECO wrote it. A database
+# written from the session in which extraction had run lost three M2 shapes in the GDS (run
+# route-7: sign-off's comparison of database and GDS failed); what changed in its wires was not
+# traced, and a copy that extraction never read streams clean.
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $::env(RESULTS_DIR)/vt_start.odb
 set routed_block [[$routed getChip] getBlock]
