@@ -105,14 +105,19 @@ The bench runs the sequence in case ``bist`` (runs
 read before any march, a start behind a stream with a mode write and a
 redirect behind it, the result with every pass bit and the done bit, reads
 of the cleared table, the entries in use written back and decoded, and the
-result after a reset. Case ``powerup`` (runs
+result after a reset. The same runs reset the block 1,000 cycles into a
+march and check that no response comes, that the result reads 0, that the
+entries read back hold the levels the march had written, and that the
+block decodes once the entries in use are written again and runs a whole
+march on the next start. Case ``powerup`` (runs
 ``case=redirect,stall,powerup,ready=high`` and
-``case=powerup,packets,forms,offsets,ready=wait,seed=9``) runs it from a
-table full of valid-looking entries. A failing macro is checked only by the
-sign-off command's fault run, in which every macro model reads bit 77 of
-word 90 as 0. In run ``route-8`` that fault was caught by
-``case=redirect,stall,powerup,ready=high``. It clears all 16 pass bits, so
-no run checks the bit of a single failing macro.
+``case=powerup,packets,forms,offsets,ready=wait,seed=9``) runs the sequence
+from a table full of valid-looking entries. The sign-off command's fault
+run, in which every macro model reads bit 77 of word 90 as 0, clears all
+16 pass bits. In run ``route-8`` that fault was caught by
+``case=redirect,stall,powerup,ready=high``. No bench run identifies a
+single failing macro, because the bench can make no macro fail alone
+without a hook in the memory model.
 
 Constraints
 -----------

@@ -674,7 +674,7 @@ named as the sign-off command names them, after their plusargs.
    * - reset during a march
      - The march is abandoned without a response, the result is cleared and
        the tables are left partly written.
-     - none
+     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
    * - reset against traffic
      - Everything in flight is discarded, and no response is sent for an
        unanswered packet. Which groups and responses were taken before the
@@ -683,7 +683,9 @@ named as the sign-off command names them, after their plusargs.
    * - redirect or transfer at the edge that first samples ``rst_n`` low
      - It takes place before the reset. A window, packet or redirect taken
        there is then discarded with everything in flight.
-     - none
+     - redirect: ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
+       ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``;
+       window or packet: none
    * - redirect during reset
      - Held and applied when the reset ends, the last one winning, ahead of
        any transfer in the first cycle after the reset.

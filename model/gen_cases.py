@@ -9,9 +9,9 @@ import tempfile
 
 from decode import INVALID_64, LEGACY_PREFIXES, MODRM_ONE, NO_MODRM_0F, decode
 from fill import look_up
-from idu import (BIST_READ, BIST_START, DRAIN, END, FETCH, FLAG_PACKET, FLAG_TOGETHER, GAP, GENERATED_LINE,
-                 INSTRUCTION, MODE_READ, MODE_WRITE, REDIRECT, RESET, SOFTWARE, TEMPLATE_READ, TEMPLATE_WRITE,
-                 Expected, Stimulus, Unit, packet_address)
+from idu import (BIST_READ, BIST_START, DONE_BIT, DRAIN, END, FETCH, FLAG_FIRST_EDGE, FLAG_PACKET,
+                 FLAG_TOGETHER, GAP, GENERATED_LINE, INSTRUCTION, MASK_128, MODE_READ, MODE_WRITE, REDIRECT, RESET,
+                 RESPONSE, SOFTWARE, TEMPLATE_READ, TEMPLATE_WRITE, Expected, Stimulus, Unit, packet_address)
 from hostops import NONE
 from templates import (GROUPS_0F, GROUPS_ONE, RULE_OWN, TABLE_ENTRIES, Operation, build_table, escape_group,
                        one_byte_group, template)
@@ -38,8 +38,9 @@ class Case:
         for index, entry in enumerate(self.table):
             self.template_write(index, entry)
 
-    def reset(self, cycles, redirects=()):
-        self.add(Stimulus(RESET, FLAG_TOGETHER if redirects else 0, count=cycles))
+    def reset(self, cycles, redirects=(), first_edge=False):
+        flags = (FLAG_TOGETHER if redirects else 0) | (FLAG_FIRST_EDGE if redirects and first_edge else 0)
+        self.add(Stimulus(RESET, flags, count=cycles))
         for number, address in enumerate(redirects):
             self.add(Stimulus(REDIRECT, FLAG_TOGETHER if number < len(redirects) - 1 else 0, address))
 
@@ -1320,11 +1321,32 @@ def build_reset(lanes):
     case.packet(MODE_READ)
     case.stream(0x705100, short_block(rng, 32))
     case.drain()
+
+    # a redirect at the edge that first samples rst_n low comes before the reset, which ends its stream
+    case.stream(0x706000, short_block(rng, 48))
+    case.reset(4, redirects=[0x706203], first_edge=True)
+    case.code(0x706203, short_block(rng, 32))
+    case.gap(24)
+    case.stream(0x706400, short_block(rng, 48))
+    case.drain()
+
+    # redirects at that edge and the next; the second is held through the rest of the reset
+    case.stream(0x707000, short_block(rng, 48))
+    case.reset(6, redirects=[0x707205, 0x707402], first_edge=True)
+    case.window(0x707200, short_block(rng, 16)[:16])
+    case.code(0x707402, short_block(rng, 48))
+    case.drain()
     case.finish()
     return case
 
 
 # memory bist
+
+# the gap puts the reset near word 115 of the third element (read 1, write 0 upwards), so the words read back
+# below it hold 0 and those above it still hold 1
+BIST_CUT_GAP = 1000
+BIST_CUT_READS = [(0, 0x14), (1, 0x100 + 0xF0), (2, 0x200 + 0x40), (3, 0x300 + 0xC8)]
+
 
 def build_bist(lanes):
     case = Case("bist", 109, lanes)
@@ -1359,7 +1381,33 @@ def build_bist(lanes):
     case.packet(BIST_READ)
     case.packet(MODE_READ)
     case.drain()
+
+    # reset in the third march element: no response, the result cleared, the table as far as the march got
+    abandoned = case.packet(BIST_START)
+    case.gap(BIST_CUT_GAP)
+    case.reset(3)
+    cut = case.packet(BIST_READ)
+    reads = [case.packet(TEMPLATE_READ, read_lane=lane % lanes, index=index) for lane, index in BIST_CUT_READS]
+    case.drain()
+
+    # the entries in use written back, then a whole march again
+    for index in (0x01, 0x8B, 0xB8, 0x74, 0x90):
+        case.template_write(index, case.table[index])
+    case.stream(0x800300, code + [0x90] * 14)
+    case.drain()
+    again = case.packet(BIST_START)
+    cleared = [case.packet(TEMPLATE_READ, read_lane=lane % lanes, index=index) for lane, index in BIST_CUT_READS]
+    case.drain()
     case.finish()
+
+    data = {item.window: item.payload & MASK_128 for item in case.expected if item.kind == RESPONSE}
+    every = DONE_BIT | ((1 << (4 * lanes)) - 1)
+    if data[cut] != 0 or abandoned in data:
+        raise ValueError("bist: the march cut by the reset is answered, or its result kept")
+    if {data[index] for index in reads} != {0, MASK_128} or {data[index] for index in cleared} != {0}:
+        raise ValueError("bist: the reads do not show the table as the cut march and the whole march leave it")
+    if data[again] != every:
+        raise ValueError("bist: the march after the cut one does not pass every macro")
     return case
 
 

@@ -7,6 +7,9 @@ module idu_tb;
   localparam int STALL_LIMIT = 6000;
   localparam int SPEC_LATENCY = 10;
   localparam int QUIET_LIMIT = 100;
+  localparam int MARCH_CYCLES = 2560;
+  localparam logic [3:0] BIST_START = 4'd4;
+  localparam logic [3:0] BIST_READ = 4'd5;
 
   localparam logic [3:0] STIM_END = 4'd0;
   localparam logic [3:0] STIM_FETCH = 4'd1;
@@ -159,6 +162,7 @@ module idu_tb;
   int reset_redirect_count = 0;
   int reset_redirect_next = 0;
   int reset_length = 0;
+  bit reset_first_edge = 1'b0;
   int redirect_record = NONE;
   int gap_redirect = NONE;
   int drain_record = NONE;
@@ -325,7 +329,9 @@ module idu_tb;
 
     if (hop_type) begin
       logic [319:0] entry;
+      int packet;
       entry = expect_rec[index];
+      packet = int'(entry[303:272]);
       if (hop_lane_valid != 0 || hop_len != 0 || hop_flags != 0)
         why = "a response with lane fields set";
       else if (hop_op[128*LANES-1:177] != 0)
@@ -333,7 +339,11 @@ module idu_tb;
       else if (index >= expect_count || entry[319:316] != EXPECT_RESPONSE)
         why = "a response where none is expected";
       else if (hop_op[176:0] != entry[176:0])
-        why = "response data differs";
+        why = {"response data differs", bist_result_text(packet, hop_op[31:0], entry[31:0])};
+      else if (packet_command(packet) == BIST_START && accept_cycle[packet] != NONE &&
+               present_start - accept_cycle[packet] <= MARCH_CYCLES)
+        why = $sformatf("BIST start answered %0d cycles after its transfer, before a march of %0d accesses could end",
+                        present_start - accept_cycle[packet], MARCH_CYCLES);
       if (why == "" && commit) begin
         if (trace)
           $display("trace: cycle %0d response %0d", cycle, index);
@@ -423,6 +433,28 @@ module idu_tb;
       return;
     error($sformatf("hop_valid and hop_ready both low for %0d cycles while a record is due from stimulus record %0d, accepted in cycle %0d\n  %s",
                     QUIET_LIMIT, owner, accept_cycle[owner], expect_text(index)));
+  endfunction
+
+  // command of a packet record, or NONE for any other record
+  function automatic int packet_command(int index);
+    if (stim_kind(index) != STIM_FETCH || !stim[index][249])
+      return NONE;
+    return int'(stim[index][195:192]);
+  endfunction
+
+  // the macros whose pass bits differ in a BIST result, macro 4 * lane + bank
+  function automatic string bist_result_text(int owner, logic [31:0] presented, logic [31:0] expected);
+    string text;
+    if (packet_command(owner) != BIST_START && packet_command(owner) != BIST_READ)
+      return "";
+    text = $sformatf(", BIST result %08h where %08h is expected", presented, expected);
+    if (presented[31] != expected[31])
+      text = {text, $sformatf(", done bit %0d", presented[31])};
+    for (int macro = 0; macro < 4 * LANES; macro++)
+      if (presented[macro] != expected[macro])
+        text = {text, $sformatf(", macro %0d (lane %0d, bank %0d) %s", macro, macro / 4, macro % 4,
+                                presented[macro] ? "passes" : "fails")};
+    return text;
   endfunction
 
   // a dead record of an older stream that the presented group repeats
@@ -648,6 +680,7 @@ module idu_tb;
         reset_length = stim_count_field(record);
         if (reset_length < 1)
           reset_length = 1;
+        reset_first_edge = flags[0] && flags[1];
         reset_redirect_count = 0;
         if (flags[0])
           for (int later = record + 1; later < stim_count && stim_kind(later) == STIM_REDIRECT; later++) begin
@@ -656,8 +689,8 @@ module idu_tb;
             if (!stim_flags(later)[0] || reset_redirect_count == 8)
               break;
           end
-        if (reset_length < reset_redirect_count + 1)
-          reset_length = reset_redirect_count + 1;
+        if (reset_length < reset_redirect_count + (reset_first_edge ? 0 : 1))
+          reset_length = reset_redirect_count + (reset_first_edge ? 0 : 1);
         reset_left = reset_length;
         reset_redirect_next = 0;
         hold_left = ready_high ? 0 : 1 + random_below(6);
@@ -757,7 +790,10 @@ module idu_tb;
         rst_n = 1'b0;
         if (reset_left == reset_length)
           apply_cycle[reset_record] = cycle;
-        if (reset_redirect_next < reset_redirect_count && reset_left <= reset_redirect_count - reset_redirect_next) begin
+        // redirects go out in the last cycles of the reset, or from its first cycle on
+        if (reset_redirect_next < reset_redirect_count &&
+            (reset_first_edge ? reset_length - reset_left == reset_redirect_next
+                              : reset_left <= reset_redirect_count - reset_redirect_next)) begin
           redir_valid = 1'b1;
           redir_addr = stim[reset_redirect[reset_redirect_next]][239:192];
           apply_cycle[reset_redirect[reset_redirect_next]] = cycle;
