@@ -114,7 +114,7 @@ march on the next start. Case ``powerup`` (runs
 ``case=powerup,packets,forms,offsets,ready=wait,seed=9``) runs the sequence
 from a table full of valid-looking entries. The sign-off command's fault
 run, in which every macro model reads bit 77 of word 90 as 0, clears all
-16 pass bits. In run ``route-8`` that fault was caught by
+16 pass bits. In runs ``route-8`` and ``route-9`` that fault was caught by
 ``case=redirect,stall,powerup,ready=high``. No bench run identifies a
 single failing macro, because the bench can make no macro fail alone
 without a hook in the memory model.
@@ -214,17 +214,17 @@ between its early and late arrival as sign-off measures the mean. Earliest and
 latest are the early and late arrivals with the derates. The macros are
 clocked ahead of the registers that drive them to cover their hold (*Plan of
 the decode unit*, section "Clock tree"). The figures are those that ``make
-views`` reports for the final database of run ``route-8``, with
+views`` reports for the final database of run ``route-9``, with
 sign-off's extracted parasitics and ``constraints/func.sdc``, one corner a
 session. The rows "from the pin" start at ``clk`` with an ideal edge, as the
 timing models and the chip's tree see the block. The rows "as signed off" keep
 the input driver of the constraints in front of ``clk``, as sign-off does, and
 equal sign-off's own figures. The driver adds about 8 ps at SS, 6 ps at TT and
-4 ps at FF. The register maximum is that of a lockup latch, which counts at
-the falling edge. The flip-flops reach 378.2 ps at SS, 286.8 ps at TT and
-235.7 ps at FF from the pin. The chip's clock tree must take the mean latency
-from the pin as the insertion delay of ``clk``: 353.3 ps at SS, 266.2 ps at TT
-and 217.3 ps at FF.
+4 ps at FF. In run ``route-8`` the register maximum was that of a lockup
+latch, which counts at the falling edge; in ``route-9`` the sink that sets it
+was not identified. The chip's clock tree must take the mean latency from the
+pin as the insertion delay of ``clk``: 312.6 ps at SS, 242.5 ps at TT and
+203.9 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -241,99 +241,99 @@ and 217.3 ps at FF.
    * - SS
      - registers
      - from the pin
-     - 329.5
-     - 353.3
-     - 409.6
-     - 308.0
-     - 437.4
+     - 277.6
+     - 312.6
+     - 352.7
+     - 259.3
+     - 376.5
    * - SS
      - registers
      - as signed off
-     - 337.8
-     - 361.5
-     - 416.9
-     - 315.2
-     - 445.6
+     - 286.0
+     - 321.1
+     - 360.2
+     - 266.7
+     - 384.9
    * - SS
      - macros
      - from the pin
-     - 288.9
-     - 315.0
-     - 342.3
-     - 271.8
-     - 362.4
+     - 246.6
+     - 277.5
+     - 292.5
+     - 232.2
+     - 309.6
    * - SS
      - macros
      - as signed off
-     - 297.2
-     - 323.2
-     - 350.6
-     - 279.0
-     - 371.7
+     - 255.1
+     - 286.0
+     - 300.9
+     - 239.6
+     - 319.1
    * - TT
      - registers
      - from the pin
-     - 247.2
+     - 215.4
+     - 242.5
      - 266.2
-     - 301.7
-     - 231.3
-     - 322.5
+     - 201.4
+     - 284.1
    * - TT
      - registers
      - as signed off
-     - 252.9
-     - 271.9
-     - 307.2
-     - 236.4
-     - 328.6
+     - 221.2
+     - 248.3
+     - 271.8
+     - 206.6
+     - 290.4
    * - TT
      - macros
      - from the pin
-     - 223.6
+     - 198.8
+     - 221.5
+     - 238.5
+     - 187.2
+     - 252.4
+   * - TT
+     - macros
+     - as signed off
+     - 204.7
+     - 227.4
      - 244.4
-     - 268.7
-     - 210.5
-     - 284.3
-   * - TT
-     - macros
-     - as signed off
-     - 229.4
-     - 250.1
-     - 274.4
-     - 215.6
-     - 290.7
+     - 192.5
+     - 258.9
    * - FF
      - registers
      - from the pin
-     - 201.1
-     - 217.3
-     - 243.3
-     - 188.3
-     - 260.0
+     - 181.1
+     - 203.9
+     - 222.1
+     - 169.5
+     - 238.0
    * - FF
      - registers
      - as signed off
-     - 205.3
-     - 221.4
-     - 247.5
-     - 192.0
-     - 264.7
+     - 185.3
+     - 208.2
+     - 226.3
+     - 173.3
+     - 242.7
    * - FF
      - macros
      - from the pin
-     - 185.9
-     - 203.7
-     - 225.8
-     - 175.0
-     - 238.8
+     - 172.2
+     - 190.2
+     - 208.4
+     - 162.2
+     - 220.3
    * - FF
      - macros
      - as signed off
-     - 190.0
-     - 207.9
-     - 229.9
-     - 178.7
-     - 243.4
+     - 176.4
+     - 194.5
+     - 212.6
+     - 166.0
+     - 225.0
 
 Hand-off views
 --------------
@@ -376,10 +376,10 @@ seven minutes at four threads.
 
 The constraint files are sign-off's own record of each mode at SS, headed by a
 ``set_units`` line. Every port budget counts from the clock arrival at the
-register that lies nearest the mean, which at SS in run ``route-8`` is
-``u_fetch.g_entry[0].value[213]$_DFF_P_``. At TT and FF, sign-off chose
-registers of the length decoder (``u_length.g_entry[0].value_record[630]``
-and ``u_length.g_entry[1].value_bytes[113]``). OpenSTA reads the files after
+register that lies nearest the mean, which at SS in run ``route-9`` is
+``u_fetch.g_entry[0].value[308]$_DFF_P_``. At TT and FF, sign-off chose
+registers of the length decoder (``u_length.g_entry[0].value_bytes[95]``
+and ``u_length.g_entry[0].value_record[118]``). OpenSTA reads the files after
 ``set_cmd_units -time ns -capacitance fF``. Without that command it warns
 that the units differ and reads the period as 1.25 ps.
 
@@ -391,12 +391,12 @@ arc. A load that is set before the constraints measure the mean clock arrival
 stays in the delays of the output nets, so the model would count it twice (12
 ps on ``fetch_ready`` at SS in run ``route-6``). The models carry the block's
 clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
-(286.1 to 385.5 ps at SS, 221.5 to 291.9 ps at TT and 184.2 to 239.6 ps at FF
-in run ``route-8``). A top must time them with a propagated
+(244.4 to 338.3 ps at SS, 197.1 to 265.6 ps at TT and 170.8 to 226.7 ps at FF
+in run ``route-9``). A top must time them with a propagated
 clock, because with an ideal clock OpenSTA takes the tree out of their arcs.
 
 The target reads every view back with the tool that an integrator uses, and
-it fails when a view can't be read. In run ``route-8`` all checks passed.
+it fails when a view can't be read. In run ``route-9`` all checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +430,7 @@ also holds one table, the latest arrival, which a top uses for the earliest
 arrival too.
 
 The table compares the models with the routed block at each corner, in ps
-after the clock edge at ``clk``, for run ``route-8``. "Model" is
+after the clock edge at ``clk``, for run ``route-9``. "Model" is
 the model alone under the functional constraints, with their 5% derates, as a
 top times it. "Block" is OpenSTA on the routed database with the extracted
 parasitics, under the same constraints without the input drivers. "Sign-off"
@@ -453,153 +453,150 @@ hold uncertainty.
      - Model - sign-off
    * - SS
      - ``fetch_ready``, latest
-     - 648.9
-     - 649.2
-     - 658.5
+     - 607.2
+     - 607.5
+     - 617.0
      - -0.3
-     - -9.6
+     - -9.8
    * - SS
      - ``fetch_ready``, earliest
-     - 585.3
-     - 507.0
-     - 514.3
-     - +78.3
-     - +71.0
+     - 546.5
+     - 484.7
+     - 492.2
+     - +61.8
+     - +54.3
    * - SS
      - ``hop_op[0]``, latest
-     - 609.1
-     - 615.3
-     - 624.6
-     - -6.2
-     - -15.5
+     - 526.6
+     - 531.0
+     - 540.5
+     - -4.4
+     - -13.9
    * - SS
      - ``hop_op[0]``, earliest
-     - 535.8
-     - 526.8
-     - 534.1
-     - +9.0
-     - +1.7
+     - 464.1
+     - 453.6
+     - 461.1
+     - +10.5
+     - +3.0
    * - SS
      - ``fetch_data``, latest allowed
-     - 1,036.2
-     - 994.8
-     - 990.3
-     - +41.4
-     - +45.9
+     - 1002.5
+     - 963.1
+     - 952.7
+     - +39.4
+     - +49.8
    * - SS
      - ``fetch_data``, earliest allowed
-     - 295.3
-     - 316.9
-     - 319.2
-     - -21.6
-     - -23.9
+     - 257.4
+     - 276.7
+     - 270.0
+     - -19.3
+     - -12.6
    * - TT
      - ``fetch_ready``, latest
-     - 474.2
-     - 474.5
-     - 480.9
-     - -0.3
-     - -6.7
+     - 451.7
+     - 451.9
+     - 458.5
+     - -0.2
+     - -6.8
    * - TT
      - ``fetch_ready``, earliest
-     - 426.2
-     - 376.3
-     - 381.4
-     - +49.9
-     - +44.8
+     - 405.5
+     - 367.4
+     - 372.6
+     - +38.1
+     - +32.9
    * - TT
      - ``hop_op[0]``, latest
-     - 448.5
-     - 456.1
-     - 462.5
-     - -7.6
-     - -14.0
+     - 392.3
+     - 396.6
+     - 403.1
+     - -4.3
+     - -10.8
    * - TT
      - ``hop_op[0]``, earliest
-     - 401.3
-     - 397.9
-     - 403.0
-     - +3.4
-     - -1.7
+     - 351.5
+     - 345.7
+     - 350.9
+     - +5.8
+     - +0.6
    * - TT
      - ``fetch_data``, latest allowed
-     - 1,098.9
-     - 1,068.5
-     - 1,066.1
-     - +30.4
-     - +32.8
+     - 1076.4
+     - 1046.3
+     - 1039.8
+     - +30.1
+     - +36.6
    * - TT
      - ``fetch_data``, earliest allowed
-     - 222.2
-     - 238.7
-     - 238.1
-     - -16.5
-     - -15.9
+     - 199.9
+     - 214.8
+     - 210.0
+     - -14.9
+     - -10.1
    * - FF
      - ``fetch_ready``, latest
-     - 375.4
-     - 375.7
-     - 380.3
+     - 364.1
+     - 364.4
+     - 369.0
      - -0.3
      - -4.9
    * - FF
      - ``fetch_ready``, earliest
-     - 335.1
-     - 301.2
-     - 304.9
-     - +33.9
-     - +30.2
+     - 324.5
+     - 299.9
+     - 303.6
+     - +24.6
+     - +20.9
    * - FF
      - ``hop_op[0]``, latest
-     - 358.5
-     - 367.3
-     - 371.8
-     - -8.8
-     - -13.3
+     - 317.5
+     - 322.4
+     - 327.1
+     - -4.9
+     - -9.6
    * - FF
      - ``hop_op[0]``, earliest
-     - 324.0
-     - 324.2
-     - 327.9
-     - -0.2
-     - -3.9
+     - 287.1
+     - 284.4
+     - 288.1
+     - +2.7
+     - -1.0
    * - FF
      - ``fetch_data``, latest allowed
-     - 1,127.6
-     - 1,102.1
-     - 1,100.5
-     - +25.5
-     - +27.1
+     - 1112.5
+     - 1088.6
+     - 1084.3
+     - +23.9
+     - +28.2
    * - FF
      - ``fetch_data``, earliest allowed
-     - 184.6
-     - 198.0
-     - 196.1
-     - -13.4
-     - -11.5
+     - 172.7
+     - 185.2
+     - 181.4
+     - -12.5
+     - -8.7
 
 The latest output arrivals agree. ``fetch_ready`` is within 0.3 ps of the
-block at every corner. ``hop_op[0]`` is 6 to 9 ps early, and the cause was not
-traced. Its port wire holds 14.4 fF, against 0.3 fF on ``fetch_ready``
-(OpenSTA at SS). Sign-off reads these outputs 4.5 to 9.3 ps later than the
+block at every corner. ``hop_op[0]`` is 4 to 5 ps early, and the cause was not
+traced (in run ``route-8`` its port wire held 14.4 fF, against 0.3 fF on
+``fetch_ready``). Sign-off reads these outputs 4.6 to 9.5 ps later than the
 block only because of the driver in front of ``clk``, which a top replaces
 with its own tree.
 
 The other figures of the models are optimistic for a top. The earliest arrival
-of ``fetch_ready`` lies 78.3 ps (SS), 49.9 ps (TT) and 33.9 ps (FF) later in
+of ``fetch_ready`` lies 61.8 ps (SS), 38.1 ps (TT) and 24.6 ps (FF) later in
 the model than in the block, so hold on the fetch link looks better at the top
-than it is. On ``hop_op[0]`` the same error is 9.0 ps at SS and 3.4 ps at TT,
-and at FF the model is 0.2 ps earlier than the block. ``fetch_data`` may
-arrive 41.4, 30.4 and 25.5 ps later for setup, and 21.6, 16.5 and 13.4 ps
-earlier for hold, than the block allows. A top that times the block by its
-models must keep these margins on the fetch and host-operation links, or time
-the links flat with ``idu.v`` and its parasitics. For setup every analysis
-has its worst ``fetch_data`` bit at ``fetch_data[62]``, the bit of the last
-setup miss before the threshold-voltage swap (run ``route-7``). For hold the
-worst bit changes between the analyses. The models have
-``fetch_data[116]`` at SS and TT, the block ``fetch_data[116]`` at SS and
-``fetch_data[9]`` at TT, and sign-off ``fetch_data[85]``, while all three have
-``fetch_data[111]`` at FF.
+than it is. On ``hop_op[0]`` the same error is 10.5 ps at SS, 5.8 ps at TT and
+2.7 ps at FF. ``fetch_data`` may arrive 39.4, 30.1 and 23.9 ps later for
+setup, and 19.3, 14.9 and 12.5 ps earlier for hold, than the block allows. A
+top that times the block by its models must keep these margins on the fetch
+and host-operation links, or time the links flat with ``idu.v`` and its
+parasitics. Every analysis has its worst ``fetch_data`` bit for setup at
+``fetch_data[105]``. For hold the models and the block have
+``fetch_data[97]`` at every corner, and sign-off ``fetch_data[84]`` at SS and
+TT and ``fetch_data[21]`` at FF. All figures are from run ``route-9``.
 
 Power
 -----
@@ -644,8 +641,8 @@ its centre in um from the die's south-west corner and its distance from the
 pin before. ``scripts/pin_order.tcl`` writes the table from the routed
 database (``make pin-order``), and ``make pin-order-current``, part of
 ``make signoff``, fails when the committed table differs from a new one. The
-committed table was written from run ``route-6``, and runs ``route-7`` and
-``route-8`` gave the same one. It holds 228 west and 551 east pins. The table
+committed table was written from run ``route-6``, and runs ``route-7`` to
+``route-9`` gave the same one. It holds 228 west and 551 east pins. The table
 below summarizes the three edges.
 
 .. list-table::
@@ -711,7 +708,7 @@ Scan
 Every flip-flop is on one of eight chains, whose longest is at most 1.1 times
 the shortest. The chains are stitched by location after placement, so
 ``scan_out`` is tied low in the RTL and only the netlist carries the chains.
-In runs ``route-7`` and ``route-8`` each chain holds 733 or 734 flip-flops,
+In runs ``route-7`` to ``route-9`` each chain holds 733 or 734 flip-flops,
 with 17 lockup
 latches where a chain passes from one clock-gate branch to another. The
 macros are outside the chains and stay disabled while ``scan_en`` is high.

@@ -7,8 +7,8 @@ passes host VLIW operations to the issue stage of its core. It takes one
 instruction starts in it, looks each instruction up in its lane's template
 table and fills registers, displacement and immediate into two host-operation
 skeletons per lane. The unit is one flat level in ASAP7 at 800 MHz (1.25 ns),
-with 16 ``fakeram_256x128`` macros. In run ``route-8`` sign-off counts
-72,010 cells in the synthesized netlist and 75,206 standard cells in
+with 16 ``fakeram_256x128`` macros. In run ``route-9`` sign-off counts
+72,010 cells in the synthesized netlist and 75,046 standard cells in
 the routed one after the threshold-voltage swap, against the specification's
 estimate of about
 50,000. There is one instance in the front end of each core.
@@ -251,16 +251,21 @@ are outside the chains and are tested by the BIST.
      - 0
      - the march, with the BIST select held at 1
 
-At most 25% of the cells are SLVT. The routed netlist of run ``route-8``
-has 2.18% of its 75,206 standard cells in SLVT, 140 of them from the
-threshold-voltage swap after the ECO (run ``route-7`` before it: 1.99%).
+At most 25% of the cells are SLVT. The routed netlist of run ``route-9``
+has 2.83% of its 75,046 standard cells in SLVT, among them the clock tree's
+buffers and 134 cells from the threshold-voltage swap after the ECO (run
+``route-8``, with an LVT tree: 2.18%).
 
 Clock tree
 ----------
 
-The flow's clock-tree stage builds the tree from ``BUFx12_ASAP7_75t_L``,
+The flow's clock-tree stage builds the tree from ``BUFx12_ASAP7_75t_SL``,
 routed on M5 in its estimate, and the project's hooks then shape it in this
-order:
+order. The buffers that the hooks add take the tree's threshold voltage too.
+SLVT shortens each tree level by about 15% at SS. On the same placement the
+mean register arrival after the tree fell from 402.3 to 356.3 ps at SS in the
+flow's estimate, and every port path pays about a tenth of the arrival to the
+derates. The 714 tree buffers leak about 50 uW more at TT than in LVT.
 
 1. The macro clock pins are taken off the tree before it is built, because
    the builder would give the macros a tree of their own, clocked far ahead
@@ -269,7 +274,7 @@ order:
    scale with the corner and two long leaf wires clocked the fetch buffer
    late at both corners.
 3. Each clock gate whose registers arrive 10 ps or more before the mean gets
-   a ``BUFx4_ASAP7_75t_L`` in front of it, in up to three passes.
+   a ``BUFx4`` in front of it, in up to three passes.
 4. The port register window step measures the 1,700 registers on port
    paths at both corners, in up to four passes. The highest buffer or clock
    gate whose port registers all lie more than 15 ps after the mean moves to
@@ -296,44 +301,47 @@ of sign-off from extracted parasitics.
    * - repeaters on long tree wires
      - 5 buffers on 4 nets, besides 2 buffers on 1 net from the builder's
        own repair
-     - flow, ``route-7``
+     - flow, ``route-9``
    * - buffers ahead of early clock gates
-     - 7
-     - flow, ``route-7``
+     - 1
+     - flow, ``route-9``
    * - port register window
-     - 4 tree buffers moved and none added. Port registers from -9.0 to
-       +16.7 ps about the mean at SS.
-     - flow, ``route-7``
+     - 2 tree buffers moved and 6 added. Port registers from -7.7 to
+       +14.0 ps about the mean at SS.
+     - flow, ``route-9``
    * - macro taps
-     - within 17.1 ps of their target of 375.4 ps at SS
-     - flow, ``route-7``
+     - within 8.2 ps of their target of 336.1 ps at SS
+     - flow, ``route-9``
    * - fetch-link skew
-     - none kept, because every strength passed 22 ps (24.4 ps at best).
-       The registers lie 3.5 to 3.6 ps after the mean at SS.
-     - flow, ``route-7``
+     - a ``BUFx2_ASAP7_75t_SL`` ahead of each of the five registers, which
+       then lie 17.1 to 17.2 ps after the mean at SS (route-8 in LVT kept
+       none, because every strength passed 22 ps)
+     - flow, ``route-9``
    * - hold buffers inserted after the tree
-     - 1,631, counted in the stage's database by ``make hold-classes``
-     - flow, ``route-7``
+     - 1,497 (1,170 on scan connections, 288 on port registers, 39 between
+       functional registers), counted in the stage's database by ``make
+       hold-classes``
+     - flow, ``route-9``
    * - mean clock arrival at the registers
-     - 361.5 ps at SS, 271.9 ps at TT, 221.4 ps at FF
-     - sign-off, ``route-8``
+     - 321.1 ps at SS, 248.3 ps at TT, 208.2 ps at FF
+     - sign-off, ``route-9``
    * - register clock arrival at SS
-     - 337.8 to 416.9 ps
-     - sign-off, ``route-8``
+     - 286.0 to 360.2 ps
+     - OpenSTA on sign-off's parasitics (``make views``), ``route-9``
    * - macro clock arrival at SS
-     - 297.2 to 350.6 ps, mean 323.2 ps
-     - OpenSTA on sign-off's parasitics (``make views``), ``route-8``
+     - 255.1 to 300.9 ps, mean 286.0 ps
+     - OpenSTA on sign-off's parasitics (``make views``), ``route-9``
    * - port registers about the mean
-     - within 19.6 ps at SS, 12.4 ps at TT and 12.4 ps at FF,
+     - within 13.0 ps at SS, 13.8 ps at TT and 14.6 ps at FF,
        against the 30 ps of the port budgets and the 62.5 ps of sign-off's
        check
-     - sign-off, ``route-8``
+     - sign-off, ``route-9``
    * - clock-pin slew at TT
-     - 39.1 ps, against 60 ps
-     - sign-off, ``route-8``
+     - 32.5 ps, against 60 ps
+     - sign-off, ``route-9``
    * - clock power
-     - 5.02 mW of 103.07 mW
-     - sign-off, ``route-8``
+     - 6.02 mW of 104.07 mW (``route-8``, LVT tree: 5.02 mW of 103.08 mW)
+     - sign-off, ``route-9``
 
 The latency at FF and the earliest and latest arrivals are tabled in
 *Integration notes*, section "Constraints".
@@ -365,7 +373,7 @@ whole edge. The west pins stand in a group at the middle of the west edge,
 to keep short the wires on which the dense-window count gathers every fetch
 byte, and the clock, reset and test pins sit in the middle gap of the south
 row. The north edge has no pins. The floorplan check (``make
-final-floorplan``) passes on the final database of run ``route-8``: outline,
+final-floorplan``) passes on the final databases of runs ``route-8`` and ``route-9``: outline,
 utilization, macro quadrants, orientations, channels, halos, pin
 sides and supply pin layers.
 
@@ -464,7 +472,7 @@ The outline is fixed at the RTL freeze (commit a04e907). The floorplan takes
 the core size from ``FROZEN_CORE`` in the flow configuration instead of
 deriving it from the cell area, so a later netlist keeps this die, the rows,
 the macro places and the pins, and only its utilization moves. In run
-``route-8`` sign-off measures 8,976.9 um2 of standard
+``route-9`` sign-off measures 8,961.6 um2 of standard
 cells, with the clock tree, the repair buffers and the hold buffers, and a
 utilization of 53.6%.
 
@@ -572,8 +580,8 @@ and only the data path takes the 5% OCV derate. The loop then has
 (1250 - 38 - 25) / 1.05 = 1130 ps from the clock pin, and
 1130 - 80 = 1050 ps after the clock-to-output. About 50 ps are kept for the
 select between the carried start and the fifth start, which leaves
-(1050 - 50) / 4 = 250 ps for each one-hot step. In run ``route-8`` the loop
-from the start register back to itself has 218.5 ps of
+(1050 - 50) / 4 = 250 ps for each one-hot step. In run ``route-9`` the loop
+from the start register back to itself has 221.6 ps of
 setup slack at SS (OpenSTA on sign-off's parasitics). Five lanes would leave
 1000 / 5 = 200 ps a step, which needs SLVT cells in the loop or a shorter
 step.
@@ -640,9 +648,9 @@ macro enables, whose setup and early clock alone take 50 + 25 = 75 ps. The
 skid buffer keeps the path inside the east strip, and the rest of the
 pipeline stalls one cycle later on the registered copy.
 
-The table gives the worst path of each port in run ``route-8``, read in
+The table gives the worst path of each port in run ``route-9``, read in
 OpenSTA on sign-off's extracted parasitics with the ``func`` constraints.
-Sign-off's own timing gives the same figures.
+Sign-off's own timing gives the same worst figures.
 
 .. list-table::
    :header-rows: 1
@@ -652,40 +660,40 @@ Sign-off's own timing gives the same figures.
      - Hold slack at FF (ps)
      - Run
    * - ``fetch_*`` inputs
-     - +42.8 (``fetch_data[62]`` to ``u_fetch.g_entry[1].value[344]``)
-     - +9.8
-     - ``route-8``
+     - +48.5 (``fetch_data[105]`` to ``u_fetch.g_entry[1].value[230]``)
+     - +12.5
+     - ``route-9``
    * - ``redir_*``
-     - +67.9
-     - +15.2
-     - ``route-8``
+     - +76.4
+     - +17.0
+     - ``route-9``
    * - ``hop_ready``
-     - +22.3
-     - +29.8
-     - ``route-8``
+     - +21.4
+     - +27.5
+     - ``route-9``
    * - ``rst_n``
-     - +410.3
-     - +43.9
-     - ``route-8``
+     - +390.2
+     - +52.5
+     - ``route-9``
    * - ``fetch_ready``
-     - +381.0
-     - +89.0
-     - ``route-8``
+     - +379.2
+     - +99.8
+     - ``route-9``
    * - ``hop_*`` outputs
-     - +135.6
-     - +50.7
-     - ``route-8``
+     - +108.3
+     - +52.3
+     - ``route-9``
 
 The fetch link meets at placement since synthesis maps the dense-window
 count and the rest of the credit and ready cone for delay (run record *Fetch
-link mapped for delay*). The ECO on extracted parasitics repaired the paths
-from the fetch buffer into the length decoder, which missed by up to 15.8 ps
-before it. It left one endpoint at -2.0 ps, ``u_fetch.ready`` from
-``fetch_data[62]`` behind an 82 ps hold delay cell (run ``route-7``). The
-threshold-voltage swap after the ECO gave the cells of every path under
-10 ps their SLVT twins, and the worst setup path at SS is now a fetch-buffer
-entry into the length decoder at +10.7 ps. Every shift path meets with at
-least 4,352 ps at SS.
+link mapped for delay*). The ECO on extracted parasitics repairs the paths
+from the fetch buffer into the length decoder. In run ``route-7`` it left one
+endpoint at -2.0 ps, ``u_fetch.ready`` from ``fetch_data[62]`` behind an
+82 ps hold delay cell. The threshold-voltage swap after the ECO gives the
+cells of every path under 10 ps their SLVT twins. In run ``route-9`` it
+swapped 134 cells, and the worst setup path at SS runs from the marker's
+group flag into an aligner at +11.1 ps. Every shift path meets with at least
+4,358 ps at SS.
 
 Pins
 ~~~~
@@ -785,10 +793,10 @@ the middle band and are expected to drop most.
 The trial recorded in *Grid trial*, section "Steps", first rebuilt this grid
 on the routed database of run ``route-4`` and solved it with sign-off's own
 IR script, with sign-off's feed points and instance powers. Runs ``route-5``
-to ``route-8`` placed and routed the design on it, and sign-off checked each
+to ``route-9`` placed and routed the design on it, and sign-off checked each
 of them. Sign-off takes each macro at its Liberty power (2.2 to 2.5 mW) plus
-the 3 mW of the limits, about 5.4 mW, so in run ``route-8`` the
-16 macros draw 86.5 mW of the 103.1 mW.
+the 3 mW of the limits, about 5.4 mW, so in run ``route-9`` the
+16 macros draw 86.5 mW of the 104.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -817,6 +825,10 @@ the 3 mW of the limits, about 5.4 mW, so in run ``route-8`` the
      - Liberty plus 3 mW
      - 2.45% (17.1 mV)
      - 2.29% (16.0 mV)
+   * - rebuilt, run ``route-9``, at sign-off
+     - Liberty plus 3 mW
+     - 2.45% (17.1 mV)
+     - 2.30% (16.1 mV)
 
 The worst points of ``route-4`` lay on the rails under its M8 straps, which
 had one stack each. In the trial at sign-off's power they lie on the macros

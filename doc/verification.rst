@@ -373,7 +373,8 @@ to it. A redirect pulses ``redir_valid`` for one cycle. A fetch linked to a
 following redirect, or a redirect linked to a following fetch, puts the
 redirect in the cycle in which that fetch is taken. A reset record with bit 0
 set is followed by the redirects to pulse during the reset, each linked to
-the next except the last. An idle gap holds ``fetch_valid`` low. A drain
+the next except the last. They go out in the last cycles of the reset, or,
+with bit 1 set as well, from its first cycle on. An idle gap holds ``fetch_valid`` low. A drain
 stops the stimulus until every expected record that comes from the records
 before it has been seen. Every case starts with a reset and 1,024 template
 writes with lane mask ``5'b11111``, each answered in the expected file.
@@ -539,16 +540,20 @@ flagged.
      - Reset in mid-traffic with packets unanswered, a packet and a redirect
        in the first cycle after a reset, a window with no stream after a
        reset, one and two redirects during a reset, a redirect during a
-       reset behind a stale window, a reset of 1 and of 20 cycles, and the
-       template table kept through a reset (R3).
-     - 1,128, 58, 335, 1,038
+       reset behind a stale window, a reset of 1 and of 20 cycles, the
+       template table kept through a reset (R3), a redirect at the edge that
+       first samples the reset (lost) and one at the next edge (held).
+     - 1,159, 78, 445, 1,038
    * - bist
      - A BIST result read before the march, a 32-bit stream, then a BIST
        start, a mode write to 64-bit mode and a redirect to
        ``48 B8 imm64`` (R5), the result with every pass bit and the done bit,
        the cleared table, the access sequence with the entries in use written
-       back, and the result and mode after a reset.
-     - 1,053, 6, 50, 1,038
+       back, the result and mode after a reset, and a reset 1,000 cycles
+       into a second march, after which no response comes, the result reads
+       0, the entries read back hold the levels written so far, and a third
+       march passes every macro.
+     - 1,077, 8, 68, 1,053
    * - offsets
      - Every length class at every start offset 0 to 15 of a window, in
        64-bit and 32-bit mode, so that it crosses the window boundary or

@@ -8,21 +8,24 @@ one flat block, `idu`, in ASAP7 at 800 MHz, with 16 `fakeram_256x128`
 macros (four per lane), a March C- memory BIST and full scan, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/route-8.png" alt="Routed design, run route-8" width="300">
+<img src="runs/route-9.png" alt="Routed design, run route-9" width="300">
 
-Release 1.1 is the routed database of run route-8 after the
+Release 1.2 is the routed database of run route-9 after the
 threshold-voltage swap, and it is signed off: `make signoff
-SIGNOFF_ARGS=--record` from a checkout of commit 4cd85d3 and an empty
-build folder ended SIGNOFF PASS, with every own check passing, and `signoff
-run --release` on the same database and records ended SIGNOFF PASS as well
-(run record *Threshold-voltage swap on the routed database, release 1.1*).
-The tag `v1.1` is on commit 4cd85d3. Release 1.0 (tag `v1.0`, run route-7)
-was not signed off; its one miss is closed here.
+SIGNOFF_ARGS=--record` from a clean checkout of commit 8cb7d61 and an empty
+build folder ended SIGNOFF PASS, with every own check passing (run record
+*SLVT clock tree and the ECO on sign-off's view, release 1.2*). Against
+release 1.1 its clock tree is built in SLVT, which shortens the mean clock
+latency at SS from 353.3 to 312.6 ps, and the ECO repairs on sign-off's
+view of the routed database. `signoff run
+--release` on this database is not yet recorded, so release 1.2 carries no
+tag yet. Release 1.1 (tag `v1.1`, run route-8) and release 1.0 (tag `v1.0`,
+run route-7, not signed off) stay as they were.
 
-The checkout was cloned at commit 3265af0 and brought to 4cd85d3 before any
-stage or check read the three files that differ (the run record says which).
-The commits after 4cd85d3 change only the records and the documents. The
-figures below come from route-8 unless a row names another run.
+The commits after 8cb7d61 change the bench (a reset during a BIST march and
+redirects at the first reset edges, in the existing `reset` and `bist` cases),
+the records and the documents; no flow or RTL file. The figures below come
+from route-9 unless a row names another run.
 
 ## RTL freeze and outline
 
@@ -38,27 +41,27 @@ limits hold it as a goal on the die area:
 
 ## Targets and results
 
-Every row comes from run route-8 (commit 4cd85d3, `make signoff
+Every row comes from run route-9 (commit 8cb7d61, `make signoff
 SIGNOFF_ARGS=--record` from an empty build folder), unless it names another
 run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup +10.7 ps at SS in `func` and `bist` (fetch-buffer entry into the length decoder), TT +120.8 ps, FF +168.5 ps; `shift` meets | signoff `slack` |
-| Hold at every corner, 10 ps uncertainty | 0 ps | +9.8 ps at FF, +14.4 ps at TT, +16.3 ps at SS | signoff `slack` |
-| Port registers near the mean clock arrival | 5% of the period, 62.5 ps | 19.6 ps at SS, 12.4 ps at TT and FF; 0 of 1,697 over; clock-pin slew 39.1 ps at TT (limit 60) | signoff `clocks` |
-| Clock latency from `clk` (mean, min to max over the registers) | given to the chip | 353.3 ps (329.5 to 409.6) at SS, 266.2 ps at TT, 217.3 ps at FF; macros 315.0 ps at SS | `make views` |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.261 ns of 0.32 at SS, worst capacitance 18.42 fF of 23.04 at FF | signoff `electrical` |
+| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup +11.1 ps at SS in `func` and `bist` (marker group flag into an aligner), TT +107.3 ps, FF +146.8 ps; `shift` meets | signoff `slack` |
+| Hold at every corner, 10 ps uncertainty | 0 ps | +9.7 ps at FF, +17.9 ps at TT, +27.8 ps at SS | signoff `slack` |
+| Port registers near the mean clock arrival | 5% of the period, 62.5 ps | 13.0 ps at SS, 13.8 ps at TT, 14.6 ps at FF; 0 of 1,697 over; clock-pin slew 32.5 ps at TT (limit 60) | signoff `clocks` |
+| Clock latency from `clk` (mean, min to max over the registers) | given to the chip | 312.6 ps (277.6 to 352.7) at SS, 242.5 ps at TT, 203.9 ps at FF; macros 277.5 ps at SS (route-8, LVT tree: 353.3 ps at SS) | `make views` |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.255 ns of 0.32 at SS, worst capacitance 18.43 fF of 23.04 at FF | signoff `electrical` |
 | Window rate, workload with at most 4 starts a window | at least 0.99 | 1.0 | signoff `goals` |
 | Latency with `hop_ready` high | at most 10 cycles | 10 at most over the runs | signoff `bench` |
-| Cells | about 50,000 planned, 100,000 bar | 72,010 at synthesis; 75,206 standard cells in the routed netlist | signoff `size`; `make netlist-checks` |
-| SLVT share | at most 25% of cells | 2.18% of 75,206 (140 cells from the threshold-voltage swap; route-7: 1.99%) | `make netlist-checks` |
+| Cells | about 50,000 planned, 100,000 bar | 72,010 at synthesis; 75,046 standard cells in the routed netlist | signoff `size`; `make netlist-checks` |
+| SLVT share | at most 25% of cells | 2.83% of 75,046 (the clock tree and 134 cells from the threshold-voltage swap; route-8: 2.18%) | `make netlist-checks` |
 | Outline | 1:1.3, long edges west and east, 52% start, die 61,442 to 61,443 um2 | die 217.35 x 282.69 um, core 213.03 x 278.37 um, frozen | signoff `goals`; `make final-floorplan` |
 | Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check and pin-order comparison pass; no net above M7 | `make final-floorplan`, `make pin-order-current`, signoff `routing` |
-| Routing | no overflow, no violation | global route 0 overflow (18.2% of M2-M7); detailed route 0 violations, first routing 1 h 16 min, the ECO's 1 h 17 min at eight threads beside other runs; 0 of 76,973 nets open | flow logs, signoff `routing` |
-| DRC | no rule beyond a stock block's | no judged marker in 128 windows; 50,259 markers in rules that stock blocks break too | signoff `drc` |
+| Routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations in 1 h 04 min, the ECO's in 1 h 05 min at eight threads; 0 of 76,813 nets open | flow logs, signoff `routing` |
+| DRC | no rule beyond a stock block's | no judged marker in 128 windows; 50,131 markers in rules that stock blocks break too | signoff `drc` |
 | LVS, antennas | clean | LVS passes; the kit has no antenna rules | signoff `lvs`, `antenna` |
-| Static IR drop | 3% per rail | 2.45% on VDD (17.1 mV), 2.29% on VSS (16.0 mV), at 103.08 mW, pads every 50 um | signoff `ir` |
+| Static IR drop | 3% per rail | 2.45% on VDD (17.1 mV), 2.30% on VSS (16.1 mV), at 104.07 mW, pads every 50 um | signoff `ir` |
 | Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff |
 | Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items; 99.7% lines, 99.2% branches; 30 of 30, 20 of 20; both faults caught | signoff |
 | Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff |
@@ -66,7 +69,11 @@ run.
 | Scan | eight chains within 10% | 733 or 734 flops in each chain (longest 1.001 times the shortest), 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` |
 | Hand-off views | read back by the integrator's tools | GDS, netlists, LEF, Liberty at SS/TT/FF, SPEF, SDC of each mode all read back | `make views` |
 
-## Closed (releases 1.0 and 1.1)
+The bench of the later commits (the `reset` and `bist` cases) was run by
+`make bench` and continuous integration, with the same coverage and mutant
+figures; the sign-off run of route-9 ran the bench of 8cb7d61.
+
+## Closed (releases 1.0 to 1.2)
 
 - The fetch link (route-6: -33.0 ps on 7 endpoints): ABC had buried the
   dense-window count under six cells of credit selection because it sees
@@ -99,14 +106,23 @@ run.
   +10.7 ps and hold stayed at +9.8 ps.
 - Hand-off views, pin order, BIST access sequence, constraints and clock
   latency in the integration notes, the plan as built.
+- Clock insertion delay (route-8: 353.3 ps mean at SS from the pin). The
+  builder hangs the ungated registers behind delay buffers as deep as the
+  deepest clock-gate branch, so the level count follows from the gated
+  trees, and each level cost 34 to 41 ps in LVT. The tree is now built in
+  SLVT (26 to 31 ps a level): 312.6 ps at SS and 203.9 ps at FF, port
+  registers within 13.0 ps of the mean at SS, hold at SS and TT better by
+  11.5 and 3.5 ps, for 1.0 mW more clock power at TT.
+- The ECO repairs on sign-off's view (extraction and the constraints read
+  again on the extracted tree, one procedure with the swap stage). The claim
+  of release 1.1 that the ECO counted vias as free was wrong: the flow's
+  loader gives the cuts the platform's resistances, and the stage now checks
+  them.
+- The bench covers a reset 1,000 cycles into a BIST march and redirects at
+  the first reset edge and the one after it.
 
 ## Open items
 
-- The ECO repairs on its own extraction, which counts vias as free, and
-  times the port paths from the reference registers that the clock-tree
-  stage chose; the swap stage corrects both before it judges a path (on
-  route-7's ECO database the ECO's constraint file read the last miss 5.9 ps
-  worse than sign-off). The ECO itself was left as it is.
 - The netlist read-back of `make views` once exited with an error and no
   message in `shift` mode (trial over route-7's database, while another
   run's router held 31 GB of the 47) and passed when run again; the cause was
@@ -115,10 +131,12 @@ run.
   and on the `fetch_data` setup and hold checks, by up to tens of picoseconds
   at SS, since `write_timing_model` writes arcs without the derates
   (*Integration notes*, section "Hand-off views").
-- Clock insertion delay is about 353 ps at SS from the pin: 118 ps from the
-  south pin to the tree's root over four repeaters, about 85 ps to the clock
-  gates, 26 ps in the gate and 90 to 125 ps below it. It was measured, not
-  shortened.
+- The clock tree keeps the builder's structure: about 100 ps from the south
+  pin to the root over four repeaters and about eight levels below it, of
+  which two to four are delay buffers that balance the ungated registers
+  against the clock-gate branches. A shallower structure (the gated trees
+  built first and the rest balanced to them, or a tree without the latency
+  balance and the window step to mend the skew) was not tried.
 - Sign-off counts each macro at its Liberty power plus the 3 mW of the
   limits, about 5.4 mW, where the requirements assume 3 mW for each macro.
   The IR check passes at the higher figure.
@@ -129,9 +147,16 @@ run.
   count*).
 - Control mutant 108 of an earlier draw survived and no test was found for
   it; the current draw is caught in full.
-- No bench run covers a reset during a BIST march, a redirect at the first
-  reset edge, or the pass bit of a single failing macro (*Interface of the
-  decode unit*).
+- No bench run identifies a single failing macro: the bench can make no
+  macro fail alone without a fault hook in the memory model, and none was
+  added to the delivered model. A window or packet at the first reset edge is
+  not covered either.
+- A redirect at the edge that first samples `rst_n` low is lost, as the
+  interface document says and the RTL does; the plan's sentence that a
+  redirect seen during reset is held does not single out that edge. The
+  bench checks the interface document's rule.
+- The SLVT tree's clock-power cost (1.0 mW at TT) was read only after the
+  run; the comment in `flow/route.mk` gives its leakage alone.
 
 ## Using it
 
@@ -158,7 +183,7 @@ Icarus Verilog on the path.
 | `make hold-classes` | hold endpoints and hold buffers by class on a clock-tree database (`HOLD_DB`) |
 | `make unit-image`, `make route-image` | pictures of the routed design, with the cells coloured by unit, and of its layout |
 | `make views-bad`, `make pin-order-bad` | the read-back on a truncated Liberty model and the pin-order comparison on a changed table, each of which must fail |
-| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` on the swap's database and the views (about 4 h 30 min at eight threads); `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` on the swap's database and the views (3 h 47 min at eight threads in route-9); `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 
 Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
 its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
