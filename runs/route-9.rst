@@ -158,8 +158,19 @@ fans out over two ``BUFx3`` to the aligners.
 Release 1.2
 -----------
 
-``signoff run signoff/idu.toml -D variant=vt --release`` on this database is
-not recorded here, and release 1.2 carries no tag.
+``signoff run signoff/idu.toml -D variant=vt --release`` on the same
+database, in the same checkout with its new ``runs/signoff.csv`` and the
+locked files beside it, ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        54 of 54 items passed, 540 s
+    PASS  drc          3 of 3 items passed, 2045 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS idu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.2 is this database, of commit 8cb7d61, which carries the tag
+``v1.2``; it is signed off. Releases 1.1 (``v1.1``, ``route-8``) and 1.0
+(``v1.0``, ``route-7``) stay as they were.
 
 The picture colours the cells of the swap's database by unit. The placement
 is that of ``route-8``:

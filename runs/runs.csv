@@ -18,4 +18,4 @@ route-6,2026-12-22,a04e907,GDS and full sign-off run,-0.033,-0.337,0.008,0,0 aft
 place-8,2026-12-22,34eadac,detailed placement with setup repair; clock tree (trial),0.0015,0.000,0.009,not read,not run,59301,72026 at synthesis,fetch link cones mapped for delay in synthesis; fetch link +7.1 ps at placement; setup repair after the tree +20.1 ps with none left (trial exp1r stopped in hold repair)
 route-7,2026-12-23,161ae6c,GDS and full sign-off run after the ECO,-0.002,-0.002,0.010,0,0 after 7 router passes,59301,75206,frozen RTL with the fetch link mapped for delay in synthesis (34eadac); scan flops sized from the tree; hold margin 12 ps (1631 hold buffers); route variant from an empty build folder at 3dccd81 -15.8 ps on 50 fetch-to-length paths; ECO on extracted parasitics with every net routed again; SIGNOFF OPEN on one fetch-link endpoint
 route-8,2026-12-23,4cd85d3,GDS and full sign-off run after the ECO and the threshold-voltage swap; release 1.1,0.0107,0.000,0.0098,0,0 (route and ECO),59301,75206,route-7 flow reproduced from an empty build folder; threshold-voltage swap on the routed database (140 cells to SLVT; SLVT 2.18%); SIGNOFF PASS from make signoff and from --release
-route-9,2026-12-23,8cb7d61,GDS and full sign-off run after the ECO and the threshold-voltage swap; release 1.2,0.0111,0.000,0.0097,0,0 (route and ECO),59301,75046,clock tree in SLVT (mean latency 312.6 ps at SS from the pin; route-8: 353.3); ECO on sign-off's view (extraction and constraints read on the extracted tree); swap 134 cells; SIGNOFF PASS from make signoff
+route-9,2026-12-23,8cb7d61,GDS and full sign-off run after the ECO and the threshold-voltage swap; release 1.2,0.0111,0.000,0.0097,0,0 (route and ECO),59301,75046,clock tree in SLVT (mean latency 312.6 ps at SS from the pin; route-8: 353.3); ECO on sign-off's view (extraction and constraints read on the extracted tree); swap 134 cells; SIGNOFF PASS from make signoff and from --release

@@ -18,9 +18,9 @@ build folder ended SIGNOFF PASS, with every own check passing (run record
 release 1.1 its clock tree is built in SLVT, which shortens the mean clock
 latency at SS from 353.3 to 312.6 ps, and the ECO repairs on sign-off's
 view of the routed database. `signoff run
---release` on this database is not yet recorded, so release 1.2 carries no
-tag yet. Release 1.1 (tag `v1.1`, run route-8) and release 1.0 (tag `v1.0`,
-run route-7, not signed off) stay as they were.
+--release` on the same database and records ended SIGNOFF PASS as well. The
+tag `v1.2` is on commit 8cb7d61. Release 1.1 (tag `v1.1`, run route-8) and
+release 1.0 (tag `v1.0`, run route-7, not signed off) stay as they were.
 
 The commits after 8cb7d61 change the bench (a reset during a BIST march and
 redirects at the first reset edges, in the existing `reset` and `bist` cases),
