@@ -429,7 +429,7 @@ module idu_tb;
     owner = expect_owner(index);
     if (accept_cycle[owner] == NONE || cycle - accept_cycle[owner] < QUIET_LIMIT)
       return;
-    if (stim[owner][249] && stim[owner][195:192] == 4'd4)
+    if (packet_command(owner) == BIST_START)
       return;
     error($sformatf("hop_valid and hop_ready both low for %0d cycles while a record is due from stimulus record %0d, accepted in cycle %0d\n  %s",
                     QUIET_LIMIT, owner, accept_cycle[owner], expect_text(index)));
@@ -531,7 +531,7 @@ module idu_tb;
       cycle_limit += 24;
       if (stim_kind(index) == STIM_GAP || stim_kind(index) == STIM_RESET)
         cycle_limit += stim_count_field(index);
-      if (stim_kind(index) == STIM_FETCH && stim[index][249] && stim[index][195:192] == 4'd4)
+      if (packet_command(index) == BIST_START)
         cycle_limit += 6000;
     end
     for (int index = 0; index < expect_count; index++) begin
