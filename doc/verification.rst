@@ -617,3 +617,42 @@ flagged.
        would fetch next, or the old stream's first line, and one round has a
        mode read behind the old stream, whose response must appear.
      - 1,151, 82, 373, 1,025
+
+Planted faults
+--------------
+
+The sign-off command plants each fault of ``signoff/idu.toml`` in a copy of
+the project and requires a check to fail on the copy. The delivered RTL and
+memory model stay unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Fault
+     - Change in the copy
+     - Caught by
+   * - ``macro_stuck_bit``
+     - The memory model reads bit 77 of word 90 as 0 in every macro.
+     - testbench, all 16 pass bits clear
+   * - ``lane_2_bank_1_stuck_bit``
+     - Bit 77 of word 90 reads as 0 in the macro of lane 2, bank 1 alone.
+       The template lookup gets its lane number as a parameter, and the
+       bank of that lane masks the bit in its read data.
+     - testbench, pass bit 9 clear
+   * - ``reset_lost_valid``
+     - The output buffer's valid register keeps its start value through
+       reset.
+     - four-state reset simulation
+
+A BIST result that differs from the expected one stops the run with a
+message that names every macro whose pass bit differs, as macro ``4i+b``
+with its lane ``i`` and bank ``b``. With ``lane_2_bank_1_stuck_bit`` the
+four runs that start a march stop at its response with the same message:
+
+.. code-block:: text
+
+   presented: response data differs, BIST result 8000fdff where 8000ffff is expected, macro 9 (lane 2, bank 1) fails
+
+The sign-off command checks only that a run fails, and not the message, so
+the message above was read from the logs of the copy's runs.

@@ -37,6 +37,10 @@ patch = "tests/faults/macro_stuck_bit.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/lane_2_bank_1_stuck_bit.patch"
+fails = "bench"
+
+[[fault]]
 name = "reset_lost_valid"
 patch = "tests/faults/reset_lost_valid.patch"
 command = "scripts/reset_sim.sh"

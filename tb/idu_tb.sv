@@ -445,15 +445,20 @@ module idu_tb;
   // the macros whose pass bits differ in a BIST result, macro 4 * lane + bank
   function automatic string bist_result_text(int owner, logic [31:0] presented, logic [31:0] expected);
     string text;
+    string verdict;
     if (packet_command(owner) != BIST_START && packet_command(owner) != BIST_READ)
       return "";
     text = $sformatf(", BIST result %08h where %08h is expected", presented, expected);
     if (presented[31] != expected[31])
       text = {text, $sformatf(", done bit %0d", presented[31])};
     for (int macro = 0; macro < 4 * LANES; macro++)
-      if (presented[macro] != expected[macro])
-        text = {text, $sformatf(", macro %0d (lane %0d, bank %0d) %s", macro, macro / 4, macro % 4,
-                                presented[macro] ? "passes" : "fails")};
+      if (presented[macro] != expected[macro]) begin
+        if (presented[macro])
+          verdict = "passes";
+        else
+          verdict = "fails";
+        text = {text, $sformatf(", macro %0d (lane %0d, bank %0d) %s", macro, macro / 4, macro % 4, verdict)};
+      end
     return text;
   endfunction
 
