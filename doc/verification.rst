@@ -59,7 +59,8 @@ lengths for every encoding class, the template index of plain and group
 opcodes, each form-check bit with a passing and a flagged form, register,
 address, size and immediate fill, the stream rules (redirect offset, stale
 line, packet behind an incomplete instruction, packet in the cycle of a
-redirect, stop), mode order around a BIST start, reset, packet responses,
+redirect, stop), mode order around a BIST start, reset, a window and
+packets taken at the edge that first samples ``rst_n`` low, packet responses,
 the record widths and the placement rules of the offsets case. Two of them
 run the generator, one to show that the committed cases are current and one
 to show that ``--check`` reports an edited expected file.
@@ -104,6 +105,9 @@ settles them as below, and no case depends on the points marked as avoided.
 * A redirect linked to the following fetch record is pulsed in the cycle in
   which that fetch is taken, so the fetch belongs to the old stream, as for a
   fetch linked to the following redirect.
+* A window or packet taken at the edge that first samples ``rst_n`` low is
+  discarded by that reset. It gives no instruction or response, and a
+  template write or mode write there does not act.
 * Packets run one at a time in link order, so a BIST result read behind a
   BIST start returns the result of the finished march.
 * The byte-register rule (``AH`` to ``BH``) looks only at a REX prefix that
@@ -371,7 +375,10 @@ A fetch transfer is offered with ``fetch_valid`` until it is taken, and the
 testbench may add random gaps before it unless the previous record is linked
 to it. A redirect pulses ``redir_valid`` for one cycle. A fetch linked to a
 following redirect, or a redirect linked to a following fetch, puts the
-redirect in the cycle in which that fetch is taken. A reset record with bit 0
+redirect in the cycle in which that fetch is taken. A fetch linked to a
+following reset is offered once ``fetch_ready`` is high, and ``rst_n`` falls
+in the cycle in which it is offered, so the transfer takes place at the edge
+that first samples ``rst_n`` low. A reset record with bit 0
 set is followed by the redirects to pulse during the reset, each linked to
 the next except the last. They go out in the last cycles of the reset, or,
 with bit 1 set as well, from its first cycle on. An idle gap holds ``fetch_valid`` low. A drain

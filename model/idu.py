@@ -154,6 +154,9 @@ class Unit:
                 self.reset()
             elif record.kind == REDIRECT:
                 self.redirect(record.address)
+            elif record.kind == FETCH and self.with_reset(records, index):
+                # taken at the edge that first samples rst_n low, so the reset discards it with everything in flight
+                pass
             elif record.kind == FETCH:
                 if record.flags & FLAG_PACKET and self.march_cut(records, index):
                     self.end_stream()
@@ -183,6 +186,11 @@ class Unit:
                 order.append(index)
                 index += 1
         return order
+
+    @staticmethod
+    def with_reset(records, index):
+        following = records[index + 1] if index + 1 < len(records) else None
+        return bool(records[index].flags & FLAG_TOGETHER) and following is not None and following.kind == RESET
 
     @staticmethod
     def with_redirect(records, index):

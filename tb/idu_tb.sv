@@ -153,6 +153,8 @@ module idu_tb;
   int offer_record = NONE;
   int offer_redirect = NONE;
   bit offer_with_ready = 1'b0;
+  int offer_reset = NONE;
+  bit fetch_at_reset = 1'b0;
   int first_access_cycle = NONE;
   int gap_left = 0;
   int hold_left = 0;
@@ -638,13 +640,17 @@ module idu_tb;
     gap_left = 0;
     offer_redirect = NONE;
     offer_with_ready = 1'b0;
+    offer_reset = NONE;
 
     case (kind)
       STIM_FETCH: begin
         offer_record = record;
-        if (flags[0]) begin
+        if (flags[0] && stim_kind(record + 1) == STIM_RESET) begin
+          offer_reset = record + 1;
+          offer_with_ready = 1'b1;
+        end else if (flags[0]) begin
           if (stim_kind(record + 1) != STIM_REDIRECT) begin
-            error($sformatf("stimulus record %0d is linked to a record that is not a redirect", record));
+            error($sformatf("stimulus record %0d is linked to a record that is neither a redirect nor a reset", record));
             return;
           end
           offer_redirect = record + 1;
@@ -680,27 +686,8 @@ module idu_tb;
         gap_left = stim_count_field(record);
         state = DRIVE_GAP;
       end
-      STIM_RESET: begin
-        reset_record = record;
-        reset_length = stim_count_field(record);
-        if (reset_length < 1)
-          reset_length = 1;
-        reset_first_edge = flags[0] && flags[1];
-        reset_redirect_count = 0;
-        if (flags[0])
-          for (int later = record + 1; later < stim_count && stim_kind(later) == STIM_REDIRECT; later++) begin
-            reset_redirect[reset_redirect_count] = later;
-            reset_redirect_count++;
-            if (!stim_flags(later)[0] || reset_redirect_count == 8)
-              break;
-          end
-        if (reset_length < reset_redirect_count + (reset_first_edge ? 0 : 1))
-          reset_length = reset_redirect_count + (reset_first_edge ? 0 : 1);
-        reset_left = reset_length;
-        reset_redirect_next = 0;
-        hold_left = ready_high ? 0 : 1 + random_below(6);
-        state = hold_left > 0 ? DRIVE_HOLD : DRIVE_RESET;
-      end
+      STIM_RESET:
+        open_reset(record, 1'b1);
       STIM_DRAIN: begin
         drain_record = record;
         state = DRIVE_DRAIN;
@@ -723,6 +710,31 @@ module idu_tb;
     after_reset = 1'b0;
   endtask
 
+  // a reset record with the redirects linked to it, and a random stall of hop_ready ahead of it
+  function automatic void open_reset(int index, bit with_hold);
+    logic [3:0] flags;
+    flags = stim_flags(index);
+    reset_record = index;
+    reset_length = stim_count_field(index);
+    if (reset_length < 1)
+      reset_length = 1;
+    reset_first_edge = flags[0] && flags[1];
+    reset_redirect_count = 0;
+    if (flags[0])
+      for (int later = index + 1; later < stim_count && stim_kind(later) == STIM_REDIRECT; later++) begin
+        reset_redirect[reset_redirect_count] = later;
+        reset_redirect_count++;
+        if (!stim_flags(later)[0] || reset_redirect_count == 8)
+          break;
+      end
+    if (reset_length < reset_redirect_count + (reset_first_edge ? 0 : 1))
+      reset_length = reset_redirect_count + (reset_first_edge ? 0 : 1);
+    reset_left = reset_length;
+    reset_redirect_next = 0;
+    hold_left = ready_high || !with_hold ? 0 : 1 + random_below(6);
+    state = hold_left > 0 ? DRIVE_HOLD : DRIVE_RESET;
+  endfunction
+
   function automatic int random_gap();
     int draw;
     draw = random_below(64);
@@ -742,6 +754,7 @@ module idu_tb;
   task automatic drive();
     redir_valid = 1'b0;
     fetch_valid = 1'b0;
+    fetch_at_reset = 1'b0;
     rst_n = 1'b1;
 
     for (int step = 0; step < 8 && state == DRIVE_NEXT && !failed; step++)
@@ -761,6 +774,13 @@ module idu_tb;
             redir_valid = 1'b1;
             redir_addr = stim[offer_redirect][239:192];
             apply_cycle[offer_redirect] = cycle;
+          end
+          // fetch_ready comes from a register, so rst_n can fall in the cycle of the transfer
+          if (offer_reset != NONE) begin
+            fetch_at_reset = 1'b1;
+            open_reset(offer_reset, 1'b0);
+            in_reset_phase = 1'b1;
+            reset_cycle();
           end
         end
       end
@@ -791,26 +811,8 @@ module idu_tb;
         if (hold_left == 0)
           state = DRIVE_RESET;
       end
-      DRIVE_RESET: begin
-        rst_n = 1'b0;
-        if (reset_left == reset_length)
-          apply_cycle[reset_record] = cycle;
-        // redirects go out in the last cycles of the reset, or from its first cycle on
-        if (reset_redirect_next < reset_redirect_count &&
-            (reset_first_edge ? reset_length - reset_left == reset_redirect_next
-                              : reset_left <= reset_redirect_count - reset_redirect_next)) begin
-          redir_valid = 1'b1;
-          redir_addr = stim[reset_redirect[reset_redirect_next]][239:192];
-          apply_cycle[reset_redirect[reset_redirect_next]] = cycle;
-          reset_redirect_next++;
-        end
-        reset_left--;
-        if (reset_left == 0) begin
-          finish_record(reset_record + 1 + reset_redirect_count);
-          previous_linked = 1'b0;
-          after_reset = 1'b1;
-        end
-      end
+      DRIVE_RESET:
+        reset_cycle();
       DRIVE_DRAIN: begin
         if (drained(drain_record, cycle))
           finish_record(drain_record + 1);
@@ -831,6 +833,27 @@ module idu_tb;
       READY_RANDOM: hop_ready = backpressure();
       default: hop_ready = in_reset_phase ? 1'b0 : ready_level;
     endcase
+  endtask
+
+  task automatic reset_cycle();
+    rst_n = 1'b0;
+    if (reset_left == reset_length)
+      apply_cycle[reset_record] = cycle;
+    // redirects go out in the last cycles of the reset, or from its first cycle on
+    if (reset_redirect_next < reset_redirect_count &&
+        (reset_first_edge ? reset_length - reset_left == reset_redirect_next
+                          : reset_left <= reset_redirect_count - reset_redirect_next)) begin
+      redir_valid = 1'b1;
+      redir_addr = stim[reset_redirect[reset_redirect_next]][239:192];
+      apply_cycle[reset_redirect[reset_redirect_next]] = cycle;
+      reset_redirect_next++;
+    end
+    reset_left--;
+    if (reset_left == 0) begin
+      finish_record(reset_record + 1 + reset_redirect_count);
+      previous_linked = 1'b0;
+      after_reset = 1'b1;
+    end
   endtask
 
   function automatic bit backpressure();
@@ -943,7 +966,8 @@ module idu_tb;
         last_window_cycle = cycle;
       end
       last_progress = cycle;
-      finish_record(offer_record + 1 + (offer_redirect > offer_record ? 1 : 0));
+      if (!fetch_at_reset)
+        finish_record(offer_record + 1 + (offer_redirect > offer_record ? 1 : 0));
     end
 
     if (empty_window != NONE && !hop_ready)

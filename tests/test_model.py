@@ -300,6 +300,18 @@ class UnitTest(unittest.TestCase):
         self.assertEqual(output[2].payload & 3, 3)
         self.assertEqual(output[3].payload & ((1 << 128) - 1), 0)
 
+    def test_transfers_at_first_reset_edge(self):
+        unit = loaded_unit()
+        kept = unit.tables[0][1000]
+        edge_write = packet(TEMPLATE_WRITE, kept ^ 1, flags=FLAG_TOGETHER, lane_mask=31, index=1000)
+        records = [Stimulus(REDIRECT, address=0x3000), Stimulus(FETCH, FLAG_TOGETHER, 0x3000, data=0xC80148),
+                   Stimulus(RESET, count=1), edge_write, Stimulus(RESET, count=1),
+                   packet(MODE_WRITE, data=0, flags=FLAG_TOGETHER), Stimulus(RESET, count=1),
+                   packet(TEMPLATE_READ, index=1000), packet(MODE_READ), Stimulus(END)]
+        output = unit.run(records)
+        self.assertEqual([(item.kind, item.window) for item in output], [(RESPONSE, 7), (RESPONSE, 8)])
+        self.assertEqual([item.payload & ((1 << 128) - 1) for item in output], [kept, 3])
+
     def test_packets(self):
         unit = Unit(4)
         entry = (0xA5 << 120) | 0x1234
