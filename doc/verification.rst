@@ -549,8 +549,14 @@ flagged.
        reset, one and two redirects during a reset, a redirect during a
        reset behind a stale window, a reset of 1 and of 20 cycles, the
        template table kept through a reset (R3), a redirect at the edge that
-       first samples the reset (lost) and one at the next edge (held).
-     - 1,159, 78, 445, 1,038
+       first samples the reset (lost) and one at the next edge (held). Each
+       of three resets of one cycle has a transfer at its first edge: the
+       first window of a stream, which would decode to five instructions, a
+       template write whose entry is read back unchanged, and a mode write
+       to 32-bit mode, after which the mode reads back as 64-bit and
+       ``48 B8 imm64`` decodes as one instruction. None of them is answered
+       or decoded.
+     - 1,187, 88, 505, 1,042
    * - bist
      - A BIST result read before the march, a 32-bit stream, then a BIST
        start, a mode write to 64-bit mode and a redirect to

@@ -1263,6 +1263,14 @@ def build_packets(lanes):
 
 # reset
 
+# transfers at the first reset edge
+EDGE_WINDOW = [0x48, 0x01, 0xC8, 0x8B, 0x45, 0xF8, 0x48, 0x83, 0xC0, 0x08, 0x48, 0x01, 0xD1, 0x74, 0x10, 0x90]
+EDGE_KEPT_ENTRY = 0x5A5A
+EDGE_LOST_ENTRY = 0xA5A5 << 64
+# mov rax, imm64 in 64-bit mode, but dec eax and mov eax, imm32 in 32-bit mode
+EDGE_MODE_CODE = [0x48, 0xB8, 0x11, 0x22, 0x33, 0x44, 0x55, 0x66, 0x77, 0x88]
+
+
 def build_reset(lanes):
     case = Case("reset", 108, lanes)
     case.start()
@@ -1336,7 +1344,35 @@ def build_reset(lanes):
     case.window(0x707200, short_block(rng, 16)[:16])
     case.code(0x707402, short_block(rng, 48))
     case.drain()
+
+    # the first window of a stream at the edge that first samples rst_n low is discarded with it
+    case.stream(0x708000, short_block(rng, 48))
+    case.redirect(0x708103)
+    edge_window = case.window(0x708100, EDGE_WINDOW, together=True)
+    case.reset(1)
+    case.packet(MODE_READ)
+    case.drain()
+    case.stream(0x708200, short_block(rng, 48))
+    case.drain()
+
+    # a template write and a mode write at that edge leave the entry and the mode as they were
+    case.template_write(SPARE_INDEX, EDGE_KEPT_ENTRY)
+    case.drain()
+    edge_write = case.template_write(SPARE_INDEX, EDGE_LOST_ENTRY, together=True)
+    case.reset(1)
+    kept = case.packet(TEMPLATE_READ, read_lane=lanes - 1, index=SPARE_INDEX)
+    case.drain()
+    edge_mode = case.mode(0, 0, together=True)
+    case.reset(1)
+    mode = case.packet(MODE_READ)
+    case.stream(0x708300, EDGE_MODE_CODE + [0x90] * 6)
+    case.drain()
     case.finish()
+
+    data = {item.window: item.payload & MASK_128 for item in case.expected if item.kind == RESPONSE}
+    owners = {item.window for item in case.expected}
+    if owners & {edge_window, edge_write, edge_mode} or data[kept] != EDGE_KEPT_ENTRY or data[mode] != 3:
+        raise ValueError("reset: a transfer at the first reset edge is not discarded")
     return case
 
 
