@@ -6,6 +6,40 @@ if {[$block getName] ne "idu"} {
   utl::error FLW 1101 "The database holds [$block getName], not idu."
 }
 
+# every M9 strap of a rail becomes a pin shape, the spreading straps too, since the IR check feeds
+# each strap that runs under a pad; the shapes are added in this session only, the database on
+# disk keeps its pins
+set straps {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set bterms [$net getBTerms]
+  if {[llength $bterms] != 1} {
+    utl::error FLW 1109 "$name has [llength $bterms] pins, expected one."
+  }
+  set bpin [lindex [[lindex $bterms 0] getBPins] 0]
+  set pins {}
+  foreach box [$bpin getBoxes] {
+    lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set added 0
+  set layer [[ord::get_db_tech] findLayer M9]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} {
+        continue
+      }
+      set shape [list M9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend straps [list $name {*}[lrange $shape 1 end]]
+      if {$shape ni $pins} {
+        odb::dbBox_create $bpin $layer {*}[lrange $shape 1 end]
+        lappend pins $shape
+        incr added
+      }
+    }
+  }
+  utl::info FLW 1110 "$name: $added M9 straps added to the pin shapes."
+}
+
 # abstract, with each used layer blocked over the whole outline, since the top routes nothing
 # across the block
 write_abstract_lef -bloat_occupied_layers $views/idu.lef
@@ -39,6 +73,7 @@ set dbu [$block getDbUnitsPerMicron]
 set output [open $views/work/ports.tcl w]
 puts $output [list set ports $ports]
 puts $output [list set outline [list [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]]
+puts $output [list set straps [lmap strap $straps { list [lindex $strap 0] {*}[lmap value [lrange $strap 1 end] { expr {$value / double($dbu)} }] }]]
 close $output
 
 # top that holds the block alone, for timing the Liberty models

@@ -1,6 +1,24 @@
 set views $::env(VIEWS_DIR)
 source $views/work/ports.tcl
 
+# feed points of the IR check
+set file [open $views/work/idu.sources.toml]
+set sources {}
+set rail ""
+foreach line [split [read $file] \n] {
+  if {[regexp {^sources\.(\w+) = \[$} $line -> rail]} {
+    dict set sources $rail {}
+  } elseif {[regexp {^\s*\["(\w+)", ([-0-9.]+), ([-0-9.]+)\],?$} $line -> layer x y] && $rail ne ""} {
+    dict lappend sources $rail [list $layer $x $y]
+  } elseif {[regexp {^\]$} $line]} {
+    set rail ""
+  } elseif {![regexp {^(#.*|\[power\]|)$} $line]} {
+    close $file
+    error "idu.sources.toml: unread line: $line"
+  }
+}
+close $file
+
 read_lef $::env(TECH_LEF)
 read_lef $views/idu.lef
 
@@ -52,6 +70,53 @@ foreach {name type} {VDD POWER VSS GROUND} {
     incr misses
   }
   utl::info FLW 1106 "$name: [llength $boxes] shapes on $layers."
+
+  # every M9 strap of the rail is a pin shape, and every feed point of the IR check lies on one
+  set shapes [lmap box $boxes { lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} } }]
+  set strap_count 0
+  foreach strap $straps {
+    if {[lindex $strap 0] ne $name} {
+      continue
+    }
+    incr strap_count
+    set found 0
+    foreach shape $shapes {
+      set equal 1
+      foreach value [lrange $strap 1 end] edge $shape {
+        set equal [expr {$equal && abs($value - $edge) < 1e-6}]
+      }
+      set found [expr {$found || $equal}]
+    }
+    if {!$found} {
+      puts "miss: the M9 strap of $name at [lrange $strap 1 end] um is no pin shape"
+      incr misses
+    }
+  }
+  if {!$strap_count} {
+    puts "miss: the database gave $name no M9 strap"
+    incr misses
+  }
+  if {![dict exists $sources $name] || ![llength [dict get $sources $name]]} {
+    puts "miss: the IR check has no feed point of $name"
+    incr misses
+    continue
+  }
+  set fed 0
+  foreach point [dict get $sources $name] {
+    lassign $point layer x y
+    set inside 0
+    foreach shape $shapes {
+      lassign $shape left bottom right top
+      set inside [expr {$inside || ($layer eq "M9" && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top)}]
+    }
+    if {$inside} {
+      incr fed
+    } else {
+      puts "miss: the feed point of $name at $x, $y um on $layer lies on no pin shape"
+      incr misses
+    }
+  }
+  utl::info FLW 1111 "$name: $strap_count M9 straps, $fed of [llength [dict get $sources $name]] feed points on a pin shape."
 }
 
 set signals [llength [lmap term [$master getMTerms] { if {[$term getSigType] in {POWER GROUND}} continue; set term }]]

@@ -4,32 +4,45 @@ source $views/work/ports.tcl
 source $views/work/timing_$corner.tcl
 source [file join [file dirname [info script]] views_ports.tcl]
 
-read_liberty $views/idu_$corner.lib
-set cell [sta::find_liberty_cell idu]
-if {$cell eq "NULL" || [[$cell liberty_library] name] ne "idu_$corner"} {
-  error "idu_$corner.lib holds no cell idu in library idu_$corner"
+# the cells for the input drivers of the constraints; the early model for the earliest arrivals
+# and hold, the late one for the latest and setup
+source $views/work/libraries.tcl
+foreach library $libraries($corner) {
+  read_liberty $library
 }
+read_liberty -max $views/idu_${corner}_late.lib
+read_liberty -min $views/idu_${corner}_early.lib
+foreach model {early late} {
+  set library [sta::find_liberty idu_${corner}_$model]
+  if {$library eq "NULL"} {
+    error "idu_${corner}_$model.lib holds no library idu_${corner}_$model"
+  }
+  set cell [$library find_liberty_cell idu]
+  if {$cell eq "NULL"} {
+    error "idu_${corner}_$model.lib holds no cell idu"
+  }
 
-# every signal port of the block, with its direction
-set misses 0
-foreach port $ports {
-  lassign $port name direction
-  set pin [$cell find_liberty_port $name]
-  if {$pin eq "NULL"} {
-    puts "miss: the model has no pin $name"
-    incr misses
-  } elseif {[sta::liberty_port_direction $pin] ne $direction} {
-    puts "miss: $name is [sta::liberty_port_direction $pin] in the model, $direction in the block"
-    incr misses
+  # every signal port of the block, with its direction
+  set misses 0
+  foreach port $ports {
+    lassign $port name direction
+    set pin [$cell find_liberty_port $name]
+    if {$pin eq "NULL"} {
+      puts "miss: the $model model has no pin $name"
+      incr misses
+    } elseif {[sta::liberty_port_direction $pin] ne $direction} {
+      puts "miss: $name is [sta::liberty_port_direction $pin] in the $model model, $direction in the block"
+      incr misses
+    }
+  }
+  if {$misses} {
+    error "idu_${corner}_$model.lib: $misses of [llength $ports] ports missing or turned"
   }
 }
-if {$misses} {
-  error "idu_$corner.lib: $misses of [llength $ports] ports missing or turned"
-}
 
-# the model alone under the functional constraints, with the budgets counted from the clock edge
-# at its pin; the clock is propagated, since with an ideal clock OpenSTA takes the model's clock
-# tree out of its arcs
+# the models alone under the functional constraints, as a top reads them: the models hold the
+# block's derates, so the top's own derates stop at the instance; the clock is propagated, since
+# with an ideal clock OpenSTA takes the model's clock tree out of its arcs
 read_verilog $views/work/idu_top.v
 link_design idu_top
 source $views/work/func_views.sdc
@@ -38,50 +51,103 @@ if {$outside ne "-clock clk"} {
   error "the port budgets count from $outside, expected the clock edge at clk"
 }
 set_propagated_clock [all_clocks]
-set model [port_timing]
-unset_timing_derate
-set bare [port_timing]
-
-# comparison with the routed block, in ps after the clock edge at clk; model: as a top times it
-# with the same derates, bare: without derates, block and sign-off: the routed block without and
-# with the input drivers of the constraints
-set lines [list [format "%-38s %9s %9s %9s %9s %9s" $corner model bare block sign-off model-so]]
-foreach {key label} {
-  {fetch_ready max} "fetch_ready, latest arrival"
-  {fetch_ready min} "fetch_ready, earliest arrival"
-  {hop_op[0] max} "hop_op[0], latest arrival"
-  {hop_op[0] min} "hop_op[0], earliest arrival"
-  {fetch_data latest} "fetch_data, latest arrival allowed"
-  {fetch_data earliest} "fetch_data, earliest arrival allowed"
-} {
-  set values [list [dict get $model {*}$key] [dict get $bare {*}$key] \
-    [dict get $timing block {*}$key] [dict get $timing signoff {*}$key]]
-  lappend lines [format "%-38s %9.1f %9.1f %9.1f %9.1f %9.1f" $label {*}$values \
-    [expr {[lindex $values 0] - [lindex $values 3]}]]
+foreach side {early late} {
+  set_timing_derate -$side -cell_delay 1.0 [get_cells u_idu]
+  set_timing_derate -$side -cell_check 1.0 [get_cells u_idu]
 }
-foreach {column values} [list model $model block [dict get $timing block] sign-off [dict get $timing signoff]] {
-  lappend lines "worst fetch_data bits, $column: [dict get $values fetch_data latest_bit] for setup,\
-    [dict get $values fetch_data earliest_bit] for hold"
-}
+set outputs [signal_pins output]
+set inputs [signal_pins input]
+set model [port_figures $outputs $inputs]
+source $views/work/func_drivers.sdc
+set model_drivers [port_figures $outputs $inputs]
 
-# clock tree of the model against the block's latency without derate
-set file [open $views/idu_$corner.lib]
-set text [read $file]
-close $file
-set pattern {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-foreach side {min max} {
-  if {![regexp $side$pattern $text -> tree($side)]} {
-    error "idu_$corner.lib gives clk no ${side}_clock_tree_path"
+# every figure of every port against the routed block: a later latest arrival, an earlier
+# earliest arrival, an earlier latest allowed arrival and a later earliest allowed arrival are
+# pessimistic; the model may be pessimistic by 10 ps and optimistic by 1 ps
+set optimism 1.0
+set pessimism 10.0
+set misses {}
+set worst {}
+foreach {conditions block_figures model_figures} [list without [dict get $timing block] $model \
+  with [dict get $timing signoff] $model_drivers] {
+  foreach name [lsort -unique -dictionary [concat [dict keys $block_figures] [dict keys $model_figures]]] {
+    set group [port_group $name]
+    foreach {key sign} {max 1 min -1 latest -1 earliest 1} {
+      foreach edge {rise fall} {
+        set in_block [dict exists $block_figures $name $key $edge]
+        set in_model [dict exists $model_figures $name $key $edge]
+        if {!$in_block && !$in_model} {
+          continue
+        }
+        if {$in_block != $in_model} {
+          lappend misses "$name $key $edge: [expr {$in_block ? "only in the block" : "only in the model"}]"
+          continue
+        }
+        set block_value [lindex [dict get $block_figures $name $key $edge] 0]
+        set model_value [lindex [dict get $model_figures $name $key $edge] 0]
+        set pessimistic [expr {$sign * ($model_value - $block_value)}]
+        if {$pessimistic < -$optimism || $pessimistic > $pessimism} {
+          lappend misses [format "%s %s %s, %s the input drivers: model %.1f, block %.1f ps" \
+            $name $key $edge $conditions $model_value $block_value]
+        }
+        set entry "$conditions $group $key"
+        if {![dict exists $worst $entry] || $pessimistic < [lindex [dict get $worst $entry] 0]} {
+          dict set worst $entry [list $pessimistic $name $edge $model_value $block_value]
+        }
+        if {![dict exists $worst "$entry most"] || $pessimistic > [lindex [dict get $worst "$entry most"] 0]} {
+          dict set worst "$entry most" [list $pessimistic $name $edge]
+        }
+      }
+    }
   }
 }
-lappend lines [format "clock tree in the model: %.1f to %.1f ps" $tree(min) $tree(max)]
-dict for {kind values} [dict get $timing latency] {
-  lassign $values count least mean most
-  lappend lines [format "clock latency of %d %s in the block: min %.1f, mean %.1f, max %.1f ps" \
-    $count $kind $least $mean $most]
+
+# clock tree of the models against the block's earliest and latest register arrival
+set latency [dict get $timing latency]
+set tree {}
+foreach model {early late} {
+  set file [open $views/idu_${corner}_$model.lib]
+  set text [read $file]
+  close $file
+  foreach side {min max} {
+    set pattern [string cat "timing_type : ${side}_clock_tree_path;" {\s*cell_rise\(clock_template\) \{\s*values\("([-0-9.]+)}]
+    if {![regexp $pattern $text -> value]} {
+      error "idu_${corner}_$model.lib gives clk no ${side}_clock_tree_path"
+    }
+    dict set tree $model $side $value
+  }
+}
+set earliest [tcl::mathfunc::min {*}[lmap values [dict values $latency] { lindex $values 4 }]]
+set latest [tcl::mathfunc::max {*}[lmap values [dict values $latency] { lindex $values 5 }]]
+foreach model {early late} {
+  foreach {side block_value} [list min $earliest max $latest] {
+    set model_value [dict get $tree $model $side]
+    if {abs($model_value - $block_value) > $optimism} {
+      lappend misses [format "clk %s_clock_tree_path in the %s model: %.1f, block %.1f ps" $side $model $model_value $block_value]
+    }
+  }
 }
 
+set lines [list [format "%s: the models against the routed block, model - block in ps, positive is pessimistic" $corner]]
+lappend lines [format "%-8s %-16s %-9s %10s %10s   %s" drivers ports figure worst most "worst port"]
+foreach entry [lsort [dict keys $worst]] {
+  if {[lindex $entry end] eq "most"} {
+    continue
+  }
+  lassign $entry conditions group key
+  lassign [dict get $worst $entry] pessimistic name edge model_value block_value
+  lappend lines [format "%-8s %-16s %-9s %+10.1f %+10.1f   %s %s (model %.1f, block %.1f)" $conditions $group $key \
+    $pessimistic [lindex [dict get $worst "$entry most"] 0] $name $edge $model_value $block_value]
+}
+lappend lines [format "clock tree in the models: min %.1f, max %.1f ps; block: earliest %.1f, latest %.1f ps" \
+  [dict get $tree late min] [dict get $tree late max] $earliest $latest]
+lappend lines "[llength $misses] figures outside -$optimism to +$pessimism ps"
 set report [open $views/reports/ports_$corner.txt w]
 puts $report [join $lines \n]
+puts $report [join $misses \n]
 close $report
 puts [join $lines \n]
+if {[llength $misses]} {
+  puts [join [lrange $misses 0 19] \n]
+  error "idu_${corner}: [llength $misses] figures of the models outside the target"
+}

@@ -43,6 +43,7 @@ views-inputs:
 	  { echo "set_units -time ns -capacitance fF"; cat $(SIGNOFF_DIR)/timing/$$mode/SS/effective.sdc; } \
 	    > $(VIEWS)/idu_$$mode.sdc || exit 1; \
 	done
+	cp $(SOURCES_FILE) $(VIEWS)/work/idu.sources.toml
 	grep -v -e '^set_driving_cell' -e '^set_load' constraints/func.sdc > $(VIEWS)/work/func_views.sdc
 	grep '^set_driving_cell' constraints/func.sdc > $(VIEWS)/work/func_drivers.sdc
 	grep '^set_load' constraints/func.sdc > $(VIEWS)/work/func_loads.sdc
@@ -53,11 +54,23 @@ views-layout:
 	VIEWS_DB=$(ROUTE_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) \
 	  $(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_HOME)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout
 
+# the corners run side by side, one session each
 views-timing:
+	pids=""; \
 	for corner in $(VIEWS_CORNERS); do \
 	  VIEWS_CORNER=$$corner VIEWS_DB=$(ROUTE_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) \
-	    $(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	done
+	    $(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_HOME)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    > $(VIEWS)/reports/views_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do \
+	  wait $$pid || status=1; \
+	done; \
+	for corner in $(VIEWS_CORNERS); do \
+	  grep -e '^\[INFO FLW-1104\]' -e '^Error' $(VIEWS)/reports/views_$$corner.log; \
+	done; \
+	test $$status = 0
 
 views-check:
 	mkdir -p $(VIEWS)/reports
@@ -72,24 +85,45 @@ views-check:
 	    $(PROJECT_HOME)/flow/views_netlist_check.tcl > $(VIEWS)/reports/netlist_$$mode.log 2>&1; \
 	  status=$$?; cat $(VIEWS)/reports/netlist_$$mode.log; test $$status = 0 || exit 1; \
 	done
+	for corner in SS FF; do \
+	  VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) sta -no_splash -threads $(VIEWS_THREADS) -exit \
+	    $(PROJECT_HOME)/flow/views_macro_paths.tcl > $(VIEWS)/reports/macro_paths_$$corner.log 2>&1; \
+	  status=$$?; cat $(VIEWS)/reports/macro_paths_$$corner.log; test $$status = 0 || exit 1; \
+	done
 
-# the read-back must fail on a Liberty model cut off halfway; the other views are linked
-VIEWS_BAD := $(VIEWS)/bad/truncated
+# the read-back must fail on a Liberty model cut off halfway, the comparison with the block on a
+# model with one arc 2 ps early, and the supply check on an abstract that lost one strap of VDD;
+# the other views are linked
+VIEWS_BAD := $(VIEWS)/bad
+VIEWS_BAD_CASES := truncated:idu_SS_late.lib shifted:idu_SS_late.lib unpinned:idu.lef
 
 views-bad:
-	rm -rf $(VIEWS_BAD)
-	mkdir -p $(VIEWS_BAD)/work
-	for file in $(VIEWS)/idu* $(VIEWS)/work/*.tcl $(VIEWS)/work/*.sdc $(VIEWS)/work/*.v; do \
-	  ln -s $$file $(VIEWS_BAD)/$${file#$(VIEWS)/} || exit 1; \
+	for entry in $(VIEWS_BAD_CASES); do \
+	  case=$${entry%%:*}; \
+	  rm -rf $(VIEWS_BAD)/$$case && mkdir -p $(VIEWS_BAD)/$$case/work || exit 1; \
+	  for file in $(VIEWS)/idu* $(VIEWS)/work/*.tcl $(VIEWS)/work/*.sdc $(VIEWS)/work/*.v $(VIEWS)/work/*.toml; do \
+	    ln -s $$file $(VIEWS_BAD)/$$case/$${file#$(VIEWS)/} || exit 1; \
+	  done; \
+	  rm $(VIEWS_BAD)/$$case/$${entry#*:} || exit 1; \
 	done
-	rm $(VIEWS_BAD)/idu_SS.lib
-	head -n $$(($$(wc -l < $(VIEWS)/idu_SS.lib) / 2)) $(VIEWS)/idu_SS.lib > $(VIEWS_BAD)/idu_SS.lib
-	if $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_BAD) > $(VIEWS_BAD)/check.log 2>&1; then \
-	  echo "the read-back passed a truncated Liberty model"; exit 1; \
-	fi
-	tail -n 3 $(VIEWS_BAD)/check.log
-	grep -q "^Error: .*idu_SS.lib" $(VIEWS_BAD)/reports/liberty_SS.log
-	@echo "The read-back failed on the truncated Liberty model, as it must."
+	head -n $$(($$(wc -l < $(VIEWS)/idu_SS_late.lib) / 2)) $(VIEWS)/idu_SS_late.lib > $(VIEWS_BAD)/truncated/idu_SS_late.lib
+	tclsh tests/cases/model_shifted_arc.tcl $(VIEWS)/idu_SS_late.lib $(VIEWS_BAD)/shifted/idu_SS_late.lib 'hop_op[17]'
+	! cmp -s $(VIEWS)/idu_SS_late.lib $(VIEWS_BAD)/shifted/idu_SS_late.lib
+	awk '/^  PIN VDD$$/ { pin = 1 } pin && /^ *RECT / && !dropped { dropped = 1; next } { print }' $(VIEWS)/idu.lef \
+	  > $(VIEWS_BAD)/unpinned/idu.lef
+	test "$$(($$(wc -l < $(VIEWS)/idu.lef) - $$(wc -l < $(VIEWS_BAD)/unpinned/idu.lef)))" = 1
+	for entry in $(VIEWS_BAD_CASES); do \
+	  case=$${entry%%:*}; \
+	  if $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_BAD)/$$case > $(VIEWS_BAD)/$$case/check.log 2>&1; then \
+	    echo "the read-back passed the $$case views"; exit 1; \
+	  fi; \
+	  tail -n 3 $(VIEWS_BAD)/$$case/check.log; \
+	done
+	grep -q "^Error: .*idu_SS_late.lib" $(VIEWS_BAD)/truncated/reports/liberty_SS.log
+	grep -q "^hop_op\[17\] max rise, without the input drivers" $(VIEWS_BAD)/shifted/reports/liberty_SS.log
+	grep -q "^miss: the M9 strap of VDD at .* is no pin shape" $(VIEWS_BAD)/unpinned/check.log
+	grep -q "^miss: the feed point of VDD at .* lies on no pin shape" $(VIEWS_BAD)/unpinned/check.log
+	@echo "The read-back failed on the truncated model, the comparison on the shifted arc and the supply check on the lost strap, as they must."
 
 # pin order of the west and east edges from the routed database; the committed table must equal a
 # fresh one
