@@ -24,8 +24,11 @@ clock tree must treat the block's mean latency from ``clk`` (section
 reset register before use, so it is timed as an ordinary input with a budget
 of 500 ps, and it must be low for at least one rising edge. The reset is in
 effect from the edge that samples ``rst_n`` low to the edge that samples it
-high. While it is in effect, ``fetch_ready`` and ``hop_valid`` are low, so
-neither link transfers, and a redirect seen then is applied when it ends.
+high. After the edge that first samples it low, ``fetch_ready`` and
+``hop_valid`` are low, so neither link transfers. A transfer or redirect
+taken at that first edge is discarded with the reset, and a redirect seen at
+a later edge of the reset is applied when it ends (*Interface of the decode
+unit*, section "Reset").
 The template tables keep their contents through a reset. The other state
 that a reset clears is listed in *Interface of the decode unit*, section
 "Reset".

@@ -141,9 +141,12 @@ Reset
 
 ``rst_n`` is sampled by a reset register. The reset is in effect from the
 edge that samples ``rst_n`` low to the edge that samples it high, and
-``rst_n`` must be low for at least one edge. While the reset is in effect,
-``fetch_ready`` and ``hop_valid`` are low, so no transfer takes place on
-either link. A reset does the following:
+``rst_n`` must be low for at least one edge. The edge that first samples
+``rst_n`` low still ends the cycle before the reset: a window, packet or
+redirect presented in that cycle is taken there as in any other cycle, and
+is then discarded with everything in flight, so a redirect taken at that
+edge is lost. After that edge, ``fetch_ready`` and ``hop_valid`` stay low
+until the reset ends, so no transfer takes place on either link. A reset does the following:
 
 * every window, decoded instruction and packet that has not been answered is
   discarded, and a BIST march in progress is abandoned;
@@ -155,7 +158,7 @@ either link. A reset does the following:
 * the template tables keep their contents, except that a march cut short by
   the reset leaves them partly written.
 
-A redirect seen while the reset is in effect is held and applied when the
+A redirect seen at a later edge of the reset is held and applied when the
 reset ends. Where several are seen, the last one is applied. It takes
 effect before any transfer after the reset, so a window taken in the first
 cycle after the reset belongs to its stream. In that first cycle
@@ -681,14 +684,11 @@ named as the sign-off command names them, after their plusargs.
        reset is free, but they are a prefix of the link order.
      - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
    * - redirect or transfer at the edge that first samples ``rst_n`` low
-     - It takes place before the reset. A window, packet or redirect taken
-       there is then discarded with everything in flight.
-     - redirect: ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
-       ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``;
-       window or packet: none
+     - Taken, then discarded with the reset, as section "Reset" states.
+     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
+       ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``
    * - redirect during reset
-     - Held and applied when the reset ends, the last one winning, ahead of
-       any transfer in the first cycle after the reset.
+     - Held and applied when the reset ends, as section "Reset" states.
      - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
    * - transfer in the first cycle after reset
      - ``fetch_ready`` is high and the transfer is taken as in any other

@@ -218,8 +218,11 @@ replicated near each edge. The reset is in effect from the edge that samples
 ``rst_n`` low to the edge that samples it high. While it is in effect,
 ``fetch_ready`` and ``hop_valid`` are low, because each is gated by a reset
 register and not by the pin, and every clock-gate enable is forced on so that
-gated registers see the reset. A redirect seen during the reset is held and
-applied when it ends. Every flip-flop resets synchronously or not at all,
+gated registers see the reset. The outcome of a transfer or redirect at
+each edge of a reset is given in *Interface of the decode unit*, section
+"Reset": one taken at the edge that first samples ``rst_n`` low is
+discarded with the reset, and one seen at a later edge of the reset is held
+and applied when it ends. Every flip-flop resets synchronously or not at all,
 since no ASAP7 scan flip-flop has an asynchronous reset.
 
 Each pipeline register group has its own clock gate (``idu_clock_gate``, an
