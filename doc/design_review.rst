@@ -16,10 +16,12 @@ in tests/cases, ``seed`` sets the gaps and the ``hop_ready`` drops, and
 ``ready=high`` holds ``hop_ready`` high). A row stays planned until its test
 exists and passes, and is covered from then on. A row whose test exists and
 still fails is open. The last column names the run in which the test last
-passed. The sign-off run of ``route-8`` ran every bench run below on the RTL
-of commit a04e907, and all of them passed. The model's unit tests named in
-rows R1 and R6 run in ``make model``, and they passed in ``make ci`` on
-commit 4cd85d3.
+passed. The sign-off run of ``route-9``, the last that signed off, ran every bench run
+below, gate-level runs included, on the RTL of commit a04e907 with the bench
+of commit 8cb7d61, and all of them passed. The bench of commit b017c71, with
+the transfers at the first reset edge and the fault of one macro, passed in
+``make bench`` and in ``make ci`` on that commit, which also ran the model's
+unit tests named in rows R1 and R6.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +44,7 @@ commit 4cd85d3.
      - ``case=redirect,packets,seed=4`` and ``case=packets,ready=high``,
        and the model's unit test of a packet behind an incomplete
        instruction
-     - covered, ``route-8``
+     - covered, ``route-9``
    * - R2
      - A template write waits behind old windows with ``hop_ready`` low. A
        redirect to 0x2000 discards the windows and keeps the packet, which
@@ -56,7 +58,7 @@ commit 4cd85d3.
        older window is left to compare.
      - ``case=redirect,packets,seed=4`` (random ``hop_ready``) and
        ``case=packets,ready=high``
-     - covered, ``route-8``
+     - covered, ``route-9``
    * - R3
      - ``rst_n`` falls while ``fetch_ready`` is high. Gating the pins with
        ``rst_n`` needs 500 + 560 + 38 ps to the west edge and 500 + 810 ps to
@@ -73,7 +75,7 @@ commit 4cd85d3.
        (``make reset-sim`` and ``make reset-sim-netlist``), and the
        sign-off fault run in which the reset no longer clears a valid
        register
-     - covered, ``route-8``: the reset simulation passes on the RTL and the
+     - covered, ``route-9``: the reset simulation passes on the RTL and the
        routed netlist, and the fault is caught
    * - R4
      - A 2-byte ``jz`` at 0x100C jumps to 0x101A. The fall-through window
@@ -84,7 +86,7 @@ commit 4cd85d3.
        line for each window taken, and discards a mismatch.
      - ``case=redirect,packets,seed=4`` and
        ``case=redirect,stall,powerup,ready=high``
-     - covered, ``route-8``
+     - covered, ``route-9``
    * - R5
      - A BIST start, a mode write to 64-bit mode and a redirect to
        ``48 B8 imm64`` are sent together. The target window is classified in
@@ -94,7 +96,7 @@ commit 4cd85d3.
      - A mode write takes effect in FQ in fetch-link order, and every queue
        entry carries its mode bits.
      - ``case=reset,bist,seed=6`` and ``case=reset,bist,ready=high``
-     - covered, ``route-8``
+     - covered, ``route-9``
    * - R6
      - ``F3 48 AB``, ``F2 0F 58 C1`` and ``66 81 84 24 disp32 imm16`` read
        entries that they share with other forms, so one form leaves wrong
@@ -106,7 +108,7 @@ commit 4cd85d3.
      - ``case=span,forms,offsets,seed=2`` and
        ``case=length,span,forms,ready=high``, and the model's unit tests of
        each form-check bit
-     - covered, ``route-8``
+     - covered, ``route-9``
    * - R7
      - ``hop_ready`` is low for one cycle. The registered copy stops the fetch
        stage while ``fetch_ready`` stays high, so a window is lost, and the
@@ -121,7 +123,7 @@ commit 4cd85d3.
        ``case=span,forms,offsets,seed=2``, ``case=redirect,packets,seed=4``,
        ``case=reset,bist,seed=6``), which drops ``hop_ready`` for single
        cycles and for long spells on full pipelines
-     - covered, ``route-8``
+     - covered, ``route-9``
    * - R8
      - An AVX copy loop (``C5 FE 6F 06``, ``C5 FE 7F 07``) stops its stream
        at every VEX instruction, so the window rate on such code falls far
@@ -131,7 +133,7 @@ commit 4cd85d3.
        stop flag stays for ``8F`` with ModRM.reg other than 0 and for
        instructions over 15 bytes.
      - ``case=length,seed=1`` and ``case=span,forms,offsets,seed=2``
-     - covered, ``route-8``
+     - covered, ``route-9``
    * - R9
      - In a back-to-back stream a window of 16 one-byte instructions is
        presented after 11 cycles, and a second dense window pushes the
@@ -144,8 +146,8 @@ commit 4cd85d3.
      - ``case=dense,ready=high,gaps=0,latency=10`` and the goal
        ``bench_max_latency_cycles`` at most 10 over every run with
        ``hop_ready`` high
-     - covered, ``route-8``: 8 cycles in the dense run and 10 in the length
-       sweep
+     - covered, ``route-9``: at most 10 cycles over the runs, 8 in the dense
+       run and 10 in the length sweep
    * - R10
      - Each 6 um channel takes 534 pin nets and has about 384 vertical
        tracks, so at least 150 nets cross the macros on M5 to M7, where
@@ -156,9 +158,9 @@ commit 4cd85d3.
      - routing-layer check of ``scripts/check_floorplan.py`` in
        ``make flow-ci`` and ``make final-floorplan``, global routing without
        overflow in the channels, and the sign-off routing check
-     - covered, ``route-8``: the layer check passes, global routing had no
-       overflow with 18.2% of the M2 to M7 resource used, and no net
-       runs above M7
+     - covered, ``route-9``: the layer and routing checks pass and no net
+       runs above M7; global routing had no overflow, with 18.2% of the M2
+       to M7 resource used in ``route-8`` and 18.16% in ``route-10``
    * - R11
      - Widening the four channels of a row to 14 um needs
        133.76 + 56 + 8 + 20 = 217.76 um against a core of 204.71 um, and the
@@ -169,10 +171,11 @@ commit 4cd85d3.
        drivers, and the width is fixed before RTL freeze.
      - the tap check of ``signoff run --early`` on every placement in CI,
        and hold at sign-off
-     - covered, ``route-8``: the tap check passes, the macro taps landed
-       within 17.1 ps of their 25 ps lead, and after 1,631 hold buffers at the
-       tree, hold at sign-off is +9.8 ps at FF and +46.4 ps at
-       the macro inputs (an estimate, since the macro has a typical view only)
+     - covered, ``route-9``: the tap check passes, and after 1,497 hold
+       buffers at the tree, hold at sign-off is +9.7 ps at FF. The macro taps
+       landed within 17.1 ps of their 25 ps lead and hold at the macro inputs
+       was +46.4 ps in ``route-8`` (an estimate, since the macro has a
+       typical view only), not read again since
 
 Second review
 -------------
@@ -207,7 +210,7 @@ RTL.
        template read. The prefix run carries a sixth flag for them.
      - ``case=length,span,forms,ready=high`` and
        ``case=span,forms,offsets,seed=2``
-     - covered, ``route-8``
+     - covered, ``route-9``
    * - R13
      - Windows of 16 one-byte instructions arrive back to back. The marker
        needs four cycles a window, so the second window is presented after
@@ -219,7 +222,7 @@ RTL.
        ``LANES`` starts are still taken every cycle.
      - ``case=dense,ready=high,gaps=0,latency=10`` and the workload run's
        ``bench_window_rate``
-     - covered, ``route-8``: 8 cycles, and a window rate of 1.0
+     - covered, ``route-9``: 8 cycles, and a window rate of 1.0
    * - R14
      - The issue stage holds ``hop_ready`` low until it sees ``hop_valid``.
        If LA and later stages stalled on a copy of ``hop_ready``, nothing
@@ -230,7 +233,7 @@ RTL.
      - ``case=powerup,packets,forms,offsets,ready=wait,seed=9``, with a
        check that a window into an empty unit is presented within 10 cycles
        whatever ``hop_ready`` does
-     - covered, ``route-8``
+     - covered, ``route-9``
    * - R15
      - Four redirects arrive while ``hop_ready`` is low. With a 2-bit stream
        number that wraps, the old window and operations carry the current
@@ -241,7 +244,7 @@ RTL.
      - ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``,
        with a check that nothing of an older stream is taken after the
        redirect's edge
-     - covered, ``route-8``
+     - covered, ``route-9``
    * - R16
      - After power-up software writes templates only for the opcodes that
        have one. The other entries hold random bits, and a fair share of
@@ -254,7 +257,7 @@ RTL.
      - ``case=redirect,stall,powerup,ready=high`` (random contents, then
        BIST and a few templates) and the gate-level runs of the sign-off
        command, which start from random memory contents
-     - covered, ``route-8``: every gate-level run passes on the synthesized
+     - covered, ``route-9``: every gate-level run passes on the synthesized
        and the routed netlist
    * - R17
      - ``66 0F AF`` (16-bit IMUL) must pass with the size from ``66``, and
@@ -266,4 +269,4 @@ RTL.
        whenever the code is not 1.
      - ``case=length,span,forms,ready=high`` and
        ``case=powerup,packets,forms,offsets,ready=wait,seed=9``
-     - covered, ``route-8``
+     - covered, ``route-9``

@@ -116,11 +116,17 @@ march on the next start. Case ``powerup`` (runs
 ``case=redirect,stall,powerup,ready=high`` and
 ``case=powerup,packets,forms,offsets,ready=wait,seed=9``) runs the sequence
 from a table full of valid-looking entries. The sign-off command's fault
-run, in which every macro model reads bit 77 of word 90 as 0, clears all
-16 pass bits. In runs ``route-8`` and ``route-9`` that fault was caught by
-``case=redirect,stall,powerup,ready=high``. No bench run identifies a
-single failing macro, because the bench can make no macro fail alone
-without a hook in the memory model.
+runs show that the result names the failing macros. In the first, every
+macro model reads bit 77 of word 90 as 0, and all 16 pass bits are cleared.
+In the second, the same bit reads as 0 from the macro of lane 2, bank 1
+alone (the fault sits in that bank's read data in the template lookup), and
+the result read back clears pass bit 9 and no other. The bench names
+every macro whose pass bit differs from the expected one, for example
+``BIST result 8000fdff where 8000ffff is expected, macro 9 (lane 2, bank 1)
+fails``. The fault entries require only that the bench fail, so the
+message that names the macro was read from the log of a run on the faulty
+copy, not checked by the command. Both faults were caught by ``make bench``
+and by continuous integration on commit b017c71.
 
 Constraints
 -----------
@@ -363,12 +369,15 @@ seven minutes at four threads.
        cell
    * - ``idu.lef``
      - the abstract: outline 217.35 um by 282.69 um, 798 signal pins with
-       their layer and position, ``VDD`` and ``VSS`` as their M9 straps, and
-       every layer from M1 to M9, and the threshold-voltage implant layers,
-       blocked over the whole outline
-   * - ``idu_SS.lib``, ``idu_TT.lib``, ``idu_FF.lib``
-     - timing models in mode ``func``, each written from the routed database
-       and the extracted parasitics at its corner alone
+       their layer and position, ``VDD`` and ``VSS`` as every M9 strap of
+       their rail, spreading straps included, and every layer from M1 to M9,
+       and the threshold-voltage implant layers, blocked over the whole
+       outline
+   * - ``idu_SS_early.lib``, ``idu_SS_late.lib``, and the same at TT and FF
+     - timing models in mode ``func``, the early and the late one of each
+       corner, written from the routed database and the extracted
+       parasitics at that corner alone (section "Timing models against the
+       routed block")
    * - ``idu_SS.spef``, ``idu_TT.spef``, ``idu_FF.spef``
      - sign-off's extracted parasitics. The kit has one set of extraction
        rules, so the three files are equal.
@@ -386,20 +395,24 @@ and ``u_length.g_entry[0].value_record[118]``). OpenSTA reads the files after
 ``set_cmd_units -time ns -capacitance fF``. Without that command it warns
 that the units differ and reads the period as 1.25 ps.
 
-Each timing model is written in an OpenSTA session of its own. With several
-corners loaded, the fast model would take the slow clock-to-output delays. The
-models are written from a copy of ``constraints/func.sdc`` without the input
-drivers and the output loads. A driver on ``clk`` would add its delay to every
-arc. A load that is set before the constraints measure the mean clock arrival
-stays in the delays of the output nets, so the model would count it twice (12
-ps on ``fetch_ready`` at SS in run ``route-6``). The models carry the block's
-clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``
-(244.4 to 338.3 ps at SS, 197.1 to 265.6 ps at TT and 170.8 to 226.7 ps at FF
-in run ``route-9``). A top must time them with a propagated
-clock, because with an ideal clock OpenSTA takes the tree out of their arcs.
+The models of each corner are written in an OpenROAD session of their own,
+and the three sessions run side by side. With several corners loaded, the
+fast model would take the slow clock-to-output delays. The session reads a
+copy of ``constraints/func.sdc`` without the input drivers and the output
+loads, and then sets the loads and transitions of the tables' axes one point
+at a time. A driver on ``clk`` would add its delay to every arc. A load that
+is set before the constraints measure the mean clock arrival stays in the
+delays of the output nets, so the model would count it twice (12 ps on
+``fetch_ready`` at SS in run ``route-6``). The parasitics are read again
+after each change of load, because the views of earlier runs found that
+OpenSTA otherwise keeps the output nets' delays of the load before. The models carry the block's clock tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (the stock model of
+run ``route-9`` gave its nominal tree as 244.4 to 338.3 ps at SS, 197.1 to
+265.6 ps at TT and 170.8 to 226.7 ps at FF; the models above give the
+earliest and latest arrival with the derates).
 
 The target reads every view back with the tool that an integrator uses, and
-it fails when a view can't be read. In run ``route-9`` all checks passed.
+it fails when a view can't be read. The read-back below was run on the views of ``route-9``; the checks of the new models and of the supply pins were tried on the clock-tree database of ``route-10`` and are named as such.
 
 .. list-table::
    :header-rows: 1
@@ -411,215 +424,169 @@ it fails when a view can't be read. In run ``route-9`` all checks passed.
      - OpenROAD with the kit's technology LEF: the outline equals the die,
        and all 798 signal pins of the database are there, each with its
        direction and one shape on a signal layer at the outline. ``VDD`` has
-       78 shapes and ``VSS`` 81, all on M9.
-   * - ``idu_*.lib``
+       105 shapes and ``VSS`` 108, all on M9 (78 and 81 in ``route-9``,
+       before the spreading straps became pins). Every M9 strap of the
+       database is a pin shape of its rail, and every feed point of the IR
+       check lies on one (540 of ``VDD`` and 425 of ``VSS`` on the grid of
+       ``route-10``).
+   * - ``idu_*_early.lib``, ``idu_*_late.lib``
      - OpenSTA: each model holds every port of the block with its direction,
-       and is timed alone under the functional constraints (table below)
+       and both models of a corner are timed alone under the functional
+       constraints and compared with the block (next section)
    * - ``idu.v`` with ``idu_SS.spef`` and each ``idu_<mode>.sdc``
      - OpenSTA at SS: every driver of a net with a load has parasitics (the
-       520 dummy loads of the clock tree drive nothing). Setup is +10.7 ps
-       in ``func`` and ``bist`` (a fetch-buffer entry into the length
-       decoder), hold is +16.3 ps, and ``shift`` meets both. These are
-       sign-off's figures at SS.
+       520 dummy loads of the clock tree drive nothing), and the worst
+       setup and hold paths of each mode are reported. Sign-off's figures
+       at SS in ``route-9`` are setup +11.1 ps and hold +27.8 ps, and
+       ``shift`` meets both.
+
+``make views-bad`` runs the read-back on three damaged copies, each of which
+must fail: a late SS model cut off halfway, a late SS model whose latest
+rising arrival of ``hop_op[17]`` is 2 ps early, and an abstract whose first
+``VDD`` strap is no pin shape. The comparison failed on the shifted arc
+(``hop_op[17] max rise, without the input drivers: model 592.7, block 594.7
+ps``) and the read-back on the cut model, both with the models of the
+clock-tree database of ``route-10``, and the supply check failed on the
+abstract of its floorplan. The whole target has not yet run on a routed
+database.
 
 Timing models against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models reproduce the block's nominal timing, but not its on-chip
-variation. ``write_timing_model`` sets the derates aside while it writes, so
-every arc is the nominal one. A top's cell derates then reach the models'
-clock-to-output arcs, but not their setup and hold checks. Each output arc
-also holds one table, the latest arrival, which a top uses for the earliest
-arrival too.
+Each corner has an early and a late model, ``idu_<corner>_early.lib`` and
+``idu_<corner>_late.lib``, both in mode ``func``. They are written from the
+routed block's own timing under the functional constraints, with its 5%
+derates (10% on the macros) and sign-off's parasitics, and not by
+``write_timing_model``, whose arcs are nominal and hold the latest arrival
+alone. The late model gives every output its latest arrival and the early
+model its earliest. Both give every input the same setup and hold checks and
+``clk`` the same clock tree.
 
-The table compares the models with the routed block at each corner, in ps
-after the clock edge at ``clk``, for run ``route-9``. "Model" is
-the model alone under the functional constraints, with their 5% derates, as a
-top times it. "Block" is OpenSTA on the routed database with the extracted
-parasitics, under the same constraints without the input drivers. "Sign-off"
-keeps the drivers as well, which adds the driver's delay to ``clk`` and to
-``fetch_data``. For ``fetch_data`` the table gives the latest and earliest
-arrival that its worst bit allows. For setup that is 1,212 ps less the setup
-time at the pin, and for hold it is the hold time at the pin plus the 10 ps of
-hold uncertainty.
+Every table is measured on the block at each point of its axes. An output arc
+is indexed by the transition at ``clk`` (0 to 80 ps) and the load on the
+output (0 to 80 fF), and gives the arrival at the pin after the clock edge at
+``clk`` and the transition there. A check is indexed by the transition at
+the input (0 to 160 ps) and at ``clk``. Its value is the block's requirement
+at the pin less the uncertainty of the constraints (38 ps for setup, 10 ps
+for hold), since the top applies its own. ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk`` give the earliest and latest clock arrival
+at a register or macro, with the derates. An input's capacitance is the load
+of its net with the parasitics, the smallest in the early model and the
+largest in the late one. ``scan_en``, which ``func`` holds at 0, and the
+three constant flags have no arcs.
+
+A top reads the two models of a corner as the minimum and maximum library and
+stops its own derates at the block, since the models hold the block's:
+
+.. code-block:: tcl
+
+   read_liberty -max idu_SS_late.lib
+   read_liberty -min idu_SS_early.lib
+   # after the top's netlist and constraints
+   foreach side {early late} {
+     set_timing_derate -$side -cell_delay 1.0 [get_cells u_idu]
+     set_timing_derate -$side -cell_check 1.0 [get_cells u_idu]
+   }
+
+The clock must be propagated, because with an ideal clock OpenSTA takes the
+model's clock tree out of its arcs. A tool that reads one library a corner,
+such as a placer, takes the late model.
+
+``write_timing_model`` is still run, and its model stays in
+``build/views/work`` as ``idu_<corner>_nominal.lib``, because it gives the
+header of the library. Its output table is the delay table of the cell that
+drives the port, shifted to the port's arrival without load. A load on the
+port therefore adds only what it adds to the driver's own delay, and not
+what it adds to the delay of the block's port wire behind the driver. On the
+global-routing database of run ``route-10`` (nominal delays, estimated
+parasitics, SS), 5 fF on ``hop_op[0]``, whose port wire holds 17.5 fF, moves
+its arrival by 17.3 ps in the block and by 14.8 ps in the stock model. On
+``fetch_ready``, whose port wire holds 0.6 fF, the two are 14.6 and 14.5 ps.
+This is why the latest arrival of ``hop_op[0]`` was 4 to 5 ps earlier in the
+stock model than in the block in run ``route-9``, with the derates and the
+extracted wires, while ``fetch_ready`` agreed. The models above take every
+arc from the block with the load on its port, so the port wire is in each
+table entry.
+
+``make views`` compares every figure of both models of each corner with the
+block: the earliest and latest arrival of every output, and the latest and
+earliest arrival that every input allows, each for a rising and a falling
+transition. The models are timed in a top that holds them alone, under the
+functional constraints with the derates stopped at the block as above, and
+the block in its own session. A later latest arrival, an earlier earliest
+arrival, an earlier latest allowed arrival and a later earliest allowed
+arrival count as pessimistic. The target is met when no figure is
+optimistic by more than 1 ps or pessimistic by more than 10 ps without the
+input drivers, with the constraints' 5 fF on every output. The clock tree of
+the models must equal the block's earliest and latest register arrival
+within 1 ps. The same figures with the constraints' ``BUFx2_ASAP7_75t_L`` in
+front of every input are reported too, but they do not fail the target,
+because the top's driver sees a model input as one capacitance, where the
+block has the net's resistance too. ``build/views/reports/ports_<corner>.txt``
+gives the worst figure of each port group, direction and condition, and
+lists every figure outside the target.
+
+No run has yet built the views of a routed database with these models. On
+the clock-tree database of run ``route-10``, with placement parasitics, the
+SS models met the target. The table gives the worst figures there, in ps,
+model less block, positive where the model is pessimistic. Without the
+drivers every figure is a point of the tables, so the difference is only
+rounding. With them the figures fall between points, and between the lumped
+and the distributed input load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 10 10 10 15 15
+   :widths: 40 20 20
 
-   * - Corner
-     - Port
-     - Model
-     - Block
-     - Sign-off
-     - Model - block
-     - Model - sign-off
-   * - SS
-     - ``fetch_ready``, latest
-     - 607.2
-     - 607.5
-     - 617.0
-     - -0.3
-     - -9.8
-   * - SS
-     - ``fetch_ready``, earliest
-     - 546.5
-     - 484.7
-     - 492.2
-     - +61.8
-     - +54.3
-   * - SS
-     - ``hop_op[0]``, latest
-     - 526.6
-     - 531.0
-     - 540.5
-     - -4.4
-     - -13.9
-   * - SS
-     - ``hop_op[0]``, earliest
-     - 464.1
-     - 453.6
-     - 461.1
-     - +10.5
-     - +3.0
-   * - SS
-     - ``fetch_data``, latest allowed
-     - 1002.5
-     - 963.1
-     - 952.7
-     - +39.4
-     - +49.8
-   * - SS
-     - ``fetch_data``, earliest allowed
-     - 257.4
-     - 276.7
-     - 270.0
-     - -19.3
-     - -12.6
-   * - TT
-     - ``fetch_ready``, latest
-     - 451.7
-     - 451.9
-     - 458.5
-     - -0.2
-     - -6.8
-   * - TT
-     - ``fetch_ready``, earliest
-     - 405.5
-     - 367.4
-     - 372.6
-     - +38.1
-     - +32.9
-   * - TT
-     - ``hop_op[0]``, latest
-     - 392.3
-     - 396.6
-     - 403.1
-     - -4.3
-     - -10.8
-   * - TT
-     - ``hop_op[0]``, earliest
-     - 351.5
-     - 345.7
-     - 350.9
-     - +5.8
-     - +0.6
-   * - TT
-     - ``fetch_data``, latest allowed
-     - 1076.4
-     - 1046.3
-     - 1039.8
-     - +30.1
-     - +36.6
-   * - TT
-     - ``fetch_data``, earliest allowed
-     - 199.9
-     - 214.8
-     - 210.0
-     - -14.9
-     - -10.1
-   * - FF
-     - ``fetch_ready``, latest
-     - 364.1
-     - 364.4
-     - 369.0
-     - -0.3
-     - -4.9
-   * - FF
-     - ``fetch_ready``, earliest
-     - 324.5
-     - 299.9
-     - 303.6
-     - +24.6
-     - +20.9
-   * - FF
-     - ``hop_op[0]``, latest
-     - 317.5
-     - 322.4
-     - 327.1
-     - -4.9
-     - -9.6
-   * - FF
-     - ``hop_op[0]``, earliest
-     - 287.1
-     - 284.4
-     - 288.1
-     - +2.7
-     - -1.0
-   * - FF
-     - ``fetch_data``, latest allowed
-     - 1112.5
-     - 1088.6
-     - 1084.3
-     - +23.9
-     - +28.2
-   * - FF
-     - ``fetch_data``, earliest allowed
-     - 172.7
-     - 185.2
-     - 181.4
-     - -12.5
-     - -8.7
+   * - Port group and figure, SS
+     - Without drivers, worst and most pessimistic
+     - With drivers, worst and most pessimistic
+   * - every output, latest arrival
+     - -0.0, +0.0
+     - +0.3, +0.3
+   * - every output, earliest arrival
+     - -0.0, +0.0
+     - -0.1, -0.1
+   * - ``fetch_data``, latest allowed arrival
+     - -0.0, +0.0
+     - +0.1, +1.3
+   * - ``fetch_data``, earliest allowed arrival
+     - -0.0, +0.0
+     - -0.9, +0.1
+   * - ``redir_addr``, earliest allowed arrival
+     - -0.0, +0.0
+     - -0.7, +0.2
+   * - the other inputs, either figure
+     - -0.0, +0.0
+     - -0.2, +0.3
+   * - clock tree, earliest and latest register arrival
+     - 0.0 (the macros' clock pins are not yet joined to the tree there)
+       and 407.0 against 0.0 and 407.0
+     - not compared
 
-The latest output arrivals agree. ``fetch_ready`` is within 0.3 ps of the
-block at every corner. ``hop_op[0]`` is 4 to 5 ps early, and the cause was not
-traced (in run ``route-8`` its port wire held 14.4 fF, against 0.3 fF on
-``fetch_ready``). Sign-off reads these outputs 4.6 to 9.5 ps later than the
-block only because of the driver in front of ``clk``, which a top replaces
-with its own tree.
-
-The other figures of the models are optimistic for a top. The earliest arrival
-of ``fetch_ready`` lies 61.8 ps (SS), 38.1 ps (TT) and 24.6 ps (FF) later in
-the model than in the block, so hold on the fetch link looks better at the top
-than it is. On ``hop_op[0]`` the same error is 10.5 ps at SS, 5.8 ps at TT and
-2.7 ps at FF. ``fetch_data`` may arrive 39.4, 30.1 and 23.9 ps later for
-setup, and 19.3, 14.9 and 12.5 ps earlier for hold, than the block allows. A
-top that times the block by its models must keep these margins on the fetch
-and host-operation links, or time the links flat with ``idu.v`` and its
-parasitics. Every analysis has its worst ``fetch_data`` bit for setup at
-``fetch_data[105]``. For hold the models and the block have
-``fetch_data[97]`` at every corner, and sign-off ``fetch_data[84]`` at SS and
-TT and ``fetch_data[21]`` at FF. All figures are from run ``route-9``.
 
 Power
 -----
 
-The block's supply pins are its M9 supply straps, 1.9 um wide, in VSS and VDD
-pairs 0.5 um apart with one pair every 7.896 um, from die edge to die edge.
-Each gap between two supply pairs holds a pair of M9 spreading straps, 1 um
-wide and also die edge to die edge, which are joined only to the block's M8
-and are not pins. M8 holds no strap of its own, only strips over every rail
-and over the macros' M4 supply stripes that join the supply straps sideways.
-The core's grid is assumed to feed each rail through pads of 16 um by 16 um,
-50 um apart in both directions, the VSS pads offset from the VDD pads by 25 um
-in both directions, and each pad joins every M9 strap of its rail that runs
-under it. Spreading straps under a pad are fed too, so the sign-off figures
-assume that the chip's grid reaches them there as well as the pins. The
-block's IR budget of 3% of the supply on each rail counts from those pads, and
-the sign-off IR check is given the points where the pads meet the straps
-(``signoff/idu.sources.toml``, written by ``flow/power_sources.tcl``). The
-drop of the core's grid up to the feed points adds to the block's own drop and
-must be budgeted at the chip level. Nothing of the block is routed on M8 or M9
+The block's supply pins are its M9 straps, all of which run from die edge to
+die edge. The supply straps are 1.9 um wide, in VSS and VDD pairs 0.5 um
+apart with one pair every 7.896 um. Each gap between two supply pairs holds a
+pair of spreading straps, 1 um wide, which are joined only to the block's M8
+(53 straps of ``VDD`` and 54 of ``VSS`` in all). M8 holds no strap of its
+own, only strips over every rail and over the macros' M4 supply stripes that
+join the supply straps sideways. The core's grid is assumed to feed each rail
+through pads of 16 um by 16 um, 50 um apart in both directions, the VSS pads
+offset from the VDD pads by 25 um in both directions, and each pad joins
+every M9 strap of its rail that runs under it, spreading straps included.
+The block's IR budget of 3% of the supply on each rail counts from those
+pads, and the sign-off IR check is given the points where the pads meet the
+straps (``signoff/idu.sources.toml``, written by ``flow/power_sources.tcl``).
+Every one of these points lies on a pin of the abstract, and ``make views``
+checks that. The feed points and the grid are those of run ``route-9``, whose
+sign-off drop from them was 2.45% on VDD (17.1 mV) and 2.30% on VSS
+(16.1 mV). The drop of
+the core's grid up to the feed points adds to the block's own drop and must
+be budgeted at the chip level. Nothing of the block is routed on M8 or M9
 except the power grid, and signals stay on M1 to M7.
 
 The drop that sign-off measures on each run is listed in *Plan of the decode

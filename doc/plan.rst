@@ -178,9 +178,12 @@ there, so hold is met by about 5 ps before clock skew, and hold buffers in
 the channels cover the skew.
 
 The routed design meets these budgets. The figures below were read in
-OpenSTA on the final database of run ``route-8``, with
-sign-off's extracted parasitics and the ``func`` constraints. Every one of
-them rests on the macro's typical view and is an estimate.
+OpenSTA on the final database of run ``route-8``, with sign-off's extracted
+parasitics and the ``func`` constraints, and were not read again on
+``route-9``. ``make views`` now writes them for every run that reaches the
+views (reports ``macro_paths_SS.txt`` and ``macro_paths_FF.txt``), and no
+run has done so yet. Every one of them rests on the macro's typical view and
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +452,12 @@ Each is joined to every M8 strip of its supply that it crosses by a row of
 nine V8 cuts 0.114 um apart. A macro draws most of its current through the
 M9 straps over it, which are fed from their ends in the middle band unless a
 feed point lies on one of them, and the spreading straps share that current.
-They are not supply pins.
+They are supply pins of the block's abstract, as the supply straps are,
+because the sign-off IR check feeds every M9 strap that runs under a pad.
+The feed points and the grid are those of ``route-9``, so its figures below
+(2.45% on VDD, 2.30% on VSS) are the drop from feed points that all lie on
+the abstract's pins. ``make views`` checks that each does, and on the grid
+of ``route-10`` all 540 points of ``VDD`` and 425 of ``VSS`` did.
 
 Sizes and margins
 -----------------
@@ -765,11 +773,11 @@ for its own 267 nets even if the channel cells take all of M3 and the four
 stack columns over the macro take about 16 tracks of each layer. The
 spreading straps take none. Widening the channels instead does not fit,
 since four channels of 14 um make a row of 133.76 + 56 + 8 + 20 = 217.76 um
-against a core of 213.03 um. In runs ``route-7`` and ``route-8`` global
-routing had no overflow and used 18.2% of the M2 to M7 resource. Detailed
-routing ended with
-no violation, and so did the ECO's routing of every signal net from its
-guide.
+against a core of 213.03 um. Global routing had no overflow and used
+18.2% of the M2 to M7 resource in runs ``route-7`` and ``route-8``, and
+18.16% in ``route-10``, which runs the flow of ``route-9``. Detailed routing
+of ``route-7`` to ``route-9`` ended with no violation, and so did the ECO's
+routing of every signal net from its guide.
 
 IR drop
 ~~~~~~~

@@ -11,21 +11,38 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 <img src="runs/route-9.png" alt="Routed design, run route-9" width="300">
 
 Release 1.2 is the routed database of run route-9 after the
-threshold-voltage swap, and it is signed off: `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 8cb7d61 and an empty
-build folder ended SIGNOFF PASS, with every own check passing (run record
-*SLVT clock tree and the ECO on sign-off's view, release 1.2*). Against
-release 1.1 its clock tree is built in SLVT, which shortens the mean clock
-latency at SS from 353.3 to 312.6 ps, and the ECO repairs on sign-off's
-view of the routed database. `signoff run
---release` on the same database and records ended SIGNOFF PASS as well. The
-tag `v1.2` is on commit 8cb7d61. Release 1.1 (tag `v1.1`, run route-8) and
-release 1.0 (tag `v1.0`, run route-7, not signed off) stay as they were.
+threshold-voltage swap, of commit 8cb7d61, and it is signed off: `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout and an empty build
+folder and `signoff run --release` on its database both ended SIGNOFF PASS
+(run record *SLVT clock tree and the ECO on sign-off's view, release 1.2*).
 
-The commits after 8cb7d61 change the bench (a reset during a BIST march and
-redirects at the first reset edges, in the existing `reset` and `bist` cases),
-the records and the documents; no flow or RTL file. The figures below come
-from route-9 unless a row names another run.
+Release 1.3 is prepared and not yet signed off. Its hand-off views, its bench
+and its documents change, while its flow, RTL and database are those of
+release 1.2: early and late Liberty models written from the block's own
+derated timing and compared with the block on every port, every M9 strap of
+a rail as a supply pin of the abstract, so that every feed point of the IR
+check lies on a pin, a fault that fails one macro's march and is named by
+the BIST result, and transfers at the edge that first samples `rst_n` low.
+Its release run, route-10 (`make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit b017c71 and an empty build folder), was stopped in
+detailed routing, before the ECO and sign-off, because its detailed routing
+took 2 h 20 min for four iterations against 1 h 04 min for the whole step in
+route-9, and the run could not end in the time at hand. The new views were
+tried on that run's clock-tree and floorplan databases (run record *Timing
+models from the block and supply pins, release 1.3 attempt*). The figures
+below come from route-9 unless a row names another run.
+
+## Releases
+
+Every release is named by its commit, from which it rebuilds with `make
+signoff`. The repository carries no tags.
+
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.3 | not yet fixed; route-10 ran b017c71, and 0b1af20 changed the views' comparison after it | route-10, stopped before sign-off | not signed off: no release run has been completed | early and late Liberty models from the block's own derated timing, compared with it on every port; every M9 strap a supply pin of the abstract; a fault that fails one macro's march, named by the BIST result; transfers at the first reset edge in the bench |
+| 1.2 | 8cb7d61 | route-9 | SIGNOFF PASS from `make signoff` and from `--release` | clock tree in SLVT (mean latency at SS 353.3 to 312.6 ps); the ECO repairs on sign-off's view |
+| 1.1 | 4cd85d3 | route-8 | SIGNOFF PASS from `make signoff` and from `--release` | threshold-voltage swap on the routed database closes the last setup miss |
+| 1.0 | 161ae6c | route-7 | SIGNOFF FAIL, not signed off: one setup miss of -2.0 ps on `fetch_data[62]` | first full run through the ECO on extracted parasitics |
 
 ## RTL freeze and outline
 
@@ -63,17 +80,20 @@ run.
 | LVS, antennas | clean | LVS passes; the kit has no antenna rules | signoff `lvs`, `antenna` |
 | Static IR drop | 3% per rail | 2.45% on VDD (17.1 mV), 2.30% on VSS (16.1 mV), at 104.07 mW, pads every 50 um | signoff `ir` |
 | Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff |
-| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items; 99.7% lines, 99.2% branches; 30 of 30, 20 of 20; both faults caught | signoff |
+| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items; 99.7% lines, 99.2% branches; 30 of 30, 20 of 20; all three faults caught, the macro fault of lane 2, bank 1 named alone (commit b017c71, `make bench` and CI) | signoff |
 | Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff |
 | Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist` |
 | Scan | eight chains within 10% | 733 or 734 flops in each chain (longest 1.001 times the shortest), 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` |
-| Hand-off views | read back by the integrator's tools | GDS, netlists, LEF, Liberty at SS/TT/FF, SPEF, SDC of each mode all read back | `make views` |
+| Hand-off views | read back by the integrator's tools | GDS, netlists, LEF, Liberty at SS/TT/FF, SPEF, SDC of each mode all read back (route-9, stock models) | `make views` |
+| Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | not yet run on a routed database; on route-10's clock-tree database at SS every figure within 0.0 ps without input drivers (-0.9 ps worst with them) | `make views` |
+| Supply pins against the IR check's feed points | every feed point on a pin, IR at most 3% | every M9 strap a pin; all 965 feed points on a pin (route-10 floorplan); IR 2.45% / 2.30% on these feed points (route-9) | `make views`, signoff `ir` |
 
-The bench of the later commits (the `reset` and `bist` cases) was run by
-`make bench` and continuous integration, with the same coverage and mutant
-figures; the sign-off run of route-9 ran the bench of 8cb7d61.
+The bench of the later commits (the `reset` and `bist` cases, transfers at
+the first reset edge and the fault of one macro) was run by `make bench` and
+continuous integration, with the same coverage and mutant figures; the
+sign-off run of route-9 ran the bench of 8cb7d61.
 
-## Closed (releases 1.0 to 1.2)
+## Closed
 
 - The fetch link (route-6: -33.0 ps on 7 endpoints): ABC had buried the
   dense-window count under six cells of credit selection because it sees
@@ -120,43 +140,68 @@ figures; the sign-off run of route-9 ran the bench of 8cb7d61.
   them.
 - The bench covers a reset 1,000 cycles into a BIST march and redirects at
   the first reset edge and the one after it.
+- Timing models (commit e2a1f5a and after): each corner has an early and a
+  late model written from the block's own derated timing, with arcs over
+  the clock transition and the output load and checks over the data and
+  clock transition, so that the early output arrivals and the input checks
+  are no longer nominal. The stock model's 4 to 5 ps early `hop_op[0]` came
+  from its output table, which adds only what a load adds to the driver's
+  own delay and not what it adds through the port wire (17.5 fF there); the
+  new tables are measured with the load on the block's port. `make views`
+  compares every figure of every port and fails outside -1 to +10 ps, and
+  it failed on an arc 2 ps early. Not yet run on a routed database (open
+  items).
+- Supply pins: every M9 strap of a rail, spreading straps included, is a
+  pin of the abstract, so every feed point of the IR check lies on a pin,
+  which `make views` checks; the feed points and the IR figures are
+  unchanged.
+- A fault that fails the march of the macro of lane 2, bank 1 alone is
+  caught, and the bench's message names that macro and no other; a window,
+  a template write and a mode write taken at the edge that first samples
+  `rst_n` low are covered in the three reset runs.
+- The interface document states the reset rule for the first reset edge
+  once, and the plan and the integration notes agree with it.
 
 ## Open items
 
+- Release 1.3 is not signed off: its release run (route-10, commit
+  b017c71) was stopped in detailed routing. `make signoff
+  SIGNOFF_ARGS=--record` from a clean checkout of the commit to be released
+  and `signoff run --release` are still to be run; they take more than four
+  hours on this machine.
+- The new timing models and supply-pin check have run only on route-10's
+  clock-tree and floorplan databases, at SS. On a routed database the
+  reading of the parasitics after each change of load, the three corners
+  side by side, the TT and FF models and the macro-path report have not
+  run. With the input drivers the models' worst figure there was -0.9 ps,
+  close to the 1 ps bar, so those figures are reported and do not fail the
+  target.
+- Documents name route-9 or route-8 for what no later run measured: the
+  plan's macro-path table (route-8), the read-back table and the design
+  review's covered column (route-9). They are to be read again on the
+  release run of 1.3.
+- The fault entries require the bench to fail; the message that names the
+  failing macro was read from a run's log, since the sign-off command checks
+  a message only for an own command.
 - The netlist read-back of `make views` once exited with an error and no
   message in `shift` mode (trial over route-7's database, while another
   run's router held 31 GB of the 47) and passed when run again; the cause was
   not found.
-- The Liberty models are optimistic for a top on the early output arrivals
-  and on the `fetch_data` setup and hold checks, by up to tens of picoseconds
-  at SS, since `write_timing_model` writes arcs without the derates
-  (*Integration notes*, section "Hand-off views").
 - The clock tree keeps the builder's structure: about 100 ps from the south
   pin to the root over four repeaters and about eight levels below it, of
   which two to four are delay buffers that balance the ungated registers
-  against the clock-gate branches. A shallower structure (the gated trees
-  built first and the rest balanced to them, or a tree without the latency
-  balance and the window step to mend the skew) was not tried.
+  against the clock-gate branches. A shallower structure was not tried.
 - Sign-off counts each macro at its Liberty power plus the 3 mW of the
   limits, about 5.4 mW, where the requirements assume 3 mW for each macro.
   The IR check passes at the higher figure.
-- The spreading straps on M9 are not block pins; the sign-off figures assume
-  that the chip's grid reaches them under the pads (*Integration notes*,
-  section "Power").
 - The lane count stays at 4 (run record *Trial synthesis and the lane
   count*).
 - Control mutant 108 of an earlier draw survived and no test was found for
   it; the current draw is caught in full.
-- No bench run identifies a single failing macro: the bench can make no
-  macro fail alone without a fault hook in the memory model, and none was
-  added to the delivered model. A window or packet at the first reset edge is
-  not covered either.
-- A redirect at the edge that first samples `rst_n` low is lost, as the
-  interface document says and the RTL does; the plan's sentence that a
-  redirect seen during reset is held does not single out that edge. The
-  bench checks the interface document's rule.
 - The SLVT tree's clock-power cost (1.0 mW at TT) was read only after the
   run; the comment in `flow/route.mk` gives its leakage alone.
+- The cause of route-10's slow detailed routing (2 h 20 min for four
+  iterations against 1 h 04 min for the step in route-9) was not traced.
 
 ## Using it
 
@@ -179,11 +224,11 @@ Icarus Verilog on the path.
 | `make vt-swap` | the threshold-voltage swap on the ECO's routed database: every slow-corner path under 10 ps gets its combinational cells in SLVT, a swap that lowers the worst hold is taken back, and the variant `vt` gets its final database and GDS without new routing (`build/flow/reports/asap7/idu/vt/vt_swap.txt` lists the swaps) |
 | `make scan-sim`, `make reset-sim-netlist`, `make netlist-checks`, `make final-floorplan` | the scan shift simulation, the four-state reset simulation, the SLVT and chain checks and the floorplan check on the final netlist and database |
 | `make power-sources`, `make pin-order` | write the IR check's feed points and the pin order of the west and east edges (`doc/pin_order.csv`) from the routed database; the `-current` targets compare them with the committed files |
-| `make views` | the hand-off views of the signed-off database in `build/views` (GDS, netlists with and without supply pins, LEF abstract, Liberty models at SS, TT and FF, SPEF, the SDC of each mode), each read back by OpenROAD or OpenSTA; it reports the clock latency and its spread at every corner |
+| `make views` | the hand-off views of the signed-off database in `build/views` (GDS, netlists with and without supply pins, LEF abstract with every M9 strap as a supply pin, early and late Liberty models at SS, TT and FF, SPEF, the SDC of each mode), each read back by OpenROAD or OpenSTA; it fails when a figure of a model lies outside -1 to +10 ps of the block on any port or when a feed point of the IR check lies on no supply pin, and reports the clock latency and the worst macro paths |
 | `make hold-classes` | hold endpoints and hold buffers by class on a clock-tree database (`HOLD_DB`) |
 | `make unit-image`, `make route-image` | pictures of the routed design, with the cells coloured by unit, and of its layout |
-| `make views-bad`, `make pin-order-bad` | the read-back on a truncated Liberty model and the pin-order comparison on a changed table, each of which must fail |
-| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` on the swap's database and the views (3 h 47 min at eight threads in route-9); `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make views-bad`, `make pin-order-bad` | the read-back on a truncated Liberty model, on a model with one arc 2 ps early and on an abstract that lost one supply strap, and the pin-order comparison on a changed table, each of which must fail |
+| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` on the swap's database and the views (3 h 47 min at eight threads in route-9; route-10 had not left detailed routing after 2 h 30 min); `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 
 Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
 its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
