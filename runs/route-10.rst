@@ -104,3 +104,8 @@ clock-tree database, whose macros are not yet clocked, and stopped with an
 error, as it must. Continuous integration passed on commit b017c71
 from a fresh clone with an empty home folder (in about 38 minutes, with
 this run beside it).
+
+The picture is the placed design of the run (``make layout-image``), the last
+stage that it wrote a picture of:
+
+.. image:: route-10.png
