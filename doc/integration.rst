@@ -404,8 +404,11 @@ at a time. A driver on ``clk`` would add its delay to every arc. A load that
 is set before the constraints measure the mean clock arrival stays in the
 delays of the output nets, so the model would count it twice (12 ps on
 ``fetch_ready`` at SS in run ``route-6``). The parasitics are read again
-after each change of load, because the views of earlier runs found that
-OpenSTA otherwise keeps the output nets' delays of the load before. The models carry the block's clock tree as
+after each change of load, because OpenSTA otherwise keeps the output nets'
+delays of the load before. On the routed database of run ``route-10``,
+``hop_op[0]`` arrived at 533.1 ps with 5 fF and at 581.9 ps with 20 fF, and
+with 5 fF set again after 20 fF it still read 581.9 ps until the parasitics
+were read again. The models carry the block's clock tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` (the stock model of
 run ``route-9`` gave its nominal tree as 244.4 to 338.3 ps at SS, 197.1 to
 265.6 ps at TT and 170.8 to 226.7 ps at FF; the models above give the
@@ -447,8 +450,7 @@ rising arrival of ``hop_op[17]`` is 2 ps early, and an abstract whose first
 (``hop_op[17] max rise, without the input drivers: model 592.7, block 594.7
 ps``) and the read-back on the cut model, both with the models of the
 clock-tree database of ``route-10``, and the supply check failed on the
-abstract of its floorplan. The whole target has not yet run on a routed
-database.
+abstract of its floorplan. ``make views-bad`` as a target has not yet run.
 
 Timing models against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,44 +528,44 @@ block has the net's resistance too. ``build/views/reports/ports_<corner>.txt``
 gives the worst figure of each port group, direction and condition, and
 lists every figure outside the target.
 
-No run has yet built the views of a routed database with these models. On
-the clock-tree database of run ``route-10``, with placement parasitics, the
-SS models met the target. The table gives the worst figures there, in ps,
-model less block, positive where the model is pessimistic. Without the
-drivers every figure is a point of the tables, so the difference is only
-rounding. With them the figures fall between points, and between the lumped
-and the distributed input load.
+No release run has yet built these models. On the routed database of run
+``route-10`` before its ECO, with that run's extracted parasitics, the models
+of all three corners met the target. Without the drivers every figure is a
+point of the tables, so model and block agree to 0.0 ps. With them the
+figures fall between points, and the top's driver sees a lumped input load.
+The table gives the worst and the most pessimistic figure there, in ps,
+model less block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 28 24 24 24
 
-   * - Port group and figure, SS
-     - Without drivers, worst and most pessimistic
-     - With drivers, worst and most pessimistic
-   * - every output, latest arrival
+   * - Figures, ``route-10`` before the ECO
+     - SS
+     - TT
+     - FF
+   * - every figure, without drivers
      - -0.0, +0.0
-     - +0.3, +0.3
-   * - every output, earliest arrival
      - -0.0, +0.0
-     - -0.1, -0.1
-   * - ``fetch_data``, latest allowed arrival
      - -0.0, +0.0
-     - +0.1, +1.3
-   * - ``fetch_data``, earliest allowed arrival
-     - -0.0, +0.0
-     - -0.9, +0.1
-   * - ``redir_addr``, earliest allowed arrival
-     - -0.0, +0.0
-     - -0.7, +0.2
-   * - the other inputs, either figure
-     - -0.0, +0.0
-     - -0.2, +0.3
-   * - clock tree, earliest and latest register arrival
-     - 0.0 (the macros' clock pins are not yet joined to the tree there)
-       and 407.0 against 0.0 and 407.0
-     - not compared
+   * - outputs, with drivers
+     - -0.1, +0.1
+     - -0.1, +0.1
+     - -0.1, +0.1
+   * - inputs, with drivers
+     - -1.5, +1.9
+     - -1.7, +2.1
+     - -1.7, +2.0
+   * - clock tree, earliest and latest (block alike)
+     - 233.3, 376.8
+     - 188.3, 284.5
+     - 163.3, 237.3
 
+With the drivers, 14 figures at SS, 19 at TT and 16 at FF lie more than 1 ps
+on the optimistic side. All are earliest allowed arrivals of ``fetch_data``
+bits (the worst ``fetch_data[103]`` at SS and TT and ``fetch_data[8]`` at FF,
+1.5 to 1.7 ps), so a top that drives ``fetch_data`` through a cell like
+``BUFx2_ASAP7_75t_L`` should keep 2 ps of hold margin on that bus.
 
 Power
 -----

@@ -6,7 +6,7 @@ checkout and an empty build folder through ``make signoff
 SIGNOFF_ARGS=--record`` at eight threads, with the locked files beside the
 checkout. Against release 1.2 the commit changes the hand-off views, the
 bench and the documents, and no flow stage before the views. The run was
-stopped in its first detailed routing, so release 1.3 has no sign-off run
+stopped in the ECO's detailed routing, so release 1.3 has no sign-off run
 yet.
 
 The run
@@ -32,16 +32,38 @@ point compared::
     [INFO DRT-0199]   Number of violations = 384.
     [INFO DRT-0267] cpu time = 02:16:44, elapsed time = 00:18:01, memory = 27843.20 (MB), peak = 31469.11 (MB)
 
-Four iterations took 2 h 20 min. The ECO routes every signal net again from
-its guide in a step of the same size, and sign-off and the views follow, so
-the run could not end in the time that was left, and it was stopped in the
-fifth iteration (298 violations at 40%). The cause of the slower routing was
-not traced. The machine ran nothing else during the first iteration.
+The step ended with no violation after 2 h 37 min 54 s (peak 32.2 GB). The
+ECO routes every signal net again from its guide in a step of the same size,
+and sign-off and the views follow, so the run could not end in the time that
+was left, and it was stopped in the ECO's detailed routing. The cause of the
+slower routing was not traced. The machine ran nothing else during the
+first iteration.
 
 Trials of the views
 -------------------
 
-The new views were tried on databases of this run, since none was routed.
+The scripts of ``make views`` were run one by one on ``5_route.odb`` of the
+route variant, with the ECO's extraction of it (``eco_before.spef``) as the
+parasitics of all three corners and the functional constraints, since no
+signed-off database exists. Every check passed:
+
+- The models of SS, TT and FF: 0 figures outside the target without the
+  input drivers, every one within 0.0 ps; the clock tree equal to the
+  block's earliest and latest register arrival (233.3 to 376.8 ps at SS,
+  188.3 to 284.5 at TT, 163.3 to 237.3 at FF). With the drivers, 14, 19 and
+  16 figures lay more than 1 ps on the optimistic side, all earliest allowed
+  arrivals of ``fetch_data`` (at worst ``fetch_data[103]`` fall at TT, model
+  196.5 ps, block 198.2 ps); these are reported and do not fail.
+- The abstract: 53 and 54 M9 straps as pins, 540 and 425 feed points on
+  them.
+- The macro paths at SS: register to macro input +14.6 ps (``u_marker.group_entry``
+  to ``addr_in[2]`` of lane 3, bank 3), macro read data onward +23.4 ps (to
+  ``u_out.head_op[275]``), before the ECO and the swap.
+- With 5 fF, 20 fF and 5 fF again on ``hop_op[0]``, the arrival read 533.1,
+  581.9 and 581.9 ps, and 533.1 ps once the parasitics were read again.
+- Each corner's session took about 17 minutes at four threads, side by side.
+
+Earlier trials, on the clock-tree and floorplan databases:
 
 - Models on the clock-tree database (``4_0_tree.odb``), with placement
   parasitics in place of the SPEF, at SS: the comparison passed with every
@@ -94,14 +116,11 @@ The new views were tried on databases of this run, since none was routed.
 Not run
 -------
 
-The ECO, the threshold-voltage swap, the own checks, ``signoff run``, the
-views of a routed database, ``make views-bad`` as a whole and ``signoff run
---release`` did not run. The views' reading of the parasitics after each
-change of load, the three corner sessions side by side and the macro-path
-report have therefore not yet run on a routed database, and the comparison
-has not run at TT and FF. The macro-path report found no path on the
-clock-tree database, whose macros are not yet clocked, and stopped with an
-error, as it must. Continuous integration passed on commit b017c71
+The rest of the ECO, the threshold-voltage swap, the own checks, ``signoff
+run``, ``make views`` and ``make views-bad`` as targets, and ``signoff run
+--release`` did not run. The macro-path report at FF had not ended when the
+trial was read. On the clock-tree database the macro-path report found no
+path, since its macros are not yet clocked, and stopped with an error. Continuous integration passed on commit b017c71
 from a fresh clone with an empty home folder (in about 38 minutes, with
 this run beside it).
 

@@ -25,10 +25,10 @@ check lies on a pin, a fault that fails one macro's march and is named by
 the BIST result, and transfers at the edge that first samples `rst_n` low.
 Its release run, route-10 (`make signoff SIGNOFF_ARGS=--record` from a clean
 checkout of commit b017c71 and an empty build folder), was stopped in
-detailed routing, before the ECO and sign-off, because its detailed routing
-took 2 h 20 min for four iterations against 1 h 04 min for the whole step in
-route-9, and the run could not end in the time at hand. The new views were
-tried on that run's clock-tree and floorplan databases (run record *Timing
+the ECO, before sign-off, because its detailed routing took 2 h 38 min
+against 1 h 04 min in route-9, and the run could not end in the time at
+hand. The new views were
+tried on that run's routed database before the ECO (run record *Timing
 models from the block and supply pins, release 1.3 attempt*). The figures
 below come from route-9 unless a row names another run.
 
@@ -39,7 +39,7 @@ signoff`. The repository carries no tags.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.3 | not yet fixed; route-10 ran b017c71, and 0b1af20 changed the views' comparison after it | route-10, stopped before sign-off | not signed off: no release run has been completed | early and late Liberty models from the block's own derated timing, compared with it on every port; every M9 strap a supply pin of the abstract; a fault that fails one macro's march, named by the BIST result; transfers at the first reset edge in the bench |
+| 1.3 | not yet fixed; route-10 ran b017c71, and 0b1af20 changed the views' comparison after it | route-10, stopped in the ECO | not signed off: no release run has been completed | early and late Liberty models from the block's own derated timing, compared with it on every port; every M9 strap a supply pin of the abstract; a fault that fails one macro's march, named by the BIST result; transfers at the first reset edge in the bench |
 | 1.2 | 8cb7d61 | route-9 | SIGNOFF PASS from `make signoff` and from `--release` | clock tree in SLVT (mean latency at SS 353.3 to 312.6 ps); the ECO repairs on sign-off's view |
 | 1.1 | 4cd85d3 | route-8 | SIGNOFF PASS from `make signoff` and from `--release` | threshold-voltage swap on the routed database closes the last setup miss |
 | 1.0 | 161ae6c | route-7 | SIGNOFF FAIL, not signed off: one setup miss of -2.0 ps on `fetch_data[62]` | first full run through the ECO on extracted parasitics |
@@ -85,7 +85,7 @@ run.
 | Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist` |
 | Scan | eight chains within 10% | 733 or 734 flops in each chain (longest 1.001 times the shortest), 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` |
 | Hand-off views | read back by the integrator's tools | GDS, netlists, LEF, Liberty at SS/TT/FF, SPEF, SDC of each mode all read back (route-9, stock models) | `make views` |
-| Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | not yet run on a routed database; on route-10's clock-tree database at SS every figure within 0.0 ps without input drivers (-0.9 ps worst with them) | `make views` |
+| Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | on route-10's routed database before its ECO (trial): every figure within 0.0 ps at SS, TT and FF, clock tree equal; with the input drivers, reported only, outputs within 0.1 ps and inputs -1.7 to +2.1 ps (`fetch_data` hold) | `make views` |
 | Supply pins against the IR check's feed points | every feed point on a pin, IR at most 3% | every M9 strap a pin; all 965 feed points on a pin (route-10 floorplan); IR 2.45% / 2.30% on these feed points (route-9) | `make views`, signoff `ir` |
 
 The bench of the later commits (the `reset` and `bist` cases, transfers at
@@ -149,8 +149,7 @@ sign-off run of route-9 ran the bench of 8cb7d61.
   own delay and not what it adds through the port wire (17.5 fF there); the
   new tables are measured with the load on the block's port. `make views`
   compares every figure of every port and fails outside -1 to +10 ps, and
-  it failed on an arc 2 ps early. Not yet run on a routed database (open
-  items).
+  it failed on an arc 2 ps early.
 - Supply pins: every M9 strap of a rail, spreading straps included, is a
   pin of the abstract, so every feed point of the IR check lies on a pin,
   which `make views` checks; the feed points and the IR figures are
@@ -165,17 +164,17 @@ sign-off run of route-9 ran the bench of 8cb7d61.
 ## Open items
 
 - Release 1.3 is not signed off: its release run (route-10, commit
-  b017c71) was stopped in detailed routing. `make signoff
+  b017c71) was stopped in the ECO. `make signoff
   SIGNOFF_ARGS=--record` from a clean checkout of the commit to be released
   and `signoff run --release` are still to be run; they take more than four
   hours on this machine.
-- The new timing models and supply-pin check have run only on route-10's
-  clock-tree and floorplan databases, at SS. On a routed database the
-  reading of the parasitics after each change of load, the three corners
-  side by side, the TT and FF models and the macro-path report have not
-  run. With the input drivers the models' worst figure there was -0.9 ps,
-  close to the 1 ps bar, so those figures are reported and do not fail the
-  target.
+- The new views have run on route-10's routed database before its ECO, by
+  the scripts of `make views` called one by one, and not yet as `make views`
+  on a signed-off database. With the constraints' input drivers the models
+  are up to 1.7 ps optimistic on the earliest allowed arrival of
+  `fetch_data` (14 to 19 bits a corner), because a top's driver sees the
+  model's input as one capacitance; these figures are reported and do not
+  fail the target, which is set without the drivers.
 - Documents name route-9 or route-8 for what no later run measured: the
   plan's macro-path table (route-8), the read-back table and the design
   review's covered column (route-9). They are to be read again on the
@@ -200,8 +199,8 @@ sign-off run of route-9 ran the bench of 8cb7d61.
   it; the current draw is caught in full.
 - The SLVT tree's clock-power cost (1.0 mW at TT) was read only after the
   run; the comment in `flow/route.mk` gives its leakage alone.
-- The cause of route-10's slow detailed routing (2 h 20 min for four
-  iterations against 1 h 04 min for the step in route-9) was not traced.
+- The cause of route-10's slow detailed routing (2 h 38 min against
+  1 h 04 min in route-9, with the same violation counts) was not traced.
 
 ## Using it
 
@@ -228,7 +227,7 @@ Icarus Verilog on the path.
 | `make hold-classes` | hold endpoints and hold buffers by class on a clock-tree database (`HOLD_DB`) |
 | `make unit-image`, `make route-image` | pictures of the routed design, with the cells coloured by unit, and of its layout |
 | `make views-bad`, `make pin-order-bad` | the read-back on a truncated Liberty model, on a model with one arc 2 ps early and on an abstract that lost one supply strap, and the pin-order comparison on a changed table, each of which must fail |
-| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` on the swap's database and the views (3 h 47 min at eight threads in route-9; route-10 had not left detailed routing after 2 h 30 min); `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` on the swap's database and the views (3 h 47 min at eight threads in route-9; route-10's detailed routing alone took 2 h 38 min); `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 
 Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
 its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
