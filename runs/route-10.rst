@@ -19,6 +19,28 @@ global routing with no overflow and 18.16% of the M2 to M7 resource used.
 The tree-stage database was byte-identical to that of an earlier rebuild of
 commit 6874ae6 on this machine, whose flow inputs are the same.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-9``
+     - ``route-10``
+   * - tree stage: hold buffers
+     - 1,497
+     - 1,497
+   * - tree stage: fetch-skew buffers
+     - five, 17.1 to 17.2 ps after the mean
+     - five, 17.1 to 17.2 ps after the mean
+   * - global route: overflow, M2 to M7 usage
+     - 0, not recorded
+     - 0, 18.16%
+   * - detailed route: violations, time
+     - 0, 1 h 04 min
+     - 0, 2 h 37 min 54 s
+   * - ECO and sign-off
+     - SIGNOFF PASS
+     - not reached (stopped in the ECO's detailed routing)
+
 Detailed routing took far longer than in ``route-9`` (1 h 04 min for the
 whole step there), with the same violation count as that rebuild at each
 point compared::

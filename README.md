@@ -17,8 +17,7 @@ folder and `signoff run --release` on its database both ended SIGNOFF PASS
 (run record *SLVT clock tree and the ECO on sign-off's view, release 1.2*).
 
 Release 1.3 is prepared and not yet signed off. Its hand-off views, its bench
-and its documents change, while its flow, RTL and database are those of
-release 1.2: early and late Liberty models written from the block's own
+and its documents change, while its flow and RTL are those of release 1.2: early and late Liberty models written from the block's own
 derated timing and compared with the block on every port, every M9 strap of
 a rail as a supply pin of the abstract, so that every feed point of the IR
 check lies on a pin, a fault that fails one macro's march and is named by
@@ -85,8 +84,8 @@ run.
 | Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist` |
 | Scan | eight chains within 10% | 733 or 734 flops in each chain (longest 1.001 times the shortest), 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` |
 | Hand-off views | read back by the integrator's tools | GDS, netlists, LEF, Liberty at SS/TT/FF, SPEF, SDC of each mode all read back (route-9, stock models) | `make views` |
-| Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | on route-10's routed database before its ECO (trial): every figure within 0.0 ps at SS, TT and FF, clock tree equal; with the input drivers, reported only, outputs within 0.1 ps and inputs -1.7 to +2.1 ps (`fetch_data` hold) | `make views` |
-| Supply pins against the IR check's feed points | every feed point on a pin, IR at most 3% | every M9 strap a pin; all 965 feed points on a pin (route-10 floorplan); IR 2.45% / 2.30% on these feed points (route-9) | `make views`, signoff `ir` |
+| Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | views scripts of commit 0b1af20 on route-10's routed database (commit b017c71) before its ECO, a trial: every figure within 0.0 ps at SS, TT and FF, clock tree equal; with the input drivers, reported only, outputs within 0.1 ps and inputs -1.7 to +2.1 ps (`fetch_data` hold) | `make views` |
+| Supply pins against the IR check's feed points | every feed point on a pin, IR at most 3% | every M9 strap a pin; all 965 feed points on a pin (views scripts of 0b1af20 on route-10's floorplan and routed databases); IR 2.45% / 2.30% on these feed points (route-9, commit 8cb7d61) | `make views`, signoff `ir` |
 
 The bench of the later commits (the `reset` and `bist` cases, transfers at
 the first reset edge and the fault of one macro) was run by `make bench` and
