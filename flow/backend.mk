@@ -7,6 +7,11 @@ ROUTE_LOGS := $(FLOW_WORK)/logs/asap7/idu/$(ROUTE_VARIANT)
 # fetch buffer entries with twelve loads); the falling-edge twins stay out
 ROUTE_DONT_USE := $(filter-out SDF*,$(DONT_USE_CELLS)) SDFL*
 
+# detailed routing alone runs at fourteen threads: at eight it took 2 h 38 min in route-10 (its
+# 5_2_route log), so a release could not end within a working session on this machine; every
+# other stage keeps the eight threads of NUM_CORES. Runs repeat exactly at these counts.
+DRT_CORES := 14
+
 ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_HOME)/flow/route.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ROUTE_VARIANT) NUM_CORES=$(NUM_CORES) \
@@ -50,7 +55,9 @@ $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb $(CTS_INPUTS)
 	$(ROUTE_ORFS) do-cts
 
 $(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_INPUTS)
-	$(ROUTE_ORFS) do-route
+	$(ROUTE_ORFS) do-5_1_grt
+	$(ROUTE_ORFS) NUM_CORES=$(DRT_CORES) do-5_2_route
+	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb $(FINAL_INPUTS)
 	$(ROUTE_ORFS) do-finish
@@ -90,7 +97,8 @@ $(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb $(ECO_INPUTS)
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(ROUTE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ECO_ORFS) NUM_CORES=$(DRT_CORES) do-5_2_route
+	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FINAL_INPUTS)
 	$(ECO_ORFS) do-finish
