@@ -16,12 +16,11 @@ in tests/cases, ``seed`` sets the gaps and the ``hop_ready`` drops, and
 ``ready=high`` holds ``hop_ready`` high). A row stays planned until its test
 exists and passes, and is covered from then on. A row whose test exists and
 still fails is open. The last column names the run in which the test last
-passed. The sign-off run of ``route-9``, the last that signed off, ran every bench run
-below, gate-level runs included, on the RTL of commit a04e907 with the bench
-of commit 8cb7d61, and all of them passed. The bench of commit b017c71, with
-the transfers at the first reset edge and the fault of one macro, passed in
-``make bench`` and in ``make ci`` on that commit, which also ran the model's
-unit tests named in rows R1 and R6.
+passed. The sign-off runs of ``route-11``, the release run of 1.3, ran every
+bench run below, gate-level runs included, on the RTL of commit a04e907 with
+the bench of commit ecb6883, and all of them passed, the transfers at the
+first reset edge and the fault of one macro included. ``make ci`` on that
+commit ran the model's unit tests named in rows R1 and R6.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +43,7 @@ unit tests named in rows R1 and R6.
      - ``case=redirect,packets,seed=4`` and ``case=packets,ready=high``,
        and the model's unit test of a packet behind an incomplete
        instruction
-     - covered, ``route-9``
+     - covered, ``route-11``
    * - R2
      - A template write waits behind old windows with ``hop_ready`` low. A
        redirect to 0x2000 discards the windows and keeps the packet, which
@@ -58,7 +57,7 @@ unit tests named in rows R1 and R6.
        older window is left to compare.
      - ``case=redirect,packets,seed=4`` (random ``hop_ready``) and
        ``case=packets,ready=high``
-     - covered, ``route-9``
+     - covered, ``route-11``
    * - R3
      - ``rst_n`` falls while ``fetch_ready`` is high. Gating the pins with
        ``rst_n`` needs 500 + 560 + 38 ps to the west edge and 500 + 810 ps to
@@ -75,7 +74,7 @@ unit tests named in rows R1 and R6.
        (``make reset-sim`` and ``make reset-sim-netlist``), and the
        sign-off fault run in which the reset no longer clears a valid
        register
-     - covered, ``route-9``: the reset simulation passes on the RTL and the
+     - covered, ``route-11``: the reset simulation passes on the RTL and the
        routed netlist, and the fault is caught
    * - R4
      - A 2-byte ``jz`` at 0x100C jumps to 0x101A. The fall-through window
@@ -86,7 +85,7 @@ unit tests named in rows R1 and R6.
        line for each window taken, and discards a mismatch.
      - ``case=redirect,packets,seed=4`` and
        ``case=redirect,stall,powerup,ready=high``
-     - covered, ``route-9``
+     - covered, ``route-11``
    * - R5
      - A BIST start, a mode write to 64-bit mode and a redirect to
        ``48 B8 imm64`` are sent together. The target window is classified in
@@ -96,7 +95,7 @@ unit tests named in rows R1 and R6.
      - A mode write takes effect in FQ in fetch-link order, and every queue
        entry carries its mode bits.
      - ``case=reset,bist,seed=6`` and ``case=reset,bist,ready=high``
-     - covered, ``route-9``
+     - covered, ``route-11``
    * - R6
      - ``F3 48 AB``, ``F2 0F 58 C1`` and ``66 81 84 24 disp32 imm16`` read
        entries that they share with other forms, so one form leaves wrong
@@ -108,7 +107,7 @@ unit tests named in rows R1 and R6.
      - ``case=span,forms,offsets,seed=2`` and
        ``case=length,span,forms,ready=high``, and the model's unit tests of
        each form-check bit
-     - covered, ``route-9``
+     - covered, ``route-11``
    * - R7
      - ``hop_ready`` is low for one cycle. The registered copy stops the fetch
        stage while ``fetch_ready`` stays high, so a window is lost, and the
@@ -123,7 +122,7 @@ unit tests named in rows R1 and R6.
        ``case=span,forms,offsets,seed=2``, ``case=redirect,packets,seed=4``,
        ``case=reset,bist,seed=6``), which drops ``hop_ready`` for single
        cycles and for long spells on full pipelines
-     - covered, ``route-9``
+     - covered, ``route-11``
    * - R8
      - An AVX copy loop (``C5 FE 6F 06``, ``C5 FE 7F 07``) stops its stream
        at every VEX instruction, so the window rate on such code falls far
@@ -133,7 +132,7 @@ unit tests named in rows R1 and R6.
        stop flag stays for ``8F`` with ModRM.reg other than 0 and for
        instructions over 15 bytes.
      - ``case=length,seed=1`` and ``case=span,forms,offsets,seed=2``
-     - covered, ``route-9``
+     - covered, ``route-11``
    * - R9
      - In a back-to-back stream a window of 16 one-byte instructions is
        presented after 11 cycles, and a second dense window pushes the
@@ -146,7 +145,7 @@ unit tests named in rows R1 and R6.
      - ``case=dense,ready=high,gaps=0,latency=10`` and the goal
        ``bench_max_latency_cycles`` at most 10 over every run with
        ``hop_ready`` high
-     - covered, ``route-9``: at most 10 cycles over the runs, 8 in the dense
+     - covered, ``route-11``: at most 10 cycles over the runs, 8 in the dense
        run and 10 in the length sweep
    * - R10
      - Each 6 um channel takes 534 pin nets and has about 384 vertical
@@ -158,9 +157,10 @@ unit tests named in rows R1 and R6.
      - routing-layer check of ``scripts/check_floorplan.py`` in
        ``make flow-ci`` and ``make final-floorplan``, global routing without
        overflow in the channels, and the sign-off routing check
-     - covered, ``route-9``: the layer and routing checks pass and no net
+     - covered, ``route-11``: the layer and routing checks pass and no net
        runs above M7; global routing had no overflow, with 18.2% of the M2
-       to M7 resource used in ``route-8`` and 18.16% in ``route-10``
+       to M7 resource used in ``route-8`` and 18.16% in ``route-10`` and
+       ``route-11``
    * - R11
      - Widening the four channels of a row to 14 um needs
        133.76 + 56 + 8 + 20 = 217.76 um against a core of 204.71 um, and the
@@ -171,11 +171,11 @@ unit tests named in rows R1 and R6.
        drivers, and the width is fixed before RTL freeze.
      - the tap check of ``signoff run --early`` on every placement in CI,
        and hold at sign-off
-     - covered, ``route-9``: the tap check passes, and after 1,497 hold
+     - covered, ``route-11``: the tap check passes, and after 1,497 hold
        buffers at the tree, hold at sign-off is +9.7 ps at FF. The macro taps
        landed within 17.1 ps of their 25 ps lead and hold at the macro inputs
-       was +46.4 ps in ``route-8`` (an estimate, since the macro has a
-       typical view only), not read again since
+       was +57.3 ps at FF (an estimate, since the macro has a typical view
+       only)
 
 Second review
 -------------
@@ -210,7 +210,7 @@ RTL.
        template read. The prefix run carries a sixth flag for them.
      - ``case=length,span,forms,ready=high`` and
        ``case=span,forms,offsets,seed=2``
-     - covered, ``route-9``
+     - covered, ``route-11``
    * - R13
      - Windows of 16 one-byte instructions arrive back to back. The marker
        needs four cycles a window, so the second window is presented after
@@ -222,7 +222,7 @@ RTL.
        ``LANES`` starts are still taken every cycle.
      - ``case=dense,ready=high,gaps=0,latency=10`` and the workload run's
        ``bench_window_rate``
-     - covered, ``route-9``: 8 cycles, and a window rate of 1.0
+     - covered, ``route-11``: 8 cycles, and a window rate of 1.0
    * - R14
      - The issue stage holds ``hop_ready`` low until it sees ``hop_valid``.
        If LA and later stages stalled on a copy of ``hop_ready``, nothing
@@ -233,7 +233,7 @@ RTL.
      - ``case=powerup,packets,forms,offsets,ready=wait,seed=9``, with a
        check that a window into an empty unit is presented within 10 cycles
        whatever ``hop_ready`` does
-     - covered, ``route-9``
+     - covered, ``route-11``
    * - R15
      - Four redirects arrive while ``hop_ready`` is low. With a 2-bit stream
        number that wraps, the old window and operations carry the current
@@ -244,7 +244,7 @@ RTL.
      - ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``,
        with a check that nothing of an older stream is taken after the
        redirect's edge
-     - covered, ``route-9``
+     - covered, ``route-11``
    * - R16
      - After power-up software writes templates only for the opcodes that
        have one. The other entries hold random bits, and a fair share of
@@ -257,7 +257,7 @@ RTL.
      - ``case=redirect,stall,powerup,ready=high`` (random contents, then
        BIST and a few templates) and the gate-level runs of the sign-off
        command, which start from random memory contents
-     - covered, ``route-9``: every gate-level run passes on the synthesized
+     - covered, ``route-11``: every gate-level run passes on the synthesized
        and the routed netlist
    * - R17
      - ``66 0F AF`` (16-bit IMUL) must pass with the size from ``66``, and
@@ -269,4 +269,4 @@ RTL.
        whenever the code is not 1.
      - ``case=length,span,forms,ready=high`` and
        ``case=powerup,packets,forms,offsets,ready=wait,seed=9``
-     - covered, ``route-9``
+     - covered, ``route-11``

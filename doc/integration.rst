@@ -223,7 +223,8 @@ between its early and late arrival as sign-off measures the mean. Earliest and
 latest are the early and late arrivals with the derates. The macros are
 clocked ahead of the registers that drive them to cover their hold (*Plan of
 the decode unit*, section "Clock tree"). The figures are those that ``make
-views`` reports for the final database of run ``route-9``, with
+views`` reports for the final database of run ``route-11`` (release 1.3;
+``route-9`` gave the same figures), with
 sign-off's extracted parasitics and ``constraints/func.sdc``, one corner a
 session. The rows "from the pin" start at ``clk`` with an ideal edge, as the
 timing models and the chip's tree see the block. The rows "as signed off" keep
@@ -388,7 +389,8 @@ seven minutes at four threads.
 
 The constraint files are sign-off's own record of each mode at SS, headed by a
 ``set_units`` line. Every port budget counts from the clock arrival at the
-register that lies nearest the mean, which at SS in run ``route-9`` is
+register that lies nearest the mean, which at SS in runs ``route-9`` and
+``route-11`` is
 ``u_fetch.g_entry[0].value[308]$_DFF_P_``. At TT and FF, sign-off chose
 registers of the length decoder (``u_length.g_entry[0].value_bytes[95]``
 and ``u_length.g_entry[0].value_record[118]``). OpenSTA reads the files after
@@ -415,7 +417,8 @@ run ``route-9`` gave its nominal tree as 244.4 to 338.3 ps at SS, 197.1 to
 earliest and latest arrival with the derates).
 
 The target reads every view back with the tool that an integrator uses, and
-it fails when a view can't be read. The read-back below was run on the views of ``route-9``; the checks of the new models and of the supply pins were tried on the clock-tree database of ``route-10`` and are named as such.
+it fails when a view can't be read. The read-back below was run on the views
+of run ``route-11``, the release run of 1.3, and every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +432,9 @@ it fails when a view can't be read. The read-back below was run on the views of 
        direction and one shape on a signal layer at the outline. ``VDD`` has
        105 shapes and ``VSS`` 108, all on M9 (78 and 81 in ``route-9``,
        before the spreading straps became pins). Every M9 strap of the
-       database is a pin shape of its rail, and every feed point of the IR
-       check lies on one (540 of ``VDD`` and 425 of ``VSS`` on the grid of
-       ``route-10``).
+       database (53 of ``VDD``, 54 of ``VSS``) is a pin shape of its rail,
+       and every feed point of the IR check lies on one (540 of ``VDD`` and
+       425 of ``VSS``).
    * - ``idu_*_early.lib``, ``idu_*_late.lib``
      - OpenSTA: each model holds every port of the block with its direction,
        and both models of a corner are timed alone under the functional
@@ -440,7 +443,7 @@ it fails when a view can't be read. The read-back below was run on the views of 
      - OpenSTA at SS: every driver of a net with a load has parasitics (the
        520 dummy loads of the clock tree drive nothing), and the worst
        setup and hold paths of each mode are reported. Sign-off's figures
-       at SS in ``route-9`` are setup +11.1 ps and hold +27.8 ps, and
+       at SS in ``route-11`` are setup +11.1 ps and hold +27.8 ps, and
        ``shift`` meets both.
 
 ``make views-bad`` runs the read-back on three damaged copies, each of which
@@ -450,7 +453,8 @@ rising arrival of ``hop_op[17]`` is 2 ps early, and an abstract whose first
 (``hop_op[17] max rise, without the input drivers: model 592.7, block 594.7
 ps``) and the read-back on the cut model, both with the models of the
 clock-tree database of ``route-10``, and the supply check failed on the
-abstract of its floorplan. ``make views-bad`` as a target has not yet run.
+abstract of its floorplan. ``make views-bad`` as a target has not yet run,
+and did not run on the views of ``route-11``.
 
 Timing models against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,19 +532,18 @@ block has the net's resistance too. ``build/views/reports/ports_<corner>.txt``
 gives the worst figure of each port group, direction and condition, and
 lists every figure outside the target.
 
-No release run has yet built these models. On the routed database of run
-``route-10`` before its ECO, with that run's extracted parasitics, the models
-of all three corners met the target. Without the drivers every figure is a
-point of the tables, so model and block agree to 0.0 ps. With them the
-figures fall between points, and the top's driver sees a lumped input load.
-The table gives the worst and the most pessimistic figure there, in ps,
-model less block.
+The release run of 1.3, ``route-11``, built these models from its signed-off
+database, and all three corners met the target. Without the drivers every
+figure is a point of the tables, so model and block agree to 0.0 ps. With
+them the figures fall between points, and the top's driver sees a lumped
+input load. The table gives the worst and the most pessimistic figure there,
+in ps, model less block.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Figures, ``route-10`` before the ECO
+   * - Figures, ``route-11``
      - SS
      - TT
      - FF
@@ -553,19 +556,20 @@ model less block.
      - -0.1, +0.1
      - -0.1, +0.1
    * - inputs, with drivers
-     - -1.5, +1.9
+     - -1.4, +1.7
      - -1.7, +2.1
-     - -1.7, +2.0
+     - -1.8, +2.1
    * - clock tree, earliest and latest (block alike)
-     - 233.3, 376.8
-     - 188.3, 284.5
-     - 163.3, 237.3
+     - 232.2, 376.5
+     - 187.2, 284.1
+     - 162.2, 238.0
 
-With the drivers, 14 figures at SS, 19 at TT and 16 at FF lie more than 1 ps
+With the drivers, 12 figures at SS, 17 at TT and 14 at FF lie more than 1 ps
 on the optimistic side. All are earliest allowed arrivals of ``fetch_data``
-bits (the worst ``fetch_data[103]`` at SS and TT and ``fetch_data[8]`` at FF,
-1.5 to 1.7 ps), so a top that drives ``fetch_data`` through a cell like
-``BUFx2_ASAP7_75t_L`` should keep 2 ps of hold margin on that bus.
+bits (the worst ``fetch_data[8]`` fall at every corner, 1.4 to 1.8 ps), so a
+top that drives ``fetch_data`` through a cell like ``BUFx2_ASAP7_75t_L``
+should keep 2 ps of hold margin on that bus. On ``route-10``'s routed
+database before its ECO the same comparison gave -1.5 to -1.7 ps there.
 
 Power
 -----
@@ -584,9 +588,8 @@ The block's IR budget of 3% of the supply on each rail counts from those
 pads, and the sign-off IR check is given the points where the pads meet the
 straps (``signoff/idu.sources.toml``, written by ``flow/power_sources.tcl``).
 Every one of these points lies on a pin of the abstract, and ``make views``
-checks that. The feed points and the grid are those of run ``route-9``, whose
-sign-off drop from them was 2.45% on VDD (17.1 mV) and 2.30% on VSS
-(16.1 mV). The drop of
+checks that. In the release run of 1.3, ``route-11``, the sign-off drop from
+them was 2.45% on VDD (17.1 mV) and 2.30% on VSS (16.1 mV). The drop of
 the core's grid up to the feed points adds to the block's own drop and must
 be budgeted at the chip level. Nothing of the block is routed on M8 or M9
 except the power grid, and signals stay on M1 to M7.

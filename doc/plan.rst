@@ -177,13 +177,11 @@ At FF, hold at the 138 inputs of each macro needs the data 50 + 10 - 25 =
 there, so hold is met by about 5 ps before clock skew, and hold buffers in
 the channels cover the skew.
 
-The routed design meets these budgets. The figures below were read in
-OpenSTA on the final database of run ``route-8``, with sign-off's extracted
-parasitics and the ``func`` constraints, and were not read again on
-``route-9``. ``make views`` now writes them for every run that reaches the
-views (reports ``macro_paths_SS.txt`` and ``macro_paths_FF.txt``), and no
-run has done so yet. Every one of them rests on the macro's typical view and
-is an estimate.
+The routed design meets these budgets. The figures below are those that
+``make views`` reported for the final database of run ``route-11``
+(``macro_paths_SS.txt`` and ``macro_paths_FF.txt``), read in OpenSTA with
+sign-off's extracted parasitics and the ``func`` constraints. Every one of
+them rests on the macro's typical view and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +191,13 @@ is an estimate.
      - Hold slack at FF (ps)
      - Run
    * - register to macro input
-     - +31.4 (``u_marker.group_entry`` to ``wd_in[66]`` of lane 1, bank 3)
-     - +46.4
-     - ``route-8``, estimate
+     - +30.4 (``u_marker.group_entry`` to ``addr_in[6]`` of lane 3, bank 3)
+     - +57.3 (``u_bist.address[2]`` to ``addr_in[2]`` of lane 0, bank 0)
+     - ``route-11``, estimate
    * - macro output to the output buffer and the hold register
-     - +19.1 (to ``u_out.head_op[350]``)
-     - +163.8
-     - ``route-8``, estimate
+     - +37.6 (``rd_out[125]`` of lane 2, bank 3 to ``u_out.head_op[341]``)
+     - +162.1 (to ``g_lane[1].u_lookup.held[22]``)
+     - ``route-11``, estimate
 
 One controller runs a March C- over all 16 macros in parallel. The march has
 ten operations a word (one write, four read-write pairs and one read), so it
@@ -454,10 +452,10 @@ M9 straps over it, which are fed from their ends in the middle band unless a
 feed point lies on one of them, and the spreading straps share that current.
 They are supply pins of the block's abstract, as the supply straps are,
 because the sign-off IR check feeds every M9 strap that runs under a pad.
-The feed points and the grid are those of ``route-9``, so its figures below
-(2.45% on VDD, 2.30% on VSS) are the drop from feed points that all lie on
-the abstract's pins. ``make views`` checks that each does, and on the grid
-of ``route-10`` all 540 points of ``VDD`` and 425 of ``VSS`` did.
+In the release run of 1.3, ``route-11``, the sign-off drop from these feed
+points, all of which lie on the abstract's pins as ``make views`` checked
+(540 of ``VDD`` and 425 of ``VSS``), was 2.45% on VDD (17.1 mV) and 2.30% on
+VSS (16.1 mV).
 
 Sizes and margins
 -----------------
@@ -775,9 +773,10 @@ spreading straps take none. Widening the channels instead does not fit,
 since four channels of 14 um make a row of 133.76 + 56 + 8 + 20 = 217.76 um
 against a core of 213.03 um. Global routing had no overflow and used
 18.2% of the M2 to M7 resource in runs ``route-7`` and ``route-8``, and
-18.16% in ``route-10``, which runs the flow of ``route-9``. Detailed routing
-of ``route-7`` to ``route-9`` ended with no violation, and so did the ECO's
-routing of every signal net from its guide.
+18.16% in ``route-10`` and ``route-11``, which run the flow of ``route-9``.
+Detailed routing of ``route-7`` to ``route-11`` ended with no violation, and
+so did the ECO's routing of every signal net from its guide in ``route-7``
+to ``route-9`` and ``route-11``.
 
 IR drop
 ~~~~~~~
@@ -837,6 +836,10 @@ the 3 mW of the limits, about 5.4 mW, so in run ``route-9`` the
      - 2.45% (17.1 mV)
      - 2.29% (16.0 mV)
    * - rebuilt, run ``route-9``, at sign-off
+     - Liberty plus 3 mW
+     - 2.45% (17.1 mV)
+     - 2.30% (16.1 mV)
+   * - rebuilt, run ``route-11`` (release 1.3), at sign-off
      - Liberty plus 3 mW
      - 2.45% (17.1 mV)
      - 2.30% (16.1 mV)

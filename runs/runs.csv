@@ -20,3 +20,4 @@ route-7,2026-12-23,161ae6c,GDS and full sign-off run after the ECO,-0.002,-0.002
 route-8,2026-12-23,4cd85d3,GDS and full sign-off run after the ECO and the threshold-voltage swap; release 1.1,0.0107,0.000,0.0098,0,0 (route and ECO),59301,75206,route-7 flow reproduced from an empty build folder; threshold-voltage swap on the routed database (140 cells to SLVT; SLVT 2.18%); SIGNOFF PASS from make signoff and from --release
 route-9,2026-12-23,8cb7d61,GDS and full sign-off run after the ECO and the threshold-voltage swap; release 1.2,0.0111,0.000,0.0097,0,0 (route and ECO),59301,75046,clock tree in SLVT (mean latency 312.6 ps at SS from the pin; route-8: 353.3); ECO on sign-off's view (extraction and constraints read on the extracted tree); swap 134 cells; SIGNOFF PASS from make signoff and from --release
 route-10,2026-12-24,b017c71,detailed routing (stopped in the ECO),not read,not read,not read,0,0 after detailed routing,59301,not read,release 1.3 attempt from an empty build folder; reproduces route-9 to global routing (1497 hold buffers; 18.16% routing usage); detailed routing 2 h 38 min; stopped in the ECO before sign-off; views tried on its routed database
+route-11,2026-12-24,ecb6883,GDS and full sign-off run after the ECO and the threshold-voltage swap; release 1.3,0.0111,0.000,0.0097,0,0 (route and ECO),59301,75046,release run from an empty build folder; detailed routing at fourteen threads (1 h 46 min; DEF equal to route-10 at eight); every sign-off figure equal to route-9; models within 0.0 ps of the block without drivers at SS/TT/FF; SIGNOFF PASS from make signoff and from --release

@@ -8,28 +8,25 @@ one flat block, `idu`, in ASAP7 at 800 MHz, with 16 `fakeram_256x128`
 macros (four per lane), a March C- memory BIST and full scan, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/route-9.png" alt="Routed design, run route-9" width="300">
+<img src="runs/route-11.png" alt="Routed design, run route-11" width="300">
 
-Release 1.2 is the routed database of run route-9 after the
-threshold-voltage swap, of commit 8cb7d61, and it is signed off: `make
+Release 1.3 is the routed database of run route-11 after the
+threshold-voltage swap, of commit ecb6883, and it is signed off: `make
 signoff SIGNOFF_ARGS=--record` from a clean checkout and an empty build
-folder and `signoff run --release` on its database both ended SIGNOFF PASS
-(run record *SLVT clock tree and the ECO on sign-off's view, release 1.2*).
-
-Release 1.3 is prepared and not yet signed off. Its hand-off views, its bench
-and its documents change, while its flow and RTL are those of release 1.2: early and late Liberty models written from the block's own
-derated timing and compared with the block on every port, every M9 strap of
-a rail as a supply pin of the abstract, so that every feed point of the IR
-check lies on a pin, a fault that fails one macro's march and is named by
-the BIST result, and transfers at the edge that first samples `rst_n` low.
-Its release run, route-10 (`make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit b017c71 and an empty build folder), was stopped in
-the ECO, before sign-off, because its detailed routing took 2 h 38 min
-against 1 h 04 min in route-9, and the run could not end in the time at
-hand. The new views were
-tried on that run's routed database before the ECO (run record *Timing
-models from the block and supply pins, release 1.3 attempt*). The figures
-below come from route-9 unless a row names another run.
+folder ended SIGNOFF PASS with every own check passing, and `signoff run
+signoff/idu.toml -D variant=vt --release` on its database ended SIGNOFF PASS
+(run record *Release 1.3 run, detailed routing at fourteen threads*).
+Against release 1.2 its hand-off views, its bench and its documents change:
+early and late Liberty models written from the block's own derated timing
+and compared with the block on every port, every M9 strap of a rail as a
+supply pin of the abstract, so that every feed point of the IR check lies on
+a pin, a fault that fails one macro's march and is named by the BIST result,
+and transfers at the edge that first samples `rst_n` low. Its RTL is that of
+release 1.2, and its flow differs only in the router's thread count:
+detailed routing runs at fourteen threads, every other stage at eight. The
+routed database of detailed routing equals that of route-10 at eight
+threads, and sign-off read every figure of release 1.2 again
+(`runs/signoff.csv` was rewritten unchanged).
 
 ## Releases
 
@@ -38,7 +35,7 @@ signoff`. The repository carries no tags.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.3 | not yet fixed; route-10 ran b017c71, and 0b1af20 changed the views' comparison after it | route-10, stopped in the ECO | not signed off: no release run has been completed | early and late Liberty models from the block's own derated timing, compared with it on every port; every M9 strap a supply pin of the abstract; a fault that fails one macro's march, named by the BIST result; transfers at the first reset edge in the bench |
+| 1.3 | ecb6883 | route-11 | SIGNOFF PASS from `make signoff` and from `--release` | early and late Liberty models from the block's own derated timing, compared with it on every port; every M9 strap a supply pin of the abstract; a fault that fails one macro's march, named by the BIST result; transfers at the first reset edge in the bench; detailed routing at fourteen threads (route-10, at b017c71, was stopped in the ECO) |
 | 1.2 | 8cb7d61 | route-9 | SIGNOFF PASS from `make signoff` and from `--release` | clock tree in SLVT (mean latency at SS 353.3 to 312.6 ps); the ECO repairs on sign-off's view |
 | 1.1 | 4cd85d3 | route-8 | SIGNOFF PASS from `make signoff` and from `--release` | threshold-voltage swap on the routed database closes the last setup miss |
 | 1.0 | 161ae6c | route-7 | SIGNOFF FAIL, not signed off: one setup miss of -2.0 ps on `fetch_data[62]` | first full run through the ECO on extracted parasitics |
@@ -57,9 +54,10 @@ limits hold it as a goal on the die area:
 
 ## Targets and results
 
-Every row comes from run route-9 (commit 8cb7d61, `make signoff
-SIGNOFF_ARGS=--record` from an empty build folder), unless it names another
-run.
+Every row comes from run route-11 (commit ecb6883, `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder, and `signoff run
+--release`), unless it names another run. Every sign-off figure of route-11
+equals route-9's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -74,23 +72,18 @@ run.
 | SLVT share | at most 25% of cells | 2.83% of 75,046 (the clock tree and 134 cells from the threshold-voltage swap; route-8: 2.18%) | `make netlist-checks` |
 | Outline | 1:1.3, long edges west and east, 52% start, die 61,442 to 61,443 um2 | die 217.35 x 282.69 um, core 213.03 x 278.37 um, frozen | signoff `goals`; `make final-floorplan` |
 | Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check and pin-order comparison pass; no net above M7 | `make final-floorplan`, `make pin-order-current`, signoff `routing` |
-| Routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations in 1 h 04 min, the ECO's in 1 h 05 min at eight threads; 0 of 76,813 nets open | flow logs, signoff `routing` |
+| Routing | no overflow, no violation | global route 0 overflow, 18.16% of M2 to M7 used; detailed route 0 violations in 1 h 46 min, the ECO's in 1 h 35 min, at fourteen threads; 0 of 76,813 nets open | flow logs, signoff `routing` |
 | DRC | no rule beyond a stock block's | no judged marker in 128 windows; 50,131 markers in rules that stock blocks break too | signoff `drc` |
 | LVS, antennas | clean | LVS passes; the kit has no antenna rules | signoff `lvs`, `antenna` |
 | Static IR drop | 3% per rail | 2.45% on VDD (17.1 mV), 2.30% on VSS (16.1 mV), at 104.07 mW, pads every 50 um | signoff `ir` |
 | Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff |
-| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items; 99.7% lines, 99.2% branches; 30 of 30, 20 of 20; all three faults caught, the macro fault of lane 2, bank 1 named alone (commit b017c71, `make bench` and CI) | signoff |
+| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items; 99.7% lines, 99.2% branches; 30 of 30, 20 of 20; all three faults caught, the macro fault of lane 2, bank 1 named alone ("BIST result 8000fdff where 8000ffff is expected, macro 9 (lane 2, bank 1) fails", read from the `--release` run's logs) | signoff |
 | Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff |
 | Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist` |
 | Scan | eight chains within 10% | 733 or 734 flops in each chain (longest 1.001 times the shortest), 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` |
-| Hand-off views | read back by the integrator's tools | GDS, netlists, LEF, Liberty at SS/TT/FF, SPEF, SDC of each mode all read back (route-9, stock models) | `make views` |
-| Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | views scripts of commit 0b1af20 on route-10's routed database (commit b017c71) before its ECO, a trial: every figure within 0.0 ps at SS, TT and FF, clock tree equal; with the input drivers, reported only, outputs within 0.1 ps and inputs -1.7 to +2.1 ps (`fetch_data` hold) | `make views` |
-| Supply pins against the IR check's feed points | every feed point on a pin, IR at most 3% | every M9 strap a pin; all 965 feed points on a pin (views scripts of 0b1af20 on route-10's floorplan and routed databases); IR 2.45% / 2.30% on these feed points (route-9, commit 8cb7d61) | `make views`, signoff `ir` |
-
-The bench of the later commits (the `reset` and `bist` cases, transfers at
-the first reset edge and the fault of one macro) was run by `make bench` and
-continuous integration, with the same coverage and mutant figures; the
-sign-off run of route-9 ran the bench of 8cb7d61.
+| Hand-off views | read back by the integrator's tools | GDS, netlists, LEF, early and late Liberty at SS/TT/FF, SPEF, SDC of each mode all read back | `make views` |
+| Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | without the input drivers every figure of every port within 0.0 ps at SS, TT and FF (0 outside), clock tree equal to the block's (232.2 to 376.5 ps at SS, 187.2 to 284.1 at TT, 162.2 to 238.0 at FF); with the drivers, reported only: outputs within 0.1 ps, inputs -1.8 to +2.1 ps (12, 17 and 14 earliest allowed arrivals of `fetch_data` more than 1 ps optimistic) | `make views` |
+| Supply pins against the IR check's feed points | every feed point on a pin, IR at most 3% | every M9 strap a pin (53 of `VDD`, 54 of `VSS`); all 540 and 425 feed points on a pin; IR 2.45% on VDD, 2.30% on VSS from these feed points | `make views`, signoff `ir` |
 
 ## Closed
 
@@ -159,28 +152,25 @@ sign-off run of route-9 ran the bench of 8cb7d61.
   `rst_n` low are covered in the three reset runs.
 - The interface document states the reset rule for the first reset edge
   once, and the plan and the integration notes agree with it.
+- Release 1.3 (route-11, commit ecb6883): `make signoff` from a clean
+  checkout and an empty build folder and `signoff run --release` both ended
+  SIGNOFF PASS; the documents name route-11 for what it measured.
 
 ## Open items
 
-- Release 1.3 is not signed off: its release run (route-10, commit
-  b017c71) was stopped in the ECO. `make signoff
-  SIGNOFF_ARGS=--record` from a clean checkout of the commit to be released
-  and `signoff run --release` are still to be run; they take more than four
-  hours on this machine.
-- The new views have run on route-10's routed database before its ECO, by
-  the scripts of `make views` called one by one, and not yet as `make views`
-  on a signed-off database. With the constraints' input drivers the models
-  are up to 1.7 ps optimistic on the earliest allowed arrival of
-  `fetch_data` (14 to 19 bits a corner), because a top's driver sees the
-  model's input as one capacitance; these figures are reported and do not
-  fail the target, which is set without the drivers.
-- Documents name route-9 or route-8 for what no later run measured: the
-  plan's macro-path table (route-8), the read-back table and the design
-  review's covered column (route-9). They are to be read again on the
-  release run of 1.3.
+- With the constraints' input drivers the models are up to 1.8 ps
+  optimistic on the earliest allowed arrival of `fetch_data`, because a
+  top's driver sees the model's input as one capacitance; these figures are
+  reported and do not fail the target, which is set without the drivers.
+- `make views-bad` was not run on route-11's views as a target; each of its
+  three damaged copies was seen to fail in route-10's trials.
+- `signoff run --release` ran beside the sign-off run of `make signoff` on the
+  same database, once the swap's database was written, rather than after it;
+  it compared the figures with `runs/signoff.csv` as committed (route-9's),
+  which `--record` then rewrote unchanged.
 - The fault entries require the bench to fail; the message that names the
-  failing macro was read from a run's log, since the sign-off command checks
-  a message only for an own command.
+  failing macro was read from the `--release` run's logs, since the sign-off
+  command checks a message only for an own command.
 - The netlist read-back of `make views` once exited with an error and no
   message in `shift` mode (trial over route-7's database, while another
   run's router held 31 GB of the 47) and passed when run again; the cause was
@@ -198,8 +188,11 @@ sign-off run of route-9 ran the bench of 8cb7d61.
   it; the current draw is caught in full.
 - The SLVT tree's clock-power cost (1.0 mW at TT) was read only after the
   run; the comment in `flow/route.mk` gives its leakage alone.
-- The cause of route-10's slow detailed routing (2 h 38 min against
-  1 h 04 min in route-9, with the same violation counts) was not traced.
+- Detailed routing on this machine took 2 h 38 min at eight threads in
+  route-10, against 1 h 04 min in route-9 on the same database and with the
+  same violation counts; the cause was not traced. The router now runs at
+  fourteen threads, every other stage at eight; route-11's routed database
+  equals route-10's (the DEFs written from both are equal).
 
 ## Using it
 
@@ -226,7 +219,7 @@ Icarus Verilog on the path.
 | `make hold-classes` | hold endpoints and hold buffers by class on a clock-tree database (`HOLD_DB`) |
 | `make unit-image`, `make route-image` | pictures of the routed design, with the cells coloured by unit, and of its layout |
 | `make views-bad`, `make pin-order-bad` | the read-back on a truncated Liberty model, on a model with one arc 2 ps early and on an abstract that lost one supply strap, and the pin-order comparison on a changed table, each of which must fail |
-| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` on the swap's database and the views (3 h 47 min at eight threads in route-9; route-10's detailed routing alone took 2 h 38 min); `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` on the swap's database and the views (detailed routing at fourteen threads and every other stage at eight: 6 h 36 min in route-11 on this machine; 3 h 47 min in route-9 on a faster machine); `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 
 Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
 its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
