@@ -88,7 +88,8 @@ files (540 and 425 feed points; 228 west and 551 east pins), the eight
 chains shifted through (733 or 734 flops each), the four-state reset
 simulation passed on the RTL and the routed netlist, SLVT is 2.83% of 75,046
 standard cells, and the floorplan check passed. ``signoff run`` in ``make
-signoff`` ended::
+signoff`` ended as follows (its longest checks and the last lines; every
+other check passed too)::
 
     PASS  slack        54 of 54 items passed, 974 s
     PASS  ir           2 of 2 items passed, 1804 s
@@ -105,7 +106,8 @@ same checkout at 09:23, once the swap's database and GDS were written, and
 ran beside the sign-off run of ``make signoff`` rather than after it, so its
 ``record`` check compared the figures with ``runs/signoff.csv`` as committed
 (route-9's), which are the ones ``--record`` then wrote. It ended after
-41 min::
+41 min (again the longest checks and the last lines; every other check
+passed)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  slack        54 of 54 items passed, 911 s
