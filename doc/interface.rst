@@ -389,11 +389,19 @@ when all of these hold:
   set;
 * with mandatory prefix 0, 2 or 3, ``66`` is present only if bit 25 is set
   (with 1, bit 25 is ignored);
-* ``F0`` is present only if bit 30 is set;
+* ``F0`` is present only if the instruction has the memory form and bit 30
+  is set;
 * REX.W is set only if bit 31 is set.
 
 An instruction without a template, or that fails the form check, is
 presented with the software flag.
+
+The rule for ``F0`` holds from release 1.4 on. Release 1.3 and earlier pass
+``F0`` wherever bit 30 is set, in either form. Because bit 30 also allows
+``F2`` and ``F3``, which a branch takes as hints, those releases decode a
+branch or a register form with ``F0`` (``F0 0F 84 00 01 00 00``, ``F0 74
+10``, ``F0 01 C8`` under a template with bit 30 set) with its operations,
+where x86 raises #UD and software must see the instruction.
 
 Bit 25 is set in a template whose instruction takes ``66`` as an
 operand-size prefix, and clear where the ``66`` form is another instruction.
