@@ -1,5 +1,6 @@
 # release 1.4: the lock rule as an ECO on release 1.3's database after the threshold-voltage swap
 LOCK_RULE_RESULTS := $(FLOW_WORK)/results/asap7/idu/lock_rule
+LOCK_RULE_LOGS := $(FLOW_WORK)/logs/asap7/idu/lock_rule
 
 LOCK_RULE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_HOME)/flow/route.mk \
@@ -10,21 +11,28 @@ LOCK_RULE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # the edit and its incremental routing run in one session, at the router's thread count
 lock-rule: vt-swap
-	@$(STAMP) check lock_rule/5_route.odb --after vt/6_final.gds eco/lock_rule.tcl
+	@$(STAMP) check lock_rule/5_route.odb --after vt/6_final.gds eco/lock_rule.tcl eco/lock_rule_route.tcl
 	@$(STAMP) check lock_rule/6_final.gds --after lock_rule/5_route.odb $(FINAL_INPUTS)
 	$(MAKE) --no-print-directory $(LOCK_RULE_RESULTS)/6_final.gds
 	@$(STAMP) record lock_rule/5_route.odb lock_rule/6_final.gds
 
 $(VT_RESULTS)/6_final.odb: ;
 
-$(LOCK_RULE_RESULTS)/5_route.odb: $(VT_RESULTS)/6_final.odb eco/lock_rule.tcl
+$(LOCK_RULE_RESULTS)/5_route.odb: $(VT_RESULTS)/6_final.odb eco/lock_rule.tcl eco/lock_rule_route.tcl
 	mkdir -p $(LOCK_RULE_RESULTS)
+	rm -f $(FLOW_WORK)/reports/asap7/idu/lock_rule/lock_rule_drc*
 	cp $(VT_RESULTS)/6_final.odb $(LOCK_RULE_RESULTS)/lock_rule_start.odb
 	cp $(VT_RESULTS)/6_final.sdc $(LOCK_RULE_RESULTS)/lock_rule_start.sdc
 	cp $(VT_RESULTS)/6_final.def $(LOCK_RULE_RESULTS)/lock_rule_start.def
 	cp $(VT_RESULTS)/scan_chains.txt $(LOCK_RULE_RESULTS)/scan_chains.txt
 	$(LOCK_RULE_ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(PROJECT_HOME)/eco/lock_rule.tcl \
 	  RUN_LOG_NAME_STEM=lock_rule
+	rm -f $(LOCK_RULE_RESULTS)/lock_rule_release.txt $(LOCK_RULE_LOGS)/lock_rule_route_*.log
+	for pass in 1 2 3; do \
+	  if $(LOCK_RULE_ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(PROJECT_HOME)/eco/lock_rule_route.tcl \
+	    RUN_LOG_NAME_STEM=lock_rule_route_$$pass; then break; fi; \
+	  grep -q "FLW-1319" $(LOCK_RULE_LOGS)/lock_rule_route_$$pass.log && [ $$pass -lt 3 ] || exit 1; \
+	done
 
 $(LOCK_RULE_RESULTS)/6_final.gds: $(LOCK_RULE_RESULTS)/5_route.odb $(FINAL_INPUTS)
 	$(LOCK_RULE_ORFS) do-finish
@@ -67,3 +75,13 @@ lock-rule-copy-bad:
 	cat $(LOCK_RULE_BAD)/copy.log
 	grep -q "does not apply to this checkout" $(LOCK_RULE_BAD)/copy.log
 	@echo "The copy script failed on the stale patch, as it must."
+
+# picture of the region that the ECO changed: new cells, the nets routed again and the cells around them
+.PHONY: lock-rule-image
+
+LOCK_RULE_IMAGE ?= $(FLOW_WORK)/lock_rule.png
+
+lock-rule-image:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 klayout -zz -rd layout_def=$(LOCK_RULE_RESULTS)/6_final.def \
+	  -rd released=$(LOCK_RULE_RESULTS)/lock_rule_release.txt -rd image=$(abspath $(LOCK_RULE_IMAGE)) \
+	  -r eco/lock_rule_image.py

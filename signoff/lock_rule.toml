@@ -16,8 +16,6 @@ gds = "build/flow/results/asap7/idu/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/idu/vt/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells within 3 um and one row of each merge gate are removed to make room for the new cells, and the gaps left are filled again under other names"
 
 [[mode]]
 name = "func"
@@ -80,6 +78,10 @@ reason = "flag 2 marks the first instruction of a stream, which always opens a g
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 20
 
 [[goal]]
 figure = "nets_rerouted"

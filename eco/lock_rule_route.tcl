@@ -1,0 +1,272 @@
+set started [clock seconds]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design lock_rule_edit.odb lock_rule_edit.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# the nets that the edit changed are the signal nets left without wires
+set touched {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend touched $net
+  }
+}
+# nets that an earlier pass found blocking are routed again too
+set release_file $::env(RESULTS_DIR)/lock_rule_release.txt
+set released {}
+if {[file exists $release_file]} {
+  set stream [open $release_file]
+  set released [split [string trim [read $stream]] \n]
+  close $stream
+}
+foreach name $released {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    utl::error FLW 1327 "Released net $name is not a routed net of the edit's database."
+  }
+  odb::dbWire_destroy [$net getWire]
+  lappend touched $net
+}
+utl::info FLW 1320 "[llength $touched] nets to route: [join [lmap net $touched {$net getName}] {, }]."
+
+# The router walks the whole die in every pass and repairs whatever it finds, so every other net
+# is held as special wiring, a fixed obstacle that neither router touches, and only the changed
+# nets are routed. The held nets keep their own wires, and the special copies are removed after.
+# Where the router is left with a violation against a held net, that net is released and routed
+# again too, since it cannot rip up a fixed wire (a trial ended with two M2 shorts).
+proc wire_shapes {net rects} {
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+        $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+      set width [$layer getWidth]
+      set virtual [expr {$op == $odb::dbWireDecoder_VWIRE}]
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      set width [[$decoder getRule] getWidth]
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+        set extension [expr {$width / 2}]
+      } else {
+        lassign [$decoder getPoint_ext] x y extension
+      }
+      if {[llength $previous] && !$virtual} {
+        lassign $previous x0 y0 extension0
+        set half [expr {$width / 2}]
+        if {$x0 == $x && $y0 != $y} {
+          set low [expr {min($y0, $y)}]
+          set high [expr {max($y0, $y)}]
+          set low_extension [expr {$y0 < $y ? $extension0 : $extension}]
+          set high_extension [expr {$y0 < $y ? $extension : $extension0}]
+          lappend shapes [list $layer [expr {$x - $half}] [expr {$low - $low_extension}] \
+            [expr {$x + $half}] [expr {$high + $high_extension}]]
+        } elseif {$y0 == $y && $x0 != $x} {
+          set low [expr {min($x0, $x)}]
+          set high [expr {max($x0, $x)}]
+          set low_extension [expr {$x0 < $x ? $extension0 : $extension}]
+          set high_extension [expr {$x0 < $x ? $extension : $extension0}]
+          lappend shapes [list $layer [expr {$low - $low_extension}] [expr {$y - $half}] \
+            [expr {$high + $high_extension}] [expr {$y + $half}]]
+        }
+      }
+      set previous [list $x $y $extension]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      lassign $previous x y
+      lappend shapes [list [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}] $x $y]
+      set layer [$decoder getLayer]
+      set width [$layer getWidth]
+      set previous [list $x $y [expr {$width / 2}]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      if {![llength $rects]} {
+        utl::error FLW 1314 "[$net getName] has more patch rectangles than its DEF."
+      }
+      lassign $previous x y
+      lassign [lindex $rects 0] x1 y1 x2 y2
+      set rects [lrange $rects 1 end]
+      lappend shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  if {[llength $rects]} {
+    utl::error FLW 1313 "[$net getName]: [llength $rects] patch rectangles of the DEF are not in its wire."
+  }
+  return $shapes
+}
+
+proc hold_as_special {net shapes} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    odb::dbSBox_create $swire {*}$shape NONE
+  }
+  $net setSpecial
+}
+
+# patch rectangles of every net in wire order, from the start database's DEF, since the wire
+# decoder returns their offsets to C++ callers only
+set rects {}
+set def [open $::env(RESULTS_DIR)/lock_rule_start.def]
+while {[gets $def line] >= 0 && ![string match "NETS *" $line]} {}
+while {[gets $def line] >= 0 && ![string match "END NETS*" $line]} {
+  regexp {^\s*- (\S+)} $line -> name
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
+    dict lappend rects $name [list $x1 $y1 $x2 $y2]
+  }
+}
+close $def
+
+# the held nets' global-route guides are set aside, since the detailed router reads every guide
+set held {}
+set guides {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    hold_as_special $net [wire_shapes $net [expr {[dict exists $rects [$net getName]] ? [dict get $rects [$net getName]] : {}}]]
+    lappend held $net
+    set net_guides {}
+    foreach guide [$net getGuides] {
+      lappend net_guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set guides $net $net_guides
+    $net clearGuides
+  }
+}
+utl::info FLW 1312 "[llength $held] routed nets held as special wiring, [llength $touched] routed again."
+
+global_route -verbose
+set report $::env(REPORTS_DIR)/lock_rule_drc.rpt
+detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 10 \
+  -no_pin_access -verbose 1
+
+# A violation against a held net can't be mended, since the router can't rip up a fixed wire (the
+# first pass ends with two M2 shorts at new pins), so such a net is written to the release list and
+# the make recipe runs this session again; a second detailed route in one session loses the
+# released nets (DRT-0053).
+set blocking {}
+set violations 0
+set lines {}
+if {[file exists $report]} {
+  set stream [open $report]
+  set lines [split [read $stream] \n]
+  close $stream
+}
+foreach line $lines {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    incr violations
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[dict exists $guides [$block findNet $name]]} {
+        dict set blocking $name 1
+      }
+    }
+  }
+}
+utl::info FLW 1315 "$violations violations after routing, [dict size $blocking] against held nets."
+if {[dict size $blocking]} {
+  set stream [open $release_file a]
+  puts $stream [join [dict keys $blocking] \n]
+  close $stream
+  utl::error FLW 1319 "Released [join [dict keys $blocking] {, }]; route again."
+}
+if {$violations} {
+  utl::error FLW 1316 "The ECO's routing ends with $violations violations (see $report)."
+}
+
+# The router writes back every net it read, and the held ones come back without wires, so the
+# routed nets' wires are copied into the edit's own database, where every other wire is as it was.
+# Patch rectangles come from a DEF of this session, since the decoder gives their offsets to C++
+# callers only.
+write_def $::env(RESULTS_DIR)/lock_rule_routed.def
+set routed_rects {}
+set def [open $::env(RESULTS_DIR)/lock_rule_routed.def]
+while {[gets $def line] >= 0 && ![string match "NETS *" $line]} {}
+while {[gets $def line] >= 0 && ![string match "END NETS*" $line]} {
+  regexp {^\s*- (\S+)} $line -> name
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
+    dict lappend routed_rects $name [list $x1 $y1 $x2 $y2]
+  }
+}
+close $def
+
+set edit [odb::dbDatabase_create]
+odb::read_db $edit $::env(RESULTS_DIR)/lock_rule_edit.odb
+set edit_block [[$edit getChip] getBlock]
+set edit_tech [$edit getTech]
+
+proc copy_wire {net target_block target_tech rects} {
+  set target [$target_block findNet [$net getName]]
+  if {[$target getWire] ne "NULL"} {
+    odb::dbWire_destroy [$target getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $target]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set junctions {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+        $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [$target_tech findLayer [[$decoder getLayer] getName]]
+      set type [$decoder getWireType]
+      if {$op == $odb::dbWireDecoder_PATH} {
+        $encoder newPath $layer $type
+      } else {
+        set junction [dict get $junctions [$decoder getJunctionValue]]
+        if {$op == $odb::dbWireDecoder_JUNCTION} {
+          $encoder newPathJunction $junction $layer $type
+        } elseif {$op == $odb::dbWireDecoder_SHORT} {
+          $encoder newPathShort $junction $layer $type
+        } else {
+          $encoder newPathVirtualWire $junction $layer $type
+        }
+      }
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$target_tech findVia [[$decoder getTechVia] getName]]
+      dict set junctions [$decoder getJunctionId] [$encoder addTechVia $via]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set via [$target_block findVia [[$decoder getVia] getName]]
+      if {$via eq "NULL"} {
+        utl::error FLW 1322 "Via [[$decoder getVia] getName] of [$net getName] is not in the edit's database."
+      }
+      dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      if {![llength $rects]} {
+        utl::error FLW 1323 "[$net getName] has more patch rectangles than its DEF."
+      }
+      $encoder addRect {*}[lindex $rects 0]
+      set rects [lrange $rects 1 end]
+    } elseif {$op == $odb::dbWireDecoder_ITERM} {
+      set iterm [$decoder getITerm]
+      $encoder addITerm [[$target_block findInst [[$iterm getInst] getName]] findITerm [[$iterm getMTerm] getName]]
+    } elseif {$op == $odb::dbWireDecoder_BTERM} {
+      $encoder addBTerm [$target_block findBTerm [[$decoder getBTerm] getName]]
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      utl::error FLW 1324 "[$net getName] has a non-default rule, which the copy does not carry."
+    }
+  }
+  $encoder end
+  if {[llength $rects]} {
+    utl::error FLW 1325 "[$net getName]: [llength $rects] patch rectangles of the DEF are not in its wire."
+  }
+}
+
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 1309 "[$net getName] has no wires after the ECO's routing."
+  }
+  copy_wire $net $edit_block $edit_tech \
+    [expr {[dict exists $routed_rects [$net getName]] ? [dict get $routed_rects [$net getName]] : {}}]
+}
+utl::info FLW 1326 "[llength $touched] routed nets copied into the edit's database: [join [lmap net $touched {$net getName}] {, }]."
+odb::write_db $edit $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+utl::info FLW 1321 "The routing took [expr {[clock seconds] - $started}] s."
