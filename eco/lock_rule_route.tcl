@@ -31,11 +31,10 @@ foreach name $released {
 }
 utl::info FLW 1320 "[llength $touched] nets to route: [join [lmap net $touched {$net getName}] {, }]."
 
-# The router walks the whole die in every pass and repairs whatever it finds, so every other net
-# is held as special wiring, a fixed obstacle that neither router touches, and only the changed
-# nets are routed. The held nets keep their own wires, and the special copies are removed after.
-# Where the router is left with a violation against a held net, that net is released and routed
-# again too, since it cannot rip up a fixed wire (a trial ended with two M2 shorts).
+# The router walks the whole die in every pass and repairs whatever it finds (on the whole database
+# it took 23 minutes a pass and found 259 violations away from the edit), so every other net is
+# held as special wiring, a fixed obstacle that neither router touches, and only the changed nets
+# are routed.
 proc wire_shapes {net rects} {
   set shapes {}
   set decoder [odb::dbWireDecoder]
@@ -108,7 +107,7 @@ proc hold_as_special {net shapes} {
 }
 
 # patch rectangles of every net in wire order, from the start database's DEF, since the wire
-# decoder returns their offsets to C++ callers only
+# decoder returns their offsets to C++ callers only; the edit changed no held net's wires
 set rects {}
 set def [open $::env(RESULTS_DIR)/lock_rule_start.def]
 while {[gets $def line] >= 0 && ![string match "NETS *" $line]} {}
@@ -178,8 +177,6 @@ if {$violations} {
 
 # The router writes back every net it read, and the held ones come back without wires, so the
 # routed nets' wires are copied into the edit's own database, where every other wire is as it was.
-# Patch rectangles come from a DEF of this session, since the decoder gives their offsets to C++
-# callers only.
 write_def $::env(RESULTS_DIR)/lock_rule_routed.def
 set routed_rects {}
 set def [open $::env(RESULTS_DIR)/lock_rule_routed.def]
