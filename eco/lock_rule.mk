@@ -9,16 +9,18 @@ LOCK_RULE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: lock-rule
 
-# the edit and its incremental routing run in one session, at the router's thread count
+# the edit, then routing passes of the changed nets, each followed by a rule check of the region,
+# at the router's thread count
 lock-rule: vt-swap
-	@$(STAMP) check lock_rule/5_route.odb --after vt/6_final.gds eco/lock_rule.tcl eco/lock_rule_route.tcl
+	@$(STAMP) check lock_rule/5_route.odb --after vt/6_final.gds eco/lock_rule.tcl eco/lock_rule_route.tcl \
+	  eco/lock_rule_check.tcl
 	@$(STAMP) check lock_rule/6_final.gds --after lock_rule/5_route.odb $(FINAL_INPUTS)
 	$(MAKE) --no-print-directory $(LOCK_RULE_RESULTS)/6_final.gds
 	@$(STAMP) record lock_rule/5_route.odb lock_rule/6_final.gds
 
 $(VT_RESULTS)/6_final.odb: ;
 
-$(LOCK_RULE_RESULTS)/5_route.odb: $(VT_RESULTS)/6_final.odb eco/lock_rule.tcl eco/lock_rule_route.tcl
+$(LOCK_RULE_RESULTS)/5_route.odb: $(VT_RESULTS)/6_final.odb eco/lock_rule.tcl eco/lock_rule_route.tcl eco/lock_rule_check.tcl
 	mkdir -p $(LOCK_RULE_RESULTS)
 	rm -f $(FLOW_WORK)/reports/asap7/idu/lock_rule/lock_rule_drc*
 	cp $(VT_RESULTS)/6_final.odb $(LOCK_RULE_RESULTS)/lock_rule_start.odb
@@ -27,12 +29,15 @@ $(LOCK_RULE_RESULTS)/5_route.odb: $(VT_RESULTS)/6_final.odb eco/lock_rule.tcl ec
 	cp $(VT_RESULTS)/scan_chains.txt $(LOCK_RULE_RESULTS)/scan_chains.txt
 	$(LOCK_RULE_ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(PROJECT_HOME)/eco/lock_rule.tcl \
 	  RUN_LOG_NAME_STEM=lock_rule
-	rm -f $(LOCK_RULE_RESULTS)/lock_rule_release.txt $(LOCK_RULE_LOGS)/lock_rule_route_*.log
-	for pass in 1 2 3; do \
+	rm -f $(LOCK_RULE_RESULTS)/lock_rule_release.txt $(LOCK_RULE_LOGS)/lock_rule_route_*.log $(LOCK_RULE_LOGS)/lock_rule_check_*.log
+	for pass in 1 2 3 4; do \
 	  if $(LOCK_RULE_ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(PROJECT_HOME)/eco/lock_rule_route.tcl \
-	    RUN_LOG_NAME_STEM=lock_rule_route_$$pass; then break; fi; \
-	  grep -q "FLW-1319" $(LOCK_RULE_LOGS)/lock_rule_route_$$pass.log && [ $$pass -lt 3 ] || exit 1; \
+	    RUN_LOG_NAME_STEM=lock_rule_route_$$pass && \
+	    $(LOCK_RULE_ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(PROJECT_HOME)/eco/lock_rule_check.tcl \
+	    RUN_LOG_NAME_STEM=lock_rule_check_$$pass; then break; fi; \
+	  cat $(LOCK_RULE_LOGS)/lock_rule_*_$$pass.log | grep -q "FLW-1319" && [ $$pass -lt 4 ] || exit 1; \
 	done
+	test -f $@
 
 $(LOCK_RULE_RESULTS)/6_final.gds: $(LOCK_RULE_RESULTS)/5_route.odb $(FINAL_INPUTS)
 	$(LOCK_RULE_ORFS) do-finish

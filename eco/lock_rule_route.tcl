@@ -264,6 +264,9 @@ foreach net $touched {
     [expr {[dict exists $routed_rects [$net getName]] ? [dict get $routed_rects [$net getName]] : {}}]
 }
 utl::info FLW 1326 "[llength $touched] routed nets copied into the edit's database: [join [lmap net $touched {$net getName}] {, }]."
+set stream [open $::env(RESULTS_DIR)/lock_rule_routed.txt w]
+puts $stream [join [lmap net $touched {$net getName}] \n]
+close $stream
 odb::write_db $edit $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 utl::info FLW 1321 "The routing took [expr {[clock seconds] - $started}] s."
