@@ -345,6 +345,21 @@ pin as the insertion delay of ``clk``: 312.6 ps at SS, 242.5 ps at TT and
      - 166.0
      - 225.0
 
+Release 1.4
+-----------
+
+Release 1.4 changes the form check for ``F0`` (*Interface of the decode
+unit*, section "Form check") by an ECO on release 1.3's routed database. It
+adds two cells in each lane and routes 26 nets again, and it keeps every
+port, pin shape, pin order, the outline, the clock tree, the power grid and
+the place of every cell of release 1.3. A top that holds release 1.3's views
+must replace the GDS, both netlists (``idu.v``, ``idu.pg.v``) and the
+parasitics. The abstract, the constraints of each mode and the pin order
+stay as they are. The timing models are written from the block again, and
+a top must take those of release 1.4 too, although the ECO lies on register
+paths inside the block. Release 1.4 is not signed off yet (README, open
+items), so its views are not yet for hand-off.
+
 Hand-off views
 --------------
 

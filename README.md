@@ -11,22 +11,28 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 <img src="runs/route-11.png" alt="Routed design, run route-11" width="300">
 
 Release 1.3 is the routed database of run route-11 after the
-threshold-voltage swap, of commit ecb6883, and it is signed off: `make
-signoff SIGNOFF_ARGS=--record` from a clean checkout and an empty build
-folder ended SIGNOFF PASS with every own check passing, and `signoff run
-signoff/idu.toml -D variant=vt --release` on its database ended SIGNOFF PASS
-(run record *Release 1.3 run, detailed routing at fourteen threads*).
-Against release 1.2 its hand-off views, its bench and its documents change:
-early and late Liberty models written from the block's own derated timing
-and compared with the block on every port, every M9 strap of a rail as a
-supply pin of the abstract, so that every feed point of the IR check lies on
-a pin, a fault that fails one macro's march and is named by the BIST result,
-and transfers at the edge that first samples `rst_n` low. Its RTL is that of
-release 1.2, and its flow differs only in the router's thread count:
-detailed routing runs at fourteen threads, every other stage at eight. The
-routed database of detailed routing equals that of route-10 at eight
-threads, and sign-off read every figure of release 1.2 again
-(`runs/signoff.csv` was rewritten unchanged).
+threshold-voltage swap, of commit ecb6883, and it is the latest signed-off
+release: `make signoff SIGNOFF_ARGS=--record` from a clean checkout and an
+empty build folder ended SIGNOFF PASS with every own check passing, and
+`signoff run signoff/idu.toml -D variant=vt --release` on its database ended
+SIGNOFF PASS (run record *Release 1.3 run, detailed routing at fourteen
+threads*). `make signoff SIGNOFF_VARIANT=vt` still builds and judges it as
+released.
+
+Release 1.4 is open. It changes one decode rule as an ECO on release 1.3's
+database: `F0` (LOCK) passes the form check only on the memory form of a
+template with bit 30 set (*Interface of the decode unit*, section "Form
+check"), where release 1.3 passes it wherever bit 30 is set, branches and
+register forms included. The frozen RTL, model, cases and scripts stay as
+they are; `eco/lock_rule.patch` changes the RTL, the model and the forms
+case on a copy, and `eco/lock_rule.tcl` with `eco/lock_rule_route.tcl` adds
+two cells a lane to the routed database and routes only the changed nets.
+Its first run, `lock-rule-1` (commit a604d04), passed every own check and
+every sign-off check of `signoff/lock_rule.toml` but the routing check, which
+found five corner-spacing markers between nets routed again and held
+neighbours (run record *Release 1.4 attempt, the lock rule as an ECO*). The
+fix, a rule check of the region after each routing pass (commit f480806),
+has not been through a sign-off run.
 
 ## Releases
 
@@ -35,6 +41,7 @@ signoff`. The repository carries no tags.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
+| 1.4 | not released (run at a604d04) | lock-rule-1 | SIGNOFF FAIL: routing, 5 corner-spacing markers at the ECO's wires; `--release` not run | the lock rule as an ECO: `F0` passes only on the memory form with bit 30 set; two cells a lane, 26 nets routed again |
 | 1.3 | ecb6883 | route-11 | SIGNOFF PASS from `make signoff` and from `--release` | early and late Liberty models from the block's own derated timing, compared with it on every port; every M9 strap a supply pin of the abstract; a fault that fails one macro's march, named by the BIST result; transfers at the first reset edge in the bench; detailed routing at fourteen threads (route-10, at b017c71, was stopped in the ECO) |
 | 1.2 | 8cb7d61 | route-9 | SIGNOFF PASS from `make signoff` and from `--release` | clock tree in SLVT (mean latency at SS 353.3 to 312.6 ps); the ECO repairs on sign-off's view |
 | 1.1 | 4cd85d3 | route-8 | SIGNOFF PASS from `make signoff` and from `--release` | threshold-voltage swap on the routed database closes the last setup miss |
@@ -84,6 +91,25 @@ equals route-9's.
 | Hand-off views | read back by the integrator's tools | GDS, netlists, LEF, early and late Liberty at SS/TT/FF, SPEF, SDC of each mode all read back | `make views` |
 | Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | without the input drivers every figure of every port within 0.0 ps at SS, TT and FF (0 outside), clock tree equal to the block's (232.2 to 376.5 ps at SS, 187.2 to 284.1 at TT, 162.2 to 238.0 at FF); with the drivers, reported only: outputs within 0.1 ps, inputs -1.8 to +2.1 ps (12, 17 and 14 earliest allowed arrivals of `fetch_data` more than 1 ps optimistic) | `make views` |
 | Supply pins against the IR check's feed points | every feed point on a pin, IR at most 3% | every M9 strap a pin (53 of `VDD`, 54 of `VSS`); all 540 and 425 feed points on a pin; IR 2.45% on VDD, 2.30% on VSS from these feed points | `make views`, signoff `ir` |
+
+### Release 1.4, the lock rule's ECO
+
+Run lock-rule-1 (commit a604d04, `make signoff SIGNOFF_ARGS=--record` in a
+clean checkout over route-11's build folder), judged by
+`signoff/lock_rule.toml` with the same locked limits; `--release` was not
+run.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sign-off of `signoff/lock_rule.toml` | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, routing and drc failed on the ECO's wires (5 corner-spacing markers, one of them M2.S.6 in the deck) | signoff |
+| Frozen against release 1.3's swapped database | ports, pins, pin order, outline, clock tree, placement kept | all kept; 8 cells added (an `INVx1` and an `OA31x2` a lane), 0 removed, 0 resized, 0 moved | signoff `frozen`, `goals` |
+| Nets routed again | at most 100 | 26 (24 changed, 2 released) | signoff `goals` |
+| Equivalence and RTL match with the patched RTL | pass | both pass (the patched RTL synthesised to 71,915 cells) | signoff `equiv`, `rtl` |
+| Setup at SS, hold at FF | within 2 ps of +11.1 and +9.7 ps | +10.9 ps (same path, 0.1 ps later from the new wires beside its nets) and +9.7 ps | signoff `slack`, `goals` |
+| Bench, coverage, mutants, faults on the patched copy | as release 1.3's bars | 15 of 15; 99.7% lines, 99.2% branches; 30 of 30, 20 of 20; 4 of 4 faults, the old rule in lane 3 among them | signoff |
+| IR drop, power, cells | 3% per rail | 2.45% VDD, 2.30% VSS; 104.07 mW; 75,054 placed cells | signoff `ir`, `power`, `placement` |
+| ECO stage time | under 30 min | 24 min 36 s from the start database to the GDS (two routing passes at fourteen threads) | flow logs |
+| Own checks on the ECO's database | pass | scan shift, four-state reset (copy's RTL and netlist), netlist, floorplan, feed points and pin order pass | `make signoff` |
 
 ## Closed
 
@@ -158,6 +184,15 @@ equals route-9's.
 
 ## Open items
 
+- Release 1.4 is not signed off. In run lock-rule-1 sign-off's routing check
+  found five corner-spacing markers on M2 and M3, and its DRC one M2.S.6
+  marker, between nets that the ECO routed again and held neighbours, since
+  the router does not see corner spacing to the wiring held as special
+  nets (`signoff/pending`). Commit f480806 runs the router's own rule check
+  over the region after each pass and routes again with the neighbour
+  released; no full sign-off run has judged it, `signoff run --release` has
+  not run on the ECO's configuration, and the views of release 1.4 were not
+  compared with release 1.3's.
 - With the constraints' input drivers the models are up to 1.8 ps
   optimistic on the earliest allowed arrival of `fetch_data`, because a
   top's driver sees the model's input as one capacitance; these figures are
@@ -197,7 +232,7 @@ equals route-9's.
 ## Using it
 
 The sign-off tool `signoff` (version 1.6d) is required: it is the project's
-sign-off, configured in `signoff/idu.toml`, with the specification's limits in
+sign-off, configured in `signoff/idu.toml` for release 1.3 and in `signoff/lock_rule.toml` for release 1.4's ECO (the patched copy, a frozen table against release 1.3's database and the ECO's own goals), with the specification's limits in
 `signoff/idu.limits.toml` and the IR check's feed points in
 `signoff/idu.sources.toml`. OpenROAD-flow-scripts is expected in
 `$FLOW_HOME` with its ASAP7 platform, and Yosys, OpenROAD, Verilator and
@@ -205,7 +240,7 @@ Icarus Verilog on the path.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, the stamp test with stand-in tools, and the bad-input runs of the floorplan, constraint, chain and stamp checks (about 18 minutes at eight threads) |
+| `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, the same of release 1.4's patched copy and its copy script on a stale patch, flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, the stamp test with stand-in tools, and the bad-input runs of the floorplan, constraint, chain and stamp checks (about 18 minutes at eight threads) |
 | `make model` | the reference model's unit tests and a check that the committed cases are current |
 | `make bench` | `signoff run` of lock, design, bench, coverage, mutants and faults |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
@@ -219,7 +254,11 @@ Icarus Verilog on the path.
 | `make hold-classes` | hold endpoints and hold buffers by class on a clock-tree database (`HOLD_DB`) |
 | `make unit-image`, `make route-image` | pictures of the routed design, with the cells coloured by unit, and of its layout |
 | `make views-bad`, `make pin-order-bad` | the read-back on a truncated Liberty model, on a model with one arc 2 ps early and on an abstract that lost one supply strap, and the pin-order comparison on a changed table, each of which must fail |
-| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` on the swap's database and the views (detailed routing at fourteen threads and every other stage at eight: 6 h 36 min in route-11 on this machine; 3 h 47 min in route-9 on a faster machine); `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make lock-rule` | release 1.4's ECO on release 1.3's database after the swap (variant `lock_rule`): `eco/lock_rule.tcl` adds the lock term in each lane, places the new cells in the room of the fill it removes and runs pin access; `eco/lock_rule_route.tcl` routes only the changed nets, with every other net held as fixed wiring, in up to three passes, and copies the routed wires into the edit's database; then the flow's final report and GDS |
+| `make lock-rule-copy`, `make lock-rule-model`, `make lock-rule-synth` | the copy of the sources with `eco/lock_rule.patch` applied (`build/lock_rule/src`), its model checks, and its synthesis by the flow (variant `lock_rule_synth`), which the equivalence check of `signoff/lock_rule.toml` takes |
+| `make lock-rule-bench`, `make lock-rule-copy-bad` | `signoff run` of lock, design, bench, coverage, mutants and faults on the copy; the copy script on a patch whose context no longer matches, which must fail |
+| `make lock-rule-image` | picture of the region that the ECO changed |
+| `make signoff` | everything from a clean checkout to GDS, through the ECO, the threshold-voltage swap and the lock rule's ECO, the own checks above, the whole `signoff run` of `signoff/lock_rule.toml` on the lock rule's database and its views; `SIGNOFF_VARIANT=vt` builds and judges release 1.3's database as released with `signoff/idu.toml` (detailed routing at fourteen threads and every other stage at eight: 6 h 36 min in route-11 on this machine), `eco` or `route` an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 
 Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
 its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
