@@ -136,7 +136,15 @@ that sign-off does not judge, so commit f480806 runs that check over the
 region of the nets routed again after each pass and releases the held net
 of each marker for the next pass. On this run's database the check released
 ``_059164_``, ``_019621_``, ``net21603`` and ``net18865`` and failed, as it
-must.
+must. In a trial of f480806 in the working build folder, passes 1 and 2 went
+as in this run, the check released the same four nets, pass 3 routed 30 nets
+with no router violation, and the check then found four markers against
+four other held neighbours (``g_lane[0].u_align.read_bytes[165]``,
+``net21573``, ``net19177``, ``net21375``). The release by marker did not
+converge in three passes; the trial was left in its fourth and last pass,
+and no sign-off check ran on it. Holding the neighbours in a way that the
+router checks for corner spacing, or releasing the held nets beside every
+routed wire at once, has not been tried.
 
 .. list-table::
    :header-rows: 1

@@ -190,9 +190,14 @@ run.
   the router does not see corner spacing to the wiring held as special
   nets (`signoff/pending`). Commit f480806 runs the router's own rule check
   over the region after each pass and routes again with the neighbour
-  released; no full sign-off run has judged it, `signoff run --release` has
-  not run on the ECO's configuration, and the views of release 1.4 were not
-  compared with release 1.3's.
+  released. In its one trial (working build folder, after lock-rule-1) the
+  check found the same five markers after pass 2 and released four nets;
+  pass 3 routed 30 nets clean for the router, and the check then found four
+  new markers against four other held neighbours, so the release did not
+  converge within three passes, and the trial was left in its fourth pass.
+  No sign-off run has judged it, `signoff run --release` has not run on the
+  ECO's configuration, and the views of release 1.4 were not compared with
+  release 1.3's.
 - With the constraints' input drivers the models are up to 1.8 ps
   optimistic on the earliest allowed arrival of `fetch_data`, because a
   top's driver sees the model's input as one capacitance; these figures are
