@@ -141,8 +141,9 @@ as in this run, the check released the same four nets, pass 3 routed 30 nets
 with no router violation, and the check then found four markers against
 four other held neighbours (``g_lane[0].u_align.read_bytes[165]``,
 ``net21573``, ``net19177``, ``net21375``). The release by marker did not
-converge in three passes; the trial was left in its fourth and last pass,
-and no sign-off check ran on it. Holding the neighbours in a way that the
+converge: pass 4 routed 34 nets clean for the router, and the check found
+nine markers against nine more held nets, so the make recipe stopped after
+its fourth pass with no database, and no sign-off check ran. Holding the neighbours in a way that the
 router checks for corner spacing, or releasing the held nets beside every
 routed wire at once, has not been tried.
 

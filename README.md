@@ -193,8 +193,10 @@ run.
   released. In its one trial (working build folder, after lock-rule-1) the
   check found the same five markers after pass 2 and released four nets;
   pass 3 routed 30 nets clean for the router, and the check then found four
-  new markers against four other held neighbours, so the release did not
-  converge within three passes, and the trial was left in its fourth pass.
+  new markers against four other held neighbours, and after pass 4 (34
+  nets) nine, so the release by marker diverges and `make lock-rule` at this
+  commit stops after its fourth pass; `make signoff` of release 1.4 fails
+  there until the ECO's routing is mended.
   No sign-off run has judged it, `signoff run --release` has not run on the
   ECO's configuration, and the views of release 1.4 were not compared with
   release 1.3's.
