@@ -106,36 +106,36 @@ proc hold_as_special {net shapes} {
   $net setSpecial
 }
 
-# patch rectangles of every net in wire order, from the start database's DEF, since the wire
-# decoder returns their offsets to C++ callers only; the edit changed no held net's wires
-set rects {}
-set def [open $::env(RESULTS_DIR)/lock_rule_start.def]
-while {[gets $def line] >= 0 && ![string match "NETS *" $line]} {}
-while {[gets $def line] >= 0 && ![string match "END NETS*" $line]} {
-  regexp {^\s*- (\S+)} $line -> name
-  foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
-    dict lappend rects $name [list $x1 $y1 $x2 $y2]
+# patch rectangles of every net in wire order, from a DEF, since the wire decoder returns their
+# offsets to C++ callers only
+proc def_rects {path} {
+  set rects {}
+  set def [open $path]
+  while {[gets $def line] >= 0 && ![string match "NETS *" $line]} {}
+  while {[gets $def line] >= 0 && ![string match "END NETS*" $line]} {
+    regexp {^\s*- (\S+)} $line -> name
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
+      dict lappend rects $name [list $x1 $y1 $x2 $y2]
+    }
   }
+  close $def
+  return $rects
 }
-close $def
 
-# the held nets' global-route guides are set aside, since the detailed router reads every guide
+# the edit changed no held net's wires, so the start database's DEF gives their rectangles
+set rects [def_rects $::env(RESULTS_DIR)/lock_rule_start.def]
+
+# the held nets lose their global-route guides, since the detailed router reads every guide; this
+# session's database is not written
 set held {}
-set guides {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     hold_as_special $net [wire_shapes $net [expr {[dict exists $rects [$net getName]] ? [dict get $rects [$net getName]] : {}}]]
-    lappend held $net
-    set net_guides {}
-    foreach guide [$net getGuides] {
-      lappend net_guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set guides $net $net_guides
+    dict set held $net 1
     $net clearGuides
   }
 }
-utl::info FLW 1312 "[llength $held] routed nets held as special wiring, [llength $touched] routed again."
+utl::info FLW 1312 "[dict size $held] routed nets held as special wiring, [llength $touched] routed again."
 
 global_route -verbose
 set report $::env(REPORTS_DIR)/lock_rule_drc.rpt
@@ -158,7 +158,7 @@ foreach line $lines {
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
     incr violations
     foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-      if {[dict exists $guides [$block findNet $name]]} {
+      if {[dict exists $held [$block findNet $name]]} {
         dict set blocking $name 1
       }
     }
@@ -178,16 +178,7 @@ if {$violations} {
 # The router writes back every net it read, and the held ones come back without wires, so the
 # routed nets' wires are copied into the edit's own database, where every other wire is as it was.
 write_def $::env(RESULTS_DIR)/lock_rule_routed.def
-set routed_rects {}
-set def [open $::env(RESULTS_DIR)/lock_rule_routed.def]
-while {[gets $def line] >= 0 && ![string match "NETS *" $line]} {}
-while {[gets $def line] >= 0 && ![string match "END NETS*" $line]} {
-  regexp {^\s*- (\S+)} $line -> name
-  foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
-    dict lappend routed_rects $name [list $x1 $y1 $x2 $y2]
-  }
-}
-close $def
+set routed_rects [def_rects $::env(RESULTS_DIR)/lock_rule_routed.def]
 
 set edit [odb::dbDatabase_create]
 odb::read_db $edit $::env(RESULTS_DIR)/lock_rule_edit.odb
