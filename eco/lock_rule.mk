@@ -10,11 +10,11 @@ LOCK_RULE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: lock-rule
 
 # the edit, then routing passes of the changed nets, each followed by a rule check of the region,
-# at the router's thread count
+# at the router's thread count; each pass after the first repairs the database of the one before
 lock-rule: vt-swap
 	@$(STAMP) check lock_rule/5_route.odb --after vt/6_final.gds eco/lock_rule.tcl eco/lock_rule_route.tcl \
 	  eco/lock_rule_check.tcl
-	@$(STAMP) check lock_rule/6_final.gds --after lock_rule/5_route.odb $(FINAL_INPUTS)
+	@$(STAMP) check lock_rule/6_final.gds --after lock_rule/5_route.odb $(FINAL_INPUTS) eco/lock_rule_final.tcl
 	$(MAKE) --no-print-directory $(LOCK_RULE_RESULTS)/6_final.gds
 	@$(STAMP) record lock_rule/5_route.odb lock_rule/6_final.gds
 
@@ -29,18 +29,21 @@ $(LOCK_RULE_RESULTS)/5_route.odb: $(VT_RESULTS)/6_final.odb eco/lock_rule.tcl ec
 	cp $(VT_RESULTS)/scan_chains.txt $(LOCK_RULE_RESULTS)/scan_chains.txt
 	$(LOCK_RULE_ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(PROJECT_HOME)/eco/lock_rule.tcl \
 	  RUN_LOG_NAME_STEM=lock_rule
-	rm -f $(LOCK_RULE_RESULTS)/lock_rule_release.txt $(LOCK_RULE_LOGS)/lock_rule_route_*.log $(LOCK_RULE_LOGS)/lock_rule_check_*.log
-	for pass in 1 2 3 4; do \
+	rm -f $(addprefix $(LOCK_RULE_RESULTS)/lock_rule_,routed.txt kept.txt pending.txt pass.odb pass.def) \
+	  $(LOCK_RULE_LOGS)/lock_rule_route_*.log $(LOCK_RULE_LOGS)/lock_rule_check_*.log
+	for pass in 1 2 3 4 5 6; do \
 	  if $(LOCK_RULE_ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(PROJECT_HOME)/eco/lock_rule_route.tcl \
 	    RUN_LOG_NAME_STEM=lock_rule_route_$$pass && \
 	    $(LOCK_RULE_ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(PROJECT_HOME)/eco/lock_rule_check.tcl \
 	    RUN_LOG_NAME_STEM=lock_rule_check_$$pass; then break; fi; \
-	  cat $(LOCK_RULE_LOGS)/lock_rule_*_$$pass.log | grep -q "FLW-1319" && [ $$pass -lt 4 ] || exit 1; \
+	  grep -q "FLW-1319" $(LOCK_RULE_LOGS)/lock_rule_check_$$pass.log && [ $$pass -lt 6 ] || exit 1; \
 	done
 	test -f $@
 
-$(LOCK_RULE_RESULTS)/6_final.gds: $(LOCK_RULE_RESULTS)/5_route.odb $(FINAL_INPUTS)
-	$(LOCK_RULE_ORFS) do-finish
+# the flow's fill and constraint steps, the final step of eco/lock_rule_final.tcl, and the GDS
+$(LOCK_RULE_RESULTS)/6_final.gds: $(LOCK_RULE_RESULTS)/5_route.odb $(FINAL_INPUTS) eco/lock_rule_final.tcl
+	$(LOCK_RULE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(LOCK_RULE_ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/eco/lock_rule_final.tcl RUN_LOG_NAME_STEM=6_report
 	$(LOCK_RULE_ORFS) do-gds
 
 # the patched RTL, synthesised as the flow synthesises the frozen RTL, for the equivalence check
@@ -88,5 +91,5 @@ LOCK_RULE_IMAGE ?= $(FLOW_WORK)/lock_rule.png
 
 lock-rule-image:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 klayout -zz -rd layout_def=$(LOCK_RULE_RESULTS)/6_final.def \
-	  -rd released=$(LOCK_RULE_RESULTS)/lock_rule_release.txt -rd image=$(abspath $(LOCK_RULE_IMAGE)) \
+	  -rd released=$(LOCK_RULE_RESULTS)/lock_rule_routed.txt -rd image=$(abspath $(LOCK_RULE_IMAGE)) \
 	  -r eco/lock_rule_image.py

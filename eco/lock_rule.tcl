@@ -1,7 +1,6 @@
 set started [clock seconds]
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design lock_rule_start.odb lock_rule_start.sdc
-set_propagated_clock [all_clocks]
+# the edit reads no timing, so the session reads the database alone
+read_db $::env(RESULTS_DIR)/lock_rule_start.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -150,5 +149,5 @@ utl::info FLW 1310 "Placement violations after fill: [check_placement -verbose].
 # pin access while every net is an ordinary one; the routing session reads it from the database
 pin_access -verbose 1
 write_db $::env(RESULTS_DIR)/lock_rule_edit.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/lock_rule_edit.sdc
+file copy -force $::env(RESULTS_DIR)/lock_rule_start.sdc $::env(RESULTS_DIR)/lock_rule_edit.sdc
 utl::info FLW 1311 "The edit took [expr {[clock seconds] - $started}] s."

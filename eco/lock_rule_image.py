@@ -22,7 +22,7 @@ added = [(name, master, int(x), int(y)) for name, master, x, y in cells if name.
 if not added:
     raise SystemExit(f"no lock_rule_ cell in {layout_def}")
 
-# nets on a new cell's pin, and the nets released by the routing passes
+# nets on a new cell's pin, and every net that the routing passes changed
 names = {net for net, body in re.findall(r"^\s*- (\S+) (.*?);", nets, re.S | re.M)
          if re.search(r"\( lock_rule_\S+ \S+ \)", body)}
 if os.path.exists(released):

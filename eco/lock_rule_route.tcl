@@ -1,40 +1,56 @@
 set started [clock seconds]
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design lock_rule_edit.odb lock_rule_edit.sdc
-set_propagated_clock [all_clocks]
 
+# The first pass starts from the edit's database, where the nets whose connections changed have no
+# wires. Each later pass starts from the database that the previous pass assembled, in which every
+# net has its wires, and repairs it.
+set results $::env(RESULTS_DIR)
+if {[file exists $results/lock_rule_pass.odb]} {
+  set base lock_rule_pass
+  set base_def $results/lock_rule_pass.def
+} else {
+  set base lock_rule_edit
+  set base_def $results/lock_rule_start.def
+}
+# neither router reads timing, so the session reads the database alone
+read_db $results/$base.odb
 set block [ord::get_db_block]
 
-# the nets that the edit changed are the signal nets left without wires
-set touched {}
+proc read_names {path} {
+  if {![file exists $path]} {
+    return {}
+  }
+  set stream [open $path]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  return $names
+}
+
+# Ordinary nets: those whose connections changed (signal nets without wires in the first pass),
+# those that an earlier pass changed, and the neighbours that an earlier pass found in a violation
+# with them. Each keeps the wires it has, so the router sees it and may move it.
+set regular {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
       [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend touched $net
+    dict set regular $net 1
   }
 }
-# nets that an earlier pass found blocking are routed again too
-set release_file $::env(RESULTS_DIR)/lock_rule_release.txt
-set released {}
-if {[file exists $release_file]} {
-  set stream [open $release_file]
-  set released [split [string trim [read $stream]] \n]
-  close $stream
-}
-foreach name $released {
+set routed_file $results/lock_rule_routed.txt
+set kept_file $results/lock_rule_kept.txt
+foreach name [concat [read_names $routed_file] [read_names $kept_file]] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    utl::error FLW 1327 "Released net $name is not a routed net of the edit's database."
+    utl::error FLW 1327 "Net $name of an earlier pass is not a routed net of $base.odb."
   }
-  odb::dbWire_destroy [$net getWire]
-  lappend touched $net
+  dict set regular $net 1
 }
-utl::info FLW 1320 "[llength $touched] nets to route: [join [lmap net $touched {$net getName}] {, }]."
+utl::info FLW 1320 "Pass from $base.odb: [dict size $regular] ordinary nets: [join [lmap net [dict keys $regular] {$net getName}] {, }]."
 
 # The router walks the whole die in every pass and repairs whatever it finds (on the whole database
 # it took 23 minutes a pass and found 259 violations away from the edit), so every other net is
-# held as special wiring, a fixed obstacle that neither router touches, and only the changed nets
-# are routed.
+# held as special wiring, a fixed obstacle that neither router touches. The router does not check
+# corner spacing against special wiring, so a neighbour that sign-off's check finds in such a
+# marker is made an ordinary net in the next pass.
 proc wire_shapes {net rects} {
   set shapes {}
   set decoder [odb::dbWireDecoder]
@@ -122,30 +138,46 @@ proc def_rects {path} {
   return $rects
 }
 
-# the edit changed no held net's wires, so the start database's DEF gives their rectangles
-set rects [def_rects $::env(RESULTS_DIR)/lock_rule_start.def]
+
+# shapes with layer and via names, comparable between sessions
+proc wire_shapes_named {net rects} {
+  return [lmap shape [wire_shapes $net $rects] {lreplace $shape 0 0 [[lindex $shape 0] getName]}]
+}
+
+# the base database's DEF gives the patch rectangles of its wires
+set rects [def_rects $base_def]
+proc net_rects {rects net} {
+  return [expr {[dict exists $rects [$net getName]] ? [dict get $rects [$net getName]] : {}}]
+}
+
+# the ordinary nets' shapes before routing, to find the ones that the router changed
+set before {}
+foreach net [dict keys $regular] {
+  if {[$net getWire] ne "NULL"} {
+    dict set before $net [lsort [wire_shapes_named $net [net_rects $rects $net]]]
+  }
+}
 
 # the held nets lose their global-route guides, since the detailed router reads every guide; this
 # session's database is not written
 set held {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    hold_as_special $net [wire_shapes $net [expr {[dict exists $rects [$net getName]] ? [dict get $rects [$net getName]] : {}}]]
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $regular $net]} {
+    hold_as_special $net [wire_shapes $net [net_rects $rects $net]]
     dict set held $net 1
     $net clearGuides
   }
 }
-utl::info FLW 1312 "[dict size $held] routed nets held as special wiring, [llength $touched] routed again."
+utl::info FLW 1312 "[dict size $held] routed nets held as special wiring, [dict size $regular] ordinary."
 
 global_route -verbose
 set report $::env(REPORTS_DIR)/lock_rule_drc.rpt
-detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 10 \
+detailed_route -output_drc $report -output_maze $results/maze.log -droute_end_iter 10 \
   -no_pin_access -verbose 1
 
-# A violation against a held net can't be mended, since the router can't rip up a fixed wire (the
-# first pass ends with two M2 shorts at new pins), so such a net is written to the release list and
-# the make recipe runs this session again; a second detailed route in one session loses the
-# released nets (DRT-0053).
+# A violation against a held net can't be mended, since the router can't move a fixed wire (the
+# first pass ends with two M2 shorts at new pins), so such a net is written down for the rule check
+# session, which makes it an ordinary net of the next pass.
 set blocking {}
 set violations 0
 set lines {}
@@ -165,23 +197,28 @@ foreach line $lines {
   }
 }
 utl::info FLW 1315 "$violations violations after routing, [dict size $blocking] against held nets."
-if {[dict size $blocking]} {
-  set stream [open $release_file a]
-  puts $stream [join [dict keys $blocking] \n]
-  close $stream
-  utl::error FLW 1319 "Released [join [dict keys $blocking] {, }]; route again."
-}
-if {$violations} {
-  utl::error FLW 1316 "The ECO's routing ends with $violations violations (see $report)."
-}
+set stream [open $results/lock_rule_pending.txt w]
+puts -nonewline $stream [join [dict keys $blocking] \n]
+close $stream
 
 # The router writes back every net it read, and the held ones come back without wires, so the
-# routed nets' wires are copied into the edit's own database, where every other wire is as it was.
-write_def $::env(RESULTS_DIR)/lock_rule_routed.def
-set routed_rects [def_rects $::env(RESULTS_DIR)/lock_rule_routed.def]
+# wires of the ordinary nets that it changed are copied into the base database, where every other
+# wire is as it was.
+write_def $results/lock_rule_routed.def
+set routed_rects [def_rects $results/lock_rule_routed.def]
+set changed {}
+foreach net [dict keys $regular] {
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 1309 "[$net getName] has no wires after the ECO's routing."
+  }
+  set after [lsort [wire_shapes_named $net [net_rects $routed_rects $net]]]
+  if {![dict exists $before $net] || [dict get $before $net] ne $after} {
+    lappend changed $net
+  }
+}
 
 set edit [odb::dbDatabase_create]
-odb::read_db $edit $::env(RESULTS_DIR)/lock_rule_edit.odb
+odb::read_db $edit $results/$base.odb
 set edit_block [[$edit getChip] getBlock]
 set edit_tech [$edit getTech]
 
@@ -246,18 +283,15 @@ proc copy_wire {net target_block target_tech rects} {
   }
 }
 
-set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] eq "NULL"} {
-    utl::error FLW 1309 "[$net getName] has no wires after the ECO's routing."
-  }
-  copy_wire $net $edit_block $edit_tech \
-    [expr {[dict exists $routed_rects [$net getName]] ? [dict get $routed_rects [$net getName]] : {}}]
+foreach net $changed {
+  copy_wire $net $edit_block $edit_tech [net_rects $routed_rects $net]
 }
-utl::info FLW 1326 "[llength $touched] routed nets copied into the edit's database: [join [lmap net $touched {$net getName}] {, }]."
-set stream [open $::env(RESULTS_DIR)/lock_rule_routed.txt w]
-puts $stream [join [lmap net $touched {$net getName}] \n]
+utl::info FLW 1326 "[llength $changed] nets changed by this pass, copied into $base.odb: [join [lmap net $changed {$net getName}] {, }]."
+set names [lsort -unique [concat [read_names $routed_file] [lmap net $changed {$net getName}]]]
+set stream [open $routed_file w]
+puts $stream [join $names \n]
 close $stream
-odb::write_db $edit $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+utl::info FLW 1328 "[llength $names] nets routed again since the start."
+odb::write_db $edit $results/5_route.odb
+file copy -force $results/lock_rule_edit.sdc $results/5_route.sdc
 utl::info FLW 1321 "The routing took [expr {[clock seconds] - $started}] s."

@@ -261,7 +261,7 @@ Icarus Verilog on the path.
 | `make hold-classes` | hold endpoints and hold buffers by class on a clock-tree database (`HOLD_DB`) |
 | `make unit-image`, `make route-image` | pictures of the routed design, with the cells coloured by unit, and of its layout |
 | `make views-bad`, `make pin-order-bad` | the read-back on a truncated Liberty model, on a model with one arc 2 ps early and on an abstract that lost one supply strap, and the pin-order comparison on a changed table, each of which must fail |
-| `make lock-rule` | release 1.4's ECO on release 1.3's database after the swap (variant `lock_rule`): `eco/lock_rule.tcl` adds the lock term in each lane, places the new cells in the room of the fill it removes and runs pin access; `eco/lock_rule_route.tcl` routes only the changed nets, with every other net held as fixed wiring, in up to three passes, and copies the routed wires into the edit's database; then the flow's final report and GDS |
+| `make lock-rule` | release 1.4's ECO on release 1.3's database after the swap (variant `lock_rule`): `eco/lock_rule.tcl` adds the lock term in each lane, places the new cells in the room of the fill it removes and runs pin access; `eco/lock_rule_route.tcl` routes only the changed nets, with every other net held as special wiring, and copies the wires it changed into the edit's database; `eco/lock_rule_check.tcl` runs the router's rule check over the region, and a held net in a marker becomes an ordinary net, with its wires, of the next pass, which repairs the database of the one before (up to six passes); then the flow's fill step, `eco/lock_rule_final.tcl` (the flow's final step without its extraction, drop analysis and pictures) and the GDS |
 | `make lock-rule-copy`, `make lock-rule-model`, `make lock-rule-synth` | the copy of the sources with `eco/lock_rule.patch` applied (`build/lock_rule/src`), its model checks, and its synthesis by the flow (variant `lock_rule_synth`), which the equivalence check of `signoff/lock_rule.toml` takes |
 | `make lock-rule-bench`, `make lock-rule-copy-bad` | `signoff run` of lock, design, bench, coverage, mutants and faults on the copy; the copy script on a patch whose context no longer matches, which must fail |
 | `make lock-rule-image` | picture of the region that the ECO changed |
