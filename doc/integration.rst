@@ -349,16 +349,26 @@ Release 1.4
 -----------
 
 Release 1.4 changes the form check for ``F0`` (*Interface of the decode
-unit*, section "Form check") by an ECO on release 1.3's routed database. It
-adds two cells in each lane and routes 26 nets again, and it keeps every
-port, pin shape, pin order, the outline, the clock tree, the power grid and
-the place of every cell of release 1.3. A top that holds release 1.3's views
-must replace the GDS, both netlists (``idu.v``, ``idu.pg.v``) and the
-parasitics. The abstract, the constraints of each mode and the pin order
-stay as they are. The timing models are written from the block again, and
-a top must take those of release 1.4 too, although the ECO lies on register
-paths inside the block. Release 1.4 is not signed off yet (README, open
-items), so its views are not yet for hand-off.
+unit*, section "Form check") by an ECO on release 1.3's routed database (run
+``lock-rule-2``). It adds two cells in each lane and routes 30 nets again,
+and it keeps every port, pin shape, pin order, the outline, the clock tree,
+the power grid and the place of every cell of release 1.3. A top that holds
+release 1.3's views must replace:
+
+- the GDS, both netlists (``idu.v``, ``idu.pg.v``) and the parasitics of
+  every corner, which the ECO changes;
+- the timing models of every corner, which are written from the block
+  again; they lie within 0.0 ps of the block without the input drivers, as
+  release 1.3's do, and the macro paths moved by at most 0.4 ps;
+- the constraints of each mode, which differ from release 1.3's only in the
+  reference pin of the port delays (the register whose clock arrival lies
+  nearest the mean at every corner is ``u_length.g_entry[1].value_record[161]``
+  after the ECO, ``u_fetch.g_entry[0].value[308]`` before it).
+
+The abstract (``idu.lef``) and the pin order are equal to release 1.3's, and
+every M9 strap is still a supply pin on which all 540 and 425 feed points
+lie, so a floorplan and power grid built on release 1.3's abstract stay as
+they are.
 
 Hand-off views
 --------------

@@ -173,3 +173,7 @@ The picture shows the changed region, the new cells outlined in red and the
 26 nets routed again in colour by layer (``make lock-rule-image``):
 
 .. image:: lock-rule-1.png
+
+The ECO's routing was mended after this run (commit 93cb711: a neighbour in
+a violation becomes an ordinary net, with its wires, of a pass that repairs
+the last pass's database); run ``lock-rule-2`` is release 1.4's run.

@@ -22,3 +22,4 @@ route-9,2026-12-23,8cb7d61,GDS and full sign-off run after the ECO and the thres
 route-10,2026-12-24,b017c71,detailed routing (stopped in the ECO),not read,not read,not read,0,0 after detailed routing,59301,not read,release 1.3 attempt from an empty build folder; reproduces route-9 to global routing (1497 hold buffers; 18.16% routing usage); detailed routing 2 h 38 min; stopped in the ECO before sign-off; views tried on its routed database
 route-11,2026-12-24,ecb6883,GDS and full sign-off run after the ECO and the threshold-voltage swap; release 1.3,0.0111,0.000,0.0097,0,0 (route and ECO),59301,75046,release run from an empty build folder; detailed routing at fourteen threads (1 h 46 min; DEF equal to route-10 at eight); every sign-off figure equal to route-9; models within 0.0 ps of the block without drivers at SS/TT/FF; SIGNOFF PASS from make signoff and from --release
 lock-rule-1,2026-12-24,a604d04,ECO on release 1.3 to GDS and full sign-off run of the lock rule (release 1.4 attempt),0.0109,0.000,0.0097,not run (ECO routes 26 nets),0 router violations; 5 corner-spacing markers in sign-off,59301,75054,release 1.4 attempt over route-11's build folder; 8 cells added and 26 nets routed again; ECO 24 min 36 s to GDS; SIGNOFF FAIL on routing and drc (corner spacing to held wiring); --release not run
+lock-rule-2,2026-12-25,6426172,ECO on release 1.3 to GDS and full sign-off run of the lock rule; release 1.4,0.0109,0.000,0.0097,not run (ECO routes 30 nets),0 router violations and no marker in three passes,59301,75054,release 1.4 run over route-11's build folder; 8 cells added and 30 nets routed again (24 changed; 6 neighbours made ordinary and moved by the router's repair); ECO 27 min 0 s to GDS; SIGNOFF PASS from make signoff; SIGNOFF PASS from --release; views-bad passes

@@ -13,3 +13,17 @@ idu,setup_slack_ns,0.011073
 idu,synth_cells,72010
 idu,timed_endpoints,43573
 idu,wire_length_um,735628
+idu-lock-rule,bench_latency_cycles,5
+idu-lock-rule,bench_window_rate,1
+idu-lock-rule,cell_area_um2,8962.6
+idu-lock-rule,core_area_um2,59301.2
+idu-lock-rule,die_area_um2,61442.7
+idu-lock-rule,excepted_endpoints,0
+idu-lock-rule,exceptions,4
+idu-lock-rule,hold_slack_ns,0.00968
+idu-lock-rule,period_ns,1.25
+idu-lock-rule,power_mw,104.074
+idu-lock-rule,setup_slack_ns,0.010944
+idu-lock-rule,synth_cells,71915
+idu-lock-rule,timed_endpoints,43573
+idu-lock-rule,wire_length_um,735921

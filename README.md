@@ -10,29 +10,33 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 <img src="runs/route-11.png" alt="Routed design, run route-11" width="300">
 
-Release 1.3 is the routed database of run route-11 after the
-threshold-voltage swap, of commit ecb6883, and it is the latest signed-off
-release: `make signoff SIGNOFF_ARGS=--record` from a clean checkout and an
-empty build folder ended SIGNOFF PASS with every own check passing, and
-`signoff run signoff/idu.toml -D variant=vt --release` on its database ended
-SIGNOFF PASS (run record *Release 1.3 run, detailed routing at fourteen
-threads*). `make signoff SIGNOFF_VARIANT=vt` still builds and judges it as
-released.
-
-Release 1.4 is open. It changes one decode rule as an ECO on release 1.3's
+Release 1.4 is the latest signed-off release: commit 6426172, run
+lock-rule-2. It changes one decode rule as an ECO on release 1.3's routed
 database: `F0` (LOCK) passes the form check only on the memory form of a
 template with bit 30 set (*Interface of the decode unit*, section "Form
 check"), where release 1.3 passes it wherever bit 30 is set, branches and
 register forms included. The frozen RTL, model, cases and scripts stay as
 they are; `eco/lock_rule.patch` changes the RTL, the model and the forms
-case on a copy, and `eco/lock_rule.tcl` with `eco/lock_rule_route.tcl` adds
-two cells a lane to the routed database and routes only the changed nets.
-Its first run, `lock-rule-1` (commit a604d04), passed every own check and
-every sign-off check of `signoff/lock_rule.toml` but the routing check, which
-found five corner-spacing markers between nets routed again and held
-neighbours (run record *Release 1.4 attempt, the lock rule as an ECO*). The
-fix, a rule check of the region after each routing pass (commit f480806),
-has not been through a sign-off run.
+case on a copy, and the scripts in `eco/` add two cells a lane to the routed
+database and route only the changed nets and the neighbours that the
+router must move. `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+over route-11's build folder (every frozen stage's stamp current) ended
+with every own check passing and `signoff run signoff/lock_rule.toml` at
+SIGNOFF PASS. After it had ended, `signoff run signoff/lock_rule.toml
+--release` on the same database ended SIGNOFF PASS too (31 checks passed,
+the 16 recorded figures among them), and `make views-bad` passed on its
+views (run record *Release 1.4 run, the lock rule as an ECO with repair
+passes*).
+
+Release 1.3 is the routed database of run route-11 after the
+threshold-voltage swap, of commit ecb6883: `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout and an empty build folder ended
+SIGNOFF PASS with every own check passing, and `signoff run
+signoff/idu.toml -D variant=vt --release` on its database ended SIGNOFF
+PASS (run record *Release 1.3 run, detailed routing at fourteen threads*).
+`make signoff SIGNOFF_VARIANT=vt` builds and judges it as released from the
+same checkout: lock-rule-2 found every stage of it current at 6426172, and
+its sign-off run was not repeated there.
 
 ## Releases
 
@@ -41,7 +45,7 @@ signoff`. The repository carries no tags.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.4 | not released (run at a604d04) | lock-rule-1 | SIGNOFF FAIL: routing, 5 corner-spacing markers at the ECO's wires; `--release` not run | the lock rule as an ECO: `F0` passes only on the memory form with bit 30 set; two cells a lane, 26 nets routed again |
+| 1.4 | 6426172 | lock-rule-2 | SIGNOFF PASS from `make signoff` and from `--release` | the lock rule as an ECO on release 1.3's database: `F0` passes only on the memory form with bit 30 set; two cells a lane, 30 nets routed again (24 changed, 6 neighbours moved by the router's repair); lock-rule-1 at a604d04 had failed on corner spacing to held wiring |
 | 1.3 | ecb6883 | route-11 | SIGNOFF PASS from `make signoff` and from `--release` | early and late Liberty models from the block's own derated timing, compared with it on every port; every M9 strap a supply pin of the abstract; a fault that fails one macro's march, named by the BIST result; transfers at the first reset edge in the bench; detailed routing at fourteen threads (route-10, at b017c71, was stopped in the ECO) |
 | 1.2 | 8cb7d61 | route-9 | SIGNOFF PASS from `make signoff` and from `--release` | clock tree in SLVT (mean latency at SS 353.3 to 312.6 ps); the ECO repairs on sign-off's view |
 | 1.1 | 4cd85d3 | route-8 | SIGNOFF PASS from `make signoff` and from `--release` | threshold-voltage swap on the routed database closes the last setup miss |
@@ -94,22 +98,26 @@ equals route-9's.
 
 ### Release 1.4, the lock rule's ECO
 
-Run lock-rule-1 (commit a604d04, `make signoff SIGNOFF_ARGS=--record` in a
-clean checkout over route-11's build folder), judged by
-`signoff/lock_rule.toml` with the same locked limits; `--release` was not
-run.
+Run lock-rule-2 (commit 6426172, `make signoff SIGNOFF_ARGS=--record` in a
+clean checkout over route-11's build folder, then `signoff run
+signoff/lock_rule.toml --release` and `make views-bad`), judged by
+`signoff/lock_rule.toml` with the same locked limits. Every row of release
+1.3's table above holds for release 1.4 too, with the figures of this table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off of `signoff/lock_rule.toml` | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, routing and drc failed on the ECO's wires (5 corner-spacing markers, one of them M2.S.6 in the deck) | signoff |
+| Sign-off of `signoff/lock_rule.toml` | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (30 checks passed); from `--release` | signoff |
 | Frozen against release 1.3's swapped database | ports, pins, pin order, outline, clock tree, placement kept | all kept; 8 cells added (an `INVx1` and an `OA31x2` a lane), 0 removed, 0 resized, 0 moved | signoff `frozen`, `goals` |
-| Nets routed again | at most 100 | 26 (24 changed, 2 released) | signoff `goals` |
+| Nets routed again | at most 100 | 30: the 24 whose connections changed and 6 neighbours that the router's repair moved | signoff `goals` |
+| Routing and DRC of the ECO's wires | no violation | router 0 violations after three passes; no marker of the router's rule check on the region; signoff `routing` and `drc` pass (the deck's windows include the new cells) | flow logs, signoff |
 | Equivalence and RTL match with the patched RTL | pass | both pass (the patched RTL synthesised to 71,915 cells) | signoff `equiv`, `rtl` |
-| Setup at SS, hold at FF | within 2 ps of +11.1 and +9.7 ps | +10.9 ps (same path, 0.1 ps later from the new wires beside its nets) and +9.7 ps | signoff `slack`, `goals` |
+| Setup at SS, hold at FF | within 2 ps of +11.1 and +9.7 ps | +10.9 ps and +9.7 ps, the same paths | signoff `slack`, `goals` |
+| Macro-output path at SS | reported | +37.7 ps (release 1.3: +37.6), the same path (`rd_out[125]` of lane 2, bank 3 to `u_out.head_op[341]`) | `make views` |
 | Bench, coverage, mutants, faults on the patched copy | as release 1.3's bars | 15 of 15; 99.7% lines, 99.2% branches; 30 of 30, 20 of 20; 4 of 4 faults, the old rule in lane 3 among them | signoff |
 | IR drop, power, cells | 3% per rail | 2.45% VDD, 2.30% VSS; 104.07 mW; 75,054 placed cells | signoff `ir`, `power`, `placement` |
-| ECO stage time | under 30 min | 24 min 36 s from the start database to the GDS (two routing passes at fourteen threads) | flow logs |
+| ECO stage time | under 30 min | 27 min 0 s from the start database to the GDS (edit 4 min 18 s, three routing passes with their rule checks 21 min 37 s, final step and GDS 1 min 5 s; fourteen threads for the sessions, eight for the flow's steps) | flow logs |
 | Own checks on the ECO's database | pass | scan shift, four-state reset (copy's RTL and netlist), netlist, floorplan, feed points and pin order pass | `make signoff` |
+| Views against release 1.3's | abstract, pin order and supply pins unchanged | LEF and pin order equal; all 540 and 425 feed points on a pin; models within 0.0 ps of the block without drivers, as in 1.3; constraints differ only in the port delays' reference register | `make views` |
 
 ## Closed
 
@@ -181,31 +189,38 @@ run.
 - Release 1.3 (route-11, commit ecb6883): `make signoff` from a clean
   checkout and an empty build folder and `signoff run --release` both ended
   SIGNOFF PASS; the documents name route-11 for what it measured.
+- Release 1.4 (lock-rule-2, commit 6426172): the lock rule as an ECO on
+  release 1.3's database. The first run, lock-rule-1 at a604d04, failed
+  sign-off on five corner-spacing markers between the ECO's wires and
+  neighbours held as special wiring, which the router does not check for
+  corner spacing (a probe with `drt::check_drc` found the markers with the
+  neighbours ordinary and none with them special). Releasing such a
+  neighbour to be routed anew diverged (5, 4, 9 markers). Commit 93cb711
+  makes it an ordinary net with its wires in a pass that repairs the last
+  pass's database, and three passes left no marker. `make signoff` and `signoff run --release` both ended SIGNOFF PASS, and `make views-bad` passed on its views.
 
 ## Open items
 
-- Release 1.4 is not signed off. In run lock-rule-1 sign-off's routing check
-  found five corner-spacing markers on M2 and M3, and its DRC one M2.S.6
-  marker, between nets that the ECO routed again and held neighbours, since
-  the router does not see corner spacing to the wiring held as special
-  nets (`signoff/pending`). Commit f480806 runs the router's own rule check
-  over the region after each pass and routes again with the neighbour
-  released. In its one trial (working build folder, after lock-rule-1) the
-  check found the same five markers after pass 2 and released four nets;
-  pass 3 routed 30 nets clean for the router, and the check then found four
-  new markers against four other held neighbours, and after pass 4 (34
-  nets) nine, so the release by marker diverges and `make lock-rule` at this
-  commit stops after its fourth pass; `make signoff` of release 1.4 fails
-  there until the ECO's routing is mended.
-  No sign-off run has judged it, `signoff run --release` has not run on the
-  ECO's configuration, and the views of release 1.4 were not compared with
-  release 1.3's.
+- Release 1.4's DRC check, like release 1.3's, runs the deck on 128 of the
+  die's 638 windows; the windows that cover the ECO's new cells are among
+  them, and the rest of the die's wiring is release 1.3's.
+- The ECO's rule check between routing passes (`drt::check_drc` over the
+  region of the nets routed again) ignores markers between nets that no pass
+  changed, as wiring of release 1.3; sign-off's routing check judged the
+  whole database.
+- The ECO's stage time (27 min 0 s) is a run-record figure with 3 min to
+  spare under its 30-minute target; the routing passes, not the edit, take
+  most of it, and their number depends on how many neighbours the router
+  must move.
 - With the constraints' input drivers the models are up to 1.8 ps
   optimistic on the earliest allowed arrival of `fetch_data`, because a
   top's driver sees the model's input as one capacitance; these figures are
   reported and do not fail the target, which is set without the drivers.
 - `make views-bad` was not run on route-11's views as a target; each of its
-  three damaged copies was seen to fail in route-10's trials.
+  three damaged copies was seen to fail in route-10's trials. On release
+  1.4's views (lock-rule-2) it ran, and the read-back failed on the
+  truncated model, the comparison on the shifted arc and the supply check on
+  the lost strap, as they must.
 - `signoff run --release` ran beside the sign-off run of `make signoff` on the
   same database, once the swap's database was written, rather than after it;
   it compared the figures with `runs/signoff.csv` as committed (route-9's),
