@@ -49,8 +49,8 @@ utl::info FLW 1320 "Pass from $base.odb: [dict size $regular] ordinary nets: [jo
 # The router walks the whole die in every pass and repairs whatever it finds (on the whole database
 # it took 23 minutes a pass and found 259 violations away from the edit), so every other net is
 # held as special wiring, a fixed obstacle that neither router touches. The router does not check
-# corner spacing against special wiring, so a neighbour that sign-off's check finds in such a
-# marker is made an ordinary net in the next pass.
+# corner spacing against special wiring, so a neighbour that the rule check session
+# (eco/lock_rule_check.tcl) finds in such a marker is made an ordinary net in the next pass.
 proc wire_shapes {net rects} {
   set shapes {}
   set decoder [odb::dbWireDecoder]

@@ -106,7 +106,7 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off of `signoff/lock_rule.toml` | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (30 checks passed); from `--release` | signoff |
+| Sign-off of `signoff/lock_rule.toml` | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (30 checks passed) and from `--release` (31, the record check among them) | signoff |
 | Frozen against release 1.3's swapped database | ports, pins, pin order, outline, clock tree, placement kept | all kept; 8 cells added (an `INVx1` and an `OA31x2` a lane), 0 removed, 0 resized, 0 moved | signoff `frozen`, `goals` |
 | Nets routed again | at most 100 | 30: the 24 whose connections changed and 6 neighbours that the router's repair moved | signoff `goals` |
 | Routing and DRC of the ECO's wires | no violation | router 0 violations after three passes; no marker of the router's rule check on the region; signoff `routing` and `drc` pass (the deck's windows include the new cells) | flow logs, signoff |
@@ -197,7 +197,9 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   neighbours ordinary and none with them special). Releasing such a
   neighbour to be routed anew diverged (5, 4, 9 markers). Commit 93cb711
   makes it an ordinary net with its wires in a pass that repairs the last
-  pass's database, and three passes left no marker. `make signoff` and `signoff run --release` both ended SIGNOFF PASS, and `make views-bad` passed on its views.
+  pass's database, and three passes left no marker. `make signoff` and
+  `signoff run --release` both ended SIGNOFF PASS, and `make views-bad`
+  passed on its views.
 
 ## Open items
 
