@@ -149,7 +149,6 @@ stamp-test-bad:
 
 include scripts/checks.mk
 include flow/backend.mk
-include eco/lock_rule.mk
 include scripts/views.mk
 include scripts/hold.mk
 include scripts/unit_image.mk
@@ -173,31 +172,20 @@ bench:
 	  --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # the test command of continuous integration
-ci: model reset-sim bench lock-rule-model lock-rule-bench lock-rule-copy-bad flow-ci floorplan-bad constraints-bad netlist-checks netlist-checks-bad \
-  stamp-test stamp-test-bad
+ci: model reset-sim bench flow-ci floorplan-bad constraints-bad netlist-checks netlist-checks-bad stamp-test stamp-test-bad
 
-# from a clean checkout to GDS through the ECO on extracted parasitics, the threshold-voltage swap
-# and the lock rule's ECO, then the project's own checks, the whole sign-off run and the hand-off
-# views of the lock rule's database (release 1.4); every part runs, and the target fails at the end
-# if any part failed. SIGNOFF_VARIANT=vt builds and judges release 1.3's database as released, eco
-# or route an earlier database, and SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv.
+# from a clean checkout to GDS through the ECO on extracted parasitics and the threshold-voltage
+# swap, then the project's own checks, the whole sign-off run and the hand-off views; every part
+# runs, and the target fails at the end if any part failed. SIGNOFF_VARIANT=eco or route judges an
+# earlier database, and SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 .PHONY: signoff
 
-SIGNOFF_VARIANT ?= lock_rule
+SIGNOFF_VARIANT ?= vt
 SIGNOFF_ARGS ?=
-
-ifeq ($(SIGNOFF_VARIANT),lock_rule)
-SIGNOFF_BUILD := lock-rule lock-rule-synth
-SIGNOFF_CONFIG := signoff/lock_rule.toml
-SIGNOFF_OUT := build/signoff/lock_rule
-SIGNOFF_RESET_SIM := lock-rule-reset-sim
-else
 SIGNOFF_BUILD := $(or $(filter vt-swap eco,$(SIGNOFF_VARIANT:vt=vt-swap)),gds)
 SIGNOFF_CONFIG := signoff/idu.toml -D variant=$(SIGNOFF_VARIANT)
 SIGNOFF_OUT := build/signoff/idu
 SIGNOFF_RESET_SIM := reset-sim
-endif
 
 signoff: $(SIGNOFF_BUILD)
 	status=0; \

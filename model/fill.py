@@ -46,7 +46,8 @@ def form_check(selects, decoded):
         return False
     if mandatory != 1 and has_66 and not (selects >> 25) & 1:
         return False
-    if 0xF0 in prefixes and not repeat:
+    # bit 30 also allows rep as a branch hint, so lock needs the memory form too
+    if 0xF0 in prefixes and not (repeat and decoded.memory_form):
         return False
     if decoded.rex_w and not (selects >> 31) & 1:
         return False

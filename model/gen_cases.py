@@ -667,6 +667,24 @@ def mandatory_66_code():
     return code
 
 
+# each set fills one window of four starts and turns by one lane a window, so every piece takes every lane
+LOCK_SETS = [
+    [[0xF0, 0x74, 0x10], [0xF0, 0xEB, 0x10], [0xF0, 0x0F, 0x84, 0x00, 0x01, 0x00, 0x00], [0x0F, 0xAB, 0x03]],
+    [[0xF0, 0x0F, 0xAB, 0x03], [0xF0, 0x0F, 0xAB, 0xC3], [0xF0, 0x0F, 0xB3, 0x03], [0xF0, 0x0F, 0xB3, 0xC3]],
+    [[0xF0, 0xE9, 0x00, 0x01, 0x00, 0x00], [0xF3, 0x74, 0x10], [0xF2, 0xEB, 0x10], [0x0F, 0xAB, 0x43, 0x08]],
+    [[0xF0, 0x0F, 0xAB, 0x44, 0x24, 0x08], [0x0F, 0xB3, 0x43, 0x08], [0x0F, 0xB3, 0xC3], [0x0F, 0xAB, 0xC3]],
+]
+
+
+def lock_code():
+    code = []
+    for pieces in LOCK_SETS:
+        for turn in range(4):
+            for piece in pieces[turn:] + pieces[:turn]:
+                code += piece
+    return code
+
+
 def build_forms(lanes):
     case = Case("forms", 105, lanes)
     case.start()
@@ -765,6 +783,13 @@ def build_forms(lanes):
     mandatory = [case.stream(0x321000, mandatory_66_code())]
     case.drain()
 
+    # the table allows lock on no memory form, so bts gets an entry with bit 30 and btr the same one without
+    for opcode, repeat in ((0xAB, True), (0xB3, False)):
+        case.template_write(0x100 + opcode, template(Operation("bt", NONE, "rm", "reg", immediate=opcode), forms="rm",
+                                                     repeat=repeat))
+    lock = case.stream(0x322000, lock_code())
+    case.drain()
+
     # 32-bit mode with 32-bit and 16-bit defaults
     case.mode(0, 1)
     forms_32 = [
@@ -806,6 +831,8 @@ def build_forms(lanes):
     starts = starts_by_window(case)
     if any(starts.get(index) != 4 for indices in mandatory for index in indices):
         raise ValueError("forms: a window of mandatory 66 forms does not hold four starts")
+    if any(starts.get(index) != 4 for index in lock):
+        raise ValueError("forms: a window of lock forms does not hold four starts")
     return case
 
 

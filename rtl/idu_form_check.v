@@ -12,6 +12,7 @@ module idu_form_check (
 
   wire form_allowed;
   wire repeat_allowed;
+  wire lock_allowed;
   reg prefix_allowed;
 
   wire size_allowed;
@@ -19,6 +20,9 @@ module idu_form_check (
   assign form_allowed = memory_form ? selects[27] : selects[26];
   assign repeat_allowed = selects[30];
   assign size_allowed = ~prefix_66 | selects[25];
+
+  // bit 30 also allows rep as a branch hint, so lock needs the memory form too
+  assign lock_allowed = memory_form & repeat_allowed;
 
   // mandatory prefix
   always @(*) begin
@@ -30,6 +34,6 @@ module idu_form_check (
     endcase
   end
 
-  assign pass = form_allowed & prefix_allowed & (~prefix_lock | repeat_allowed) & (~rex_w | selects[31]);
+  assign pass = form_allowed & prefix_allowed & (~prefix_lock | lock_allowed) & (~rex_w | selects[31]);
 
 endmodule

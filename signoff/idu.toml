@@ -41,6 +41,10 @@ patch = "tests/faults/lane_2_bank_1_stuck_bit.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/lock_rule_lane_3_old.patch"
+fails = "bench"
+
+[[fault]]
 name = "reset_lost_valid"
 patch = "tests/faults/reset_lost_valid.patch"
 command = "scripts/reset_sim.sh"

@@ -170,6 +170,19 @@ class TemplateTest(unittest.TestCase):
             software, _, _ = look_up(self.table, decode(code(flagged)))
             self.assertTrue(software, flagged)
 
+    def test_lock_only_on_memory_form(self):
+        for text in ("f0 74 10", "f0 eb 10", "f0 0f 84 00 01 00 00", "f0 e9 00 01 00 00", "f0 01 c8"):
+            self.assertEqual(look_up(self.table, decode(code(text))), (True, 0, 0), text)
+        for text in ("74 10", "f3 74 10", "f2 eb 10", "f2 0f 84 00 01 00 00"):
+            self.assertFalse(look_up(self.table, decode(code(text)))[0], text)
+        _, _, selects = template_fields(template(Operation("bt", NONE, "rm", "reg"), forms="rm", repeat=True))
+        for text in ("f0 0f ab 03", "f0 0f ab 44 24 08", "0f ab 03", "0f ab c3"):
+            self.assertTrue(form_check(selects, decode(code(text))), text)
+        self.assertFalse(form_check(selects, decode(code("f0 0f ab c3"))))
+        cleared = selects & ~(1 << 30)
+        self.assertTrue(form_check(cleared, decode(code("0f ab 03"))))
+        self.assertFalse(form_check(cleared, decode(code("f0 0f ab 03"))))
+
     def test_review_forms_are_flagged(self):
         for text in ("f3 48 ab", "f2 0f 58 c1", "66 81 84 24 00 01 00 00 34 12"):
             self.assertTrue(look_up(self.table, decode(code(text)))[0], text)
@@ -290,6 +303,16 @@ class UnitTest(unittest.TestCase):
         self.assertEqual(output[3].length, 10)
         self.assertEqual(output[3].flags & SOFTWARE, SOFTWARE)
         self.assertEqual(Unit(3).run([packet(BIST_START), Stimulus(END)])[0].payload & 0xFFFFFFFF, 0x80000FFF)
+
+    def test_flagged_lock_keeps_length_and_flags(self):
+        unit = loaded_unit()
+        records = [Stimulus(REDIRECT, address=0x6000), window(0x6000, code("f0 74 10 f0 0f 84 00 01 00 00 74 10")),
+                   Stimulus(END)]
+        items = instructions(unit.run(records))
+        self.assertEqual([(item.length, item.flags, item.payload) for item in items[:2]],
+                         [(3, FIRST | SOFTWARE, 0), (7, SOFTWARE, 0)])
+        self.assertEqual((items[2].length, items[2].flags), (2, 0))
+        self.assertNotEqual(items[2].payload, 0)
 
     def test_reset(self):
         unit = loaded_unit()
