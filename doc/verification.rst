@@ -525,7 +525,15 @@ flagged.
        windows of four starts, in 64-bit mode with ``d32`` set and clear and
        in 32-bit mode with 32-bit and 16-bit defaults, so the size they get
        without the operand-size rule of ``66`` is checked in each lane.
-     - 1,142, 85, 319, 1,028
+       Two more entries, ``0F AB`` (``bts``, both forms, bit 30 set) and
+       ``0F B3`` (``btr``, both forms, bit 30 clear), are written because no
+       entry of the delivered table allows the memory form with bit 30 set.
+       Then 16 windows of four starts give each of ``F0 74 10``,
+       ``F0 EB 10``, ``F0 0F 84`` rel32, ``F0 E9`` rel32, ``F0 0F AB`` and
+       ``F0 0F B3`` in both forms and their controls without ``F0`` or with
+       ``F2`` and ``F3`` every lane once, and only ``F0 0F AB`` with the
+       memory form passes.
+     - 1,162, 101, 383, 1,030
    * - redirect
      - A redirect 0 to 11 idle cycles behind a stream (every pipeline stage),
        a window in the cycle of a redirect, a redirect in the cycle of a stale
@@ -653,6 +661,10 @@ memory model stay unchanged.
        The template lookup gets its lane number as a parameter, and the
        bank of that lane masks the bit in its read data.
      - testbench, pass bit 9 clear
+   * - ``lock_rule_lane_3_old``
+     - Lane 3 passes ``F0`` wherever bit 30 is set, as release 1.3 did. The
+       lane fill and the form check get the lane number as a parameter.
+     - testbench, the three runs of the forms case ("lane 3 flags differ")
    * - ``reset_lost_valid``
      - The output buffer's valid register keeps its start value through
        reset.
@@ -668,42 +680,4 @@ four runs that start a march stop at its response with the same message:
    presented: response data differs, BIST result 8000fdff where 8000ffff is expected, macro 9 (lane 2, bank 1) fails
 
 The sign-off command checks only that a run fails, and not the message, so
-the message above was read from the logs of the copy's runs.
-
-Release 1.4
------------
-
-Release 1.4 changes the rule for ``F0`` (*Interface of the decode unit*,
-section "Form check") as an ECO. The frozen RTL, model and cases stay as
-release 1.3 has them, and ``eco/lock_rule.patch`` changes the form check,
-the model's form check, the case generator, the model's unit tests and the
-forms case in a copy of the sources, which ``eco/lock_rule_copy.sh`` writes
-to ``build/lock_rule/src`` with a design description that names the copy.
-The bench, coverage, mutants and faults run on that copy under
-``signoff/lock_rule.toml``, beside those of the frozen design.
-
-The copy's forms case writes two more entries, ``0F AB`` (``bts``, both
-forms, bit 30 set) and ``0F B3`` (``btr``, both forms, bit 30 clear),
-because no entry of the delivered table allows the memory form with bit 30
-set. It then adds 16 windows of four starts, in which each of ``F0 74 10``,
-``F0 EB 10``, ``F0 0F 84`` rel32, ``F0 E9`` rel32, ``F0 0F AB`` in both
-forms, ``F0 0F B3`` in both forms and their controls without ``F0`` or with
-``F2`` and ``F3`` takes every lane once. Only ``F0 0F AB`` with the memory
-form passes. The copy's forms case has 1,162 stimulus records, 101 windows,
-383 instructions and 1,030 expected records.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 50 26
-
-   * - Fault
-     - Change in the copy
-     - Caught by
-   * - ``lock_rule_lane_3_old``
-     - Lane 3 keeps the form check of release 1.3, which passes ``F0``
-       wherever bit 30 is set. The lane fill and the form check get the
-       lane number as a parameter.
-     - testbench, the three runs of the forms case ("lane 3 flags differ")
-
-The three faults of release 1.3 are planted in the checkout and carried
-into the copy by its script, and each is caught there as in release 1.3.
+the message above was read from the logs of the faults' runs.
