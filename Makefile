@@ -152,6 +152,7 @@ include flow/backend.mk
 include scripts/views.mk
 include scripts/hold.mk
 include scripts/unit_image.mk
+include scripts/route_trial.mk
 
 export ROUTE_VARIANT
 

@@ -21,9 +21,9 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # the route variant starts from a copy of the placed base variant, and each stage runs again
 # when its input or its own scripts changed
-CTS_INPUTS = flow/route.mk flow/cts_setup.tcl flow/scan_stitch.tcl flow/cts.tcl flow/port_window.tcl flow/timing.tcl \
+CTS_INPUTS = flow/route.mk flow/cts_setup.tcl flow/scan_stitch.tcl flow/cts.tcl flow/port_window.tcl flow/hold_repair.tcl flow/timing.tcl \
   constraints/func.sdc
-ROUTE_INPUTS = flow/global_route.tcl flow/timing.tcl
+ROUTE_INPUTS = flow/grt_layers.tcl flow/global_route.tcl flow/timing.tcl
 FINAL_INPUTS = flow/final_report.tcl flow/net_names.tcl
 
 cts: place
@@ -82,7 +82,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: eco
 
-ECO_INPUTS = flow/eco.tcl flow/timing.tcl flow/net_names.tcl constraints/func.sdc
+ECO_INPUTS = flow/eco.tcl flow/grt_layers.tcl flow/timing.tcl flow/net_names.tcl constraints/func.sdc
 
 eco: route
 	@$(STAMP) check eco/5_route.odb --after $(ROUTE_VARIANT)/5_route.odb $(ECO_INPUTS)

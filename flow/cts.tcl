@@ -18,6 +18,114 @@ repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# trunk
+# the repair strings three or four repeaters of mixed strength on the 120 um from the south pin to
+# the roots of the gate and register trees, 94 to 117 ps at the slow corner (route-11); they give
+# way to a chain on the straight path, up from the pin and then across, of the count and strength
+# that bring the roots' outputs earliest, so that the slew of the long wire counts. A strong first
+# buffer loses, since the port's driver sees its input.
+set port_net [[$block findBTerm clk] getNet]
+set trunk_nets {}
+set roots {}
+set queue [list $port_net]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend trunk_nets $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(wire|max_length|split)[0-9]+$} [$inst getName]]} {
+      lappend queue [[$inst findITerm Y] getNet]
+    } else {
+      lappend roots $iterm
+    }
+  }
+}
+foreach iterm $roots {
+  $iterm disconnect
+}
+foreach net [lrange $trunk_nets 1 end] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+set root_x 0.0
+set root_y 0.0
+foreach iterm $roots {
+  lassign [box_center [[$iterm getInst] getBBox]] x y
+  set root_x [expr {$root_x + $x / [llength $roots]}]
+  set root_y [expr {$root_y + $y / [llength $roots]}]
+}
+lassign [box_center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] pin_x pin_y
+set trunk_length [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+
+proc trunk_point {distance} {
+  upvar pin_x pin_x pin_y pin_y root_x root_x root_y root_y
+  set rise [expr {abs($root_y - $pin_y)}]
+  if {$distance <= $rise} {
+    return [list $pin_x [expr {$root_y > $pin_y ? $pin_y + $distance : $pin_y - $distance}]]
+  }
+  set across [expr {$distance - $rise}]
+  return [list [expr {$root_x > $pin_x ? $pin_x + $across : $pin_x - $across}] $root_y]
+}
+
+set trunk_buffers {}
+proc build_trunk {count master} {
+  upvar block block dbu dbu port_net port_net roots roots trunk_buffers trunk_buffers trunk_length trunk_length
+  upvar pin_x pin_x pin_y pin_y root_x root_x root_y root_y
+  foreach inst $trunk_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set trunk_buffers {}
+  set net $port_net
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [trunk_point [expr {$index == 0 ? 1.0 : $trunk_length * $index / $count}]] x y
+    set inst [odb::dbInst_create $block $master clock_trunk_$index]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_trunk_net_$index]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend trunk_buffers $inst
+  }
+  foreach iterm $roots {
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latest 0.0
+  foreach iterm $roots {
+    set output [[$iterm getInst] getFirstOutput]
+    set latest [expr {max($latest, [clock_arrival "[[$iterm getInst] getName]/[[$output getMTerm] getName]" slow])}]
+  }
+  return $latest
+}
+
+set best ""
+foreach count {1 2} {
+  foreach name {BUFx12f BUFx16f} {
+    set arrival [build_trunk $count [clock_master $name]]
+    utl::info FLW 981 [format "Trunk of %d %s: root outputs at %.1f ps." $count $name $arrival]
+    if {$best eq "" || $arrival < [lindex $best 2]} {
+      set best [list $count $name $arrival]
+    }
+  }
+}
+lassign $best count name arrival
+build_trunk $count [clock_master $name]
+utl::info FLW 982 [format "Trunk of %d %s over %.0f um to %d roots, root outputs at %.1f ps." $count $name \
+  $trunk_length [llength $roots] $arrival]
+
 # gated branch balance
 # the tree builder balances clock gates against the free registers coarsely, and a gated
 # branch that arrives early takes its lead from the port budgets, which count from the mean
@@ -367,7 +475,9 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
 
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+source [file join [file dirname [info script]] hold_repair.tcl]
+hold_repair
 detailed_placement
 utl::info FLW 962 "Placement violations after repair: [check_placement -verbose]."
 estimate_parasitics -placement

@@ -31,6 +31,7 @@ proc net_signatures {} {
 
 set before [net_signatures]
 remove_fillers
+source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -start_incremental
 
 # slew and capacitance on the routed wires, then setup and hold with the flow's margins

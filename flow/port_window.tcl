@@ -169,8 +169,14 @@ proc group_worst {registers slow_mean fast_mean} {
   sta::worst_slack_cmd max
   set worst 0.0
   foreach inst $registers {
-    set worst [expr {max($worst, abs([clock_arrival "[$inst getName]/CLK" slow] - $slow_mean),
-      abs([clock_arrival "[$inst getName]/CLK" fast] - $fast_mean))}]
+    set slow [clock_arrival "[$inst getName]/CLK" slow]
+    set fast [clock_arrival "[$inst getName]/CLK" fast]
+    # a trial move can leave a register without a clock arrival (a driver hung below a net that an
+    # earlier move of the pass put under it), and such a move is rejected
+    if {$slow eq "" || $fast eq ""} {
+      return 1e9
+    }
+    set worst [expr {max($worst, abs($slow - $slow_mean), abs($fast - $fast_mean))}]
   }
   return $worst
 }

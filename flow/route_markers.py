@@ -8,7 +8,9 @@ import odb
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from units import cell_units, units  # noqa: E402
 
+# a third argument "partial" allows a database that holds part of the block
 database, report = sys.argv[1], sys.argv[2]
+partial = sys.argv[3:] == ["partial"]
 for path in (database, report):
     if not Path(path).is_file():
         sys.exit(f"no file {path}")
@@ -16,7 +18,7 @@ chip = odb.dbDatabase.create()
 odb.read_db(chip, database)
 block = chip.getChip().getBlock()
 micron = block.getDbUnitsPerMicron()
-cells, category, spacers = cell_units(block)
+cells, category, spacers = cell_units(block, partial)
 
 # markers of the router's report
 marker_pattern = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)")

@@ -42,8 +42,9 @@ def pins(master):
 
 
 # unit of every placed cell, with the fill and tap cells apart; a unit without a register
-# in the database is an error, since the names would then not match the RTL
-def cell_units(block):
+# in the database is an error, since the names would then not match the RTL, unless the
+# database holds part of the block (partial)
+def cell_units(block, partial=False):
     cells = []
     spacers = []
     register = []
@@ -80,7 +81,7 @@ def cell_units(block):
         outputs.append(cell_outputs)
 
     missing = set(named_units) - set(seed.values())
-    if missing:
+    if missing and not partial:
         raise ValueError(f"no register of {', '.join(sorted(missing))}")
 
     # each logic cell takes the unit of its nearest registers, by a majority of those at the same depth

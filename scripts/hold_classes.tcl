@@ -23,7 +23,6 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-set margin $::env(HOLD_SLACK_MARGIN)
 set block [ord::get_db_block]
 
 # names as the timer prints them, without the escapes of the database
@@ -42,9 +41,22 @@ foreach inst [$block getInsts] {
 # the scan class takes the shift paths: scan inputs of flops, the data input of a lockup latch
 # and the scan outputs; a path from an input port counts as a port path only when it ends
 # on neither a scan input nor a macro
-set classes {scan macro port_in port_out register}
+set classes {scan macro port_in port_out register enable}
 set titles [dict create scan "scan connections" macro "macro inputs" port_in "port registers, from inputs" \
-  port_out "output ports" register "register to register"]
+  port_out "output ports" register "register to register" enable "scan enable"]
+
+# each class is judged against its own margin of the tree stage's repair where flow/route.mk sets
+# one, and against the flow's single margin otherwise
+set class_margins [dict create scan HOLD_SCAN_MARGIN macro HOLD_MACRO_MARGIN port_in HOLD_PORT_MARGIN \
+  port_out HOLD_PORT_MARGIN register HOLD_REGISTER_MARGIN enable HOLD_ENABLE_MARGIN]
+foreach class $classes {
+  set name [dict get $class_margins $class]
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    dict set margins $class $::env($name)
+  } else {
+    dict set margins $class $::env(HOLD_SLACK_MARGIN)
+  }
+}
 
 proc endpoint_class {end start} {
   global macros
@@ -59,6 +71,9 @@ proc endpoint_class {end start} {
   }
   if {[dict exists $macros $inst]} {
     return macro
+  }
+  if {$start eq "scan_en"} {
+    return enable
   }
   if {![string match */* $start]} {
     return port_in
@@ -87,7 +102,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpo
   if {$slack < 0.0} {
     dict incr negative $class
   }
-  if {$slack < $margin} {
+  if {$slack < [dict get $margins $class]} {
     dict incr under $class
   }
   if {[dict get $worst $class] eq "" || $slack < [dict get $worst $class]} {
@@ -167,17 +182,17 @@ foreach inst [$block getInsts] {
 
 # table
 puts ""
-puts "Hold endpoints and hold buffers of [file tail $::env(HOLD_DB)], margin $margin ps over the constraints' uncertainty"
-set format "%-30s %9s %9s %9s %10s %9s %9s"
-puts [format $format class endpoints "slack<0" "<margin" "worst ps" buffers "ends fed"]
+puts "Hold endpoints and hold buffers of [file tail $::env(HOLD_DB)], margins in ps over the constraints' uncertainty"
+set format "%-30s %9s %9s %7s %9s %10s %9s %9s"
+puts [format $format class endpoints "slack<0" margin "<margin" "worst ps" buffers "ends fed"]
 set sums {0 0 0 0 0}
 foreach class $classes {
   set worst_slack [dict get $worst $class]
   set row [list [dict get $count $class] [dict get $negative $class] [dict get $under $class] \
     [dict get $buffers $class] [dict size [dict get $fed $class]]]
-  puts [format $format [dict get $titles $class] {*}[lrange $row 0 2] \
+  puts [format $format [dict get $titles $class] {*}[lrange $row 0 1] [dict get $margins $class] [lindex $row 2] \
     [expr {$worst_slack eq "" ? "-" : [format %.1f $worst_slack]}] {*}[lrange $row 3 4]]
   set sums [lmap sum $sums value $row {expr {$sum + $value}}]
 }
-puts [format $format total {*}[lrange $sums 0 2] "" {*}[lrange $sums 3 4]]
+puts [format $format total {*}[lrange $sums 0 1] "" [lindex $sums 2] "" {*}[lrange $sums 3 4]]
 puts "Hold buffers: $total, $shared of them feeding more than one endpoint."
