@@ -270,3 +270,126 @@ RTL.
      - ``case=length,span,forms,ready=high`` and
        ``case=powerup,packets,forms,offsets,ready=wait,seed=9``
      - covered, ``route-11``
+
+Release 1.5 back end
+--------------------
+
+The change plan of release 1.5 (*Changes of release 1.5*) was reviewed in
+the same way, from the requirements, the plan and the change plan alone,
+before its first full run. Run ``route-12`` is that run, on commit 25e9d7a
+with the ECO margin of R18; it is named below where it ran the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 24 22 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R18
+     - Global routing and the ECO repaired hold to 4 ps, and an endpoint of
+       route-11 lost 5.2 ps from the ECO's extraction to sign-off, so an
+       endpoint repaired to +4.0 ps at FF can end at -1.2 ps.
+     - high
+     - 6 ps at global routing and in the ECO. The drift is measured again on
+       the new placement.
+     - sign-off hold at FF in every mode, and the drift of each endpoint
+     - planned; ``route-12`` did not reach sign-off
+   * - R19
+     - The recovery keeps a downsized cell at +0.5 ps of hold or +5.0 ps of
+       setup, and the routing of its nets then drifts by up to 5.2 ps.
+       Scan connections are timed only in ``shift``.
+     - high
+     - A downsized cell is kept only with hold above the ECO's margin in
+       ``func``, ``bist`` and ``shift`` and setup above 5 ps plus the drift,
+       or the recovery swaps threshold voltages alone, which needs no
+       routing.
+     - slacks before and after the routing of the recovery, and sign-off
+     - planned
+   * - R20
+     - Swapping the SLVT tree back to LVT is the recovery's largest power
+       gain (about 1 mW), and it would move the mean latency from about
+       270 ps to over 310 ps, the macros' lead and the port register window,
+       none of which the recovery's timing check tests.
+     - medium
+     - The recovery leaves every cell of the clock network alone (tree
+       buffers, clock gates, macro taps and fetch-link buffers).
+     - the recovery's list of changed cells holds no clock cell, and the
+       latency, window and lead reports after it
+     - planned
+   * - R21
+     - The window's markers fell to 0.475 of the baseline partly because
+       8,612 instances left it. By the rate a cell (0.260 against 0.460) the
+       block comes to about 20,700 markers, over the 18,317 of the target.
+     - medium
+     - The plan states the expected figure from the rate a cell, and the
+       target stands open until a full run measures it.
+     - the first iteration's count of a full run
+     - planned; ``route-12`` ran detailed routing
+   * - R22
+     - With every signal net routed again, the ECO cannot meet 30 min, nor
+       ``make signoff`` 4 h 30 min, which must save 126 min against 101 min
+       named.
+     - medium
+     - Both targets stand open until the ECO routes only its changed nets.
+     - stage times of a full run
+     - open
+   * - R23
+     - The lower latency moves the registers about 22 ps earlier at SS. A
+       core balanced to release 1.4's latency loses that on ``hop_ready``,
+       which had +21.4 ps in route-9.
+     - medium
+     - The integration notes, constraints and Liberty models of release 1.5
+       give the new latency, and the release note says that a top must
+       balance to it.
+     - comparison of the latency tables with release 1.4's
+     - planned
+   * - R24
+     - A trunk buffer legalized 50 um from the pin leaves a 70 um segment,
+       which the long-wire step would buffer again.
+     - low
+     - None needed: the trunk is laid after the long-wire step, so no
+       repeater is added to it, and every register shares the trunk, so its
+       wire delay does not move one register against another.
+     - the tree log of ``route-12``
+     - covered, ``route-12``
+   * - R25
+     - The temporary hold exceptions live in the constraints, not in the
+       database, and the tree stage writes them into its SDC.
+     - low
+     - The repair writes the constraints and stops if they hold a false
+       path that they did not have before its passes.
+     - the check's failure on a planted exception, and the SDC of the tree
+       stage of ``route-12``
+     - planned
+   * - R26
+     - The area target needs -261.6 um2. Removing 1,160 hold buffers gives
+       84.6 um2 and the smaller tree about 46 um2, half of it. The power
+       target needs -1.77 mW, and the clock and hold buffers give about
+       1.1 mW, less the 13% more wire.
+     - low
+     - The plan derives what the recovery must give, and the targets stand
+       open until a full run measures them.
+     - sign-off area and power at TT
+     - planned
+   * - R27
+     - Global routing added 139 hold buffers of route-11 that the count of
+       the tree stage and the ECO leaves out.
+     - low
+     - The hold-buffer target counts the tree stage, global routing and the
+       ECO.
+     - ``make hold-classes`` on each stage's database
+     - planned
+   * - R28
+     - The macro power (86.4 of 104.07 mW) and the macro inputs' hold slack
+       rest on the macro's typical-only view and the assumed 3 mW a macro,
+       and are not marked as estimates. The 43 ps margin of the macro inputs
+       had no source.
+     - low
+     - Those figures are marked as estimates, and the macro inputs take
+       10 ps, since none came within 25 ps in route-11.
+     - none needed
+     - fixed in the change plan

@@ -28,9 +28,10 @@ export HOLD_REGISTER_MARGIN = 6
 export HOLD_MACRO_MARGIN = 10
 export HOLD_ENABLE_MARGIN = 0
 # global route and the ECO: no endpoint lost more than 5.2 ps from the ECO's extraction to
-# sign-off (1.2 ps at the 1st percentile) and 3.2 ps at the 1st percentile from global route; 12 ps
-# there gave 139 buffers at global route and 124 in the ECO of route-11
-export HOLD_SLACK_MARGIN = 4
+# sign-off in route-11 (1.2 ps at the 1st percentile), and at most 7.2 ps from global route (3.2 ps
+# at the 1st percentile), where the ECO repairs again; 12 ps there gave 139 buffers at global route
+# and 124 in the ECO of route-11
+export HOLD_SLACK_MARGIN = 6
 # extracted wires cost the paths that repair left at zero on global-route estimates up to 37 ps
 # (run route-4); the tree and global-route repairs keep 20 ps and the ECO on extracted parasitics
 # does the rest
