@@ -173,7 +173,8 @@ bench:
 	  --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # the test command of continuous integration
-ci: model reset-sim bench flow-ci floorplan-bad constraints-bad netlist-checks netlist-checks-bad stamp-test stamp-test-bad
+ci: model reset-sim bench flow-ci floorplan-bad constraints-bad hold-repair-bad netlist-checks netlist-checks-bad \
+  stamp-test stamp-test-bad
 
 # from a clean checkout to GDS through the ECO on extracted parasitics and the threshold-voltage
 # swap, then the project's own checks, the whole sign-off run and the hand-off views; every part

@@ -362,9 +362,11 @@ with the ECO margin of R18; it is named below where it ran the case.
      - low
      - The repair writes the constraints and stops if they hold a false
        path that they did not have before its passes.
-     - the check's failure on a planted exception, and the SDC of the tree
-       stage of ``route-12``
-     - planned
+     - ``make hold-repair-bad`` (in CI), in which the removal is disabled
+       and the repair stops with FLW-1403, and the SDC of the tree stage of
+       ``route-12``
+     - covered by ``make hold-repair-bad``; the tree stage of ``route-12``
+       ended without FLW-1403
    * - R26
      - The area target needs -261.6 um2. Removing 1,160 hold buffers gives
        84.6 um2 and the smaller tree about 46 um2, half of it. The power

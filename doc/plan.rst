@@ -263,6 +263,11 @@ buffers and 134 cells from the threshold-voltage swap after the ECO (run
 Clock tree
 ----------
 
+The steps and figures below are those of releases 1.2 to 1.4 (runs
+``route-9`` and ``route-11``). Main builds the tree of release 1.5, whose
+leaf clusters, trunk and hold repair are given in *Changes of release 1.5*,
+section "Clock tree", and whose figures come from its first full run.
+
 The flow's clock-tree stage builds the tree from ``BUFx12_ASAP7_75t_SL``,
 routed on M5 in its estimate, and the project's hooks then shape it in this
 order. The buffers that the hooks add take the tree's threshold voltage too.

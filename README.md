@@ -11,32 +11,22 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 <img src="runs/route-11.png" alt="Routed design, run route-11" width="300">
 
 Release 1.4 is the latest signed-off release: commit 6426172, run
-lock-rule-2. It changes one decode rule as an ECO on release 1.3's routed
+lock-rule-2. It changed one decode rule as an ECO on release 1.3's routed
 database: `F0` (LOCK) passes the form check only on the memory form of a
 template with bit 30 set (*Interface of the decode unit*, section "Form
-check"), where release 1.3 passes it wherever bit 30 is set, branches and
-register forms included. The frozen RTL, model, cases and scripts stay as
-they are; `eco/lock_rule.patch` changes the RTL, the model and the forms
-case on a copy, and the scripts in `eco/` add two cells a lane to the routed
-database and route only the changed nets and the neighbours that the
-router must move. `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-over route-11's build folder (every frozen stage's stamp current) ended
-with every own check passing and `signoff run signoff/lock_rule.toml` at
-SIGNOFF PASS. After it had ended, `signoff run signoff/lock_rule.toml
---release` on the same database ended SIGNOFF PASS too (31 checks passed,
-the 16 recorded figures among them), and `make views-bad` passed on its
-views (run record *Release 1.4 run, the lock rule as an ECO with repair
-passes*).
+check"). `make signoff` at commit 6426172 rebuilds and judges it, and
+`make signoff SIGNOFF_VARIANT=vt` at that commit rebuilds release 1.3.
 
-Release 1.3 is the routed database of run route-11 after the
-threshold-voltage swap, of commit ecb6883: `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout and an empty build folder ended
-SIGNOFF PASS with every own check passing, and `signoff run
-signoff/idu.toml -D variant=vt --release` on its database ended SIGNOFF
-PASS (run record *Release 1.3 run, detailed routing at fourteen threads*).
-`make signoff SIGNOFF_VARIANT=vt` builds and judges it as released from the
-same checkout: lock-rule-2 found every stage of it current at 6426172, and
-its sign-off run was not repeated there.
+Main now holds the work towards release 1.5, which is not built or signed
+off yet. The lock rule is part of the RTL, the model and the forms case
+(commit 2040474), so main no longer carries release 1.4's ECO scripts, and
+the fault that keeps release 1.3's rule in lane 3 is the fourth fault of
+`signoff/idu.toml`. The back end places with two sites of padding and keeps
+60% of M2 from global routing, builds a smaller clock tree with a straight
+trunk, and repairs hold by endpoint class (*Changes of release 1.5*, with its
+design review in *Design review*, section "Release 1.5 back end"). Run
+route-12 took that back end through detailed routing; its figures and what
+is still open are under "Release 1.5, work in progress" below.
 
 ## Releases
 
@@ -256,7 +246,7 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 ## Using it
 
 The sign-off tool `signoff` (version 1.6d) is required: it is the project's
-sign-off, configured in `signoff/idu.toml` for release 1.3 and in `signoff/lock_rule.toml` for release 1.4's ECO (the patched copy, a frozen table against release 1.3's database and the ECO's own goals), with the specification's limits in
+sign-off, configured in `signoff/idu.toml`, with the specification's limits in
 `signoff/idu.limits.toml` and the IR check's feed points in
 `signoff/idu.sources.toml`. OpenROAD-flow-scripts is expected in
 `$FLOW_HOME` with its ASAP7 platform, and Yosys, OpenROAD, Verilator and
@@ -264,7 +254,7 @@ Icarus Verilog on the path.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, the same of release 1.4's patched copy and its copy script on a stale patch, flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, the stamp test with stand-in tools, and the bad-input runs of the floorplan, constraint, chain and stamp checks (about 18 minutes at eight threads) |
+| `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, the stamp test with stand-in tools, and the bad-input runs of the floorplan, constraint, hold-repair, chain and stamp checks |
 | `make model` | the reference model's unit tests and a check that the committed cases are current |
 | `make bench` | `signoff run` of lock, design, bench, coverage, mutants and faults |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
@@ -276,13 +266,11 @@ Icarus Verilog on the path.
 | `make power-sources`, `make pin-order` | write the IR check's feed points and the pin order of the west and east edges (`doc/pin_order.csv`) from the routed database; the `-current` targets compare them with the committed files |
 | `make views` | the hand-off views of the signed-off database in `build/views` (GDS, netlists with and without supply pins, LEF abstract with every M9 strap as a supply pin, early and late Liberty models at SS, TT and FF, SPEF, the SDC of each mode), each read back by OpenROAD or OpenSTA; it fails when a figure of a model lies outside -1 to +10 ps of the block on any port or when a feed point of the IR check lies on no supply pin, and reports the clock latency and the worst macro paths |
 | `make hold-classes` | hold endpoints and hold buffers by class on a clock-tree database (`HOLD_DB`) |
+| `make hold-repair-bad` | the tree stage's hold repair with the removal of its temporary exceptions disabled, which must stop with FLW-1403 |
+| `make route-trial` | the router's first iteration on a window of a placed database (`TRIAL_DB`, default the base placement; x = 45 to 145 um), with its markers by type, layer, unit and the utilization of the bin around each (`build/trial/NAME.txt`) |
 | `make unit-image`, `make route-image` | pictures of the routed design, with the cells coloured by unit, and of its layout |
 | `make views-bad`, `make pin-order-bad` | the read-back on a truncated Liberty model, on a model with one arc 2 ps early and on an abstract that lost one supply strap, and the pin-order comparison on a changed table, each of which must fail |
-| `make lock-rule` | release 1.4's ECO on release 1.3's database after the swap (variant `lock_rule`): `eco/lock_rule.tcl` adds the lock term in each lane, places the new cells in the room of the fill it removes and runs pin access; `eco/lock_rule_route.tcl` routes only the changed nets, with every other net held as special wiring, and copies the wires it changed into the edit's database; `eco/lock_rule_check.tcl` runs the router's rule check over the region, and a held net in a marker becomes an ordinary net, with its wires, of the next pass, which repairs the database of the one before (up to six passes); then the flow's fill step, `eco/lock_rule_final.tcl` (the flow's final step without its extraction, drop analysis and pictures) and the GDS |
-| `make lock-rule-copy`, `make lock-rule-model`, `make lock-rule-synth` | the copy of the sources with `eco/lock_rule.patch` applied (`build/lock_rule/src`), its model checks, and its synthesis by the flow (variant `lock_rule_synth`), which the equivalence check of `signoff/lock_rule.toml` takes |
-| `make lock-rule-bench`, `make lock-rule-copy-bad` | `signoff run` of lock, design, bench, coverage, mutants and faults on the copy; the copy script on a patch whose context no longer matches, which must fail |
-| `make lock-rule-image` | picture of the region that the ECO changed |
-| `make signoff` | everything from a clean checkout to GDS, through the ECO, the threshold-voltage swap and the lock rule's ECO, the own checks above, the whole `signoff run` of `signoff/lock_rule.toml` on the lock rule's database and its views; `SIGNOFF_VARIANT=vt` builds and judges release 1.3's database as released with `signoff/idu.toml` (detailed routing at fourteen threads and every other stage at eight: 6 h 36 min in route-11 on this machine), `eco` or `route` an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` of `signoff/idu.toml` on the swap's database and its views; `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` (detailed routing at fourteen threads and every other stage at eight) |
 
 Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
 its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
