@@ -36,13 +36,14 @@ export POST_PDN_TCL = $(PROJECT_HOME)/flow/pdn_m8.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-# two sites of padding on each side of every cell in global and detailed placement, to give the
+# one site of padding on each side of every cell in global and detailed placement, to give the
 # router room for pin access on M2: in a window of the middle band (x 45 to 145 um) the router's
-# first iteration found 0.46 markers a cell without padding, 0.40 with one site and 0.26 with two
-# sites and the global-route layers of flow/grt_layers.tcl; two sites fill the band between the
-# macro rows, so three do not fit
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 2
+# first iteration found 0.46 markers a cell without padding and 0.29 with one site and the
+# global-route layers of flow/grt_layers.tcl. Two sites gave 0.26, but they filled the band between
+# the macro rows and pushed the output buffer into the east strip, and the clock tree's mean
+# arrival at SS then rose from 328 to 363 ps in its estimate, with port registers 66 ps early.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/detail_place.tcl
 
