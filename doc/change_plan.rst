@@ -152,10 +152,13 @@ their detailed wires but wires of global-route form, which start on M1 with
 via stacks at the centres of the routing cells, and none of the four nets
 compared was among the 565 that the repair changed. The router's rule check
 found 9,263 markers in one 10 um square where the start database has 4.
-Removing the fill cells and opening and closing incremental global routing
-do not cause it, so one of the repair, extraction or legalization commands
-does. Until the cause is found and the unchanged nets keep their wires, the
-ECO routes every signal net again as before. The trial also measured the
+A bisection found the cause in the extraction, which re-encodes every
+wire in tree order from its driver with the same shapes, and which the
+router then reads badly. A restore step after the repair, which puts the
+start database's wire back on every unchanged net and checks every wire
+against the start, gave the repair's result unchanged and the start's 4
+markers. Until the routing passes have been run on such a database, the ECO
+routes every signal net again as before. The trial also measured the
 method's own cost: pin access of the whole block takes 11 min at six
 threads, and the router's rule check about 80 s a 50 um tile at 18 GB, so
 the 30 min target needs the router's fourteen threads.

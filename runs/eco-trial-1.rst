@@ -60,10 +60,49 @@ for the method. Even with sound wires, the repair and pin access alone took
 about 25 min at six threads, so the stage's 30 min target needs the router's
 fourteen threads and a rule check over far fewer tiles.
 
+Cause of the replaced wires
+---------------------------
+
+A bisection of the repair session on route-11's database, step by step with
+a digest of each net's wire (its opcodes and data) against the start, found
+that the extraction of ``signoff_parasitics`` (``flow/timing.tcl``)
+re-encodes every signal net's wire in tree order from its driver pin, so
+that it starts on M1 with a via up and splits straight segments where
+branches join. The shapes stay the same: 16,781 unchanged nets have another
+list of shapes with exactly the same union, via counts and places are
+unchanged, and no wire is a global wire. None of the fill removal, the
+incremental global routing, the design, setup and hold repairs, the
+legalization or the timing report adds a net to that count. The router,
+however, reads the re-encoded wires badly: its rule check over the box
+above found 9,263 markers on the repaired database and 4 on the start.
+
+The repair session was then given a restore step after its timing report.
+It reads the start database into a second database, and for every signal
+net outside the changed ones replaces the wire with the start's wire and
+drops the stored extraction network. A check compares every net's wire with
+the start, in the session and on the written database read back, and fails
+on any difference. It failed on the database of the session without the
+restore (76,248 nets) and passed with it. With the restore the repair result
+equals the one above in every figure (setup, hold, buffers, resized cells,
+the list of 565 changed nets, the timing report and the SDC), the session
+took 22 min 39 s at four threads (7 min of it pin access) in 5.4 GB, and the
+rule check over the same box gave the start's 4 markers.
+
+A routing pass on the restored database, with nets more than 5 um from a
+changed net set special without their shapes, ended its first iteration
+with 1,734 violations in 14 min 25 s at four threads (18.7 GB) and was
+stopped in its second iteration. At six threads the first iteration was at
+90% with 1,307 violations after 9 min 47 s when it was stopped at 20 GB. The
+pass needs about 19 to 20 GB at any thread count, and its first iteration
+leaves as many violations as on the unrestored database (1,588), since they
+come from the changed nets themselves. Neither the rule check after the pass
+nor fill, the final step or sign-off ran.
+
 What follows
 ------------
 
-The ECO keeps routing every signal net again until the command that
-replaces the unchanged nets' wires is found and the repair's database keeps
-them. A bisection of the repair session on route-11's database, one command
-at a time with a count of the nets whose wires changed, is the next step.
+The restore and its check go into the repair session of the ECO once a
+whole pass, its rule check and the passes after it have been run on a
+restored database, with the router at fourteen threads and about 20 GB
+free. Until then the ECO routes every signal net again as before, and the
+scripts of these trials stay out of the repository.
