@@ -55,8 +55,8 @@ Placement and detailed routing
 
 The first iteration of detailed routing in ``route-11`` left 36,635
 violations, and the router then spent three more iterations of 14 to 31 min
-on them. By the router's own report of that iteration, 25,520 of them lie on
-M2 and 9,453 on M3: 13,563 end-of-line keep-out markers, 3,239 shorts and
+on them. By the router's own report of that iteration, 24,053 of them lie on
+M2 and 8,947 on M3: 13,563 end-of-line keep-out markers, 3,239 shorts and
 2,586 end-of-line spacing markers on M2, and shorts, spacing and keep-out
 markers of 1,839 to 2,286 each on M3. M2 carries the cells' pin access, so
 the markers are those of access wires crowded against each other and
@@ -105,16 +105,20 @@ decoder 352 a thousand cells, the marker 413, the lookup 320, the aligner
 5 um bins, which lies between 40% and 60% for most of them. The cause is the
 number of access and through wires on M2 in the middle band, not a dense
 spot. Two changes go in together. Global and detailed placement pad every
-cell by two sites on each side, which spreads the logic over the whole band
-between the macro rows (the output buffer then reaches into the east strip).
-Global routing keeps 60% of M2 for the router (``flow/grt_layers.tcl``, the
-platform's 0.25 elsewhere), set before global routing and in the ECO's
-incremental routing, and not at placement, whose routability mode would
-read it. An M2 adjustment of 0.8 moved markers to M4 to M7 and gained little
-more. Together they cut the markers a cell in the window by 43%. By that rate
-the whole block would come to about 20,700 markers after the first
-iteration, above the 18,317 of the target, which stays open until a full
-run measures it.
+cell by one site on each side. Global routing keeps 60% of M2 for the router
+(``flow/grt_layers.tcl``, the platform's 0.25 elsewhere), set before global
+routing and in the ECO's incremental routing, and not at placement, whose
+routability mode would read it. An M2 adjustment of 0.8 moved markers to M4
+to M7 and gained little more. Together they cut the markers a cell in the
+window by 37%.
+
+Two sites of padding cut them by 43%, and run ``route-12`` took them through
+detailed routing. They filled the band between the macro rows and pushed
+the output buffer into the east strip, and the tree on that placement came
+out as late as route-11's, with port registers 66 ps early (section "Clock
+tree"), so one site stands. With two sites the whole block's first
+iteration left 22,706 violations, 62% of route-11's 36,635 and above the
+18,317 of the target, which stays open. One site is expected to leave more.
 
 The setup slack of the placed design was -0.3 ps without padding, -1.6 ps
 with one site and -1.5 ps with two, which the tree stage's repair closes.
@@ -287,6 +291,16 @@ The estimate of route-11's tree lay 50.1 ps above its sign-off figure of
 target of 290 ps. The clock power is summed over the cells that drive a
 clock net with placement parasitics and sign-off's activity on the gate
 outputs, which gave 6.06 mW on route-11's tree where sign-off gave 6.02 mW.
+
+On the placement with two sites of padding (run ``route-12``) the port
+register window step drove the mean arrival from 338.9 to 363.1 ps in four
+passes and left port registers 66.5 ps early at SS, because every buffer
+that it put ahead of an early branch moved the mean with it. On the one-site
+placement the same flow gave a mean of 329.4 ps at SS (about 279 ps by
+route-11's offset), port registers within -12.1 to +21.8 ps, a slew of
+36.1 ps at TT, 4.28 mW of clock power and 602 hold buffers at the tree stage
+(277 on scan connections, 307 at port registers, 18 between registers),
+with macro inputs keeping 16.0 ps of hold.
 
 The tree must meet the targets above with the port registers within the
 62.5 ps window of sign-off at SS, TT and FF, a clock-pin slew at TT of at

@@ -15,7 +15,7 @@ router's own table of that iteration, from its ``5_2_route`` log::
     Short                0      2   3239    111   2286      7    240      9     38      2     11
     eolKeepOut           0      0  13563      0   1839      0    858      0     63      0      9
 
-Seven of ten markers lie on M2, where the cells' pins are reached, and most
+Two in three markers lie on M2 (24,053), where the cells' pins are reached, and most
 of the rest on M3. A rerun of that iteration on route-11's global-route
 database at eight threads, to place the markers in the units, was killed by
 the kernel at 60% with 24 GB held while other runs shared the machine, so

@@ -23,3 +23,8 @@ route-10,2026-12-24,b017c71,detailed routing (stopped in the ECO),not read,not r
 route-11,2026-12-24,ecb6883,GDS and full sign-off run after the ECO and the threshold-voltage swap; release 1.3,0.0111,0.000,0.0097,0,0 (route and ECO),59301,75046,release run from an empty build folder; detailed routing at fourteen threads (1 h 46 min; DEF equal to route-10 at eight); every sign-off figure equal to route-9; models within 0.0 ps of the block without drivers at SS/TT/FF; SIGNOFF PASS from make signoff and from --release
 lock-rule-1,2026-12-24,a604d04,ECO on release 1.3 to GDS and full sign-off run of the lock rule (release 1.4 attempt),0.0109,0.000,0.0097,not run (ECO routes 26 nets),0 router violations; 5 corner-spacing markers in sign-off,59301,75054,release 1.4 attempt over route-11's build folder; 8 cells added and 26 nets routed again; ECO 24 min 36 s to GDS; SIGNOFF FAIL on routing and drc (corner spacing to held wiring); --release not run
 lock-rule-2,2026-12-25,6426172,ECO on release 1.3 to GDS and full sign-off run of the lock rule; release 1.4,0.0109,0.000,0.0097,not run (ECO routes 30 nets),0 router violations and no marker in three passes,59301,75054,release 1.4 run over route-11's build folder; 8 cells added and 30 nets routed again (24 changed; 6 neighbours made ordinary and moved by the router's repair); ECO 27 min 0 s to GDS; SIGNOFF PASS from make signoff; SIGNOFF PASS from --release; views-bad passes
+route-trial-1,2026-12-25,2040474,router's first iteration on a window of the placed design (x 45 to 145 um),-0.0015,not read,not read,0 global route,"24,564 (no padding) to 11,659 (two sites, M2 0.6) in the window",59301,not read,placement padding and M2 adjustment judged by the window's first-iteration markers a cell: 0.460 none; 0.399 one site; 0.292 one site and M2 0.6; 0.276 one site and M2 0.8; 0.260 two sites and M2 0.6
+tree-trial-1,2026-12-25,25e9d7a,tree stage (trials),0.0194,0.000,0.0116,not run,not run,59301,not read,leaf clusters of 24 within 50 um without dummy loads and a straight trunk: SS mean 320.7 ps estimated against 362.7 and 4.07 mW clock power against 6.06 on the unpadded placement; hold by class on route-11's tree 289 buffers against 1496
+eco-trial-1,2026-12-25,4ad2bed,ECO repair and one routing pass on route-11's database (stopped),0.0103,0.000,0.0120,not run,"1,734 after the first iteration of one pass",59301,not read,closure ECO with only the 565 changed nets routed; the extraction re-encodes every wire and the router reads them badly; a restore of the start's wires kept the repair's result; passes not run through
+recover-trial-1,2026-12-25,0b51d61,threshold-voltage recovery on release 1.3's swapped database (timing and power of sign-off),0.0060,0.000,0.0096,not run,not run,59301,75046,47872 cells LVT to RVT and 465 SLVT to LVT: 104.07 to 103.66 mW and leakage 2.197 to 2.146 mW; downsizing freed 16.9 um2 and broke setup
+route-12,2026-12-25,25e9d7a,detailed routing (no ECO or sign-off),0.0191,0.000,0.0034,0,"22,706 after the first iteration",59301,not read,two sites of padding and M2 0.6; tree mean 364.6 ps at SS estimated with port registers 63.5 ps early; 566 hold buffers at the tree stage and 92 at global routing; first iteration 23 min 33 s at fourteen threads

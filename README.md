@@ -43,10 +43,11 @@ signoff`. The repository carries no tags.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit a04e907 (the last change to `rtl/`). The outline
-that 52% starting utilization at 1:1.3 gave for it in run place-5 is fixed
-from then on in `flow/config.mk` (`FROZEN_CORE`), and the specification's
-limits hold it as a goal on the die area:
+The RTL was frozen at commit a04e907 for releases 1.0 to 1.4. Commit
+2040474 folds in the lock rule of release 1.4, which changes the form check
+alone (`rtl/idu_form_check.v`). The outline that 52% starting utilization at
+1:1.3 gave in run place-5 stays fixed in `flow/config.mk` (`FROZEN_CORE`),
+and the specification's limits hold it as a goal on the die area:
 
 | | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -55,7 +56,8 @@ limits hold it as a goal on the die area:
 
 ## Targets and results
 
-Every row comes from run route-11 (commit ecb6883, `make signoff
+These are the figures of release 1.3, whose database release 1.4 changed by
+two cells a lane. Every row comes from run route-11 (commit ecb6883, `make signoff
 SIGNOFF_ARGS=--record` from an empty build folder, and `signoff run
 --release`), unless it names another run. Every sign-off figure of route-11
 equals route-9's.
@@ -108,6 +110,35 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 | ECO stage time | under 30 min | 27 min 0 s from the start database to the GDS (edit 4 min 18 s, three routing passes with their rule checks 21 min 37 s, final step and GDS 1 min 5 s; fourteen threads for the sessions, eight for the flow's steps) | flow logs |
 | Own checks on the ECO's database | pass | scan shift, four-state reset (copy's RTL and netlist), netlist, floorplan, feed points and pin order pass | `make signoff` |
 | Views against release 1.3's | abstract, pin order and supply pins unchanged | LEF and pin order equal; all 540 and 425 feed points on a pin; models within 0.0 ps of the block without drivers, as in 1.3; constraints differ only in the port delays' reference register | `make views` |
+
+### Release 1.5, work in progress
+
+Release 1.5 is not built or signed off. Its own targets stand against
+route-11 below, with the best figure so far and the run or trial that gave
+it. Figures of the tree stage are the flow's estimates on placement
+parasitics, not sign-off figures. The run records are *First run of the
+release 1.5 back end, two sites of padding* (route-12, commit 25e9d7a, the
+working build folder), *Router's first iteration on a window of the middle
+band*, *Clock tree and hold repair at the tree stage*, *Closure ECO with
+only the changed nets routed again, first trial* and *Area and power
+recovery on release 1.3's database*.
+
+| Target | route-11 | Best so far | Source | Status |
+|---|---|---|---|---|
+| Lock rule in the RTL, model and forms case; bench, coverage, mutants, four faults | ECO on a copy | 15 of 15, mutants pass, 4 of 4 faults caught | `make bench` at 2040474 | done |
+| `power_mw` at most 102.3 | 104.07 | 103.66 with the threshold-voltage recovery alone, on release 1.3's database | recovery trial, sign-off `power` | open |
+| clock power at TT at most 5.0 mW | 6.02 | 4.28 mW estimated (one site); 4.46 mW (two sites) | tree trial `tree_pad1`; route-12 | estimate only |
+| leakage at most 2.20 mW | 2.20 | 2.15 with the recovery, on release 1.3's database | recovery trial | open |
+| `cell_area_um2` at most 8,700 | 8,961.55 | not measured | | open |
+| hold buffers at most 300 on scan, 600 in all | 1,497 + 139 + 124 | 277 on scan and 602 at the tree stage (one site); 566 and 92 at global routing (two sites, route-12) | `make hold-classes` | scan met at the tree stage; total open |
+| mean register latency at SS at most 290 ps | 312.6 | about 279 ps (one-site tree's 329.4 ps estimate less route-11's 50.1 ps offset) | tree trial `tree_pad1` | estimate only |
+| port registers within 62.5 ps at SS, TT, FF | 13.0 to 14.6 ps | -12.1 to +21.8 ps at SS estimated (one site); -63.5 ps at SS (two sites, route-12) | tree trials | estimate only |
+| setup at least +5 ps, hold at least 0 | +11.1, +9.7 ps | not signed off | | open |
+| detailed routing at most 1 h 10 min, first iteration at most 18,317 | 1 h 46 min, 36,635 | 22,706 after the first iteration in 23 min 33 s (two sites, route-12) | route-12 | open |
+| closure ECO at most 30 min | 1 h 35 min of routing | the repair keeps every unchanged wire with a restore step; routing passes not run through | ECO trial | open |
+| `make signoff` from an empty folder at most 4 h 30 min | 6 h 36 min | not run | | open |
+| LEF, pin order and supply pins equal to release 1.4's | | not built | | open |
+| CI about 20 minutes | 38 to 43 min | 37 min on a loaded machine (commit 693a400) | `.ci/run` | open |
 
 ## Closed
 
@@ -191,7 +222,37 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   `signoff run --release` both ended SIGNOFF PASS, and `make views-bad`
   passed on its views.
 
+- The lock rule of release 1.4 is part of the RTL, the model and the forms
+  case (commit 2040474), and the fault that keeps release 1.3's rule in lane 3
+  patches the checkout's RTL; `make bench` passes all 15 items with coverage,
+  mutants and the four faults. Release 1.4 rebuilds from commit 6426172.
+- The cause of the closure ECO's lost wires: the extraction of its repair
+  session re-encodes every wire in tree order, which the router reads badly;
+  a restore of the start's wires keeps the repair's result (ECO trial record).
+
 ## Open items
+
+- Release 1.5 is not built or signed off, and no `make signoff` has run on
+  main's back end. Its own targets stand in the table of "Release 1.5, work
+  in progress" with their best figures.
+- The router's first iteration left 22,706 violations with two sites of
+  padding (route-12), above the target of 18,317; main now pads by one site,
+  which the window trial measured at 0.29 markers a cell against 0.26, so it
+  is expected to leave more.
+- The closure ECO still routes every signal net again. The restore of the
+  unchanged wires is not in `flow/eco.tcl` yet, because no routing pass with
+  its rule check has run through on a restored database; a pass needs about
+  20 GB.
+- The tree stage's hold repair by class inserted 602 buffers on the one-site
+  placement, 307 of them at port registers, so the target of 600 in all,
+  with global routing and the ECO, is not met.
+- The recovery stage is not in the flow. On release 1.3's database a
+  threshold-voltage swap to RVT gave 103.66 mW and kept every timing figure
+  of sign-off that ran (setup +6.0 ps at SS), and downsizing broke setup; the
+  power and area targets need the clock tree, the hold buffers and the
+  placement repair buffers as well.
+- The clock tree figures of release 1.5 are estimates of the tree stage.
+  The tree of the one-site placement has not been routed or extracted.
 
 - Release 1.4's DRC check, like release 1.3's, runs the deck on 128 of the
   die's 638 windows; the windows that cover the ECO's new cells are among
@@ -224,10 +285,11 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   message in `shift` mode (trial over route-7's database, while another
   run's router held 31 GB of the 47) and passed when run again; the cause was
   not found.
-- The clock tree keeps the builder's structure: about 100 ps from the south
+- Releases 1.3 and 1.4 keep the builder's tree: about 100 ps from the south
   pin to the root over four repeaters and about eight levels below it, of
   which two to four are delay buffers that balance the ungated registers
-  against the clock-gate branches. A shallower structure was not tried.
+  against the clock-gate branches. Main's smaller tree with a straight trunk
+  is the one of release 1.5 (see above).
 - Sign-off counts each macro at its Liberty power plus the 3 mW of the
   limits, about 5.4 mW, where the requirements assume 3 mW for each macro.
   The IR check passes at the higher figure.
