@@ -328,7 +328,8 @@ with the ECO margin of R18; it is named below where it ran the case.
      - The plan states the expected figure from the rate a cell, and the
        target stands open until a full run measures it.
      - the first iteration's count of a full run
-     - planned; ``route-12`` ran detailed routing
+     - open: ``route-12`` (two sites of padding) left 22,706 after the first
+       iteration
    * - R22
      - With every signal net routed again, the ECO cannot meet 30 min, nor
        ``make signoff`` 4 h 30 min, which must save 126 min against 101 min
