@@ -118,7 +118,8 @@ the output buffer into the east strip, and the tree on that placement came
 out as late as route-11's, with port registers 66 ps early (section "Clock
 tree"), so one site stands. With two sites the whole block's first
 iteration left 22,706 violations, 62% of route-11's 36,635 and above the
-18,317 of the target, which stays open. One site is expected to leave more.
+18,317 of the target, which stays open, and the router ended clean after six
+iterations in 1 h 22 min 22 s against route-11's 1 h 46 min 11 s. One site is expected to leave more.
 
 The setup slack of the placed design was -0.3 ps without padding, -1.6 ps
 with one site and -1.5 ps with two, which the tree stage's repair closes.

@@ -2,8 +2,9 @@ First run of the release 1.5 back end, two sites of padding
 ============================================================
 
 Run ``route-12`` took the RTL with the lock rule (commit 2040474) and the back
-end of commit 25e9d7a through placement, the tree stage and global routing
-into detailed routing, in the working build folder and without sign-off. It
+end of commit 25e9d7a through placement, the tree stage, global routing and
+detailed routing to the routed database, in the working build folder and
+without the ECO or sign-off. It
 placed with two sites of padding, kept 60% of M2 from global routing, built
 the new tree and repaired hold by class. Global routing read the 6 ps hold
 margin of commit bb18bc7, which was set while the tree stage ran. Every
@@ -118,6 +119,37 @@ The router's first iteration::
      - 27 min 52 s
      - 23 min 33 s
 
+The router then ended with no violation after six iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - ``route-11`` violations, time
+     - ``route-12`` violations, time
+   * - 0
+     - 36,635, 27 min 52 s
+     - 22,706, 23 min 33 s
+   * - 1
+     - 8,595, 30 min 40 s
+     - 4,390, 31 min 29 s
+   * - 2
+     - 7,059, 21 min 12 s
+     - 3,210, 15 min 29 s
+   * - 3
+     - 384, 13 min 47 s
+     - 115, 7 min 44 s
+   * - 4 and after
+     - 55, 2, 2, 0 in 7 min 11 s
+     - 5, 0 in 1 min 39 s
+   * - whole step (``5_2_route``)
+     - 1 h 46 min 11 s, 22.0 h of processor time, peak 34.6 GB
+     - 1 h 22 min 22 s, 16.2 h of processor time, peak 35.0 GB
+
+A CI run of ``.ci/run`` shared the machine from the middle of iteration 1 to
+iteration 3, so the step's time is high by part of that overlap; its
+processor time fell by 26%. The target of 1 h 10 min is missed.
+
 The first iteration kept 62% of route-11's violations, against the 43% fewer
 a cell that the window trial gave with the same settings (*Router's first
 iteration on a window of the middle band*), and the target of half is
@@ -129,4 +161,5 @@ What was not run
 ----------------
 
 The ECO, the swap and sign-off were not run, so no figure of this run is a
-sign-off figure.
+sign-off figure. The one-site placement of commit 3e1718a, which main now
+builds, has not been routed.

@@ -25,7 +25,8 @@ the fault that keeps release 1.3's rule in lane 3 is the fourth fault of
 60% of M2 from global routing, builds a smaller clock tree with a straight
 trunk, and repairs hold by endpoint class (*Changes of release 1.5*, with its
 design review in *Design review*, section "Release 1.5 back end"). Run
-route-12 took that back end through detailed routing; its figures and what
+route-12 took that back end, with two sites of padding, through detailed
+routing; its figures and what
 is still open are under "Release 1.5, work in progress" below.
 
 ## Releases
@@ -134,11 +135,11 @@ recovery on release 1.3's database*.
 | mean register latency at SS at most 290 ps | 312.6 | about 279 ps (one-site tree's 329.4 ps estimate less route-11's 50.1 ps offset) | tree trial `tree_pad1` | estimate only |
 | port registers within 62.5 ps at SS, TT, FF | 13.0 to 14.6 ps | -12.1 to +21.8 ps at SS estimated (one site); -63.5 ps at SS (two sites, route-12) | tree trials | estimate only |
 | setup at least +5 ps, hold at least 0 | +11.1, +9.7 ps | not signed off | | open |
-| detailed routing at most 1 h 10 min, first iteration at most 18,317 | 1 h 46 min, 36,635 | 22,706 after the first iteration in 23 min 33 s (two sites, route-12) | route-12 | open |
+| detailed routing at most 1 h 10 min, first iteration at most 18,317 | 1 h 46 min, 36,635 | 22,706 after the first iteration in 23 min 33 s; 0 after six iterations in 1 h 22 min 22 s, with a CI run beside it (two sites, route-12) | route-12 | open |
 | closure ECO at most 30 min | 1 h 35 min of routing | the repair keeps every unchanged wire with a restore step; routing passes not run through | ECO trial | open |
 | `make signoff` from an empty folder at most 4 h 30 min | 6 h 36 min | not run | | open |
 | LEF, pin order and supply pins equal to release 1.4's | | not built | | open |
-| CI about 20 minutes | 38 to 43 min | 37 min on a loaded machine (commit 693a400) | `.ci/run` | open |
+| CI about 20 minutes | 38 to 43 min | 37 min (commit 693a400) and 41 min (commit c005f96), each beside the router of route-12 | `.ci/run` | open |
 
 ## Closed
 
@@ -236,7 +237,8 @@ recovery on release 1.3's database*.
   main's back end. Its own targets stand in the table of "Release 1.5, work
   in progress" with their best figures.
 - The router's first iteration left 22,706 violations with two sites of
-  padding (route-12), above the target of 18,317; main now pads by one site,
+  padding (route-12), above the target of 18,317, and the whole step took
+  1 h 22 min 22 s against 1 h 10 min; main now pads by one site,
   which the window trial measured at 0.29 markers a cell against 0.26, so it
   is expected to leave more.
 - The closure ECO still routes every signal net again. The restore of the
