@@ -127,19 +127,25 @@ recovery on release 1.3's database*.
 | Target | route-11 | Best so far | Source | Status |
 |---|---|---|---|---|
 | Lock rule in the RTL, model and forms case; bench, coverage, mutants, four faults | ECO on a copy | 15 of 15, mutants pass, 4 of 4 faults caught | `make bench` at 2040474 | done |
-| `power_mw` at most 102.3 | 104.07 | 103.66 with the threshold-voltage recovery alone, on release 1.3's database | recovery trial, sign-off `power` | open |
-| clock power at TT at most 5.0 mW | 6.02 | 4.28 mW estimated (one site); 4.46 mW (two sites) | tree trial `tree_pad1`; route-12 | estimate only |
-| leakage at most 2.20 mW | 2.20 | 2.15 with the recovery, on release 1.3's database | recovery trial | open |
+| `power_mw` at most 102.3 | 104.07 | 103.66 with the threshold-voltage recovery alone, on release 1.3's database | recover-trial-1 (scripts on 0b51d61), sign-off `power` | open |
+| clock power at TT at most 5.0 mW | 6.02 | 4.28 mW estimated (one site); 4.46 mW (two sites) | tree trial `tree_pad1` (flow of 25e9d7a, one-site placement made at 2040474); route-12 (25e9d7a) | estimate only |
+| leakage at most 2.20 mW | 2.20 | 2.15 with the recovery, on release 1.3's database | recover-trial-1 | open |
 | `cell_area_um2` at most 8,700 | 8,961.55 | not measured | | open |
-| hold buffers at most 300 on scan, 600 in all | 1,497 + 139 + 124 | 277 on scan and 602 at the tree stage (one site); 566 and 92 at global routing (two sites, route-12) | `make hold-classes` | scan met at the tree stage; total open |
-| mean register latency at SS at most 290 ps | 312.6 | about 279 ps (one-site tree's 329.4 ps estimate less route-11's 50.1 ps offset) | tree trial `tree_pad1` | estimate only |
-| port registers within 62.5 ps at SS, TT, FF | 13.0 to 14.6 ps | -12.1 to +21.8 ps at SS estimated (one site); -63.5 ps at SS (two sites, route-12) | tree trials | estimate only |
+| hold buffers at most 300 on scan, 600 in all | 1,497 + 139 + 124 | 277 on scan and 602 at the tree stage (one site); 566 and 92 at global routing (two sites, route-12) | `make hold-classes` on `tree_pad1` and route-12 (25e9d7a) | scan met at the tree stage; total open |
+| mean register latency at SS at most 290 ps | 312.6 | about 279 ps (one-site tree's 329.4 ps estimate less route-11's 50.1 ps offset) | tree trial `tree_pad1` (25e9d7a) | estimate only |
+| port registers within 62.5 ps at SS, TT, FF | 13.0 to 14.6 ps | -12.1 to +21.8 ps at SS estimated (one site); -63.5 ps at SS (two sites, route-12) | `tree_pad1`, route-12 (25e9d7a) | estimate only |
 | setup at least +5 ps, hold at least 0 | +11.1, +9.7 ps | not signed off | | open |
-| detailed routing at most 1 h 10 min, first iteration at most 18,317 | 1 h 46 min, 36,635 | 22,706 after the first iteration in 23 min 33 s; 0 after six iterations in 1 h 22 min 22 s, with a CI run beside it (two sites, route-12) | route-12 | open |
-| closure ECO at most 30 min | 1 h 35 min of routing | the repair keeps every unchanged wire with a restore step; routing passes not run through | ECO trial | open |
+| detailed routing at most 1 h 10 min, first iteration at most 18,317 | 1 h 46 min, 36,635 | 22,706 after the first iteration in 23 min 33 s; 0 after six iterations in 1 h 22 min 22 s, with a CI run beside it (two sites, route-12) | route-12 (25e9d7a) | open |
+| closure ECO at most 30 min | 1 h 35 min of routing | the repair keeps every unchanged wire with a restore step; routing passes not run through | eco-trial-1 (route-11's database) | open |
 | `make signoff` from an empty folder at most 4 h 30 min | 6 h 36 min | not run | | open |
 | LEF, pin order and supply pins equal to release 1.4's | | not built | | open |
 | CI about 20 minutes | 38 to 43 min | 37 min (commit 693a400) and 41 min (commit c005f96), each beside the router of route-12 | `.ci/run` | open |
+
+The power, clock power, leakage, area and setup targets stand as goals in
+`signoff/idu.toml`. `signoff/pending` holds a row, with its figure and
+cause, for the goals of power and area, which the flow as it stands is not
+expected to meet, and for the own targets that a run missed (the first
+router iteration, the routing time, the hold buffers and the ECO's time).
 
 ## Closed
 
