@@ -1,6 +1,10 @@
 Closure ECO with only the changed nets routed again, first trial
 ================================================================
 
+.. image:: route-11.png
+   :width: 300
+   :alt: Routed design of run route-11, the trial's start database
+
 The closure ECO repairs the routed database on extracted parasitics and then
 routes every signal net again from its guide, which took 1 h 35 min at
 fourteen threads in ``route-11`` for 565 nets that the repair changed. The

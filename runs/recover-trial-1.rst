@@ -1,6 +1,10 @@
 Area and power recovery on release 1.3's database
 =================================================
 
+.. image:: route-11.png
+   :width: 300
+   :alt: Routed design of run route-11, the trial's start database
+
 The trial asks how much of the release 1.5 power and area targets a
 recovery stage after the threshold-voltage swap can give, on route-11's
 swapped database (release 1.3, ``vt/5_route.odb``), with sign-off's own

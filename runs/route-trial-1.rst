@@ -24,6 +24,11 @@ the breakdown by unit comes from the window below.
 The window
 ----------
 
+.. image:: route-trial-1-units.png
+   :width: 400
+   :alt: Cells by unit of the placement with one site of padding
+
+
 ``make route-trial`` (``flow/route_trial.tcl``) takes a placed database,
 removes every cell whose centre lies outside x = 45 to 145 um, keeps the
 macros, routes the rest globally with the layer adjustments of

@@ -29,6 +29,11 @@ outputs, 6.06 mW where sign-off read 6.02 mW):
 Tree trials
 -----------
 
+.. image:: tree-trial-1-units.png
+   :width: 400
+   :alt: Cells by unit after the tree stage of the one-site placement
+
+
 .. list-table::
    :header-rows: 1
 
