@@ -139,7 +139,7 @@ recovery on release 1.3's database*.
 | closure ECO at most 30 min | 1 h 35 min of routing | the repair keeps every unchanged wire with a restore step; routing passes not run through | eco-trial-1 (route-11's database) | open |
 | `make signoff` from an empty folder at most 4 h 30 min | 6 h 36 min | not run | | open |
 | LEF, pin order and supply pins equal to release 1.4's | | not built | | open |
-| CI about 20 minutes | 38 to 43 min | 37 min (commit 693a400) and 41 min (commit c005f96), each beside the router of route-12 | `.ci/run` | open |
+| CI about 20 minutes | 38 to 43 min | 31 min on an idle machine (commit 6d00974); 37 and 41 min beside the router of route-12 (693a400, c005f96) | `.ci/run` | open |
 
 The power, clock power, leakage, area and setup targets stand as goals in
 `signoff/idu.toml`. `signoff/pending` holds a row, with its figure and
