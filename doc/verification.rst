@@ -468,9 +468,10 @@ flagged.
        byte position holds a byte that is not such an opcode in at least five
        of them, so one byte counted wrongly for the dense-window flag marks a
        sparse window dense and lowers the rate. The generator checks the
-       count, the starts and the boundaries of these windows. The run checks
-       ``window_rate`` against the 0.99 goal with ``+min_rate=0.99`` and
-       gives the activity for power.
+       count, the starts and the boundaries of these windows. The run gives
+       ``window_rate``, which sign-off holds to the goal of one window a
+       cycle (1.0); the bench's own check in this run is
+       ``+min_rate=0.99``. The run also gives the activity for power.
      - 1,429, 401, 1,371, 1,024
    * - dense
      - 32 windows of 16 one-byte instructions back to back in 64-bit mode

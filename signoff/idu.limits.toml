@@ -66,10 +66,10 @@ top_supply_layer = "M9"
 [power]
 macro_mw.fakeram_256x128 = 3.0
 
-# windows accepted per cycle in the workload run
+# windows accepted per cycle in the workload run: one a cycle
 [[goal]]
 figure = "bench_window_rate"
-min = 0.99
+min = 1.0
 
 # longest latency over the runs with hop_ready high
 [[goal]]

@@ -70,7 +70,7 @@ equals route-9's.
 | Port registers near the mean clock arrival | 5% of the period, 62.5 ps | 13.0 ps at SS, 13.8 ps at TT, 14.6 ps at FF; 0 of 1,697 over; clock-pin slew 32.5 ps at TT (limit 60) | signoff `clocks` |
 | Clock latency from `clk` (mean, min to max over the registers) | given to the chip | 312.6 ps (277.6 to 352.7) at SS, 242.5 ps at TT, 203.9 ps at FF; macros 277.5 ps at SS (route-8, LVT tree: 353.3 ps at SS) | `make views` |
 | Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.255 ns of 0.32 at SS, worst capacitance 18.43 fF of 23.04 at FF | signoff `electrical` |
-| Window rate, workload with at most 4 starts a window | at least 0.99 | 1.0 | signoff `goals` |
+| Window rate, workload with at most 4 starts a window | one window a cycle (1.0) | 1.0 (route-11) | signoff `goals` |
 | Latency with `hop_ready` high | at most 10 cycles | 10 at most over the runs | signoff `bench` |
 | Cells | about 50,000 planned, 100,000 bar | 72,010 at synthesis; 75,046 standard cells in the routed netlist | signoff `size`; `make netlist-checks` |
 | SLVT share | at most 25% of cells | 2.83% of 75,046 (the clock tree and 134 cells from the threshold-voltage swap; route-8: 2.18%) | `make netlist-checks` |
