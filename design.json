@@ -52,7 +52,9 @@
       "tests/cases/powerup.stim.hex",
       "tests/cases/powerup.exp.hex",
       "tests/cases/stall.stim.hex",
-      "tests/cases/stall.exp.hex"
+      "tests/cases/stall.exp.hex",
+      "tests/cases/control.stim.hex",
+      "tests/cases/control.exp.hex"
     ],
     "seconds": 5,
     "plusargs": [
@@ -60,6 +62,8 @@
       "+case=dense +ready=high +gaps=0 +latency=10",
       "+case=length +seed=1",
       "+case=length,span,forms +ready=high",
+      "+case=control +ready=high",
+      "+case=control +seed=3",
       "+case=span,forms,offsets +seed=2",
       "+case=redirect,packets +seed=4",
       "+case=redirect,stall,powerup +ready=high",

@@ -80,8 +80,14 @@ class Decoded:
         return self.modrm is not None
 
     @property
+    def mod(self):
+        if self.opcode_map == MAP_0F and 0x20 <= self.opcode <= 0x23:
+            return 3
+        return self.modrm >> 6
+
+    @property
     def memory_form(self):
-        return self.modrm is not None and (self.modrm >> 6) != 3
+        return self.modrm is not None and self.mod != 3
 
     @property
     def rex_w(self):
@@ -271,7 +277,7 @@ def _decode(reader, data, m64, d32):
         modrm = reader.byte(position)
         position += 1
         result.modrm = modrm
-        mod = modrm >> 6
+        mod = result.mod
         rm = modrm & 7
         reg = (modrm >> 3) & 7
         if result.opcode_map == MAP_ONE and opcode == 0x8F and reg != 0:

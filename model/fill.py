@@ -69,7 +69,7 @@ def rule_size(rule, decoded, operand_prefix):
 def memory_operands(decoded):
     if not decoded.memory_form:
         return NONE, NONE
-    mod = decoded.modrm >> 6
+    mod = decoded.mod
     rm = decoded.modrm & 7
     if decoded.address_size() == 16:
         base = NONE if (mod == 0 and rm == 6) else SHORT_BASE[rm]

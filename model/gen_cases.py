@@ -9,7 +9,7 @@ import tempfile
 
 from decode import INVALID_64, LEGACY_PREFIXES, MODRM_ONE, NO_MODRM_0F, decode
 from fill import look_up
-from idu import (BIST_READ, BIST_START, DONE_BIT, DRAIN, END, FETCH, FLAG_FIRST_EDGE, FLAG_PACKET,
+from idu import (BIST_READ, BIST_START, DONE_BIT, DRAIN, END, FETCH, FIRST, FLAG_FIRST_EDGE, FLAG_PACKET,
                  FLAG_TOGETHER, GAP, GENERATED_LINE, INSTRUCTION, MASK_128, MODE_READ, MODE_WRITE, REDIRECT, RESET,
                  RESPONSE, SOFTWARE, TEMPLATE_READ, TEMPLATE_WRITE, Expected, Stimulus, Unit, packet_address)
 from hostops import NONE
@@ -1564,6 +1564,256 @@ def build_stall(lanes):
     return case
 
 
+# mov to and from control and debug registers
+
+CONTROL_OPCODES = (0x20, 0x21, 0x22, 0x23)
+CONTROL_PREFIXES_64 = [[0x41], [0x44], [0x4D], [0x47], [0x66], [0xF3], [0xF2], [0xF0], [0x2E], [0x64],
+                       [0x66, 0x41], [0x41, 0x66], [0xF0, 0x44], [0x67, 0x45], [0x3E, 0xF3, 0x4C], [0x48]]
+CONTROL_PREFIXES_32 = [[0x66], [0xF3], [0xF2], [0xF0], [0x3E], [0x65], [0x67, 0x66], [0xF0, 0x67], [0x2E, 0xF2],
+                       [0x26]]
+FILLERS_16 = [[0x01, 0xC8], [0x83, 0xC0, 0x01], [0xB8, 0x34, 0x12], [0x8B, 0x86, 0x00, 0x10],
+              [0x66, 0xB8, 1, 2, 3, 4], [0x41], [0x90]]
+
+# the 0F 20 to 0F 23 entries fill rm, index and displacement, so a memory form taken from mod shows in the
+# operations as well as in the flags
+CONTROL_TEMPLATES = {
+    0x20: template(Operation("or", "reg", "rm", "index", "disp"), forms="r"),
+    0x21: template(Operation("and", "reg", "rm", "index", "disp"), forms="m"),
+    0x22: template(Operation("xor", "rm", "reg", "index", "disp"), forms="r"),
+    0x23: template(Operation("add", "rm", "rm", "index", "disp"), forms="rm", repeat=True),
+}
+
+CONTROL_LEAD_CODE = [0x0F, 0x20, 0x0D, 0x90, 0x90, 0x90, 0x90]
+
+
+def control_instances(rng, prefixes):
+    # every mod and rm of each opcode alone, behind 67 for the other address size and behind further prefixes,
+    # at every start offset
+    instances = []
+    for opcode in CONTROL_OPCODES:
+        for mod in range(4):
+            for rm in range(8):
+                modrm = (mod << 6) | (rng.randrange(8) << 3) | rm
+                for prefix in ([], [0x67], prefixes[len(instances) // 3 % len(prefixes)]):
+                    instances.append((5 * len(instances) % 16, prefix + [0x0F, opcode, modrm]))
+    return instances
+
+
+def check_fillers(name, fillers, m64, d32):
+    for filler in fillers:
+        decoded = decode(filler, m64, d32)
+        if decoded.stop or decoded.length != len(filler):
+            raise ValueError("%s: filler %s is not one instruction in this mode" % (name, bytes(filler).hex()))
+
+
+def build_control(lanes):
+    case = Case("control", 113, lanes)
+    case.start()
+    rng = case.random
+
+    # 0F 20 0D at the start of a 64-bit stream, with no template
+    case.mode(1, 1)
+    case.drain()
+    case.stream(0x40000, CONTROL_LEAD_CODE + fill_bytes(25, FILLERS_64) + short_block(rng, 32))
+    case.drain()
+
+    # every form in each mode and address size, with entries that fill from the ModRM byte
+    for opcode, entry in CONTROL_TEMPLATES.items():
+        case.template_write(0x100 + opcode, entry)
+    checks = []
+    for m64, d32, prefixes, fillers, base in ((1, 1, CONTROL_PREFIXES_64, FILLERS_64, 0xC00000),
+                                              (0, 1, CONTROL_PREFIXES_32, OFFSET_FILLERS_32, 0xC40000),
+                                              (0, 0, CONTROL_PREFIXES_32, FILLERS_16, 0xC80000)):
+        if not m64:
+            case.mode(m64, d32)
+        check_fillers("control", fillers, m64, d32)
+        instances = control_instances(rng, prefixes)
+        for _, instruction in instances:
+            decoded = decode(instruction, m64, d32)
+            if decoded.stop or decoded.length != len(instruction) or decoded.memory_form:
+                raise ValueError("control: %s is not a 3-byte register form behind its prefixes"
+                                 % bytes(instruction).hex())
+        pieces = lay_out(instances, fillers)
+        case.stream(base, [byte for piece in pieces for byte in piece])
+        case.drain()
+        checks.append((base, pieces))
+    case.mode(1, 1)
+    case.finish()
+
+    items = case.instructions()
+    first = [(item.address, item.length, item.flags) for item in items if 0x40000 <= item.address < 0x40007]
+    if first != [(0x40000, 3, SOFTWARE | FIRST)] + [(0x40000 + position, 1, SOFTWARE) for position in range(3, 7)]:
+        raise ValueError("control: 0F 20 0D at 0x40000 is not followed by four 90 at bytes 3 to 6")
+    for address, pieces in checks:
+        check_boundaries(case, address, pieces, items)
+    return case
+
+
+# latency of windows with up to 16 starts
+
+LATENCY_LEAD_WINDOWS = [
+    "90 13 5d fc 90 52 90 66 cb 3b 95 19 84 af bf 90",
+    "66 f3 0f 23 e3 0f 49 01 90 66 11 cd 90 f3 f0 66",
+    "3b 77 24" + " 90" * 13,
+    "90" * 16,
+    "90" * 16,
+]
+LATENCY_LEAD_STARTS = [8, 6, 13, 16, 16]
+LATENCY_WINDOWS = 600
+
+COMMON_ONE = ([0x01, 0x03, 0x09, 0x0B, 0x21, 0x23, 0x29, 0x2B, 0x31, 0x33, 0x39, 0x3B, 0x85, 0x88, 0x89, 0x8A, 0x8B,
+               0x8D, 0x69, 0x6B, 0x80, 0x81, 0x83, 0xC0, 0xC1, 0xC6, 0xC7, 0xD1, 0xD3, 0xF6, 0xF7, 0xFE, 0xFF, 0x05,
+               0x25, 0x3D, 0xA8, 0xA9, 0x6A, 0x68, 0xC2, 0xE8, 0xE9, 0xEB, 0x90, 0x98, 0x99, 0xC3, 0xCC]
+              + list(range(0x50, 0x60)) + list(range(0x70, 0x80)) + list(range(0xB0, 0xC0)))
+COMMON_0F = [0x10, 0x11, 0x1F, 0x28, 0x44, 0x4C, 0x57, 0x58, 0x59, 0x6E, 0x7E, 0x84, 0x85, 0x8F, 0x94, 0x9F, 0xA2,
+             0xA3, 0xAF, 0xB6, 0xB7, 0xBA, 0xBC, 0xBE, 0xBF]
+COMMON_PREFIXES = [0x66, 0xF3, 0xF2, 0x2E, 0x3E]
+
+
+def random_instruction(rng, m64, d32):
+    while True:
+        head = []
+        if rng.randrange(8) == 0:
+            head.append(rng.choice(COMMON_PREFIXES))
+        if m64 and rng.randrange(5) < 2:
+            head.append(0x40 | rng.randrange(16))
+        if rng.randrange(4) == 0:
+            head += [0x0F, rng.choice(COMMON_0F)]
+        else:
+            head.append(rng.choice(COMMON_ONE + ([] if m64 else list(range(0x40, 0x50)))))
+        piece = complete(rng, head, m64, d32)
+        if piece is not None:
+            return piece
+
+
+def instruction_pool(rng, m64, d32, count=4000):
+    pool = {}
+    for _ in range(count):
+        piece = random_instruction(rng, m64, d32)
+        pool.setdefault(len(piece), []).append(piece)
+    return pool
+
+
+def sized_instruction(rng, pool, length):
+    # segment prefixes make up the lengths that the pool lacks; in 64-bit mode they are ignored
+    if pool.get(length):
+        return list(rng.choice(pool[length]))
+    shorter = [size for size in pool if size < length]
+    base = rng.choice(pool[max(shorter)])
+    return [rng.choice(IGNORED_SEGMENT_PREFIXES) for _ in range(length - len(base))] + base
+
+
+def window_lengths(rng, carry, starts, close):
+    # lengths of the instructions that start in one window, the last of which may run into the next
+    last = carry if starts == 1 else rng.randint(carry + starts - 1, 15)
+    positions = [carry] + sorted(rng.sample(range(carry + 1, last), starts - 2)) + [last] if starts > 1 else [carry]
+    lengths = [after - before for before, after in zip(positions, positions[1:])]
+    final = 16 - last
+    if not close:
+        final = min(15, final + rng.choice([0, 0, 0, 1, 2, 3, 5, 8]))
+    return lengths + [final], last + final - 16
+
+
+def mixed_windows(rng, pool, windows):
+    code = []
+    kinds = []
+    carry = 0
+    for number in range(windows):
+        # pairs of windows with a start at nearly every free byte alternate with pairs of any count. one
+        # instruction alone can fill a window only behind a carried-in part, since it has at most 15 bytes.
+        free = 16 - carry
+        fewest = 1 if carry else 2
+        if number % 4 < 2:
+            starts = rng.randint(max(fewest, free - 5), free)
+        else:
+            starts = rng.randint(fewest, free)
+        lengths, carry = window_lengths(rng, carry, starts, number == windows - 1)
+        for length in lengths:
+            code += sized_instruction(rng, pool, length)
+        kinds.append(starts)
+    return code, kinds
+
+
+def build_latency(lanes):
+    case = Case("latency", 114, lanes)
+    case.start()
+    rng = case.random
+
+    # windows of 8, 6, 13, 16 and 16 starts back to back in 32-bit mode
+    case.mode(0, 1)
+    case.drain()
+    lead = case.stream(0x10000, [byte for text in LATENCY_LEAD_WINDOWS for byte in hex_bytes(text)])
+    case.drain()
+
+    # long streams of every start count in each mode
+    streams = []
+    for m64, d32, address in ((1, 1, 0xD00000), (0, 1, 0xD80000)):
+        case.mode(m64, d32)
+        case.drain()
+        code, kinds = mixed_windows(rng, instruction_pool(rng, m64, d32), LATENCY_WINDOWS)
+        streams.append((case.stream(address, code), kinds))
+        case.drain()
+    case.mode(1, 1)
+    case.finish()
+
+    starts = starts_by_window(case)
+    if [starts.get(index) for index in lead] != LATENCY_LEAD_STARTS:
+        raise ValueError("latency: the first five windows do not hold 8, 6, 13, 16 and 16 starts")
+    for indices, kinds in streams:
+        if [starts.get(index) for index in indices] != kinds:
+            raise ValueError("latency: a window does not hold the starts it was built with")
+        if set(kinds) != set(range(1, 17)):
+            raise ValueError("latency: the windows do not take every start count from 1 to 16")
+    return case
+
+
+# one window a cycle with at most LANES starts
+
+# the 6-byte nop opens the stream, so that its run also starts right behind the redirect
+RATE_PATTERNS = [
+    [0x66, 0x0F, 0x1F, 0x44, 0x00, 0x00],
+    [0x81, 0xC0, 0x90, 0x90, 0x90, 0x90],
+    [0xE8, 0x00, 0x00, 0x00, 0x00],
+    [0x0F, 0x1F, 0x84, 0x00, 0x90, 0x90, 0x90, 0x90],
+]
+RATE_WINDOWS = 100
+RATE_RANDOM_WINDOWS = 400
+
+
+def build_rate(lanes):
+    case = Case("rate", 115, lanes)
+    case.start()
+    rng = case.random
+    case.mode(0, 1)
+    case.drain()
+
+    # 100 windows of each pattern. a pattern that can put more than LANES starts in a window is left out
+    code = []
+    for pattern in RATE_PATTERNS:
+        if -(-16 // len(pattern)) > lanes:
+            continue
+        end = -(-len(code) // 16) * 16 + 16 * RATE_WINDOWS
+        while len(code) < end:
+            code += pattern
+
+    # random instructions too long for a window to hold more than LANES starts
+    shortest = -(-16 // lanes)
+    end = len(code) + 16 * RATE_RANDOM_WINDOWS
+    while len(code) < end:
+        piece = random_instruction(rng, 0, 1)
+        if len(piece) >= shortest:
+            code += piece
+    # one stream without a gap, whose last instruction runs past the final window and stays incomplete
+    case.stream(0x30000, code[:16 * (len(code) // 16)])
+    case.drain()
+    case.mode(1, 1)
+    case.finish()
+
+    if max(starts_by_window(case).values()) > lanes:
+        raise ValueError("rate: a window has more than %d starts" % lanes)
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "dense": build_dense,
@@ -1577,6 +1827,9 @@ BUILDERS = {
     "offsets": build_offsets,
     "powerup": build_powerup,
     "stall": build_stall,
+    "control": build_control,
+    "latency": build_latency,
+    "rate": build_rate,
 }
 
 

@@ -162,7 +162,8 @@ module idu_aligner #(
   wire memory_operand;
   wire register_operand;
 
-  assign modrm_mod = modrm[7:6];
+  // 0f 20 to 0f 23 read mod as 3, so they take the register form
+  assign modrm_mod = (record[6] & (table_index[9:2] == 8'h48)) ? 2'd3 : modrm[7:6];
   assign modrm_rm = modrm[2:0];
   assign memory_operand = has_modrm & (modrm_mod != 2'd3);
   assign register_operand = has_modrm & (modrm_mod == 2'd3);

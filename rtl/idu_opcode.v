@@ -102,11 +102,16 @@ module idu_opcode (
 
   // modrm attributes at the byte after the opcode
   wire [2:0] slot;
+  wire control_move;
 
   assign slot = structural - 3'd1;
-  assign sib = sib_after[slot];
-  assign disp = disp_after[3*slot +: 3];
-  assign short_disp = short_disp_after[2*slot +: 2];
+
+  // mov to and from control and debug registers ignores mod, so it never has a sib or displacement
+  assign control_move = map_0f & (byte1[7:2] == 6'b001000);
+
+  assign sib = sib_after[slot] & ~control_move;
+  assign disp = control_move ? 3'd0 : disp_after[3*slot +: 3];
+  assign short_disp = control_move ? 2'd0 : short_disp_after[2*slot +: 2];
 
   // bytes from the opcode to the end of ModRM, of SIB and of the displacement, for both address sizes
   assign modrm_offset = structural + {2'b00, has_modrm};

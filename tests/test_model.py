@@ -242,6 +242,46 @@ class TemplateTest(unittest.TestCase):
             self.assertTrue(look_up(self.table, decode(code(text), m64, 1))[0], text)
 
 
+
+class ControlMoveTest(unittest.TestCase):
+    # 0F 20 to 0F 23 ignore ModRM.mod, so every form is three bytes behind its prefixes
+    FORMS = [
+        ("0f 20 0d", 1, 1), ("0f 22 04", 1, 1), ("0f 21 44", 1, 1), ("0f 23 84", 1, 1), ("0f 20 c5", 1, 1),
+        ("44 0f 20 0d", 1, 1), ("41 0f 22 5c", 1, 1), ("4d 0f 23 94", 1, 1), ("66 41 0f 21 04", 1, 1),
+        ("41 66 0f 20 05", 1, 1), ("f0 44 0f 20 05", 1, 1), ("67 0f 23 04", 1, 1), ("2e f3 0f 22 85", 1, 1),
+        ("0f 20 05", 0, 1), ("0f 22 44", 0, 1), ("0f 23 bc", 0, 1), ("f0 0f 20 04", 0, 1), ("67 0f 21 06", 0, 1),
+        ("0f 20 06", 0, 0), ("0f 21 46", 0, 0), ("0f 22 86", 0, 0), ("66 0f 23 16", 0, 0), ("67 0f 20 04", 0, 0),
+        ("67 0f 22 05", 0, 0),
+    ]
+
+    def test_length_ignores_mod(self):
+        for text, m64, d32 in self.FORMS:
+            decoded = decode(code(text + " 90 90 90 90 90 90"), m64, d32)
+            self.assertEqual((decoded.length, decoded.displacement_size), (len(code(text)), 0), text)
+            self.assertIsNone(decoded.sib, text)
+            self.assertFalse(decoded.memory_form, text)
+        self.assertEqual(decode(code("0f af 0d 90 90 90 90")).length, 7)
+        self.assertEqual(decode(code("0f af 06 90 90"), 0, 0).length, 5)
+
+    def test_register_form(self):
+        table = build_table()
+        table[0x120] = template(Operation("or", "reg", "rm", "index", "disp"), forms="r")
+        table[0x121] = template(Operation("or", "reg", "rm", "index", "disp"), forms="m")
+        for text, m64, d32, dest, source1 in (("41 0f 20 04 24 90 90 90 90", 1, 1, 0, 12),
+                                               ("44 0f 20 5d 90 90 90 90", 1, 1, 11, 5),
+                                               ("0f 20 84 24 90 90 90 90", 0, 1, 0, 4),
+                                               ("0f 20 06 90 90", 0, 0, 0, 6),
+                                               ("66 0f 20 46 90", 0, 0, 0, 6)):
+            software, op_a, op_b = look_up(table, decode(code(text), m64, d32))
+            self.assertFalse(software, text)
+            fields = operation(op_a)
+            self.assertEqual((fields["dest"], fields["source1"], fields["source2"], fields["scale"],
+                              fields["immediate"]), (dest, source1, NONE, 0, 0), text)
+            self.assertEqual(op_b, 0)
+            flagged = text.replace("0f 20", "0f 21")
+            self.assertEqual(look_up(table, decode(code(flagged), m64, d32)), (True, 0, 0), flagged)
+
+
 class UnitTest(unittest.TestCase):
     def test_redirect_offset_and_spanning(self):
         unit = loaded_unit()
