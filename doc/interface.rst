@@ -155,6 +155,8 @@ until the reset ends, so no transfer takes place on either link. A reset does th
 * the mode register returns to 64-bit mode with a default operand size of 32
   bits;
 * the BIST result register is cleared (done 0, every fail bit 0);
+* a template write taken before the edge that first samples ``rst_n`` low
+  and not yet answered leaves either the old or the new entry;
 * the template tables keep their contents, except that a march cut short by
   the reset leaves them partly written.
 
@@ -170,10 +172,10 @@ Streams and redirects
 The unit decodes one stream of windows at a time. A redirect starts a new
 stream at ``redir_addr``. From the redirect on, every window is compared
 with the expected line address. It starts at ``redir_addr[47:4]`` and
-advances by one for every window taken. A window whose ``fetch_addr[47:4]``
-differs is discarded and leaves the expected line as it was. Decoding starts
-at byte ``redir_addr[3:0]`` of the first window taken. ``fetch_addr[3:0]`` of
-a window is ignored. Byte ``i`` of a window is ``fetch_data[8i+7:8i]``, at
+advances by one, modulo 2^44, for every window taken. A window whose
+``fetch_addr[47:4]`` differs is discarded and leaves the expected line as it
+was. Decoding starts at byte ``redir_addr[3:0]`` of the first window taken.
+``fetch_addr[3:0]`` of a window is ignored. Byte ``i`` of a window is ``fetch_data[8i+7:8i]``, at
 address ``fetch_addr[47:4]*16 + i``.
 
 A transfer accepted in the cycle of a redirect belongs to the old stream.
@@ -227,7 +229,9 @@ ModRM, SIB and displacement
   64-bit mode when ``rm`` = 5). ``mod`` = 1 adds 1 byte and ``mod`` = 2
   adds 4 bytes. With 16-bit addressing there is no SIB byte, ``mod`` = 0
   with ``rm`` = 6 adds 2 bytes, ``mod`` = 1 adds 1 byte and ``mod`` = 2 adds
-  2 bytes.
+  2 bytes. ``0F 20`` to ``0F 23`` ignore ``mod``. It is read as 3 for them in
+  every rule of this document, so they have no SIB byte or displacement and
+  have the register form.
 
 One-byte map
   The opcodes with a ModRM byte are 00-03, 08-0B, 10-13, 18-1B, 20-23,
@@ -281,12 +285,14 @@ VEX and EVEX
 Stop
   Where no length can be formed the instruction gets the stop flag: ``8F``
   with ModRM.reg other than 0, and any instruction longer than 15 bytes. A
-  stop instruction is presented with length 0 and the stop flag alone, and it
-  ends its stream. For latency it belongs to the window of the byte that
-  decides the stop (the ModRM byte of ``8F``, or the byte at which the length
-  passes 15), and it carries flag 3 when that byte lies in a later window
-  than its first byte. A stop that the end of its stream leaves undecided is
-  discarded like any incomplete instruction.
+  stop instruction is presented with length 0, operations 0 and the stop
+  flag, with flag 2 as for any other instruction and never with the software
+  flag, and it ends its stream. For latency it belongs to the window of the
+  byte that decides the stop (the ModRM byte of ``8F``, or, for a length over
+  15, the last of the prefix, opcode, ModRM and SIB bytes, or the 15th byte
+  where these run past it), and it carries flag 3 when that byte lies in a
+  later window than its first byte. A stop that the end of its stream leaves
+  undecided is discarded like any incomplete instruction.
 
 Instructions from the 0F38 and 0F3A maps and with a VEX or EVEX prefix are
 presented with the software flag and without a template lookup.
@@ -298,7 +304,7 @@ in 32-bit mode. Every legacy prefix in front of the opcode counts, including
 one in front of a REX prefix that is ignored. In 64-bit mode ``26``, ``2E``,
 ``36`` and ``3E`` are ignored. The length of such an instruction is formed
 as for any other, so ``67`` still sets the address size used by the length
-rules. A stop instruction carries the stop flag alone, whatever its
+rules. A stop instruction never carries the software flag, whatever its
 prefixes.
 
 Template index
@@ -453,7 +459,8 @@ without a SIB byte or when it is 4 without REX.X. With 16-bit addressing,
 ``rm`` 0 to 7 give the base BX, BX, BP, BP, SI, DI, BP, BX (none for
 ``mod`` = 0 with ``rm`` = 6) and the index SI, DI, SI, DI, none, none, none,
 none (BX = 3, BP = 5, SI = 6, DI = 7). Without a ModRM byte select 1 gives
-0, and the base and the index are none. None is written as 63 and the instruction pointer as 62.
+0, select 2 gives none, and the base and the index are none. None is written
+as 63 and the instruction pointer as 62.
 When the operation size is 8 bits, no REX prefix is present and select 1, 2
 (register form) or 4 gives a register from 4 to 7, the field is 16 plus the
 register minus 4 (AH, CH, DH, BH).
@@ -687,7 +694,8 @@ named as the sign-off command names them, after their plusargs.
        the tables are left partly written.
      - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
    * - reset against traffic
-     - Everything in flight is discarded, and no response is sent for an
+     - The outcome is as section "Reset" states, including the entry that an
+       unanswered template write leaves, and no response is sent for an
        unanswered packet. Which groups and responses were taken before the
        reset is free, but they are a prefix of the link order.
      - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
@@ -721,8 +729,9 @@ Latency and throughput
 A window is taken at the clock edge that ends the cycle of its transfer
 (edge 0). It has a latency of ``N`` cycles when the last of its instructions
 is first presented after edge ``N``. An instruction belongs to the window
-that holds its last byte. With ``hop_ready`` high and no packet ahead of it
-still unanswered, every window has a latency of at most 10 cycles.
+that holds its last byte. With ``hop_ready`` high from a window's transfer
+until its last instruction is presented, and no packet ahead of it still
+unanswered, every window has a latency of at most 10 cycles.
 
 ``fetch_ready`` is low where a further window could not meet that, for
 example because the windows ahead hold more than ``L`` instruction starts.

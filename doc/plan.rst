@@ -107,12 +107,13 @@ A configuration packet travels through AT with the lane registers and is
 answered in the TR cycle, so its response keeps its place among the
 groups.
 
-FQ runs on the fetch handshake alone. LA and the later stages stall on a
-registered copy of ``hop_ready`` through their clock-gate enables, and no
-macro is enabled in a stall cycle. Only the output buffer reads ``hop_ready``
-itself. Because the registered copy stops the macro read one cycle after
-``hop_ready`` falls, one more group can arrive after the fall, and the buffer
-has two entries.
+FQ runs on the fetch handshake alone. Under backpressure, LA and the later
+stages stall only while both entries of the output buffer are full, on a
+full flag that the buffer registers at every edge. The flag drives their
+clock-gate enables, and no macro is enabled in a stall cycle. Only the output
+buffer reads ``hop_ready`` itself. Because the flag is registered, TR can
+deliver a group while the head entry waits for ``hop_ready``, and the second
+entry takes it.
 
 The fetch queue has three entries and shifts towards its head. An entry
 holds the window, its byte classes (or the address of a packet), the mode
@@ -660,7 +661,7 @@ about 135 ps. Letting ``hop_ready`` stall the pipeline directly would add the
 clock-gate enables of every stage, up to about 200 um to the west, and the
 macro enables, whose setup and early clock alone take 50 + 25 = 75 ps. The
 skid buffer keeps the path inside the east strip, and the rest of the
-pipeline stalls one cycle later on the registered copy.
+pipeline stalls on the full flag that the buffer registers.
 
 The table gives the worst path of each port in run ``route-9``, read in
 OpenSTA on sign-off's extracted parasitics with the ``func`` constraints.

@@ -91,14 +91,9 @@ Conventions of the model
 The interface specification leaves the following points open. The model
 settles them as below, and no case depends on the points marked as avoided.
 
-* A stop instruction carries the stop flag only, not the software flag. Its
-  latency window is the window holding the byte that decides the stop (the
-  ModRM byte of ``8F``, or the last prefix, opcode, ModRM or SIB byte read
-  before the length is known to exceed 15), and it carries the continues
-  flag when that byte lies in a later window than its first byte. Every stop
-  in the cases is followed by further windows of its stream.
 * An instruction whose stop cannot yet be decided when a packet ends its
-  stream is discarded like any incomplete instruction. The cases avoid this.
+  stream is discarded like any incomplete instruction. The cases avoid this,
+  since every stop in them is followed by further windows of its stream.
 * A redirect held through a reset takes effect before any transfer after the
   reset, so a window taken in the first cycle after the reset belongs to the
   new stream.
@@ -110,12 +105,6 @@ settles them as below, and no case depends on the points marked as avoided.
   template write or mode write there does not act.
 * Packets run one at a time in link order, so a BIST result read behind a
   BIST start returns the result of the finished march.
-* The byte-register rule (``AH`` to ``BH``) looks only at a REX prefix that
-  takes effect. A REX prefix followed by another prefix does not count.
-* In the VEX and EVEX space, only VEX map 1 opcode ``77`` has no ModRM byte.
-  EVEX opcode ``77`` has one.
-* Select 1 or 2 on an instruction without a ModRM byte is not used by any
-  template, and the model gives register 0 and none (63) for it.
 * A mode write keeps both bits as written, and ``d32`` has no effect in
   64-bit mode.
 * The table is unknown until it is written or cleared by a march, and the
