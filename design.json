@@ -54,20 +54,22 @@
       "tests/cases/stall.stim.hex",
       "tests/cases/stall.exp.hex",
       "tests/cases/control.stim.hex",
-      "tests/cases/control.exp.hex"
+      "tests/cases/control.exp.hex",
+      "tests/cases/latency.stim.hex",
+      "tests/cases/latency.exp.hex",
+      "tests/cases/rate.stim.hex",
+      "tests/cases/rate.exp.hex"
     ],
     "seconds": 5,
     "plusargs": [
       "+case=workload +ready=high +gaps=0 +rate +min_rate=0.99 +latency=10",
-      "+case=dense +ready=high +gaps=0 +latency=10",
+      "+case=dense,latency +ready=high +gaps=0 +latency=10",
+      "+case=rate +ready=high +gaps=0 +rate +min_rate=1.0 +latency=10",
       "+case=length +seed=1",
-      "+case=length,span,forms +ready=high",
-      "+case=control +ready=high",
-      "+case=control +seed=3",
-      "+case=span,forms,offsets +seed=2",
+      "+case=length,span,forms,control +ready=high",
+      "+case=span,forms,offsets,control +seed=2",
       "+case=redirect,packets +seed=4",
-      "+case=redirect,stall,powerup +ready=high",
-      "+case=packets +ready=high",
+      "+case=redirect,stall,powerup,packets +ready=high",
       "+case=reset,bist +seed=6",
       "+case=reset,bist +ready=high",
       "+case=stall,redirect,reset +ready=late +seed=8 +stall_redirects=4",

@@ -391,7 +391,7 @@ foreach branch $branches {
 }
 
 # fetch link skew
-# the dense-window count reaches the five credit and ready registers last, so a buffer in front
+# the dense-window count reaches the six credit and ready registers last, so a buffer in front
 # of each moves them to about 15 ps after the mean that the port budgets count from, inside the
 # plan's 30 ps spread; every path that they launch meets fetch inputs that arrive 560 ps into
 # the cycle, so the later launch does not bind
@@ -401,8 +401,8 @@ foreach inst [$block getInsts] {
     lappend skewed $inst
   }
 }
-if {[llength $skewed] != 5} {
-  utl::error FLW 967 "Found [llength $skewed] credit and ready registers in the fetch buffer, expected 5."
+if {[llength $skewed] != 6} {
+  utl::error FLW 967 "Found [llength $skewed] credit and ready registers in the fetch buffer, expected 6."
 }
 # one buffer of the strength that lands nearest the target without passing 22 ps is kept; with
 # none, the registers stay where the window left them (in a trial, a BUFx4 took them from the

@@ -1753,10 +1753,38 @@ def build_latency(lanes):
         code, kinds = mixed_windows(rng, instruction_pool(rng, m64, d32), LATENCY_WINDOWS)
         streams.append((case.stream(address, code), kinds))
         case.drain()
+
+    # 64 windows of 12 starts that are not dense (eight one-byte instructions and four of two bytes), right
+    # behind the random streams, whose windows of 9 to 12 starts hold the forecast at two extra groups
+    case.mode(0, 1)
+    case.drain()
+    twelve = case.stream(0xE80000, ([0x90] * 8 + [0x01, 0xC8] * 4) * 64)
+    case.drain()
+
+    # a second stream of them, taken while the forecast that the first one left still charges them in full
+    twelve += case.stream(0xE90000, ([0x90] * 8 + [0x01, 0xC8] * 4) * 16)
+    case.drain()
+
+    # dense windows with 66 B8 iw (four bytes, not five) at every byte up to 11, four of each back to back,
+    # each four behind 24 windows of two 8-byte nops that bring the forecast down to 0
+    case.mode(0, 1)
+    case.drain()
+    code = []
+    for position in range(1, 12):
+        code += [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
+        code += ([0x90] * position + [0x66, 0xB8, 0x12, 0x34] + [0x90] * (12 - position)) * 4
+    indices = case.stream(0xE00000, code)
+    short_operand = [index for number, index in enumerate(indices) if number % 28 >= 24]
+    case.drain()
+
     case.mode(1, 1)
     case.finish()
 
     starts = starts_by_window(case)
+    if [starts.get(index) for index in twelve] != [12] * 80:
+        raise ValueError("latency: a window of eight one-byte and four two-byte instructions does not hold 12 starts")
+    if [starts.get(index) for index in short_operand] != [13] * 44:
+        raise ValueError("latency: a window with 66 B8 does not hold 13 starts")
     if [starts.get(index) for index in lead] != LATENCY_LEAD_STARTS:
         raise ValueError("latency: the first five windows do not hold 8, 6, 13, 16 and 16 starts")
     for indices, kinds in streams:

@@ -51,9 +51,9 @@ module idu #(
 
   // FQ
   wire pop;
-  wire marker_stall;
-  wire slip;
-  wire [1:0] refund;
+  wire spend;
+  wire [1:0] raise;
+  wire [2:0] refund;
   wire [1:0] forecast;
 
   wire head_valid;
@@ -101,8 +101,8 @@ module idu #(
     .redir_valid(redir_valid),
     .redir_addr(redir_addr),
     .pop(pop),
-    .marker_stall(marker_stall),
-    .slip(slip),
+    .spend(spend),
+    .raise(raise),
     .refund(refund),
     .forecast(forecast),
     .head_valid(head_valid),
@@ -233,8 +233,8 @@ module idu #(
     .group_entry(group_entry),
     .group_first(group_first),
     .token_valid(token_valid),
-    .stall(marker_stall),
-    .slip(slip),
+    .spend(spend),
+    .raise(raise),
     .refund(refund),
     .forecast(forecast)
   );

@@ -1,5 +1,6 @@
 module idu_fetch_buffer #(
-  parameter DEPTH = 3
+  parameter DEPTH = 3,
+  parameter OWED_LIMIT = 4
 ) (
   input clk,
   input reset,
@@ -15,9 +16,9 @@ module idu_fetch_buffer #(
   input [47:0] redir_addr,
 
   input pop,
-  input marker_stall,
-  input slip,
-  input [1:0] refund,
+  input spend,
+  input [1:0] raise,
+  input [2:0] refund,
   input [1:0] forecast,
 
   output head_valid,
@@ -74,7 +75,7 @@ module idu_fetch_buffer #(
   reg [DEPTH-1:0] live;
   wire [DEPTH*WIDTH-1:0] stored;
   reg ready;
-  reg [3:0] credit;
+  reg [4:0] credit;
 
   // byte classes of the link
   wire [15:0] prefix;
@@ -167,8 +168,98 @@ module idu_fetch_buffer #(
   assign nine = (low_half[0] & high_half[7]) | (low_half[1] & high_half[6]) | (low_half[2] & high_half[5]) |
                 (low_half[3] & high_half[4]) | (low_half[4] & high_half[3]) | (low_half[5] & high_half[2]) |
                 (low_half[6] & high_half[1]) | (low_half[7] & high_half[0]);
-  assign dense = ~fetch_type & nine;
+  // Thirteen starts leave at most three bytes of the window that start nothing, and the last start lies
+  // in bytes 12 to 15. Two lower bounds on those bytes refute a window that the one-byte count alone
+  // would call dense.
+  //
+  // A long byte before byte 12 (one that would start five bytes or more) starts nothing, nor do the
+  // one-byte instructions right before it, since none of them can reach it.
+  //
+  // In a run of bytes that are not one-byte instructions, every start but the last of the window is
+  // followed by a byte that starts nothing, so a run of r bytes holds at least (r + 1) / 2 of them, one
+  // less in the run that holds the last start.
+  wire wide;
+  wire [12:0] long_opcode;
+  wire [11:0] long;
+  wire [35:0] cost;
+  wire [15:0] other;
+  wire [20:0] padded;
+  wire [15:0] pair;
+  wire refuted_long;
+  wire refuted_runs;
+  wire refuted;
 
+  assign wide = mode[0] | mode[1];
+  assign other = ~single;
+  assign padded = {other, 5'd0};
+
+  generate
+    for (i = 0; i < 13; i = i + 1) begin : g_long_opcode
+      wire [3:0] kind;
+      wire [1:0] next_mod;
+      wire [1:0] after_mod;
+      wire three_map;
+
+      assign kind = immediate_one[4*i+3:4*i];
+      assign next_mod = fetch_data[8*i+15:8*i+14];
+      assign after_mod = fetch_data[8*i+23:8*i+22];
+      assign three_map = (fetch_data[8*i+15:8*i+8] == 8'h38) | (fetch_data[8*i+15:8*i+8] == 8'h3A);
+
+      assign long_opcode[i] = (~prefix[i] & ~escape[i] & ~vex[i] &
+                               ((wide & ((kind == 4'd4) | (kind == 4'd5) | (kind == 4'd6) | (kind == 4'd8))) |
+                                (kind == 4'd7) | (wide & modrm_one[i] & (next_mod == 2'd2)))) |
+                              (escape[i] & ~three_map &
+                               ((modrm_two[i+1] & (after_mod == 2'd2)) |
+                                (wide & (immediate_two[2*i+3:2*i+2] == 2'd2))));
+    end
+
+    // a prefix that leaves the sizes alone keeps a long opcode behind it long
+    for (i = 0; i < 12; i = i + 1) begin : g_long
+      wire sizes;
+      wire [2:0] run;
+
+      assign sizes = (fetch_data[8*i+7:8*i] == 8'h66) | (fetch_data[8*i+7:8*i] == 8'h67);
+      assign long[i] = long_opcode[i] | (prefix[i] & ~sizes & long_opcode[i+1]);
+
+      if (i == 0) begin : g_none
+        assign run = 3'd0;
+      end else if (i == 1) begin : g_one
+        assign run = {2'b00, single[0]};
+      end else if (i == 2) begin : g_two
+        assign run = {1'b0, single[1] & single[0], single[1] & ~single[0]};
+      end else begin : g_three
+        assign run = single[i-1] ? (single[i-2] ? (single[i-3] ? 3'd3 : 3'd2) : 3'd1) : 3'd0;
+      end
+
+      assign cost[3*i+2:3*i] = long[i] ? run + 3'd1 : 3'd0;
+    end
+
+    // bytes at an even offset into their run, counted up to offset 4; bytes before the window end a run
+    for (i = 0; i < 16; i = i + 1) begin : g_pair
+      wire [4:0] back;
+
+      assign back = padded[i+4:i];
+      assign pair[i] = other[i] & (~back[4] | (back[4] & back[3] & ~back[2]) |
+                                   (back[4] & back[3] & back[2] & back[1] & ~back[0]));
+    end
+  endgenerate
+
+  assign refuted_long = (cost[2:0] + cost[5:3] + cost[8:6] + cost[11:9] + cost[14:12] + cost[17:15] + cost[20:18] +
+                         cost[23:21] + cost[26:24] + cost[29:27] + cost[32:30] + cost[35:33]) >= 6'd4;
+  assign refuted_runs = ({4'd0, pair[0]} + pair[1] + pair[2] + pair[3] + pair[4] + pair[5] + pair[6] + pair[7] +
+                         pair[8] + pair[9] + pair[10] + pair[11] + pair[12] + pair[13] + pair[14] + pair[15]) >= 5'd5;
+  assign refuted = refuted_long | refuted_runs;
+  assign dense = ~fetch_type & nine & ~refuted;
+
+
+  // budget of a window that is not dense: the forecast, and one group more for a window with nothing taken
+  // right behind it, whose last instruction LA will most likely meet before its lookahead window
+  reg pushed;
+  wire [2:0] budget_sum;
+  wire [1:0] budget;
+
+  assign budget_sum = {1'b0, forecast} + {2'b00, ~pushed};
+  assign budget = budget_sum[2] ? 2'd3 : budget_sum[1:0];
 
   // link capture
   wire match;
@@ -188,7 +279,7 @@ module idu_fetch_buffer #(
   assign entry_mode = (fetch_type & (fetch_addr[3:0] == MODE_WRITE)) ? fetch_data[1:0] : mode;
   assign side = fetch_type ? {{(CLASSES-48){1'b0}}, fetch_addr} :
                 {immediate_two, modrm_two, invalid, vex, escape, immediate_one, modrm_one, rex, prefix};
-  assign link_entry = {forecast, dense, entry_mode, offset, first_pending, fetch_type, side, fetch_data};
+  assign link_entry = {budget, dense, entry_mode, offset, first_pending, fetch_type, side, fetch_data};
 
   // a redirect seen during reset is kept to its end, counted from the reset's first edge
   reg reset_previous;
@@ -298,50 +389,55 @@ module idu_fetch_buffer #(
     end
   end
 
-  // latency credit, the edge from now by which the marker will have finished every window taken
-  wire [4:0] credit_stalled;
-  wire [4:0] credit_passed;
-  wire [4:0] credit_base;
-  wire [4:0] credit_adjust;
-  wire [4:0] credit_none;
-  wire [4:0] credit_sparse;
-  wire [4:0] credit_dense;
+  // latency credit, the marker groups still owed to the windows taken: one and the budget for each window,
+  // less the groups made, plus a raise for a window found larger than its charge
+  wire [4:0] owed_base;
+  wire [4:0] owed_sparse;
+  wire [4:0] owed_dense;
   wire ready_none;
+  wire ready_packet;
   wire ready_sparse;
   wire ready_dense;
 
-  assign credit_stalled = {1'b0, credit} + {4'd0, marker_stall};
-  assign credit_passed = (credit_stalled == 5'd0) ? 5'd0 : credit_stalled - 5'd1;
-  assign credit_base = (credit_stalled < 5'd2) ? 5'd2 : credit_stalled;
-  assign credit_adjust = {4'd0, slip} - {3'd0, refund};
+  assign owed_base = (credit + {3'd0, raise} < {4'd0, spend} + {2'd0, refund}) ? 5'd0 :
+                     credit + {3'd0, raise} - {4'd0, spend} - {2'd0, refund};
+  assign owed_sparse = owed_base + 5'd1 + {3'd0, budget};
+  assign owed_dense = owed_base + 5'd4;
 
-  assign credit_none = clamp(credit_passed, credit_adjust);
-  assign credit_sparse = clamp(credit_base + {3'd0, forecast}, credit_adjust);
-  assign credit_dense = clamp(credit_base + 5'd3, credit_adjust);
-
-  // a new window may be dense itself, so it is taken only while the windows ahead finish by edge 3
-  assign ready_none = (base < DEPTH) & (credit_none <= 5'd3);
-  assign ready_sparse = (base < DEPTH - 1) & (credit_sparse <= 5'd3);
-  assign ready_dense = (base < DEPTH - 1) & (credit_dense <= 5'd3);
+  // a new window may itself take four groups, so it is taken only while at most OWED_LIMIT are owed
+  assign ready_none = (base < DEPTH) & (owed_base <= OWED_LIMIT);
+  assign ready_packet = (base < DEPTH - 1) & (owed_base <= OWED_LIMIT);
+  assign ready_sparse = (base < DEPTH - 1) & (owed_sparse <= OWED_LIMIT);
+  assign ready_dense = (base < DEPTH - 1) & (owed_dense <= OWED_LIMIT);
 
   // the dense flag is the last input to settle, so it makes the final choice
-  wire [3:0] credit_if_nine;
-  wire [3:0] credit_if_not;
+  wire [4:0] owed_if_nine;
+  wire [4:0] owed_if_not;
   wire ready_if_nine;
   wire ready_if_not;
 
-  assign credit_if_nine = push ? (fetch_type ? credit_sparse[3:0] : credit_dense[3:0]) : credit_none[3:0];
-  assign credit_if_not = push ? credit_sparse[3:0] : credit_none[3:0];
-  assign ready_if_nine = push ? (fetch_type ? ready_sparse : ready_dense) : ready_none;
-  assign ready_if_not = push ? ready_sparse : ready_none;
+  assign owed_if_nine = (push & ~fetch_type) ? owed_dense : owed_base;
+  assign owed_if_not = (push & ~fetch_type) ? owed_sparse : owed_base;
+  assign ready_if_nine = push ? (fetch_type ? ready_packet : ready_dense) : ready_none;
+  assign ready_if_not = push ? (fetch_type ? ready_packet : ready_sparse) : ready_none;
+
+  always @(posedge clk) begin
+    if (reset)
+      pushed <= 1'b0;
+    else
+      pushed <= push;
+  end
 
   always @(posedge clk) begin
     if (reset) begin
-      credit <= 4'd0;
+      credit <= 5'd0;
       ready <= 1'b1;
+    end else if (redir_valid) begin
+      credit <= 5'd0;
+      ready <= push ? (base < DEPTH - 1) : (base < DEPTH);
     end else begin
-      credit <= nine ? credit_if_nine : credit_if_not;
-      ready <= nine ? ready_if_nine : ready_if_not;
+      credit <= (nine & ~refuted) ? owed_if_nine : owed_if_not;
+      ready <= (nine & ~refuted) ? ready_if_nine : ready_if_not;
     end
   end
 
@@ -360,7 +456,7 @@ module idu_fetch_buffer #(
   assign head_first = head[128+CLASSES+1];
   assign head_offset = head[128+CLASSES+5:128+CLASSES+2];
   assign head_mode = head[128+CLASSES+7:128+CLASSES+6];
-  // extra marker groups budgeted for the window, three for a dense one and the forecast taken with it for
+  // extra marker groups budgeted for the window, three for a dense one and the budget taken with it for
   // others, combined here because the dense flag settles late
   assign head_budget = head[128+CLASSES+8] ? 2'd3 : head[128+CLASSES+10:128+CLASSES+9];
   assign head_data = head[127:0];

@@ -24,9 +24,9 @@ module idu_marker #(
   output reg group_first,
   output reg token_valid,
 
-  output stall,
-  output reg slip,
-  output reg [1:0] refund,
+  output reg spend,
+  output reg [1:0] raise,
+  output reg [2:0] refund,
   output reg [1:0] forecast
 );
 
@@ -180,35 +180,64 @@ module idu_marker #(
     end
   end
 
-  // latency credit events. A group right after a wait for the next window delays no later window, so it is
-  // not counted against the budget.
+  // latency credit events. A window is charged one group and its budget when it is taken; each group made
+  // for it spends one, a group past the charge raises the charge to the four groups that a window can take,
+  // and the end of the window refunds what was not spent.
+  reg [2:0] spent;
+  reg raised;
+
+  wire [1:0] budget;
+  wire made;
+  wire raise_now;
+  wire [2:0] allowed;
+  wire spend_now;
+  wire [2:0] spent_after;
+
+  assign budget = pointer ? entry_budget[3:2] : entry_budget[1:0];
+  assign made = window & marked_valid[0];
+  assign raise_now = made & ~raised & (spent > {1'b0, budget});
+  assign allowed = (raised | raise_now) ? 3'd4 : {1'b0, budget} + 3'd1;
+  assign spend_now = made & (spent < allowed);
+  assign spent_after = spent + {2'b00, spend_now};
+
+  always @(posedge clk) begin
+    if (reset | flush) begin
+      spent <= 3'd0;
+      raised <= 1'b0;
+      spend <= 1'b0;
+      raise <= 2'd0;
+      refund <= 3'd0;
+    end else if (moving) begin
+      spent <= (done | ~window) ? 3'd0 : spent_after;
+      raised <= (done | ~window) ? 1'b0 : raised | raise_now;
+      spend <= spend_now;
+      raise <= raise_now ? 2'd3 - budget : 2'd0;
+      refund <= (window & done) ? allowed - spent_after : 3'd0;
+    end else begin
+      spend <= 1'b0;
+      raise <= 2'd0;
+      refund <= 3'd0;
+    end
+  end
+
+  // groups for the forecast. A group right after one that stopped at an instruction still waiting for the
+  // next window belongs to the wait, not to the window's size, so it is not counted.
   reg [2:0] groups;
   reg waited;
 
-  wire [1:0] budget;
   wire counted;
   wire [2:0] groups_after;
-  wire [2:0] extra_used;
 
-  assign budget = pointer ? entry_budget[3:2] : entry_budget[1:0];
   assign counted = marked_valid[0] & ~waited;
   assign groups_after = groups + {2'b00, counted};
-  assign extra_used = (groups_after == 3'd0) ? 3'd0 : groups_after - 3'd1;
 
   always @(posedge clk) begin
     if (reset | flush) begin
       groups <= 3'd0;
       waited <= 1'b0;
-      slip <= 1'b0;
-      refund <= 2'd0;
     end else if (moving) begin
       groups <= (done | ~window) ? 3'd0 : (groups_after == 3'd7) ? groups : groups_after;
-      waited <= ~done & ~marked_valid[0];
-      slip <= window & counted & (groups > {1'b0, budget});
-      refund <= (window & done & ({1'b0, budget} > extra_used)) ? budget - extra_used[1:0] : 2'd0;
-    end else begin
-      slip <= 1'b0;
-      refund <= 2'd0;
+      waited <= ~done & ~marked_valid[LANES-1];
     end
   end
 
@@ -236,7 +265,5 @@ module idu_marker #(
       end
     end
   end
-
-  assign stall = ~advance;
 
 endmodule
