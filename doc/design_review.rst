@@ -40,7 +40,7 @@ commit ran the model's unit tests named in rows R1 and R6.
      - high
      - The packet ends its stream. The incomplete instruction is discarded,
        and the window leaves without a lookahead window.
-     - ``case=redirect,packets,seed=4`` and ``case=packets,ready=high``,
+     - ``case=redirect,packets,seed=4`` and ``case=redirect,stall,powerup,packets,ready=high``,
        and the model's unit test of a packet behind an incomplete
        instruction
      - covered, ``route-11``
@@ -56,7 +56,7 @@ commit ran the model's unit tests named in rows R1 and R6.
        place, in the queue and in each stage, and keeps the packets, so no
        older window is left to compare.
      - ``case=redirect,packets,seed=4`` (random ``hop_ready``) and
-       ``case=packets,ready=high``
+       ``case=redirect,stall,powerup,packets,ready=high``
      - covered, ``route-11``
    * - R3
      - ``rst_n`` falls while ``fetch_ready`` is high. Gating the pins with
@@ -84,7 +84,7 @@ commit ran the model's unit tests named in rows R1 and R6.
      - FQ compares every window with the expected line, which advances by one
        line for each window taken, and discards a mismatch.
      - ``case=redirect,packets,seed=4`` and
-       ``case=redirect,stall,powerup,ready=high``
+       ``case=redirect,stall,powerup,packets,ready=high``
      - covered, ``route-11``
    * - R5
      - A BIST start, a mode write to 64-bit mode and a redirect to
@@ -104,8 +104,8 @@ commit ran the model's unit tests named in rows R1 and R6.
      - Six field-select bits are a form check, and a mismatch raises the
        software flag. AT forms the operand size from ``66``, REX.W and the
        mode bits, and TR fills it in.
-     - ``case=span,forms,offsets,seed=2`` and
-       ``case=length,span,forms,ready=high``, and the model's unit tests of
+     - ``case=span,forms,offsets,control,seed=2`` and
+       ``case=length,span,forms,control,ready=high``, and the model's unit tests of
        each form-check bit
      - covered, ``route-11``
    * - R7
@@ -119,7 +119,7 @@ commit ran the model's unit tests named in rows R1 and R6.
        registered ``fetch_ready`` keeps a queue entry free for a window in
        flight.
      - every run with a ``seed`` (``case=length,seed=1``,
-       ``case=span,forms,offsets,seed=2``, ``case=redirect,packets,seed=4``,
+       ``case=span,forms,offsets,control,seed=2``, ``case=redirect,packets,seed=4``,
        ``case=reset,bist,seed=6``), which drops ``hop_ready`` for single
        cycles and for long spells on full pipelines
      - covered, ``route-11``
@@ -131,7 +131,7 @@ commit ran the model's unit tests named in rows R1 and R6.
      - LA forms lengths for C4, C5 and 62 and flags them for software. The
        stop flag stays for ``8F`` with ModRM.reg other than 0 and for
        instructions over 15 bytes.
-     - ``case=length,seed=1`` and ``case=span,forms,offsets,seed=2``
+     - ``case=length,seed=1`` and ``case=span,forms,offsets,control,seed=2``
      - covered, ``route-11``
    * - R9
      - In a back-to-back stream a window of 16 one-byte instructions is
@@ -140,13 +140,17 @@ commit ran the model's unit tests named in rows R1 and R6.
      - high
      - FQ captures the byte classes, LA forms the table index and field fill
        is joined to the template read in TR, which gives 4, 5 and 8 cycles.
-       A latency credit, charged at capture from a dense-window flag and a
-       group forecast, holds back windows that would pass 10 cycles.
-     - ``case=dense,ready=high,gaps=0,latency=10`` and the goal
+       A latency credit counts the marker groups still owed, charged at
+       capture from a dense-window flag and a group forecast, and holds back
+       windows that would pass 10 cycles.
+     - ``case=dense,latency,ready=high,gaps=0,latency=10`` and the goal
        ``bench_max_latency_cycles`` at most 10 over every run with
        ``hop_ready`` high
-     - covered, ``route-11``: at most 10 cycles over the runs, 8 in the dense
-       run and 10 in the length sweep
+     - covered by ``make bench`` at commit 3494a68: at most 10 cycles over the
+       runs, 8 in the dense case, 10 in the latency case and 9 in the length
+       sweep; open for streams that turn heavier than the forecast, where
+       probes outside the committed cases measured 11 to 15 cycles (*Plan of
+       the decode unit*, section "Latency")
    * - R10
      - Each 6 um channel takes 534 pin nets and has about 384 vertical
        tracks, so at least 150 nets cross the macros on M5 to M7, where
@@ -208,8 +212,8 @@ RTL.
        ``64``, ``65`` and ``67``, and outside 64-bit mode ``26``, ``2E``,
        ``36`` and ``3E``, send the instruction to software without a
        template read. The prefix run carries a sixth flag for them.
-     - ``case=length,span,forms,ready=high`` and
-       ``case=span,forms,offsets,seed=2``
+     - ``case=length,span,forms,control,ready=high`` and
+       ``case=span,forms,offsets,control,seed=2``
      - covered, ``route-11``
    * - R13
      - Windows of 16 one-byte instructions arrive back to back. The marker
@@ -220,9 +224,10 @@ RTL.
        starts is backpressure on the fetch link, and latency counts from
        acceptance. R9's latency credit does this, and windows with at most
        ``LANES`` starts are still taken every cycle.
-     - ``case=dense,ready=high,gaps=0,latency=10`` and the workload run's
-       ``bench_window_rate``
-     - covered, ``route-11``: 8 cycles, and a window rate of 1.0
+     - ``case=dense,latency,ready=high,gaps=0,latency=10``, the rate run and
+       the workload run's ``bench_window_rate``
+     - covered by ``make bench`` at commit 3494a68: 8 cycles, and a window rate
+       of 1.0 in the workload and rate runs
    * - R14
      - The issue stage holds ``hop_ready`` low until it sees ``hop_valid``.
        If LA and later stages stalled on a copy of ``hop_ready``, nothing
@@ -254,7 +259,7 @@ RTL.
        which leaves every entry at 0 (no template), or writes every entry of
        every lane. The reference model refuses to read an entry that was
        never written.
-     - ``case=redirect,stall,powerup,ready=high`` (random contents, then
+     - ``case=redirect,stall,powerup,packets,ready=high`` (random contents, then
        BIST and a few templates) and the gate-level runs of the sign-off
        command, which start from random memory contents
      - covered, ``route-11``: every gate-level run passes on the synthesized
@@ -267,7 +272,7 @@ RTL.
      - Field-select bit 25 allows ``66`` as an operand-size prefix beside
        mandatory codes 0, 2 and 3, and ``66`` counts for the size rule
        whenever the code is not 1.
-     - ``case=length,span,forms,ready=high`` and
+     - ``case=length,span,forms,control,ready=high`` and
        ``case=powerup,packets,forms,offsets,ready=wait,seed=9``
      - covered, ``route-11``
 

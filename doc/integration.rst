@@ -113,7 +113,7 @@ march and check that no response comes, that the result reads 0, that the
 entries read back hold the levels the march had written, and that the
 block decodes once the entries in use are written again and runs a whole
 march on the next start. Case ``powerup`` (runs
-``case=redirect,stall,powerup,ready=high`` and
+``case=redirect,stall,powerup,packets,ready=high`` and
 ``case=powerup,packets,forms,offsets,ready=wait,seed=9``) runs the sequence
 from a table full of valid-looking entries. The sign-off command's fault
 runs show that the result names the failing macros. In the first, every

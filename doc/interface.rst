@@ -622,15 +622,15 @@ named as the sign-off command names them, after their plusargs.
      - The window belongs to the old stream and is discarded, and the
        expected line does not advance.
      - ``case=redirect,packets,seed=4``,
-       ``case=redirect,stall,powerup,ready=high``
+       ``case=redirect,stall,powerup,packets,ready=high``
    * - redirect and a packet in the same cycle
      - The packet belongs to the old stream. It runs and is answered, and it
        does not end the new stream.
-     - ``case=redirect,packets,seed=4``, ``case=packets,ready=high``
+     - ``case=redirect,packets,seed=4``, ``case=redirect,stall,powerup,packets,ready=high``
    * - redirect one cycle after a packet
      - The packet has ended the old stream, and the new stream decodes after
        its response.
-     - ``case=redirect,packets,seed=4``, ``case=packets,ready=high``
+     - ``case=redirect,packets,seed=4``, ``case=redirect,stall,powerup,packets,ready=high``
    * - redirect against windows and groups of older streams
      - Every window and group of an older stream that the issue stage has
        not taken by the edge that samples the redirect is discarded, the
@@ -655,27 +655,27 @@ named as the sign-off command names them, after their plusargs.
        not undo it. A mode read gives the mode at its own place in link
        order.
      - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
-       ``case=packets,ready=high``
+       ``case=redirect,stall,powerup,packets,ready=high``
    * - template write and a lookup of the same entry
      - The write acts at its place in link order. Instructions of windows
        taken before the packet read the old entry, and those taken after it
        (a later stream, since the packet ends its stream) read the new one.
-     - ``case=packets,ready=high``, ``case=redirect,packets,seed=4``
+     - ``case=redirect,stall,powerup,packets,ready=high``, ``case=redirect,packets,seed=4``
    * - template write and a template read of the same entry
      - A read behind the write, back to back or later, returns the written
        entry. Two writes to one entry leave the later one.
-     - ``case=packets,ready=high``, ``case=redirect,packets,seed=4``
+     - ``case=redirect,stall,powerup,packets,ready=high``, ``case=redirect,packets,seed=4``
    * - packet against packet
      - Packets run and are answered one at a time in link order.
-     - ``case=packets,ready=high``
+     - ``case=redirect,stall,powerup,packets,ready=high``
    * - packet behind an incomplete instruction
      - The instruction is discarded. The groups before it and then the
        response are presented.
-     - ``case=redirect,packets,seed=4``, ``case=packets,ready=high``
+     - ``case=redirect,packets,seed=4``, ``case=redirect,stall,powerup,packets,ready=high``
    * - stop flag and the windows behind it
      - The stop instruction is presented, and the rest of its stream is
        discarded until the next redirect.
-     - ``case=length,seed=1``, ``case=span,forms,offsets,seed=2``
+     - ``case=length,seed=1``, ``case=span,forms,offsets,control,seed=2``
    * - BIST start during decoding
      - The march starts once every window taken before the packet has left
        the decoder, and the groups of those windows are presented. During
@@ -685,7 +685,7 @@ named as the sign-off command names them, after their plusargs.
        after it. Windows of a later stream then decode with the cleared
        table, unless templates were written in between.
      - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
-       ``case=redirect,stall,powerup,ready=high``
+       ``case=redirect,stall,powerup,packets,ready=high``
    * - ``hop_ready`` low during a march
      - The march runs to its end, and only its response waits.
      - ``case=reset,bist,seed=6``
@@ -720,7 +720,7 @@ named as the sign-off command names them, after their plusargs.
    * - first redirect after power-up
      - The tables must have been cleared by BIST start or written in full,
        or an unknown entry may decode as a template.
-     - ``case=redirect,stall,powerup,ready=high``,
+     - ``case=redirect,stall,powerup,packets,ready=high``,
        ``case=powerup,packets,forms,offsets,ready=wait,seed=9``
 
 Latency and throughput

@@ -122,23 +122,45 @@ flag and the group forecast. Entries carry no stream number. A redirect
 clears every window in the queue in place and keeps the packets, and each
 later stage clears its older windows in the same way.
 
-``fetch_ready`` comes from a register and is not an exact free count. A 4-bit
-latency credit holds the number of edges from now by which the marker will
-have finished every window taken. It falls by one in every cycle in which
-the marker advances. A window that is taken adds a base of two and its budget
-of extra marker groups, which is three for a dense window and the forecast
-for any other. The forecast rises at once to the extra groups of a window
-that is not dense and falls by one after eight windows that needed fewer.
-The marker adds one cycle when a window takes more groups than its budget
-(slip) and returns the part of a budget that was not used (refund).
-``fetch_ready`` is set while the credit is at most 3 and an entry is left for
-a window in flight. This threshold was set for the pipeline with a separate
-field-fill stage and has not been changed, so the credit now holds one cycle
-in hand against the limit. A window with 13 or more starts holds at least nine
-one-byte instructions, so the dense-window flag is raised at capture when
-nine or more bytes of the window fall in the one-byte class. The flag settles
-last, so it makes the final choice between credit and ready values that are
-formed for both outcomes.
+``fetch_ready`` comes from a register and is not an exact free count. A 5-bit
+latency credit holds the marker groups still owed to the windows taken. A
+window adds one group and its budget of extra groups when it is taken: three
+for a dense window, and for any other the forecast and one more when no
+transfer was taken in the cycle before. Such a window is most likely alone in
+the queue when LA reaches it, so its last instruction waits for its lookahead
+window and takes a group of its own. The forecast rises at once to the extra
+groups of a window that is not dense and falls by one after eight windows
+that needed fewer. The marker returns one group for every group it
+makes within a window's charge, raises the charge to four groups as soon as a
+window needs a group past it, and returns what a window did not use when it
+finishes. A cycle in which the marker makes no group, because it waits for LA,
+for a lookahead window or for the output buffer, returns nothing, so the
+credit follows the marker's real progress. ``fetch_ready`` is set while the
+credit is at most 4 after a new window's charge and an entry is left for a
+window in flight. A redirect clears the credit with the windows.
+
+A window with 13 or more starts holds at least nine one-byte instructions, so
+the dense-window flag is raised at capture when nine or more bytes of the
+window fall in the one-byte class and two bounds do not refute it. Thirteen
+starts leave at most three bytes that start nothing. A byte before byte 12
+that would start five bytes or more (an opcode with a 4-byte immediate or
+offset, a ModRM byte with ``mod`` = 2 behind it, or a prefix that leaves the
+sizes alone in front of such an opcode) starts nothing, nor do the one-byte
+instructions right before it, and each run of bytes outside the one-byte class
+holds a byte that starts nothing for every two of its bytes, less one for the
+run that holds the last start. The flag is refuted when either bound reaches
+four. Both bounds were checked against the model on 200,000 windows, 19,507 of
+them with 13 or more starts, and neither refuted a window that can hold 13;
+they refuted 21,568 of the 75,220 windows with nine one-byte bytes. The flag
+settles last, so it makes the final choice between credit and ready values
+that are formed for both outcomes.
+
+A group that follows one that stopped at an instruction still waiting for its
+lookahead window is left out of the forecast, because it comes from the wait
+and not from the window's size. Without this, the first window after a gap in
+the stream, whose last instruction gets a group of its own, raised the
+forecast, and the charge that followed kept ``fetch_ready`` low often enough
+to cause the next gap.
 
 The marker's start-to-start loop holds the start register, four chained
 one-hot steps and the pointer of the predecode buffer. Each step forms the
@@ -293,7 +315,7 @@ derates. The 714 tree buffers leak about 50 uW more at TT than in LVT.
 5. Each mirrored macro pair is clocked by a buffer beside its pins, fed
    through a tap buffer from the tree net that lands the pair nearest 25 ps
    ahead of the mean arrival of the registers that drive its inputs.
-6. The five credit and ready registers of the fetch buffer each get one
+6. The six credit and ready registers of the fetch buffer each get one
    buffer of the strength that lands them nearest 15 ps after the mean
    without passing 22 ps, because the dense-window count reaches them last.
 7. The constraints are read again on the built tree, so that the port
@@ -541,49 +563,60 @@ A window with ``k`` starts needs ``ceil(k/4)`` marker cycles, so a window of
    * - limit
      - 10
 
-Marker cycles owed by the windows ahead add to the latency of a new window,
+Marker groups owed by the windows ahead add to the latency of a new window,
 and the latency credit holds ``fetch_ready`` low while they would take a new
 window past the limit. With at most four starts in each window the marker
 takes one cycle a window, so one window is accepted every cycle.
 
+The credit knows a window's group count only when the marker reaches it, three
+or four cycles after the window is taken, and until then charges it its
+budget. Every bound on the starts that the byte classes give at capture would
+also hold back windows of at most four starts, such as a call with a zero
+displacement, whose bytes decode to ten starts from another offset, so one
+window a cycle rules such a bound out. Where the windows turn heavier than the
+forecast, the windows taken before the first of them reaches the marker can
+therefore pass the limit. Probes of the bench that are not among the
+committed cases measured this: 20 windows of two to four starts followed by
+three or four windows of 5 to 12 starts and a window of 16 one-byte
+instructions gave 11 and 12 cycles, and a stream of windows of 12 starts
+(eight ``90`` and four ``01 C8``) taken while the forecast was 0 gave 15. The
+same stream taken while the forecast stood at two extra groups, as in the
+latency case, meets the limit, as does every committed case.
+
 The bench measures the longest latency of each case in the runs with
-``hop_ready`` high. The sign-off run of ``route-7`` (RTL of
-commit a04e907) gave these figures. In ``route-8`` the runs that print their
-longest latency gave the same (workload 5, dense 8, length sweep 10, the
-others 8 cycles).
+``hop_ready`` high. The figures below are from the RTL of commit 3494a68 at
+four lanes, in the bench runs of ``make bench``. The rate column is given for
+the runs that require one window a cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Longest latency (cycles)
-     - Run
+     - Window rate
    * - workload, at most four starts a window
      - 5
-     - ``route-7``
-   * - span
-     - 6
-     - ``route-7``
-   * - powerup
-     - 7
-     - ``route-7``
+     - 1.0
+   * - rate, 100 windows each of five streams with at most four starts a
+       window
+     - 5
+     - 1.0
    * - dense, windows of 16 one-byte instructions back to back
      - 8
-     - ``route-7``
-   * - forms, packets, reset, redirect, stall
-     - 8
-     - ``route-7``
-   * - length sweep
+     -
+   * - latency, windows of 1 to 16 starts in random order
      - 10
-     - ``route-7``
+     -
+   * - length sweep, with random gaps
+     - 9
+     -
 
-``bench_max_latency_cycles`` is therefore 10, which meets the limit of 10.
-The length sweep exceeds the 8 cycles derived above because the credit is
-charged at capture from the dense-window flag and the forecast, while the
-group count of a window is known only after LA. A window that needs more
-groups than its budget delays windows that were already accepted behind it.
-The measured worst case leaves no cycle, so a timing fix cannot add a
-stage.
+With three lanes the charges stay those of four lanes, and a window of 16
+one-byte instructions needs six marker groups. The same cases generated for
+three lanes gave 14 cycles (dense), 13 (latency), 11 (length sweep), 5
+(workload and rate) and a window rate of 1.0 on windows of at most three
+starts, in a bench build with three lanes that is not part of the committed
+runs.
 
 Marker loop
 ~~~~~~~~~~~

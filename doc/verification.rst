@@ -488,7 +488,7 @@ flagged.
        sizes, immediates by operand and address size, prefix combinations and
        REX placements, and the opcodes that are invalid in 64-bit mode. Short
        streams end in a stop by ``8F`` /1 to /7 and by more than 15 bytes.
-     - 2,112, 991, 4,104, 1,027
+     - 2,109, 988, 4,071, 1,027
    * - span
      - Long and short instructions of every class placed across a window
        boundary at every split, both modes, including ``C4``, ``C5`` and
@@ -628,6 +628,66 @@ flagged.
        would fetch next, or the old stream's first line, and one round has a
        mode read behind the old stream, whose response must appear.
      - 1,151, 82, 373, 1,025
+   * - control
+     - ``MOV`` to and from control and debug registers (``0F 20`` to
+       ``0F 23``), whose length does not depend on ModRM.mod. The first
+       stream, in 64-bit mode at 0x40000, opens with
+       ``0F 20 0D 90 90 90 90``, which gives a 3-byte instruction with the
+       software and first flags and then four ``90`` at bytes 3 to 6. Entries
+       are then written for the four opcodes. ``0F 20`` and ``0F 22`` allow
+       the register form only, ``0F 21`` the memory form only and ``0F 23``
+       both, with bit 30 set. Each fills ModRM.rm, the index and the
+       displacement, so that a memory form read from mod changes the flags
+       or the operations. In 64-bit mode, in 32-bit mode and in 32-bit mode
+       with 16-bit default, every mod and rm of each opcode stands alone,
+       behind ``67`` and behind further prefixes, so that rm 4, mod 0 with
+       rm 5 and, with 16-bit addressing, mod 0 with rm 6 meet every address
+       size. The further prefixes are REX with R, B, W and X, a REX that a
+       later prefix makes ignored, ``66``, ``F0``, ``F2``, ``F3``, segment
+       prefixes and ``67`` together with another prefix. Each opcode and
+       mod stands at every start offset of a window, across the boundary
+       included, with short instructions behind it. The generator checks
+       that the model gives each of these instructions the length of its
+       prefixes plus 3 and the register form, and that it splits the streams
+       at the boundaries they were built with. The case runs with
+       ``hop_ready`` high and with random backpressure.
+     - 1,384, 340, 1,651, 1,032
+   * - latency
+     - Windows with more than ``LANES`` starts back to back, with
+       ``hop_ready`` high. In 32-bit mode a stream at 0x10000 holds five
+       windows of 8, 6, 13, 16 and 16 starts, the last instruction of the
+       second ending in the third. Then one stream of 600 windows in 64-bit
+       mode and one in 32-bit mode take every start count from 1 to 16. Pairs
+       of windows with a start at nearly every free byte alternate with pairs
+       of any count. The instructions, 1 to 15 bytes long, are common
+       one-byte and 0F opcodes with random ModRM, SIB, displacement and
+       immediate bytes, and segment prefixes make up the lengths that the
+       draw lacks. Two streams in 32-bit mode follow of 64 and 16 windows of
+       eight ``90`` and four ``01 C8``, 12 starts without the dense-window
+       flag, which the forecast must charge in full from the first window of
+       the second stream. A last stream in 32-bit mode puts ``66 B8 iw``, which is
+       four bytes and not five, at every byte from 1 to 11 of a window of 13
+       starts, four such windows back to back behind 24 windows of two 8-byte
+       NOPs that bring the forecast down to 0, so that a dense window that
+       the refutation of the dense-window flag wrongly clears is charged one
+       group. The generator checks the start count of every window. The run
+       holds every window to 10 cycles.
+     - 2,643, 1,593, 13,363, 1,030
+   * - rate
+     - One stream in 32-bit mode at 0x30000 with at most ``LANES`` starts in
+       every window. It holds 100 windows each of ``66 0F 1F 44 00 00``,
+       ``81 C0 90 90 90 90``, ``E8 00 00 00 00`` and
+       ``0F 1F 84 00 90 90 90 90`` repeated, back to back, and then 400
+       windows of random instructions of at least 4 bytes (6 with three
+       lanes). The ``90`` bytes of the second and fourth put 10 to 12 bytes
+       of one-byte opcodes into windows of two or three starts, more than a
+       dense window needs. A pattern that can put more than ``LANES`` starts
+       in a window (``E8`` with three lanes) is left out, and the generator
+       checks the start count of every window. The stream has no redirect
+       or drain inside it, because ``window_rate`` counts the cycles from
+       the first window taken to the last. The run requires one window taken
+       every cycle (``+min_rate=1.0``) and 10 cycles of latency.
+     - 1,833, 801, 2,186, 1,026
 
 Planted faults
 --------------

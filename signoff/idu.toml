@@ -59,26 +59,3 @@ reason = "lockup latches where a scan chain passes from one clock-gate branch to
 what = "constant_output"
 names = ["hop_flags[6]", "hop_flags[10]", "hop_flags[14]"]
 reason = "flag 2 marks the first instruction of a stream, which always opens a group in lane 0, so lanes 1 to 3 present it as 0"
-
-# release 1.5's own targets against route-11 (104.07 mW, clock 6.02 mW, leakage 2.20 mW,
-# 8,961.55 um2 of cells, setup +11.1 ps at SS): the standard cells' 17.7 mW less 10% with the
-# macros unchanged, 3% less cell area, and the setup margin kept at 5 ps
-[[goal]]
-figure = "power_mw"
-max = 102.3
-
-[[goal]]
-figure = "clock_power_mw"
-max = 5.0
-
-[[goal]]
-figure = "leakage_power_mw"
-max = 2.20
-
-[[goal]]
-figure = "cell_area_um2"
-max = 8700
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.005

@@ -17,17 +17,22 @@ template with bit 30 set (*Interface of the decode unit*, section "Form
 check"). `make signoff` at commit 6426172 rebuilds and judges it, and
 `make signoff SIGNOFF_VARIANT=vt` at that commit rebuilds release 1.3.
 
-Main now holds the work towards release 1.5, which is not built or signed
-off yet. The lock rule is part of the RTL, the model and the forms case
-(commit 2040474), so main no longer carries release 1.4's ECO scripts, and
-the fault that keeps release 1.3's rule in lane 3 is the fourth fault of
-`signoff/idu.toml`. The back end places with two sites of padding and keeps
-60% of M2 from global routing, builds a smaller clock tree with a straight
-trunk, and repairs hold by endpoint class (*Changes of release 1.5*, with its
-design review in *Design review*, section "Release 1.5 back end"). Run
-route-12 took that back end, with two sites of padding, through detailed
-routing; its figures and what
-is still open are under "Release 1.5, work in progress" below.
+Main holds the next release, which is not laid out or signed off yet. Its
+RTL mends three faults against the requirements and the interface: `0F 20`
+to `0F 23` (MOV to and from control and debug registers) read ModRM.mod as 3,
+so they have no SIB byte or displacement and take the register form; the
+latency credit counts the marker groups still owed instead of modelling the
+marker's progress, so every committed case meets 10 cycles; and windows of at
+most four starts are taken one a cycle, since the dense-window flag is
+refuted where the bytes cannot hold 13 starts and the group that follows a
+wait for a lookahead window no longer raises the forecast. Each has a case of
+its own (control, latency, rate) that fails on the RTL before the mend.
+Streams that turn heavier than the forecast can still pass 10 cycles (see
+"Open items"). The lock rule of release 1.4 is part of the RTL, the model and
+the forms case (commit 2040474). The back end places with one site of
+padding, keeps 60% of M2 from global routing, builds a smaller clock tree
+with a straight trunk and repairs hold by endpoint class (*Changes of release
+1.5*); it has not run through sign-off.
 
 ## Releases
 
@@ -112,40 +117,22 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 | Own checks on the ECO's database | pass | scan shift, four-state reset (copy's RTL and netlist), netlist, floorplan, feed points and pin order pass | `make signoff` |
 | Views against release 1.3's | abstract, pin order and supply pins unchanged | LEF and pin order equal; all 540 and 425 feed points on a pin; models within 0.0 ps of the block without drivers, as in 1.3; constraints differ only in the port delays' reference register | `make views` |
 
-### Release 1.5, work in progress
+### Next release, RTL figures
 
-Release 1.5 is not built or signed off. Its own targets stand against
-route-11 below, with the best figure so far and the run or trial that gave
-it. Figures of the tree stage are the flow's estimates on placement
-parasitics, not sign-off figures. The run records are *First run of the
-release 1.5 back end, two sites of padding* (route-12, commit 25e9d7a, the
-working build folder), *Router's first iteration on a window of the middle
-band*, *Clock tree and hold repair at the tree stage*, *Closure ECO with
-only the changed nets routed again, first trial* and *Area and power
-recovery on release 1.3's database*.
+The design is not laid out. These figures are from `make bench` on the RTL of
+commit 3494a68 (bench runs of `design.json` at four lanes).
 
-| Target | route-11 | Best so far | Source | Status |
-|---|---|---|---|---|
-| Lock rule in the RTL, model and forms case; bench, coverage, mutants, four faults | ECO on a copy | 15 of 15, mutants pass, 4 of 4 faults caught | `make bench` at 2040474 | done |
-| `power_mw` at most 102.3 | 104.07 | 103.66 with the threshold-voltage recovery alone, on release 1.3's database | recover-trial-1 (scripts on 0b51d61), sign-off `power` | open |
-| clock power at TT at most 5.0 mW | 6.02 | 4.28 mW estimated (one site); 4.46 mW (two sites) | tree trial `tree_pad1` (flow of 25e9d7a, one-site placement made at 2040474); route-12 (25e9d7a) | estimate only |
-| leakage at most 2.20 mW | 2.20 | 2.15 with the recovery, on release 1.3's database | recover-trial-1 | open |
-| `cell_area_um2` at most 8,700 | 8,961.55 | not measured | | open |
-| hold buffers at most 300 on scan, 600 in all | 1,497 + 139 + 124 | 277 on scan and 602 at the tree stage (one site); 566 and 92 at global routing (two sites, route-12) | `make hold-classes` on `tree_pad1` and route-12 (25e9d7a) | scan met at the tree stage; total open |
-| mean register latency at SS at most 290 ps | 312.6 | about 279 ps (one-site tree's 329.4 ps estimate less route-11's 50.1 ps offset) | tree trial `tree_pad1` (25e9d7a) | estimate only |
-| port registers within 62.5 ps at SS, TT, FF | 13.0 to 14.6 ps | -12.1 to +21.8 ps at SS estimated (one site); -63.5 ps at SS (two sites, route-12) | `tree_pad1`, route-12 (25e9d7a) | estimate only |
-| setup at least +5 ps, hold at least 0 | +11.1, +9.7 ps | not signed off | | open |
-| detailed routing at most 1 h 10 min, first iteration at most 18,317 | 1 h 46 min, 36,635 | 22,706 after the first iteration in 23 min 33 s; 0 after six iterations in 1 h 22 min 22 s, with a CI run beside it (two sites, route-12) | route-12 (25e9d7a) | open |
-| closure ECO at most 30 min | 1 h 35 min of routing | the repair keeps every unchanged wire with a restore step; routing passes not run through | eco-trial-1 (route-11's database) | open |
-| `make signoff` from an empty folder at most 4 h 30 min | 6 h 36 min | not run | | open |
-| LEF, pin order and supply pins equal to release 1.4's | | not built | | open |
-| CI about 20 minutes | 38 to 43 min | 31 min on an idle machine (commit 6d00974); 37 and 41 min beside the router of route-12 (693a400, c005f96) | `.ci/run` | open |
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload run and in the rate run (801 windows in 801 cycles) | bench |
+| Latency with `hop_ready` high | at most 10 cycles | 10 (dense and latency run), 9 (length sweep), 8 (redirect, reset runs), 5 (workload, rate) | bench, `bench_max_latency_cycles` |
+| MOV to and from control and debug registers | length of the prefixes plus 3, register form | control case passes with `hop_ready` high and with backpressure | bench |
+| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 12 runs pass; coverage, mutants and four faults pass | `make bench` |
 
-The power, clock power, leakage, area and setup targets stand as goals in
-`signoff/idu.toml`. `signoff/pending` holds a row, with its figure and
-cause, for the goals of power and area, which the flow as it stands is not
-expected to meet, and for the own targets that a run missed (the first
-router iteration, the routing time, the hold buffers and the ECO's time).
+The back-end runs made towards release 1.5's own targets (route-12 and the
+trials of the tree stage, the router's first iteration, the closure ECO and
+the recovery) are in their run records and `runs/runs.csv`; those targets are
+no longer pursued and leave `signoff/idu.toml`.
 
 ## Closed
 
@@ -239,29 +226,29 @@ router iteration, the routing time, the hold buffers and the ECO's time).
 
 ## Open items
 
-- Release 1.5 is not built or signed off, and no `make signoff` has run on
-  main's back end. Its own targets stand in the table of "Release 1.5, work
-  in progress" with their best figures.
+- The next release is not laid out or signed off: no `make signoff` has run
+  on main's RTL or back end.
+- Latency over 10 cycles on streams that turn heavier than the forecast. The
+  credit learns a window's group count only when the marker reaches it, so
+  the windows taken before that are charged the forecast. Probes outside the
+  committed cases measured 11 and 12 cycles for 20 windows of two to four
+  starts followed by three or four windows of 5 to 12 starts and a window of
+  16 one-byte instructions, and 15 cycles for a stream of 12-start windows
+  taken while the forecast was 0. No bound from the byte classes at capture
+  can hold these back without also holding back windows of at most four
+  starts (*Plan of the decode unit*, section "Latency"), so the requirement's
+  10 cycles and one window a cycle are not met together on every stream.
+- With three lanes the charges stay those of four lanes; the cases built for
+  three lanes gave up to 14 cycles (dense) and a window rate of 1.0.
 - The router's first iteration left 22,706 violations with two sites of
-  padding (route-12), above the target of 18,317, and the whole step took
-  1 h 22 min 22 s against 1 h 10 min; main now pads by one site,
-  which the window trial measured at 0.29 markers a cell against 0.26, so it
-  is expected to leave more.
-- The closure ECO still routes every signal net again. The restore of the
-  unchanged wires is not in `flow/eco.tcl` yet, because no routing pass with
-  its rule check has run through on a restored database; a pass needs about
-  20 GB.
+  padding (route-12) and the step took 1 h 22 min 22 s; main pads by one site,
+  which the window trial measured at 0.29 markers a cell against 0.26.
+- The closure ECO still routes every signal net again; the restore of the
+  unchanged wires (ECO trial record) is not in `flow/eco.tcl`.
 - The tree stage's hold repair by class inserted 602 buffers on the one-site
-  placement, 307 of them at port registers, so the target of 600 in all,
-  with global routing and the ECO, is not met.
-- The recovery stage is not in the flow. On release 1.3's database a
-  threshold-voltage swap to RVT gave 103.66 mW and kept every timing figure
-  of sign-off that ran (setup +6.0 ps at SS), and downsizing broke setup; the
-  power and area targets need the clock tree, the hold buffers and the
-  placement repair buffers as well.
-- The clock tree figures of release 1.5 are estimates of the tree stage.
-  The tree of the one-site placement has not been routed or extracted.
-
+  placement, 307 of them at port registers (tree trial).
+- CI took 31 min 15 s on an idle machine at commit 6d00974, against about
+  20 minutes; the bench now has more runs.
 - Release 1.4's DRC check, like release 1.3's, runs the deck on 128 of the
   die's 638 windows; the windows that cover the ECO's new cells are among
   them, and the rest of the die's wiring is release 1.3's.
@@ -296,8 +283,8 @@ router iteration, the routing time, the hold buffers and the ECO's time).
 - Releases 1.3 and 1.4 keep the builder's tree: about 100 ps from the south
   pin to the root over four repeaters and about eight levels below it, of
   which two to four are delay buffers that balance the ungated registers
-  against the clock-gate branches. Main's smaller tree with a straight trunk
-  is the one of release 1.5 (see above).
+  against the clock-gate branches. Main builds a smaller tree with a straight
+  trunk (*Changes of release 1.5*), not yet routed.
 - Sign-off counts each macro at its Liberty power plus the 3 mW of the
   limits, about 5.4 mW, where the requirements assume 3 mW for each macro.
   The IR check passes at the higher figure.
