@@ -144,14 +144,14 @@ the dense-window flag is raised at capture when nine or more bytes of the
 window fall in the one-byte class and two bounds do not refute it. Thirteen
 starts leave at most three bytes that start nothing. A byte before byte 12
 that would start five bytes or more (an opcode with a 4-byte immediate or
-offset, a ModRM byte with ``mod`` = 2 behind it, or a prefix that leaves the
-sizes alone in front of such an opcode) starts nothing, nor do the one-byte
+offset, a ModRM byte with ``mod`` = 2 behind it other than that of ``0F 20``
+to ``0F 23``, or a prefix that leaves the sizes alone in front of such an
+opcode) starts nothing, nor do the one-byte
 instructions right before it, and each run of bytes outside the one-byte class
 holds a byte that starts nothing for every two of its bytes, less one for the
 run that holds the last start. The flag is refuted when either bound reaches
-four. Both bounds were checked against the model on 200,000 windows, 19,507 of
-them with 13 or more starts, and neither refuted a window that can hold 13;
-they refuted 21,568 of the 75,220 windows with nine one-byte bytes. The flag
+four. ``make dense-flag`` checks both bounds against the model on drawn
+windows (figures below). The flag
 settles last, so it makes the final choice between credit and ready values
 that are formed for both outcomes.
 

@@ -670,9 +670,11 @@ flagged.
        starts, four such windows back to back behind 24 windows of two 8-byte
        NOPs that bring the forecast down to 0, so that a dense window that
        the refutation of the dense-window flag wrongly clears is charged one
-       group. The generator checks the start count of every window. The run
+       group. Four windows of 13 starts follow in the same way whose
+       ``0F 22`` has a ModRM byte with ``mod`` = 2, which the instruction
+       ignores. The generator checks the start count of every window. The run
        holds every window to 10 cycles.
-     - 2,643, 1,593, 13,363, 1,030
+     - 2,671, 1,621, 13,463, 1,030
    * - rate
      - One stream in 32-bit mode at 0x30000 with at most ``LANES`` starts in
        every window. It holds 100 windows each of ``66 0F 1F 44 00 00``,
@@ -688,6 +690,17 @@ flagged.
        the first window taken to the last. The run requires one window taken
        every cycle (``+min_rate=1.0``) and 10 cycles of latency.
      - 1,833, 801, 2,186, 1,026
+
+Dense-window flag
+-----------------
+
+``make dense-flag`` draws windows rich in one-byte and short instructions
+(``tests/dense_flag.py``), finds with the model the most starts each can hold
+from a carry-in offset of 0 to 3, and simulates the fetch buffer's flag logic
+on each in Icarus Verilog (``tests/dense_flag_tb.sv``). It fails when a window
+that can hold 13 starts is not flagged dense. ``make dense-flag-bad`` runs a
+copy whose run bound refutes at four bytes instead of five and must fail. The
+check runs outside CI, since it takes about three minutes.
 
 Planted faults
 --------------

@@ -8,9 +8,10 @@ set ::env(DONT_USE_CELLS) "$::env(DONT_USE_CELLS) *_ASAP7_75t_SL"
 # fetch link accept
 # The credit and ready registers take the dense-window count of a window that arrives 560 ps into
 # the cycle, but ABC sees every input at time zero and buried the count under the credit selection
-# (22 cells, route-6). The count, the logic after it and the rest of the two registers' cone are
-# mapped first, each alone and for delay, so the count stays the last select. The selections
-# follow whole wires, so the queue entries' muxes of the link word come with the logic after the count.
+# (22 cells, route-6). The count, the bounds that refute it, the logic after the count and the rest
+# of the registers' cone are mapped first, each alone and for delay, so the count stays the last
+# select. The selections follow whole wires, so the queue entries' muxes of the link word come with
+# the logic after the count.
 proc abc {args} {
   set delay_args [lreplace $args [lsearch -exact $args -script] [expr {[lsearch -exact $args -script] + 1}] \
     -script $::env(PROJECT_HOME)/flow/abc_delay.script]
@@ -19,6 +20,10 @@ proc abc {args} {
   select -set fetch_count w:u_fetch.nine %ci*:-$registers t:\$_*_ %i
   select -assert-min 200 @fetch_count
   yosys abc {*}$delay_args @fetch_count
+
+  select -set fetch_refuted w:u_fetch.refuted %ci*:-$registers t:\$_*_ %i
+  select -assert-min 200 @fetch_refuted
+  yosys abc {*}$delay_args @fetch_refuted
 
   select -set fetch_late w:u_fetch.nine %co*:-$registers t:\$_*_ %i
   select -assert-min 5 @fetch_late

@@ -1773,6 +1773,9 @@ def build_latency(lanes):
     for position in range(1, 12):
         code += [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
         code += ([0x90] * position + [0x66, 0xB8, 0x12, 0x34] + [0x90] * (12 - position)) * 4
+    # and a window of 13 starts whose 0F 22 has a ModRM byte with mod 2, which MOV to a control register ignores
+    code += [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
+    code += [0x27, 0x99, 0x60, 0xFC, 0x74, 0x05, 0xF4, 0x0F, 0x22, 0x99, 0x50, 0x9C, 0xF4, 0xCC, 0x48, 0x60] * 4
     indices = case.stream(0xE00000, code)
     short_operand = [index for number, index in enumerate(indices) if number % 28 >= 24]
     case.drain()
@@ -1783,8 +1786,8 @@ def build_latency(lanes):
     starts = starts_by_window(case)
     if [starts.get(index) for index in twelve] != [12] * 80:
         raise ValueError("latency: a window of eight one-byte and four two-byte instructions does not hold 12 starts")
-    if [starts.get(index) for index in short_operand] != [13] * 44:
-        raise ValueError("latency: a window with 66 B8 does not hold 13 starts")
+    if [starts.get(index) for index in short_operand] != [13] * 48:
+        raise ValueError("latency: a window with 66 B8 or 0F 22 does not hold 13 starts")
     if [starts.get(index) for index in lead] != LATENCY_LEAD_STARTS:
         raise ValueError("latency: the first five windows do not hold 8, 6, 13, 16 and 16 starts")
     for indices, kinds in streams:

@@ -199,17 +199,19 @@ module idu_fetch_buffer #(
       wire [1:0] next_mod;
       wire [1:0] after_mod;
       wire three_map;
+      wire control_move;
 
       assign kind = immediate_one[4*i+3:4*i];
       assign next_mod = fetch_data[8*i+15:8*i+14];
       assign after_mod = fetch_data[8*i+23:8*i+22];
       assign three_map = (fetch_data[8*i+15:8*i+8] == 8'h38) | (fetch_data[8*i+15:8*i+8] == 8'h3A);
+      assign control_move = fetch_data[8*i+15:8*i+10] == 6'b001000;
 
       assign long_opcode[i] = (~prefix[i] & ~escape[i] & ~vex[i] &
                                ((wide & ((kind == 4'd4) | (kind == 4'd5) | (kind == 4'd6) | (kind == 4'd8))) |
                                 (kind == 4'd7) | (wide & modrm_one[i] & (next_mod == 2'd2)))) |
                               (escape[i] & ~three_map &
-                               ((modrm_two[i+1] & (after_mod == 2'd2)) |
+                               ((modrm_two[i+1] & ~control_move & (after_mod == 2'd2)) |
                                 (wide & (immediate_two[2*i+3:2*i+2] == 2'd2))));
     end
 

@@ -314,6 +314,7 @@ Icarus Verilog on the path.
 | `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, the stamp test with stand-in tools, and the bad-input runs of the floorplan, constraint, hold-repair, chain and stamp checks |
 | `make model` | the reference model's unit tests and a check that the committed cases are current |
 | `make bench` | `signoff run` of lock, design, bench, coverage, mutants and faults |
+| `make dense-flag`, `make dense-flag-bad` | the dense-window flag's refutation against the model on drawn windows (about three minutes, outside CI), and a copy with a weaker bound that must fail |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make flow-ci` | the flow through global placement and its checks |
 | `make cts`, `make route`, `make gds` | scan stitching and the clock tree, routing, and the final database and GDS of the back-end variant (`ROUTE_VARIANT`, default `route`) |
