@@ -146,7 +146,7 @@ commit ran the model's unit tests named in rows R1 and R6.
      - ``case=dense,latency,ready=high,gaps=0,latency=10`` and the goal
        ``bench_max_latency_cycles`` at most 10 over every run with
        ``hop_ready`` high
-     - covered by ``make bench`` at commit 3494a68: at most 10 cycles over the
+     - covered by ``make bench`` at commit debd1ff: at most 10 cycles over the
        runs, 8 in the dense case, 10 in the latency case and 9 in the length
        sweep; open for streams that turn heavier than the forecast, where
        probes outside the committed cases measured 11 to 15 cycles (*Plan of
@@ -226,7 +226,7 @@ RTL.
        ``LANES`` starts are still taken every cycle.
      - ``case=dense,latency,ready=high,gaps=0,latency=10``, the rate run and
        the workload run's ``bench_window_rate``
-     - covered by ``make bench`` at commit 3494a68: 8 cycles, and a window rate
+     - covered by ``make bench`` at commit debd1ff: 8 cycles, and a window rate
        of 1.0 in the workload and rate runs
    * - R14
      - The issue stage holds ``hop_ready`` low until it sees ``hop_valid``.

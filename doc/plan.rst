@@ -151,7 +151,10 @@ instructions right before it, and each run of bytes outside the one-byte class
 holds a byte that starts nothing for every two of its bytes, less one for the
 run that holds the last start. The flag is refuted when either bound reaches
 four. ``make dense-flag`` checks both bounds against the model on drawn
-windows (figures below). The flag
+windows: at commit debd1ff no window of 100,000 that can hold 13 starts lost
+the flag (7,937 of them), and 9,571 of the 34,315 windows with nine one-byte
+bytes were refuted (run record *Latency credit and window rate in the
+bench*). The flag
 settles last, so it makes the final choice between credit and ready values
 that are formed for both outcomes.
 
@@ -584,7 +587,7 @@ same stream taken while the forecast stood at two extra groups, as in the
 latency case, meets the limit, as does every committed case.
 
 The bench measures the longest latency of each case in the runs with
-``hop_ready`` high. The figures below are from the RTL of commit 3494a68 at
+``hop_ready`` high. The figures below are from the RTL of commit debd1ff at
 four lanes, in the bench runs of ``make bench``. The rate column is given for
 the runs that require one window a cycle.
 

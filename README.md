@@ -120,7 +120,8 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 ### Next release, RTL figures
 
 The design is not laid out. These figures are from `make bench` on the RTL of
-commit 3494a68 (bench runs of `design.json` at four lanes).
+commit debd1ff (bench runs of `design.json` at four lanes; run record
+*Latency credit and window rate in the bench*, bench-credit-1).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
