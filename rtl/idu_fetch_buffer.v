@@ -142,18 +142,22 @@ module idu_fetch_buffer #(
     end
   endfunction
 
-  function [4:0] clamp;
-    input [4:0] value;
-    input [4:0] adjust;
-    reg [5:0] sum;
+  // at least 1 to 4 in the sum of two at-least counts, saturated at four
+  function [3:0] sum_four;
+    input [3:0] first;
+    input [3:0] second;
+    reg [4:0] first_at_least;
+    reg [4:0] second_at_least;
+    integer n;
+    integer a;
     begin
-      sum = {1'b0, value} + {adjust[4], adjust};
-      if (sum[5])
-        clamp = 5'd0;
-      else if (sum[4])
-        clamp = 5'd15;
-      else
-        clamp = sum[4:0];
+      first_at_least = {first, 1'b1};
+      second_at_least = {second, 1'b1};
+      for (n = 1; n <= 4; n = n + 1) begin
+        sum_four[n-1] = 1'b0;
+        for (a = 0; a <= n; a = a + 1)
+          sum_four[n-1] = sum_four[n-1] | (first_at_least[a] & second_at_least[n-a]);
+      end
     end
   endfunction
 
@@ -181,7 +185,7 @@ module idu_fetch_buffer #(
   wire wide;
   wire [12:0] long_opcode;
   wire [11:0] long;
-  wire [35:0] cost;
+  wire [47:0] cost;
   wire [15:0] other;
   wire [20:0] padded;
   wire [15:0] pair;
@@ -233,7 +237,8 @@ module idu_fetch_buffer #(
         assign run = single[i-1] ? (single[i-2] ? (single[i-3] ? 3'd3 : 3'd2) : 3'd1) : 3'd0;
       end
 
-      assign cost[3*i+2:3*i] = long[i] ? run + 3'd1 : 3'd0;
+      // at least 1 to 4 bytes that start nothing
+      assign cost[4*i+3:4*i] = {4{long[i]}} & {run == 3'd3, run >= 3'd2, run >= 3'd1, 1'b1};
     end
 
     // bytes at an even offset into their run, counted up to offset 4; bytes before the window end a run
@@ -246,10 +251,29 @@ module idu_fetch_buffer #(
     end
   endgenerate
 
-  assign refuted_long = (cost[2:0] + cost[5:3] + cost[8:6] + cost[11:9] + cost[14:12] + cost[17:15] + cost[20:18] +
-                         cost[23:21] + cost[26:24] + cost[29:27] + cost[32:30] + cost[35:33]) >= 6'd4;
-  assign refuted_runs = ({4'd0, pair[0]} + pair[1] + pair[2] + pair[3] + pair[4] + pair[5] + pair[6] + pair[7] +
-                         pair[8] + pair[9] + pair[10] + pair[11] + pair[12] + pair[13] + pair[14] + pair[15]) >= 5'd5;
+  // the sums are formed as at-least counts in a tree, as the one-byte count is, to keep the link path short
+  wire [3:0] cost_pair [0:5];
+  wire [3:0] cost_four [0:2];
+  wire [3:0] cost_all;
+  wire [7:0] pair_low;
+  wire [7:0] pair_high;
+
+  generate
+    for (i = 0; i < 6; i = i + 1) begin : g_cost_pair
+      assign cost_pair[i] = sum_four(cost[8*i+3:8*i], cost[8*i+7:8*i+4]);
+    end
+    for (i = 0; i < 3; i = i + 1) begin : g_cost_four
+      assign cost_four[i] = sum_four(cost_pair[2*i], cost_pair[2*i+1]);
+    end
+  endgenerate
+
+  assign cost_all = sum_four(sum_four(cost_four[0], cost_four[1]), cost_four[2]);
+  assign refuted_long = cost_all[3];
+
+  assign pair_low = eight(four(pair[3:0]), four(pair[7:4]));
+  assign pair_high = eight(four(pair[11:8]), four(pair[15:12]));
+  assign refuted_runs = pair_low[4] | (pair_low[3] & pair_high[0]) | (pair_low[2] & pair_high[1]) |
+                        (pair_low[1] & pair_high[2]) | (pair_low[0] & pair_high[3]) | pair_high[4];
   assign refuted = refuted_long | refuted_runs;
   assign dense = ~fetch_type & nine & ~refuted;
 
