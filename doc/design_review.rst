@@ -227,7 +227,10 @@ RTL.
      - ``case=dense,latency,ready=high,gaps=0,latency=10``, the rate run and
        the workload run's ``bench_window_rate``
      - covered by ``make bench`` at commit debd1ff: 8 cycles, and a window rate
-       of 1.0 in the workload and rate runs
+       of 1.0 in the workload and rate runs; open for windows of at most
+       ``LANES`` starts whose dense-window flag is not refuted, where a probe
+       outside the committed cases ran at 0.84 (*Plan of the decode unit*,
+       section "Latency")
    * - R14
      - The issue stage holds ``hop_ready`` low until it sees ``hop_valid``.
        If LA and later stages stalled on a copy of ``hop_ready``, nothing

@@ -586,6 +586,13 @@ instructions gave 11 and 12 cycles, and a stream of windows of 12 starts
 same stream taken while the forecast stood at two extra groups, as in the
 latency case, meets the limit, as does every committed case.
 
+The same reasoning costs throughput where the dense-window flag is raised and
+neither bound refutes it. A probe stream of ``lea eax, [esp+8]``,
+``mov eax, 0x90909090`` and ``add eax, 0x90909090`` repeated (15 bytes, at
+most four starts a window) ran at 0.84 windows a cycle, since the windows
+whose ``81`` lies in bytes 0 to 2 or 12 to 15 are charged as dense. Every
+committed stream of at most four starts a window runs at one window a cycle.
+
 The bench measures the longest latency of each case in the runs with
 ``hop_ready`` high. The figures below are from the RTL of commit debd1ff at
 four lanes, in the bench runs of ``make bench``. The rate column is given for

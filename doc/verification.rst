@@ -672,9 +672,11 @@ flagged.
        the refutation of the dense-window flag wrongly clears is charged one
        group. Four windows of 13 starts follow in the same way whose
        ``0F 22`` has a ModRM byte with ``mod`` = 2, which the instruction
-       ignores. The generator checks the start count of every window. The run
-       holds every window to 10 cycles.
-     - 2,671, 1,621, 13,463, 1,030
+       ignores, and four whose long bytes (``05`` and ``81`` inside
+       ``66 05 iw``) prove three bytes that start nothing, one short of a
+       refutation. The generator checks the start count of every window. The
+       run holds every window to 10 cycles.
+     - 2,699, 1,649, 13,563, 1,030
    * - rate
      - One stream in 32-bit mode at 0x30000 with at most ``LANES`` starts in
        every window. It holds 100 windows each of ``66 0F 1F 44 00 00``,

@@ -95,8 +95,13 @@ Probes outside the committed cases show what stays open:
      - 15
    * - dense and latency cases built for three lanes
      - 14 and 13
+   * - ``lea eax, [esp+8]``, ``mov eax, imm32``, ``add eax, imm32`` with
+       ``90`` immediates, repeated (rate case stream)
+     - 5, at a window rate of 0.84
 
-The first three are windows that turn heavier than the forecast before the
+The last probe is a throughput miss: its windows hold at most four starts,
+but where the ``81`` lies in bytes 0 to 2 or 12 to 15 neither bound refutes
+the dense-window flag. The first three are windows that turn heavier than the forecast before the
 first of them reaches the marker; no bound from the byte classes at capture
 separates them from windows of at most four starts (*Plan of the decode
 unit*, section "Latency").

@@ -29,3 +29,5 @@ eco-trial-1,2026-12-25,4ad2bed,ECO repair and one routing pass on route-11's dat
 recover-trial-1,2026-12-25,0b51d61,threshold-voltage recovery on release 1.3's swapped database (timing and power of sign-off),0.0060,0.000,0.0096,not run,not run,59301,75046,47872 cells LVT to RVT and 465 SLVT to LVT: 104.07 to 103.66 mW and leakage 2.197 to 2.146 mW; downsizing freed 16.9 um2 and broke setup
 route-12,2026-12-25,25e9d7a,"detailed routing, 0 violations (no ECO or sign-off)",0.0191,0.000,0.0034,0,"22,706 after the first iteration; 0 after six",59301,not read,two sites of padding and M2 0.6; tree mean 364.6 ps at SS estimated with port registers 63.5 ps early; 566 hold buffers at the tree stage and 92 at global routing; first iteration 23 min 33 s and the whole step 1 h 22 min 22 s at fourteen threads
 bench-credit-1,2026-12-25,debd1ff,bench only (make bench and direct bench runs; no synthesis),not run,not run,not run,not run,not run,not run,not run,latency credit counts owed marker groups and the dense-window flag is refuted by two bounds: latency case 14 to 10 cycles and rate case 0.741 to 1.0; probes outside the committed cases reach 11 to 15 cycles on streams that turn heavier than the forecast
+layout-1,2026-12-25,debd1ff,detailed placement (stopped in the tree stage),-0.2882,-2.542,0.0088,not run,not run,59301,73248 at synthesis,make signoff from a clean checkout; the refutation's adder form left the fetch link (fetch_data to the credit and ready registers) at -288.2 ps at placement; an earlier start on 6f8791c stopped in synthesis (credit cone 6359 cells over the selection's bound of 3000)
+t1,2026-12-25,ddc3fbd,detailed placement (trial),-0.0040,-0.0241,0.0087,not run,not run,59301,not read,refutation as at-least counts in a tree: fetch link -4.0 ps at placement over the six credit and ready registers and two queue-entry bits; its placement is reused by layout-2

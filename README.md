@@ -248,8 +248,31 @@ no longer pursued and leave `signoff/idu.toml`.
   unchanged wires (ECO trial record) is not in `flow/eco.tcl`.
 - The tree stage's hold repair by class inserted 602 buffers on the one-site
   placement, 307 of them at port registers (tree trial).
-- CI took 31 min 15 s on an idle machine at commit 6d00974, against about
-  20 minutes; the bench now has more runs.
+- CI took 38 min 3 s at commit 8fbf640 (beside a flow run for part of it)
+  and 31 min 15 s on an idle machine at 6d00974, against about 20 minutes.
+- The fetch link after the credit change: -4.0 ps at placement on the
+  credit and ready registers (TNS -24.1 ps, trial t1 on the RTL of ddc3fbd),
+  before the tree stage delays those registers' clocks; the adder form of the
+  refutation had given -288.2 ps (run layout-1, stopped). Run layout-2
+  (`make signoff` from a clean checkout of ddc3fbd over t1's placement) was
+  in its later stages when this README was written and has no record yet.
+- One window a cycle is not met on every stream of at most four starts a
+  window: where the dense-window flag is raised and neither bound refutes it,
+  the window is charged as dense. A probe stream of `lea eax, [esp+8]`,
+  `mov eax, 0x90909090` and `add eax, 0x90909090` repeated ran at 0.84
+  windows a cycle (*Plan of the decode unit*, section "Latency"); the
+  committed cases, the issue's four patterns among them, run at 1.0.
+- A mutant of the sign-off command's draw at ddc3fbd survives: the one-byte
+  long opcode of one byte position of the refutation forced off (survivor
+  101). A stream that relies on each position alone for its refutation, the
+  probe above, also runs below one window a cycle on the correct design, so
+  no committed case kills it yet. The other survivor of that draw (survivor
+  95, one AND term of the long bytes' last saturated sum with the inverted
+  count of bytes 8 to 11) survives too. Inverting that count in every term of
+  the sum is killed by four windows of `66 05 iw` in the latency case (15
+  cycles), so the drawn term is most likely one of those that form only the
+  sum's counts of one to three, which nothing reads; this is reasoned, not
+  shown.
 - Release 1.4's DRC check, like release 1.3's, runs the deck on 128 of the
   die's 638 windows; the windows that cover the ECO's new cells are among
   them, and the rest of the die's wiring is release 1.3's.
