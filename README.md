@@ -250,12 +250,18 @@ no longer pursued and leave `signoff/idu.toml`.
   placement, 307 of them at port registers (tree trial).
 - CI took 38 min 3 s at commit 8fbf640 (beside a flow run for part of it)
   and 31 min 15 s on an idle machine at 6d00974, against about 20 minutes.
-- The fetch link after the credit change: -4.0 ps at placement on the
-  credit and ready registers (TNS -24.1 ps, trial t1 on the RTL of ddc3fbd),
-  before the tree stage delays those registers' clocks; the adder form of the
-  refutation had given -288.2 ps (run layout-1, stopped). Run layout-2
-  (`make signoff` from a clean checkout of ddc3fbd over t1's placement) was
-  in its later stages when this README was written and has no record yet.
+- The fetch link does not meet timing after the credit change. From
+  `fetch_data` (560 ps into the cycle) to the six credit and ready registers
+  the worst setup slack was -4.0 ps at placement (trial t1, RTL of ddc3fbd),
+  -35.9 ps after the tree stage and -52.7 ps in global routing's repair (run
+  layout-2); the adder form of the refutation had given -288.2 ps at
+  placement (run layout-1). The refutation's long-byte sum is deeper than
+  the one-byte count that the link used to end on, so the link path needs
+  another structure before the next release can sign off.
+- Run layout-2 (`make signoff` from a clean checkout of ddc3fbd over t1's
+  placement) was stopped in global routing's repair, which had stayed at
+  -52.7 ps for 1,223 iterations (run record *Layout of the mended credit,
+  first run*); no routed database, sign-off or views exist for this RTL.
 - One window a cycle is not met on every stream of at most four starts a
   window: where the dense-window flag is raised and neither bound refutes it,
   the window is charged as dense. A probe stream of `lea eax, [esp+8]`,
