@@ -22,13 +22,15 @@ RTL mends three faults against the requirements and the interface: `0F 20`
 to `0F 23` (MOV to and from control and debug registers) read ModRM.mod as 3,
 so they have no SIB byte or displacement and take the register form; the
 latency credit counts the marker groups still owed instead of modelling the
-marker's progress, so every committed case meets 10 cycles; and windows of at
-most four starts are taken one a cycle, since the dense-window flag is
-refuted where the bytes cannot hold 13 starts and the group that follows a
-wait for a lookahead window no longer raises the forecast. Each has a case of
-its own (control, latency, rate) that fails on the RTL before the mend.
-Streams that turn heavier than the forecast can still pass 10 cycles (see
-"Open items"). The lock rule of release 1.4 is part of the RTL, the model and
+marker's progress, so every committed case meets 10 cycles; and the
+committed streams of at most four starts a window are taken one a cycle,
+since the dense-window flag is refuted where the bytes cannot hold 13 starts
+and the group that follows a wait for a lookahead window no longer raises the
+forecast. Each has a case of its own (control, latency, rate) that fails on
+the RTL before the mend. Streams that turn heavier than the forecast can
+still pass 10 cycles, some light streams run below one window a cycle, and
+the new logic misses timing on the fetch link by about 50 ps (see "Open
+items"). The lock rule of release 1.4 is part of the RTL, the model and
 the forms case (commit 2040474). The back end places with one site of
 padding, keeps 60% of M2 from global routing, builds a smaller clock tree
 with a straight trunk and repairs hold by endpoint class (*Changes of release
