@@ -129,15 +129,15 @@ for a dense window, and for any other the forecast and one more when no
 transfer was taken in the cycle before. Such a window is most likely alone in
 the queue when LA reaches it, so its last instruction waits for its lookahead
 window and takes a group of its own. The forecast rises at once to the extra
-groups of a window that is not dense and falls by one after eight windows
-that needed fewer. The marker returns one group for every group it
-makes within a window's charge, raises the charge to four groups as soon as a
-window needs a group past it, and returns what a window did not use when it
-finishes. A cycle in which the marker makes no group, because it waits for LA,
-for a lookahead window or for the output buffer, returns nothing, so the
-credit follows the marker's real progress. ``fetch_ready`` is set while the
-credit is at most 4 after a new window's charge and an entry is left for a
-window in flight. A redirect clears the credit with the windows.
+groups of a window that is not dense and falls by one after eight windows that
+needed fewer. The marker returns one group for every group it makes within a
+window's charge, raises the charge to four groups as soon as a window needs a
+group past it, and returns what a window did not use when it finishes. A cycle
+in which the marker makes no group, because it waits for LA, for a lookahead
+window or for the output buffer, returns nothing, so the credit follows the
+marker's real progress. ``fetch_ready`` is set while the credit is at most 4
+after a new window's charge and an entry is left for a window in flight. A
+redirect clears the credit with the windows.
 
 A window with 13 or more starts holds at least nine one-byte instructions, so
 the dense-window flag is raised at capture when nine or more bytes of the
@@ -146,17 +146,16 @@ starts leave at most three bytes that start nothing. A byte before byte 12
 that would start five bytes or more (an opcode with a 4-byte immediate or
 offset, a ModRM byte with ``mod`` = 2 behind it other than that of ``0F 20``
 to ``0F 23``, or a prefix that leaves the sizes alone in front of such an
-opcode) starts nothing, nor do the one-byte
-instructions right before it, and each run of bytes outside the one-byte class
-holds a byte that starts nothing for every two of its bytes, less one for the
-run that holds the last start. The flag is refuted when either bound reaches
-four. ``make dense-flag`` checks both bounds against the model on drawn
-windows: at commit debd1ff no window of 100,000 that can hold 13 starts lost
-the flag (7,937 of them), and 9,571 of the 34,315 windows with nine one-byte
-bytes were refuted (run record *Latency credit and window rate in the
-bench*). The flag
-settles last, so it makes the final choice between credit and ready values
-that are formed for both outcomes.
+opcode) starts nothing, nor do the one-byte instructions right before it, and
+each run of bytes outside the one-byte class holds a byte that starts nothing
+for every two of its bytes, less one for the run that holds the last start.
+The flag is refuted when either bound reaches four. ``make dense-flag`` checks
+both bounds against the model on drawn windows: at commit debd1ff no window of
+100,000 that can hold 13 starts lost the flag (7,937 of them), and 9,571 of
+the 34,315 windows with nine one-byte bytes were refuted (run record *Latency
+credit and window rate in the bench*). The flag settles last, so it makes the
+final choice between credit and ready values that are formed for both
+outcomes.
 
 A group that follows one that stopped at an instruction still waiting for its
 lookahead window is left out of the forecast, because it comes from the wait
