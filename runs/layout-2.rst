@@ -10,7 +10,7 @@ of commit ddc3fbd, whose build folder took over the synthesis, floorplan and
 placement of trial t1 (the same RTL and scripts, so every stamp matched).
 The back end is main's: one site of padding, 60% of M2 kept from global
 routing, the smaller clock tree and hold repair by class. It ran at eight
-threads, fourteen for detailed routing. The run was stopped with the session;
+threads, fourteen for detailed routing. The run was stopped by hand;
 the stage it reached is given below.
 
 Fetch link

@@ -270,7 +270,7 @@ no longer pursued and leave `signoff/idu.toml`.
   the window is charged as dense. A probe stream of `lea eax, [esp+8]`,
   `mov eax, 0x90909090` and `add eax, 0x90909090` repeated ran at 0.84
   windows a cycle (*Plan of the decode unit*, section "Latency"); the
-  committed cases, the issue's four patterns among them, run at 1.0.
+  committed cases, the four patterns of the rate case among them, run at 1.0.
 - A mutant of the sign-off command's draw at ddc3fbd survives: the one-byte
   long opcode of one byte position of the refutation forced off (survivor
   101). A stream that relies on each position alone for its refutation, the
