@@ -199,21 +199,31 @@ module idu_fetch_buffer #(
 
   generate
     for (i = 0; i < 13; i = i + 1) begin : g_long_opcode
-      wire [3:0] kind;
       wire [1:0] next_mod;
       wire [1:0] after_mod;
       wire three_map;
       wire control_move;
+      wire far;
+      reg wide_immediate;
 
-      assign kind = immediate_one[4*i+3:4*i];
       assign next_mod = fetch_data[8*i+15:8*i+14];
       assign after_mod = fetch_data[8*i+23:8*i+22];
       assign three_map = (fetch_data[8*i+15:8*i+8] == 8'h38) | (fetch_data[8*i+15:8*i+8] == 8'h3A);
       assign control_move = fetch_data[8*i+15:8*i+10] == 6'b001000;
 
-      assign long_opcode[i] = (~prefix[i] & ~escape[i] & ~vex[i] &
-                               ((wide & ((kind == 4'd4) | (kind == 4'd5) | (kind == 4'd6) | (kind == 4'd8))) |
-                                (kind == 4'd7) | (wide & modrm_one[i] & (next_mod == 2'd2)))) |
+      // opcodes with a 4-byte immediate or offset at 32 or 64 bits, decoded from the byte itself rather than
+      // from its immediate class, which keeps the link path short
+      always @(*) begin
+        casez (fetch_data[8*i+7:8*i])
+          8'b00??_?101, 8'h68, 8'h69, 8'h81, 8'hA9, 8'hC7, 8'b1011_1???, 8'b1010_00??, 8'hE8, 8'hE9:
+            wide_immediate = 1'b1;
+          default:
+            wide_immediate = 1'b0;
+        endcase
+      end
+
+      assign far = ~mode[0] & ((fetch_data[8*i+7:8*i] == 8'h9A) | (fetch_data[8*i+7:8*i] == 8'hEA));
+      assign long_opcode[i] = (wide & wide_immediate) | far | (wide & modrm_one[i] & ~vex[i] & (next_mod == 2'd2)) |
                               (escape[i] & ~three_map &
                                ((modrm_two[i+1] & ~control_move & (after_mod == 2'd2)) |
                                 (wide & (immediate_two[2*i+3:2*i+2] == 2'd2))));
