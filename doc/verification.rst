@@ -674,9 +674,11 @@ flagged.
        ``0F 22`` has a ModRM byte with ``mod`` = 2, which the instruction
        ignores, and four whose long bytes (``05`` and ``81`` inside
        ``66 05 iw``) prove three bytes that start nothing, one short of a
-       refutation. The generator checks the start count of every window. The
-       run holds every window to 10 cycles.
-     - 2,699, 1,649, 13,563, 1,030
+       refutation, and four each with ``F3 90`` at byte 11 and with
+       ``DA C0`` at byte 9, neither of which is a long byte. The generator
+       checks the start count of every window. The run holds every window to
+       10 cycles.
+     - 2,755, 1,705, 13,779, 1,030
    * - rate
      - One stream in 32-bit mode at 0x30000 with at most ``LANES`` starts in
        every window. It holds 100 windows each of ``66 0F 1F 44 00 00``,

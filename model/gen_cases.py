@@ -1781,6 +1781,12 @@ def build_latency(lanes):
     # a refutation, with none in bytes 8 to 11
     code += [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
     code += ([0x66, 0x05, 0x90, 0x81] + [0x90] * 12) * 4
+
+    # and ones whose F3 90 at byte 11 or DA C0 at byte 9 is no long byte, behind three one-byte bytes
+    code += [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
+    code += ([0x90] * 11 + [0xF3, 0x90] + [0x90] * 3) * 4
+    code += [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
+    code += ([0x90] * 9 + [0xDA, 0xC0] + [0x90] * 5) * 4
     indices = case.stream(0xE00000, code)
     short_operand = [index for number, index in enumerate(indices) if number % 28 >= 24]
     case.drain()
@@ -1791,7 +1797,7 @@ def build_latency(lanes):
     starts = starts_by_window(case)
     if [starts.get(index) for index in twelve] != [12] * 80:
         raise ValueError("latency: a window of eight one-byte and four two-byte instructions does not hold 12 starts")
-    if [starts.get(index) for index in short_operand] != [13] * 52:
+    if [starts.get(index) for index in short_operand] != [13] * 52 + [15] * 8:
         raise ValueError("latency: a window with 66 B8 or 0F 22 does not hold 13 starts")
     if [starts.get(index) for index in lead] != LATENCY_LEAD_STARTS:
         raise ValueError("latency: the first five windows do not hold 8, 6, 13, 16 and 16 starts")
