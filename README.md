@@ -258,9 +258,12 @@ no longer pursued and leave `signoff/idu.toml`.
   the worst setup slack was -4.0 ps at placement (trial t1, RTL of ddc3fbd),
   -35.9 ps after the tree stage and -52.7 ps in global routing's repair (run
   layout-2); the adder form of the refutation had given -288.2 ps at
-  placement (run layout-1). The refutation's long-byte sum is deeper than
-  the one-byte count that the link used to end on, so the link path needs
-  another structure before the next release can sign off.
+  placement (run layout-1). Commit 5a7a7df decodes the long bytes from the
+  byte values instead of the predecoded immediate class: the fetch buffer
+  alone, synthesized and timed without wires, went from -15.2 to +72.5 ps
+  (release 1.4's logic: +142.4), and placement (trial t2) ended at -3.4 ps
+  with TNS -5.9 ps. The tree stage and routing have not run on it, so
+  whether the link closes is not known.
 - Run layout-2 (`make signoff` from a clean checkout of ddc3fbd over t1's
   placement) was stopped in global routing's repair, which had stayed at
   -52.7 ps for 1,223 iterations (run record *Layout of the mended credit,
