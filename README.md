@@ -250,9 +250,9 @@ no longer pursued and leave `signoff/idu.toml`.
   unchanged wires (ECO trial record) is not in `flow/eco.tcl`.
 - The tree stage's hold repair by class inserted 602 buffers on the one-site
   placement, 307 of them at port registers (tree trial).
-- CI took 37 min 12 s at commit 297a06f and 38 min 3 s at 8fbf640 (each
-  beside flow runs for part of it), and 31 min 15 s on an idle machine at
-  6d00974, against about 20 minutes.
+- CI took 38 min 27 s at commit ff46681, 37 min 12 s at 297a06f and
+  38 min 3 s at 8fbf640 (each beside flow runs for part of it), and
+  31 min 15 s on an idle machine at 6d00974, against about 20 minutes.
 - The fetch link does not meet timing after the credit change. From
   `fetch_data` (560 ps into the cycle) to the six credit and ready registers
   the worst setup slack was -4.0 ps at placement (trial t1, RTL of ddc3fbd),
