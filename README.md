@@ -261,9 +261,10 @@ no longer pursued and leave `signoff/idu.toml`.
   placement (run layout-1). Commit 5a7a7df decodes the long bytes from the
   byte values instead of the predecoded immediate class: the fetch buffer
   alone, synthesized and timed without wires, went from -15.2 to +72.5 ps
-  (release 1.4's logic: +142.4), and placement (trial t2) ended at -3.4 ps
-  with TNS -5.9 ps. The tree stage and routing have not run on it, so
-  whether the link closes is not known.
+  (release 1.4's logic: +142.4), placement (trial t2) ended at -3.4 ps
+  with TNS -5.9 ps, and the tree stage's setup repair at -16.4 ps on nine
+  endpoints (`u_fetch.credit`, TNS -106.7 ps) against layout-2's -35.9 ps.
+  Routing has not run on it; the link is not closed.
 - Run layout-2 (`make signoff` from a clean checkout of ddc3fbd over t1's
   placement) was stopped in global routing's repair, which had stayed at
   -52.7 ps for 1,223 iterations (run record *Layout of the mended credit,
