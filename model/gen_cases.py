@@ -1769,23 +1769,24 @@ def build_latency(lanes):
     # each four behind 24 windows of two 8-byte nops that bring the forecast down to 0
     case.mode(0, 1)
     case.drain()
+    light = [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
     code = []
     for position in range(1, 12):
-        code += [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
+        code += light
         code += ([0x90] * position + [0x66, 0xB8, 0x12, 0x34] + [0x90] * (12 - position)) * 4
     # and a window of 13 starts whose 0F 22 has a ModRM byte with mod 2, which MOV to a control register ignores
-    code += [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
+    code += light
     code += [0x27, 0x99, 0x60, 0xFC, 0x74, 0x05, 0xF4, 0x0F, 0x22, 0x99, 0x50, 0x9C, 0xF4, 0xCC, 0x48, 0x60] * 4
 
     # and one whose long bytes (05 and 81 inside 66 05 iw) prove three bytes that start nothing, one short of
     # a refutation, with none in bytes 8 to 11
-    code += [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
+    code += light
     code += ([0x66, 0x05, 0x90, 0x81] + [0x90] * 12) * 4
 
     # and ones whose F3 90 at byte 11 or DA C0 at byte 9 is no long byte, behind three one-byte bytes
-    code += [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
+    code += light
     code += ([0x90] * 11 + [0xF3, 0x90] + [0x90] * 3) * 4
-    code += [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
+    code += light
     code += ([0x90] * 9 + [0xDA, 0xC0] + [0x90] * 5) * 4
     indices = case.stream(0xE00000, code)
     short_operand = [index for number, index in enumerate(indices) if number % 28 >= 24]
@@ -1798,7 +1799,7 @@ def build_latency(lanes):
     if [starts.get(index) for index in twelve] != [12] * 80:
         raise ValueError("latency: a window of eight one-byte and four two-byte instructions does not hold 12 starts")
     if [starts.get(index) for index in short_operand] != [13] * 52 + [15] * 8:
-        raise ValueError("latency: a window with 66 B8 or 0F 22 does not hold 13 starts")
+        raise ValueError("latency: a window with 66 B8, 0F 22, 66 05, F3 90 or DA C0 does not hold its 13 or 15 starts")
     if [starts.get(index) for index in lead] != LATENCY_LEAD_STARTS:
         raise ValueError("latency: the first five windows do not hold 8, 6, 13, 16 and 16 starts")
     for indices, kinds in streams:

@@ -146,18 +146,10 @@ module idu_fetch_buffer #(
   function [3:0] sum_four;
     input [3:0] first;
     input [3:0] second;
-    reg [4:0] first_at_least;
-    reg [4:0] second_at_least;
-    integer n;
-    integer a;
+    reg [7:0] total;
     begin
-      first_at_least = {first, 1'b1};
-      second_at_least = {second, 1'b1};
-      for (n = 1; n <= 4; n = n + 1) begin
-        sum_four[n-1] = 1'b0;
-        for (a = 0; a <= n; a = a + 1)
-          sum_four[n-1] = sum_four[n-1] | (first_at_least[a] & second_at_least[n-a]);
-      end
+      total = eight(first, second);
+      sum_four = total[3:0];
     end
   endfunction
 
