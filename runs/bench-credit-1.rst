@@ -60,7 +60,20 @@ instruction waiting for its lookahead is left out of the forecast.
      - 9
 
 The "before" figures of the new cases are those of the bench binary built from
-commit 53408ab with the new case files.
+commit 53408ab with the new case files. The bench's own lines in ``make bench``
+on the RTL of the final commit (runs of ``dense,latency``, ``rate``,
+``workload`` and ``length,span,forms,control``, in that order):
+
+.. code-block:: text
+
+   FIGURE latency_cycles 10
+   FIGURE window_rate 1.0000
+   FIGURE latency_cycles 5
+   FIGURE window_rate 1.0000
+   FIGURE latency_cycles 5
+   FIGURE latency_cycles 9
+   figures: bench_window_rate=1 bench_latency_cycles=5
+   DENSE windows 100000 nine 34315 refuted 9571 wrong 0
 
 Checks and probes
 -----------------

@@ -54,6 +54,38 @@ Other figures
    hold buffers       172 (margin 0) + 214 (margin 6 ps) at the tree stage
    global route       0 overflow, 21.33% of M2 to M7, 941,586 um
 
+Trial t2: long bytes decoded from the byte values
+--------------------------------------------------
+
+.. image:: t2-units.png
+   :width: 300
+   :alt: Cells by unit at placement of trial t2
+
+Commit 5a7a7df decodes the long bytes of the refutation from the byte values
+instead of the predecoded immediate class. Trial t2 took its RTL through
+synthesis (73,227 cells), placement and the tree stage's setup repair in a
+clean checkout, and was stopped in the tree stage's hold repair.
+
+.. code-block:: text
+
+   3_place_timing.rpt   worst slack max -3.392   tns max -5.927
+                        Startpoint: fetch_data[29]   Endpoint: u_fetch.ready$_SDFF_PP1_
+   4_1_cts (setup)      final | ... | -16.407 | -1463.3 | -106.7 | 9 | u_fetch.credit\[0\]$_SDFF_PP0_/D
+   FLW-0969             0 clock buffers delay the fetch credit and ready registers to 4.2 to 5.1 ps after the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - layout-2 (ddc3fbd)
+     - t2 (5a7a7df)
+   * - placement, worst slack and TNS (ps)
+     - -4.0, -24.1
+     - -3.4, -5.9
+   * - tree stage's setup repair, final line: worst slack and endpoint TNS (ps)
+     - -36.0, -271.9 (nine endpoints)
+     - -16.4, -106.7 (nine endpoints)
+
 Not checked
 -----------
 

@@ -122,8 +122,9 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 ### Next release, RTL figures
 
 The design is not laid out. These figures are from `make bench` on the RTL of
-commit debd1ff (bench runs of `design.json` at four lanes; run record
-*Latency credit and window rate in the bench*, bench-credit-1).
+commit debd1ff and again on the final RTL of main, with the same figures
+(bench runs of `design.json` at four lanes; run record *Latency credit and
+window rate in the bench*, bench-credit-1).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
