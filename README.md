@@ -265,7 +265,8 @@ no longer pursued and leave `signoff/idu.toml`.
   (release 1.4's logic: +142.4), placement (trial t2) ended at -3.4 ps
   with TNS -5.9 ps, and the tree stage's setup repair at -16.4 ps on nine
   endpoints (`u_fetch.credit`, TNS -106.7 ps) against layout-2's -35.9 ps.
-  Routing has not run on it; the link is not closed.
+  Routing has not run on it; the link is not closed, and `signoff/pending`
+  holds a row for setup at SS with these figures.
 - Run layout-2 (`make signoff` from a clean checkout of ddc3fbd over t1's
   placement) was stopped in global routing's repair, which had stayed at
   -52.7 ps for 1,223 iterations (run record *Layout of the mended credit,
