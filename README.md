@@ -251,7 +251,8 @@ no longer pursued and leave `signoff/idu.toml`.
   unchanged wires (ECO trial record) is not in `flow/eco.tcl`.
 - The tree stage's hold repair by class inserted 602 buffers on the one-site
   placement, 307 of them at port registers (tree trial).
-- CI took 38 min 27 s at commit ff46681, 37 min 12 s at 297a06f and
+- CI took 31 min 22 s on an idle machine at commit 19c3aad, 38 min 27 s
+  at ff46681, 37 min 12 s at 297a06f and
   38 min 3 s at 8fbf640 (each beside flow runs for part of it), and
   31 min 15 s on an idle machine at 6d00974, against about 20 minutes.
 - The fetch link does not meet timing after the credit change. From
