@@ -391,18 +391,18 @@ foreach branch $branches {
 }
 
 # fetch link skew
-# the dense-window count reaches the six credit and ready registers last, so a buffer in front
-# of each moves them to about 15 ps after the mean that the port budgets count from, inside the
-# plan's 30 ps spread; every path that they launch meets fetch inputs that arrive 560 ps into
-# the cycle, so the later launch does not bind
+# the dense-window count reaches the dense register and the dense bit of the three queue entries
+# last, so a buffer in front of each moves them to about 15 ps after the mean that the port budgets
+# count from, inside the plan's 30 ps spread; the paths that they launch stay inside the unit, so
+# the later launch does not bind
 set skewed {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_fetch\.(credit\\?\[[0-9]\\?\]|ready)\$} [$inst getName]]} {
+  if {[regexp {^u_fetch\.(dense_taken|g_entry\\?\[[0-2]\\?\]\.value\\?\[344\\?\])\$} [$inst getName]]} {
     lappend skewed $inst
   }
 }
-if {[llength $skewed] != 6} {
-  utl::error FLW 967 "Found [llength $skewed] credit and ready registers in the fetch buffer, expected 6."
+if {[llength $skewed] != 4} {
+  utl::error FLW 967 "Found [llength $skewed] dense registers in the fetch buffer, expected 4."
 }
 # one buffer of the strength that lands nearest the target without passing 22 ps is kept; with
 # none, the registers stay where the window left them (in a trial, a BUFx4 took them from the
@@ -415,7 +415,7 @@ set skew_target 15.0
 set skew_limit 22.0
 set skew_buffers {}
 set offsets [skew_offsets $skewed slow]
-utl::info FLW 968 [format "Fetch credit and ready registers clocked %.1f to %.1f ps after the mean at the slow corner." \
+utl::info FLW 968 [format "Fetch dense registers clocked %.1f to %.1f ps after the mean at the slow corner." \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 if {[tcl::mathfunc::max {*}$offsets] < $skew_target - 6.0} {
   foreach inst $skewed {
@@ -456,7 +456,7 @@ if {[tcl::mathfunc::max {*}$offsets] < $skew_target - 6.0} {
   sta::worst_slack_cmd max
 }
 set offsets [skew_offsets $skewed slow]
-utl::info FLW 969 [format "%d clock buffers delay the fetch credit and ready registers to %.1f to %.1f ps after the mean." \
+utl::info FLW 969 [format "%d clock buffers delay the fetch dense registers to %.1f to %.1f ps after the mean." \
   [llength $skew_buffers] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # timing after the tree

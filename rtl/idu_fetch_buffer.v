@@ -74,8 +74,12 @@ module idu_fetch_buffer #(
   reg [2:0] count;
   reg [DEPTH-1:0] live;
   wire [DEPTH*WIDTH-1:0] stored;
-  reg ready;
+  reg ready_sparse_taken;
+  reg ready_dense_taken;
   reg [4:0] credit;
+  reg dense_taken;
+  reg [1:0] budget_taken;
+  wire ready;
 
   // byte classes of the link
   wire [15:0] prefix;
@@ -419,6 +423,12 @@ module idu_fetch_buffer #(
 
   // latency credit, the marker groups still owed to the windows taken: one and the budget for each window,
   // less the groups made, plus a raise for a window found larger than its charge
+  //
+  // The dense flag settles last, 560 ps into the cycle, so it goes into a register of its own and is
+  // not used before the next cycle: credit and ready are written as for a window that is not dense,
+  // ready also as for one that is, and the flag adds the rest of a dense window's charge to the credit
+  // and picks the ready a cycle later.
+  wire [4:0] credit_now;
   wire [4:0] owed_base;
   wire [4:0] owed_sparse;
   wire [4:0] owed_dense;
@@ -427,8 +437,10 @@ module idu_fetch_buffer #(
   wire ready_sparse;
   wire ready_dense;
 
-  assign owed_base = (credit + {3'd0, raise} < {4'd0, spend} + {2'd0, refund}) ? 5'd0 :
-                     credit + {3'd0, raise} - {4'd0, spend} - {2'd0, refund};
+  // a dense window is charged four groups, the others one and their budget
+  assign credit_now = credit + (dense_taken ? {3'd0, 2'd3 - budget_taken} : 5'd0);
+  assign owed_base = (credit_now + {3'd0, raise} < {4'd0, spend} + {2'd0, refund}) ? 5'd0 :
+                     credit_now + {3'd0, raise} - {4'd0, spend} - {2'd0, refund};
   assign owed_sparse = owed_base + 5'd1 + {3'd0, budget};
   assign owed_dense = owed_base + 5'd4;
 
@@ -438,17 +450,6 @@ module idu_fetch_buffer #(
   assign ready_sparse = (base < DEPTH - 1) & (owed_sparse <= OWED_LIMIT);
   assign ready_dense = (base < DEPTH - 1) & (owed_dense <= OWED_LIMIT);
 
-  // the dense flag is the last input to settle, so it makes the final choice
-  wire [4:0] owed_if_nine;
-  wire [4:0] owed_if_not;
-  wire ready_if_nine;
-  wire ready_if_not;
-
-  assign owed_if_nine = (push & ~fetch_type) ? owed_dense : owed_base;
-  assign owed_if_not = (push & ~fetch_type) ? owed_sparse : owed_base;
-  assign ready_if_nine = push ? (fetch_type ? ready_packet : ready_dense) : ready_none;
-  assign ready_if_not = push ? (fetch_type ? ready_packet : ready_sparse) : ready_none;
-
   always @(posedge clk) begin
     if (reset)
       pushed <= 1'b0;
@@ -457,18 +458,33 @@ module idu_fetch_buffer #(
   end
 
   always @(posedge clk) begin
+    budget_taken <= budget;
+  end
+
+  always @(posedge clk) begin
+    if (reset | redir_valid)
+      dense_taken <= 1'b0;
+    else
+      dense_taken <= push & dense;
+  end
+
+  always @(posedge clk) begin
     if (reset) begin
       credit <= 5'd0;
-      ready <= 1'b1;
+      ready_sparse_taken <= 1'b1;
+      ready_dense_taken <= 1'b1;
     end else if (redir_valid) begin
       credit <= 5'd0;
-      ready <= push ? (base < DEPTH - 1) : (base < DEPTH);
+      ready_sparse_taken <= push ? (base < DEPTH - 1) : (base < DEPTH);
+      ready_dense_taken <= push ? (base < DEPTH - 1) : (base < DEPTH);
     end else begin
-      credit <= (nine & ~refuted) ? owed_if_nine : owed_if_not;
-      ready <= (nine & ~refuted) ? ready_if_nine : ready_if_not;
+      credit <= (push & ~fetch_type) ? owed_sparse : owed_base;
+      ready_sparse_taken <= push ? (fetch_type ? ready_packet : ready_sparse) : ready_none;
+      ready_dense_taken <= push ? ready_dense : ready_none;
     end
   end
 
+  assign ready = dense_taken ? ready_dense_taken : ready_sparse_taken;
   assign fetch_ready = ready & ~reset;
 
   // head and lookahead
