@@ -122,7 +122,7 @@ All inputs are sampled and all outputs change on the rising edge of ``clk``.
 A transfer takes place on the fetch link in every cycle in which
 ``fetch_valid`` and ``fetch_ready`` are both high, and on the host-operation
 link in every cycle in which ``hop_valid`` and ``hop_ready`` are both high.
-``fetch_ready`` comes from a register and never depends on ``fetch_valid``
+``fetch_ready`` is formed from registers alone and never depends on ``fetch_valid``
 or ``hop_ready`` in the same cycle. A redirect takes place in every cycle in
 which ``redir_valid`` is high. It has no handshake and is never refused.
 

@@ -122,7 +122,7 @@ flag and the group forecast. Entries carry no stream number. A redirect
 clears every window in the queue in place and keeps the packets, and each
 later stage clears its older windows in the same way.
 
-``fetch_ready`` comes from a register and is not an exact free count. A 5-bit
+``fetch_ready`` is formed from registers alone and is not an exact free count. A 5-bit
 latency credit holds the marker groups still owed to the windows taken. A
 window adds one group and its budget of extra groups when it is taken: three
 for a dense window, and for any other the forecast and one more when no
@@ -153,9 +153,14 @@ The flag is refuted when either bound reaches four. ``make dense-flag`` checks
 both bounds against the model on drawn windows: at commit debd1ff no window of
 100,000 that can hold 13 starts lost the flag (7,937 of them), and 9,571 of
 the 34,315 windows with nine one-byte bytes were refuted (run record *Latency
-credit and window rate in the bench*). The flag settles last, so it makes the
-final choice between credit and ready values that are formed for both
-outcomes.
+credit and window rate in the bench*). The flag settles last, 560 ps into the cycle
+behind the link's input delay, so it goes into a register of its own and the
+queue entries and is used a cycle later: the credit and ready registers are
+written as for a window that is not dense, a second ready register as for a
+dense one, and the registered flag adds the rest of a dense window's charge
+(three groups less the budget) to the credit and picks ``fetch_ready`` from
+the two ready registers. The credit and ``fetch_ready`` are the same cycle
+for cycle as with the flag used in its own cycle.
 
 A group that follows one that stopped at an instruction still waiting for its
 lookahead window is left out of the forecast, because it comes from the wait
@@ -317,9 +322,10 @@ derates. The 714 tree buffers leak about 50 uW more at TT than in LVT.
 5. Each mirrored macro pair is clocked by a buffer beside its pins, fed
    through a tap buffer from the tree net that lands the pair nearest 25 ps
    ahead of the mean arrival of the registers that drive its inputs.
-6. The six credit and ready registers of the fetch buffer each get one
-   buffer of the strength that lands them nearest 15 ps after the mean
-   without passing 22 ps, because the dense-window count reaches them last.
+6. The dense register of the fetch buffer and the dense bit of its three
+   queue entries each get one buffer of the strength that lands them nearest
+   15 ps after the mean without passing 22 ps, because the dense-window count
+   reaches them last.
 7. The constraints are read again on the built tree, so that the port
    budgets count from its mean arrival, and timing repair follows.
 
