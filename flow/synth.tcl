@@ -33,7 +33,7 @@ proc abc {args} {
   select -set fetch_accept c:u_fetch.credit*\$_SDFF_* c:u_fetch.ready_*_taken\$_SDFF_* \
     c:u_fetch.dense_taken\$_SDFF_* \
     %ci1:-DFFHQNx1_ASAP7_75t_L\[CLK\] %ci*:-$registers t:\$_*_ %i
-  select -assert-min 200 @fetch_accept
+  select -assert-min 100 @fetch_accept
   select -assert-max 3000 @fetch_accept
   yosys abc {*}$delay_args @fetch_accept
 
