@@ -1,0 +1,90 @@
+Layout of the mended RTL with the dense register
+================================================
+
+.. image:: layout-3.png
+   :width: 300
+   :alt: Layout of run layout-3 after the threshold-voltage swap
+
+.. image:: layout-3-units.png
+   :width: 300
+   :alt: Cells by unit of run layout-3 after the threshold-voltage swap
+
+Run layout-3 is ``make signoff SIGNOFF_ARGS="--record --release"`` from a clean
+checkout of commit 8e0c17c and an empty build folder, at eight threads and
+fourteen for detailed routing. Its RTL holds the three mends (``0F 20`` to
+``0F 23`` read ModRM.mod as 3; the credit counts the marker groups still
+owed; the dense-window flag is refuted where the bytes cannot hold 13
+starts) and the dense register of commit 9667152, which takes the dense flag
+alone and lets it pick ``fetch_ready`` and add the rest of a dense window's
+charge a cycle later. Two earlier starts did not pass synthesis: the first, at 9667152, was ended
+by hand to add ``--release`` to the run, and the second, at 754c977, stopped
+where the credit, ready and dense registers' own cone held 155 cells against
+the selection's floor of 200 (commit 8e0c17c sets it to 100).
+
+Fetch link
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup slack (ps)
+     - Endpoint
+   * - placement (t2, 5a7a7df, credit and ready registers)
+     - -3.4 (TNS -5.9)
+     - ``u_fetch.ready``
+   * - placement (layout-3)
+     - -2.2 (TNS -3.2)
+     - ``u_fetch.g_entry[0].value[344]`` (an entry's dense bit); ``u_fetch.dense_taken`` +0.2
+   * - tree stage's setup repair (t2)
+     - -16.4 (TNS -106.7, nine endpoints)
+     - ``u_fetch.credit[0]``
+   * - tree stage's setup repair (layout-3)
+     - +2.3 (report +2.0)
+     - ``u_fetch.dense_taken``
+   * - global routing's repair (layout-2, ddc3fbd)
+     - -52.7, stopped
+     - ``u_fetch.credit[4]``
+   * - global routing's repair (layout-3)
+     - -6.9 (TNS -6.9, one endpoint)
+     - ``u_fetch.dense_taken``
+
+The tree stage found the four dense registers -1.4 to 11.5 ps after the
+mean at SS and added no skew buffer (none is tried once one lies 9 ps or
+more after it). At global routing the input delays still count from the
+mean that the tree stage measured (331.7 ps), while ``u_fetch.dense_taken``
+was clocked at 291.6 ps in that stage's estimate; the ECO reads the
+constraints again on the extracted tree, and no fetch path was among its
+worst after repair.
+
+The path at global routing, from ``fetch_data[83]``: two input buffers, 17
+cells of the count and its refutation to the final ``OR4x2`` (1408.9 ps),
+then ``INVx2``, ``AND3x4`` (the flag, four loads) and ``AND3x1`` (the
+register's enable and reset) into ``u_fetch.dense_taken``. Before the
+change the flag drove a select buffer, an ``AO21`` and an ``OA211`` into
+each of six credit and ready registers (94 ps after the count's last gate
+at t2's placement).
+
+Flow figures
+------------
+
+.. code-block:: text
+
+   synthesis            72,713 cells (9 min 10 s)
+   placement            6 min 23 s global, 2 min 20 s detailed
+   tree stage           20 min 1 s; mean 326.3 ps at SS in the stage's estimate;
+                        port registers -13.8 to 17.3 ps (SS), -11.6 to 19.3 ps (FF)
+                        after the window step's second pass; 506 hold buffers
+                        (224 at margin 0, 281 at 6 ps, 1 at 10 ps); 5,881 flops in
+                        eight chains of 735 or 736, 17 lockup latches
+   global route         23 min 4 s; 0 overflow, 21.29% of M2 to M7, 939,844 um;
+                        setup -6.9 ps, hold +6.0 ps after its repair
+   detailed route       1 h 20 min 46 s at fourteen threads, peak 35.1 GB;
+                        violations 23,781, 4,711, 3,944, 112, 9, 0
+   ECO                  extracted: setup -10.1 ps (TNS -93.7), hold +1.3 ps;
+                        after repair setup +10.9 ps, hold +6.1 ps; 76 hold buffers;
+                        444 nets changed, 78,983 signal nets routed again from their
+                        guides in 1 h 21 min 34 s (violations 24,457, 4,778, 3,735,
+                        113, 7, 0)
+   swap                 setup 7.78 to 12.20 ps, hold 4.89 ps; 7 paths under 10 ps,
+                        59 cells to SLVT, none taken back

@@ -17,24 +17,30 @@ template with bit 30 set (*Interface of the decode unit*, section "Form
 check"). `make signoff` at commit 6426172 rebuilds and judges it, and
 `make signoff SIGNOFF_VARIANT=vt` at that commit rebuilds release 1.3.
 
-Main holds the next release, which is not laid out or signed off yet. Its
-RTL mends three faults against the requirements and the interface: `0F 20`
-to `0F 23` (MOV to and from control and debug registers) read ModRM.mod as 3,
-so they have no SIB byte or displacement and take the register form; the
-latency credit counts the marker groups still owed instead of modelling the
-marker's progress, so every committed case meets 10 cycles; and the
-committed streams of at most four starts a window are taken one a cycle,
-since the dense-window flag is refuted where the bytes cannot hold 13 starts
-and the group that follows a wait for a lookahead window no longer raises the
-forecast. Each has a case of its own (control, latency, rate) that fails on
-the RTL before the mend. Streams that turn heavier than the forecast can
-still pass 10 cycles, some light streams run below one window a cycle, and
-the new logic misses timing on the fetch link by about 50 ps (see "Open
-items"). The lock rule of release 1.4 is part of the RTL, the model and
-the forms case (commit 2040474). The back end places with one site of
-padding, keeps 60% of M2 from global routing, builds a smaller clock tree
-with a straight trunk and repairs hold by endpoint class (*Changes of release
-1.5*); it has not run through sign-off.
+Main holds the next release. Its RTL mends three faults against the
+requirements and the interface: `0F 20` to `0F 23` (MOV to and from control
+and debug registers) read ModRM.mod as 3, so they have no SIB byte or
+displacement and take the register form; the latency credit counts the
+marker groups still owed instead of modelling the marker's progress, so
+every committed case meets 10 cycles; and the committed streams of at most
+four starts a window are taken one a cycle, since the dense-window flag is
+refuted where the bytes cannot hold 13 starts and the group that follows a
+wait for a lookahead window no longer raises the forecast. Each has a case
+of its own (control, latency, rate) that fails on the RTL before the mend.
+Streams that turn heavier than the forecast can still pass 10 cycles, and
+some light streams run below one window a cycle (see "Open items"). The
+dense flag goes into a register of its own and is used a cycle later, which
+keeps it off the credit and ready registers' inputs (commit 9667152). Run
+layout-3 (`make signoff SIGNOFF_ARGS="--record --release"` from a clean
+checkout of commit 8e0c17c and an empty build folder) routed it with no
+violation and ended the threshold-voltage swap at +12.2 ps of setup and
++4.9 ps of hold in the flow's view (run record *Layout of the mended RTL
+with the dense register*); its sign-off had not ended when this was
+written, so no new release is named yet. The lock rule of release 1.4 is
+part of the RTL, the model and the forms case (commit 2040474). The back
+end places with one site of padding, keeps 60% of M2 from global routing,
+builds a smaller clock tree with a straight trunk and repairs hold by
+endpoint class (*Changes of release 1.5*).
 
 ## Releases
 
