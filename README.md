@@ -234,10 +234,27 @@ no longer pursued and leave `signoff/idu.toml`.
   session re-encodes every wire in tree order, which the router reads badly;
   a restore of the start's wires keeps the repair's result (ECO trial record).
 
+- The fetch link after the credit change (layout-2 on ddc3fbd: -35.9 ps
+  after the tree stage and -52.7 ps in global routing's repair, stopped;
+  trial t2 on 5a7a7df: -16.4 ps after the tree stage on nine credit
+  endpoints). The dense flag drove a select buffer and the credit and ready
+  muxes of six registers after the count's last gate (94 ps at t2's
+  placement). It now goes into one register and the queue entries alone,
+  and picks `fetch_ready` and adds the rest of a dense window's charge a
+  cycle later, with the same behaviour cycle for cycle (commit 9667152;
+  `make bench` and `make dense-flag` pass). In run layout-3 the link was
+  -2.2 ps at placement, +2.0 ps after the tree stage and -6.9 ps on one
+  endpoint after global routing's repair, against the tree stage's mean,
+  and the ECO on extracted parasitics left no fetch path among its worst.
+- Release 1.4's lock-rule ECO (`eco/lock_rule.*`, `signoff/lock_rule.toml`)
+  stays in the tree as it ran at commit 6426172, where `make signoff` runs
+  it; main's Makefile does not include it and CI does not run it, since the
+  rule is part of main's RTL.
+
 ## Open items
 
-- The next release is not laid out or signed off: no `make signoff` has run
-  on main's RTL or back end.
+- The next release's sign-off (run layout-3) had not ended when this was
+  written; its verdict and figures are not in this file yet.
 - Latency over 10 cycles on streams that turn heavier than the forecast. The
   credit learns a window's group count only when the marker reaches it, so
   the windows taken before that are charged the forecast. Probes outside the
@@ -261,23 +278,6 @@ no longer pursued and leave `signoff/idu.toml`.
   at ff46681, 37 min 12 s at 297a06f and
   38 min 3 s at 8fbf640 (each beside flow runs for part of it), and
   31 min 15 s on an idle machine at 6d00974, against about 20 minutes.
-- The fetch link does not meet timing after the credit change. From
-  `fetch_data` (560 ps into the cycle) to the six credit and ready registers
-  the worst setup slack was -4.0 ps at placement (trial t1, RTL of ddc3fbd),
-  -35.9 ps after the tree stage and -52.7 ps in global routing's repair (run
-  layout-2); the adder form of the refutation had given -288.2 ps at
-  placement (run layout-1). Commit 5a7a7df decodes the long bytes from the
-  byte values instead of the predecoded immediate class: the fetch buffer
-  alone, synthesized and timed without wires, went from -15.2 to +72.5 ps
-  (release 1.4's logic: +142.4), placement (trial t2) ended at -3.4 ps
-  with TNS -5.9 ps, and the tree stage's setup repair at -16.4 ps on nine
-  endpoints (`u_fetch.credit`, TNS -106.7 ps) against layout-2's -35.9 ps.
-  Routing has not run on it; the link is not closed, and `signoff/pending`
-  holds a row for setup at SS with these figures.
-- Run layout-2 (`make signoff` from a clean checkout of ddc3fbd over t1's
-  placement) was stopped in global routing's repair, which had stayed at
-  -52.7 ps for 1,223 iterations (run record *Layout of the mended credit,
-  first run*); no routed database, sign-off or views exist for this RTL.
 - One window a cycle is not met on every stream of at most four starts a
   window: where the dense-window flag is raised and neither bound refutes it,
   the window is charged as dense. A probe stream of `lea eax, [esp+8]`,
