@@ -599,8 +599,9 @@ whose ``81`` lies in bytes 0 to 2 or 12 to 15 are charged as dense. Every
 committed stream of at most four starts a window runs at one window a cycle.
 
 The bench measures the longest latency of each case in the runs with
-``hop_ready`` high. The figures below are from the RTL of commit debd1ff at
-four lanes, in the bench runs of ``make bench``. The rate column is given for
+``hop_ready`` high. The figures below are from the bench runs of the sign-off
+of release 1.6 (run ``layout-3``, commit 8e0c17c, four lanes), where the
+dense case shares a run with the latency case. The rate column is given for
 the runs that require one window a cycle.
 
 .. list-table::
@@ -617,7 +618,7 @@ the runs that require one window a cycle.
      - 5
      - 1.0
    * - dense, windows of 16 one-byte instructions back to back
-     - 8
+     - 9
      -
    * - latency, windows of 1 to 16 starts in random order
      - 10
