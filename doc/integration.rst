@@ -223,18 +223,16 @@ between its early and late arrival as sign-off measures the mean. Earliest and
 latest are the early and late arrivals with the derates. The macros are
 clocked ahead of the registers that drive them to cover their hold (*Plan of
 the decode unit*, section "Clock tree"). The figures are those that ``make
-views`` reports for the final database of run ``route-11`` (release 1.3;
-``route-9`` gave the same figures), with
-sign-off's extracted parasitics and ``constraints/func.sdc``, one corner a
-session. The rows "from the pin" start at ``clk`` with an ideal edge, as the
-timing models and the chip's tree see the block. The rows "as signed off" keep
-the input driver of the constraints in front of ``clk``, as sign-off does, and
-equal sign-off's own figures. The driver adds about 8 ps at SS, 6 ps at TT and
-4 ps at FF. In run ``route-8`` the register maximum was that of a lockup
-latch, which counts at the falling edge; in ``route-9`` the sink that sets it
-was not identified. The chip's clock tree must take the mean latency from the
-pin as the insertion delay of ``clk``: 312.6 ps at SS, 242.5 ps at TT and
-203.9 ps at FF.
+views`` reports for the final database of run ``layout-3`` (release 1.6),
+with sign-off's extracted parasitics and ``constraints/func.sdc``, one corner
+a session. The rows "from the pin" start at ``clk`` with an ideal edge, as
+the timing models and the chip's tree see the block. The rows "as signed
+off" keep the input driver of the constraints in front of ``clk``, as
+sign-off does, and equal sign-off's own figures. The driver adds about 11 ps
+at SS, 8 ps at TT and 6 ps at FF. The registers are the 5,881 flip-flops and
+17 lockup latches. The chip's clock tree must take the mean latency from the
+pin as the insertion delay of ``clk``: 286.2 ps at SS, 225.3 ps at TT and
+192.4 ps at FF (release 1.3, run ``route-11``: 312.6, 242.5 and 203.9 ps).
 
 .. list-table::
    :header-rows: 1
@@ -251,124 +249,113 @@ pin as the insertion delay of ``clk``: 312.6 ps at SS, 242.5 ps at TT and
    * - SS
      - registers
      - from the pin
-     - 277.6
-     - 312.6
-     - 352.7
-     - 259.3
-     - 376.5
+     - 231.4
+     - 286.2
+     - 329.0
+     - 217.1
+     - 351.2
    * - SS
      - registers
      - as signed off
-     - 286.0
-     - 321.1
-     - 360.2
-     - 266.7
-     - 384.9
+     - 242.2
+     - 297.0
+     - 338.8
+     - 226.4
+     - 362.4
    * - SS
      - macros
      - from the pin
-     - 246.6
-     - 277.5
-     - 292.5
-     - 232.2
-     - 309.6
+     - 228.3
+     - 258.0
+     - 273.6
+     - 215.1
+     - 289.7
    * - SS
      - macros
      - as signed off
-     - 255.1
-     - 286.0
-     - 300.9
-     - 239.6
-     - 319.1
+     - 239.1
+     - 268.8
+     - 284.4
+     - 224.4
+     - 302.0
    * - TT
      - registers
      - from the pin
-     - 215.4
-     - 242.5
-     - 266.2
-     - 201.4
-     - 284.1
+     - 184.4
+     - 225.3
+     - 251.9
+     - 173.1
+     - 269.9
    * - TT
      - registers
      - as signed off
-     - 221.2
-     - 248.3
-     - 271.8
-     - 206.6
-     - 290.4
+     - 192.0
+     - 232.9
+     - 259.1
+     - 179.8
+     - 278.1
    * - TT
      - macros
      - from the pin
-     - 198.8
-     - 221.5
-     - 238.5
-     - 187.2
-     - 252.4
+     - 185.8
+     - 210.0
+     - 220.4
+     - 175.1
+     - 232.8
    * - TT
      - macros
      - as signed off
-     - 204.7
-     - 227.4
-     - 244.4
-     - 192.5
-     - 258.9
+     - 193.4
+     - 217.6
+     - 227.9
+     - 181.8
+     - 241.3
    * - FF
      - registers
      - from the pin
-     - 181.1
-     - 203.9
-     - 222.1
-     - 169.5
-     - 238.0
+     - 158.1
+     - 192.4
+     - 212.9
+     - 148.6
+     - 227.9
    * - FF
      - registers
      - as signed off
-     - 185.3
-     - 208.2
-     - 226.3
-     - 173.3
-     - 242.7
+     - 163.7
+     - 198.0
+     - 218.4
+     - 153.6
+     - 234.4
    * - FF
      - macros
      - from the pin
-     - 172.2
-     - 190.2
-     - 208.4
      - 162.2
-     - 220.3
+     - 183.5
+     - 196.5
+     - 152.9
+     - 207.6
    * - FF
      - macros
      - as signed off
-     - 176.4
-     - 194.5
-     - 212.6
-     - 166.0
-     - 225.0
+     - 167.8
+     - 189.0
+     - 202.1
+     - 157.8
+     - 213.8
 
-Release 1.4
+Release 1.6
 -----------
 
-Release 1.4 changes the form check for ``F0`` (*Interface of the decode
-unit*, section "Form check") by an ECO on release 1.3's routed database (run
-``lock-rule-2``). It adds two cells in each lane and routes 30 nets again,
-and it keeps every port, pin shape, pin order, the outline, the clock tree,
-the power grid and the place of every cell of release 1.3. A top that holds
-release 1.3's views must replace:
-
-- the GDS, both netlists (``idu.v``, ``idu.pg.v``) and the parasitics of
-  every corner, which the ECO changes;
-- the timing models of every corner, which are written from the block
-  again; they lie within 0.0 ps of the block without the input drivers, as
-  release 1.3's do, and the macro paths moved by at most 0.4 ps;
-- the constraints of each mode, which differ from release 1.3's only in the
-  reference pin of the port delays (the register whose clock arrival lies
-  nearest the mean at every corner is ``u_length.g_entry[1].value_record[161]``
-  after the ECO, ``u_fetch.g_entry[0].value[308]`` before it).
-
-The abstract (``idu.lef``) and the pin order are equal to release 1.3's, and
-every M9 strap is still a supply pin on which all 540 and 425 feed points
-lie, so a floorplan and power grid built on release 1.3's abstract stay as
-they are.
+Release 1.6 (run ``layout-3``, commit 8e0c17c) is a new layout of the block
+from RTL that mends three faults: the length of ``0F 20`` to ``0F 23``, the
+latency credit and the window rate (*Interface of the decode unit*, sections
+"Instruction length" and "Latency and throughput"). Its abstract keeps
+release 1.4's: the outline, the macro places, the pins and their order
+(``make pin-order-current`` passes) and the supply straps, on which all 540
+and 425 feed points still lie. A top that holds release 1.4's views must
+replace every other view: the GDS, both netlists, the parasitics, the timing
+models and the constraints of each mode, and the clock insertion delay above,
+which fell by 26.4 ps at SS.
 
 Hand-off views
 --------------
@@ -414,11 +401,11 @@ seven minutes at four threads.
 
 The constraint files are sign-off's own record of each mode at SS, headed by a
 ``set_units`` line. Every port budget counts from the clock arrival at the
-register that lies nearest the mean, which at SS in runs ``route-9`` and
-``route-11`` is
-``u_fetch.g_entry[0].value[308]$_DFF_P_``. At TT and FF, sign-off chose
-registers of the length decoder (``u_length.g_entry[0].value_bytes[95]``
-and ``u_length.g_entry[0].value_record[118]``). OpenSTA reads the files after
+register that lies nearest the mean, which at SS in run ``layout-3``
+(release 1.6) is ``u_fetch.g_entry[1].value[52]$_DFF_P_``. At TT sign-off
+chose a register of the length decoder
+(``u_length.g_entry[0].value_record[432]``) and at FF another of the fetch
+buffer (``u_fetch.g_entry[1].value[230]``). OpenSTA reads the files after
 ``set_cmd_units -time ns -capacitance fF``. Without that command it warns
 that the units differ and reads the period as 1.25 ps.
 
@@ -443,7 +430,7 @@ earliest and latest arrival with the derates).
 
 The target reads every view back with the tool that an integrator uses, and
 it fails when a view can't be read. The read-back below was run on the views
-of run ``route-11``, the release run of 1.3, and every check passed.
+of run ``layout-3``, the release run of 1.6, and every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -468,18 +455,17 @@ of run ``route-11``, the release run of 1.3, and every check passed.
      - OpenSTA at SS: every driver of a net with a load has parasitics (the
        520 dummy loads of the clock tree drive nothing), and the worst
        setup and hold paths of each mode are reported. Sign-off's figures
-       at SS in ``route-11`` are setup +11.1 ps and hold +27.8 ps, and
+       at SS in ``layout-3`` are setup +12.2 ps and hold +25.3 ps, and
        ``shift`` meets both.
 
 ``make views-bad`` runs the read-back on three damaged copies, each of which
 must fail: a late SS model cut off halfway, a late SS model whose latest
 rising arrival of ``hop_op[17]`` is 2 ps early, and an abstract whose first
-``VDD`` strap is no pin shape. The comparison failed on the shifted arc
-(``hop_op[17] max rise, without the input drivers: model 592.7, block 594.7
-ps``) and the read-back on the cut model, both with the models of the
-clock-tree database of ``route-10``, and the supply check failed on the
-abstract of its floorplan. ``make views-bad`` as a target has not yet run,
-and did not run on the views of ``route-11``.
+``VDD`` strap is no pin shape. On the views of run ``layout-3`` the
+read-back failed on the cut model (a syntax error at line 15,317), the
+comparison on the shifted arc (``hop_op[17] max rise, without the input
+drivers: model 505.1, block 507.1 ps``) and the supply check on the lost
+strap, as they must.
 
 Timing models against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,7 +543,7 @@ block has the net's resistance too. ``build/views/reports/ports_<corner>.txt``
 gives the worst figure of each port group, direction and condition, and
 lists every figure outside the target.
 
-The release run of 1.3, ``route-11``, built these models from its signed-off
+The release run of 1.6, ``layout-3``, built these models from its signed-off
 database, and all three corners met the target. Without the drivers every
 figure is a point of the tables, so model and block agree to 0.0 ps. With
 them the figures fall between points, and the top's driver sees a lumped
@@ -568,7 +554,7 @@ in ps, model less block.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Figures, ``route-11``
+   * - Figures, ``layout-3``
      - SS
      - TT
      - FF
@@ -577,24 +563,26 @@ in ps, model less block.
      - -0.0, +0.0
      - -0.0, +0.0
    * - outputs, with drivers
-     - -0.1, +0.1
-     - -0.1, +0.1
-     - -0.1, +0.1
+     - +0.1, +0.1
+     - +0.0, +0.1
+     - +0.0, +0.1
    * - inputs, with drivers
-     - -1.4, +1.7
-     - -1.7, +2.1
-     - -1.8, +2.1
+     - -3.5, +4.6
+     - -3.6, +4.5
+     - -3.5, +4.3
    * - clock tree, earliest and latest (block alike)
-     - 232.2, 376.5
-     - 187.2, 284.1
-     - 162.2, 238.0
+     - 215.1, 351.2
+     - 173.1, 269.9
+     - 148.6, 227.9
 
-With the drivers, 12 figures at SS, 17 at TT and 14 at FF lie more than 1 ps
+With the drivers, 35 figures at SS, 44 at TT and 53 at FF lie more than 1 ps
 on the optimistic side. All are earliest allowed arrivals of ``fetch_data``
-bits (the worst ``fetch_data[8]`` fall at every corner, 1.4 to 1.8 ps), so a
-top that drives ``fetch_data`` through a cell like ``BUFx2_ASAP7_75t_L``
-should keep 2 ps of hold margin on that bus. On ``route-10``'s routed
-database before its ECO the same comparison gave -1.5 to -1.7 ps there.
+bits (the worst ``fetch_data[16]`` fall at every corner, 3.5 to 3.6 ps), so
+a top that drives ``fetch_data`` through a cell like ``BUFx2_ASAP7_75t_L``
+should keep 4 ps of hold margin on that bus. Release 1.3's models
+(``route-11``) gave 12 to 17 such figures and at most 1.8 ps there; in
+release 1.6 the fetch bits also feed the dense-window refutation, which
+may give their input nets more load and wire; that cause was not measured.
 
 Power
 -----
@@ -613,8 +601,9 @@ The block's IR budget of 3% of the supply on each rail counts from those
 pads, and the sign-off IR check is given the points where the pads meet the
 straps (``signoff/idu.sources.toml``, written by ``flow/power_sources.tcl``).
 Every one of these points lies on a pin of the abstract, and ``make views``
-checks that. In the release run of 1.3, ``route-11``, the sign-off drop from
-them was 2.45% on VDD (17.1 mV) and 2.30% on VSS (16.1 mV). The drop of
+checks that. In the release run of 1.6, ``layout-3``, the sign-off drop from
+them was 2.45% on VDD (17.2 mV) and 2.28% on VSS (16.0 mV), at 102.53 mW on
+the workload (``route-11``, release 1.3: 2.45% and 2.30% at 104.07 mW). The drop of
 the core's grid up to the feed points adds to the block's own drop and must
 be budgeted at the chip level. Nothing of the block is routed on M8 or M9
 except the power grid, and signals stay on M1 to M7.
@@ -642,7 +631,7 @@ pin before. ``scripts/pin_order.tcl`` writes the table from the routed
 database (``make pin-order``), and ``make pin-order-current``, part of
 ``make signoff``, fails when the committed table differs from a new one. The
 committed table was written from run ``route-6``, and runs ``route-7`` to
-``route-9`` gave the same one. It holds 228 west and 551 east pins. The table
+``route-9`` and ``layout-3`` (release 1.6) gave the same one. It holds 228 west and 551 east pins. The table
 below summarizes the three edges.
 
 .. list-table::
@@ -708,9 +697,9 @@ Scan
 Every flip-flop is on one of eight chains, whose longest is at most 1.1 times
 the shortest. The chains are stitched by location after placement, so
 ``scan_out`` is tied low in the RTL and only the netlist carries the chains.
-In runs ``route-7`` to ``route-9`` each chain holds 733 or 734 flip-flops,
-with 17 lockup
-latches where a chain passes from one clock-gate branch to another. The
+In run ``layout-3`` (release 1.6) seven chains hold 735 flip-flops and one
+holds 736 (5,881 in all), with 17 lockup latches where a chain passes from
+one clock-gate branch to another. The
 macros are outside the chains and stay disabled while ``scan_en`` is high.
 The clock period, ``scan_en`` and the port budgets of each mode are given in
 section "Constraints".

@@ -208,8 +208,8 @@ there, so hold is met by about 5 ps before clock skew, and hold buffers in
 the channels cover the skew.
 
 The routed design meets these budgets. The figures below are those that
-``make views`` reported for the final database of run ``route-11``
-(``macro_paths_SS.txt`` and ``macro_paths_FF.txt``), read in OpenSTA with
+``make views`` reported for the final database of run ``layout-3``
+(release 1.6; ``macro_paths_SS.txt`` and ``macro_paths_FF.txt``), read in OpenSTA with
 sign-off's extracted parasitics and the ``func`` constraints. Every one of
 them rests on the macro's typical view and is an estimate.
 
@@ -221,13 +221,14 @@ them rests on the macro's typical view and is an estimate.
      - Hold slack at FF (ps)
      - Run
    * - register to macro input
-     - +30.4 (``u_marker.group_entry`` to ``addr_in[6]`` of lane 3, bank 3)
-     - +57.3 (``u_bist.address[2]`` to ``addr_in[2]`` of lane 0, bank 0)
-     - ``route-11``, estimate
+     - +32.1 (``u_marker.group_entry`` to ``addr_in[4]`` of lane 3, bank 3)
+     - +44.7 (``u_length.g_entry[1].value_bytes[39]`` to ``wd_in[39]`` of
+       lane 1, bank 1)
+     - ``layout-3``, estimate
    * - macro output to the output buffer and the hold register
-     - +37.6 (``rd_out[125]`` of lane 2, bank 3 to ``u_out.head_op[341]``)
-     - +162.1 (to ``g_lane[1].u_lookup.held[22]``)
-     - ``route-11``, estimate
+     - +83.2 (``rd_out[124]`` of lane 0, bank 1 to ``u_out.head_op[109]``)
+     - +169.0 (to ``g_lane[3].u_lookup.held[37]``)
+     - ``layout-3``, estimate
 
 One controller runs a March C- over all 16 macros in parallel. The march has
 ten operations a word (one write, four read-write pairs and one read), so it
@@ -294,9 +295,13 @@ Clock tree
 ----------
 
 The steps and figures below are those of releases 1.2 to 1.4 (runs
-``route-9`` and ``route-11``). Main builds the tree of release 1.5, whose
-leaf clusters, trunk and hold repair are given in *Changes of release 1.5*,
-section "Clock tree", and whose figures come from its first full run.
+``route-9`` and ``route-11``). Release 1.6 builds the tree that *Changes of
+release 1.5*, section "Clock tree", gives (leaf clusters, trunk and hold
+repair). In its run ``layout-3`` the mean clock latency from the pin was
+286.2 ps at SS, 225.3 ps at TT and 192.4 ps at FF, the port registers lay
+within 20.5 ps of the mean at SS (0 of 1,708 beyond 62.5 ps), and the tree
+stage inserted 506 hold buffers (*Integration notes*, section "Clock
+latency"; run record *Layout of the mended RTL with the dense register*).
 
 The flow's clock-tree stage builds the tree from ``BUFx12_ASAP7_75t_SL``,
 routed on M5 in its estimate, and the project's hooks then shape it in this
@@ -898,6 +903,10 @@ the 3 mW of the limits, about 5.4 mW, so in run ``route-9`` the
      - Liberty plus 3 mW
      - 2.45% (17.1 mV)
      - 2.30% (16.1 mV)
+   * - rebuilt, run ``layout-3`` (release 1.6), at sign-off
+     - Liberty plus 3 mW
+     - 2.45% (17.2 mV)
+     - 2.28% (16.0 mV)
 
 The worst points of ``route-4`` lay on the rails under its M8 straps, which
 had one stack each. In the trial at sign-off's power they lie on the macros

@@ -106,8 +106,7 @@ checkout over the same database:
 
 - ``signoff run signoff/idu.toml -D variant=vt --out build/signoff/rec -j 8
   --record --only lock,bench,size,placement,routing,power,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals``:
-  SIGNOFF PARTIAL, 14 checks passed (lock N/A, since that checkout's parent
-  folder held no lock). It renewed every figure of ``runs/signoff.csv``:
+  SIGNOFF PARTIAL, 14 checks passed (lock N/A, see below). It renewed every figure of ``runs/signoff.csv``:
 
   .. code-block:: text
 
@@ -117,7 +116,35 @@ checkout over the same database:
 
 - ``signoff run signoff/idu.toml -D variant=vt --out build/signoff/idu -j 8
   --release``, started once the record run had passed its timing checks and
-  before it wrote the record (the record check reads the file at its turn).
+  before it wrote the record; its record check, at the end, read the renewed
+  file. This is release 1.6's verdict (59 min in all):
+
+  .. code-block:: text
+
+     PASS  record       16 of 16 items passed, 0 s
+     SIGNOFF PASS idu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lock check found no locked files beside the checkout in the record run
+(N/A); they were made reachable before the release run, whose lock check
+passed.
+
+.. code-block:: text
+
+   drc        258 rules on 128 of the die's 638 windows; no judged marker; 46,146 markers
+              in 17 rules that stock blocks break too
+   lvs        0 shorts, 0 of 79,430 nets open, 0 of 800 ports without their label
+   ir         VDD 2.45% (17.2 mV), VSS 2.28% (16.0 mV)
+   coverage   99.846% lines (650 of 651), 99.228% branches (514 of 518)
+   mutants    30 of 30 (one equivalent redrawn), 20 of 20
+   faults     4 of 4 caught
+
+``make views ROUTE_VARIANT=vt SIGNOFF_DIR=build/signoff/rec VIEWS_THREADS=2``
+ran on the record run's folder (the same netlist, parasitics and
+constraints) beside the release run and passed; ``make views-bad`` then
+failed on each damaged copy, as it must. Its figures are in the README and
+*Integration notes* (clock latency from the pin 286.2 ps at SS, 225.3 ps at
+TT, 192.4 ps at FF; models within 0.0 ps of the block without the input
+drivers).
 
 .. code-block:: text
 

@@ -10,37 +10,31 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 <img src="runs/route-11.png" alt="Routed design, run route-11" width="300">
 
-Release 1.4 is the latest signed-off release: commit 6426172, run
-lock-rule-2. It changed one decode rule as an ECO on release 1.3's routed
-database: `F0` (LOCK) passes the form check only on the memory form of a
-template with bit 30 set (*Interface of the decode unit*, section "Form
-check"). `make signoff` at commit 6426172 rebuilds and judges it, and
-`make signoff SIGNOFF_VARIANT=vt` at that commit rebuilds release 1.3.
-
-Main holds the next release. Its RTL mends three faults against the
-requirements and the interface: `0F 20` to `0F 23` (MOV to and from control
+Release 1.6 is the latest signed-off release: commit 8e0c17c, run
+layout-3, a new layout from RTL that mends three faults against the
+requirements and the interface. `0F 20` to `0F 23` (MOV to and from control
 and debug registers) read ModRM.mod as 3, so they have no SIB byte or
-displacement and take the register form; the latency credit counts the
+displacement and take the register form. The latency credit counts the
 marker groups still owed instead of modelling the marker's progress, so
-every committed case meets 10 cycles; and the committed streams of at most
-four starts a window are taken one a cycle, since the dense-window flag is
+every committed case meets 10 cycles. The committed streams of at most four
+starts a window are taken one a cycle, since the dense-window flag is
 refuted where the bytes cannot hold 13 starts and the group that follows a
 wait for a lookahead window no longer raises the forecast. Each has a case
 of its own (control, latency, rate) that fails on the RTL before the mend.
-Streams that turn heavier than the forecast can still pass 10 cycles, and
-some light streams run below one window a cycle (see "Open items"). The
-dense flag goes into a register of its own and is used a cycle later, which
-keeps it off the credit and ready registers' inputs (commit 9667152). Run
-layout-3 (`make signoff SIGNOFF_ARGS="--record --release"` from a clean
-checkout of commit 8e0c17c and an empty build folder) routed it with no
-violation and ended the threshold-voltage swap at +12.2 ps of setup and
-+4.9 ps of hold in the flow's view (run record *Layout of the mended RTL
-with the dense register*); its sign-off had not ended when this was
-written, so no new release is named yet. The lock rule of release 1.4 is
-part of the RTL, the model and the forms case (commit 2040474). The back
-end places with one site of padding, keeps 60% of M2 from global routing,
-builds a smaller clock tree with a straight trunk and repairs hold by
-endpoint class (*Changes of release 1.5*).
+The dense flag goes into a register of its own and is used a cycle later,
+which keeps it off the credit and ready registers' inputs and closes the
+fetch link (+20.9 ps at sign-off). Streams that turn heavier than the
+forecast can still pass 10 cycles, and some light streams run below one
+window a cycle (see "Open items"). The lock rule of release 1.4 is part of
+the RTL, and the back end is the one that *Changes of release 1.5* describes
+(one site of padding, 60% of M2 kept from global routing, a smaller clock
+tree with a straight trunk, hold repair by endpoint class); release 1.5
+itself, with that plan's power, area and turnaround targets, was not made.
+`make signoff` at commit 8e0c17c rebuilds release 1.6 (run record *Layout
+of the mended RTL with the dense register*; it must then be followed by the
+two `signoff run` commands that the run record gives, since one run may not
+both record and release). `make signoff` at commit 6426172 rebuilds release
+1.4, and `make signoff SIGNOFF_VARIANT=vt` there rebuilds release 1.3.
 
 ## Releases
 
@@ -49,6 +43,7 @@ signoff`. The repository carries no tags.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
+| 1.6 | 8e0c17c | layout-3 | SIGNOFF PASS from `--release`; the record run of the figure checks SIGNOFF PARTIAL with all 14 passed | new layout: MOV to and from control and debug registers without SIB or displacement, latency credit by owed marker groups, refuted dense-window flag in a register of its own; the back end of *Changes of release 1.5*; `make signoff`'s own `signoff run` stopped on `--record` with `--release` in one run |
 | 1.4 | 6426172 | lock-rule-2 | SIGNOFF PASS from `make signoff` and from `--release` | the lock rule as an ECO on release 1.3's database: `F0` passes only on the memory form with bit 30 set; two cells a lane, 30 nets routed again (24 changed, 6 neighbours moved by the router's repair); lock-rule-1 at a604d04 had failed on corner spacing to held wiring |
 | 1.3 | ecb6883 | route-11 | SIGNOFF PASS from `make signoff` and from `--release` | early and late Liberty models from the block's own derated timing, compared with it on every port; every M9 strap a supply pin of the abstract; a fault that fails one macro's march, named by the BIST result; transfers at the first reset edge in the bench; detailed routing at fourteen threads (route-10, at b017c71, was stopped in the ECO) |
 | 1.2 | 8cb7d61 | route-9 | SIGNOFF PASS from `make signoff` and from `--release` | clock tree in SLVT (mean latency at SS 353.3 to 312.6 ps); the ECO repairs on sign-off's view |
@@ -70,37 +65,42 @@ and the specification's limits hold it as a goal on the die area:
 
 ## Targets and results
 
-These are the figures of release 1.3, whose database release 1.4 changed by
-two cells a lane. Every row comes from run route-11 (commit ecb6883, `make signoff
-SIGNOFF_ARGS=--record` from an empty build folder, and `signoff run
---release`), unless it names another run. Every sign-off figure of route-11
-equals route-9's.
+These are the figures of release 1.6, run layout-3 (commit 8e0c17c,
+`make signoff SIGNOFF_ARGS="--record --release"` from a clean checkout and an
+empty build folder through the threshold-voltage swap and the own checks,
+then `signoff run --record` of the checks that give the record's figures and
+the whole `signoff run --release` on the same database; run record *Layout of
+the mended RTL with the dense register*), unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup +11.1 ps at SS in `func` and `bist` (marker group flag into an aligner), TT +107.3 ps, FF +146.8 ps; `shift` meets | signoff `slack` |
-| Hold at every corner, 10 ps uncertainty | 0 ps | +9.7 ps at FF, +17.9 ps at TT, +27.8 ps at SS | signoff `slack` |
-| Port registers near the mean clock arrival | 5% of the period, 62.5 ps | 13.0 ps at SS, 13.8 ps at TT, 14.6 ps at FF; 0 of 1,697 over; clock-pin slew 32.5 ps at TT (limit 60) | signoff `clocks` |
-| Clock latency from `clk` (mean, min to max over the registers) | given to the chip | 312.6 ps (277.6 to 352.7) at SS, 242.5 ps at TT, 203.9 ps at FF; macros 277.5 ps at SS (route-8, LVT tree: 353.3 ps at SS) | `make views` |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.255 ns of 0.32 at SS, worst capacitance 18.43 fF of 23.04 at FF | signoff `electrical` |
-| Window rate, workload with at most 4 starts a window | one window a cycle (1.0) | 1.0 (route-11) | signoff `goals` |
-| Latency with `hop_ready` high | at most 10 cycles | 10 at most over the runs | signoff `bench` |
-| Cells | about 50,000 planned, 100,000 bar | 72,010 at synthesis; 75,046 standard cells in the routed netlist | signoff `size`; `make netlist-checks` |
-| SLVT share | at most 25% of cells | 2.83% of 75,046 (the clock tree and 134 cells from the threshold-voltage swap; route-8: 2.18%) | `make netlist-checks` |
-| Outline | 1:1.3, long edges west and east, 52% start, die 61,442 to 61,443 um2 | die 217.35 x 282.69 um, core 213.03 x 278.37 um, frozen | signoff `goals`; `make final-floorplan` |
+| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup +12.2 ps at SS in `func` and `bist` (fetch buffer entry into the length decoder), TT +133.9 ps, FF +182.8 ps; `shift` meets; fetch link +20.9 ps at SS (`fetch_data[36]` to `u_fetch.dense_taken`) | signoff `slack`; fetch link from sign-off's own timing script with one report added |
+| Hold at every corner, 10 ps uncertainty | 0 ps | +4.9 ps at FF, +13.2 ps at TT, +25.3 ps at SS | signoff `slack` |
+| Port registers near the mean clock arrival | 5% of the period, 62.5 ps | 20.5 ps at SS, 18.4 ps at TT, 19.9 ps at FF; 0 of 1,708 over; clock-pin slew 34.5 ps at TT (limit 60) | signoff `clocks` |
+| Clock latency from `clk` (mean over the registers, with the input driver) | given to the chip | 297.0 ps at SS, 232.9 ps at TT, 198.0 ps at FF; skew 96.6 ps | signoff `clocks` figures |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.249 ns of 0.32 at SS, worst capacitance 19.09 fF of 23.04 at FF | signoff `electrical` |
+| Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload run and in the rate run (801 windows in 801 cycles) | signoff `bench`, `goals` |
+| Latency with `hop_ready` high | at most 10 cycles | 10 at most over the bench runs (dense and latency run), 5 in the workload | signoff `bench` (`bench_max_latency_cycles`) |
+| MOV to and from control and debug registers | length of the prefixes plus 3, register form | control case passes with `hop_ready` high and with backpressure | signoff `bench` |
+| Cells | about 50,000 planned, 100,000 bar | 72,697 at synthesis; 77,141 standard cells placed | signoff `size`, `placement` |
+| SLVT share | at most 25% of cells | 3.01% of 77,141 (the clock tree, repair's choices and 59 cells from the threshold-voltage swap) | `make netlist-checks` |
+| Outline | 1:1.3, long edges west and east, 52% start, die 61,442 to 61,443 um2 | die 217.35 x 282.69 um, core 213.03 x 278.37 um, frozen; 53.9% utilization | signoff `goals`, `placement`; `make final-floorplan` |
 | Pin sides, macro orientation, layers | fetch and redirect west, host link east, clock and test south; signals M1-M7, power M8/M9 | floorplan check and pin-order comparison pass; no net above M7 | `make final-floorplan`, `make pin-order-current`, signoff `routing` |
-| Routing | no overflow, no violation | global route 0 overflow, 18.16% of M2 to M7 used; detailed route 0 violations in 1 h 46 min, the ECO's in 1 h 35 min, at fourteen threads; 0 of 76,813 nets open | flow logs, signoff `routing` |
-| DRC | no rule beyond a stock block's | no judged marker in 128 windows; 50,131 markers in rules that stock blocks break too | signoff `drc` |
-| LVS, antennas | clean | LVS passes; the kit has no antenna rules | signoff `lvs`, `antenna` |
-| Static IR drop | 3% per rail | 2.45% on VDD (17.1 mV), 2.30% on VSS (16.1 mV), at 104.07 mW, pads every 50 um | signoff `ir` |
+| Routing | no overflow, no violation | global route 0 overflow, 21.29% of M2 to M7 used; detailed route 0 violations in 1 h 20 min 46 s, the ECO's in 1 h 21 min 34 s, at fourteen threads; 790,586 um of wire | flow logs, signoff `routing` |
+| DRC | no rule beyond a stock block's | no judged marker in 128 of the die's 638 windows (258 rules); 46,146 markers in 17 rules that stock blocks break too; GDS equal to the database | signoff `drc` |
+| LVS, antennas | clean | LVS passes: 0 shorts, 0 of 79,430 nets open, 0 of 800 ports without their label; the kit has no antenna rules | signoff `lvs`, `antenna` |
+| Static IR drop | 3% per rail | 2.45% on VDD (17.2 mV), 2.28% on VSS (16.0 mV), at 102.53 mW, pads every 50 um | signoff `ir` |
 | Constraints in `func`, `shift`, `bist` | budgets, derates, exceptions | sdc, constrained, exceptions, corners, parasitics pass | signoff |
-| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items; 99.7% lines, 99.2% branches; 30 of 30, 20 of 20; all three faults caught, the macro fault of lane 2, bank 1 named alone ("BIST result 8000fdff where 8000ffff is expected, macro 9 (lane 2, bank 1) fails", read from the `--release` run's logs) | signoff |
+| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items (12 bench runs); 99.8% lines, 99.2% branches; 30 of 30, 20 of 20; all four faults caught (reset, release 1.3's lock rule in lane 3, two macro stuck bits) | signoff |
 | Gate-level bench, equivalence, RTL match, structure, crossings | pass | all pass on the synthesized and the routed netlist | signoff |
+| Power | reported | 102.53 mW on the workload (macros 86.56 mW, clock 4.16 mW, leakage 2.20 mW) | signoff `power` |
+| Scan | eight chains within 10% | 735 or 736 flops in each chain (longest 1.001 times the shortest), 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` |
 | Four-state reset simulation | no unknown control output | passes on the RTL and on the routed netlist | `make reset-sim`, `make reset-sim-netlist` |
-| Scan | eight chains within 10% | 733 or 734 flops in each chain (longest 1.001 times the shortest), 17 lockup latches; shift simulation passes all eight | `make scan-sim`, `make netlist-checks` |
 | Hand-off views | read back by the integrator's tools | GDS, netlists, LEF, early and late Liberty at SS/TT/FF, SPEF, SDC of each mode all read back | `make views` |
-| Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | without the input drivers every figure of every port within 0.0 ps at SS, TT and FF (0 outside), clock tree equal to the block's (232.2 to 376.5 ps at SS, 187.2 to 284.1 at TT, 162.2 to 238.0 at FF); with the drivers, reported only: outputs within 0.1 ps, inputs -1.8 to +2.1 ps (12, 17 and 14 earliest allowed arrivals of `fetch_data` more than 1 ps optimistic) | `make views` |
-| Supply pins against the IR check's feed points | every feed point on a pin, IR at most 3% | every M9 strap a pin (53 of `VDD`, 54 of `VSS`); all 540 and 425 feed points on a pin; IR 2.45% on VDD, 2.30% on VSS from these feed points | `make views`, signoff `ir` |
+| Clock insertion delay from the pin (mean over the registers) | given to the chip | 286.2 ps at SS (231.4 to 329.0), 225.3 ps at TT, 192.4 ps at FF; macros 258.0 ps at SS | `make views` |
+| Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | without the input drivers every figure of every port within 0.0 ps at SS, TT and FF (0 outside), clock tree equal to the block's (215.1 to 351.2 ps at SS, 173.1 to 269.9 at TT, 148.6 to 227.9 at FF); with the drivers, reported only: outputs within 0.1 ps, inputs -3.6 to +4.6 ps (35, 44 and 53 earliest allowed arrivals of `fetch_data` more than 1 ps optimistic) | `make views` |
+| Supply pins against the IR check's feed points | every feed point on a pin, IR at most 3% | every M9 strap a pin (53 of `VDD`, 54 of `VSS`); all 540 and 425 feed points on a pin | `make views`, signoff `ir` |
+| Macro paths at SS | reported | register to macro input +32.1 ps setup (`u_marker.group_entry` to lane 3, bank 3 `addr_in[4]`), macro read data onward +83.2 ps | `make views` |
 
 ### Release 1.4, the lock rule's ECO
 
@@ -124,25 +124,6 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 | ECO stage time | under 30 min | 27 min 0 s from the start database to the GDS (edit 4 min 18 s, three routing passes with their rule checks 21 min 37 s, final step and GDS 1 min 5 s; fourteen threads for the sessions, eight for the flow's steps) | flow logs |
 | Own checks on the ECO's database | pass | scan shift, four-state reset (copy's RTL and netlist), netlist, floorplan, feed points and pin order pass | `make signoff` |
 | Views against release 1.3's | abstract, pin order and supply pins unchanged | LEF and pin order equal; all 540 and 425 feed points on a pin; models within 0.0 ps of the block without drivers, as in 1.3; constraints differ only in the port delays' reference register | `make views` |
-
-### Next release, RTL figures
-
-The design is not laid out. These figures are from `make bench` on the RTL of
-commit debd1ff and again on the final RTL of main, with the same figures
-(bench runs of `design.json` at four lanes; run record *Latency credit and
-window rate in the bench*, bench-credit-1).
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload run and in the rate run (801 windows in 801 cycles) | bench |
-| Latency with `hop_ready` high | at most 10 cycles | 10 (dense and latency run), 9 (length sweep), 8 (redirect, reset runs), 5 (workload, rate) | bench, `bench_max_latency_cycles` |
-| MOV to and from control and debug registers | length of the prefixes plus 3, register form | control case passes with `hop_ready` high and with backpressure | bench |
-| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 12 runs pass; coverage, mutants and four faults pass | `make bench` |
-
-The back-end runs made towards release 1.5's own targets (route-12 and the
-trials of the tree stage, the router's first iteration, the closure ECO and
-the recovery) are in their run records and `runs/runs.csv`; those targets are
-no longer pursued and leave `signoff/idu.toml`.
 
 ## Closed
 
@@ -253,8 +234,13 @@ no longer pursued and leave `signoff/idu.toml`.
 
 ## Open items
 
-- The next release's sign-off (run layout-3) had not ended when this was
-  written; its verdict and figures are not in this file yet.
+- `make signoff` passes `SIGNOFF_ARGS` to one `signoff run`, and the
+  command refuses `--record` with `--release` in one run ("CI and releases
+  compare figures with the record; write it in a run of your own"), so run
+  layout-3's `make signoff` ended with that error and its views step found
+  no sign-off folder. The record and the release ran by hand after it, and
+  `make views` and `make views-bad` ran on the record run's folder (the same
+  database and netlist). The Makefile has no target that runs both.
 - Latency over 10 cycles on streams that turn heavier than the forecast. The
   credit learns a window's group count only when the marker reaches it, so
   the windows taken before that are charged the forecast. Probes outside the
@@ -272,8 +258,9 @@ no longer pursued and leave `signoff/idu.toml`.
   which the window trial measured at 0.29 markers a cell against 0.26.
 - The closure ECO still routes every signal net again; the restore of the
   unchanged wires (ECO trial record) is not in `flow/eco.tcl`.
-- The tree stage's hold repair by class inserted 602 buffers on the one-site
-  placement, 307 of them at port registers (tree trial).
+- The tree stage's hold repair by class inserted 506 buffers in layout-3
+  (602 in the tree trial, 307 of them at port registers), and hold at FF
+  is +4.9 ps at sign-off, against +9.7 ps in release 1.3.
 - CI took 31 min 22 s on an idle machine at commit 19c3aad, 38 min 27 s
   at ff46681, 37 min 12 s at 297a06f and
   38 min 3 s at 8fbf640 (each beside flow runs for part of it), and
@@ -284,7 +271,12 @@ no longer pursued and leave `signoff/idu.toml`.
   `mov eax, 0x90909090` and `add eax, 0x90909090` repeated ran at 0.84
   windows a cycle (*Plan of the decode unit*, section "Latency"); the
   committed cases, the four patterns of the rate case among them, run at 1.0.
-- A mutant of the sign-off command's draw at ddc3fbd survives: the one-byte
+- Two defensive branches of the fetch buffer are never taken in the bench
+  (release 1.6's coverage): the credit's clamp at zero when more groups are
+  returned than owed, and the budget's saturation at three. Coverage passes
+  with them (650 of 651 lines, 514 of 518 branches); no test forces either.
+- The mutant draw of release 1.6's sign-off caught 30 of 30 and 20 of 20 (one
+  equivalent mutant redrawn). In the draw at ddc3fbd a mutant survived: the one-byte
   long opcode of one byte position of the refutation forced off (survivor
   101). A stream that relies on each position alone for its refutation, the
   probe above, also runs below one window a cycle on the correct design, so
@@ -295,9 +287,10 @@ no longer pursued and leave `signoff/idu.toml`.
   cycles), so the drawn term is most likely one of those that form only the
   sum's counts of one to three, which nothing reads; this is reasoned, not
   shown.
-- Release 1.4's DRC check, like release 1.3's, runs the deck on 128 of the
-  die's 638 windows; the windows that cover the ECO's new cells are among
-  them, and the rest of the die's wiring is release 1.3's.
+- Sign-off's DRC check runs the kit's deck on 128 windows of the die, in
+  release 1.6 as in releases 1.3 and 1.4; the rest of the die's wiring is
+  judged by the routing check against the technology LEF's rules, not by the
+  deck.
 - The ECO's rule check between routing passes (`drt::check_drc` over the
   region of the nets routed again) ignores markers between nets that no pass
   changed, as wiring of release 1.3; sign-off's routing check judged the
@@ -310,15 +303,16 @@ no longer pursued and leave `signoff/idu.toml`.
   optimistic on the earliest allowed arrival of `fetch_data`, because a
   top's driver sees the model's input as one capacitance; these figures are
   reported and do not fail the target, which is set without the drivers.
-- `make views-bad` was not run on route-11's views as a target; each of its
-  three damaged copies was seen to fail in route-10's trials. On release
-  1.4's views (lock-rule-2) it ran, and the read-back failed on the
-  truncated model, the comparison on the shifted arc and the supply check on
-  the lost strap, as they must.
-- `signoff run --release` ran beside the sign-off run of `make signoff` on the
-  same database, once the swap's database was written, rather than after it;
-  it compared the figures with `runs/signoff.csv` as committed (route-9's),
-  which `--record` then rewrote unchanged.
+- `make views-bad` ran on release 1.6's views (layout-3): the read-back
+  failed on the truncated model, the comparison on the shifted arc and the
+  supply check on the lost strap, as they must.
+- Release 1.6's `signoff run --release` started beside the record run, once
+  that run had passed its timing checks and before it wrote
+  `runs/signoff.csv`; its record check, at the end, read the renewed file.
+  The record run judged 14 checks (`--only`), so its verdict is PARTIAL; the
+  whole set of checks ran in the release run. (Release 1.3's release run
+  likewise ran beside its sign-off run, and compared with route-9's figures,
+  which `--record` then rewrote unchanged.)
 - The fault entries require the bench to fail; the message that names the
   failing macro was read from the `--release` run's logs, since the sign-off
   command checks a message only for an own command.
@@ -329,8 +323,9 @@ no longer pursued and leave `signoff/idu.toml`.
 - Releases 1.3 and 1.4 keep the builder's tree: about 100 ps from the south
   pin to the root over four repeaters and about eight levels below it, of
   which two to four are delay buffers that balance the ungated registers
-  against the clock-gate branches. Main builds a smaller tree with a straight
-  trunk (*Changes of release 1.5*), not yet routed.
+  against the clock-gate branches. Release 1.6 builds the smaller tree with
+  a straight trunk (*Changes of release 1.5*): 286.2 ps mean from the pin at
+  SS, against release 1.3's 312.6 ps.
 - Sign-off counts each macro at its Liberty power plus the 3 mW of the
   limits, about 5.4 mW, where the requirements assume 3 mW for each macro.
   The IR check passes at the higher figure.
