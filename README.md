@@ -8,7 +8,7 @@ one flat block, `idu`, in ASAP7 at 800 MHz, with 16 `fakeram_256x128`
 macros (four per lane), a March C- memory BIST and full scan, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/route-11.png" alt="Routed design, run route-11" width="300">
+<img src="runs/layout-3.png" alt="Routed design, run layout-3 (release 1.6)" width="300">
 
 Release 1.6 is the latest signed-off release: commit 8e0c17c, run
 layout-3, a new layout from RTL that mends three faults against the
@@ -54,7 +54,8 @@ signoff`. The repository carries no tags.
 
 The RTL was frozen at commit a04e907 for releases 1.0 to 1.4. Commit
 2040474 folds in the lock rule of release 1.4, which changes the form check
-alone (`rtl/idu_form_check.v`). The outline that 52% starting utilization at
+alone (`rtl/idu_form_check.v`). Release 1.6 is laid out from the RTL of
+commit 8e0c17c, with the three mends and the dense register. The outline that 52% starting utilization at
 1:1.3 gave in run place-5 stays fixed in `flow/config.mk` (`FROZEN_CORE`),
 and the specification's limits hold it as a goal on the die area:
 
