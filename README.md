@@ -370,7 +370,7 @@ Icarus Verilog on the path.
 | `make route-trial` | the router's first iteration on a window of a placed database (`TRIAL_DB`, default the base placement; x = 45 to 145 um), with its markers by type, layer, unit and the utilization of the bin around each (`build/trial/NAME.txt`) |
 | `make unit-image`, `make route-image` | pictures of the routed design, with the cells coloured by unit, and of its layout |
 | `make views-bad`, `make pin-order-bad` | the read-back on a truncated Liberty model, on a model with one arc 2 ps early and on an abstract that lost one supply strap, and the pin-order comparison on a changed table, each of which must fail |
-| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` of `signoff/idu.toml` on the swap's database and its views; `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` (detailed routing at fourteen threads and every other stage at eight) |
+| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` of `signoff/idu.toml` on the swap's database and its views; `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` (detailed routing at fourteen threads and every other stage at eight); the release bars need a `signoff run --release` of their own, since the command refuses `--record` with `--release` |
 
 Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
 its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
