@@ -1,6 +1,19 @@
 Changes of release 1.5
 ======================
 
+Release 1.5 was not made. The back end that this plan describes is that of
+release 1.6 (run ``layout-3``, commit 8e0c17c), whose RTL also mends three
+faults against the requirements; its figures are in the README. Against the
+targets below, run ``layout-3`` met the clock power (4.16 mW), the leakage
+(2.198 mW), the mean register latency from ``clk`` at SS (286.2 ps) and
+setup and hold (+12.2 ps, +4.9 ps at FF). It missed the power (102.53 mW),
+the standard-cell area (9,146.9 um2), detailed routing (1 h 20 min 46 s,
+23,781 violations after the first iteration) and the closure ECO (1 h 21 min
+34 s of routing alone). The tree stage inserted 506 hold buffers and the ECO
+76; the buffers of global routing's repair and the share on scan
+connections were not counted against this plan. ``make signoff`` did not run
+whole in one command (the README says why).
+
 Release 1.5 is a new base database of the block, built from the RTL with the
 lock rule of release 1.4 folded in (*Interface of the decode unit*, section
 "Form check"). Its abstract stays as release 1.4 has it: the outline of the
