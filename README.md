@@ -262,7 +262,8 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 - The tree stage's hold repair by class inserted 506 buffers in layout-3
   (602 in the tree trial, 307 of them at port registers), and hold at FF
   is +4.9 ps at sign-off, against +9.7 ps in release 1.3.
-- CI took 31 min 22 s on an idle machine at commit 19c3aad, 38 min 27 s
+- CI took 38 min 23 s at commit 38ac7dd (release 1.6's documents; later
+  commits change documents only), on a machine without other runs, and 31 min 22 s on an idle machine at commit 19c3aad, 38 min 27 s
   at ff46681, 37 min 12 s at 297a06f and
   38 min 3 s at 8fbf640 (each beside flow runs for part of it), and
   31 min 15 s on an idle machine at 6d00974, against about 20 minutes.
