@@ -605,9 +605,12 @@ committed stream of at most four starts a window runs at one window a cycle.
 
 The bench measures the longest latency of each case in the runs with
 ``hop_ready`` high. The figures below are from the bench runs of the sign-off
-of release 1.6 (run ``layout-3``, commit 8e0c17c, four lanes), where the
-dense case shares a run with the latency case. The rate column is given for
-the runs that require one window a cycle.
+of release 1.6 (run ``layout-3``, commit 8e0c17c, four lanes). The dense
+case's longest latency is 9 cycles, one more than the 8 of a 16-start window
+in the back-to-back stream above; the RTL before the dense register (commit
+a026111) gives the same 9, in its run with the latency case and alone, and
+the window that sets it was not traced. The rate column is given for the
+runs that require one window a cycle.
 
 .. list-table::
    :header-rows: 1

@@ -146,6 +146,9 @@ failed on each damaged copy, as it must. Its figures are in the README and
 TT, 192.4 ps at FF; models within 0.0 ps of the block without the input
 drivers).
 
+Figures of the sign-off checks (the record run's, which the release run
+repeated):
+
 .. code-block:: text
 
    slack      func/bist: setup +12.2 ps SS, +133.9 ps TT, +182.8 ps FF; hold +25.3 ps SS,

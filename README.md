@@ -301,8 +301,9 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   spare under its 30-minute target; the routing passes, not the edit, take
   most of it, and their number depends on how many neighbours the router
   must move.
-- With the constraints' input drivers the models are up to 1.8 ps
-  optimistic on the earliest allowed arrival of `fetch_data`, because a
+- With the constraints' input drivers the models of release 1.6 are up to
+  3.6 ps optimistic on the earliest allowed arrival of `fetch_data`
+  (release 1.3: 1.8 ps), because a
   top's driver sees the model's input as one capacitance; these figures are
   reported and do not fail the target, which is set without the drivers.
 - `make views-bad` ran on release 1.6's views (layout-3): the read-back
@@ -316,8 +317,9 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   likewise ran beside its sign-off run, and compared with route-9's figures,
   which `--record` then rewrote unchanged.)
 - The fault entries require the bench to fail; the message that names the
-  failing macro was read from the `--release` run's logs, since the sign-off
-  command checks a message only for an own command.
+  failing macro ("BIST result 8000fdff where 8000ffff is expected, macro 9
+  (lane 2, bank 1) fails") was read from release 1.6's `--release` run logs,
+  since the sign-off command checks a message only for an own command.
 - The netlist read-back of `make views` once exited with an error and no
   message in `shift` mode (trial over route-7's database, while another
   run's router held 31 GB of the 47) and passed when run again; the cause was
