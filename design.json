@@ -58,22 +58,30 @@
       "tests/cases/latency.stim.hex",
       "tests/cases/latency.exp.hex",
       "tests/cases/rate.stim.hex",
-      "tests/cases/rate.exp.hex"
+      "tests/cases/rate.exp.hex",
+      "tests/cases/idle.stim.hex",
+      "tests/cases/idle.exp.hex",
+      "tests/cases/forecast.stim.hex",
+      "tests/cases/forecast.exp.hex",
+      "tests/cases/heavy.stim.hex",
+      "tests/cases/heavy.exp.hex",
+      "tests/cases/random.stim.hex",
+      "tests/cases/random.exp.hex"
     ],
     "seconds": 5,
     "plusargs": [
       "+case=workload +ready=high +gaps=0 +rate +min_rate=0.99 +latency=10",
       "+case=dense,latency +ready=high +gaps=0 +latency=10",
       "+case=rate +ready=high +gaps=0 +rate +min_rate=1.0 +latency=10",
-      "+case=length +seed=1",
-      "+case=length,span,forms,control +ready=high",
-      "+case=span,forms,offsets,control +seed=2",
-      "+case=redirect,packets +seed=4",
-      "+case=redirect,stall,powerup,packets +ready=high",
-      "+case=reset,bist +seed=6",
-      "+case=reset,bist +ready=high",
+      "+case=length,span,forms,offsets,control +seed=1",
+      "+case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist +ready=high",
+      "+case=redirect,packets,reset,bist +seed=4",
       "+case=stall,redirect,reset +ready=late +seed=8 +stall_redirects=4",
-      "+case=powerup,packets,forms,offsets +ready=wait +seed=9"
+      "+case=powerup,packets,forms,offsets +ready=wait +seed=9",
+      "+case=idle +ready=high +gaps=0 +rate +min_rate=0.996 +latency=10",
+      "+case=forecast +ready=high +gaps=0 +rate +min_rate=0.98",
+      "+case=heavy +ready=high +gaps=0 +latency=10",
+      "+case=random +ready=high +gaps=0 +rate +min_rate=1.0 +latency=10"
     ]
   },
   "spec": "doc/interface.rst",

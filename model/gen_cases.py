@@ -1857,6 +1857,148 @@ def build_rate(lanes):
     return case
 
 
+# one window a cycle across an idle cycle of the link, on the rate case's patterns and lea, mov and add with
+# 90 immediates
+IDLE_PATTERNS = RATE_PATTERNS + [
+    [0x8D, 0x44, 0x24, 0x08, 0xB8, 0x90, 0x90, 0x90, 0x90, 0x81, 0xC0, 0x90, 0x90, 0x90, 0x90],
+]
+IDLE_WINDOWS = 251
+IDLE_GAP_AFTER = 50
+
+
+def build_idle(lanes):
+    case = Case("idle", 116, lanes)
+    case.start()
+    rng = case.random
+    case.mode(0, 1)
+    case.drain()
+
+    code = []
+    gaps = []
+    for pattern in IDLE_PATTERNS:
+        if -(-16 // len(pattern)) > lanes:
+            continue
+        first = -(-len(code) // 16)
+        end = 16 * (first + IDLE_WINDOWS)
+        while len(code) < end:
+            code += pattern
+        gaps.append(first + IDLE_GAP_AFTER - 1)
+    # one stream, fetch_valid low for one cycle after the 50th window of each part
+    windows = len(code) // 16
+    case.redirect(0x30000)
+    for number in range(windows):
+        case.window(0x30000 + 16 * number, code[16 * number:16 * number + 16])
+        if number in gaps:
+            case.gap(1)
+    case.drain()
+    case.mode(1, 1)
+    case.finish()
+
+    if max(starts_by_window(case).values()) > lanes:
+        raise ValueError("idle: a window has more than %d starts" % lanes)
+    return case
+
+
+# four windows of 12 starts raise the group forecast, then long streams of at most four starts a window
+# follow behind a mode read and a redirect
+FORECAST_WINDOWS = 400
+
+
+def build_forecast(lanes):
+    case = Case("forecast", 117, lanes)
+    case.start()
+    case.mode(0, 1)
+    case.drain()
+
+    heavy = case.stream(0x20000, ([0x90] * 8 + [0x01, 0xC8] * 4) * 4)
+    case.packet(MODE_READ)
+    case.drain()
+
+    code = []
+    for pattern in (RATE_PATTERNS[0], RATE_PATTERNS[2], RATE_PATTERNS[3]):
+        if -(-16 // len(pattern)) > lanes:
+            continue
+        end = 16 * (-(-len(code) // 16) + FORECAST_WINDOWS)
+        while len(code) < end:
+            code += pattern
+    light = case.stream(0x30000, code[:16 * (len(code) // 16)])
+    case.drain()
+    case.mode(1, 1)
+    case.finish()
+
+    starts = starts_by_window(case)
+    if [starts.get(index) for index in heavy] != [12] * 4:
+        raise ValueError("forecast: a window of eight one-byte and four two-byte instructions does not hold 12 starts")
+    if max(starts.get(index, 0) for index in light) > lanes:
+        raise ValueError("forecast: a window of the light streams has more than %d starts" % lanes)
+    return case
+
+
+# windows heavier than the forecast: 12-start windows right after a reset, and streams of two to four
+# starts a window that turn into windows of 5 to 16 starts
+HEAVY_TURNS = [[5, 5, 5, 16], [9, 9, 16], [8, 8, 8, 8, 16]]
+HEAVY_LEAD = 20
+
+
+def build_heavy(lanes):
+    case = Case("heavy", 118, lanes)
+    case.start()
+    rng = case.random
+    case.mode(0, 1)
+    case.drain()
+
+    twelve = case.stream(0x10000, ([0x90] * 8 + [0x01, 0xC8] * 4) * 8)
+    case.drain()
+
+    pool = instruction_pool(rng, 0, 1)
+    turns = []
+    for number, turn in enumerate(HEAVY_TURNS):
+        counts = [rng.randint(2, 4) for _ in range(HEAVY_LEAD)] + turn
+        # every window ends at an instruction's end, so that a window of 16 starts can follow any other
+        code = []
+        for starts in counts:
+            lengths, _ = window_lengths(rng, 0, starts, True)
+            for length in lengths:
+                code += sized_instruction(rng, pool, length)
+        turns.append((case.stream(0x40000 + 0x10000 * number, code), counts))
+        case.drain()
+    case.mode(1, 1)
+    case.finish()
+
+    starts = starts_by_window(case)
+    if [starts.get(index) for index in twelve] != [12] * 8:
+        raise ValueError("heavy: a window of eight one-byte and four two-byte instructions does not hold 12 starts")
+    for indices, counts in turns:
+        if [starts.get(index) for index in indices] != counts:
+            raise ValueError("heavy: a window of the turn does not hold the starts it was built with")
+    return case
+
+
+# a long stream of random instructions too long for a window to hold more than LANES starts
+RANDOM_WINDOWS = 3000
+
+
+def build_random(lanes):
+    case = Case("random", 119, lanes)
+    case.start()
+    rng = case.random
+    case.mode(0, 1)
+    case.drain()
+    code = []
+    while len(code) < 16 * RANDOM_WINDOWS:
+        piece = random_instruction(rng, 0, 1)
+        if len(piece) >= -(-16 // lanes):
+            code += piece
+    case.stream(0x30000, code[:16 * RANDOM_WINDOWS])
+    case.drain()
+    case.mode(1, 1)
+    case.finish()
+
+    if max(starts_by_window(case).values()) > lanes:
+        raise ValueError("random: a window has more than %d starts" % lanes)
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "dense": build_dense,
@@ -1873,6 +2015,10 @@ BUILDERS = {
     "control": build_control,
     "latency": build_latency,
     "rate": build_rate,
+    "idle": build_idle,
+    "forecast": build_forecast,
+    "heavy": build_heavy,
+    "random": build_random,
 }
 
 

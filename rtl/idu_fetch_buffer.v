@@ -179,7 +179,7 @@ module idu_fetch_buffer #(
   // followed by a byte that starts nothing, so a run of r bytes holds at least (r + 1) / 2 of them, one
   // less in the run that holds the last start.
   wire wide;
-  wire [12:0] long_opcode;
+  wire [13:0] long_opcode;
   wire [11:0] long;
   wire [47:0] cost;
   wire [15:0] other;
@@ -194,7 +194,7 @@ module idu_fetch_buffer #(
   assign padded = {other, 5'd0};
 
   generate
-    for (i = 0; i < 13; i = i + 1) begin : g_long_opcode
+    for (i = 0; i < 14; i = i + 1) begin : g_long_opcode
       wire [1:0] next_mod;
       wire [1:0] after_mod;
       wire three_map;
@@ -273,7 +273,22 @@ module idu_fetch_buffer #(
     end
   endgenerate
 
-  assign cost_all = sum_four(sum_four(cost_four[0], cost_four[1]), cost_four[2]);
+  // Bytes 12 to 15 hold bytes that start nothing too, since an instruction that starts there and is not a
+  // one-byte instruction covers the next byte, and a long one covers the rest of the window.
+  reg [1:0] tail;
+  wire [3:0] tail_cost;
+
+  always @(*) begin
+    casez ({other[12], long_opcode[12], other[13], long_opcode[13], other[14]})
+      5'b0_?_0_?_0: tail = 2'd0;
+      5'b1_1_1_1_1: tail = 2'd3;
+      5'b0_?_1_1_1, 5'b1_?_0_?_1, 5'b1_?_1_0_1, 5'b1_0_1_1_1, 5'b1_1_1_?_0: tail = 2'd2;
+      default: tail = 2'd1;
+    endcase
+  end
+
+  assign tail_cost = {1'b0, tail == 2'd3, tail[1], tail != 2'd0};
+  assign cost_all = sum_four(sum_four(sum_four(cost_four[0], cost_four[1]), cost_four[2]), tail_cost);
   assign refuted_long = cost_all[3];
 
   assign pair_low = eight(four(pair[3:0]), four(pair[7:4]));
@@ -284,14 +299,10 @@ module idu_fetch_buffer #(
   assign dense = ~fetch_type & nine & ~refuted;
 
 
-  // budget of a window that is not dense: the forecast, and one group more for a window with nothing taken
-  // right behind it, whose last instruction LA will most likely meet before its lookahead window
-  reg pushed;
-  wire [2:0] budget_sum;
+  // a window that is not dense is budgeted the forecast
   wire [1:0] budget;
 
-  assign budget_sum = {1'b0, forecast} + {2'b00, ~pushed};
-  assign budget = budget_sum[2] ? 2'd3 : budget_sum[1:0];
+  assign budget = forecast;
 
   // link capture
   wire match;
@@ -449,13 +460,6 @@ module idu_fetch_buffer #(
   assign ready_packet = (base < DEPTH - 1) & (owed_base <= OWED_LIMIT);
   assign ready_sparse = (base < DEPTH - 1) & (owed_sparse <= OWED_LIMIT);
   assign ready_dense = (base < DEPTH - 1) & (owed_dense <= OWED_LIMIT);
-
-  always @(posedge clk) begin
-    if (reset)
-      pushed <= 1'b0;
-    else
-      pushed <= push;
-  end
 
   always @(posedge clk) begin
     budget_taken <= budget;

@@ -241,27 +241,28 @@ module idu_marker #(
     end
   end
 
-  // group forecast, the most groups of the last eight windows that were not dense
-  reg [2:0] calm;
+  // group forecast: up at once to the extra groups of a window that was not dense, down by one after two
+  // windows that needed fewer. It stays below three, so only a dense window has a budget of three.
+  reg calm;
   wire [1:0] observed;
   wire sample;
 
-  assign observed = (groups_after > 3'd3) ? 2'd3 : groups_after[1:0] - 2'd1;
+  assign observed = (groups_after > 3'd2) ? 2'd2 : groups_after[1:0] - 2'd1;
   assign sample = moving & window & done & (groups_after != 3'd0) & (budget != 2'd3);
 
   always @(posedge clk) begin
     if (reset) begin
       forecast <= 2'd0;
-      calm <= 3'd0;
+      calm <= 1'b0;
     end else if (sample) begin
       if (observed >= forecast) begin
         forecast <= observed;
-        calm <= 3'd0;
-      end else if (calm == 3'd7) begin
+        calm <= 1'b0;
+      end else if (calm) begin
         forecast <= forecast - 2'd1;
-        calm <= 3'd0;
+        calm <= 1'b0;
       end else begin
-        calm <= calm + 3'd1;
+        calm <= 1'b1;
       end
     end
   end
