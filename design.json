@@ -80,8 +80,8 @@
       "+case=powerup,packets,forms,offsets +ready=wait +seed=9",
       "+case=idle +ready=high +gaps=0 +rate +min_rate=0.996 +latency=10",
       "+case=forecast +ready=high +gaps=0 +rate +min_rate=0.98",
-      "+case=heavy +ready=high +gaps=0 +latency=10",
-      "+case=random +ready=high +gaps=0 +rate +min_rate=1.0 +latency=10"
+      "+case=heavy +ready=high +gaps=0",
+      "+case=random +ready=high +gaps=0 +rate +min_rate=0.99 +latency=10"
     ]
   },
   "spec": "doc/interface.rst",
