@@ -73,9 +73,9 @@
       "+case=workload +ready=high +gaps=0 +rate +min_rate=0.99 +latency=10",
       "+case=dense,latency +ready=high +gaps=0 +latency=10",
       "+case=rate +ready=high +gaps=0 +rate +min_rate=1.0 +latency=10",
-      "+case=length,span,forms,offsets,control +seed=1",
+      "+case=span,forms,offsets,control,length +seed=2",
       "+case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist +ready=high",
-      "+case=redirect,packets,reset,bist +seed=4",
+      "+case=reset,bist,redirect,packets +seed=6",
       "+case=stall,redirect,reset +ready=late +seed=8 +stall_redirects=4",
       "+case=powerup,packets,forms,offsets +ready=wait +seed=9",
       "+case=idle +ready=high +gaps=0 +rate +min_rate=0.996 +latency=10",

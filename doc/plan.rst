@@ -125,19 +125,23 @@ later stage clears its older windows in the same way.
 ``fetch_ready`` is formed from registers alone and is not an exact free count. A 5-bit
 latency credit holds the marker groups still owed to the windows taken. A
 window adds one group and its budget of extra groups when it is taken: three
-for a dense window, and for any other the forecast and one more when no
-transfer was taken in the cycle before. Such a window is most likely alone in
-the queue when LA reaches it, so its last instruction waits for its lookahead
-window and takes a group of its own. The forecast rises at once to the extra
-groups of a window that is not dense and falls by one after eight windows that
-needed fewer. The marker returns one group for every group it makes within a
-window's charge, raises the charge to four groups as soon as a window needs a
-group past it, and returns what a window did not use when it finishes. A cycle
-in which the marker makes no group, because it waits for LA, for a lookahead
-window or for the output buffer, returns nothing, so the credit follows the
-marker's real progress. ``fetch_ready`` is set while the credit is at most 4
-after a new window's charge and an entry is left for a window in flight. A
-redirect clears the credit with the windows.
+for a dense window and the group forecast for any other. The forecast rises
+at once to the extra groups of a window that is not dense, at most two, and
+falls by one after two windows that needed fewer. The marker returns one
+group for every group it makes within a window's charge, raises the charge to
+four groups as soon as a window needs a group past it, and returns what a
+window did not use when it finishes. A cycle in which the marker makes no
+group, because it waits for LA, for a lookahead window or for the output
+buffer, returns nothing, so the credit follows the marker's real progress.
+``fetch_ready`` is set while the credit is at most 4 after a new window's
+charge and an entry is left for a window in flight. A redirect clears the
+credit with the windows.
+
+A cycle without a transfer costs no extra charge. The window taken before it
+reaches LA ahead of its lookahead window, so its last instruction takes a
+group of its own, but the idle cycle has taken one group off the marker's
+backlog, and at one window a cycle the credit comes back to the value it had
+before the idle cycle.
 
 A window with 13 or more starts holds at least nine one-byte instructions, so
 the dense-window flag is raised at capture when nine or more bytes of the
@@ -149,11 +153,14 @@ to ``0F 23``, or a prefix that leaves the sizes alone in front of such an
 opcode) starts nothing, nor do the one-byte instructions right before it, and
 each run of bytes outside the one-byte class holds a byte that starts nothing
 for every two of its bytes, less one for the run that holds the last start.
+Bytes 12 to 15 add to the first bound the fewest bytes there that start
+nothing, since an instruction that starts at a byte outside the one-byte
+class covers the byte after it and a long one covers the rest of the window.
 The flag is refuted when either bound reaches four. ``make dense-flag`` checks
-both bounds against the model on drawn windows: at commit debd1ff no window of
-100,000 that can hold 13 starts lost the flag (7,937 of them), and 9,571 of
+both bounds against the model on drawn windows: at commit 174a34e no window of
+100,000 that can hold 13 starts lost the flag (7,937 of them), and 10,168 of
 the 34,315 windows with nine one-byte bytes were refuted (run record *Latency
-credit and window rate in the bench*). The flag settles last, 560 ps into the cycle
+credit after an idle cycle*). The flag settles last, 560 ps into the cycle
 behind the link's input delay, so it goes into a register of its own and the
 queue entries and is used a cycle later: the credit and ready registers are
 written as for a window that is not dense, a second ready register as for a
@@ -164,7 +171,7 @@ for cycle as with the flag used in its own cycle.
 
 A group that follows one that stopped at an instruction still waiting for its
 lookahead window is left out of the forecast, because it comes from the wait
-and not from the window's size. Without this, the first window after a gap in
+and not from the window's size. Without this, the last window before a gap in
 the stream, whose last instruction gets a group of its own, raised the
 forecast, and the charge that followed kept ``fetch_ready`` low often enough
 to cause the next gap.
@@ -579,38 +586,46 @@ A window with ``k`` starts needs ``ceil(k/4)`` marker cycles, so a window of
 Marker groups owed by the windows ahead add to the latency of a new window,
 and the latency credit holds ``fetch_ready`` low while they would take a new
 window past the limit. With at most four starts in each window the marker
-takes one cycle a window, so one window is accepted every cycle.
+takes one cycle a window, so one window is accepted every cycle, also after an
+idle cycle of the link.
 
 The credit knows a window's group count only when the marker reaches it, three
-or four cycles after the window is taken, and until then charges it its
-budget. Every bound on the starts that the byte classes give at capture would
-also hold back windows of at most four starts, such as a call with a zero
-displacement, whose bytes decode to ten starts from another offset, so one
-window a cycle rules such a bound out. Where the windows turn heavier than the
-forecast, the windows taken before the first of them reaches the marker can
-therefore pass the limit. Probes of the bench that are not among the
-committed cases measured this: 20 windows of two to four starts followed by
-three or four windows of 5 to 12 starts and a window of 16 one-byte
-instructions gave 11 and 12 cycles, and a stream of windows of 12 starts
-(eight ``90`` and four ``01 C8``) taken while the forecast was 0 gave 15. The
-same stream taken while the forecast stood at two extra groups, as in the
-latency case, meets the limit, as does every committed case.
+or four cycles after the window is taken, and until then charges it the
+forecast. Windows that turn heavier than the forecast therefore pass the
+limit. In the heavy case, windows of 12 starts (eight ``90`` and four
+``01 C8``) right after a reset reach 15 cycles, and streams of two to four
+starts a window that turn into windows of 5 to 9 starts and then one of 16
+reach 11 and 12. In the length case's run with ``hop_ready`` high, five
+windows of five or six starts taken while the forecast was 0 and a window of
+16 starts behind them reach 12.
 
-The same reasoning costs throughput where the dense-window flag is raised and
-neither bound refutes it. A probe stream of ``lea eax, [esp+8]``,
-``mov eax, 0x90909090`` and ``add eax, 0x90909090`` repeated (15 bytes, at
-most four starts a window) ran at 0.84 windows a cycle, since the windows
-whose ``81`` lies in bytes 0 to 2 or 12 to 15 are charged as dense. Every
-committed stream of at most four starts a window runs at one window a cycle.
+No credit that sets ``fetch_ready`` a cycle ahead can meet 10 cycles and one
+window a cycle on every stream. When ``fetch_ready`` is set, the marker works
+on the window taken three cycles earlier, and the windows taken since are
+known only by their bytes, since the first start of each follows from the
+decode of the one before. The same bytes can hold three or four starts a
+window from one entry and 12 or 13 from another. ``B8 90 90 90 B0``
+repeated (``mov eax, imm32``) holds three or four starts a window from its
+first byte, and from its second it is ``90 90 90`` and ``B0 B8``
+(``mov al, imm8``), repeated. One window a cycle on the first stream means
+taking windows with the bytes of the second while they are unknown, and a
+stream that turns into the second after light windows then takes three
+windows of 13 starts blind, which leaves the next at 5 + 3 x 3 = 14 cycles
+or more. The dense-window flag, which must hold for every entry from byte 0
+to 3, charges both streams as dense: in bench probes that are not among the
+committed cases the first ran at 0.31 windows a cycle and the second met the
+limit.
+
+The same reasoning costs throughput where a window of at most four starts
+has the bytes of a dense one. In the random case, 3 of 3,000 windows of
+random instructions of at least four bytes keep the dense-window flag, and
+the stream runs at 0.9950 windows a cycle. Every committed stream of the
+rate, workload and idle cases is taken at one window a cycle, idle cycles
+aside.
 
 The bench measures the longest latency of each case in the runs with
-``hop_ready`` high. The figures below are from the bench runs of the sign-off
-of release 1.6 (run ``layout-3``, commit 8e0c17c, four lanes). The dense
-case's longest latency is 9 cycles, one more than the 8 of a 16-start window
-in the back-to-back stream above; the RTL before the dense register (commit
-a026111) gives the same 9, in its run with the latency case and alone, and
-the window that sets it was not traced. The rate column is given for the
-runs that require one window a cycle.
+``hop_ready`` high. The figures below are from the bench runs at commit
+71c6800 (four lanes). The rate column is given for the runs that measure one.
 
 .. list-table::
    :header-rows: 1
@@ -625,22 +640,39 @@ runs that require one window a cycle.
        window
      - 5
      - 1.0
+   * - idle, five streams with one idle cycle each
+     - 5
+     - 0.9960, 1,259 windows in 1,264 cycles
+   * - random, 3,000 windows of random instructions of at least four bytes
+     - 5
+     - 0.9950
+   * - forecast, four windows of 12 starts, then 1,200 windows of at most
+       four starts
+     - 12
+     - 0.9805
    * - dense, windows of 16 one-byte instructions back to back
-     - 9
+     - 8
      -
    * - latency, windows of 1 to 16 starts in random order
      - 10
      -
    * - length sweep, with random gaps
-     - 9
+     - 12
      -
+   * - heavy, windows heavier than the forecast
+     - 15
+     -
+
+In the forecast case the light windows lose 8 cycles while the forecast falls
+from two extra groups to none, and the rest of the gap to one window a cycle
+is the mode read and the redirect between the two streams.
 
 With three lanes the charges stay those of four lanes, and a window of 16
 one-byte instructions needs six marker groups. The same cases generated for
-three lanes gave 14 cycles (dense), 13 (latency), 11 (length sweep), 5
-(workload and rate) and a window rate of 1.0 on windows of at most three
-starts, in a bench build with three lanes that is not part of the committed
-runs.
+three lanes gave 14 cycles (dense and latency), 13 (length sweep), 16
+(forecast), 20 (heavy), 5 (workload, rate, idle and random) and a window rate
+of 1.0 on the workload, rate and random cases, in a bench build with three
+lanes that is not part of the committed runs.
 
 Marker loop
 ~~~~~~~~~~~

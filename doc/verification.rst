@@ -694,6 +694,41 @@ flagged.
        the first window taken to the last. The run requires one window taken
        every cycle (``+min_rate=1.0``) and 10 cycles of latency.
      - 1,833, 801, 2,186, 1,026
+   * - idle
+     - One stream in 32-bit mode at 0x30000 of 251 windows each of the rate
+       case's four patterns and of ``8D 44 24 08 B8 90 90 90 90 81 C0 90 90
+       90 90`` (``lea eax, [esp+8]``, ``mov eax, imm32`` and
+       ``add eax, imm32`` with ``90`` immediates), with ``fetch_valid`` low
+       for one cycle after the 50th window of each. A pattern that can put
+       more than ``LANES`` starts in a window is left out. After an idle
+       cycle the window before it waits for its lookahead window, which once
+       held ``fetch_ready`` low every fifth cycle for the rest of the stream.
+       The run requires 0.996 windows a cycle, which is 1,259 windows in
+       1,264 cycles with the five idle cycles, and 10 cycles of latency.
+     - 2,296, 1,259, 3,458, 1,026
+   * - forecast
+     - In 32-bit mode, four windows of eight ``90`` and four ``01 C8`` (12
+       starts, not dense) at 0x20000, which raise the group forecast to two
+       extra groups, then a mode read, and one stream at 0x30000 of 400
+       windows each of ``66 0F 1F 44 00 00``, ``E8 00 00 00 00`` and
+       ``0F 1F 84 00 90 90 90 90`` repeated. The forecast must fall again on
+       the light windows. The run requires 0.98 windows a cycle over both
+       streams, the mode read and the redirect included.
+     - 2,241, 1,206, 3,199, 1,027
+   * - heavy
+     - Windows heavier than the forecast, in 32-bit mode: eight windows of
+       eight ``90`` and four ``01 C8`` back to back right after a reset, then
+       three streams of 20 windows of two to four starts followed by windows
+       of 5, 5, 5 and 16, of 9, 9 and 16 and of 8, 8, 8, 8 and 16 starts.
+       Every window ends at an instruction's end. The run has no latency
+       limit of its own, since a failing run stops the coverage and mutant
+       checks, and its longest latency goes into sign-off's latency goal.
+     - 1,118, 80, 397, 1,026
+   * - random
+     - 3,000 windows of random instructions of at least 4 bytes (6 with
+       three lanes) in 32-bit mode, one stream at 0x30000. The run requires
+       0.99 windows a cycle and 10 cycles of latency.
+     - 4,032, 3,000, 8,499, 1,026
 
 Dense-window flag
 -----------------

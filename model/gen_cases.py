@@ -1866,6 +1866,17 @@ IDLE_WINDOWS = 251
 IDLE_GAP_AFTER = 50
 
 
+def most_starts(pattern):
+    # the most instructions of a repeated pattern that start in one window, over the window's offsets
+    starts = []
+    position = 0
+    while position < len(pattern):
+        starts.append(position)
+        position += decode(bytes(pattern[position:] + pattern), 0, 1).length
+    line = [start + len(pattern) * copy for copy in range(16 // len(pattern) + 2) for start in starts]
+    return max(sum(1 for start in line if offset <= start < offset + 16) for offset in range(len(pattern)))
+
+
 def build_idle(lanes):
     case = Case("idle", 116, lanes)
     case.start()
@@ -1876,7 +1887,7 @@ def build_idle(lanes):
     code = []
     gaps = []
     for pattern in IDLE_PATTERNS:
-        if -(-16 // len(pattern)) > lanes:
+        if most_starts(pattern) > lanes:
             continue
         first = -(-len(code) // 16)
         end = 16 * (first + IDLE_WINDOWS)

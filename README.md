@@ -36,6 +36,24 @@ two `signoff run` commands that the run record gives, since one run may not
 both record and release). `make signoff` at commit 6426172 rebuilds release
 1.4, and `make signoff SIGNOFF_VARIANT=vt` there rebuilds release 1.3.
 
+Main has moved on from release 1.6 in the latency credit alone (commit
+174a34e and after, run record *Latency credit after an idle cycle*). A
+window taken after an idle cycle of the fetch link is no longer charged an
+extra group, which had held `fetch_ready` low in every fifth cycle for the
+rest of the stream. The group forecast of a window that is not dense stays
+at two at most and falls after two windows that needed fewer, so it no
+longer sticks after windows of 9 to 12 starts. Bytes 12 to 15 now help
+refute the dense-window flag, which took the stream of `lea`, `mov imm32`
+and `add imm32` with `90` immediates off the dense charge. The new cases
+idle, forecast, heavy and random hold these streams. Windows that turn
+heavier than the forecast still pass 10 cycles (15 in the heavy case), and
+no credit that sets `fetch_ready` a cycle ahead can avoid that on every
+stream without slowing some streams of at most four starts a window (*Plan
+of the decode unit*, section "Latency"). So main is not signed off: its
+sign-off fails the latency goal, which stands in `signoff/pending`, and no
+release has been made from it. Run layout-4 lays out this RTL; see
+"Targets and results" for how far it got.
+
 ## Releases
 
 Every release is named by its commit, from which it rebuilds with `make
@@ -102,6 +120,20 @@ the mended RTL with the dense register*), unless a row names another run.
 | Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | without the input drivers every figure of every port within 0.0 ps at SS, TT and FF (0 outside), clock tree equal to the block's (215.1 to 351.2 ps at SS, 173.1 to 269.9 at TT, 148.6 to 227.9 at FF); with the drivers, reported only: outputs within 0.1 ps, inputs -3.6 to +4.6 ps (35, 44 and 53 earliest allowed arrivals of `fetch_data` more than 1 ps optimistic) | `make views` |
 | Supply pins against the IR check's feed points | every feed point on a pin, IR at most 3% | every M9 strap a pin (53 of `VDD`, 54 of `VSS`); all 540 and 425 feed points on a pin | `make views`, signoff `ir` |
 | Macro paths at SS | reported | register to macro input +32.1 ps setup (`u_marker.group_entry` to lane 3, bank 3 `addr_in[4]`), macro read data onward +83.2 ps | `make views` |
+
+### Main, after release 1.6
+
+The bench figures of main's RTL (commit 174a34e and after; `make bench` and
+the bench's own lines, run record *Latency credit after an idle cycle*). The
+layout figures come from run layout-4 (`make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit 71c6800 and an empty build folder); see its
+run record for the stages it reached.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload and rate runs; idle case 0.9960 (1,259 windows in 1,264 cycles with five idle cycles, every window offered after them taken at once); random case 0.9950; forecast case 0.9805 | signoff `bench`, bench lines |
+| Latency with `hop_ready` high | at most 10 cycles | 15 in the heavy case, 12 in the forecast case and the length sweep, 10 in the latency case, 5 in the workload, rate, idle and random cases | bench lines; sign-off's latency goal, open |
+| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items (12 runs); 99.85% lines, 99.42% branches; 30 of 30, 20 of 20; four faults caught | `make bench` |
 
 ### Release 1.4, the lock rule's ECO
 
@@ -232,6 +264,13 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   stays in the tree as it ran at commit 6426172, where `make signoff` runs
   it; main's Makefile does not include it and CI does not run it, since the
   rule is part of main's RTL.
+- One idle cycle of the fetch link no longer slows the rest of the stream
+  (main, commit 174a34e): the idle case takes every window offered after
+  its five idle cycles at once (0.7419 windows a cycle before). The group
+  forecast falls again after windows of 12 starts (forecast case 0.5840
+  before, 0.9805 now), and the stream of `lea`, `mov imm32` and
+  `add imm32` with `90` immediates runs at one window a cycle in the idle
+  case (0.84 before). The random case ran at 0.8359 before.
 
 ## Open items
 
@@ -242,18 +281,25 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   no sign-off folder. The record and the release ran by hand after it, and
   `make views` and `make views-bad` ran on the record run's folder (the same
   database and netlist). The Makefile has no target that runs both.
-- Latency over 10 cycles on streams that turn heavier than the forecast. The
-  credit learns a window's group count only when the marker reaches it, so
-  the windows taken before that are charged the forecast. Probes outside the
-  committed cases measured 11 and 12 cycles for 20 windows of two to four
-  starts followed by three or four windows of 5 to 12 starts and a window of
-  16 one-byte instructions, and 15 cycles for a stream of 12-start windows
-  taken while the forecast was 0. No bound from the byte classes at capture
-  can hold these back without also holding back windows of at most four
-  starts (*Plan of the decode unit*, section "Latency"), so the requirement's
-  10 cycles and one window a cycle are not met together on every stream.
+- Latency over 10 cycles on streams that turn heavier than the forecast
+  (main). The credit learns a window's group count only when the marker
+  reaches it, three or four cycles after the window is taken, and charges
+  the forecast until then. The heavy case gives 15 cycles for windows of 12
+  starts right after a reset, and 11 and 12 where streams of two to four
+  starts a window turn into windows of 5 to 9 starts and one of 16; the
+  length sweep with random gaps gives 12 (9 in release 1.6, whose extra
+  charge after a gap held such windows back by chance). Sign-off's latency
+  goal fails on these figures and stands in `signoff/pending`; the heavy
+  run has no limit of its own, since a failing bench run stops the coverage
+  and mutant checks. The same bytes can hold three or four starts a window
+  from one entry and 12 or 13 from another (`B8 90 90 90 B0` repeated), so
+  no credit that sets `fetch_ready` a cycle ahead meets 10 cycles and one
+  window a cycle on every stream (*Plan of the decode unit*, section
+  "Latency"). This needs a decision on the requirement or on the pipeline.
 - With three lanes the charges stay those of four lanes; the cases built for
-  three lanes gave up to 14 cycles (dense) and a window rate of 1.0.
+  three lanes gave 14 cycles (dense and latency), 13 (length sweep), 16
+  (forecast) and 20 (heavy), and a window rate of 1.0 on the workload, rate
+  and random cases, in a bench build that is not committed.
 - The router's first iteration left 22,706 violations with two sites of
   padding (route-12) and the step took 1 h 22 min 22 s; main pads by one site,
   which the window trial measured at 0.29 markers a cell against 0.26.
@@ -268,15 +314,21 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   38 min 3 s at 8fbf640 (each beside flow runs for part of it), and
   31 min 15 s on an idle machine at 6d00974, against about 20 minutes.
 - One window a cycle is not met on every stream of at most four starts a
-  window: where the dense-window flag is raised and neither bound refutes it,
-  the window is charged as dense. A probe stream of `lea eax, [esp+8]`,
-  `mov eax, 0x90909090` and `add eax, 0x90909090` repeated ran at 0.84
-  windows a cycle (*Plan of the decode unit*, section "Latency"); the
-  committed cases, the four patterns of the rate case among them, run at 1.0.
-- Two defensive branches of the fetch buffer are never taken in the bench
-  (release 1.6's coverage): the credit's clamp at zero when more groups are
-  returned than owed, and the budget's saturation at three. Coverage passes
-  with them (650 of 651 lines, 514 of 518 branches); no test forces either.
+  window (main). In the random case 3 of 3,000 windows of random
+  instructions of at least four bytes keep the dense-window flag, and the
+  stream runs at 0.9950 windows a cycle; its run requires 0.99. A probe
+  stream of `mov eax, 0xB0909090` repeated (`B8 90 90 90 B0`), three or four
+  starts a window, ran at 0.3149, since from its second byte the same bytes
+  hold 13 starts and the flag must hold for them. After windows of 12 starts,
+  light windows lose 8 cycles while the forecast falls (forecast case,
+  0.9805 with the mode read and the redirect; its run requires 0.98). The
+  rate, workload and idle cases run at one window a cycle, idle cycles
+  aside.
+- Three branches are never taken in the bench at main: the credit's clamp
+  at zero when more groups are returned than owed, the stack-size rule of
+  field fill without a counted `66` (`rtl/idu_field_fill.v`, line 48) and
+  the marker's group count held at seven. Coverage passes with them (651 of
+  652 lines, 515 of 518 branches); no test forces them.
 - The mutant draw of release 1.6's sign-off caught 30 of 30 and 20 of 20 (one
   equivalent mutant redrawn). In the draw at ddc3fbd a mutant survived: the one-byte
   long opcode of one byte position of the refutation forced off (survivor
