@@ -288,7 +288,7 @@ module idu_fetch_buffer #(
   end
 
   assign tail_cost = {1'b0, tail == 2'd3, tail[1], tail != 2'd0};
-  assign cost_all = sum_four(sum_four(sum_four(cost_four[0], cost_four[1]), cost_four[2]), tail_cost);
+  assign cost_all = sum_four(sum_four(cost_four[0], cost_four[1]), sum_four(cost_four[2], tail_cost));
   assign refuted_long = cost_all[3];
 
   assign pair_low = eight(four(pair[3:0]), four(pair[7:4]));
