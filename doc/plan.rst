@@ -157,7 +157,7 @@ Bytes 12 to 15 add to the first bound the fewest bytes there that start
 nothing, since an instruction that starts at a byte outside the one-byte
 class covers the byte after it and a long one covers the rest of the window.
 The flag is refuted when either bound reaches four. ``make dense-flag`` checks
-both bounds against the model on drawn windows: at commit 174a34e no window of
+both bounds against the model on drawn windows: at commit d154911 no window of
 100,000 that can hold 13 starts lost the flag (7,937 of them), and 10,168 of
 the 34,315 windows with nine one-byte bytes were refuted (run record *Latency
 credit after an idle cycle*). The flag settles last, 560 ps into the cycle

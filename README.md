@@ -126,7 +126,7 @@ the mended RTL with the dense register*), unless a row names another run.
 The bench figures of main's RTL (commit 174a34e and after; `make bench` and
 the bench's own lines, run record *Latency credit after an idle cycle*). The
 layout figures come from run layout-4 (`make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit 71c6800 and an empty build folder); see its
+from a clean checkout of commit d154911 and an empty build folder); see its
 run record for the stages it reached.
 
 | Target | Limit | Measured | Source |
@@ -308,11 +308,9 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 - The tree stage's hold repair by class inserted 506 buffers in layout-3
   (602 in the tree trial, 307 of them at port registers), and hold at FF
   is +4.9 ps at sign-off, against +9.7 ps in release 1.3.
-- CI took 38 min 23 s at commit 38ac7dd (release 1.6's documents; later
-  commits change documents only), on a machine without other runs, and 31 min 22 s on an idle machine at commit 19c3aad, 38 min 27 s
-  at ff46681, 37 min 12 s at 297a06f and
-  38 min 3 s at 8fbf640 (each beside flow runs for part of it), and
-  31 min 15 s on an idle machine at 6d00974, against about 20 minutes.
+- CI took 32 min 54 s at commit fc6c6db (beside a layout run for part of
+  it), 38 min 23 s at 38ac7dd and 31 min 22 s on an idle machine at
+  19c3aad, against about 20 minutes.
 - One window a cycle is not met on every stream of at most four starts a
   window (main). In the random case 3 of 3,000 windows of random
   instructions of at least four bytes keep the dense-window flag, and the
