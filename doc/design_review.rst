@@ -40,7 +40,7 @@ commit ran the model's unit tests named in rows R1 and R6.
      - high
      - The packet ends its stream. The incomplete instruction is discarded,
        and the window leaves without a lookahead window.
-     - ``case=redirect,packets,seed=4`` and ``case=redirect,stall,powerup,packets,ready=high``,
+     - ``case=reset,bist,redirect,packets,seed=6`` and ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``,
        and the model's unit test of a packet behind an incomplete
        instruction
      - covered, ``route-11``
@@ -55,8 +55,8 @@ commit ran the model's unit tests named in rows R1 and R6.
        stream number was not needed: a redirect clears every older window in
        place, in the queue and in each stage, and keeps the packets, so no
        older window is left to compare.
-     - ``case=redirect,packets,seed=4`` (random ``hop_ready``) and
-       ``case=redirect,stall,powerup,packets,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6`` (random ``hop_ready``) and
+       ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
      - covered, ``route-11``
    * - R3
      - ``rst_n`` falls while ``fetch_ready`` is high. Gating the pins with
@@ -68,7 +68,7 @@ commit ran the model's unit tests named in rows R1 and R6.
        which gates ``fetch_ready`` and ``hop_valid``. Clock-gate enables are
        forced on during reset, and a redirect seen during reset is applied
        when it ends.
-     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
+     - ``case=reset,bist,redirect,packets,seed=6``, ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``,
        ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``
        (reset with ``hop_ready`` low), the four-state reset simulation
        (``make reset-sim`` and ``make reset-sim-netlist``), and the
@@ -83,8 +83,8 @@ commit ran the model's unit tests named in rows R1 and R6.
      - high
      - FQ compares every window with the expected line, which advances by one
        line for each window taken, and discards a mismatch.
-     - ``case=redirect,packets,seed=4`` and
-       ``case=redirect,stall,powerup,packets,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6`` and
+       ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
      - covered, ``route-11``
    * - R5
      - A BIST start, a mode write to 64-bit mode and a redirect to
@@ -94,7 +94,7 @@ commit ran the model's unit tests named in rows R1 and R6.
      - medium
      - A mode write takes effect in FQ in fetch-link order, and every queue
        entry carries its mode bits.
-     - ``case=reset,bist,seed=6`` and ``case=reset,bist,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6`` and ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
      - covered, ``route-11``
    * - R6
      - ``F3 48 AB``, ``F2 0F 58 C1`` and ``66 81 84 24 disp32 imm16`` read
@@ -104,8 +104,8 @@ commit ran the model's unit tests named in rows R1 and R6.
      - Six field-select bits are a form check, and a mismatch raises the
        software flag. AT forms the operand size from ``66``, REX.W and the
        mode bits, and TR fills it in.
-     - ``case=span,forms,offsets,control,seed=2`` and
-       ``case=length,span,forms,control,ready=high``, and the model's unit tests of
+     - ``case=span,forms,offsets,control,length,seed=2`` and
+       ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``, and the model's unit tests of
        each form-check bit
      - covered, ``route-11``
    * - R7
@@ -118,9 +118,7 @@ commit ran the model's unit tests named in rows R1 and R6.
        enabled in a stall cycle. FQ runs on the fetch handshake, and the
        registered ``fetch_ready`` keeps a queue entry free for a window in
        flight.
-     - every run with a ``seed`` (``case=length,seed=1``,
-       ``case=span,forms,offsets,control,seed=2``, ``case=redirect,packets,seed=4``,
-       ``case=reset,bist,seed=6``), which drops ``hop_ready`` for single
+     - every run with a ``seed`` (``case=span,forms,offsets,control,length,seed=2``, ``case=reset,bist,redirect,packets,seed=6``), which drops ``hop_ready`` for single
        cycles and for long spells on full pipelines
      - covered, ``route-11``
    * - R8
@@ -131,7 +129,7 @@ commit ran the model's unit tests named in rows R1 and R6.
      - LA forms lengths for C4, C5 and 62 and flags them for software. The
        stop flag stays for ``8F`` with ModRM.reg other than 0 and for
        instructions over 15 bytes.
-     - ``case=length,seed=1`` and ``case=span,forms,offsets,control,seed=2``
+     - ``case=span,forms,offsets,control,length,seed=2``
      - covered, ``route-11``
    * - R9
      - In a back-to-back stream a window of 16 one-byte instructions is
@@ -212,8 +210,8 @@ RTL.
        ``64``, ``65`` and ``67``, and outside 64-bit mode ``26``, ``2E``,
        ``36`` and ``3E``, send the instruction to software without a
        template read. The prefix run carries a sixth flag for them.
-     - ``case=length,span,forms,control,ready=high`` and
-       ``case=span,forms,offsets,control,seed=2``
+     - ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high`` and
+       ``case=span,forms,offsets,control,length,seed=2``
      - covered, ``route-11``
    * - R13
      - Windows of 16 one-byte instructions arrive back to back. The marker
@@ -262,7 +260,7 @@ RTL.
        which leaves every entry at 0 (no template), or writes every entry of
        every lane. The reference model refuses to read an entry that was
        never written.
-     - ``case=redirect,stall,powerup,packets,ready=high`` (random contents, then
+     - ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high`` (random contents, then
        BIST and a few templates) and the gate-level runs of the sign-off
        command, which start from random memory contents
      - covered, ``route-11``: every gate-level run passes on the synthesized
@@ -275,7 +273,7 @@ RTL.
      - Field-select bit 25 allows ``66`` as an operand-size prefix beside
        mandatory codes 0, 2 and 3, and ``66`` counts for the size rule
        whenever the code is not 1.
-     - ``case=length,span,forms,control,ready=high`` and
+     - ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high`` and
        ``case=powerup,packets,forms,offsets,ready=wait,seed=9``
      - covered, ``route-11``
 

@@ -104,7 +104,7 @@ macro fails on any mismatch in any read of the march, and the result does
 not say which word or bit.
 
 The bench runs the sequence in case ``bist`` (runs
-``case=reset,bist,seed=6`` and ``case=reset,bist,ready=high``): a result
+``case=reset,bist,redirect,packets,seed=6`` and ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``): a result
 read before any march, a start behind a stream with a mode write and a
 redirect behind it, the result with every pass bit and the done bit, reads
 of the cleared table, the entries in use written back and decoded, and the
@@ -113,7 +113,7 @@ march and check that no response comes, that the result reads 0, that the
 entries read back hold the levels the march had written, and that the
 block decodes once the entries in use are written again and runs a whole
 march on the next start. Case ``powerup`` (runs
-``case=redirect,stall,powerup,packets,ready=high`` and
+``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high`` and
 ``case=powerup,packets,forms,offsets,ready=wait,seed=9``) runs the sequence
 from a table full of valid-looking entries. The sign-off command's fault
 runs show that the result names the failing macros. In the first, every

@@ -621,27 +621,27 @@ named as the sign-off command names them, after their plusargs.
    * - redirect and a window in the same cycle
      - The window belongs to the old stream and is discarded, and the
        expected line does not advance.
-     - ``case=redirect,packets,seed=4``,
-       ``case=redirect,stall,powerup,packets,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6``,
+       ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
    * - redirect and a packet in the same cycle
      - The packet belongs to the old stream. It runs and is answered, and it
        does not end the new stream.
-     - ``case=redirect,packets,seed=4``, ``case=redirect,stall,powerup,packets,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6``, ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
    * - redirect one cycle after a packet
      - The packet has ended the old stream, and the new stream decodes after
        its response.
-     - ``case=redirect,packets,seed=4``, ``case=redirect,stall,powerup,packets,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6``, ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
    * - redirect against windows and groups of older streams
      - Every window and group of an older stream that the issue stage has
        not taken by the edge that samples the redirect is discarded, the
        output buffer included, whatever ``hop_ready`` is. How many of them
        were taken before that edge is free, but those taken are a prefix of
        the stream in program order. Responses are kept.
-     - ``case=redirect,packets,seed=4``,
+     - ``case=reset,bist,redirect,packets,seed=6``,
        ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``
    * - redirect and a transfer on the host link in the same cycle
      - The transfer has taken place and is not repeated.
-     - ``case=redirect,packets,seed=4``,
+     - ``case=reset,bist,redirect,packets,seed=6``,
        ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``
    * - several redirects while ``hop_ready`` is low
      - Nothing of an older stream is presented after the edge that samples
@@ -654,28 +654,27 @@ named as the sign-off command names them, after their plusargs.
        write applies whether or not a stream is active, and a redirect does
        not undo it. A mode read gives the mode at its own place in link
        order.
-     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
-       ``case=redirect,stall,powerup,packets,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6``, ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
    * - template write and a lookup of the same entry
      - The write acts at its place in link order. Instructions of windows
        taken before the packet read the old entry, and those taken after it
        (a later stream, since the packet ends its stream) read the new one.
-     - ``case=redirect,stall,powerup,packets,ready=high``, ``case=redirect,packets,seed=4``
+     - ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``, ``case=reset,bist,redirect,packets,seed=6``
    * - template write and a template read of the same entry
      - A read behind the write, back to back or later, returns the written
        entry. Two writes to one entry leave the later one.
-     - ``case=redirect,stall,powerup,packets,ready=high``, ``case=redirect,packets,seed=4``
+     - ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``, ``case=reset,bist,redirect,packets,seed=6``
    * - packet against packet
      - Packets run and are answered one at a time in link order.
-     - ``case=redirect,stall,powerup,packets,ready=high``
+     - ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
    * - packet behind an incomplete instruction
      - The instruction is discarded. The groups before it and then the
        response are presented.
-     - ``case=redirect,packets,seed=4``, ``case=redirect,stall,powerup,packets,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6``, ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
    * - stop flag and the windows behind it
      - The stop instruction is presented, and the rest of its stream is
        discarded until the next redirect.
-     - ``case=length,seed=1``, ``case=span,forms,offsets,control,seed=2``
+     - ``case=span,forms,offsets,control,length,seed=2``
    * - BIST start during decoding
      - The march starts once every window taken before the packet has left
        the decoder, and the groups of those windows are presented. During
@@ -684,32 +683,31 @@ named as the sign-off command names them, after their plusargs.
        windows as usual. Packets behind the start wait and are answered
        after it. Windows of a later stream then decode with the cleared
        table, unless templates were written in between.
-     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
-       ``case=redirect,stall,powerup,packets,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6``, ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
    * - ``hop_ready`` low during a march
      - The march runs to its end, and only its response waits.
-     - ``case=reset,bist,seed=6``
+     - ``case=reset,bist,redirect,packets,seed=6``
    * - reset during a march
      - The march is abandoned without a response, the result is cleared and
        the tables are left partly written.
-     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6``, ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
    * - reset against traffic
      - The outcome is as section "Reset" states, including the entry that an
        unanswered template write leaves, and no response is sent for an
        unanswered packet. Which groups and responses were taken before the
        reset is free, but they are a prefix of the link order.
-     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6``, ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
    * - redirect or transfer at the edge that first samples ``rst_n`` low
      - Taken, then discarded with the reset, as section "Reset" states.
-     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``,
+     - ``case=reset,bist,redirect,packets,seed=6``, ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``,
        ``case=stall,redirect,reset,ready=late,seed=8,stall_redirects=4``
    * - redirect during reset
      - Held and applied when the reset ends, as section "Reset" states.
-     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6``, ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
    * - transfer in the first cycle after reset
      - ``fetch_ready`` is high and the transfer is taken as in any other
        cycle.
-     - ``case=reset,bist,seed=6``, ``case=reset,bist,ready=high``
+     - ``case=reset,bist,redirect,packets,seed=6``, ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``
    * - ``hop_ready`` low against the fetch link
      - Windows are taken while the fetch queue has room, and none is lost.
      - every run with a ``seed``
@@ -720,7 +718,7 @@ named as the sign-off command names them, after their plusargs.
    * - first redirect after power-up
      - The tables must have been cleared by BIST start or written in full,
        or an unknown entry may decode as a template.
-     - ``case=redirect,stall,powerup,packets,ready=high``,
+     - ``case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist,ready=high``,
        ``case=powerup,packets,forms,offsets,ready=wait,seed=9``
 
 Latency and throughput
