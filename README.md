@@ -134,6 +134,9 @@ run record for the stages it reached.
 | Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload and rate runs; idle case 0.9960 (1,259 windows in 1,264 cycles with five idle cycles, every window offered after them taken at once); random case 0.9950; forecast case 0.9805 | signoff `bench`, bench lines |
 | Latency with `hop_ready` high | at most 10 cycles | 15 in the heavy case, 12 in the forecast case and the length sweep, 10 in the latency case, 5 in the workload, rate, idle and random cases | bench lines; sign-off's latency goal, open |
 | Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items (12 runs); 99.85% lines, 99.42% branches; 30 of 30, 20 of 20; four faults caught | `make bench` |
+| Fetch link and setup through the flow (layout-4) | 0 ps at sign-off | placement -2.5 ps, tree stage -23.6 ps, global route -37.4 ps against the tree stage's mean (four dense endpoints), ECO on extracted parasitics -18.8 ps before its repair (`u_length`, the link about -10 ps) and +10.0 ps after it, before its routing; sign-off not reached | flow reports, run record *Layout of the credit change* |
+| Routing (layout-4) | no overflow, no violation | global route 0 overflow, 21.30%; detailed route 0 violations in 1 h 16 min 26 s | flow logs |
+| Cells (layout-4) | about 50,000 planned, 100,000 bar | 72,494 at synthesis | synthesis report |
 
 ### Release 1.4, the lock rule's ECO
 
