@@ -48,6 +48,10 @@ long-byte count before the final sum (commit d154911), and the dense register
      - -10.1 to +10.9 ps
      - -18.8 ps (``u_length.g_entry[0].value_next[36]``, 110 endpoints; the fetch link about -10 ps) to +10.0 ps, hold +6.0 ps
 
+.. image:: layout-4-place.png
+   :width: 300
+   :alt: Placed design of layout-4 (macros blue, cells by kind), from make layout-image's script on the placement's DEF
+
 At global routing the input ports' reference latency is the tree stage's
 mean (373.9 ps at SS on the worst path, against 325.3 ps at its capture
 register), as in layout-3, so the link's figure there is not sign-off's.
