@@ -50,7 +50,7 @@ long-byte count before the final sum (commit d154911), and the dense register
 
 .. image:: layout-4-place.png
    :width: 300
-   :alt: Placed design of layout-4 (macros blue, cells by kind), from make layout-image's script on the placement's DEF
+   :alt: Placed design of layout-4: macros blue, flip-flops red, buffers and inverters green, other logic dark grey (flow/layout_image.py on the placement's DEF)
 
 At global routing the input ports' reference latency is the tree stage's
 mean (373.9 ps at SS on the worst path, against 325.3 ps at its capture
