@@ -56,13 +56,45 @@ At global routing the input ports' reference latency is the tree stage's
 mean (373.9 ps at SS on the worst path, against 325.3 ps at its capture
 register), as in layout-3, so the link's figure there is not sign-off's.
 
+After the ECO
+-------------
+
+The ECO's routing of every signal net from its guide ended with 0
+violations in 1 h 19 min 8 s (23,782 after its first iteration). On the
+routed database, with the extraction and constraints that sign-off's view
+uses, the threshold-voltage swap found setup at -22.91 ps and hold at
++4.92 ps, swapped 209 cells to SLVT in three passes and ended at -21.13 ps
+(layout-3: 7.78 to 12.20 ps with 59 cells). Its worst paths run from the link
+into the queue entries' dense bit:
+
+.. code-block:: text
+
+   [INFO FLW-1200] Before the swap: setup -22.91 ps, hold 4.92 ps.
+   [INFO FLW-1206] Pass 1: 25 paths under 10.0 ps, 206 cells swapped, worst setup -21.13 ps.
+   [INFO FLW-1202] After the swap: setup -21.13 ps, hold 4.92 ps.
+   Startpoint: fetch_data[24] (input port clocked by clk)
+   Endpoint: u_fetch.g_entry[1].value[344]$_DFF_P_
+                    360.64  360.64   clock network delay (propagated)
+                    560.00  920.64 ^ input external delay
+                    309.36 1559.36   clock network delay (propagated)
+                            -21.13   slack (VIOLATED)
+
+The path has 26 cells, all SLVT, so the swap has nothing left to give it.
+Its capture register sits on the queue entry's gated clock branch, which
+arrives 51.3 ps before the clock latency that the link's input delays refer
+to (309.36 against 360.64 ps at SS). The tree stage had placed the four
+dense registers -9.6 to +10.8 ps about its mean, so the gap opened after the
+tree stage and was not traced. With ideal wires the synthesized path read
+-41.1 ps, against -47.7 ps for layout-3's netlist, so the new logic alone does
+not explain the miss. The next layout needs the skew step to hold these
+registers at the port reference through the ECO, or fewer levels on the
+link.
+
 Where it stopped
 ----------------
 
-The ECO's routing of every signal net from its guide was in its third
-iteration (5,171 violations after the second) when this record was written,
-and the threshold-voltage swap, the own checks, ``signoff run`` and the views
-had not run. Sign-off figures of this RTL, the fetch link's among them, are
-therefore not known. The build folder keeps every stage's database, so a run
-of ``make signoff`` over it starts where this one stopped once the stamps
-match.
+The own checks and ``signoff run`` had started on the swap's database when
+this record was written, and the session ended before they finished, so no
+sign-off figure of this RTL is known. The build folder keeps every stage's
+database, and a run of ``make signoff`` over it starts where this one stopped
+once the stamps match.

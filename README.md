@@ -134,8 +134,8 @@ run record for the stages it reached.
 | Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload and rate runs; idle case 0.9960 (1,259 windows in 1,264 cycles with five idle cycles, every window offered after them taken at once); random case 0.9950; forecast case 0.9805 | signoff `bench`, bench lines |
 | Latency with `hop_ready` high | at most 10 cycles | 15 in the heavy case, 12 in the forecast case and the length sweep, 10 in the latency case, 5 in the workload, rate, idle and random cases | bench lines; sign-off's latency goal, open |
 | Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items (12 runs); 99.85% lines, 99.42% branches; 30 of 30, 20 of 20; four faults caught | `make bench` |
-| Fetch link and setup through the flow (layout-4) | 0 ps at sign-off | placement -2.5 ps, tree stage -23.6 ps, global route -37.4 ps against the tree stage's mean (four dense endpoints), ECO on extracted parasitics -18.8 ps before its repair (`u_length`, the link about -10 ps) and +10.0 ps after it, before its routing; sign-off not reached | flow reports, run record *Layout of the credit change* |
-| Routing (layout-4) | no overflow, no violation | global route 0 overflow, 21.30%; detailed route 0 violations in 1 h 16 min 26 s | flow logs |
+| Fetch link and setup through the flow (layout-4) | 0 ps at sign-off | placement -2.5 ps, tree stage -23.6 ps, global route -37.4 ps against the tree stage's mean (four dense endpoints), ECO on extracted parasitics -18.8 to +10.0 ps before its routing; after its routing and the threshold-voltage swap (209 cells) -21.13 ps at SS on the link into the queue entries' dense bit, whose gated clock arrives 51.3 ps before the link's reference latency; hold +4.92 ps; sign-off not reached | flow logs, run record *Layout of the credit change* |
+| Routing (layout-4) | no overflow, no violation | global route 0 overflow, 21.30%; detailed route 0 violations in 1 h 16 min 26 s, the ECO's in 1 h 19 min 8 s | flow logs |
 | Cells (layout-4) | about 50,000 planned, 100,000 bar | 72,494 at synthesis | synthesis report |
 
 ### Release 1.4, the lock rule's ECO
@@ -311,9 +311,16 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 - The tree stage's hold repair by class inserted 506 buffers in layout-3
   (602 in the tree trial, 307 of them at port registers), and hold at FF
   is +4.9 ps at sign-off, against +9.7 ps in release 1.3.
-- CI took 32 min 54 s at commit fc6c6db (beside a layout run for part of
-  it), 38 min 23 s at 38ac7dd and 31 min 22 s on an idle machine at
-  19c3aad, against about 20 minutes.
+- CI took 34 min 50 s at commit 4a16fcd and 32 min 54 s at fc6c6db (each
+  beside a layout run), 38 min 23 s at 38ac7dd and 31 min 22 s on an idle
+  machine at 19c3aad, against about 20 minutes.
+- Layout-4, main's RTL, misses setup by 21.13 ps at SS after the ECO and the
+  threshold-voltage swap, on the link into the queue entries' dense bit: the
+  entries' gated clock arrives 51.3 ps before the latency that the link's
+  input delays refer to, although the tree stage had put the dense registers
+  within 11 ps of its mean. The run's own checks and sign-off had not
+  finished when the session ended (run record *Layout of the credit
+  change*).
 - One window a cycle is not met on every stream of at most four starts a
   window (main). In the random case 3 of 3,000 windows of random
   instructions of at least four bytes keep the dense-window flag, and the
