@@ -51,8 +51,10 @@ no credit that sets `fetch_ready` a cycle ahead can avoid that on every
 stream without slowing some streams of at most four starts a window (*Plan
 of the decode unit*, section "Latency"). So main is not signed off: its
 sign-off fails the latency goal, which stands in `signoff/pending`, and no
-release has been made from it. Run layout-4 lays out this RTL; see
-"Targets and results" for how far it got.
+release has been made from it. Run layout-4 laid out this RTL through the
+ECO and the threshold-voltage swap, where the fetch link into the queue
+entries' dense bit misses setup by 21.13 ps at SS; its sign-off had not
+finished (see "Targets and results").
 
 ## Releases
 
