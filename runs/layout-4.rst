@@ -90,11 +90,29 @@ not explain the miss. The next layout needs the skew step to hold these
 registers at the port reference through the ECO, or fewer levels on the
 link.
 
+Sign-off's slack check
+----------------------
+
+``signoff run signoff/idu.toml -D variant=vt --only slack`` on the swap's
+database, beside the run's own ``signoff run``, agrees with the flow:
+
+.. code-block:: text
+
+   FAIL  slack        52 of 54 items passed, 609 s
+           fail setup/func/SS: -0.021054 ns (at least 0), fetch_data[24] to u_fetch.g_entry[1].value[344]$_DFF_P_/D; 4 of 13994 endpoints miss, by 0.04114 ns in all
+           fail setup/bist/SS: -0.021054 ns (at least 0), fetch_data[24] to u_fetch.g_entry[1].value[344]$_DFF_P_/D; 4 of 13993 endpoints miss, by 0.04114 ns in all
+   figures: period_ns=1.25 setup_slack_ns=-0.021054 hold_slack_ns=0.004918
+
+The own checks of ``make signoff`` passed on the swap's database: feed points
+and pin order equal to the committed files, scan shift on all eight chains
+(734 or 735 flops), four-state reset on the RTL and the netlist, and the
+netlist checks.
+
 Where it stopped
 ----------------
 
-The own checks and ``signoff run`` had started on the swap's database when
-this record was written, and the session ended before they finished, so no
-sign-off figure of this RTL is known. The build folder keeps every stage's
+The run's own ``signoff run`` had passed structure, placement, design, grid,
+crossings, equivalence, macros and bench when the session ended, and its
+other checks, the record and the views had not finished. The build folder keeps every stage's
 database, and a run of ``make signoff`` over it starts where this one stopped
 once the stamps match.

@@ -136,7 +136,7 @@ run record for the stages it reached.
 | Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload and rate runs; idle case 0.9960 (1,259 windows in 1,264 cycles with five idle cycles, every window offered after them taken at once); random case 0.9950; forecast case 0.9805 | signoff `bench`, bench lines |
 | Latency with `hop_ready` high | at most 10 cycles | 15 in the heavy case, 12 in the forecast case and the length sweep, 10 in the latency case, 5 in the workload, rate, idle and random cases | bench lines; sign-off's latency goal, open |
 | Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items (12 runs); 99.85% lines, 99.42% branches; 30 of 30, 20 of 20; four faults caught | `make bench` |
-| Fetch link and setup through the flow (layout-4) | 0 ps at sign-off | placement -2.5 ps, tree stage -23.6 ps, global route -37.4 ps against the tree stage's mean (four dense endpoints), ECO on extracted parasitics -18.8 to +10.0 ps before its routing; after its routing and the threshold-voltage swap (209 cells) -21.13 ps at SS on the link into the queue entries' dense bit, whose gated clock arrives 51.3 ps before the link's reference latency; hold +4.92 ps; sign-off not reached | flow logs, run record *Layout of the credit change* |
+| Fetch link and setup through the flow (layout-4) | 0 ps at sign-off | placement -2.5 ps, tree stage -23.6 ps, global route -37.4 ps against the tree stage's mean (four dense endpoints), ECO on extracted parasitics -18.8 to +10.0 ps before its routing; after its routing and the threshold-voltage swap (209 cells) -21.13 ps at SS on the link into the queue entries' dense bit, whose gated clock arrives 51.3 ps before the link's reference latency; hold +4.92 ps; signoff `slack` on the swap's database: -21.054 ps in `func` and `bist` at SS, 4 of 13,994 endpoints, hold +4.918 ps; the own checks pass | flow logs, signoff `slack`, run record *Layout of the credit change* |
 | Routing (layout-4) | no overflow, no violation | global route 0 overflow, 21.30%; detailed route 0 violations in 1 h 16 min 26 s, the ECO's in 1 h 19 min 8 s | flow logs |
 | Cells (layout-4) | about 50,000 planned, 100,000 bar | 72,494 at synthesis | synthesis report |
 
@@ -320,9 +320,10 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   threshold-voltage swap, on the link into the queue entries' dense bit: the
   entries' gated clock arrives 51.3 ps before the latency that the link's
   input delays refer to, although the tree stage had put the dense registers
-  within 11 ps of its mean. The run's own checks and sign-off had not
-  finished when the session ended (run record *Layout of the credit
-  change*).
+  within 11 ps of its mean; sign-off's slack check reads -21.054 ps on 4
+  of 13,994 endpoints. The run's own checks passed, and its whole sign-off
+  run had not finished when the session ended (run record *Layout of the
+  credit change*).
 - One window a cycle is not met on every stream of at most four starts a
   window (main). In the random case 3 of 3,000 windows of random
   instructions of at least four bytes keep the dense-window flag, and the
