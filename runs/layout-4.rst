@@ -105,7 +105,7 @@ database, beside the run's own ``signoff run``, agrees with the flow:
 
 The own checks of ``make signoff`` passed on the swap's database: feed points
 and pin order equal to the committed files, scan shift on all eight chains
-(734 or 735 flops), four-state reset on the RTL and the netlist, and the
+(734 or 735 flops), four-state reset on the RTL and the netlist, the floorplan check and the
 netlist checks.
 
 Where it stopped
