@@ -53,8 +53,9 @@ of the decode unit*, section "Latency"). So main is not signed off: its
 sign-off fails the latency goal, which stands in `signoff/pending`, and no
 release has been made from it. Run layout-4 laid out this RTL through the
 ECO and the threshold-voltage swap, where the fetch link into the queue
-entries' dense bit misses setup by 21.13 ps at SS; its sign-off had not
-finished (see "Targets and results").
+entries' dense bit misses setup by 21.054 ps at SS in sign-off's slack
+check (a row in `signoff/pending`); its whole sign-off had not finished (see
+"Targets and results").
 
 ## Releases
 
