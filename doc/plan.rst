@@ -52,8 +52,8 @@ edge and reaches the output buffer at edge 4.
      - fetch buffer, predecode
      - Captures the link straight into a queue entry, with the per-byte
        classes (prefix, opcode attributes in each map, ModRM and SIB
-       attributes), the line compare, the mode bits, the dense-window flag
-       and the group forecast.
+       attributes), the line compare, the mode bits, the counts of the
+       dense-window flag and the group forecast.
      - one of three fetch queue entries
      - 0
    * - LA
@@ -117,8 +117,9 @@ entry takes it.
 
 The fetch queue has three entries and shifts towards its head. An entry
 holds the window, its byte classes (or the address of a packet), the mode
-bits, the start offset, the packet and first-window flags, the dense-window
-flag and the group forecast. Entries carry no stream number. A redirect
+bits, the start offset, the packet and first-window flags and the group
+forecast, and a register beside each entry holds its dense-window flag.
+Entries carry no stream number. A redirect
 clears every window in the queue in place and keeps the packets, and each
 later stage clears its older windows in the same way.
 
@@ -160,14 +161,19 @@ The flag is refuted when either bound reaches four. ``make dense-flag`` checks
 both bounds against the model on drawn windows: at commit d154911 no window of
 100,000 that can hold 13 starts lost the flag (7,937 of them), and 10,168 of
 the 34,315 windows with nine one-byte bytes were refuted (run record *Latency
-credit after an idle cycle*). The flag settles last, 560 ps into the cycle
-behind the link's input delay, so it goes into a register of its own and the
-queue entries and is used a cycle later: the credit and ready registers are
-written as for a window that is not dense, a second ready register as for a
-dense one, and the registered flag adds the rest of a dense window's charge
-(three groups less the budget) to the credit and picks ``fetch_ready`` from
-the two ready registers. The credit and ``fetch_ready`` are the same cycle
-for cycle as with the flag used in its own cycle.
+credit after an idle cycle*). Formed in the transfer's cycle, the flag would
+settle about 600 ps behind the link's input delay. So the one-byte count and
+the sums of the two bounds, short of their last levels, are registered
+at the transfer (39 registers), and the flag is formed from them in the next
+cycle. The credit and ready registers are written as for a window that is
+not dense, a second ready register as for a dense one, and in the next cycle
+the flag adds the rest of a dense window's charge (three groups less the
+budget) to the credit and picks ``fetch_ready`` from the two ready registers.
+The flag is written then into the dense register of the slot that the
+window has reached, and the head takes it straight from the flag in that
+cycle. The credit, ``fetch_ready`` and the budgets are the same cycle for
+cycle as with the flag used in its own cycle (every bench run gives the same
+trace at commits d154911 and after the change).
 
 A group that follows one that stopped at an instruction still waiting for its
 lookahead window is left out of the forecast, because it comes from the wait
@@ -334,11 +340,7 @@ derates. The 714 tree buffers leak about 50 uW more at TT than in LVT.
 5. Each mirrored macro pair is clocked by a buffer beside its pins, fed
    through a tap buffer from the tree net that lands the pair nearest 25 ps
    ahead of the mean arrival of the registers that drive its inputs.
-6. The dense register of the fetch buffer and the dense bit of its three
-   queue entries each get one buffer of the strength that lands them nearest
-   15 ps after the mean without passing 22 ps, because the dense-window count
-   reaches them last.
-7. The constraints are read again on the built tree, so that the port
+6. The constraints are read again on the built tree, so that the port
    budgets count from its mean arrival, and timing repair follows.
 
 The figures of the flow come from its own estimate after the tree, and those

@@ -146,8 +146,9 @@ proc bus_bits {name width} {
 }
 
 # fetch and redirect in the middle of the west edge
-# the dense-window count gathers all 128 data bits into the dense register within the 690 ps
-# that the input delay leaves, so the group stands at four M4 tracks a pin to keep that gather short
+# the dense-window count gathers all 128 data bits into the registers of its counts within the
+# 690 ps that the input delay leaves, so the group stands at four M4 tracks a pin to keep that
+# gather short
 set band_low [expr {$south_y + $macro_height + 2.0}]
 set band_high [expr {$north_y - 2.0}]
 set west_pins [concat redir_valid [bus_bits redir_addr 48] fetch_ready fetch_valid fetch_type \

@@ -6,12 +6,10 @@
 set ::env(DONT_USE_CELLS) "$::env(DONT_USE_CELLS) *_ASAP7_75t_SL"
 
 # fetch link accept
-# The dense-window count of a window that arrives 560 ps into the cycle goes into the dense register
-# and the queue entries alone, but ABC sees every input at time zero and buried the count under the
-# credit selection (22 cells, route-6). The count, the bounds that refute it, the logic after the count
-# and the rest of the dense, credit and ready registers' cone are mapped first, each alone and for
-# delay, so the count stays the last input of the dense register. The selections follow whole wires,
-# so the queue entries' muxes of the link word come with the logic after the count.
+# The dense-window count and the bounds that refute it take a window that arrives 560 ps into the
+# cycle into the registers of its counts, which form the dense flag in the next cycle. ABC sees every
+# input at time zero, so the count and the bounds are mapped first, each alone and for delay, and then
+# the cone of the credit and ready registers. The selections follow whole wires.
 proc abc {args} {
   set delay_args [lreplace $args [lsearch -exact $args -script] [expr {[lsearch -exact $args -script] + 1}] \
     -script $::env(PROJECT_HOME)/flow/abc_delay.script]
@@ -21,17 +19,13 @@ proc abc {args} {
   select -assert-min 200 @fetch_count
   yosys abc {*}$delay_args @fetch_count
 
-  select -set fetch_refuted w:u_fetch.refuted %ci*:-$registers t:\$_*_ %i
-  select -assert-min 200 @fetch_refuted
-  yosys abc {*}$delay_args @fetch_refuted
-
-  select -set fetch_late w:u_fetch.nine %co*:-$registers t:\$_*_ %i
-  select -assert-min 5 @fetch_late
-  select -assert-max 600 @fetch_late
-  yosys abc {*}$delay_args @fetch_late
+  select -set fetch_bounds c:u_fetch.cost_taken* c:u_fetch.tail_taken* c:u_fetch.pair_low_taken* \
+    c:u_fetch.pair_high_taken* c:u_fetch.dense_candidate* \
+    %ci1:-DFFHQNx1_ASAP7_75t_L\[CLK\] %ci*:-$registers t:\$_*_ %i
+  select -assert-min 200 @fetch_bounds
+  yosys abc {*}$delay_args @fetch_bounds
 
   select -set fetch_accept c:u_fetch.credit*\$_SDFF_* c:u_fetch.ready_*_taken\$_SDFF_* \
-    c:u_fetch.dense_taken\$_SDFF_* \
     %ci1:-DFFHQNx1_ASAP7_75t_L\[CLK\] %ci*:-$registers t:\$_*_ %i
   select -assert-min 100 @fetch_accept
   select -assert-max 3000 @fetch_accept

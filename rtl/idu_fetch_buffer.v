@@ -57,7 +57,7 @@ module idu_fetch_buffer #(
 
   // entry: data, byte classes or packet address, control
   localparam CLASSES = 208;
-  localparam CONTROL = 11;
+  localparam CONTROL = 10;
   localparam WIDTH = 128 + CLASSES + CONTROL;
 
   localparam [3:0] MODE_WRITE = 4'd2;
@@ -77,8 +77,11 @@ module idu_fetch_buffer #(
   reg ready_sparse_taken;
   reg ready_dense_taken;
   reg [4:0] credit;
-  reg dense_taken;
   reg [1:0] budget_taken;
+  reg [DEPTH-1:0] dense_entry;
+  reg [1:0] taken_slot;
+  wire dense_taken;
+  wire push;
   wire ready;
 
   // byte classes of the link
@@ -161,7 +164,6 @@ module idu_fetch_buffer #(
   wire [7:0] low_half;
   wire [7:0] high_half;
   wire nine;
-  wire dense;
 
   assign low_half = eight(four(single[3:0]), four(single[7:4]));
   assign high_half = eight(four(single[11:8]), four(single[15:12]));
@@ -259,7 +261,6 @@ module idu_fetch_buffer #(
 
   // the sums are formed as at-least counts in a tree, as the one-byte count is, to keep the link path short
   wire [3:0] cost_pair [0:5];
-  wire [3:0] cost_four [0:2];
   wire [3:0] cost_all;
   wire [7:0] pair_low;
   wire [7:0] pair_high;
@@ -267,9 +268,6 @@ module idu_fetch_buffer #(
   generate
     for (i = 0; i < 6; i = i + 1) begin : g_cost_pair
       assign cost_pair[i] = sum_four(cost[8*i+3:8*i], cost[8*i+7:8*i+4]);
-    end
-    for (i = 0; i < 3; i = i + 1) begin : g_cost_four
-      assign cost_four[i] = sum_four(cost_pair[2*i], cost_pair[2*i+1]);
     end
   endgenerate
 
@@ -288,15 +286,49 @@ module idu_fetch_buffer #(
   end
 
   assign tail_cost = {1'b0, tail == 2'd3, tail[1], tail != 2'd0};
-  assign cost_all = sum_four(sum_four(cost_four[0], cost_four[1]), sum_four(cost_four[2], tail_cost));
-  assign refuted_long = cost_all[3];
-
   assign pair_low = eight(four(pair[3:0]), four(pair[7:4]));
   assign pair_high = eight(four(pair[11:8]), four(pair[15:12]));
-  assign refuted_runs = pair_low[4] | (pair_low[3] & pair_high[0]) | (pair_low[2] & pair_high[1]) |
-                        (pair_low[1] & pair_high[2]) | (pair_low[0] & pair_high[3]) | pair_high[4];
+
+  // The flag would settle about 600 ps behind the link's input delay, so the window's counts are registered
+  // at the transfer and the flag is formed from them in the next cycle, where only the credit, the ready
+  // select and the entries' dense bits use it.
+  reg dense_candidate;
+  reg [23:0] cost_taken;
+  reg [3:0] tail_taken;
+  reg [4:0] pair_low_taken;
+  reg [4:0] pair_high_taken;
+  wire [3:0] cost_taken_four [0:2];
+
+  always @(posedge clk) begin
+    if (reset | redir_valid)
+      dense_candidate <= 1'b0;
+    else
+      dense_candidate <= push & ~fetch_type & nine;
+  end
+
+  always @(posedge clk) begin
+    cost_taken <= {cost_pair[5], cost_pair[4], cost_pair[3], cost_pair[2], cost_pair[1], cost_pair[0]};
+    tail_taken <= tail_cost;
+    pair_low_taken <= pair_low[4:0];
+    pair_high_taken <= pair_high[4:0];
+  end
+
+  generate
+    for (i = 0; i < 3; i = i + 1) begin : g_cost_four
+      assign cost_taken_four[i] = sum_four(cost_taken[8*i+3:8*i], cost_taken[8*i+7:8*i+4]);
+    end
+  endgenerate
+
+  assign cost_all = sum_four(sum_four(cost_taken_four[0], cost_taken_four[1]),
+                             sum_four(cost_taken_four[2], tail_taken));
+  assign refuted_long = cost_all[3];
+  assign refuted_runs = pair_low_taken[4] | (pair_low_taken[3] & pair_high_taken[0]) |
+                        (pair_low_taken[2] & pair_high_taken[1]) | (pair_low_taken[1] & pair_high_taken[2]) |
+                        (pair_low_taken[0] & pair_high_taken[3]) | pair_high_taken[4];
   assign refuted = refuted_long | refuted_runs;
-  assign dense = ~fetch_type & nine & ~refuted;
+
+  // the window taken in the last cycle was dense
+  assign dense_taken = dense_candidate & ~refuted;
 
 
   // a window that is not dense is budgeted the forecast
@@ -308,7 +340,6 @@ module idu_fetch_buffer #(
   wire match;
   wire window_taken;
   wire packet_taken;
-  wire push;
   wire [1:0] entry_mode;
   wire [CLASSES-1:0] side;
   wire [WIDTH-1:0] link_entry;
@@ -322,7 +353,7 @@ module idu_fetch_buffer #(
   assign entry_mode = (fetch_type & (fetch_addr[3:0] == MODE_WRITE)) ? fetch_data[1:0] : mode;
   assign side = fetch_type ? {{(CLASSES-48){1'b0}}, fetch_addr} :
                 {immediate_two, modrm_two, invalid, vex, escape, immediate_one, modrm_one, rex, prefix};
-  assign link_entry = {budget, dense, entry_mode, offset, first_pending, fetch_type, side, fetch_data};
+  assign link_entry = {budget, entry_mode, offset, first_pending, fetch_type, side, fetch_data};
 
   // a redirect seen during reset is kept to its end, counted from the reset's first edge
   reg reset_previous;
@@ -378,6 +409,7 @@ module idu_fetch_buffer #(
   wire [DEPTH-1:0] gated_clk;
   wire [DEPTH-1:0] packet_bit;
   wire [DEPTH-1:0] next_live;
+  wire [DEPTH-1:0] written_any;
 
   assign base = count - {2'b00, pop};
 
@@ -402,6 +434,7 @@ module idu_fetch_buffer #(
 
       assign load[i] = base == i;
       assign written = ready & load[i];
+      assign written_any[i] = written;
       assign stored[i*WIDTH +: WIDTH] = value;
       assign packet_bit[i] = value[128+CLASSES];
 
@@ -432,13 +465,46 @@ module idu_fetch_buffer #(
     end
   end
 
+  // The entries' dense bits are registers of their own, shifted with the entries. The flag of a window
+  // is known a cycle after its transfer, so it is written then, into the slot that the window has
+  // reached, and the head takes it straight from the flag in that cycle.
+  wire [1:0] dense_slot;
+  wire dense_write;
+
+  assign dense_slot = taken_slot - {1'b0, pop};
+  assign dense_write = dense_taken & ~(pop & (taken_slot == 2'd0));
+
+  always @(posedge clk) begin
+    taken_slot <= base[1:0];
+  end
+
+  generate
+    for (i = 0; i < DEPTH; i = i + 1) begin : g_dense
+      wire shifted_dense;
+
+      if (i == DEPTH - 1) begin : g_last
+        assign shifted_dense = 1'b0;
+      end else begin : g_inner
+        assign shifted_dense = dense_entry[i+1];
+      end
+
+      always @(posedge clk) begin
+        if (reset)
+          dense_entry[i] <= 1'b0;
+        else if (dense_write & (dense_slot == i))
+          dense_entry[i] <= 1'b1;
+        else if (reset | pop | written_any[i])
+          dense_entry[i] <= load[i] ? 1'b0 : shifted_dense;
+      end
+    end
+  endgenerate
+
   // latency credit, the marker groups still owed to the windows taken: one and the budget for each window,
   // less the groups made, plus a raise for a window found larger than its charge
   //
-  // The dense flag settles last, 560 ps into the cycle, so it goes into a register of its own and is
-  // not used before the next cycle: credit and ready are written as for a window that is not dense,
-  // ready also as for one that is, and the flag adds the rest of a dense window's charge to the credit
-  // and picks the ready a cycle later.
+  // The dense flag of a window is formed in the cycle after its transfer, so credit and ready are written
+  // as for a window that is not dense, ready also as for one that is, and the flag adds the rest of a
+  // dense window's charge to the credit and picks the ready a cycle later.
   wire [4:0] credit_now;
   wire [4:0] owed_base;
   wire [4:0] owed_sparse;
@@ -463,13 +529,6 @@ module idu_fetch_buffer #(
 
   always @(posedge clk) begin
     budget_taken <= budget;
-  end
-
-  always @(posedge clk) begin
-    if (reset | redir_valid)
-      dense_taken <= 1'b0;
-    else
-      dense_taken <= push & dense;
   end
 
   always @(posedge clk) begin
@@ -505,8 +564,9 @@ module idu_fetch_buffer #(
   assign head_offset = head[128+CLASSES+5:128+CLASSES+2];
   assign head_mode = head[128+CLASSES+7:128+CLASSES+6];
   // extra marker groups budgeted for the window, three for a dense one and the budget taken with it for
-  // others, combined here because the dense flag settles late
-  assign head_budget = head[128+CLASSES+8] ? 2'd3 : head[128+CLASSES+10:128+CLASSES+9];
+  // others, combined here because the dense flag is known a cycle after the transfer
+  assign head_budget = (dense_entry[0] | (dense_taken & (taken_slot == 2'd0))) ? 2'd3 :
+                       head[128+CLASSES+9:128+CLASSES+8];
   assign head_data = head[127:0];
   assign head_addr = head[175:128];
   assign head_prefix = head[143:128];

@@ -90,8 +90,14 @@ def main():
     buffer = os.path.join(ROOT, "rtl", "idu_fetch_buffer.v")
     if arguments.bad:
         text = open(buffer).read()
-        changed = text.replace(">= 5'd5;", ">= 5'd4;")
-        if changed == text:
+        # the run bound refutes at five bytes that may start nothing counted in the pair sums; the
+        # copy refutes at four
+        changed, found = re.subn(
+            r"assign refuted_runs = [^;]*;",
+            "assign refuted_runs = pair_low_taken[3] | (pair_low_taken[2] & pair_high_taken[0]) | "
+            "(pair_low_taken[1] & pair_high_taken[1]) | (pair_low_taken[0] & pair_high_taken[2]) | "
+            "pair_high_taken[3];", text)
+        if found != 1:
             sys.exit("dense-flag: the run bound's threshold was not found in the fetch buffer")
         buffer = os.path.join(arguments.out, "idu_fetch_buffer_bad.v")
         with open(buffer, "w") as handle:

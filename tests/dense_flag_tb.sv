@@ -1,4 +1,5 @@
 module dense_flag_tb;
+  reg clk;
   reg [127:0] data;
   wire fetch_ready;
   integer file;
@@ -12,14 +13,17 @@ module dense_flag_tb;
   integer wrong;
 
   idu_fetch_buffer dut (
-    .clk(1'b0), .reset(1'b0), .scan_en(1'b0), .fetch_valid(1'b0), .fetch_type(1'b0), .fetch_addr(48'd0),
+    .clk(clk), .reset(1'b0), .scan_en(1'b0), .fetch_valid(1'b0), .fetch_type(1'b0), .fetch_addr(48'd0),
     .fetch_data(data), .fetch_ready(fetch_ready), .redir_valid(1'b0), .redir_addr(48'd0), .pop(1'b0),
     .spend(1'b0), .raise(2'd0), .refund(3'd0), .forecast(2'd0)
   );
 
   // each line: m64 d32 window most-starts, the window as 32 hex digits with byte 0 last
+  // the bounds are registered at the transfer and refute the window in the next cycle, so each window
+  // is held over one clock edge
   initial begin
     string name;
+    clk = 1'b0;
     if (!$value$plusargs("windows=%s", name))
       $fatal(1, "no +windows= file");
     windows = 0;
@@ -34,6 +38,10 @@ module dense_flag_tb;
       if (code != 4)
         $fatal(1, "unparsed line after %0d windows", windows);
       force dut.mode = {d32[0], m64[0]};
+      #1;
+      clk = 1'b1;
+      #1;
+      clk = 1'b0;
       #1;
       windows = windows + 1;
       if (dut.nine)
