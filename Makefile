@@ -180,6 +180,12 @@ dense-flag:
 dense-flag-bad:
 	python3 tests/dense_flag.py --out build/dense_flag_bad --windows 50000 --bad
 
+# the most starts that each window of the rate cases could hold from any entry byte, against the
+# starts it holds (a report for the plan's latency section, outside CI)
+.PHONY: entry-counts
+entry-counts:
+	for case in random rate workload idle; do python3 tests/entry_counts.py --case $$case || exit 1; done
+
 # the test command of continuous integration
 ci: model reset-sim bench flow-ci floorplan-bad constraints-bad hold-repair-bad netlist-checks netlist-checks-bad \
   stamp-test stamp-test-bad
