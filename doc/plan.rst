@@ -173,7 +173,7 @@ The flag is written then into the dense register of the slot that the
 window has reached, and the head takes it straight from the flag in that
 cycle. The credit, ``fetch_ready`` and the budgets are the same cycle for
 cycle as with the flag used in its own cycle (every bench run gives the same
-trace at commits d154911 and after the change).
+trace at commits d154911 and caac113).
 
 A group that follows one that stopped at an instruction still waiting for its
 lookahead window is left out of the forecast, because it comes from the wait
@@ -601,22 +601,47 @@ reach 11 and 12. In the length case's run with ``hop_ready`` high, five
 windows of five or six starts taken while the forecast was 0 and a window of
 16 starts behind them reach 12.
 
-No credit that sets ``fetch_ready`` a cycle ahead can meet 10 cycles and one
-window a cycle on every stream. When ``fetch_ready`` is set, the marker works
-on the window taken three cycles earlier, and the windows taken since are
-known only by their bytes, since the first start of each follows from the
-decode of the one before. The same bytes can hold three or four starts a
-window from one entry and 12 or 13 from another. ``B8 90 90 90 B0``
-repeated (``mov eax, imm32``) holds three or four starts a window from its
-first byte, and from its second it is ``90 90 90`` and ``B0 B8``
-(``mov al, imm8``), repeated. One window a cycle on the first stream means
-taking windows with the bytes of the second while they are unknown, and a
-stream that turns into the second after light windows then takes three
-windows of 13 starts blind, which leaves the next at 5 + 3 x 3 = 14 cycles
-or more. The dense-window flag, which must hold for every entry from byte 0
-to 3, charges both streams as dense: in bench probes that are not among the
-committed cases the first ran at 0.31 windows a cycle and the second met the
-limit.
+No credit that sets ``fetch_ready`` a cycle ahead can meet 10 cycles on
+every stream in this pipeline and keep the workload's goal of one window a
+cycle. A window of 16 starts taken behind light windows is presented 8
+cycles after it is taken (dense case), so the windows taken before it may
+owe at most two groups more than the credit knows of. Their bytes do not
+bound their groups, since the first start of a window follows from the
+decode of the window before. ``B8 90 90 90 B0`` repeated (``mov eax,
+imm32``) holds three or four starts a window from its first byte, and from
+its second it is ``90 90 90`` and ``B0 B8`` (``mov al, imm8``), 12 or 13
+starts a window. A credit that charged each window it does not yet know the
+most groups that its bytes allow from any entry byte would meet 10 cycles on
+every stream, but it would hold back a light window whenever the windows it
+does not know could owe more than two groups between them:
+
+* This pipeline learns a window's group count when the marker reaches it,
+  three or more cycles after the transfer. Three unknown windows that could
+  each hold five or more starts from some entry byte already owe three
+  groups, and such windows are 82.2% of the random case's 3,000 windows,
+  78.1% of the workload's 401 and all of the idle case's 1,259, every one of
+  them holding at most four starts.
+* A credit that learned every window's count two cycles after the transfer,
+  from a second length decoder on the newest queue entry and a start chain
+  over the whole window, would leave two windows unknown. It would still
+  hold back a light window behind any whose bytes could hold 9 or more
+  starts from some entry byte: 63 of the random case's windows (2.1%), 7 of
+  the rate case's 801 and 6 of the workload's 401, which would miss the
+  workload goal of 1.0.
+* Only a count known one cycle after the transfer keeps both, and it holds
+  back a light window only behind one whose bytes could hold 13 starts. It
+  needs LA's decode and the start chain of the whole window in one cycle,
+  and LA's decode alone takes the cycle from the queue (+12.2 ps at SS in
+  release 1.6).
+
+``make entry-counts`` gives these shares (``tests/entry_counts.py``, which
+counts with the model the starts of every window of a case from each of its
+16 bytes); the figures are from commit 0529a3a. The credit therefore
+charges a window that it does not yet know the forecast, and a dense one
+four groups: the dense-window flag holds for every entry from byte 0 to 3,
+so it charges both ``B8 90 90 90 B0`` streams as dense. In bench probes that
+are not among the committed cases the first ran at 0.31 windows a cycle and
+the second met the limit.
 
 The same reasoning costs throughput where a window of at most four starts
 has the bytes of a dense one. In the random case, 3 of 3,000 windows of
@@ -674,7 +699,9 @@ one-byte instructions needs six marker groups. The same cases generated for
 three lanes gave 14 cycles (dense and latency), 13 (length sweep), 16
 (forecast), 20 (heavy), 5 (workload, rate, idle and random) and a window rate
 of 1.0 on the workload, rate and random cases, in a bench build with three
-lanes that is not part of the committed runs.
+lanes that is not part of the committed runs. No latency bound that holds
+for every stream has been derived, for three lanes or for four: these are
+the longest latencies of the committed cases, not a bound.
 
 Marker loop
 ~~~~~~~~~~~

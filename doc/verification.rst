@@ -741,6 +741,12 @@ that can hold 13 starts is not flagged dense. ``make dense-flag-bad`` runs a
 copy whose run bound refutes at four bytes instead of five and must fail. The
 check runs outside CI, since it takes about three minutes.
 
+``make entry-counts`` is a report, not a check: for each window of the
+random, rate, workload and idle cases it counts with the model the starts
+from each of the window's 16 bytes and sets the most of them beside the
+starts that the stream holds (``tests/entry_counts.py``). *Plan of the decode
+unit*, section "Latency", uses its shares.
+
 Planted faults
 --------------
 
