@@ -49,13 +49,14 @@ idle, forecast, heavy and random hold these streams. Windows that turn
 heavier than the forecast still pass 10 cycles (15 in the heavy case), and
 no credit that sets `fetch_ready` a cycle ahead can avoid that on every
 stream without slowing some streams of at most four starts a window (*Plan
-of the decode unit*, section "Latency"). So main is not signed off: its
-sign-off fails the latency goal, which stands in `signoff/pending`, and no
-release has been made from it. Run layout-4 laid out this RTL through the
-ECO and the threshold-voltage swap, where the fetch link into the queue
-entries' dense bit misses setup by 21.054 ps at SS in sign-off's slack
-check (a row in `signoff/pending`); its whole sign-off had not finished (see
-"Targets and results").
+of the decode unit*, section "Latency", gives the reasoning and the shares
+of `make entry-counts`). So main is not signed off: its sign-off fails the
+latency goal, which stands in `signoff/pending`, and no release has been
+made from it. Layout-4 of this RTL missed setup by 21.054 ps at SS on the
+fetch link into the queue entries' dense bit. Commit caac113 registers the
+dense-window flag's counts at the transfer and forms the flag in the next
+cycle, with the same behaviour in every bench run, and run layout-5 laid it
+out: global route with 0 overflow, detailed route and the ECO's routing with 0 violations, and sign-off's slack check on the threshold-voltage swap's database meets every mode and corner (setup +10.224 ps, the link +20.8 ps, hold +3.454 ps), so the slack row has left `signoff/pending`; its whole sign-off run had not finished (see "Targets and results").
 
 ## Releases
 
@@ -127,19 +128,20 @@ the mended RTL with the dense register*), unless a row names another run.
 ### Main, after release 1.6
 
 The bench figures of main's RTL (commit 174a34e and after; `make bench` and
-the bench's own lines, run record *Latency credit after an idle cycle*). The
-layout figures come from run layout-4 (`make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit d154911 and an empty build folder); see its
-run record for the stages it reached.
+the bench's own lines, run record *Latency credit after an idle cycle*; the
+twelve bench runs give the same traces at caac113). The layout figures come
+from run layout-5 (`make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit caac113 and an empty build folder); see its run record,
+*Layout of the registered dense-flag counts*, for the stages it reached.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload and rate runs; idle case 0.9960 (1,259 windows in 1,264 cycles with five idle cycles, every window offered after them taken at once); random case 0.9950; forecast case 0.9805 | signoff `bench`, bench lines |
 | Latency with `hop_ready` high | at most 10 cycles | 15 in the heavy case, 12 in the forecast case and the length sweep, 10 in the latency case, 5 in the workload, rate, idle and random cases | bench lines; sign-off's latency goal, open |
-| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items (12 runs); 99.85% lines, 99.42% branches; 30 of 30, 20 of 20; four faults caught | `make bench` |
-| Fetch link and setup through the flow (layout-4) | 0 ps at sign-off | placement -2.5 ps, tree stage -23.6 ps, global route -37.4 ps against the tree stage's mean (four dense endpoints), ECO on extracted parasitics -18.8 to +10.0 ps before its routing; after its routing and the threshold-voltage swap (209 cells) -21.13 ps at SS on the link into the queue entries' dense bit, whose gated clock arrives 51.3 ps before the link's reference latency; hold +4.92 ps; signoff `slack` on the swap's database: -21.054 ps in `func` and `bist` at SS, 4 of 13,994 endpoints, hold +4.918 ps; the own checks pass | flow logs, signoff `slack`, run record *Layout of the credit change* |
-| Routing (layout-4) | no overflow, no violation | global route 0 overflow, 21.30%; detailed route 0 violations in 1 h 16 min 26 s, the ECO's in 1 h 19 min 8 s | flow logs |
-| Cells (layout-4) | about 50,000 planned, 100,000 bar | 72,494 at synthesis | synthesis report |
+| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items (12 runs); 99.85% lines, 99.42% branches; 30 of 30, 20 of 20; four faults caught; the same at caac113 (CI's `make bench`) | `make bench` |
+| Fetch link and setup through the flow (layout-5) | 0 ps at sign-off | placement -1.7 ps (`u_fetch.dense_candidate`, one endpoint), tree stage +17.2 ps, global route +19.2 ps (0 overflow, 20.67% of M2 to M7), ECO on extracted parasitics -15.6 to +10.2 ps before its routing; after its routing and the threshold-voltage swap (79 cells) +9.03 ps, hold +3.45 ps; signoff `slack` on the swap's database: setup +10.224 ps at SS in `func` and `bist` (fetch buffer head entry into the length decoder), the link +20.8 ps (`fetch_data[51]` to `u_fetch.pair_high_taken[2]`), hold +3.454 ps at FF; the own checks pass | flow logs, signoff `slack`, run record *Layout of the registered dense-flag counts* |
+| Routing (layout-5) | no overflow, no violation | global route 0 overflow, 20.67%; detailed route 0 violations in 1 h 29 min 29 s, the ECO's in 1 h 19 min 52 s, at fourteen threads; 768,021 um of wire | flow logs |
+| Cells (layout-5) | about 50,000 planned, 100,000 bar | 71,544 at synthesis, 73,620 standard cells after the swap (2.06% SLVT) | synthesis report, `make netlist-checks` |
 
 ### Release 1.4, the lock rule's ECO
 
@@ -301,11 +303,18 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   from one entry and 12 or 13 from another (`B8 90 90 90 B0` repeated), so
   no credit that sets `fetch_ready` a cycle ahead meets 10 cycles and one
   window a cycle on every stream (*Plan of the decode unit*, section
-  "Latency"). This needs a decision on the requirement or on the pipeline.
+  "Latency"). Charged by their bytes instead, the windows that the credit
+  does not yet know would hold back most light windows in this pipeline
+  (82.2% of the random case's windows and 78.1% of the workload's could hold
+  five or more starts from some entry byte), and even with a count two
+  cycles after the transfer 6 of the workload's 401 windows, below its goal
+  of 1.0 (`make entry-counts`). This needs a decision on the requirement or
+  on the pipeline.
 - With three lanes the charges stay those of four lanes; the cases built for
   three lanes gave 14 cycles (dense and latency), 13 (length sweep), 16
   (forecast) and 20 (heavy), and a window rate of 1.0 on the workload, rate
-  and random cases, in a bench build that is not committed.
+  and random cases, in a bench build that is not committed. No latency bound
+  that holds for every stream has been derived, for three lanes or four.
 - The router's first iteration left 22,706 violations with two sites of
   padding (route-12) and the step took 1 h 22 min 22 s; main pads by one site,
   which the window trial measured at 0.29 markers a cell against 0.26.
@@ -314,17 +323,15 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 - The tree stage's hold repair by class inserted 506 buffers in layout-3
   (602 in the tree trial, 307 of them at port registers), and hold at FF
   is +4.9 ps at sign-off, against +9.7 ps in release 1.3.
-- CI took 34 min 50 s at commit 4a16fcd and 32 min 54 s at fc6c6db (each
-  beside a layout run), 38 min 23 s at 38ac7dd and 31 min 22 s on an idle
+- CI took 39 min 40 s at commit caac113, 34 min 50 s at 4a16fcd and 32 min
+  54 s at fc6c6db (each beside a layout run), 38 min 23 s at 38ac7dd and 31 min 22 s on an idle
   machine at 19c3aad, against about 20 minutes.
-- Layout-4, main's RTL, misses setup by 21.13 ps at SS after the ECO and the
-  threshold-voltage swap, on the link into the queue entries' dense bit: the
-  entries' gated clock arrives 51.3 ps before the latency that the link's
-  input delays refer to, although the tree stage had put the dense registers
-  within 11 ps of its mean; sign-off's slack check reads -21.054 ps on 4
-  of 13,994 endpoints. The run's own checks passed, and its whole sign-off
-  run had not finished when the session ended (run record *Layout of the
-  credit change*).
+- Layout-5, main's RTL, meets sign-off's slack check (setup +10.224 ps,
+  hold +3.454 ps, against layout-4's -21.054 and +4.918 ps) and its own
+  checks, but its whole sign-off run had not finished when the session
+  ended (run record *Layout of the registered dense-flag counts*). Hold at
+  FF is the lowest of any run so far, on a scan path inside the predecode
+  buffer.
 - One window a cycle is not met on every stream of at most four starts a
   window (main). In the random case 3 of 3,000 windows of random
   instructions of at least four bytes keep the dense-window flag, and the
