@@ -104,8 +104,11 @@ points (540 of ``VDD``, 425 of ``VSS``) and pin order equal to the committed
 files, scan shift on all eight chains (739 or 740 flops), four-state reset
 on the RTL and the netlist, the netlist checks and the floorplan check. The
 run's own ``signoff run`` had passed lock, size, placement, structure,
-design, grid, equivalence, crossings, coverage, LVS and macros when this
-record was written; its other checks, the record and the views had not
-finished. Its
+design, grid, equivalence, crossings, coverage, LVS, macros, bench,
+electrical, parasitics, corners, RTL match and power when this record was
+written. Its slack check failed only on the item above: that run reads the
+pending file of commit caac113, which still held layout-4's row. Its other
+checks (the gate-level bench, clocks, routing, DRC, IR drop, goals and the
+rest), the record and the views had not finished. Its
 verdict cannot be a pass while the latency goal stands in
 ``signoff/pending``. The build folder keeps every stage.
