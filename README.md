@@ -323,10 +323,10 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 - The tree stage's hold repair by class inserted 506 buffers in layout-3
   (602 in the tree trial, 307 of them at port registers), and hold at FF
   is +4.9 ps at sign-off, against +9.7 ps in release 1.3.
-- CI took 34 min 53 s at commit 0292aac, 39 min 40 s at caac113, 34 min 50 s
-  at 4a16fcd and 32 min
-  54 s at fc6c6db (each beside a layout run), 38 min 23 s at 38ac7dd and 31 min 22 s on an idle
-  machine at 19c3aad, against about 20 minutes.
+- CI took 34 min 53 s at commit 0292aac, 39 min 40 s at caac113, 34 min
+  50 s at 4a16fcd and 32 min 54 s at fc6c6db (each beside a layout run),
+  38 min 23 s at 38ac7dd and 31 min 22 s on an idle machine at 19c3aad,
+  against about 20 minutes.
 - Layout-5, main's RTL, meets sign-off's slack check (setup +10.224 ps,
   hold +3.454 ps, against layout-4's -21.054 and +4.918 ps) and its own
   checks, but its whole sign-off run had not finished when the session
