@@ -52,7 +52,7 @@ dense-flag`` the same figures.
      - 0 violations, 1 h 29 min 29 s (23,836 after the first iteration), 767,725 um of wire
    * - ECO on extracted parasitics
      - -18.8 to +10.0 ps
-     - -15.6 ps (TNS -61.1 ps, 88 endpoints) to +10.2 ps (21 cells resized, 13 buffers for slew and capacitance, 5 hold buffers)
+     - -15.6 ps (TNS -61.1 ps; 88 endpoints within its 20 ps margin) to +10.2 ps (21 cells resized, 13 buffers for slew and capacitance, 5 hold buffers)
 
 .. image:: layout-5-place.png
    :width: 300
@@ -68,6 +68,14 @@ uses, the threshold-voltage swap found setup at -11.98 ps (``hop_ready`` to
 ``u_out.head_op[291]``) and hold at +3.45 ps, swapped 79 cells to SLVT in
 two passes and ended at +9.03 ps. The netlist checks count 73,620 standard
 cells, 2.06% of them SLVT.
+
+.. code-block:: text
+
+   [INFO FLW-1200] Before the swap: setup -11.98 ps, hold 3.45 ps.
+   [INFO FLW-1206] Pass 1: 39 paths under 10.0 ps, 79 cells swapped, worst setup 9.03 ps.
+   [INFO FLW-1206] Pass 2: 2 paths under 10.0 ps, 0 cells swapped, worst setup 9.03 ps.
+   [INFO FLW-1201] 79 cells swapped to SLVT, 0 taken back for hold.
+   [INFO FLW-1202] After the swap: setup 9.03 ps, hold 3.45 ps.
 
 .. image:: layout-5.png
    :width: 300
@@ -105,10 +113,10 @@ files, scan shift on all eight chains (739 or 740 flops), four-state reset
 on the RTL and the netlist, the netlist checks and the floorplan check. The
 run's own ``signoff run`` had passed lock, size, placement, structure,
 design, grid, equivalence, crossings, coverage, LVS, macros, bench,
-electrical, parasitics, corners, RTL match and power when this record was
-written. Its slack check failed only on the item above: that run reads the
-pending file of commit caac113, which still held layout-4's row. Its other
-checks (the gate-level bench, clocks, routing, DRC, IR drop, goals and the
-rest), the record and the views had not finished. Its
-verdict cannot be a pass while the latency goal stands in
-``signoff/pending``. The build folder keeps every stage.
+electrical, parasitics, corners, RTL match, power, exceptions, clocks,
+constrained, sdc, IR drop, routing and the gate-level bench when this record
+was last written. Its slack check failed only on the item above: that run
+reads the pending file of commit caac113, which still held layout-4's row.
+Its other checks (DRC, antenna, goals and the rest), the record and the
+views had not finished. Its verdict cannot be a pass while the latency goal
+stands in ``signoff/pending``. The build folder keeps every stage.

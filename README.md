@@ -56,7 +56,11 @@ made from it. Layout-4 of this RTL missed setup by 21.054 ps at SS on the
 fetch link into the queue entries' dense bit. Commit caac113 registers the
 dense-window flag's counts at the transfer and forms the flag in the next
 cycle, with the same behaviour in every bench run, and run layout-5 laid it
-out: global route with 0 overflow, detailed route and the ECO's routing with 0 violations, and sign-off's slack check on the threshold-voltage swap's database meets every mode and corner (setup +10.224 ps, the link +20.8 ps, hold +3.454 ps), so the slack row has left `signoff/pending`; its whole sign-off run had not finished (see "Targets and results").
+out: global route with 0 overflow, detailed route and the ECO's routing
+with 0 violations, and sign-off's slack check on the threshold-voltage
+swap's database meets every mode and corner (setup +10.224 ps, the link
++20.8 ps, hold +3.454 ps), so the slack row has left `signoff/pending`; its
+whole sign-off run had not finished (see "Targets and results").
 
 ## Releases
 
