@@ -2010,6 +2010,81 @@ def build_random(lanes):
     return case
 
 
+# windows of two nops that turn into 12 and 16 starts
+TURN_LIGHT = 20
+TURN_TWELVE = 4
+
+
+def build_turn(lanes):
+    case = Case("turn", 120, lanes)
+    case.start()
+    case.mode(0, 1)
+    case.drain()
+
+    code = [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 2 * TURN_LIGHT
+    code += ([0x90] * 8 + [0x01, 0xC8] * 4) * TURN_TWELVE
+    code += [0x90] * 16
+    indices = case.stream(0x10000, code)
+    case.packet(MODE_READ)
+    case.drain()
+    case.mode(1, 1)
+    case.finish()
+
+    if [starts_by_window(case).get(index) for index in indices] != [2] * TURN_LIGHT + [12] * TURN_TWELVE + [16]:
+        raise ValueError("turn: the windows do not hold 2, 12 and 16 starts")
+    return case
+
+
+# mov eax, imm32 with one-byte opcodes in the immediate
+IMM32_WINDOWS = 100
+
+
+def build_imm32(lanes):
+    case = Case("imm32", 121, lanes)
+    case.start()
+    case.mode(0, 1)
+    case.drain()
+
+    code = [0xB8, 0x90, 0x90, 0x90, 0xB0] * (16 * IMM32_WINDOWS // 5)
+    indices = case.stream(0x30000, code)
+    case.drain()
+    case.mode(1, 1)
+    case.finish()
+
+    starts = starts_by_window(case)
+    if len(indices) != IMM32_WINDOWS or any(starts.get(index) not in (3, 4) for index in indices):
+        raise ValueError("imm32: a window does not hold 3 or 4 starts")
+    return case
+
+
+# light windows right behind four of 12 starts
+RECOVER_WINDOWS = 401
+
+
+def build_recover(lanes):
+    case = Case("recover", 122, lanes)
+    case.start()
+    case.mode(0, 1)
+    case.drain()
+
+    heavy = case.stream(0x20000, ([0x90] * 8 + [0x01, 0xC8] * 4) * 4)
+    case.packet(MODE_READ)
+    case.drain()
+
+    code = RATE_PATTERNS[0] * -(-16 * RECOVER_WINDOWS // len(RATE_PATTERNS[0]))
+    light = case.stream(0x30000, code[:16 * RECOVER_WINDOWS])
+    case.drain()
+    case.mode(1, 1)
+    case.finish()
+
+    starts = starts_by_window(case)
+    if [starts.get(index) for index in heavy] != [12] * 4:
+        raise ValueError("recover: a window of eight one-byte and four two-byte instructions does not hold 12 starts")
+    if lanes >= 4 and max(starts.get(index, 0) for index in light) > 4:
+        raise ValueError("recover: a light window has more than 4 starts")
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "dense": build_dense,
@@ -2030,6 +2105,9 @@ BUILDERS = {
     "forecast": build_forecast,
     "heavy": build_heavy,
     "random": build_random,
+    "turn": build_turn,
+    "imm32": build_imm32,
+    "recover": build_recover,
 }
 
 
