@@ -66,12 +66,18 @@
       "tests/cases/heavy.stim.hex",
       "tests/cases/heavy.exp.hex",
       "tests/cases/random.stim.hex",
-      "tests/cases/random.exp.hex"
+      "tests/cases/random.exp.hex",
+      "tests/cases/turn.stim.hex",
+      "tests/cases/turn.exp.hex",
+      "tests/cases/imm32.stim.hex",
+      "tests/cases/imm32.exp.hex",
+      "tests/cases/recover.stim.hex",
+      "tests/cases/recover.exp.hex"
     ],
     "seconds": 5,
     "plusargs": [
-      "+case=workload +ready=high +gaps=0 +rate +min_rate=0.99 +latency=10",
-      "+case=dense,latency +ready=high +gaps=0 +latency=10",
+      "+case=workload +ready=high +gaps=0 +rate +min_rate=1.0 +latency=10",
+      "+case=dense,latency,heavy,turn,forecast +ready=high +gaps=0 +latency=10",
       "+case=rate +ready=high +gaps=0 +rate +min_rate=1.0 +latency=10",
       "+case=span,forms,offsets,control,length +seed=2",
       "+case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist +ready=high",
@@ -79,9 +85,9 @@
       "+case=stall,redirect,reset +ready=late +seed=8 +stall_redirects=4",
       "+case=powerup,packets,forms,offsets +ready=wait +seed=9",
       "+case=idle +ready=high +gaps=0 +rate +min_rate=0.996 +latency=10",
-      "+case=forecast +ready=high +gaps=0 +rate +min_rate=0.98",
-      "+case=heavy +ready=high +gaps=0",
-      "+case=random +ready=high +gaps=0 +rate +min_rate=0.99 +latency=10"
+      "+case=recover +ready=high +gaps=0 +rate +min_rate=0.9619 +latency=10",
+      "+case=imm32 +ready=high +gaps=0 +rate +min_rate=1.0 +latency=10",
+      "+case=random +ready=high +gaps=0 +rate +min_rate=1.0 +latency=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -51,10 +51,9 @@ module idu #(
 
   // FQ
   wire pop;
-  wire spend;
-  wire [1:0] raise;
-  wire [2:0] refund;
-  wire [1:0] forecast;
+  wire made;
+  wire finish;
+  wire [2:0] left;
 
   wire head_valid;
   wire head_live;
@@ -62,7 +61,6 @@ module idu #(
   wire head_first;
   wire [3:0] head_offset;
   wire [1:0] head_mode;
-  wire [1:0] head_budget;
   wire [127:0] head_data;
   wire [47:0] head_addr;
   wire [15:0] head_prefix;
@@ -75,21 +73,9 @@ module idu #(
   wire [15:0] head_modrm_two;
   wire [31:0] head_immediate_two;
 
-  wire look_valid;
-  wire look_live;
-  wire look_packet;
-  wire [127:0] look_data;
-  wire [15:0] look_prefix;
-  wire [15:0] look_rex;
-  wire [15:0] look_modrm_one;
-  wire [63:0] look_immediate_one;
-  wire [15:0] look_escape;
-  wire [15:0] look_vex;
-  wire [15:0] look_invalid;
-  wire [15:0] look_modrm_two;
-  wire [31:0] look_immediate_two;
-
-  idu_fetch_buffer u_fetch (
+  idu_fetch_buffer #(
+    .LANES(LANES)
+  ) u_fetch (
     .clk(clk),
     .reset(reset_west),
     .scan_en(scan_en),
@@ -101,17 +87,15 @@ module idu #(
     .redir_valid(redir_valid),
     .redir_addr(redir_addr),
     .pop(pop),
-    .spend(spend),
-    .raise(raise),
-    .refund(refund),
-    .forecast(forecast),
+    .made(made),
+    .finish(finish),
+    .left(left),
     .head_valid(head_valid),
     .head_live(head_live),
     .head_packet(head_packet),
     .head_first(head_first),
     .head_offset(head_offset),
     .head_mode(head_mode),
-    .head_budget(head_budget),
     .head_data(head_data),
     .head_addr(head_addr),
     .head_prefix(head_prefix),
@@ -122,20 +106,7 @@ module idu #(
     .head_vex(head_vex),
     .head_invalid(head_invalid),
     .head_modrm_two(head_modrm_two),
-    .head_immediate_two(head_immediate_two),
-    .look_valid(look_valid),
-    .look_live(look_live),
-    .look_packet(look_packet),
-    .look_data(look_data),
-    .look_prefix(look_prefix),
-    .look_rex(look_rex),
-    .look_modrm_one(look_modrm_one),
-    .look_immediate_one(look_immediate_one),
-    .look_escape(look_escape),
-    .look_vex(look_vex),
-    .look_invalid(look_invalid),
-    .look_modrm_two(look_modrm_two),
-    .look_immediate_two(look_immediate_two)
+    .head_immediate_two(head_immediate_two)
   );
 
   // LA
@@ -143,10 +114,13 @@ module idu #(
   wire pointer;
   wire [1:0] fill;
   wire [31:0] inject;
+  wire completing;
+  wire completing_entry;
   wire [511:0] next;
   wire [31:0] mark;
+  wire [511:0] next_after;
+  wire [31:0] mark_after;
   wire [1:0] entry_packet;
-  wire [3:0] entry_budget;
   wire group_entry;
   wire [247:0] read_bytes;
   wire [639:0] read_record;
@@ -164,7 +138,6 @@ module idu #(
     .head_first(head_first),
     .head_offset(head_offset),
     .head_mode(head_mode),
-    .head_budget(head_budget),
     .head_data(head_data),
     .head_addr(head_addr),
     .head_prefix(head_prefix),
@@ -176,28 +149,18 @@ module idu #(
     .head_invalid(head_invalid),
     .head_modrm_two(head_modrm_two),
     .head_immediate_two(head_immediate_two),
-    .look_valid(look_valid),
-    .look_live(look_live),
-    .look_packet(look_packet),
-    .look_data(look_data),
-    .look_prefix(look_prefix),
-    .look_rex(look_rex),
-    .look_modrm_one(look_modrm_one),
-    .look_immediate_one(look_immediate_one),
-    .look_escape(look_escape),
-    .look_vex(look_vex),
-    .look_invalid(look_invalid),
-    .look_modrm_two(look_modrm_two),
-    .look_immediate_two(look_immediate_two),
     .pop(pop),
     .entry_valid(entry_valid),
     .pointer(pointer),
     .fill(fill),
     .inject(inject),
+    .completing(completing),
+    .completing_entry(completing_entry),
     .next(next),
     .mark(mark),
+    .next_after(next_after),
+    .mark_after(mark_after),
     .entry_packet(entry_packet),
-    .entry_budget(entry_budget),
     .read_entry(group_entry),
     .read_bytes(read_bytes),
     .read_record(read_record),
@@ -221,10 +184,13 @@ module idu #(
     .advance(advance),
     .fill(fill),
     .inject(inject),
+    .completing(completing),
+    .completing_entry(completing_entry),
     .next(next),
     .mark(mark),
+    .next_after(next_after),
+    .mark_after(mark_after),
     .entry_packet(entry_packet),
-    .entry_budget(entry_budget),
     .entry_valid(entry_valid),
     .pointer(pointer),
     .group_valid(group_valid),
@@ -233,10 +199,9 @@ module idu #(
     .group_entry(group_entry),
     .group_first(group_first),
     .token_valid(token_valid),
-    .spend(spend),
-    .raise(raise),
-    .refund(refund),
-    .forecast(forecast)
+    .made(made),
+    .finish(finish),
+    .left(left)
   );
 
   // packets

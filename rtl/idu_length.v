@@ -11,7 +11,6 @@ module idu_length (
   input head_first,
   input [3:0] head_offset,
   input [1:0] head_mode,
-  input [1:0] head_budget,
   input [127:0] head_data,
   input [47:0] head_addr,
   input [15:0] head_prefix,
@@ -24,31 +23,20 @@ module idu_length (
   input [15:0] head_modrm_two,
   input [31:0] head_immediate_two,
 
-  input look_valid,
-  input look_live,
-  input look_packet,
-  input [127:0] look_data,
-  input [15:0] look_prefix,
-  input [15:0] look_rex,
-  input [15:0] look_modrm_one,
-  input [63:0] look_immediate_one,
-  input [15:0] look_escape,
-  input [15:0] look_vex,
-  input [15:0] look_invalid,
-  input [15:0] look_modrm_two,
-  input [31:0] look_immediate_two,
-
   output pop,
 
   input [1:0] entry_valid,
   input pointer,
   output [1:0] fill,
   output [31:0] inject,
+  output completing,
+  output completing_entry,
 
   output [511:0] next,
   output [31:0] mark,
+  output [511:0] next_after,
+  output [31:0] mark_after,
   output [1:0] entry_packet,
-  output [3:0] entry_budget,
 
   input read_entry,
   output [247:0] read_bytes,
@@ -62,7 +50,21 @@ module idu_length (
   genvar x;
   genvar e;
 
-  // the span: this window and the first fifteen bytes of the next, zero past it
+  // LA takes the head window at once, with the window before it as lookbehind. The span holds the previous
+  // window in bytes 0 to 15 and the head in bytes 16 to 31, so positions 16 to 31 give the head's starts
+  // as far as its own bytes decide them, and positions 0 to 15 complete the previous window's starts with
+  // the head as lookahead.
+  reg [127:0] previous_data;
+  reg [15:0] previous_prefix;
+  reg [15:0] previous_rex;
+  reg [15:0] previous_modrm_one;
+  reg [63:0] previous_immediate_one;
+  reg [15:0] previous_escape;
+  reg [15:0] previous_vex;
+  reg [15:0] previous_invalid;
+  reg [15:0] previous_modrm_two;
+  reg [31:0] previous_immediate_two;
+
   wire [319:0] bytes;
   wire [39:0] prefix;
   wire [39:0] rex;
@@ -74,26 +76,22 @@ module idu_length (
   wire [39:0] modrm_two;
   wire [79:0] immediate_two;
 
-  assign bytes = {72'd0, look_data[119:0], head_data};
-  assign prefix = {9'd0, look_prefix[14:0], head_prefix};
-  assign rex = {9'd0, look_rex[14:0], head_rex};
-  assign modrm_one = {9'd0, look_modrm_one[14:0], head_modrm_one};
-  assign immediate_one = {36'd0, look_immediate_one[59:0], head_immediate_one};
-  assign escape = {9'd0, look_escape[14:0], head_escape};
-  assign vex = {9'd0, look_vex[14:0], head_vex};
-  assign invalid = {9'd0, look_invalid[14:0], head_invalid};
-  assign modrm_two = {9'd0, look_modrm_two[14:0], head_modrm_two};
-  assign immediate_two = {18'd0, look_immediate_two[29:0], head_immediate_two};
+  assign bytes = {64'd0, head_data, previous_data};
+  assign prefix = {8'd0, head_prefix, previous_prefix};
+  assign rex = {8'd0, head_rex, previous_rex};
+  assign modrm_one = {8'd0, head_modrm_one, previous_modrm_one};
+  assign immediate_one = {32'd0, head_immediate_one, previous_immediate_one};
+  assign escape = {8'd0, head_escape, previous_escape};
+  assign vex = {8'd0, head_vex, previous_vex};
+  assign invalid = {8'd0, head_invalid, previous_invalid};
+  assign modrm_two = {8'd0, head_modrm_two, previous_modrm_two};
+  assign immediate_two = {16'd0, head_immediate_two, previous_immediate_two};
 
   wire m64;
   wire d32;
-  wire have_look;
-  wire finished;
 
   assign m64 = head_mode[0];
   assign d32 = head_mode[1];
-  assign have_look = look_valid & look_live & ~look_packet;
-  assign finished = look_valid & look_packet;
 
   // each byte as a ModRM byte
   wire [39:0] sib_at;
@@ -125,10 +123,10 @@ module idu_length (
   assign short_disp_at[79:78] = 2'd0;
 
   // each byte as the first opcode byte
-  wire [31*ELEMENT-1:0] level0;
+  wire [32*ELEMENT-1:0] level0;
 
   generate
-    for (x = 0; x < 31; x = x + 1) begin : g_opcode
+    for (x = 0; x < 32; x = x + 1) begin : g_opcode
       wire [BODY-1:0] body;
       wire [5:0] flags;
       wire segment;
@@ -189,34 +187,34 @@ module idu_length (
   endgenerate
 
   // prefix runs: each level doubles the span that a start looks through
-  wire [31*ELEMENT-1:0] level1;
-  wire [31*ELEMENT-1:0] level2;
-  wire [31*ELEMENT-1:0] level3;
-  wire [31*ELEMENT-1:0] level4;
+  wire [32*ELEMENT-1:0] level1;
+  wire [32*ELEMENT-1:0] level2;
+  wire [32*ELEMENT-1:0] level3;
+  wire [32*ELEMENT-1:0] level4;
 
-  idu_length_scan #(.SPAN(1), .ELEMENT(ELEMENT)) u_scan1 (.below(level0), .above(level1));
-  idu_length_scan #(.SPAN(2), .ELEMENT(ELEMENT)) u_scan2 (.below(level1), .above(level2));
-  idu_length_scan #(.SPAN(4), .ELEMENT(ELEMENT)) u_scan3 (.below(level2), .above(level3));
-  idu_length_scan #(.SPAN(8), .ELEMENT(ELEMENT)) u_scan4 (.below(level3), .above(level4));
+  idu_length_scan #(.SPAN(1), .COUNT(32), .ELEMENT(ELEMENT)) u_scan1 (.below(level0), .above(level1));
+  idu_length_scan #(.SPAN(2), .COUNT(32), .ELEMENT(ELEMENT)) u_scan2 (.below(level1), .above(level2));
+  idu_length_scan #(.SPAN(4), .COUNT(32), .ELEMENT(ELEMENT)) u_scan3 (.below(level2), .above(level3));
+  idu_length_scan #(.SPAN(8), .COUNT(32), .ELEMENT(ELEMENT)) u_scan4 (.below(level3), .above(level4));
 
-  // every start of the window
-  wire [255:0] next_new;
-  wire [15:0] mark_new;
-  wire [639:0] record_new;
+  // every start of the span
+  wire [511:0] next_new;
+  wire [31:0] mark_new;
+  wire [1279:0] record_new;
 
   generate
-    for (x = 0; x < 16; x = x + 1) begin : g_start
+    for (x = 0; x < 32; x = x + 1) begin : g_start
       wire [ELEMENT-1:0] run;
       wire [BODY-1:0] body;
 
       assign run = level4[ELEMENT*x +: ELEMENT];
       assign body = run[ELEMENT-1:11];
 
-      idu_start #(.POSITION(x)) u_start (
+      idu_start #(.POSITION(x % 16)) u_start (
         .m64(m64),
         .d32(d32),
-        .have_look(have_look),
-        .finished(finished),
+        .have_look(x < 16),
+        .finished(1'b0),
         .pending(run[0]),
         .distance(run[4:1]),
         .p66(run[5]),
@@ -250,90 +248,94 @@ module idu_length (
   endgenerate
 
   // buffer control, decided from registers only
-  reg partial;
-  reg partial_entry;
-
   wire head_window;
   wire head_void;
   wire head_command;
   wire target;
   wire target_free;
-  wire complete;
-  wire skip;
-  wire refresh;
-  wire new_window;
-  wire new_packet;
+  wire take;
   wire write;
-  wire write_entry;
 
   assign head_window = head_valid & head_live & ~head_packet;
   assign head_void = head_valid & ~head_live;
   assign head_command = head_valid & head_packet;
   assign target = entry_valid[pointer] ? ~pointer : pointer;
   assign target_free = ~entry_valid[target];
-  assign complete = have_look | finished;
+  assign take = target_free & (head_window | head_command);
 
-  assign skip = head_window & partial & ~entry_valid[partial_entry];
-  assign refresh = head_window & partial & entry_valid[partial_entry] & complete;
-  assign new_window = head_window & ~partial & target_free;
-  assign new_packet = head_command & target_free;
+  assign write = advance & take;
+  assign pop = advance & (head_void | take);
 
-  assign write = advance & (refresh | new_window | new_packet);
-  assign write_entry = refresh ? partial_entry : target;
-  assign pop = advance & (head_void | skip | refresh | new_packet | (new_window & complete));
+  // the window written now completes the one the marker holds, unless it starts a stream
+  assign completing = advance & target_free & head_window & ~head_first;
+  assign completing_entry = target;
 
-  always @(posedge clk) begin
-    if (reset | flush) begin
-      partial <= 1'b0;
-    end else if (advance) begin
-      if (skip | refresh)
-        partial <= 1'b0;
-      else if (new_window & ~complete)
-        partial <= 1'b1;
-    end
-  end
+  wire previous_gated_clk;
 
-  always @(posedge clk) begin
-    if (advance & new_window)
-      partial_entry <= target;
+  idu_clock_gate u_previous_gate (
+    .clk(clk),
+    .enable(reset | (advance & take & head_window)),
+    .test_enable(scan_en),
+    .gated_clk(previous_gated_clk)
+  );
+
+  always @(posedge previous_gated_clk) begin
+    previous_data <= head_data;
+    previous_prefix <= head_prefix;
+    previous_rex <= head_rex;
+    previous_modrm_one <= head_modrm_one;
+    previous_immediate_one <= head_immediate_one;
+    previous_escape <= head_escape;
+    previous_vex <= head_vex;
+    previous_invalid <= head_invalid;
+    previous_modrm_two <= head_modrm_two;
+    previous_immediate_two <= head_immediate_two;
   end
 
   // the marker takes a new entry, and the start of a new stream with it
   wire [15:0] offset_start;
 
-  assign fill[0] = advance & (new_packet | (new_window & ~flush)) & ~target;
-  assign fill[1] = advance & (new_packet | (new_window & ~flush)) & target;
+  assign fill[0] = advance & take & (head_command | ~flush) & ~target;
+  assign fill[1] = advance & take & (head_command | ~flush) & target;
   assign offset_start = 16'd1 << head_offset;
-  assign inject = (advance & new_window & head_first & ~flush) ?
+  assign inject = (advance & take & head_window & head_first & ~flush) ?
                   (target ? {offset_start, 16'd0} : {16'd0, offset_start}) : 32'd0;
 
-  // two-entry predecode buffer
-  wire [247:0] write_bytes;
+  // two-entry predecode buffer. An entry holds its window's starts and, for the window before it, the
+  // starts that needed its bytes; a packet ends the previous window's incomplete starts.
+  wire [175:0] write_bytes;
   wire [255:0] write_next;
   wire [15:0] write_mark;
+  wire [255:0] write_next_after;
+  wire [15:0] write_mark_after;
 
-  assign write_bytes = head_packet ? {72'd0, head_addr, head_data} : {look_data[119:0], head_data};
-  assign write_next = head_packet ? 256'd0 : next_new;
-  assign write_mark = head_packet ? 16'd0 : mark_new;
+  assign write_bytes = {head_addr, head_data};
+  assign write_next = head_packet ? 256'd0 : next_new[511:256];
+  assign write_mark = head_packet ? 16'd0 : mark_new[31:16];
+  assign write_next_after = head_packet ? 256'd0 : next_new[255:0];
+  assign write_mark_after = head_packet ? 16'd0 : mark_new[15:0];
 
-  wire [495:0] stored_bytes;
+  wire [351:0] stored_bytes;
   wire [1279:0] stored_record;
+  wire [1279:0] stored_record_after;
   wire [3:0] stored_mode;
 
   generate
     for (e = 0; e < 2; e = e + 1) begin : g_entry
-      reg [247:0] value_bytes;
+      reg [175:0] value_bytes;
       reg [255:0] value_next;
       reg [15:0] value_mark;
       reg [639:0] value_record;
+      reg [255:0] value_next_after;
+      reg [15:0] value_mark_after;
+      reg [639:0] value_record_after;
       reg value_packet;
       reg [1:0] value_mode;
-      reg [1:0] value_budget;
       wire gated_clk;
 
       idu_clock_gate u_gate (
         .clk(clk),
-        .enable(reset | (write & (write_entry == e))),
+        .enable(reset | (write & (target == e))),
         .test_enable(scan_en),
         .gated_clk(gated_clk)
       );
@@ -342,25 +344,49 @@ module idu_length (
         value_bytes <= write_bytes;
         value_next <= write_next;
         value_mark <= write_mark;
-        value_record <= record_new;
+        value_record <= record_new[1279:640];
+        value_next_after <= write_next_after;
+        value_mark_after <= write_mark_after;
+        value_record_after <= record_new[639:0];
         value_packet <= head_packet;
         value_mode <= head_mode;
-        value_budget <= head_budget;
       end
 
-      assign stored_bytes[248*e +: 248] = value_bytes;
+      assign stored_bytes[176*e +: 176] = value_bytes;
       assign stored_record[640*e +: 640] = value_record;
+      assign stored_record_after[640*e +: 640] = value_record_after;
       assign stored_mode[2*e +: 2] = value_mode;
       assign next[256*e +: 256] = value_next;
       assign mark[16*e +: 16] = value_mark;
+      assign next_after[256*e +: 256] = value_next_after;
+      assign mark_after[16*e +: 16] = value_mark_after;
       assign entry_packet[e] = value_packet;
-      assign entry_budget[2*e +: 2] = value_budget;
     end
   endgenerate
 
-  // read port of the aligner
-  assign read_bytes = read_entry ? stored_bytes[495:248] : stored_bytes[247:0];
-  assign read_record = read_entry ? stored_record[1279:640] : stored_record[639:0];
+  // read port of the aligner: an incomplete start takes its record from the entry after it, and the bytes
+  // past the window come from that entry too
+  wire [175:0] own_bytes;
+  wire [175:0] other_bytes;
+  wire [639:0] own_record;
+  wire [639:0] other_record;
+  wire [15:0] own_mark;
+  wire own_packet;
+
+  assign own_bytes = read_entry ? stored_bytes[351:176] : stored_bytes[175:0];
+  assign other_bytes = read_entry ? stored_bytes[175:0] : stored_bytes[351:176];
+  assign own_record = read_entry ? stored_record[1279:640] : stored_record[639:0];
+  assign other_record = read_entry ? stored_record_after[639:0] : stored_record_after[1279:640];
+  assign own_mark = read_entry ? mark[31:16] : mark[15:0];
+  assign own_packet = read_entry ? entry_packet[1] : entry_packet[0];
+
+  generate
+    for (x = 0; x < 16; x = x + 1) begin : g_read
+      assign read_record[40*x +: 40] = own_mark[x] ? own_record[40*x +: 40] : other_record[40*x +: 40];
+    end
+  endgenerate
+
+  assign read_bytes = own_packet ? {72'd0, own_bytes} : {other_bytes[119:0], own_bytes[127:0]};
   assign read_mode = read_entry ? stored_mode[3:2] : stored_mode[1:0];
 
 endmodule

@@ -1,23 +1,24 @@
 module idu_length_scan #(
   parameter SPAN = 1,
+  parameter COUNT = 32,
   parameter ELEMENT = 59
 ) (
-  input [31*ELEMENT-1:0] below,
-  output [31*ELEMENT-1:0] above
+  input [COUNT*ELEMENT-1:0] below,
+  output [COUNT*ELEMENT-1:0] above
 );
 
   genvar x;
 
   // a start on a prefix takes the run that follows it, with its prefix flags
   generate
-    for (x = 0; x < 31; x = x + 1) begin : g_position
+    for (x = 0; x < COUNT; x = x + 1) begin : g_position
       wire [ELEMENT-1:0] near;
       wire [ELEMENT-1:0] far;
       wire [3:0] distance;
 
       assign near = below[ELEMENT*x +: ELEMENT];
 
-      if (x + SPAN < 31) begin : g_inside
+      if (x + SPAN < COUNT) begin : g_inside
         assign far = below[ELEMENT*(x+SPAN) +: ELEMENT];
       end else begin : g_outside
         assign far = {{(ELEMENT-1){1'b0}}, 1'b1};

@@ -1,5 +1,6 @@
 module idu_marker #(
-  parameter LANES = 4
+  parameter LANES = 4,
+  parameter GROUPS = (16 + LANES - 1) / LANES
 ) (
   input clk,
   input reset,
@@ -9,10 +10,13 @@ module idu_marker #(
 
   input [1:0] fill,
   input [31:0] inject,
+  input completing,
+  input completing_entry,
   input [511:0] next,
   input [31:0] mark,
+  input [511:0] next_after,
+  input [31:0] mark_after,
   input [1:0] entry_packet,
-  input [3:0] entry_budget,
 
   output reg [1:0] entry_valid,
   output reg pointer,
@@ -24,10 +28,9 @@ module idu_marker #(
   output reg group_first,
   output reg token_valid,
 
-  output reg spend,
-  output reg [1:0] raise,
-  output reg [2:0] refund,
-  output reg [1:0] forecast
+  output made,
+  output finish,
+  output [2:0] left
 );
 
   // one chain step, s' = OR over p of s[p] & next[p], with the positions past the window in the upper half
@@ -44,16 +47,66 @@ module idu_marker #(
     end
   endfunction
 
+  // A start that needs the next window's bytes is taken into a lane only while LA writes that window,
+  // whose entry then holds the start's record and length. The start is kept as pending, and the next
+  // cycle steps it once through the completed length before the lanes.
+  wire [511:0] step_next;
+  wire [31:0] takes;
+  wire [31:0] holds;
+  wire [31:0] ends;
+
+  genvar e;
+  genvar x;
+
+  generate
+    for (e = 0; e < 2; e = e + 1) begin : g_effective
+      wire after_valid;
+      wire after_written;
+
+      assign after_valid = entry_valid[1-e];
+      assign after_written = completing & (completing_entry == 1 - e);
+
+      for (x = 0; x < 16; x = x + 1) begin : g_position
+        wire own;
+        wire [15:0] length;
+
+        assign own = mark[16*e+x];
+        assign length = own ? next[256*e+16*x +: 16] :
+                        after_valid ? next_after[256*(1-e)+16*x +: 16] :
+                        after_written ? 16'd0 : next[256*e+16*x +: 16];
+
+        assign step_next[256*e+16*x +: 16] = length;
+        assign takes[16*e+x] = own | (after_valid ? mark_after[16*(1-e)+x] : after_written);
+        assign holds[16*e+x] = ~own & ~after_valid & after_written;
+
+        // no start after this one inside the window
+        if (x == 15) begin : g_last
+          assign ends[16*e+x] = ~length[0];
+        end else begin : g_inner
+          assign ends[16*e+x] = ~|length[15-x:0];
+        end
+      end
+    end
+  endgenerate
+
   reg [31:0] start;
+  reg pending;
   reg first_pending;
 
   // start-to-start loop
+  wire [31:0] resolved_low;
+  wire [31:0] resolved_high;
+  wire [31:0] first_start;
   wire [32*(LANES+1)-1:0] chain;
   wire [32*LANES-1:0] carry;
   wire [16*LANES-1:0] marked;
+  wire [32*LANES-1:0] held;
   wire [LANES-1:0] marked_valid;
 
-  assign chain[31:0] = start;
+  assign resolved_low = step(start[15:0], step_next[255:0]);
+  assign resolved_high = step(start[31:16], step_next[511:256]);
+  assign first_start = pending ? {resolved_low[31:16], resolved_high[31:16]} : start;
+  assign chain[31:0] = first_start;
 
   genvar j;
 
@@ -63,32 +116,68 @@ module idu_marker #(
       wire [31:0] high;
       wire [15:0] here;
 
-      assign low = step(chain[32*j+15:32*j], next[255:0]);
-      assign high = step(chain[32*j+31:32*j+16], next[511:256]);
+      assign low = step(chain[32*j+15:32*j], step_next[255:0]);
+      assign high = step(chain[32*j+31:32*j+16], step_next[511:256]);
       assign chain[32*j+63:32*j+32] = {high[15:0], low[15:0]};
       assign carry[32*j+31:32*j] = {low[31:16], high[31:16]};
 
-      // lane j takes the j-th start when its instruction is complete
-      assign here = (chain[32*j+15:32*j] & mark[15:0]) | (chain[32*j+31:32*j+16] & mark[31:16]);
+      // lane j takes the j-th start when it can be taken
+      assign here = (chain[32*j+15:32*j] & takes[15:0]) | (chain[32*j+31:32*j+16] & takes[31:16]);
       assign marked[16*j+15:16*j] = here;
       assign marked_valid[j] = |here;
+      assign held[32*j+31:32*j] = chain[32*j+31:32*j] & holds;
     end
   endgenerate
 
   reg [31:0] carried;
+  reg [31:0] kept;
   integer k;
 
   always @(*) begin
     carried = 32'd0;
-    for (k = 0; k < LANES; k = k + 1)
+    kept = 32'd0;
+    for (k = 0; k < LANES; k = k + 1) begin
       carried = carried | carry[32*k +: 32];
+      kept = kept | held[32*k +: 32];
+    end
   end
 
   wire [31:0] start_next;
   wire done;
 
-  assign start_next = chain[32*LANES+31:32*LANES] | carried;
+  assign start_next = chain[32*LANES+31:32*LANES] | carried | kept;
   assign done = ~|chain[32*LANES+31:32*LANES];
+
+  // The same end of the window, found early for the latency credit. A start at a position of out[n] leaves
+  // nothing in the window after n more steps.
+  wire [32*LANES-1:0] out;
+
+  assign out[31:0] = ends;
+
+  generate
+    for (j = 1; j < LANES; j = j + 1) begin : g_out
+      for (e = 0; e < 2; e = e + 1) begin : g_entry
+        for (x = 0; x < 16; x = x + 1) begin : g_position
+          wire [15:0] later;
+          wire [15:0] length;
+
+          assign length = step_next[256*e+16*x +: 16];
+          if (x == 0) begin : g_first
+            assign later = out[32*(j-1)+16*e +: 16];
+          end else begin : g_other
+            assign later = {{x{1'b0}}, out[32*(j-1)+16*e+x +: 16-x]};
+          end
+          assign out[32*j+16*e+x] = ends[16*e+x] | |(length & later);
+        end
+      end
+    end
+  endgenerate
+
+  wire [31:0] out_last;
+  wire done_early;
+
+  assign out_last = out[32*(LANES-1) +: 32];
+  assign done_early = ~|(first_start & ~out_last);
 
   // entry bookkeeping
   wire moving;
@@ -126,7 +215,7 @@ module idu_marker #(
 
   idu_clock_gate u_start_gate (
     .clk(clk),
-    .enable(reset | flush | moving | (advance & (inject != 32'd0))),
+    .enable(reset | flush | moving | pending | (advance & (inject != 32'd0))),
     .test_enable(scan_en),
     .gated_clk(start_gated_clk)
   );
@@ -136,8 +225,19 @@ module idu_marker #(
       start <= 32'd0;
     else if (moving)
       start <= start_next | inject;
+    else if (pending)
+      start <= first_start;
     else
       start <= inject;
+  end
+
+  always @(posedge clk) begin
+    if (reset | flush)
+      pending <= 1'b0;
+    else if (moving)
+      pending <= |kept;
+    else
+      pending <= 1'b0;
   end
 
   always @(posedge clk) begin
@@ -180,91 +280,24 @@ module idu_marker #(
     end
   end
 
-  // latency credit events. A window is charged one group and its budget when it is taken; each group made
-  // for it spends one, a group past the charge raises the charge to the four groups that a window can take,
-  // and the end of the window refunds what was not spent.
+  // latency credit: each window is charged GROUPS when it is taken, a group made returns one, and the
+  // window's end returns what is left of its charge
+  localparam [2:0] CHARGE = GROUPS;
+
   reg [2:0] spent;
-  reg raised;
-
-  wire [1:0] budget;
-  wire made;
-  wire raise_now;
-  wire [2:0] allowed;
-  wire spend_now;
-  wire [2:0] spent_after;
-
-  assign budget = pointer ? entry_budget[3:2] : entry_budget[1:0];
-  assign made = window & marked_valid[0];
-  assign raise_now = made & ~raised & (spent > {1'b0, budget});
-  assign allowed = (raised | raise_now) ? 3'd4 : {1'b0, budget} + 3'd1;
-  assign spend_now = made & (spent < allowed);
-  assign spent_after = spent + {2'b00, spend_now};
-
-  always @(posedge clk) begin
-    if (reset | flush) begin
-      spent <= 3'd0;
-      raised <= 1'b0;
-      spend <= 1'b0;
-      raise <= 2'd0;
-      refund <= 3'd0;
-    end else if (moving) begin
-      spent <= (done | ~window) ? 3'd0 : spent_after;
-      raised <= (done | ~window) ? 1'b0 : raised | raise_now;
-      spend <= spend_now;
-      raise <= raise_now ? 2'd3 - budget : 2'd0;
-      refund <= (window & done) ? allowed - spent_after : 3'd0;
-    end else begin
-      spend <= 1'b0;
-      raise <= 2'd0;
-      refund <= 3'd0;
-    end
-  end
-
-  // groups for the forecast. A group right after one that stopped at an instruction still waiting for the
-  // next window belongs to the wait, not to the window's size, so it is not counted.
-  reg [2:0] groups;
-  reg waited;
 
   wire counted;
-  wire [2:0] groups_after;
 
-  assign counted = marked_valid[0] & ~waited;
-  assign groups_after = groups + {2'b00, counted};
-
-  always @(posedge clk) begin
-    if (reset | flush) begin
-      groups <= 3'd0;
-      waited <= 1'b0;
-    end else if (moving) begin
-      groups <= (done | ~window) ? 3'd0 : (groups_after == 3'd7) ? groups : groups_after;
-      waited <= ~done & ~marked_valid[LANES-1];
-    end
-  end
-
-  // group forecast: up at once to the extra groups of a window that was not dense, down by one after two
-  // windows that needed fewer. It stays below three, so only a dense window has a budget of three.
-  reg calm;
-  wire [1:0] observed;
-  wire sample;
-
-  assign observed = (groups_after > 3'd2) ? 2'd2 : groups_after[1:0] - 2'd1;
-  assign sample = moving & window & done & (groups_after != 3'd0) & (budget != 2'd3);
+  assign counted = moving & window & marked_valid[0] & (spent < CHARGE);
+  assign made = counted;
+  assign finish = moving & window & done_early;
+  assign left = CHARGE - spent;
 
   always @(posedge clk) begin
-    if (reset) begin
-      forecast <= 2'd0;
-      calm <= 1'b0;
-    end else if (sample) begin
-      if (observed >= forecast) begin
-        forecast <= observed;
-        calm <= 1'b0;
-      end else if (calm) begin
-        forecast <= forecast - 2'd1;
-        calm <= 1'b0;
-      end else begin
-        calm <= 1'b1;
-      end
-    end
+    if (reset | flush)
+      spent <= 3'd0;
+    else if (moving)
+      spent <= (done | ~window) ? 3'd0 : spent + {2'b00, counted};
   end
 
 endmodule

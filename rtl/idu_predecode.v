@@ -9,8 +9,7 @@ module idu_predecode (
   output vex,
   output invalid,
   output reg modrm_two,
-  output reg [1:0] immediate_two,
-  output single
+  output reg [1:0] immediate_two
 );
 
   // immediate classes of the one-byte map
@@ -115,24 +114,5 @@ module idu_predecode (
       default: immediate_two = 2'd0;
     endcase
   end
-
-  // a complete instruction by itself, decoded from the byte alone to keep it short
-  reg alone;
-
-  always @(*) begin
-    casez (value)
-      8'h06, 8'h07, 8'h0E, 8'h16, 8'h17, 8'h1E, 8'h1F, 8'h27, 8'h2F, 8'h37, 8'h3F: alone = 1'b1;
-      8'b0100_????: alone = ~m64;
-      8'b0101_????, 8'h60, 8'h61, 8'b0110_11??: alone = 1'b1;
-      8'b1001_0???, 8'h98, 8'h99, 8'h9B, 8'h9C, 8'h9D, 8'h9E, 8'h9F: alone = 1'b1;
-      8'b1010_01??, 8'b1010_101?, 8'b1010_11??: alone = 1'b1;
-      8'hC3, 8'hC9, 8'hCB, 8'hCC, 8'hCE, 8'hCF, 8'hD6, 8'hD7: alone = 1'b1;
-      8'h82, 8'h9A, 8'hD4, 8'hD5, 8'hEA: alone = m64;
-      8'b1110_11??, 8'hF1, 8'hF4, 8'hF5, 8'b1111_10??, 8'hFC, 8'hFD: alone = 1'b1;
-      default: alone = 1'b0;
-    endcase
-  end
-
-  assign single = alone;
 
 endmodule
