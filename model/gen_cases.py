@@ -2085,6 +2085,109 @@ def build_recover(lanes):
     return case
 
 
+# light streams that turn heavy, random bursts, and long instructions across the boundary
+MIXED_STREAMS = 150
+MIXED_BURST_WINDOWS = 1500
+MIXED_CROSSING_STREAMS = 20
+MIXED_CROSSING_WINDOWS = 60
+MIXED_RUNS = [((1, 4), (5, 40)), ((12, 16), (2, 10)), ((1, 16), (5, 30)), ((4, 5), (4, 12)), ((8, 9), (4, 12)),
+              ((16, 16), (1, 6))]
+
+
+def planned_code(rng, pool, counts):
+    # a count that the carried-in bytes leave no room for is moved to the nearest one that fits, and the
+    # window ahead of 16 starts ends at an instruction's end
+    code = []
+    carry = 0
+    for number, starts in enumerate(counts):
+        starts = min(max(starts, 1 if carry else 2), 16 - carry)
+        counts[number] = starts
+        close = number == len(counts) - 1 or counts[number + 1] == 16 or rng.randrange(2) == 0
+        lengths, carry = window_lengths(rng, carry, starts, close)
+        for length in lengths:
+            code += sized_instruction(rng, pool, length)
+    return code
+
+
+def prefixed_instruction(rng, pool, length):
+    # a pool instruction behind a run of segment prefixes, so long ones start with many prefix bytes
+    base = rng.choice(pool[rng.choice([size for size in pool if size < length])])
+    piece = [rng.choice(SEGMENT_PREFIXES) for _ in range(length - len(base))] + list(base)
+    decoded = decode(piece, 0, 1)
+    if decoded.stop or decoded.length != length:
+        raise ValueError("mixed: %s is not one instruction of %d bytes" % (bytes(piece).hex(), length))
+    return piece
+
+
+def crossing_code(rng, pool, windows):
+    # the last instruction of most windows runs into the next, often a long prefixed one, and the next window
+    # fills the bytes behind it with as many starts as it often can
+    code = []
+    counts = []
+    carry = 0
+    for number in range(windows):
+        fewest = 1 if carry else 2
+        most = 16 - carry
+        if rng.randrange(3) == 0:
+            starts = most
+        else:
+            starts = rng.randint(fewest, most)
+        last = carry if starts == 1 else rng.randint(carry + starts - 1, 15)
+        positions = [carry] + sorted(rng.sample(range(carry + 1, last), starts - 2)) + [last] if starts > 1 else [carry]
+        lengths = [after - before for before, after in zip(positions, positions[1:])]
+        final = 16 - last
+        if number < windows - 1 and final < 15 and rng.randrange(4):
+            final = rng.choice([rng.randint(final + 1, 15), 15, max(final + 1, 11)])
+        for length in lengths:
+            code += sized_instruction(rng, pool, length)
+        code += prefixed_instruction(rng, pool, final) if final >= 6 else sized_instruction(rng, pool, final)
+        counts.append(starts)
+        carry = last + final - 16
+    return code, counts
+
+
+def build_mixed(lanes):
+    case = Case("mixed", 123, lanes)
+    case.start()
+    rng = case.random
+    case.mode(0, 1)
+    case.drain()
+    pool = instruction_pool(rng, 0, 1)
+    streams = []
+
+    # light, heavy, then light again
+    for number in range(MIXED_STREAMS):
+        counts = [rng.randint(1, 4) for _ in range(rng.randint(10, 30))]
+        counts += [rng.randint(5, 16) for _ in range(rng.randint(1, 6))]
+        counts += [rng.randint(1, 4) for _ in range(rng.randint(10, 30))]
+        streams.append((case.stream(0x100000 + 0x1000 * number, planned_code(rng, pool, counts)), counts))
+        case.drain()
+
+    # runs of light, heavy, any and threshold counts
+    counts = []
+    while len(counts) < MIXED_BURST_WINDOWS:
+        (low, high), (shortest, longest) = rng.choice(MIXED_RUNS)
+        counts += [rng.randint(low, high) for _ in range(rng.randint(shortest, longest))]
+    counts = counts[:MIXED_BURST_WINDOWS]
+    streams.append((case.stream(0x400000, planned_code(rng, pool, counts)), counts))
+    case.drain()
+
+    # instructions across the boundary
+    for number in range(MIXED_CROSSING_STREAMS):
+        code, counts = crossing_code(rng, pool, MIXED_CROSSING_WINDOWS)
+        streams.append((case.stream(0x600000 + 0x1000 * number, code), counts))
+        case.drain()
+
+    case.mode(1, 1)
+    case.finish()
+
+    starts = starts_by_window(case)
+    for indices, counts in streams:
+        if [starts.get(index) for index in indices] != counts:
+            raise ValueError("mixed: a window does not hold the starts it was built with")
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "dense": build_dense,
@@ -2108,6 +2211,7 @@ BUILDERS = {
     "turn": build_turn,
     "imm32": build_imm32,
     "recover": build_recover,
+    "mixed": build_mixed,
 }
 
 
