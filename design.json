@@ -72,12 +72,14 @@
       "tests/cases/imm32.stim.hex",
       "tests/cases/imm32.exp.hex",
       "tests/cases/recover.stim.hex",
-      "tests/cases/recover.exp.hex"
+      "tests/cases/recover.exp.hex",
+      "tests/cases/mixed.stim.hex",
+      "tests/cases/mixed.exp.hex"
     ],
     "seconds": 5,
     "plusargs": [
       "+case=workload +ready=high +gaps=0 +rate +min_rate=1.0 +latency=10",
-      "+case=dense,latency,heavy,turn,forecast +ready=high +gaps=0 +latency=10",
+      "+case=dense,latency,heavy,turn,forecast,mixed +ready=high +gaps=0 +latency=10",
       "+case=rate +ready=high +gaps=0 +rate +min_rate=1.0 +latency=10",
       "+case=span,forms,offsets,control,length +seed=2",
       "+case=length,span,forms,control,redirect,stall,powerup,packets,reset,bist +ready=high",
