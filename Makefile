@@ -159,7 +159,7 @@ export ROUTE_VARIANT
 # verification: model, cases, reset simulation and the sign-off command's function checks
 SIGNOFF_JOBS ?= 4
 
-.PHONY: model reset-sim bench ci dense-flag dense-flag-bad
+.PHONY: model reset-sim bench ci
 
 model:
 	python3 tests/test_model.py
@@ -171,20 +171,6 @@ reset-sim:
 bench:
 	signoff run signoff/idu.toml --only lock,design,bench,coverage,mutants,faults \
 	  --out build/signoff/bench -j $(SIGNOFF_JOBS)
-
-# the dense-window flag's refutation against the model on drawn windows (about 3 minutes, outside CI),
-# and a copy with a weaker run bound that must fail
-dense-flag:
-	python3 tests/dense_flag.py --out build/dense_flag
-
-dense-flag-bad:
-	python3 tests/dense_flag.py --out build/dense_flag_bad --windows 50000 --bad
-
-# the most starts that each window of the rate cases could hold from any entry byte, against the
-# starts it holds (a report for the plan's latency section, outside CI)
-.PHONY: entry-counts
-entry-counts:
-	for case in random rate workload idle; do python3 tests/entry_counts.py --case $$case || exit 1; done
 
 # the test command of continuous integration
 ci: model reset-sim bench flow-ci floorplan-bad constraints-bad hold-repair-bad netlist-checks netlist-checks-bad \

@@ -729,11 +729,14 @@ A window is taken at the clock edge that ends the cycle of its transfer
 is first presented after edge ``N``. An instruction belongs to the window
 that holds its last byte. With ``hop_ready`` high from a window's transfer
 until its last instruction is presented, and no packet ahead of it still
-unanswered, every window has a latency of at most 10 cycles.
+unanswered, every window has a latency of at most ``2G + 2`` cycles, where
+``G = ceil(16/L)``. That is 10 cycles with four or five lanes and 14 with
+three.
 
 ``fetch_ready`` is low where a further window could not meet that, for
 example because the windows ahead hold more than ``L`` instruction starts.
 This is backpressure on the fetch link, and the time a window waits to be
 taken does not count towards its latency, so every window that is taken
-meets the 10 cycles. With ``hop_ready`` high and at most ``L`` instruction
-starts in each window, one window is taken every cycle.
+meets that bound. With ``hop_ready`` high and at most ``L`` instruction
+starts in each window, one window is taken every cycle, also after heavier
+windows once their instructions have been presented.

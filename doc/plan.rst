@@ -52,14 +52,15 @@ edge and reaches the output buffer at edge 4.
      - fetch buffer, predecode
      - Captures the link straight into a queue entry, with the per-byte
        classes (prefix, opcode attributes in each map, ModRM and SIB
-       attributes), the line compare, the mode bits, the counts of the
-       dense-window flag and the group forecast.
+       attributes), the line compare and the mode bits.
      - one of three fetch queue entries
      - 0
    * - LA
      - predecode
      - Forms the candidate length, next start, field positions and table
-       index at each of the 16 positions, with the next window as lookahead.
+       index at each of the 16 positions as far as the window's own bytes
+       decide them, and completes the previous window's positions with this
+       window as lookahead.
      - two-entry predecode buffer
      - 1
    * - BM
@@ -117,83 +118,66 @@ entry takes it.
 
 The fetch queue has three entries and shifts towards its head. An entry
 holds the window, its byte classes (or the address of a packet), the mode
-bits, the start offset, the packet and first-window flags and the group
-forecast, and a register beside each entry holds its dense-window flag.
-Entries carry no stream number. A redirect
-clears every window in the queue in place and keeps the packets, and each
-later stage clears its older windows in the same way.
+bits, the start offset and the packet and first-window flags. Entries carry
+no stream number. A redirect clears every window in the queue in place and
+keeps the packets, and each later stage clears its older windows in the same
+way.
 
-``fetch_ready`` is formed from registers alone and is not an exact free count. A 5-bit
-latency credit holds the marker groups still owed to the windows taken. A
-window adds one group and its budget of extra groups when it is taken: three
-for a dense window and the group forecast for any other. The forecast rises
-at once to the extra groups of a window that is not dense, at most two, and
-falls by one after two windows that needed fewer. The marker returns one
-group for every group it makes within a window's charge, raises the charge to
-four groups as soon as a window needs a group past it, and returns what a
-window did not use when it finishes. A cycle in which the marker makes no
-group, because it waits for LA, for a lookahead window or for the output
-buffer, returns nothing, so the credit follows the marker's real progress.
-``fetch_ready`` is set while the credit is at most 4 after a new window's
-charge and an entry is left for a window in flight. A redirect clears the
-credit with the windows.
+LA takes the head of the queue in the cycle after its transfer and does not
+wait for the next window. Its 32-byte span holds the previous window in bytes
+0 to 15 (a register that LA writes with each window it takes) and the head in
+bytes 16 to 31. Positions 16 to 31 give the head's own starts. A position
+whose instruction runs past the head's last byte is incomplete there: its
+next start points at itself and it is not marked. Positions 0 to 15 give the
+previous window's starts with the head as lookahead, and LA writes them into
+the head's entry beside the head's own. A packet writes nothing there, which
+ends the previous window's incomplete starts, as the end of a stream does.
 
-A cycle without a transfer costs no extra charge. The window taken before it
-reaches LA ahead of its lookahead window, so its last instruction takes a
-group of its own, but the idle cycle has taken one group off the marker's
-backlog, and at one window a cycle the credit comes back to the value it had
-before the idle cycle.
+The marker reads a position of its window from the window's own entry when
+it is complete there, and otherwise from the entry after it, which then holds
+the completed start. While LA is writing that next entry, the marker takes
+an incomplete start into a lane as the window's last start and keeps it as
+pending, since its length is not yet registered. In the next cycle the
+marker steps the pending start once through the completed length before the
+first lane, and the aligner reads its record and its bytes past the window
+from the next entry. A window whose next window has not been taken stops at
+its incomplete start until LA writes it.
 
-A window with 13 or more starts holds at least nine one-byte instructions, so
-the dense-window flag is raised at capture when nine or more bytes of the
-window fall in the one-byte class and two bounds do not refute it. Thirteen
-starts leave at most three bytes that start nothing. A byte before byte 12
-that would start five bytes or more (an opcode with a 4-byte immediate or
-offset, a ModRM byte with ``mod`` = 2 behind it other than that of ``0F 20``
-to ``0F 23``, or a prefix that leaves the sizes alone in front of such an
-opcode) starts nothing, nor do the one-byte instructions right before it, and
-each run of bytes outside the one-byte class holds a byte that starts nothing
-for every two of its bytes, less one for the run that holds the last start.
-Bytes 12 to 15 add to the first bound the fewest bytes there that start
-nothing, since an instruction that starts at a byte outside the one-byte
-class covers the byte after it and a long one covers the rest of the window.
-The flag is refuted when either bound reaches four. ``make dense-flag`` checks
-both bounds against the model on drawn windows: at commit d154911 no window of
-100,000 that can hold 13 starts lost the flag (7,937 of them), and 10,168 of
-the 34,315 windows with nine one-byte bytes were refuted (run record *Latency
-credit after an idle cycle*). Formed in the transfer's cycle, the flag would
-settle about 600 ps behind the link's input delay. So the one-byte count and
-the sums of the two bounds, short of their last levels, are registered
-at the transfer (39 registers), and the flag is formed from them in the next
-cycle. The credit and ready registers are written as for a window that is
-not dense, a second ready register as for a dense one, and in the next cycle
-the flag adds the rest of a dense window's charge (three groups less the
-budget) to the credit and picks ``fetch_ready`` from the two ready registers.
-The flag is written then into the dense register of the slot that the
-window has reached, and the head takes it straight from the flag in that
-cycle. The credit, ``fetch_ready`` and the budgets are the same cycle for
-cycle as with the flag used in its own cycle (every bench run gives the same
-trace at commits d154911 and caac113).
+A window with ``k`` starts needs ``ceil(k/L)`` marker groups, at most
+``G = ceil(16/L)`` (4 with four lanes). A 5-bit latency credit holds the
+groups still owed to the windows taken. Each window is charged ``G`` when it
+is taken, every group the marker makes returns one, and the window's end
+returns the rest of its charge. The marker finds that end early in its cycle,
+from the registered lengths alone: a start ends the window within ``L`` steps
+exactly when the chain of next starts from it leaves the window in ``L`` steps
+or fewer, and ``L`` levels of a one-hot OR over the 16 positions give that
+for every position, which the first start then selects. So the window the
+marker finishes in a cycle counts as exactly the group it makes.
+``fetch_ready`` is high while at most ``G + 1`` groups are owed and the queue
+has a free entry. It is formed in its own cycle from the credit, the
+marker's end signal and the queue count, and a redirect clears the credit
+with the windows.
 
-A group that follows one that stopped at an instruction still waiting for its
-lookahead window is left out of the forecast, because it comes from the wait
-and not from the window's size. Without this, the last window before a gap in
-the stream, whose last instruction gets a group of its own, raised the
-forecast, and the charge that followed kept ``fetch_ready`` low often enough
-to cause the next gap.
+The credit bounds the latency of every window. A window taken at edge 0 can
+have its first group at edge 2, when the groups owed at its transfer have
+been made. With at most ``G + 1`` owed, of which the window taken at edge -1
+can need ``G`` that cannot start before edge 1, its first group comes by edge
+``G + 1``, its last by edge ``2G`` and its last instruction is presented after
+edge ``2G + 2``, which is 10 with four or five lanes and 14 with three. A
+stream of at most ``L`` starts a window owes exactly ``G + 1`` in every cycle:
+one for the window the marker finishes and ``G`` for the one taken in the
+last cycle. So it is taken one window a cycle, after heavier windows too,
+once their groups have been made.
 
-The marker's start-to-start loop holds the start register, four chained
-one-hot steps and the pointer of the predecode buffer. Each step forms the
-next start ``s'`` as the OR over ``i`` of ``s[i] & next[i]``, where
-``next[i]`` is the one-hot next start that LA has registered for position
-``i``. Pipelining cannot shorten this loop, since every start depends on the
-one before it. LA refills the consumed buffer entry from the queue one cycle
-ahead, so the pop drives no wide load enable inside the loop. When the next
-window is not yet in the queue, LA marks the positions whose bytes run past
-the window as incomplete. The marker stops at such a position, and LA
-refreshes the entry once the next window arrives or finishes it when the
-stream ends. A window with more than four starts takes one more marker cycle
-for each further group of four.
+The marker's start-to-start loop holds the start register, the step of a
+pending start, ``L`` chained one-hot steps and the pointer of the predecode
+buffer. Each step forms the next start ``s'`` as the OR over ``i`` of
+``s[i] & next[i]``, where ``next[i]`` is the one-hot next start of position
+``i``, taken from the window's own entry or the next one. The choice between
+the two entries depends on registers only, so it settles before the start
+reaches the steps. Pipelining cannot shorten this loop, since every start
+depends on the one before it. A window with more than ``L`` starts takes one
+more marker cycle for each further group of ``L``.
 
 Memories and BIST
 -----------------
@@ -566,93 +550,43 @@ Latency
 ~~~~~~~
 
 A window accepted at edge 0 passes LA, BM, AT and TR at edges 1 to 4 and is
-presented after edge 4. In a back-to-back stream LA first sees most
-windows before their lookahead window is queued, which costs one cycle once.
-A window with ``k`` starts needs ``ceil(k/4)`` marker cycles, so a window of
-16 one-byte instructions takes three more than a window with up to four.
+presented after edge 4, in a back-to-back stream as well as alone. A window
+with ``k`` starts needs ``ceil(k/L)`` marker cycles, so a window of 16
+one-byte instructions takes three more than a window with up to four.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Latency (cycles)
-   * - base, no wait for a lookahead window
+   * - base, alone or in a back-to-back stream
      - 4
-   * - back-to-back stream
-     - 4 + 1 = 5
-   * - 16 one-byte instructions in a back-to-back stream
-     - 5 + 3 = 8
+   * - 16 one-byte instructions
+     - 4 + 3 = 7
+   * - bound of the credit, ``2G + 2``
+     - 10
    * - limit
      - 10
 
 Marker groups owed by the windows ahead add to the latency of a new window,
-and the latency credit holds ``fetch_ready`` low while they would take a new
-window past the limit. With at most four starts in each window the marker
-takes one cycle a window, so one window is accepted every cycle, also after an
-idle cycle of the link.
+and the latency credit (see *Pipeline*) keeps them to at most ``G + 1`` when
+a window is taken. That bounds every window to ``2G + 2`` cycles whatever the
+stream, 10 with four or five lanes and 14 with three. A stream of at most
+``L`` starts a window is taken one window a cycle, also after an idle cycle of
+the link and after heavier windows.
 
-The credit knows a window's group count only when the marker reaches it, three
-or four cycles after the window is taken, and until then charges it the
-forecast. Windows that turn heavier than the forecast therefore pass the
-limit. In the heavy case, windows of 12 starts (eight ``90`` and four
-``01 C8``) right after a reset reach 15 cycles, and streams of two to four
-starts a window that turn into windows of 5 to 9 starts and then one of 16
-reach 11 and 12. In the length case's run with ``hop_ready`` high, five
-windows of five or six starts taken while the forecast was 0 and a window of
-16 starts behind them reach 12.
-
-No credit that sets ``fetch_ready`` a cycle ahead can meet 10 cycles on
-every stream in this pipeline and keep the workload's goal of one window a
-cycle. A window of 16 starts taken behind light windows is presented 8
-cycles after it is taken (dense case), so the windows taken before it may
-owe at most two groups more than the credit knows of. Their bytes do not
-bound their groups, since the first start of a window follows from the
-decode of the window before. ``B8 90 90 90 B0`` repeated (``mov eax,
+The bound needs the credit to know in the cycle of a new window's transfer
+that the window two transfers back ends in the group the marker makes now.
+Its bytes alone could not tell: ``B8 90 90 90 B0`` repeated (``mov eax,
 imm32``) holds three or four starts a window from its first byte, and from
 its second it is ``90 90 90`` and ``B0 B8`` (``mov al, imm8``), 12 or 13
-starts a window. A credit that charged each window it does not yet know the
-most groups that its bytes allow from any entry byte would meet 10 cycles on
-every stream, but it would hold back a light window whenever the windows it
-does not know could owe more than two groups between them:
-
-* This pipeline learns a window's group count when the marker reaches it,
-  three or more cycles after the transfer. Three unknown windows that could
-  each hold five or more starts from some entry byte already owe three
-  groups, and such windows are 82.2% of the random case's 3,000 windows,
-  78.1% of the workload's 401 and all of the idle case's 1,259, every one of
-  them holding at most four starts.
-* A credit that learned every window's count two cycles after the transfer,
-  from a second length decoder on the newest queue entry and a start chain
-  over the whole window, would leave two windows unknown. It would still
-  hold back a light window behind any whose bytes could hold 9 or more
-  starts from some entry byte: 63 of the random case's windows (2.1%), 7 of
-  the rate case's 801 and 6 of the workload's 401, which would miss the
-  workload goal of 1.0.
-* Only a count known one cycle after the transfer keeps both, and it holds
-  back a light window only behind one whose bytes could hold 13 starts. It
-  needs LA's decode and the start chain of the whole window in one cycle,
-  and LA's decode alone takes the cycle from the queue (+12.2 ps at SS in
-  release 1.6).
-
-``make entry-counts`` gives these shares (``tests/entry_counts.py``, which
-counts with the model the starts of every window of a case from each of its
-16 bytes); the figures are from commit 0529a3a. The credit therefore
-charges a window that it does not yet know the forecast, and a dense one
-four groups: the dense-window flag holds for every entry from byte 0 to 3,
-so it charges both ``B8 90 90 90 B0`` streams as dense. In bench probes that
-are not among the committed cases the first ran at 0.31 windows a cycle and
-the second met the limit.
-
-The same reasoning costs throughput where a window of at most four starts
-has the bytes of a dense one. In the random case, 3 of 3,000 windows of
-random instructions of at least four bytes keep the dense-window flag, and
-the stream runs at 0.9950 windows a cycle. Every committed stream of the
-rate, workload and idle cases is taken at one window a cycle, idle cycles
-aside.
+starts a window. LA therefore takes a window in the cycle after its transfer
+without waiting for the next one, and the marker finds the window's end from
+the registered lengths in the same cycle in which it makes the group.
 
 The bench measures the longest latency of each case in the runs with
 ``hop_ready`` high. The figures below are from the bench runs at commit
-71c6800 (four lanes). The rate column is given for the runs that measure one.
+4fa7eb3 (four lanes). The rate column is given for the runs that measure one.
 
 .. list-table::
    :header-rows: 1
@@ -661,47 +595,64 @@ The bench measures the longest latency of each case in the runs with
      - Longest latency (cycles)
      - Window rate
    * - workload, at most four starts a window
-     - 5
+     - 4
      - 1.0
    * - rate, 100 windows each of five streams with at most four starts a
        window
-     - 5
+     - 4
      - 1.0
    * - idle, five streams with one idle cycle each
-     - 5
+     - 4
      - 0.9960, 1,259 windows in 1,264 cycles
    * - random, 3,000 windows of random instructions of at least four bytes
-     - 5
-     - 0.9950
+     - 4
+     - 1.0
+   * - imm32, 100 windows of ``B8 90 90 90 B0`` repeated
+     - 4
+     - 1.0
+   * - recover, four windows of 12 starts, a mode read, then 401 windows of
+       ``66 0F 1F 44 00 00``
+     - 8
+     - 0.9620, 405 windows in 421 cycles
    * - forecast, four windows of 12 starts, then 1,200 windows of at most
        four starts
-     - 12
-     - 0.9805
-   * - dense, windows of 16 one-byte instructions back to back
      - 8
+     -
+   * - dense, windows of 16 one-byte instructions back to back
+     - 10
      -
    * - latency, windows of 1 to 16 starts in random order
      - 10
      -
-   * - length sweep, with random gaps
-     - 12
+   * - heavy, windows of 12 starts after a reset, and light streams that turn
+       into windows of 5 to 16 starts
+     - 9
      -
-   * - heavy, windows heavier than the forecast
-     - 15
+   * - turn, 20 windows of two starts, four of 12 and one of 16
+     - 9
+     -
+   * - length sweep
+     - 9
      -
 
-In the forecast case the light windows lose 8 cycles while the forecast falls
-from two extra groups to none, and the rest of the gap to one window a cycle
-is the mode read and the redirect between the two streams.
+The rate of the idle case counts its five idle cycles, and that of the
+recover case the cycles of its heavy windows, the mode read, its response and
+the redirect between the two streams. The light windows of both are taken
+one a cycle.
 
-With three lanes the charges stay those of four lanes, and a window of 16
-one-byte instructions needs six marker groups. The same cases generated for
-three lanes gave 14 cycles (dense and latency), 13 (length sweep), 16
-(forecast), 20 (heavy), 5 (workload, rate, idle and random) and a window rate
-of 1.0 on the workload, rate and random cases, in a bench build with three
-lanes that is not part of the committed runs. No latency bound that holds
-for every stream has been derived, for three lanes or for four: these are
-the longest latencies of the committed cases, not a bound.
+With three lanes ``G`` is 6, so the credit takes a window while at most 7
+groups are owed and holds every window to 14 cycles. The committed cases
+generated for three lanes, in a bench build with three lanes that is not part
+of the committed runs, gave at most 14 cycles (dense, latency and mixed), 12
+(turn and length sweep), 11 (heavy) and 10 (forecast and recover), and one
+window a cycle on the workload, rate and random cases, whose windows hold at
+most three starts. The imm32 case holds four starts in 20 of its windows,
+so with three lanes it is not a light stream (100 windows in 120 cycles).
+A credit that held three lanes to 10 cycles could take a window only while
+at most 3 groups are owed, and the window taken in the cycle before may owe
+6 by itself, so it would hold back a light window behind any window whose
+bytes alone could hold more than six starts. With five lanes ``G`` is 4 as
+with four, and the same build with five lanes gave at most 10 cycles.
 
 Marker loop
 ~~~~~~~~~~~

@@ -453,14 +453,12 @@ flagged.
        follow back to back. Each holds two or three instructions with immediates or displacements
        (``mov r64, imm64``, ``mov r32, imm32``, ``add``, ``imul`` and ``lea``
        forms) and exactly eight bytes that the model decodes as whole
-       one-byte instructions, one fewer than a dense window needs. Every
-       byte position holds a byte that is not such an opcode in at least five
-       of them, so one byte counted wrongly for the dense-window flag marks a
-       sparse window dense and lowers the rate. The generator checks the
+       one-byte instructions, and every byte position holds a byte that is
+       not such an opcode in at least five of them. The generator checks the
        count, the starts and the boundaries of these windows. The run gives
        ``window_rate``, which sign-off holds to the goal of one window a
-       cycle (1.0); the bench's own check in this run is
-       ``+min_rate=0.99``. The run also gives the activity for power.
+       cycle, and the bench requires the same (``+min_rate=1.0``). The run
+       also gives the activity for power.
      - 1,429, 401, 1,371, 1,024
    * - dense
      - 32 windows of 16 one-byte instructions back to back in 64-bit mode
@@ -471,13 +469,10 @@ flagged.
        at every byte of a window of 16 such instructions, with up to two
        sparse windows of four starts between these windows. Threshold
        windows follow, each with 13 starts of which exactly nine are
-       one-byte instructions, the fewest that 13 starts allow, so that one
-       byte counted wrongly for the dense-window flag changes the flag.
-       Every one-byte opcode stands at every byte 0 to 14 of a threshold
-       window. Each threshold window comes behind two sparse windows and
-       ahead of a window of 15 one-byte instructions, so a dense window that
-       is missed lets the window behind it pass the latency limit. It gives
-       the longest latency.
+       one-byte instructions, the fewest that 13 starts allow. Every one-byte
+       opcode stands at every byte 0 to 14 of a threshold window. Each
+       threshold window comes behind two sparse windows and ahead of a window
+       of 15 one-byte instructions. It gives the longest latency.
      - 2,884, 1,845, 17,264, 1,028
    * - length
      - A sweep in 64-bit mode, in 32-bit mode and in 32-bit mode with 16-bit
@@ -663,19 +658,13 @@ flagged.
        one-byte and 0F opcodes with random ModRM, SIB, displacement and
        immediate bytes, and segment prefixes make up the lengths that the
        draw lacks. Two streams in 32-bit mode follow of 64 and 16 windows of
-       eight ``90`` and four ``01 C8``, 12 starts without the dense-window
-       flag, which the forecast must charge in full from the first window of
-       the second stream. A last stream in 32-bit mode puts ``66 B8 iw``, which is
-       four bytes and not five, at every byte from 1 to 11 of a window of 13
-       starts, four such windows back to back behind 24 windows of two 8-byte
-       NOPs that bring the forecast down to 0, so that a dense window that
-       the refutation of the dense-window flag wrongly clears is charged one
-       group. Four windows of 13 starts follow in the same way whose
-       ``0F 22`` has a ModRM byte with ``mod`` = 2, which the instruction
-       ignores, and four whose long bytes (``05`` and ``81`` inside
-       ``66 05 iw``) prove three bytes that start nothing, one short of a
-       refutation, and four each with ``F3 90`` at byte 11 and with
-       ``DA C0`` at byte 9, neither of which is a long byte. The generator
+       eight ``90`` and four ``01 C8`` (12 starts). A last stream in 32-bit
+       mode puts ``66 B8 iw``, which is four bytes and not five, at every byte
+       from 1 to 11 of a window of 13 starts, four such windows back to back
+       behind 24 windows of two 8-byte NOPs. Four windows of 13 starts follow
+       in the same way with ``0F 22`` and a ModRM byte with ``mod`` = 2,
+       which the instruction ignores, four with ``66 05 iw`` and four each
+       with ``F3 90`` at byte 11 and with ``DA C0`` at byte 9. The generator
        checks the start count of every window. The run holds every window to
        10 cycles.
      - 2,755, 1,705, 13,779, 1,030
@@ -686,8 +675,7 @@ flagged.
        ``0F 1F 84 00 90 90 90 90`` repeated, back to back, and then 400
        windows of random instructions of at least 4 bytes (6 with three
        lanes). The ``90`` bytes of the second and fourth put 10 to 12 bytes
-       of one-byte opcodes into windows of two or three starts, more than a
-       dense window needs. A pattern that can put more than ``LANES`` starts
+       of one-byte opcodes into windows of two or three starts. A pattern that can put more than ``LANES`` starts
        in a window (``E8`` with three lanes) is left out, and the generator
        checks the start count of every window. The stream has no redirect
        or drain inside it, because ``window_rate`` counts the cycles from
@@ -708,44 +696,57 @@ flagged.
      - 2,296, 1,259, 3,458, 1,026
    * - forecast
      - In 32-bit mode, four windows of eight ``90`` and four ``01 C8`` (12
-       starts, not dense) at 0x20000, which raise the group forecast to two
-       extra groups, then a mode read, and one stream at 0x30000 of 400
+       starts) at 0x20000, then a mode read, and one stream at 0x30000 of 400
        windows each of ``66 0F 1F 44 00 00``, ``E8 00 00 00 00`` and
-       ``0F 1F 84 00 90 90 90 90`` repeated. The forecast must fall again on
-       the light windows. The run requires 0.98 windows a cycle over both
-       streams, the mode read and the redirect included.
+       ``0F 1F 84 00 90 90 90 90`` repeated. It runs in the latency run
+       (10 cycles).
      - 2,241, 1,206, 3,199, 1,027
    * - heavy
-     - Windows heavier than the forecast, in 32-bit mode: eight windows of
-       eight ``90`` and four ``01 C8`` back to back right after a reset, then
-       three streams of 20 windows of two to four starts followed by windows
-       of 5, 5, 5 and 16, of 9, 9 and 16 and of 8, 8, 8, 8 and 16 starts.
-       Every window ends at an instruction's end. The run has no latency
-       limit of its own, since a failing run stops the coverage and mutant
-       checks, and its longest latency goes into sign-off's latency goal.
+     - In 32-bit mode, eight windows of eight ``90`` and four ``01 C8`` back
+       to back right after a reset, then three streams of 20 windows of two
+       to four starts followed by windows of 5, 5, 5 and 16, of 9, 9 and 16
+       and of 8, 8, 8, 8 and 16 starts. Every window ends at an
+       instruction's end. It runs in the latency run (10 cycles).
      - 1,118, 80, 397, 1,026
    * - random
      - 3,000 windows of random instructions of at least 4 bytes (6 with
        three lanes) in 32-bit mode, one stream at 0x30000. The run requires
-       0.99 windows a cycle and 10 cycles of latency.
+       one window taken every cycle and 10 cycles of latency.
      - 4,032, 3,000, 8,499, 1,026
-
-Dense-window flag
------------------
-
-``make dense-flag`` draws windows rich in one-byte and short instructions
-(``tests/dense_flag.py``), finds with the model the most starts each can hold
-from a carry-in offset of 0 to 3, and simulates the fetch buffer's flag logic
-on each in Icarus Verilog (``tests/dense_flag_tb.sv``). It fails when a window
-that can hold 13 starts is not flagged dense. ``make dense-flag-bad`` runs a
-copy whose run bound refutes at four bytes instead of five and must fail. The
-check runs outside CI, since it takes about three minutes.
-
-``make entry-counts`` is a report, not a check: for each window of the
-random, rate, workload and idle cases it counts with the model the starts
-from each of the window's 16 bytes and sets the most of them beside the
-starts that the stream holds (``tests/entry_counts.py``). *Plan of the decode
-unit*, section "Latency", uses its shares.
+   * - turn
+     - In 32-bit mode, one stream at 0x10000 of 20 windows each of two
+       8-byte NOPs (``0F 1F 84 00 00 00 00 00``), four windows of eight
+       ``90`` and four ``01 C8`` and one window of sixteen ``90``, then a mode
+       read. The light windows are taken one a cycle and the heavy ones owe
+       their extra groups behind them. It runs in the latency run (10
+       cycles).
+     - 1,058, 25, 104, 1,027
+   * - imm32
+     - In 32-bit mode, one stream at 0x30000 of 100 windows of
+       ``B8 90 90 90 B0`` repeated (``mov eax, 0xB0909090``), three or four
+       starts a window from the stream's entry and 12 or 13 from the byte
+       after it. The run requires one window taken every cycle and 10 cycles
+       of latency.
+     - 1,132, 100, 320, 1,026
+   * - recover
+     - In 32-bit mode, four windows of eight ``90`` and four ``01 C8`` at
+       0x20000, a mode read and its response, then one stream at 0x30000 of
+       401 windows of ``66 0F 1F 44 00 00`` repeated. The light windows must
+       be taken one a cycle from the first, since no group is owed after the
+       response. The run requires 0.9619 windows a cycle over both streams
+       (405 windows in 421 cycles, the mode read and the redirect included)
+       and 10 cycles of latency.
+     - 1,440, 405, 1,117, 1,027
+   * - mixed
+     - In 32-bit mode, 150 streams of 10 to 30 windows of one to four
+       starts, one to six windows of 5 to 16 starts and 10 to 30 light
+       windows again; one stream of 1,500 windows whose start counts come in
+       runs (light, bursts of 12 to 16, any count, and up to six windows of
+       16 back to back); and 20 streams of 60 windows in which three windows
+       in four carry their last instruction, often 11 to 15 bytes with runs
+       of segment prefixes, into the next. The generator checks the start
+       count of every window. It runs in the latency run (10 cycles).
+     - 10,736, 9,364, 40,073, 1,026
 
 Planted faults
 --------------

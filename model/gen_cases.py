@@ -162,7 +162,7 @@ def workload_code(workload, lanes, windows, carry):
 
 def sparse_ones_windows(rng, pool):
     # eight one-byte opcode bytes in immediates and displacements, with the other bytes taking every position
-    # in turn, so one byte counted wrongly marks a sparse window dense
+    # in turn
     others = [byte for byte in range(256) if byte not in pool]
     windows = []
     for number in range(16 * len(SPARSE_LAYOUTS)):
@@ -209,7 +209,7 @@ def build_workload(lanes, windows=320):
     code, carry = workload_code(workload, lanes, windows // 2, 0)
     code += padding(16 - carry, FILLERS_64) if carry else []
 
-    # sparse windows next to the dense threshold
+    # sparse windows of eight one-byte bytes
     pool = one_byte_opcodes(1)
     if any(byte in pool for layout in SPARSE_LAYOUTS for piece in layout for byte in piece):
         raise ValueError("workload: a sparse layout has a one-byte opcode in a fixed byte")
@@ -255,9 +255,8 @@ def sparse_window(rng):
 
 
 def edge_layouts():
-    # nine one-byte and three two-byte instructions over bytes 0 to 14, then one that crosses the boundary.
-    # nine is the fewest one-byte bytes that 13 starts allow, so one byte counted wrongly moves the window
-    # across the dense threshold.
+    # nine one-byte and three two-byte instructions over bytes 0 to 14, then one that crosses the boundary;
+    # nine is the fewest one-byte bytes that 13 starts allow
     layouts = []
     for pairs in itertools.combinations(range(12), 3):
         positions = []
@@ -1754,19 +1753,19 @@ def build_latency(lanes):
         streams.append((case.stream(address, code), kinds))
         case.drain()
 
-    # 64 windows of 12 starts that are not dense (eight one-byte instructions and four of two bytes), right
-    # behind the random streams, whose windows of 9 to 12 starts hold the forecast at two extra groups
+    # 64 windows of 12 starts (eight one-byte instructions and four of two bytes), right behind the random
+    # streams
     case.mode(0, 1)
     case.drain()
     twelve = case.stream(0xE80000, ([0x90] * 8 + [0x01, 0xC8] * 4) * 64)
     case.drain()
 
-    # a second stream of them, taken while the forecast that the first one left still charges them in full
+    # a second stream of them right behind the first
     twelve += case.stream(0xE90000, ([0x90] * 8 + [0x01, 0xC8] * 4) * 16)
     case.drain()
 
-    # dense windows with 66 B8 iw (four bytes, not five) at every byte up to 11, four of each back to back,
-    # each four behind 24 windows of two 8-byte nops that bring the forecast down to 0
+    # windows of 13 starts with 66 B8 iw (four bytes, not five) at every byte up to 11, four of each back to
+    # back, each four behind 24 windows of two 8-byte nops
     case.mode(0, 1)
     case.drain()
     light = [0x0F, 0x1F, 0x84, 0x00, 0x00, 0x00, 0x00, 0x00] * 48
@@ -1778,8 +1777,7 @@ def build_latency(lanes):
     code += light
     code += [0x27, 0x99, 0x60, 0xFC, 0x74, 0x05, 0xF4, 0x0F, 0x22, 0x99, 0x50, 0x9C, 0xF4, 0xCC, 0x48, 0x60] * 4
 
-    # and one whose long bytes (05 and 81 inside 66 05 iw) prove three bytes that start nothing, one short of
-    # a refutation, with none in bytes 8 to 11
+    # and one with 66 05 iw, whose 05 and 81 cover three bytes that start nothing, none in bytes 8 to 11
     code += light
     code += ([0x66, 0x05, 0x90, 0x81] + [0x90] * 12) * 4
 
@@ -1910,7 +1908,7 @@ def build_idle(lanes):
     return case
 
 
-# four windows of 12 starts raise the group forecast, then long streams of at most four starts a window
+# four windows of 12 starts, then long streams of at most four starts a window
 # follow behind a mode read and a redirect
 FORECAST_WINDOWS = 400
 
@@ -1945,7 +1943,7 @@ def build_forecast(lanes):
     return case
 
 
-# windows heavier than the forecast: 12-start windows right after a reset, and streams of two to four
+# heavy windows: 12-start windows right after a reset, and streams of two to four
 # starts a window that turn into windows of 5 to 16 starts
 HEAVY_TURNS = [[5, 5, 5, 16], [9, 9, 16], [8, 8, 8, 8, 16]]
 HEAVY_LEAD = 20

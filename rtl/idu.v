@@ -53,12 +53,14 @@ module idu #(
   wire pop;
   wire made;
   wire finish;
+  wire closing;
   wire [2:0] left;
 
   wire head_valid;
   wire head_live;
   wire head_packet;
   wire head_first;
+  wire head_open;
   wire [3:0] head_offset;
   wire [1:0] head_mode;
   wire [127:0] head_data;
@@ -89,11 +91,13 @@ module idu #(
     .pop(pop),
     .made(made),
     .finish(finish),
+    .closing(closing),
     .left(left),
     .head_valid(head_valid),
     .head_live(head_live),
     .head_packet(head_packet),
     .head_first(head_first),
+    .head_open(head_open),
     .head_offset(head_offset),
     .head_mode(head_mode),
     .head_data(head_data),
@@ -118,6 +122,7 @@ module idu #(
   wire completing_entry;
   wire [511:0] next;
   wire [31:0] mark;
+  wire [31:0] leaves;
   wire [511:0] next_after;
   wire [31:0] mark_after;
   wire [1:0] entry_packet;
@@ -136,6 +141,7 @@ module idu #(
     .head_live(head_live),
     .head_packet(head_packet),
     .head_first(head_first),
+    .head_open(head_open),
     .head_offset(head_offset),
     .head_mode(head_mode),
     .head_data(head_data),
@@ -158,6 +164,7 @@ module idu #(
     .completing_entry(completing_entry),
     .next(next),
     .mark(mark),
+    .leaves(leaves),
     .next_after(next_after),
     .mark_after(mark_after),
     .entry_packet(entry_packet),
@@ -188,6 +195,7 @@ module idu #(
     .completing_entry(completing_entry),
     .next(next),
     .mark(mark),
+    .leaves(leaves),
     .next_after(next_after),
     .mark_after(mark_after),
     .entry_packet(entry_packet),
@@ -201,6 +209,7 @@ module idu #(
     .token_valid(token_valid),
     .made(made),
     .finish(finish),
+    .closing(closing),
     .left(left)
   );
 

@@ -19,12 +19,14 @@ module idu_fetch_buffer #(
   input pop,
   input made,
   input finish,
+  input closing,
   input [2:0] left,
 
   output head_valid,
   output head_live,
   output head_packet,
   output head_first,
+  output reg head_open,
   output [3:0] head_offset,
   output [1:0] head_mode,
   output [127:0] head_data,
@@ -165,7 +167,9 @@ module idu_fetch_buffer #(
   wire [DEPTH-1:0] load;
   wire [DEPTH-1:0] gated_clk;
   wire [DEPTH-1:0] packet_bit;
+  wire [DEPTH-1:0] first_bit;
   wire [DEPTH-1:0] next_live;
+  wire [DEPTH-1:0] next_window;
   wire [DEPTH-1:0] written_any;
 
   assign base = count - {2'b00, pop};
@@ -194,6 +198,7 @@ module idu_fetch_buffer #(
       assign written_any[i] = written;
       assign stored[i*WIDTH +: WIDTH] = value;
       assign packet_bit[i] = value[128+CLASSES];
+      assign first_bit[i] = value[128+CLASSES+1];
 
       idu_clock_gate u_gate (
         .clk(clk),
@@ -209,6 +214,7 @@ module idu_fetch_buffer #(
       // a redirect empties every window slot in place and keeps the packets
       assign next_packet = written ? fetch_type : pop ? shifted_packet : packet_bit[i];
       assign next_live[i] = (written | (pop ? shifted_live : live[i])) & (next_packet | ~redir_valid);
+      assign next_window[i] = ~next_packet;
     end
   endgenerate
 
@@ -220,6 +226,21 @@ module idu_fetch_buffer #(
       count <= base + {2'b00, push};
       live <= next_live;
     end
+  end
+
+  // the head is a window that continues the stream, kept in a register of its own for the marker's
+  // early end of window, which sets fetch_ready
+  wire [2:0] count_after;
+  wire first_after;
+
+  assign count_after = base + {2'b00, push};
+  assign first_after = written_any[0] ? first_pending : pop ? first_bit[1] : first_bit[0];
+
+  always @(posedge clk) begin
+    if (reset)
+      head_open <= 1'b0;
+    else
+      head_open <= (count_after != 3'd0) & next_live[0] & next_window[0] & ~first_after;
   end
 
   // Latency credit, the marker groups still owed to the windows taken. A window is charged GROUPS, the
@@ -246,7 +267,7 @@ module idu_fetch_buffer #(
       owed <= owed_after + ((push & ~fetch_type) ? GROUPS[4:0] : 5'd0);
   end
 
-  assign ready = (count < DEPTH) & (finish ? (owed_finished <= LIMIT) : (owed <= LIMIT));
+  assign ready = (count < DEPTH) & (closing ? (owed_finished <= LIMIT) : (owed <= LIMIT));
   assign fetch_ready = ready & ~reset;
 
   // head

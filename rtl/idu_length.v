@@ -9,6 +9,7 @@ module idu_length (
   input head_live,
   input head_packet,
   input head_first,
+  input head_open,
   input [3:0] head_offset,
   input [1:0] head_mode,
   input [127:0] head_data,
@@ -34,6 +35,7 @@ module idu_length (
 
   output [511:0] next,
   output [31:0] mark,
+  output [31:0] leaves,
   output [511:0] next_after,
   output [31:0] mark_after,
   output [1:0] entry_packet,
@@ -200,6 +202,7 @@ module idu_length (
   // every start of the span
   wire [511:0] next_new;
   wire [31:0] mark_new;
+  wire [31:0] leaves_new;
   wire [1279:0] record_new;
 
   generate
@@ -242,6 +245,7 @@ module idu_length (
         .short_tail(body[47:44]),
         .next(next_new[16*x+15:16*x]),
         .mark(mark_new[x]),
+        .leaves(leaves_new[x]),
         .record(record_new[40*x+39:40*x])
       );
     end
@@ -266,8 +270,9 @@ module idu_length (
   assign write = advance & take;
   assign pop = advance & (head_void | take);
 
-  // the window written now completes the one the marker holds, unless it starts a stream
-  assign completing = advance & target_free & head_window & ~head_first;
+  // the window written now completes the one the marker holds, unless it starts a stream; the marker
+  // uses it only in a cycle that advances
+  assign completing = target_free & head_open;
   assign completing_entry = target;
 
   wire previous_gated_clk;
@@ -298,7 +303,8 @@ module idu_length (
   assign fill[0] = advance & take & (head_command | ~flush) & ~target;
   assign fill[1] = advance & take & (head_command | ~flush) & target;
   assign offset_start = 16'd1 << head_offset;
-  assign inject = (advance & take & head_window & head_first & ~flush) ?
+  // a redirect in the same cycle marks the marker's start register stale, which drops this start too
+  assign inject = (advance & take & head_window & head_first) ?
                   (target ? {offset_start, 16'd0} : {16'd0, offset_start}) : 32'd0;
 
   // two-entry predecode buffer. An entry holds its window's starts and, for the window before it, the
@@ -325,6 +331,7 @@ module idu_length (
       reg [175:0] value_bytes;
       reg [255:0] value_next;
       reg [15:0] value_mark;
+      reg [15:0] value_leaves;
       reg [639:0] value_record;
       reg [255:0] value_next_after;
       reg [15:0] value_mark_after;
@@ -344,6 +351,7 @@ module idu_length (
         value_bytes <= write_bytes;
         value_next <= write_next;
         value_mark <= write_mark;
+        value_leaves <= leaves_new[31:16];
         value_record <= record_new[1279:640];
         value_next_after <= write_next_after;
         value_mark_after <= write_mark_after;
@@ -358,6 +366,7 @@ module idu_length (
       assign stored_mode[2*e +: 2] = value_mode;
       assign next[256*e +: 256] = value_next;
       assign mark[16*e +: 16] = value_mark;
+      assign leaves[16*e +: 16] = value_leaves;
       assign next_after[256*e +: 256] = value_next_after;
       assign mark_after[16*e +: 16] = value_mark_after;
       assign entry_packet[e] = value_packet;

@@ -14,6 +14,7 @@ module idu_marker #(
   input completing_entry,
   input [511:0] next,
   input [31:0] mark,
+  input [31:0] leaves,
   input [511:0] next_after,
   input [31:0] mark_after,
   input [1:0] entry_packet,
@@ -30,6 +31,7 @@ module idu_marker #(
 
   output made,
   output finish,
+  output closing,
   output [2:0] left
 );
 
@@ -57,6 +59,9 @@ module idu_marker #(
 
   genvar e;
   genvar x;
+  genvar k;
+  genvar m;
+  genvar t;
 
   generate
     for (e = 0; e < 2; e = e + 1) begin : g_effective
@@ -90,6 +95,7 @@ module idu_marker #(
   endgenerate
 
   reg [31:0] start;
+  reg stale;
   reg pending;
   reg first_pending;
 
@@ -105,7 +111,7 @@ module idu_marker #(
 
   assign resolved_low = step(start[15:0], step_next[255:0]);
   assign resolved_high = step(start[31:16], step_next[511:256]);
-  assign first_start = pending ? {resolved_low[31:16], resolved_high[31:16]} : start;
+  assign first_start = stale ? 32'd0 : pending ? {resolved_low[31:16], resolved_high[31:16]} : start;
   assign chain[31:0] = first_start;
 
   genvar j;
@@ -131,14 +137,14 @@ module idu_marker #(
 
   reg [31:0] carried;
   reg [31:0] kept;
-  integer k;
+  integer lane;
 
   always @(*) begin
     carried = 32'd0;
     kept = 32'd0;
-    for (k = 0; k < LANES; k = k + 1) begin
-      carried = carried | carry[32*k +: 32];
-      kept = kept | held[32*k +: 32];
+    for (lane = 0; lane < LANES; lane = lane + 1) begin
+      carried = carried | carry[32*lane +: 32];
+      kept = kept | held[32*lane +: 32];
     end
   end
 
@@ -148,36 +154,89 @@ module idu_marker #(
   assign start_next = chain[32*LANES+31:32*LANES] | carried | kept;
   assign done = ~|chain[32*LANES+31:32*LANES];
 
-  // The same end of the window, found early for the latency credit. A start at a position of out[n] leaves
-  // nothing in the window after n more steps.
-  wire [32*LANES-1:0] out;
-
-  assign out[31:0] = ends;
+  // The same end of the window, found early for the latency credit from registers alone. A start that
+  // needs the next window is the window's last and ends it whenever the next entry is there or being
+  // written, so each entry's reach is formed for both cases and picked last. onward is a step from one
+  // position to another through a complete start and twice two such steps; one to five hold the
+  // positions whose chain leaves the window within that many steps.
+  wire [1:0] ends_here;
 
   generate
-    for (j = 1; j < LANES; j = j + 1) begin : g_out
-      for (e = 0; e < 2; e = e + 1) begin : g_entry
-        for (x = 0; x < 16; x = x + 1) begin : g_position
-          wire [15:0] later;
-          wire [15:0] length;
+    for (e = 0; e < 2; e = e + 1) begin : g_reach
+      wire [255:0] onward;
+      wire [255:0] twice;
+      wire [15:0] own;
+      wire late;
 
-          assign length = step_next[256*e+16*x +: 16];
-          if (x == 0) begin : g_first
-            assign later = out[32*(j-1)+16*e +: 16];
-          end else begin : g_other
-            assign later = {{x{1'b0}}, out[32*(j-1)+16*e+x +: 16-x]};
+      assign own = mark[16*e +: 16];
+      assign late = entry_valid[1-e] | (completing & (completing_entry == 1 - e));
+
+      // an incomplete start points at itself, so the steps ahead come from complete starts alone
+      for (x = 0; x < 16; x = x + 1) begin : g_step
+        for (k = 0; k < 16; k = k + 1) begin : g_to
+          if (k > x) begin : g_ahead
+            assign onward[16*x+k] = next[256*e+16*x+k-x];
+          end else begin : g_behind
+            assign onward[16*x+k] = 1'b0;
           end
-          assign out[32*j+16*e+x] = ends[16*e+x] | |(length & later);
         end
       end
+
+      for (x = 0; x < 16; x = x + 1) begin : g_twice
+        for (k = 0; k < 16; k = k + 1) begin : g_to
+          wire [15:0] through;
+
+          for (m = 0; m < 16; m = m + 1) begin : g_through
+            assign through[m] = onward[16*x+m] & onward[16*m+k];
+          end
+          assign twice[16*x+k] = |through;
+        end
+      end
+
+      // reach with the next entry absent (0) and present (1)
+      for (t = 0; t < 2; t = t + 1) begin : g_case
+        wire [15:0] one;
+        wire [15:0] two;
+        wire [15:0] three;
+        wire [15:0] four;
+        wire [15:0] five;
+
+        for (x = 0; x < 16; x = x + 1) begin : g_position
+          assign one[x] = own[x] ? leaves[16*e+x] : (t == 1);
+          assign two[x] = one[x] | |(onward[16*x +: 16] & one);
+          assign four[x] = two[x] | |(twice[16*x +: 16] & two);
+          assign three[x] = one[x] | |(onward[16*x +: 16] & two);
+          assign five[x] = one[x] | |(onward[16*x +: 16] & four);
+        end
+      end
+
+      wire [15:0] reach_absent;
+      wire [15:0] reach_present;
+
+      if (LANES == 3) begin : g_three
+        assign reach_absent = g_case[0].three;
+        assign reach_present = g_case[1].three;
+      end else if (LANES == 4) begin : g_four
+        assign reach_absent = g_case[0].four;
+        assign reach_present = g_case[1].four;
+      end else begin : g_five
+        assign reach_absent = g_case[0].five;
+        assign reach_present = g_case[1].five;
+      end
+
+      // the next entry's state is the latest input, so it picks between the two ends
+      wire end_absent;
+      wire end_present;
+
+      assign end_absent = ~|(first_start[16*e +: 16] & ~reach_absent);
+      assign end_present = ~|(first_start[16*e +: 16] & ~reach_present);
+      assign ends_here[e] = late ? end_present : end_absent;
     end
   endgenerate
 
-  wire [31:0] out_last;
   wire done_early;
 
-  assign out_last = out[32*(LANES-1) +: 32];
-  assign done_early = ~|(first_start & ~out_last);
+  assign done_early = &ends_here;
 
   // entry bookkeeping
   wire moving;
@@ -210,18 +269,22 @@ module idu_marker #(
     end
   end
 
-  // start register, behind its own clock gate
+  // start register, behind its own clock gate. A redirect marks the register stale instead of clearing
+  // it, which keeps the redirect input out of the start-to-start loop, and the next write clears the mark.
+  wire start_write;
   wire start_gated_clk;
+
+  assign start_write = moving | pending | (advance & (inject != 32'd0));
 
   idu_clock_gate u_start_gate (
     .clk(clk),
-    .enable(reset | flush | moving | pending | (advance & (inject != 32'd0))),
+    .enable(reset | start_write),
     .test_enable(scan_en),
     .gated_clk(start_gated_clk)
   );
 
   always @(posedge start_gated_clk) begin
-    if (reset | flush)
+    if (reset)
       start <= 32'd0;
     else if (moving)
       start <= start_next | inject;
@@ -229,6 +292,13 @@ module idu_marker #(
       start <= first_start;
     else
       start <= inject;
+  end
+
+  always @(posedge clk) begin
+    if (reset | flush)
+      stale <= 1'b1;
+    else if (start_write)
+      stale <= 1'b0;
   end
 
   always @(posedge clk) begin
@@ -291,6 +361,7 @@ module idu_marker #(
   assign counted = moving & window & marked_valid[0] & (spent < CHARGE);
   assign made = counted;
   assign finish = moving & window & done_early;
+  assign closing = entry_valid[pointer] & window & done_early;
   assign left = CHARGE - spent;
 
   always @(posedge clk) begin

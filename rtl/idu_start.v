@@ -32,6 +32,7 @@ module idu_start #(
   input [3:0] short_tail,
   output [15:0] next,
   output mark,
+  output leaves,
   output [39:0] record
 );
 
@@ -124,6 +125,9 @@ module idu_start #(
 
   assign mark = ~incomplete;
   assign next = incomplete ? {15'd0, ~finished} : stop ? 16'd0 : (16'd1 << length[3:0]);
+
+  // no next start inside the window
+  assign leaves = stop | (length >= ROOM);
 
   // fields for the lanes
   wire [3:0] opcode_offset;
