@@ -122,7 +122,8 @@ module idu #(
   wire completing_entry;
   wire [511:0] next;
   wire [31:0] mark;
-  wire [31:0] leaves;
+  wire [31:0] leaves_alone;
+  wire [31:0] leaves_after;
   wire [511:0] next_after;
   wire [31:0] mark_after;
   wire [1:0] entry_packet;
@@ -164,7 +165,8 @@ module idu #(
     .completing_entry(completing_entry),
     .next(next),
     .mark(mark),
-    .leaves(leaves),
+    .leaves_alone(leaves_alone),
+    .leaves_after(leaves_after),
     .next_after(next_after),
     .mark_after(mark_after),
     .entry_packet(entry_packet),
@@ -195,7 +197,8 @@ module idu #(
     .completing_entry(completing_entry),
     .next(next),
     .mark(mark),
-    .leaves(leaves),
+    .leaves_alone(leaves_alone),
+    .leaves_after(leaves_after),
     .next_after(next_after),
     .mark_after(mark_after),
     .entry_packet(entry_packet),

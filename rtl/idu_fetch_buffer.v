@@ -267,7 +267,13 @@ module idu_fetch_buffer #(
       owed <= owed_after + ((push & ~fetch_type) ? GROUPS[4:0] : 5'd0);
   end
 
-  assign ready = (count < DEPTH) & (closing ? (owed_finished <= LIMIT) : (owed <= LIMIT));
+  // a window that ends now returns at least as much as it makes, so its end can only raise ready
+  wire ready_owed;
+  wire ready_finished;
+
+  assign ready_owed = (count < DEPTH) & (owed <= LIMIT);
+  assign ready_finished = (count < DEPTH) & (owed_finished <= LIMIT);
+  assign ready = ready_owed | (closing & ready_finished);
   assign fetch_ready = ready & ~reset;
 
   // head

@@ -35,7 +35,8 @@ module idu_length (
 
   output [511:0] next,
   output [31:0] mark,
-  output [31:0] leaves,
+  output [31:0] leaves_alone,
+  output [31:0] leaves_after,
   output [511:0] next_after,
   output [31:0] mark_after,
   output [1:0] entry_packet,
@@ -308,7 +309,9 @@ module idu_length (
                   (target ? {offset_start, 16'd0} : {16'd0, offset_start}) : 32'd0;
 
   // two-entry predecode buffer. An entry holds its window's starts and, for the window before it, the
-  // starts that needed its bytes; a packet ends the previous window's incomplete starts.
+  // starts that needed its bytes; a packet ends the previous window's incomplete starts. Each start also
+  // keeps whether the window ends after it, with the next entry absent and present, which the marker's
+  // early end reads apart from the marks that the loop and the aligner load heavily.
   wire [175:0] write_bytes;
   wire [255:0] write_next;
   wire [15:0] write_mark;
@@ -331,7 +334,8 @@ module idu_length (
       reg [175:0] value_bytes;
       reg [255:0] value_next;
       reg [15:0] value_mark;
-      reg [15:0] value_leaves;
+      reg [15:0] value_leaves_alone;
+      reg [15:0] value_leaves_after;
       reg [639:0] value_record;
       reg [255:0] value_next_after;
       reg [15:0] value_mark_after;
@@ -351,7 +355,8 @@ module idu_length (
         value_bytes <= write_bytes;
         value_next <= write_next;
         value_mark <= write_mark;
-        value_leaves <= leaves_new[31:16];
+        value_leaves_alone <= mark_new[31:16] & leaves_new[31:16];
+        value_leaves_after <= ~mark_new[31:16] | leaves_new[31:16];
         value_record <= record_new[1279:640];
         value_next_after <= write_next_after;
         value_mark_after <= write_mark_after;
@@ -366,7 +371,8 @@ module idu_length (
       assign stored_mode[2*e +: 2] = value_mode;
       assign next[256*e +: 256] = value_next;
       assign mark[16*e +: 16] = value_mark;
-      assign leaves[16*e +: 16] = value_leaves;
+      assign leaves_alone[16*e +: 16] = value_leaves_alone;
+      assign leaves_after[16*e +: 16] = value_leaves_after;
       assign next_after[256*e +: 256] = value_next_after;
       assign mark_after[16*e +: 16] = value_mark_after;
       assign entry_packet[e] = value_packet;

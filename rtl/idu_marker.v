@@ -14,7 +14,8 @@ module idu_marker #(
   input completing_entry,
   input [511:0] next,
   input [31:0] mark,
-  input [31:0] leaves,
+  input [31:0] leaves_alone,
+  input [31:0] leaves_after,
   input [511:0] next_after,
   input [31:0] mark_after,
   input [1:0] entry_packet,
@@ -109,8 +110,10 @@ module idu_marker #(
   wire [32*LANES-1:0] held;
   wire [LANES-1:0] marked_valid;
 
-  assign resolved_low = step(start[15:0], step_next[255:0]);
-  assign resolved_high = step(start[31:16], step_next[511:256]);
+  // a pending start is incomplete in its own entry and the next entry is there, so it steps through the
+  // completed length alone
+  assign resolved_low = step(start[15:0], next_after[511:256]);
+  assign resolved_high = step(start[31:16], next_after[255:0]);
   assign first_start = stale ? 32'd0 : pending ? {resolved_low[31:16], resolved_high[31:16]} : start;
   assign chain[31:0] = first_start;
 
@@ -165,10 +168,8 @@ module idu_marker #(
     for (e = 0; e < 2; e = e + 1) begin : g_reach
       wire [255:0] onward;
       wire [255:0] twice;
-      wire [15:0] own;
       wire late;
 
-      assign own = mark[16*e +: 16];
       assign late = entry_valid[1-e] | (completing & (completing_entry == 1 - e));
 
       // an incomplete start points at itself, so the steps ahead come from complete starts alone
@@ -202,7 +203,7 @@ module idu_marker #(
         wire [15:0] five;
 
         for (x = 0; x < 16; x = x + 1) begin : g_position
-          assign one[x] = own[x] ? leaves[16*e+x] : (t == 1);
+          assign one[x] = (t == 1) ? leaves_after[16*e+x] : leaves_alone[16*e+x];
           assign two[x] = one[x] | |(onward[16*x +: 16] & one);
           assign four[x] = two[x] | |(twice[16*x +: 16] & two);
           assign three[x] = one[x] | |(onward[16*x +: 16] & two);
