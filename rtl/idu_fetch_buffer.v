@@ -271,10 +271,10 @@ module idu_fetch_buffer #(
   wire ready_owed;
   wire ready_finished;
 
-  assign ready_owed = (count < DEPTH) & (owed <= LIMIT);
-  assign ready_finished = (count < DEPTH) & (owed_finished <= LIMIT);
+  assign ready_owed = ~reset & (count < DEPTH) & (owed <= LIMIT);
+  assign ready_finished = ~reset & (count < DEPTH) & (owed_finished <= LIMIT);
   assign ready = ready_owed | (closing & ready_finished);
-  assign fetch_ready = ready & ~reset;
+  assign fetch_ready = ready;
 
   // head
   wire [WIDTH-1:0] head;

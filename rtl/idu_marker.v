@@ -229,8 +229,18 @@ module idu_marker #(
       wire end_absent;
       wire end_present;
 
-      assign end_absent = ~|(first_start[16*e +: 16] & ~reach_absent);
-      assign end_present = ~|(first_start[16*e +: 16] & ~reach_present);
+      // read from the start register and the pending step apart, ahead of the first start's select,
+      // which drives the lanes
+      wire [15:0] stepped;
+
+      if (e == 0) begin : g_low
+        assign stepped = resolved_high[31:16];
+      end else begin : g_high
+        assign stepped = resolved_low[31:16];
+      end
+
+      assign end_absent = stale | (pending ? ~|(stepped & ~reach_absent) : ~|(start[16*e +: 16] & ~reach_absent));
+      assign end_present = stale | (pending ? ~|(stepped & ~reach_present) : ~|(start[16*e +: 16] & ~reach_present));
       assign ends_here[e] = late ? end_present : end_absent;
     end
   endgenerate
