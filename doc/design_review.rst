@@ -115,9 +115,8 @@ commit ran the model's unit tests named in rows R1 and R6.
        previous fields.
      - high
      - Only LA and later stages stall on the registered copy, and no macro is
-       enabled in a stall cycle. FQ runs on the fetch handshake, and the
-       registered ``fetch_ready`` keeps a queue entry free for a window in
-       flight.
+       enabled in a stall cycle. FQ runs on the fetch handshake, and
+       ``fetch_ready`` is high only while the queue has a free entry.
      - every run with a ``seed`` (``case=span,forms,offsets,control,length,seed=2``, ``case=reset,bist,redirect,packets,seed=6``), which drops ``hop_ready`` for single
        cycles and for long spells on full pipelines
      - covered, ``route-11``
@@ -136,19 +135,17 @@ commit ran the model's unit tests named in rows R1 and R6.
        presented after 11 cycles, and a second dense window pushes the
        windows behind it to 14.
      - high
-     - FQ captures the byte classes, LA forms the table index and field fill
-       is joined to the template read in TR, which gives 4, 5 and 8 cycles.
-       A latency credit counts the marker groups still owed, charged at
-       capture from a dense-window flag and a group forecast, and holds back
-       windows that would pass 10 cycles.
-     - ``case=dense,latency,ready=high,gaps=0,latency=10`` and the goal
-       ``bench_max_latency_cycles`` at most 10 over every run with
-       ``hop_ready`` high
-     - covered by ``make bench`` at commit debd1ff: at most 10 cycles over the
-       runs, 8 in the dense case, 10 in the latency case and 9 in the length
-       sweep; open for streams that turn heavier than the forecast, where
-       probes outside the committed cases measured 11 to 15 cycles (*Plan of
-       the decode unit*, section "Latency")
+     - FQ captures the byte classes, LA takes each window in the cycle after
+       its transfer with the window before it as lookbehind, and field fill
+       is joined to the template read in TR, which gives 4 cycles and 7 for a
+       window of 16 starts. A latency credit charges every window the most
+       groups it can need, returns the rest when the marker finds the
+       window's end, and holds back windows that could pass 10 cycles.
+     - ``case=dense,latency,heavy,turn,forecast,mixed,ready=high,gaps=0,latency=10``
+       and the goal ``bench_max_latency_cycles`` at most 10 over every run
+       with ``hop_ready`` high
+     - covered by ``make bench`` at commit 7ed6da2: at most 10 cycles over the
+       runs (dense, latency and mixed); the RTL is not yet laid out
    * - R10
      - Each 6 um channel takes 534 pin nets and has about 384 vertical
        tracks, so at least 150 nets cross the macros on M5 to M7, where
@@ -224,11 +221,9 @@ RTL.
        ``LANES`` starts are still taken every cycle.
      - ``case=dense,latency,ready=high,gaps=0,latency=10``, the rate run and
        the workload run's ``bench_window_rate``
-     - covered by ``make bench`` at commit debd1ff: 8 cycles, and a window rate
-       of 1.0 in the workload and rate runs; open for windows of at most
-       ``LANES`` starts whose dense-window flag is not refuted, where a probe
-       outside the committed cases ran at 0.84 (*Plan of the decode unit*,
-       section "Latency")
+     - covered by ``make bench`` at commit 7ed6da2: 10 cycles, and one window
+       a cycle in the workload, rate, random and imm32 runs; the RTL is not
+       yet laid out
    * - R14
      - The issue stage holds ``hop_ready`` low until it sees ``hop_valid``.
        If LA and later stages stalled on a copy of ``hop_ready``, nothing

@@ -357,6 +357,16 @@ replace every other view: the GDS, both netlists, the parasitics, the timing
 models and the constraints of each mode, and the clock insertion delay above,
 which fell by 26.4 ps at SS.
 
+Main after release 1.6
+----------------------
+
+Main's RTL has not been laid out or released. It changes no port, pin or
+mode. ``fetch_ready`` is formed within its cycle from the predecode, marker
+and credit registers and keeps its output delay of 560 ps. A window is
+presented 4 cycles after its transfer, alone or in a back-to-back stream
+(5 in release 1.6), and with ``hop_ready`` high every window within 10
+cycles (*Interface of the decode unit*, section "Latency and throughput").
+
 Hand-off views
 --------------
 

@@ -408,8 +408,7 @@ at its west end behind the fetch pins, the lane logic (AT and TR) under
 each lane's macros, and the output buffer in a strip 20 um wide along the
 east edge. That strip is free of macros, so the east pins spread over the
 whole edge. The west pins stand in a group at the middle of the west edge,
-to keep short the wires on which the dense-window count gathers every fetch
-byte, and the clock, reset and test pins sit in the middle gap of the south
+to keep the fetch link's wires to the queue short, and the clock, reset and test pins sit in the middle gap of the south
 row. The north edge has no pins. The floorplan check (``make
 final-floorplan``) passes on the final databases of runs ``route-8`` and ``route-9``: outline,
 utilization, macro quadrants, orientations, channels, halos, pin
@@ -586,7 +585,7 @@ the registered lengths in the same cycle in which it makes the group.
 
 The bench measures the longest latency of each case in the runs with
 ``hop_ready`` high. The figures below are from the bench runs at commit
-4fa7eb3 (four lanes). The rate column is given for the runs that measure one.
+7ed6da2 (four lanes). The rate column is given for the runs that measure one.
 
 .. list-table::
    :header-rows: 1
@@ -642,8 +641,8 @@ one a cycle.
 
 With three lanes ``G`` is 6, so the credit takes a window while at most 7
 groups are owed and holds every window to 14 cycles. The committed cases
-generated for three lanes, in a bench build with three lanes that is not part
-of the committed runs, gave at most 14 cycles (dense, latency and mixed), 12
+generated for three lanes, in a bench build with three lanes at commit
+7ed6da2 that is not part of the committed runs, gave at most 14 cycles (dense, latency and mixed), 12
 (turn and length sweep), 11 (heavy) and 10 (forecast and recover), and one
 window a cycle on the workload, rate and random cases, whose windows hold at
 most three starts. The imm32 case holds four starts in 20 of its windows,
@@ -662,13 +661,14 @@ clock-to-output at a 4 fF load and 40 ps clock slew, and about 25 ps setup.
 The start register launches and captures itself, so its clock path is common
 and only the data path takes the 5% OCV derate. The loop then has
 (1250 - 38 - 25) / 1.05 = 1130 ps from the clock pin, and
-1130 - 80 = 1050 ps after the clock-to-output. About 50 ps are kept for the
-select between the carried start and the fifth start, which leaves
-(1050 - 50) / 4 = 250 ps for each one-hot step. In run ``route-9`` the loop
-from the start register back to itself has 221.6 ps of
-setup slack at SS (OpenSTA on sign-off's parasitics). Five lanes would leave
-1000 / 5 = 200 ps a step, which needs SLVT cells in the loop or a shorter
-step.
+1130 - 80 = 1050 ps after the clock-to-output. The step of a pending start
+and the select of the first start take one step's time, and about 50 ps are
+kept for the select between the carried start and the fifth start, which
+leaves (1050 - 50) / 5 = 200 ps for each one-hot step with four lanes. The
+lengths that the steps read are chosen between the window's own entry and
+the next one from registers alone, so the choice settles before the start
+arrives. A redirect marks the start register stale rather than clearing it,
+which keeps the redirect input, 625 ps into the cycle, out of the loop.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -707,7 +707,8 @@ clock-to-output of its register, so it has
    * - ``fetch_ready``
      - 560
      - 512
-     - register to pin
+     - predecode, marker and credit registers to the pin, through the
+       marker's early end of window
    * - ``hop_*`` outputs
      - 810
      - 274
@@ -768,9 +769,10 @@ Sign-off's own timing gives the same worst figures.
      - +52.3
      - ``route-9``
 
-The fetch link meets at placement since synthesis maps the dense-window
-count and the rest of the credit and ready cone for delay (run record *Fetch
-link mapped for delay*). The ECO on extracted parasitics repairs the paths
+The fetch link's inputs end in the queue entries, the line compare and the
+stream and credit registers, and ``fetch_ready`` starts at the predecode,
+marker and credit registers and passes the marker's early end of window
+(see *Pipeline*). The ECO on extracted parasitics repairs the paths
 from the fetch buffer into the length decoder. In run ``route-7`` it left one
 endpoint at -2.0 ps, ``u_fetch.ready`` from ``fetch_data[62]`` behind an
 82 ps hold delay cell. The threshold-voltage swap after the ECO gives the
@@ -789,8 +791,8 @@ flags 16) and the south edge 19 (``clk``, ``rst_n``, ``scan_en``, eight scan
 inputs and eight scan outputs). Pins stand at least two tracks apart,
 0.096 um on M4 and M5. The west pins stand four tracks apart in a group at
 the middle of the band between the halos of the placed rows, and the east
-pins span the core height. The group keeps the wires of the dense-window
-count short: with the west pins spread over the band, run ``place-4`` missed
+pins span the core height. The group keeps the fetch link's wires short:
+with the west pins spread over the band, run ``place-4`` missed
 the fetch link by 75 ps (``fetch_data[120]`` to ``u_fetch.credit[3]``), and
 with the group the same netlist met it in run ``place-5``.
 

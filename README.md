@@ -36,31 +36,23 @@ two `signoff run` commands that the run record gives, since one run may not
 both record and release). `make signoff` at commit 6426172 rebuilds release
 1.4, and `make signoff SIGNOFF_VARIANT=vt` there rebuilds release 1.3.
 
-Main has moved on from release 1.6 in the latency credit alone (commit
-174a34e and after, run record *Latency credit after an idle cycle*). A
-window taken after an idle cycle of the fetch link is no longer charged an
-extra group, which had held `fetch_ready` low in every fifth cycle for the
-rest of the stream. The group forecast of a window that is not dense stays
-at two at most and falls after two windows that needed fewer, so it no
-longer sticks after windows of 9 to 12 starts. Bytes 12 to 15 now help
-refute the dense-window flag, which took the stream of `lea`, `mov imm32`
-and `add imm32` with `90` immediates off the dense charge. The new cases
-idle, forecast, heavy and random hold these streams. Windows that turn
-heavier than the forecast still pass 10 cycles (15 in the heavy case), and
-no credit that sets `fetch_ready` a cycle ahead can avoid that on every
-stream without slowing some streams of at most four starts a window (*Plan
-of the decode unit*, section "Latency", gives the reasoning and the shares
-of `make entry-counts`). So main is not signed off: its sign-off fails the
-latency goal, which stands in `signoff/pending`, and no release has been
-made from it. Layout-4 of this RTL missed setup by 21.054 ps at SS on the
-fetch link into the queue entries' dense bit. Commit caac113 registers the
-dense-window flag's counts at the transfer and forms the flag in the next
-cycle, with the same behaviour in every bench run, and run layout-5 laid it
-out: global route with 0 overflow, detailed route and the ECO's routing
-with 0 violations, and sign-off's slack check on the threshold-voltage
-swap's database meets every mode and corner (setup +10.224 ps, the link
-+20.8 ps, hold +3.454 ps), so the slack row has left `signoff/pending`; its
-whole sign-off run had not finished (see "Targets and results").
+Main has moved on from release 1.6 in the front end (commits 4fa7eb3 to
+7ed6da2, run record *Latency credit with a known bound*). LA takes each
+window in the cycle after its transfer, with the window before it as
+lookbehind, and completes that window's last instruction from the new one,
+so a window is presented 4 cycles after its transfer, alone or back to back.
+The latency credit charges every window the four marker groups it can need
+and returns the rest as soon as the marker finds the window's end, early in
+the cycle that sets `fetch_ready`. This bounds every window to 10 cycles
+with four lanes (14 with three) on any stream, and a stream of at most four
+starts a window is taken one window a cycle, after heavier windows too. The
+dense-window flag and the group forecast are gone. Every bench run meets
+10 cycles (the new cases turn, imm32, recover and mixed among them), and the
+workload, rate, random and imm32 runs take one window a cycle. Main's RTL
+has not been laid out, so it is not signed off and no release has been made
+from it; the synthesis figures below say what the layout must close. The
+last layout, run layout-5, was of commit caac113, whose front end main has
+replaced (run record *Layout of the registered dense-flag counts*).
 
 ## Releases
 
@@ -131,21 +123,18 @@ the mended RTL with the dense register*), unless a row names another run.
 
 ### Main, after release 1.6
 
-The bench figures of main's RTL (commit 174a34e and after; `make bench` and
-the bench's own lines, run record *Latency credit after an idle cycle*; the
-twelve bench runs give the same traces at caac113). The layout figures come
-from run layout-5 (`make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit caac113 and an empty build folder); see its run record,
-*Layout of the registered dense-flag counts*, for the stages it reached.
+The bench figures of main's RTL (commit 7ed6da2; the twelve bench runs in
+Verilator and `make bench`, run record *Latency credit with a known bound*)
+and its synthesis in the project's flow (the first stage of run layout-6),
+read in OpenSTA on the SS LVT libraries with ideal clocks.
+No layout of this RTL has been run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload and rate runs; idle case 0.9960 (1,259 windows in 1,264 cycles with five idle cycles, every window offered after them taken at once); random case 0.9950; forecast case 0.9805 | signoff `bench`, bench lines |
-| Latency with `hop_ready` high | at most 10 cycles | 15 in the heavy case, 12 in the forecast case and the length sweep, 10 in the latency case, 5 in the workload, rate, idle and random cases | bench lines; sign-off's latency goal, open |
-| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items (12 runs); 99.85% lines, 99.42% branches; 30 of 30, 20 of 20; four faults caught; the same at caac113 (CI's `make bench`) | `make bench` |
-| Fetch link and setup through the flow (layout-5) | 0 ps at sign-off | placement -1.7 ps (`u_fetch.dense_candidate`, one endpoint), tree stage +17.2 ps, global route +19.2 ps (0 overflow, 20.67% of M2 to M7), ECO on extracted parasitics -15.6 to +10.2 ps before its routing; after its routing and the threshold-voltage swap (79 cells) +9.03 ps, hold +3.45 ps; signoff `slack` on the swap's database: setup +10.224 ps at SS in `func` and `bist` (fetch buffer head entry into the length decoder), the link +20.8 ps (`fetch_data[51]` to `u_fetch.pair_high_taken[2]`), hold +3.454 ps at FF; the own checks pass | flow logs, signoff `slack`, run record *Layout of the registered dense-flag counts* |
-| Routing (layout-5) | no overflow, no violation | global route 0 overflow, 20.67%; detailed route 0 violations in 1 h 29 min 29 s, the ECO's in 1 h 19 min 52 s, at fourteen threads; 768,021 um of wire | flow logs |
-| Cells (layout-5) | about 50,000 planned, 100,000 bar | 71,544 at synthesis, 73,620 standard cells after the swap (2.06% SLVT) | synthesis report, `make netlist-checks` |
+| Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload, rate, random and imm32 runs; idle case 0.9960 (1,259 windows in 1,264 cycles with five idle cycles); recover case 0.9620 (405 windows in 421 cycles, the light windows one a cycle behind four heavy ones, a mode read and a redirect) | bench lines, `make bench` |
+| Latency with `hop_ready` high | at most 10 cycles | 10 in the dense, latency and mixed cases, 9 in heavy, turn and the length sweep, 8 in forecast and recover, 4 in the workload, rate, idle, random and imm32 cases; with three lanes at most 14 and with five at most 10 (builds outside the committed runs) | bench lines |
+| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items (12 runs); 100% lines (588 of 588), 99.79% branches (481 of 482, not the stack-size rule of field fill without a counted `66`); 27 of 30 and 19 of 20 mutants caught; the four faults caught | `make bench` |
+| Synthesis | timing met with ideal clocks | 84,672 cells at commit 7ed6da2 (71,544 at caac113); `fetch_ready` +155.7 ps with its cone mapped alone for delay, the start-to-start loop +370.6 ps, LA +212.1 ps, the worst path +126.3 ps (into the output buffer) | `make synth`, OpenSTA |
 
 ### Release 1.4, the lock rule's ECO
 
@@ -284,8 +273,39 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   `add imm32` with `90` immediates runs at one window a cycle in the idle
   case (0.84 before). The random case ran at 0.8359 before.
 
+- Every window within 10 cycles and one window a cycle on light streams,
+  together (main, commits 4fa7eb3 to 7ed6da2, run record *Latency credit
+  with a known bound*). Before, the credit learned a window's group count
+  three or four cycles after the transfer and charged the forecast until
+  then: windows heavier than it reached 15 cycles (heavy), 16 (turn) and 14
+  (mixed), `mov eax, 0xB0909090` repeated ran at 0.3155 windows a cycle
+  (imm32) and light windows after windows of 12 starts lost 8 cycles
+  (recover). Each of these cases failed on the RTL before and passes now
+  (9, 9, 10, 1.0 and one window a cycle after the heavy ones). The layout
+  of this RTL is open.
+
 ## Open items
 
+- Main's RTL has not been laid out, so main is not signed off and no
+  release has been made from it. `fetch_ready` is now formed in its own
+  cycle through the marker's early end of window; it has +155.7 ps at
+  synthesis with ideal clocks, and whether the layout keeps it is open. Run
+  layout-6 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+  7ed6da2) was started, and its record gives the stages it reached.
+- With three lanes the credit holds every window to 14 cycles, not 10
+  (*Plan of the decode unit*, section "Latency"): a credit that met 10 would
+  have to hold back light windows behind any window whose bytes alone could
+  hold more than six starts. The lane count is 4.
+- Four mutants of main's draw survive, and no test can catch them, by the
+  reasoning below, which no tool has checked. Survivor 2 changes the
+  ModRM slot of a `0F` opcode at position 30 of LA's span (byte 14 of the
+  new window), whose ModRM lies past the window, so the start is incomplete
+  whatever its displacement. Survivor 25 forces bit 12 of a packet's address
+  on the aligner's read port, which no command reads. Survivor 26 forces a
+  REX bit of the completed record at byte 1 of a window, which is never
+  incomplete, since an instruction from byte 1 that does not fit is too long
+  and stops in the window. Control survivor 107 (`access` of lane 3 held
+  high) only adds macro reads, as in earlier draws.
 - `make signoff` passes `SIGNOFF_ARGS` to one `signoff run`, and the
   command refuses `--record` with `--release` in one run ("CI and releases
   compare figures with the record; write it in a run of your own"), so run
@@ -293,32 +313,6 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   no sign-off folder. The record and the release ran by hand after it, and
   `make views` and `make views-bad` ran on the record run's folder (the same
   database and netlist). The Makefile has no target that runs both.
-- Latency over 10 cycles on streams that turn heavier than the forecast
-  (main). The credit learns a window's group count only when the marker
-  reaches it, three or four cycles after the window is taken, and charges
-  the forecast until then. The heavy case gives 15 cycles for windows of 12
-  starts right after a reset, and 11 and 12 where streams of two to four
-  starts a window turn into windows of 5 to 9 starts and one of 16; the
-  length sweep with random gaps gives 12 (9 in release 1.6, whose extra
-  charge after a gap held such windows back by chance). Sign-off's latency
-  goal fails on these figures and stands in `signoff/pending`; the heavy
-  run has no limit of its own, since a failing bench run stops the coverage
-  and mutant checks. The same bytes can hold three or four starts a window
-  from one entry and 12 or 13 from another (`B8 90 90 90 B0` repeated), so
-  no credit that sets `fetch_ready` a cycle ahead meets 10 cycles and one
-  window a cycle on every stream (*Plan of the decode unit*, section
-  "Latency"). Charged by their bytes instead, the windows that the credit
-  does not yet know would hold back most light windows in this pipeline
-  (82.2% of the random case's windows and 78.1% of the workload's could hold
-  five or more starts from some entry byte), and even with a count two
-  cycles after the transfer 6 of the workload's 401 windows, below its goal
-  of 1.0 (`make entry-counts`). This needs a decision on the requirement or
-  on the pipeline.
-- With three lanes the charges stay those of four lanes; the cases built for
-  three lanes gave 14 cycles (dense and latency), 13 (length sweep), 16
-  (forecast) and 20 (heavy), and a window rate of 1.0 on the workload, rate
-  and random cases, in a bench build that is not committed. No latency bound
-  that holds for every stream has been derived, for three lanes or four.
 - The router's first iteration left 22,706 violations with two sites of
   padding (route-12) and the step took 1 h 22 min 22 s; main pads by one site,
   which the window trial measured at 0.29 markers a cell against 0.26.
@@ -331,40 +325,6 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   50 s at 4a16fcd and 32 min 54 s at fc6c6db (each beside a layout run),
   38 min 23 s at 38ac7dd and 31 min 22 s on an idle machine at 19c3aad,
   against about 20 minutes.
-- Layout-5, main's RTL, meets sign-off's slack check (setup +10.224 ps,
-  hold +3.454 ps, against layout-4's -21.054 and +4.918 ps) and its own
-  checks, but its whole sign-off run had not finished when the session
-  ended (run record *Layout of the registered dense-flag counts*). Hold at
-  FF is the lowest of any run so far, on a scan path inside the predecode
-  buffer.
-- One window a cycle is not met on every stream of at most four starts a
-  window (main). In the random case 3 of 3,000 windows of random
-  instructions of at least four bytes keep the dense-window flag, and the
-  stream runs at 0.9950 windows a cycle; its run requires 0.99. A probe
-  stream of `mov eax, 0xB0909090` repeated (`B8 90 90 90 B0`), three or four
-  starts a window, ran at 0.3149, since from its second byte the same bytes
-  hold 13 starts and the flag must hold for them. After windows of 12 starts,
-  light windows lose 8 cycles while the forecast falls (forecast case,
-  0.9805 with the mode read and the redirect; its run requires 0.98). The
-  rate, workload and idle cases run at one window a cycle, idle cycles
-  aside.
-- Three branches are never taken in the bench at main: the credit's clamp
-  at zero when more groups are returned than owed, the stack-size rule of
-  field fill without a counted `66` (`rtl/idu_field_fill.v`, line 48) and
-  the marker's group count held at seven. Coverage passes with them (651 of
-  652 lines, 515 of 518 branches); no test forces them.
-- The mutant draw of release 1.6's sign-off caught 30 of 30 and 20 of 20 (one
-  equivalent mutant redrawn). In the draw at ddc3fbd a mutant survived: the one-byte
-  long opcode of one byte position of the refutation forced off (survivor
-  101). A stream that relies on each position alone for its refutation, the
-  probe above, also runs below one window a cycle on the correct design, so
-  no committed case kills it yet. The other survivor of that draw (survivor
-  95, one AND term of the long bytes' last saturated sum with the inverted
-  count of bytes 8 to 11) survives too. Inverting that count in every term of
-  the sum is killed by four windows of `66 05 iw` in the latency case (15
-  cycles), so the drawn term is most likely one of those that form only the
-  sum's counts of one to three, which nothing reads; this is reasoned, not
-  shown.
 - Sign-off's DRC check runs the kit's deck on 128 windows of the die, in
   release 1.6 as in releases 1.3 and 1.4; the rest of the die's wiring is
   judged by the routing check against the technology LEF's rules, not by the
@@ -435,7 +395,6 @@ Icarus Verilog on the path.
 | `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, the stamp test with stand-in tools, and the bad-input runs of the floorplan, constraint, hold-repair, chain and stamp checks |
 | `make model` | the reference model's unit tests and a check that the committed cases are current |
 | `make bench` | `signoff run` of lock, design, bench, coverage, mutants and faults |
-| `make dense-flag`, `make dense-flag-bad` | the dense-window flag's refutation against the model on drawn windows (about three minutes, outside CI), and a copy with a weaker bound that must fail |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make flow-ci` | the flow through global placement and its checks |
 | `make cts`, `make route`, `make gds` | scan stitching and the clock tree, routing, and the final database and GDS of the back-end variant (`ROUTE_VARIANT`, default `route`) |
