@@ -36,3 +36,4 @@ t2,2026-12-25,5a7a7df,"detailed placement, then the tree stage's setup repair at
 layout-3,2026-12-26,8e0c17c,"signed off (make signoff through the swap and own checks, then signoff run --record of the figure checks and signoff run --release)",0.012195,0,0.004892,0,0 judged (46146 in rules stock blocks break),59301,"72697 at synthesis, 77141 placed","dense flag in a register of its own: fetch link -2.2 ps at placement, +2.0 ps after the tree stage, +20.9 ps at sign-off (fetch_data to u_fetch.dense_taken); global route 0 overflow 21.29%; detailed route 0 violations in 1 h 20 min 46 s; ECO -10.1 to +10.9 ps; swap 59 cells to +12.2 ps; hold +4.9 ps at FF; power 102.53 mW"
 layout-4,2026-12-26,d154911,"threshold-voltage swap, own checks (pass) and signoff slack (fails: -21.054 ps on 4 endpoints); the whole signoff run unfinished when the session ended","-0.021054 at SS in func and bist (signoff slack, fetch link into the entries' dense bit)",-0.04114 (signoff slack),0.004918 (signoff slack),0,0 after detailed route and after the ECO's routing,59301,72494 at synthesis,"credit change with the dense flag's bound over bytes 12 to 15: fetch link -2.5 ps at placement, -23.6 ps after the tree stage, -37.4 ps after global routing's repair against the tree stage's mean, ECO -18.8 to +10.0 ps before its routing; swap 209 cells, -22.91 to -21.13 ps; the entries' gated clock 51.3 ps before the link's reference; global route 0 overflow 21.30%; detailed route 0 violations in 1 h 16 min 26 s, the ECO's in 1 h 19 min 8 s; first try at 71c6800 stopped at placement (-64.4 ps)"
 layout-5,2026-12-26,caac113,"threshold-voltage swap, own checks (pass) and signoff slack (all timing items pass; it asks for layout-4's slack row to go); the whole signoff run unfinished when the session ended",0.010224 at SS in func and bist (signoff slack),0 (signoff slack),0.003454 (signoff slack),0,0 after detailed route and after the ECO's routing,59301,"71544 at synthesis, 73620 after the swap","dense flag's counts registered at the transfer: fetch link -1.7 ps at placement (dense_candidate), +17.2 ps after the tree stage, +19.2 ps after global routing, +20.8 ps at sign-off (fetch_data[51] to u_fetch.pair_high_taken[2]); global route 0 overflow 20.67%; detailed route 0 violations in 1 h 29 min 29 s, the ECO's in 1 h 19 min 52 s; ECO -15.6 to +10.2 ps; swap 79 cells, -11.98 to +9.03 ps; hold +3.45 ps at FF"
+bench-credit-3,2026-12-27,7ed6da2,"bench and synthesis only (Verilator bench runs, make bench, and the flow's synthesis read in OpenSTA with ideal clocks; no layout)",0.1263 at synthesis (ideal clocks),not run,not run,not run,not run,not run,84672 at synthesis,"known-bound credit: LA takes each window without waiting for the next, every window charged its most groups and refunded at the marker's early end of window; turn 16 to 9 cycles, heavy 15 to 9, mixed 14 to 10, imm32 0.3155 to 1.0, recover 12 cycles and 0.9441 to 8 and 0.9620; fetch_ready -318.6 to +155.7 ps at synthesis over six syntheses"
