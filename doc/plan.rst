@@ -408,8 +408,8 @@ at its west end behind the fetch pins, the lane logic (AT and TR) under
 each lane's macros, and the output buffer in a strip 20 um wide along the
 east edge. That strip is free of macros, so the east pins spread over the
 whole edge. The west pins stand in a group at the middle of the west edge,
-to keep the fetch link's wires to the queue short, and the clock, reset and test pins sit in the middle gap of the south
-row. The north edge has no pins. The floorplan check (``make
+to keep the fetch link's wires to the queue short, and the clock, reset and
+test pins sit in the middle gap of the south row. The north edge has no pins. The floorplan check (``make
 final-floorplan``) passes on the final databases of runs ``route-8`` and ``route-9``: outline,
 utilization, macro quadrants, orientations, channels, halos, pin
 sides and supply pin layers.
@@ -516,7 +516,11 @@ deriving it from the cell area, so a later netlist keeps this die, the rows,
 the macro places and the pins, and only its utilization moves. In run
 ``route-9`` sign-off measures 8,961.6 um2 of standard
 cells, with the clock tree, the repair buffers and the hold buffers, and a
-utilization of 53.6%.
+utilization of 53.6%. The floorplan check therefore holds the core to
+``FROZEN_CORE`` and that core to 52% of the freeze's cell and macro area,
+and reports the utilization of the netlist at hand: the netlist of commit
+7ed6da2, whose predecode entries also hold the previous window's completed
+starts, fills 55.3% of the core at the floorplan.
 
 The widths across each macro row are these:
 

@@ -5,6 +5,8 @@ import sys
 import odb
 
 UTILIZATION = 0.52
+# cells and macros of the RTL freeze (commit a04e907), from which the core was sized
+FREEZE_AREA = 8351.0 + 22472.0
 ASPECT = 1.3
 HALO = 2.0
 CHANNEL = 6.0
@@ -57,18 +59,26 @@ def check_outline(block):
 
 
 def check_utilization(block):
+    # The core was sized at the RTL freeze for 52% starting utilization and stays fixed, so a later
+    # netlist keeps that core and only its own utilization moves. The core must be the frozen one, and
+    # the frozen one must be the 52% core of the freeze's cell and macro area.
     core = box_um(block, block.getCoreArea())
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    width, height = core[2] - core[0], core[3] - core[1]
+    core_area = width * height
+    frozen = [float(value) for value in os.environ.get("FROZEN_CORE", "").split()]
+    if len(frozen) != 2:
+        fail("utilization", f"FROZEN_CORE is '{os.environ.get('FROZEN_CORE', '')}', not a width and a height")
+    elif abs(width - frozen[0]) > 0.01 or abs(height - frozen[1]) > 0.01:
+        fail("utilization", f"core is {width:.2f} x {height:.2f} um, not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
+    elif abs(FREEZE_AREA / (frozen[0] * frozen[1]) - UTILIZATION) > 0.01:
+        fail("utilization", f"the frozen core gives {100 * FREEZE_AREA / (frozen[0] * frozen[1]):.1f}% starting utilization at the freeze, not {100 * UTILIZATION:.0f}%")
     area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
             continue
         area += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    utilization = area / core_area
-    if abs(utilization - UTILIZATION) > 0.01:
-        fail("utilization", f"starting utilization is {100 * utilization:.1f}%, not {100 * UTILIZATION:.0f}%")
-    print(f"starting utilization {100 * utilization:.1f}% of {core_area:.0f} um2")
+    print(f"starting utilization at the freeze {100 * FREEZE_AREA / core_area:.1f}%, of this netlist {100 * area / core_area:.1f}% of {core_area:.0f} um2")
 
 
 def macro_rows(block):

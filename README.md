@@ -292,6 +292,15 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   synthesis with ideal clocks, and whether the layout keeps it is open. Run
   layout-6 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of
   7ed6da2) was started, and its record gives the stages it reached.
+- Main's netlist fills 55.3% of the frozen core at the floorplan, against
+  52% for the netlist of the RTL freeze (the predecode entries now hold
+  each window's starts and the previous window's completed ones, and
+  84,672 cells at synthesis against 71,544 at caac113). The outline stays
+  fixed, as the specification's die-area goal requires, so the floorplan
+  check (`scripts/check_floorplan.py`) now holds the core to the frozen one
+  and that core to 52% of the freeze's area, and reports the netlist's own
+  utilization; it had failed the 52% item on layout-6's first placement.
+  Whether the denser netlist routes is open.
 - With three lanes the credit holds every window to 14 cycles, not 10
   (*Plan of the decode unit*, section "Latency"): a credit that met 10 would
   have to hold back light windows behind any window whose bytes alone could
@@ -300,8 +309,8 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   reasoning below, which no tool has checked. Survivor 2 changes the
   ModRM slot of a `0F` opcode at position 30 of LA's span (byte 14 of the
   new window), whose ModRM lies past the window, so the start is incomplete
-  whatever its displacement. Survivor 25 forces bit 12 of a packet's address
-  on the aligner's read port, which no command reads. Survivor 26 forces a
+  whatever its displacement. Survivor 26 forces bit 12 of a packet's address
+  on the aligner's read port, which no command reads. Survivor 27 forces a
   REX bit of the completed record at byte 1 of a window, which is never
   incomplete, since an instruction from byte 1 that does not fit is too long
   and stops in the window. Control survivor 107 (`access` of lane 3 held
