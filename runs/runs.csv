@@ -37,3 +37,4 @@ layout-3,2026-12-26,8e0c17c,"signed off (make signoff through the swap and own c
 layout-4,2026-12-26,d154911,"threshold-voltage swap, own checks (pass) and signoff slack (fails: -21.054 ps on 4 endpoints); the whole signoff run unfinished when the session ended","-0.021054 at SS in func and bist (signoff slack, fetch link into the entries' dense bit)",-0.04114 (signoff slack),0.004918 (signoff slack),0,0 after detailed route and after the ECO's routing,59301,72494 at synthesis,"credit change with the dense flag's bound over bytes 12 to 15: fetch link -2.5 ps at placement, -23.6 ps after the tree stage, -37.4 ps after global routing's repair against the tree stage's mean, ECO -18.8 to +10.0 ps before its routing; swap 209 cells, -22.91 to -21.13 ps; the entries' gated clock 51.3 ps before the link's reference; global route 0 overflow 21.30%; detailed route 0 violations in 1 h 16 min 26 s, the ECO's in 1 h 19 min 8 s; first try at 71c6800 stopped at placement (-64.4 ps)"
 layout-5,2026-12-26,caac113,"threshold-voltage swap, own checks (pass) and signoff slack (all timing items pass; it asks for layout-4's slack row to go); the whole signoff run unfinished when the session ended",0.010224 at SS in func and bist (signoff slack),0 (signoff slack),0.003454 (signoff slack),0,0 after detailed route and after the ECO's routing,59301,"71544 at synthesis, 73620 after the swap","dense flag's counts registered at the transfer: fetch link -1.7 ps at placement (dense_candidate), +17.2 ps after the tree stage, +19.2 ps after global routing, +20.8 ps at sign-off (fetch_data[51] to u_fetch.pair_high_taken[2]); global route 0 overflow 20.67%; detailed route 0 violations in 1 h 29 min 29 s, the ECO's in 1 h 19 min 52 s; ECO -15.6 to +10.2 ps; swap 79 cells, -11.98 to +9.03 ps; hold +3.45 ps at FF"
 bench-credit-3,2026-12-27,7ed6da2,"bench and synthesis only (Verilator bench runs, make bench, and the flow's synthesis read in OpenSTA with ideal clocks; no layout)",0.1263 at synthesis (ideal clocks),not run,not run,not run,not run,not run,84672 at synthesis,"known-bound credit: LA takes each window without waiting for the next, every window charged its most groups and refunded at the marker's early end of window; turn 16 to 9 cycles, heavy 15 to 9, mixed 14 to 10, imm32 0.3155 to 1.0, recover 12 cycles and 0.9441 to 8 and 0.9620; fetch_ready -318.6 to +155.7 ps at synthesis over six syntheses"
+layout-6,2026-12-27,"7ed6da2, then 3199a50 over the same build folder","detailed routing (running when recorded); ECO, swap, own checks and the signoff run not reached",0.019677 after global routing's repair,0 after global routing's repair,not read,0,not run,59301,84672 at synthesis,"first layout of the known-bound credit: fetch_ready +155.7 ps at synthesis with its cone mapped for delay, -1.6 ps at placement, +21.6 ps after global routing; starting utilization 55.3% of the frozen core (the floorplan check's 52% item failed at 7ed6da2 and holds the frozen core from 3199a50); tree stage +10.5 ps with 885 hold buffers; global route 0 overflow 25.64%; starts at 2750e1e and 0ca32fa stopped after synthesis"

@@ -48,11 +48,13 @@ with four lanes (14 with three) on any stream, and a stream of at most four
 starts a window is taken one window a cycle, after heavier windows too. The
 dense-window flag and the group forecast are gone. Every bench run meets
 10 cycles (the new cases turn, imm32, recover and mixed among them), and the
-workload, rate, random and imm32 runs take one window a cycle. Main's RTL
-has not been laid out, so it is not signed off and no release has been made
-from it; the synthesis figures below say what the layout must close. The
-last layout, run layout-5, was of commit caac113, whose front end main has
-replaced (run record *Layout of the registered dense-flag counts*).
+workload, rate, random and imm32 runs take one window a cycle. Main is not
+signed off and no release has been made from it. Run layout-6 of this RTL
+reached detailed routing: `fetch_ready` +21.6 ps and the worst path +19.7 ps
+after global routing's repair, with 0 overflow (run record *Layout of the
+known-bound credit*); its routing, ECO, swap and sign-off run have not
+finished. The netlist fills 55.3% of the frozen core, and the floorplan
+check now holds the frozen core instead of 52% of it (see "Open items").
 
 ## Releases
 
@@ -135,6 +137,7 @@ No layout of this RTL has been run.
 | Latency with `hop_ready` high | at most 10 cycles | 10 in the dense, latency and mixed cases, 9 in heavy, turn and the length sweep, 8 in forecast and recover, 4 in the workload, rate, idle, random and imm32 cases; with three lanes at most 14 and with five at most 10 (builds outside the committed runs) | bench lines |
 | Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items (12 runs); 100% lines (588 of 588), 99.79% branches (481 of 482, not the stack-size rule of field fill without a counted `66`); 27 of 30 and 19 of 20 mutants caught; the four faults caught | `make bench` |
 | Synthesis | timing met with ideal clocks | 84,672 cells at commit 7ed6da2 (71,544 at caac113); `fetch_ready` +155.7 ps with its cone mapped alone for delay, the start-to-start loop +370.6 ps, LA +212.1 ps, the worst path +126.3 ps (into the output buffer) | `make synth`, OpenSTA |
+| Layout-6 through global routing | 0 ps at sign-off | placement -1.6 ps (`fetch_ready`), tree stage +10.5 ps (885 hold buffers), global route +19.7 ps after its repair, 0 overflow, 25.64% of M2 to M7; `fetch_ready` +21.6 ps and the start-to-start loop +48.8 ps on global routing's parasitics; starting utilization 55.3% | flow logs, OpenROAD on the global route's database, run record *Layout of the known-bound credit* |
 
 ### Release 1.4, the lock rule's ECO
 
@@ -289,9 +292,10 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 - Main's RTL has not been laid out, so main is not signed off and no
   release has been made from it. `fetch_ready` is now formed in its own
   cycle through the marker's early end of window; it has +155.7 ps at
-  synthesis with ideal clocks, and whether the layout keeps it is open. Run
+  synthesis with ideal clocks and +21.6 ps after global routing in run
   layout-6 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-  7ed6da2) was started, and its record gives the stages it reached.
+  7ed6da2, continued at 3199a50). That run's detailed routing, ECO, swap,
+  own checks and sign-off run had not finished when this was written.
 - Main's netlist fills 55.3% of the frozen core at the floorplan, against
   52% for the netlist of the RTL freeze (the predecode entries now hold
   each window's starts and the previous window's completed ones, and
@@ -299,8 +303,9 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   fixed, as the specification's die-area goal requires, so the floorplan
   check (`scripts/check_floorplan.py`) now holds the core to the frozen one
   and that core to 52% of the freeze's area, and reports the netlist's own
-  utilization; it had failed the 52% item on layout-6's first placement.
-  Whether the denser netlist routes is open.
+  utilization; it had failed the 52% item on layout-6's placement at
+  7ed6da2. Global routing had 0 overflow at 25.64% of M2 to M7 (layout-5:
+  20.67%); whether detailed routing converges is open.
 - With three lanes the credit holds every window to 14 cycles, not 10
   (*Plan of the decode unit*, section "Latency"): a credit that met 10 would
   have to hold back light windows behind any window whose bytes alone could
@@ -330,10 +335,11 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 - The tree stage's hold repair by class inserted 506 buffers in layout-3
   (602 in the tree trial, 307 of them at port registers), and hold at FF
   is +4.9 ps at sign-off, against +9.7 ps in release 1.3.
-- CI took 34 min 53 s at commit 0292aac, 39 min 40 s at caac113, 34 min
-  50 s at 4a16fcd and 32 min 54 s at fc6c6db (each beside a layout run),
-  38 min 23 s at 38ac7dd and 31 min 22 s on an idle machine at 19c3aad,
-  against about 20 minutes.
+- CI took 52 min 13 s at commit 3199a50, beside layout-6 (synthesis now
+  takes about 16 minutes of it), against about 20 minutes; earlier it took
+  34 min 53 s at commit 0292aac, 39 min 40 s at caac113, 34 min 50 s at
+  4a16fcd and 32 min 54 s at fc6c6db (each beside a layout run),
+  38 min 23 s at 38ac7dd and 31 min 22 s on an idle machine at 19c3aad.
 - Sign-off's DRC check runs the kit's deck on 128 windows of the die, in
   release 1.6 as in releases 1.3 and 1.4; the rest of the die's wiring is
   judged by the routing check against the technology LEF's rules, not by the
