@@ -335,8 +335,8 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 - The tree stage's hold repair by class inserted 506 buffers in layout-3
   (602 in the tree trial, 307 of them at port registers), and hold at FF
   is +4.9 ps at sign-off, against +9.7 ps in release 1.3.
-- CI took 52 min 13 s at commit 3199a50, beside layout-6 (synthesis now
-  takes about 16 minutes of it), against about 20 minutes; earlier it took
+- CI took 52 min 13 s at commit 3199a50, beside layout-6 (synthesis took
+  14 min 16 s of it), against about 20 minutes; earlier it took
   34 min 53 s at commit 0292aac, 39 min 40 s at caac113, 34 min 50 s at
   4a16fcd and 32 min 54 s at fc6c6db (each beside a layout run),
   38 min 23 s at 38ac7dd and 31 min 22 s on an idle machine at 19c3aad.
