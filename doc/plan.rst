@@ -148,11 +148,15 @@ A window with ``k`` starts needs ``ceil(k/L)`` marker groups, at most
 groups still owed to the windows taken. Each window is charged ``G`` when it
 is taken, every group the marker makes returns one, and the window's end
 returns the rest of its charge. The marker finds that end early in its cycle,
-from the registered lengths alone: a start ends the window within ``L`` steps
-exactly when the chain of next starts from it leaves the window in ``L`` steps
-or fewer, and ``L`` levels of a one-hot OR over the 16 positions give that
-for every position, which the first start then selects. So the window the
-marker finishes in a cycle counts as exactly the group it makes.
+from registers alone. LA registers for each start whether no further start
+of its window follows it, with the next entry absent and present. A start
+ends the window within ``L`` steps exactly when the chain of next starts
+from it leaves the window in ``L`` steps or fewer; one-hot ORs over the 16
+positions give that for every position in two levels with four lanes (one
+step, then a table of two steps), and the first start selects its own. So
+the window the marker finishes in a cycle counts as exactly the group it
+makes. Synthesis maps the cone of ``fetch_ready`` alone and for delay, since
+ABC takes every output as due at the period.
 ``fetch_ready`` is high while at most ``G + 1`` groups are owed and the queue
 has a free entry. It is formed in its own cycle from the credit, the
 marker's end signal and the queue count, and a redirect clears the credit
