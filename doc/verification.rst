@@ -688,10 +688,9 @@ flagged.
        90 90`` (``lea eax, [esp+8]``, ``mov eax, imm32`` and
        ``add eax, imm32`` with ``90`` immediates), with ``fetch_valid`` low
        for one cycle after the 50th window of each. A pattern that can put
-       more than ``LANES`` starts in a window is left out. After an idle
-       cycle the window before it waits for its lookahead window, which once
-       held ``fetch_ready`` low every fifth cycle for the rest of the stream.
-       The run requires 0.996 windows a cycle, which is 1,259 windows in
+       more than ``LANES`` starts in a window is left out. At an idle cycle
+       the window before it waits for the next window to complete its last
+       instruction. The run requires 0.996 windows a cycle, which is 1,259 windows in
        1,264 cycles with the five idle cycles, and 10 cycles of latency.
      - 2,296, 1,259, 3,458, 1,026
    * - forecast
