@@ -71,7 +71,8 @@ After global routing, with its parasitics and the ``func`` constraints,
 Not run
 -------
 
-Detailed routing started at 03:44 and had not finished when this record was
-written; the ECO on extracted parasitics, the threshold-voltage swap, the own
+Detailed routing started at 03:44 and left 29,578 violations after its
+first iteration, which took about 30 minutes (layout-5: 23,836), more wire
+in the same frozen core. It had not finished when this record was written; the ECO on extracted parasitics, the threshold-voltage swap, the own
 checks, the whole sign-off run, its record and the views have not run. No
 sign-off figure of this RTL exists, and no release.

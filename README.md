@@ -305,7 +305,8 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   and that core to 52% of the freeze's area, and reports the netlist's own
   utilization; it had failed the 52% item on layout-6's placement at
   7ed6da2. Global routing had 0 overflow at 25.64% of M2 to M7 (layout-5:
-  20.67%); whether detailed routing converges is open.
+  20.67%), and detailed routing left 29,578 violations after its first
+  iteration (layout-5: 23,836); whether it converges is open.
 - With three lanes the credit holds every window to 14 cycles, not 10
   (*Plan of the decode unit*, section "Latency"): a credit that met 10 would
   have to hold back light windows behind any window whose bytes alone could
