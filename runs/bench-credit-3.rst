@@ -85,6 +85,18 @@ runs with random ``hop_ready``.
      - 5, 1.0
      - 4, 1.0
 
+The bench's own lines for turn and imm32, before (Verilator build of
+3ebbfb5) and after (the RTL of 7ed6da2):
+
+.. code-block:: text
+
+   before: case turn: latency at most 16 cycles over 25 windows, the longest at stimulus record 1052
+   before: error: cycle 1129, case turn: latency of 16 cycles at stimulus record 1052, over the limit of 10
+   before: error: cycle 1409, case imm32: window rate 0.3155, 100 windows in 317 cycles, under the limit of 1.0000
+   after:  case turn: latency at most 9 cycles over 25 windows, the longest at stimulus record 1052
+   after:  FIGURE window_rate 1.0000
+   after:  BENCH PASS
+
 With three lanes every case stayed within 14 cycles and with five within 10,
 in builds outside the committed runs.
 

@@ -59,6 +59,16 @@ Stages
      - +19.7 ps, 0 overflow, 25.64% of M2 to M7 (419 cells resized, 7
        buffers, 159 hold buffers), 27 min 20 s
 
+The flow's lines at the end of global routing and after the first
+iteration of detailed routing:
+
+.. code-block:: text
+
+   Total          6366121       1632093           25.64%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1125270 um
+   [INFO FLW-0009] Clock clk slack 19.677
+   [INFO DRT-0199]   Number of violations = 29578.
+
 After global routing, with its parasitics and the ``func`` constraints,
 ``fetch_ready`` has +21.6 ps and the start-to-start loop +48.8 ps
 (``u_marker.start[5]``). The repair of global routing began at -23.5 ps on
