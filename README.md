@@ -49,12 +49,19 @@ starts a window is taken one window a cycle, after heavier windows too. The
 dense-window flag and the group forecast are gone. Every bench run meets
 10 cycles (the new cases turn, imm32, recover and mixed among them), and the
 workload, rate, random and imm32 runs take one window a cycle. Main is not
-signed off and no release has been made from it. Run layout-6 of this RTL
-reached detailed routing: `fetch_ready` +21.6 ps and the worst path +19.7 ps
-after global routing's repair, with 0 overflow (run record *Layout of the
-known-bound credit*); its routing, ECO, swap and sign-off run have not
-finished. The netlist fills 55.3% of the frozen core, and the floorplan
-check now holds the frozen core instead of 52% of it (see "Open items").
+signed off and no release has been made from it. `make signoff` of commit
+1424c16 (main's RTL and flow up to then) from a clean checkout ran to its
+end and failed on two checks: `electrical`, where two pins of one net were
+over the slew limit at SS in every mode (`place25619/A` 0.3512 ns and its
+driver `wire32786/Y` 0.3445 ns, against 0.32), and `record`, whose
+figures `bench_latency_cycles` (4, recorded 5), `cell_area_um2` (10,855,
+recorded 9,146.9) and `synth_cells` (84,656, recorded 72,697) still held
+release 1.6's values. The threshold-voltage swap now also swaps the driver of
+every net over 95% of its slew limit at SS to SLVT (commit 944b37e), and
+run layout-7 is that `make signoff SIGNOFF_ARGS=--record`; it had not
+finished when this was written (run record *Layout with the slew step*).
+The netlist fills 55.3% of the frozen core, and the floorplan check holds
+the frozen core instead of 52% of it (see "Open items").
 
 ## Releases
 
@@ -289,13 +296,12 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 
 ## Open items
 
-- Main's RTL has not been laid out, so main is not signed off and no
-  release has been made from it. `fetch_ready` is now formed in its own
-  cycle through the marker's early end of window; it has +155.7 ps at
-  synthesis with ideal clocks and +21.6 ps after global routing in run
-  layout-6 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-  7ed6da2, continued at 3199a50). That run's detailed routing, ECO, swap,
-  own checks and sign-off run had not finished when this was written.
+- Main is not signed off and no release has been made from it. At commit
+  1424c16 `make signoff` failed the slew limit at SS on two pins of one net
+  (0.3512 ns at `place25619/A`, 0.3445 ns at `wire32786/Y`, limit 0.32 ns)
+  and the record check on three moved figures; run layout-7 on the swap
+  stage's slew step (commit 944b37e) had not finished when this was
+  written.
 - Main's netlist fills 55.3% of the frozen core at the floorplan, against
   52% for the netlist of the RTL freeze (the predecode entries now hold
   each window's starts and the previous window's completed ones, and
