@@ -786,8 +786,13 @@ endpoint at -2.0 ps, ``u_fetch.ready`` from ``fetch_data[62]`` behind an
 82 ps hold delay cell. The threshold-voltage swap after the ECO gives the
 cells of every path under 10 ps their SLVT twins. In run ``route-9`` it
 swapped 134 cells, and the worst setup path at SS runs from the marker's
-group flag into an aligner at +11.1 ps. Every shift path meets with at least
-4,358 ps at SS.
+group flag into an aligner at +11.1 ps. The same stage then gives the driver
+of every net over 95% of its slew limit at SS its SLVT twin, and, where that
+is not enough, up to two levels of the cells before it. The ECO's design
+repair sees the nets of the buffers it adds without wires (OpenROAD's
+EST-0027: no estimated parasitics), so such a net can leave the ECO's
+routing over its limit. Every shift path meets with at least 4,358 ps at
+SS.
 
 Pins
 ~~~~

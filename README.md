@@ -421,7 +421,7 @@ Icarus Verilog on the path.
 | `make flow-ci` | the flow through global placement and its checks |
 | `make cts`, `make route`, `make gds` | scan stitching and the clock tree, routing, and the final database and GDS of the back-end variant (`ROUTE_VARIANT`, default `route`) |
 | `make eco` | repair of the routed database on extracted parasitics, every signal net routed again from its guide, and the ECO's own final database and GDS (variant `eco`) |
-| `make vt-swap` | the threshold-voltage swap on the ECO's routed database: every slow-corner path under 10 ps gets its combinational cells in SLVT, a swap that lowers the worst hold is taken back, and the variant `vt` gets its final database and GDS without new routing (`build/flow/reports/asap7/idu/vt/vt_swap.txt` lists the swaps) |
+| `make vt-swap` | the threshold-voltage swap on the ECO's routed database: every slow-corner path under 10 ps gets its combinational cells in SLVT, then every net over 95% of its slew limit at the slow corner its driver and up to two levels of the cells before it, a swap that lowers the worst hold is taken back, and the variant `vt` gets its final database and GDS without new routing (`build/flow/reports/asap7/idu/vt/vt_swap.txt` lists the swaps) |
 | `make scan-sim`, `make reset-sim-netlist`, `make netlist-checks`, `make final-floorplan` | the scan shift simulation, the four-state reset simulation, the SLVT and chain checks and the floorplan check on the final netlist and database |
 | `make power-sources`, `make pin-order` | write the IR check's feed points and the pin order of the west and east edges (`doc/pin_order.csv`) from the routed database; the `-current` targets compare them with the committed files |
 | `make views` | the hand-off views of the signed-off database in `build/views` (GDS, netlists with and without supply pins, LEF abstract with every M9 strap as a supply pin, early and late Liberty models at SS, TT and FF, SPEF, the SDC of each mode), each read back by OpenROAD or OpenSTA; it fails when a figure of a model lies outside -1 to +10 ps of the block on any port or when a feed point of the IR check lies on no supply pin, and reports the clock latency and the worst macro paths |
