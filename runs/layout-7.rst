@@ -36,7 +36,71 @@ Liberty, a scratch netlist outside the project).
 Stages
 ------
 
-The RTL and the flow up to the ECO are those of layout-6, and each stage up
-to global routing gave layout-6's figures: 84,672 cells at synthesis
-(84,656 standard cells and the 16 macros), 885 hold buffers in the tree
-stage and a clock slack of 19.677 ps after global routing's repair.
+The run is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout. The
+flow up to the ECO ran at commit 1424c16 (``make eco``), and ``make
+signoff`` went on from the same checkout at a3f75ae, whose flow differs from
+1424c16's in ``flow/vt_swap.tcl`` alone, so the stamps kept every stage up to
+the ECO. Each stage up to global routing gave layout-6's figures.
+
+.. code-block:: text
+
+   synthesis        84,672 cells (84,656 standard cells and 16 macros), 14 min 23 s
+   placement        6 min 36 s global; floorplan check passed (52.0% of the frozen core
+                    at the freeze, 55.3% for this netlist)
+   tree stage       50 min 23 s; 885 hold buffers
+   global route     33 min 19 s; clock slack 19.677 ps after its repair
+   detailed route   1 h 35 min 40 s at fourteen threads, peak 38.3 GB;
+                    violations 29,578, 6,132, 4,707, 154, 10, 0
+   ECO              extracted: setup -22.552 ps (TNS -52.020), hold -3.595 ps;
+                    12 buffers in 9 nets for 7 slew and 2 capacitance misses,
+                    93 cells resized (87 by threshold voltage), 67 hold buffers;
+                    446 nets changed, 90,946 signal nets routed again from their
+                    guides in 1 h 43 min 31 s (violations 29,938, 5,871, 4,545,
+                    195, 4, 3, 3, 0), 951,531 um of wire
+   swap             setup -64.40 to -38.34 ps, hold 4.12 ps in the stage's own view;
+                    223 cells for setup, 3 for slew, none taken back
+
+The swap stage's setup figures are those of its own view, which leaves
+``scan_en`` free: its worst paths run from ``scan_en`` through the ECO's hold
+buffer ``hold32796`` (``HB4xp67``) to the clock gates' ``SE`` pins
+(-38.34 ps into ``u_length.g_entry[0].u_gate.u_icg``). Sign-off holds the
+scan enable constant in every mode, so these paths are not judged there;
+the 223 cells that the stage swapped on them stay in the netlist.
+
+The slew step found the two pins of commit 1424c16's sign-off run and
+swapped three cells:
+
+.. code-block:: text
+
+   [INFO FLW-1221] Slew at the slow corner: 2 pins over their limit, worst slack -31.17 against a limit of 320.00.
+   [INFO FLW-1222] Slew step 1: 2 pins over 304.00, 1 cells swapped.
+   [INFO FLW-1222] Slew step 2: 1 pins over 304.00, 1 cells swapped.
+   [INFO FLW-1222] Slew step 3: 1 pins over 304.00, 1 cells swapped.
+   [WARNING FLW-1223] Slew at place25619/A is 305.05 against 304.00 after the swaps.
+   [INFO FLW-1224] Slew after the swaps: 0 pins over their limit, 3 cells swapped for slew, worst slack 14.95.
+
+The driver of the net is ``wire32786``, an ``HB1xp67`` delay cell that the
+ECO's design repair put in as a wire buffer (it is not in the route
+variant's database; OpenROAD on that database). It and the two cells before
+it (``place25620``, ``BUFx3``; ``_142862_``, ``OA21x2``) are now SLVT. The
+ECO session reads extracted parasitics and then adds cells, and OpenROAD
+warned that the new nets have none (EST-0027, "no estimated parasitics.
+Using wire load models"), so the repair saw that net without its wire. It
+also runs without the flow's dont-use list, which bars the ``*xp*`` cells:
+the final netlist holds 11 ``HB1xp67`` and 67 ``HB4xp67`` cells, all from
+the ECO. Both are open; mending them changes the ECO and needs a new
+layout.
+
+Own checks
+----------
+
+``make signoff`` ran the own checks on the swap's database, and all passed:
+feed points and pin order equal the committed files, the eight chains shift
+through (986 flops in seven, 987 in one, 18 lockup latches), the four-state reset simulation
+passes on the RTL and on the routed netlist, SLVT is 2.94% of 89,151
+standard cells (2,625), and the floorplan check passed on the final
+database.
+
+.. image:: layout-7.png
+   :width: 300
+   :alt: Routed design of layout-7: macros blue, flip-flops red, buffers and inverters green, other logic dark grey (flow/layout_image.py on the final DEF)
