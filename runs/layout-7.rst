@@ -104,3 +104,14 @@ database.
 .. image:: layout-7.png
    :width: 300
    :alt: Routed design of layout-7: macros blue, flip-flops red, buffers and inverters green, other logic dark grey (flow/layout_image.py on the final DEF)
+
+Sign-off
+--------
+
+``make signoff``'s ``signoff run`` (``--record``) passed, in this order:
+lock, size, structure, design, placement, grid, equiv, coverage, crossings,
+lvs, macros, bench, power, rtl, electrical (19 of 19 items), parasitics,
+slack (54 of 54), corners, ir, gatesim, exceptions, constrained, clocks,
+sdc and routing; frozen, rebuilt and antenna are not applicable. The rest
+had not ended when this was written. A ``signoff run --release`` ran beside
+it in the same checkout, with its own ``--out``.

@@ -58,8 +58,13 @@ figures `bench_latency_cycles` (4, recorded 5), `cell_area_um2` (10,855,
 recorded 9,146.9) and `synth_cells` (84,656, recorded 72,697) still held
 release 1.6's values. The threshold-voltage swap now also swaps the driver of
 every net over 95% of its slew limit at SS to SLVT (commit 944b37e), and
-run layout-7 is that `make signoff SIGNOFF_ARGS=--record`; it had not
-finished when this was written (run record *Layout with the slew step*).
+run layout-7 is that `make signoff SIGNOFF_ARGS=--record` (run record
+*Layout with the slew step*). Its routing converged, the slew step left no
+pin over its limit (worst 305.05 ps of 320 at SS in the swap stage's view),
+the own checks passed, and its `signoff run` passed 25 checks, `electrical`,
+`slack`, `routing`, `lvs`, `bench` and `gatesim` among them; `drc`,
+`mutants`, `faults`, `goals` and `record` had not ended when this was
+written, and a `signoff run --release` was running beside it.
 The netlist fills 55.3% of the frozen core, and the floorplan check holds
 the frozen core instead of 52% of it (see "Open items").
 
@@ -300,8 +305,8 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   1424c16 `make signoff` failed the slew limit at SS on two pins of one net
   (0.3512 ns at `place25619/A`, 0.3445 ns at `wire32786/Y`, limit 0.32 ns)
   and the record check on three moved figures; run layout-7 on the swap
-  stage's slew step (commit 944b37e) had not finished when this was
-  written.
+  stage's slew step (commit 944b37e) passed `electrical` and `slack`, and
+  its sign-off run had not ended when this was written.
 - Main's netlist fills 55.3% of the frozen core at the floorplan, against
   52% for the netlist of the RTL freeze (the predecode entries now hold
   each window's starts and the previous window's completed ones, and
