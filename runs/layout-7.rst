@@ -112,6 +112,16 @@ Sign-off
 lock, size, structure, design, placement, grid, equiv, coverage, crossings,
 lvs, macros, bench, power, rtl, electrical (19 of 19 items), parasitics,
 slack (54 of 54), corners, ir, gatesim, exceptions, constrained, clocks,
-sdc and routing; frozen, rebuilt and antenna are not applicable. The rest
-had not ended when this was written. A ``signoff run --release`` ran beside
-it in the same checkout, with its own ``--out``.
+sdc, routing, drc, mutants, levels and goals; frozen, rebuilt and antenna
+are not applicable. Faults and the record check had not ended when this was
+written. A ``signoff run --release`` ran beside it in the same checkout,
+with its own ``--out``, and had not ended either.
+
+.. code-block:: text
+
+   timing   func and bist: setup +10.3 ps at SS (u_fetch.g_entry[0].value[342] to
+            u_length.g_entry[0].value_next_after[23]), +120.4 ps at TT, +166.3 ps at FF;
+            shift +4,327.5 ps at SS; hold +18.6 ps at SS, +9.6 ps at TT, +4.1 ps at FF
+   slew     place25619/A 0.305045 ns against 0.32 at SS (the worst pin)
+   cap      wire32786/Y 18.16 fF against 23.04 at FF (the worst pin)
+
