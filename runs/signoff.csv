@@ -1,18 +1,18 @@
 name,figure,value
-idu,bench_latency_cycles,5
+idu,bench_latency_cycles,4
 idu,bench_window_rate,1
-idu,cell_area_um2,9146.88
+idu,cell_area_um2,10855.2
 idu,core_area_um2,59301.2
 idu,die_area_um2,61442.7
 idu,excepted_endpoints,0
 idu,exceptions,4
-idu,hold_slack_ns,0.004892
+idu,hold_slack_ns,0.004116
 idu,period_ns,1.25
-idu,power_mw,102.533
-idu,setup_slack_ns,0.012195
-idu,synth_cells,72697
-idu,timed_endpoints,43651
-idu,wire_length_um,790586
+idu,power_mw,104.344
+idu,setup_slack_ns,0.010297
+idu,synth_cells,84656
+idu,timed_endpoints,54913
+idu,wire_length_um,951557
 idu-lock-rule,bench_latency_cycles,5
 idu-lock-rule,bench_window_rate,1
 idu-lock-rule,cell_area_um2,8962.6
