@@ -112,10 +112,15 @@ Sign-off
 lock, size, structure, design, placement, grid, equiv, coverage, crossings,
 lvs, macros, bench, power, rtl, electrical (19 of 19 items), parasitics,
 slack (54 of 54), corners, ir, gatesim, exceptions, constrained, clocks,
-sdc, routing, drc, mutants, levels and goals; frozen, rebuilt and antenna
-are not applicable. Faults and the record check had not ended when this was
-written. A ``signoff run --release`` ran beside it in the same checkout,
-with its own ``--out``, and had not ended either.
+sdc, routing, drc, mutants, goals and faults, and wrote the record:
+
+.. code-block:: text
+
+   figures: bench_window_rate=1 bench_latency_cycles=4 synth_cells=84656 die_area_um2=61443 core_area_um2=59301 cell_area_um2=10855 wire_length_um=9.5156e+05 power_mw=104.34 period_ns=1.25 setup_slack_ns=0.010297 hold_slack_ns=0.004116 timed_endpoints=54913 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS idu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+A ``signoff run --release`` ran beside it in the same checkout, with its own
+``--out``, and had not ended when this was written.
 
 .. code-block:: text
 

@@ -61,12 +61,13 @@ every net over 95% of its slew limit at SS to SLVT (commit 944b37e), and
 run layout-7 is that `make signoff SIGNOFF_ARGS=--record` (run record
 *Layout with the slew step*). Its routing converged, the slew step left no
 pin over its limit (worst 305.05 ps of 320 at SS in the swap stage's view),
-the own checks passed, and its `signoff run` passed 30 checks, `electrical`
-(worst slew 0.305 ns of 0.32 at SS), `slack` (setup +10.3 ps at SS, hold
-+4.1 ps at FF), `routing`, `drc`, `lvs`, `bench`, `mutants` and `gatesim`
-among them; `faults` and `record` had not ended when this was written. A
-`signoff run --release` beside it in the same checkout had not ended either,
-so no release has been made from this run.
+the own checks passed, and its `signoff run` ended SIGNOFF PASS (29
+passed; not applicable: frozen, antenna, rebuilt, levels, record), with
+`electrical` (worst slew 0.305 ns of 0.32 at SS) and `slack` (setup
++10.3 ps at SS, hold +4.1 ps at FF), and wrote its figures to
+`runs/signoff.csv` (commit 7d253d3). A `signoff run --release` beside it in
+the same checkout had not ended when this was written, so no release has
+been made from this run yet.
 The netlist fills 55.3% of the frozen core, and the floorplan check holds
 the frozen core instead of 52% of it (see "Open items").
 
@@ -307,9 +308,9 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   1424c16 `make signoff` failed the slew limit at SS on two pins of one net
   (0.3512 ns at `place25619/A`, 0.3445 ns at `wire32786/Y`, limit 0.32 ns)
   and the record check on three moved figures; run layout-7 on the swap
-  stage's slew step (commit 944b37e) passed `electrical` and `slack` and
-  28 other checks; its `faults` and `record` checks and the release run had
-  not ended when this was written.
+  stage's slew step (commit 944b37e) ended SIGNOFF PASS in `make signoff
+  SIGNOFF_ARGS=--record`, and `runs/signoff.csv` holds its figures; its
+  `signoff run --release` had not ended when this was written.
 - Main's netlist fills 55.3% of the frozen core at the floorplan, against
   52% for the netlist of the RTL freeze (the predecode entries now hold
   each window's starts and the previous window's completed ones, and
