@@ -119,8 +119,18 @@ sdc, routing, drc, mutants, goals and faults, and wrote the record:
    figures: bench_window_rate=1 bench_latency_cycles=4 synth_cells=84656 die_area_um2=61443 core_area_um2=59301 cell_area_um2=10855 wire_length_um=9.5156e+05 power_mw=104.34 period_ns=1.25 setup_slack_ns=0.010297 hold_slack_ns=0.004116 timed_endpoints=54913 exceptions=4 excepted_endpoints=0
    SIGNOFF PASS idu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-A ``signoff run --release`` ran beside it in the same checkout, with its own
-``--out``, and had not ended when this was written.
+``signoff run signoff/idu.toml -D variant=vt --out build/signoff/release -j 4
+--release`` ran beside it in the same checkout, started nine minutes after
+it; its record check, at its end, read the renewed ``runs/signoff.csv``
+(committed as 7d253d3, whose RTL and flow equal a3f75ae's). The release
+run's parent process was held (SIGSTOP) for four minutes at 03:29 so that it
+would not reach its record check first; its tools ran on. This is release
+1.7's verdict:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS idu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 .. code-block:: text
 

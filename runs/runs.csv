@@ -38,4 +38,4 @@ layout-4,2026-12-26,d154911,"threshold-voltage swap, own checks (pass) and signo
 layout-5,2026-12-26,caac113,"threshold-voltage swap, own checks (pass) and signoff slack (all timing items pass; it asks for layout-4's slack row to go); the whole signoff run unfinished when the session ended",0.010224 at SS in func and bist (signoff slack),0 (signoff slack),0.003454 (signoff slack),0,0 after detailed route and after the ECO's routing,59301,"71544 at synthesis, 73620 after the swap","dense flag's counts registered at the transfer: fetch link -1.7 ps at placement (dense_candidate), +17.2 ps after the tree stage, +19.2 ps after global routing, +20.8 ps at sign-off (fetch_data[51] to u_fetch.pair_high_taken[2]); global route 0 overflow 20.67%; detailed route 0 violations in 1 h 29 min 29 s, the ECO's in 1 h 19 min 52 s; ECO -15.6 to +10.2 ps; swap 79 cells, -11.98 to +9.03 ps; hold +3.45 ps at FF"
 bench-credit-3,2026-12-27,7ed6da2,"bench and synthesis only (Verilator bench runs, make bench, and the flow's synthesis read in OpenSTA with ideal clocks; no layout)",0.1263 at synthesis (ideal clocks),not run,not run,not run,not run,not run,84672 at synthesis,"known-bound credit: LA takes each window without waiting for the next, every window charged its most groups and refunded at the marker's early end of window; turn 16 to 9 cycles, heavy 15 to 9, mixed 14 to 10, imm32 0.3155 to 1.0, recover 12 cycles and 0.9441 to 8 and 0.9620; fetch_ready -318.6 to +155.7 ps at synthesis over six syntheses"
 layout-6,2026-12-27,"7ed6da2, then 3199a50 over the same build folder","detailed routing (running when recorded); ECO, swap, own checks and the signoff run not reached",0.019677 after global routing's repair,0 after global routing's repair,not read,0,not run,59301,84672 at synthesis,"first layout of the known-bound credit: fetch_ready +155.7 ps at synthesis with its cone mapped for delay, -1.6 ps at placement, +21.6 ps after global routing; starting utilization 55.3% of the frozen core (the floorplan check's 52% item failed at 7ed6da2 and holds the frozen core from 3199a50); tree stage +10.5 ps with 885 hold buffers; global route 0 overflow 25.64%; starts at 2750e1e and 0ca32fa stopped after synthesis"
-layout-7,2026-12-28,"1424c16 through the ECO, then a3f75ae over the same checkout","make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (29 passed), record renewed; signoff run --release beside it not ended when recorded",0.010297 at SS (signoff slack),0 (signoff),0.004116 at FF (signoff slack),0,0 after detailed route and after the ECO's routing,59301,"84656 standard cells at synthesis, 89151 in the final netlist","first layout of the known-bound credit; swap stage slew step: 2 pins over (worst -31.17 ps slack) to 0, 3 cells to SLVT (wire32786, an HB1xp67 the ECO added as a wire buffer, and two cells before it); worst slew 0.305 ns of 0.32; global route 0 overflow 25.64%; detailed route 0 violations in 1 h 35 min 40 s, the ECO's in 1 h 43 min 31 s; power 104.34 mW"
+layout-7,2026-12-28,"1424c16 through the ECO, then a3f75ae over the same checkout","make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (29 passed), record renewed; signoff run --release beside it SIGNOFF PASS (30 passed); release 1.7",0.010297 at SS (signoff slack),0 (signoff),0.004116 at FF (signoff slack),0,0 after detailed route and after the ECO's routing,59301,"84656 standard cells at synthesis, 89151 in the final netlist","first layout of the known-bound credit; swap stage slew step: 2 pins over (worst -31.17 ps slack) to 0, 3 cells to SLVT (wire32786, an HB1xp67 the ECO added as a wire buffer, and two cells before it); worst slew 0.305 ns of 0.32; global route 0 overflow 25.64%; detailed route 0 violations in 1 h 35 min 40 s, the ECO's in 1 h 43 min 31 s; power 104.34 mW"

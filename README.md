@@ -8,68 +8,33 @@ one flat block, `idu`, in ASAP7 at 800 MHz, with 16 `fakeram_256x128`
 macros (four per lane), a March C- memory BIST and full scan, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/layout-3.png" alt="Routed design, run layout-3 (release 1.6)" width="300">
+<img src="runs/layout-7.png" alt="Routed design, run layout-7 (release 1.7)" width="300">
 
-Release 1.6 is the latest signed-off release: commit 8e0c17c, run
-layout-3, a new layout from RTL that mends three faults against the
-requirements and the interface. `0F 20` to `0F 23` (MOV to and from control
-and debug registers) read ModRM.mod as 3, so they have no SIB byte or
-displacement and take the register form. The latency credit counts the
-marker groups still owed instead of modelling the marker's progress, so
-every committed case meets 10 cycles. The committed streams of at most four
-starts a window are taken one a cycle, since the dense-window flag is
-refuted where the bytes cannot hold 13 starts and the group that follows a
-wait for a lookahead window no longer raises the forecast. Each has a case
-of its own (control, latency, rate) that fails on the RTL before the mend.
-The dense flag goes into a register of its own and is used a cycle later,
-which keeps it off the credit and ready registers' inputs and closes the
-fetch link (+20.9 ps at sign-off). Streams that turn heavier than the
-forecast can still pass 10 cycles, and some light streams run below one
-window a cycle (see "Open items"). The lock rule of release 1.4 is part of
-the RTL, and the back end is the one that *Changes of release 1.5* describes
-(one site of padding, 60% of M2 kept from global routing, a smaller clock
-tree with a straight trunk, hold repair by endpoint class); release 1.5
-itself, with that plan's power, area and turnaround targets, was not made.
-`make signoff` at commit 8e0c17c rebuilds release 1.6 (run record *Layout
-of the mended RTL with the dense register*; it must then be followed by the
-two `signoff run` commands that the run record gives, since one run may not
-both record and release). `make signoff` at commit 6426172 rebuilds release
-1.4, and `make signoff SIGNOFF_VARIANT=vt` there rebuilds release 1.3.
-
-Main has moved on from release 1.6 in the front end (commits 4fa7eb3 to
-7ed6da2, run record *Latency credit with a known bound*). LA takes each
-window in the cycle after its transfer, with the window before it as
-lookbehind, and completes that window's last instruction from the new one,
-so a window is presented 4 cycles after its transfer, alone or back to back.
-The latency credit charges every window the four marker groups it can need
-and returns the rest as soon as the marker finds the window's end, early in
-the cycle that sets `fetch_ready`. This bounds every window to 10 cycles
-with four lanes (14 with three) on any stream, and a stream of at most four
-starts a window is taken one window a cycle, after heavier windows too. The
-dense-window flag and the group forecast are gone. Every bench run meets
-10 cycles (the new cases turn, imm32, recover and mixed among them), and the
-workload, rate, random and imm32 runs take one window a cycle. Main is not
-signed off and no release has been made from it. `make signoff` of commit
-1424c16 (main's RTL and flow up to then) from a clean checkout ran to its
-end and failed on two checks: `electrical`, where two pins of one net were
-over the slew limit at SS in every mode (`place25619/A` 0.3512 ns and its
-driver `wire32786/Y` 0.3445 ns, against 0.32), and `record`, whose
-figures `bench_latency_cycles` (4, recorded 5), `cell_area_um2` (10,855,
-recorded 9,146.9) and `synth_cells` (84,656, recorded 72,697) still held
-release 1.6's values. The threshold-voltage swap now also swaps the driver of
-every net over 95% of its slew limit at SS to SLVT (commit 944b37e), and
-run layout-7 is that `make signoff SIGNOFF_ARGS=--record` (run record
-*Layout with the slew step*). Its routing converged, the slew step left no
-pin over its limit (worst 305.05 ps of 320 at SS in the swap stage's view),
-the own checks passed, and its `signoff run` ended SIGNOFF PASS (29
-passed; not applicable: frozen, antenna, rebuilt, levels, record), with
-`electrical` (worst slew 0.305 ns of 0.32 at SS) and `slack` (setup
-+10.3 ps at SS, hold +4.1 ps at FF), and wrote its figures to
-`runs/signoff.csv` (commit 7d253d3). A `signoff run --release` beside it in
-the same checkout had not ended when this was written, so no release has
-been made from this run yet.
+Release 1.7 is the latest signed-off release: commit 7d253d3, run layout-7,
+the first layout of the RTL after release 1.6 (run records *Latency credit
+with a known bound* and *Layout with the slew step*). LA takes each window
+in the cycle after its transfer, with the window before it as lookbehind,
+and completes that window's last instruction from the new one, so a window
+is presented 4 cycles after its transfer, alone or back to back. The latency
+credit charges every window the four marker groups it can need and returns
+the rest as soon as the marker finds the window's end, early in the cycle
+that sets `fetch_ready`. This bounds every window to 10 cycles with four
+lanes (14 with three) on any stream, and a stream of at most four starts a
+window is taken one window a cycle, after heavier windows too. The
+dense-window flag and the group forecast are gone. Every bench run meets 10
+cycles, and the workload, rate, random and imm32 runs take one window a
+cycle. The threshold-voltage swap after the ECO now also swaps the driver of
+every net over 95% of its slew limit at SS, and up to two levels of the
+cells before it, to SLVT; in layout-7 it took the one net that the ECO
+left over the limit (`place25619/A`, 0.3512 ns against 0.32) to 0.305 ns.
 The netlist fills 55.3% of the frozen core, and the floorplan check holds
 the frozen core instead of 52% of it (see "Open items").
+`make signoff SIGNOFF_ARGS=--record` at commit 7d253d3 rebuilds release 1.7,
+followed by `signoff run signoff/idu.toml -D variant=vt --release`, since
+one run may not both record and release. `make signoff` at commit 8e0c17c
+rebuilds release 1.6 (with the two `signoff run` commands that its run
+record gives), at 6426172 release 1.4, and `make signoff
+SIGNOFF_VARIANT=vt` there release 1.3.
 
 ## Releases
 
@@ -78,6 +43,7 @@ signoff`. The repository carries no tags.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
+| 1.7 | 7d253d3 | layout-7 | SIGNOFF PASS from `make signoff SIGNOFF_ARGS=--record` (29 passed) and from `--release` (30 passed, the record check among them) | first layout of the RTL after 1.6: LA without the lookahead wait, the latency credit with a known bound (every window within 10 cycles with four lanes, windows of at most four starts one a cycle), `fetch_ready` through the marker's early end of window; the swap stage's slew step; the floorplan check holds the frozen core (55.3% utilization) |
 | 1.6 | 8e0c17c | layout-3 | SIGNOFF PASS from `--release`; the record run of the figure checks SIGNOFF PARTIAL with all 14 passed | new layout: MOV to and from control and debug registers without SIB or displacement, latency credit by owed marker groups, refuted dense-window flag in a register of its own; the back end of *Changes of release 1.5*; `make signoff`'s own `signoff run` stopped on `--record` with `--release` in one run |
 | 1.4 | 6426172 | lock-rule-2 | SIGNOFF PASS from `make signoff` and from `--release` | the lock rule as an ECO on release 1.3's database: `F0` passes only on the memory form with bit 30 set; two cells a lane, 30 nets routed again (24 changed, 6 neighbours moved by the router's repair); lock-rule-1 at a604d04 had failed on corner spacing to held wiring |
 | 1.3 | ecb6883 | route-11 | SIGNOFF PASS from `make signoff` and from `--release` | early and late Liberty models from the block's own derated timing, compared with it on every port; every M9 strap a supply pin of the abstract; a fault that fails one macro's march, named by the BIST result; transfers at the first reset edge in the bench; detailed routing at fourteen threads (route-10, at b017c71, was stopped in the ECO) |
@@ -90,7 +56,8 @@ signoff`. The repository carries no tags.
 The RTL was frozen at commit a04e907 for releases 1.0 to 1.4. Commit
 2040474 folds in the lock rule of release 1.4, which changes the form check
 alone (`rtl/idu_form_check.v`). Release 1.6 is laid out from the RTL of
-commit 8e0c17c, with the three mends and the dense register. The outline that 52% starting utilization at
+commit 8e0c17c, with the three mends and the dense register, and release 1.7 from the RTL of
+commit 7ed6da2 (unchanged since), whose netlist fills 55.3% of the same core. The outline that 52% starting utilization at
 1:1.3 gave in run place-5 stays fixed in `flow/config.mk` (`FROZEN_CORE`),
 and the specification's limits hold it as a goal on the die area:
 
@@ -100,6 +67,35 @@ and the specification's limits hold it as a goal on the die area:
 | Core | 213.03 | 278.37 | 59,301.2 |
 
 ## Targets and results
+
+### Release 1.7
+
+The figures of release 1.7, run layout-7 (`make signoff
+SIGNOFF_ARGS=--record` from a clean checkout and an empty build folder, then
+`signoff run --release` on the same database; run record *Layout with the
+slew step*). The bench figures are those of the sign-off run's bench check;
+the rows of release 1.6's table below that this table does not repeat
+(clock latency, hand-off views, models, supply pins, macro paths) are not
+given for release 1.7 here.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff SIGNOFF_ARGS=--record` (29 passed; not applicable: frozen, antenna, rebuilt, levels, record) and SIGNOFF PASS from `signoff run --release` (30 passed; not applicable: frozen, antenna, rebuilt, levels) | signoff |
+| Clock, SS, 5% OCV, 38 ps setup uncertainty, every mode | 1.25 ns | setup +10.3 ps at SS in `func` and `bist` (fetch buffer entry into the length decoder's `value_next_after`), TT +120.4 ps, FF +166.3 ps; `shift` +4,327.5 ps at SS | signoff `slack` |
+| Hold at every corner, 10 ps uncertainty | 0 ps | +4.1 ps at FF, +9.6 ps at TT, +18.6 ps at SS | signoff `slack` |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.305 ns of 0.32 at SS (`place25619/A`, after the swap stage's slew step), worst capacitance 18.16 fF of 23.04 at FF (`wire32786/Y`) | signoff `electrical` |
+| Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload, rate, random and imm32 runs; idle 0.9960; recover 0.9620 (the light windows one a cycle behind four heavy ones, a mode read and a redirect) | signoff `bench`; bench lines of run record *Latency credit with a known bound* |
+| Latency with `hop_ready` high | at most 10 cycles | 10 at most over the bench runs (dense, latency and mixed cases), 4 in the workload; with three lanes at most 14 (a build outside the committed runs) | signoff `bench`; run record *Latency credit with a known bound* |
+| Cells | about 50,000 planned, 100,000 bar | 84,656 standard cells at synthesis; 89,151 in the final netlist | signoff `size`; `make netlist-checks` |
+| SLVT share | at most 25% of cells | 2.94% of 89,151 (2,625: the clock tree, repair's choices, 226 cells of the swap stage) | `make netlist-checks` |
+| Outline | 1:1.3, long edges west and east, die 61,442 to 61,443 um2 | die 217.35 x 282.69 um, core 213.03 x 278.37 um, frozen; 55.3% starting utilization | signoff `goals`, `placement`; `make final-floorplan` |
+| Routing | no overflow, no violation | global route 0 overflow, 25.64% of M2 to M7; detailed route 0 violations in 1 h 35 min 40 s, the ECO's in 1 h 43 min 31 s, at fourteen threads; 951,531 um of wire | flow logs, signoff `routing` |
+| DRC, LVS | clean | `drc` passes 3 of 3 items (the deck ran 258 rules; GDS equal to the database), its marker list holds 52,075 lines (release 1.6: 46,146 markers in 17 rules that stock blocks break too); LVS passes: 0 shorts, 0 of 91,440 nets open, 0 of 800 ports without their label | signoff `drc`, `lvs` |
+| Static IR drop, power | 3% per rail; reported | 2.46% on VDD (17.2 mV), 2.28% on VSS (15.9 mV); 104.3 mW on the workload at TT | signoff `ir`, `power` |
+| Bench, coverage, mutants, faults, gate-level, equivalence | pass; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 bench items; 100% lines (588 of 588), 99.79% branches (481 of 482); 27 of 30 and 19 of 20 mutants caught; all four faults caught; gate-level bench, equivalence and RTL match pass | signoff |
+| Scan, four-state reset | eight chains within 10%; no unknown control output | 986 or 987 flops in each chain (longest 1.001 times the shortest), 18 lockup latches, shift simulation passes all eight; reset simulation passes on the RTL and the routed netlist | `make scan-sim`, `make netlist-checks`, `make reset-sim`, `make reset-sim-netlist` |
+
+### Release 1.6
 
 These are the figures of release 1.6, run layout-3 (commit 8e0c17c,
 `make signoff SIGNOFF_ARGS="--record --release"` from a clean checkout and an
@@ -137,22 +133,6 @@ the mended RTL with the dense register*), unless a row names another run.
 | Timing models against the block | every port at SS, TT and FF: at most 1 ps optimistic, 10 ps pessimistic | without the input drivers every figure of every port within 0.0 ps at SS, TT and FF (0 outside), clock tree equal to the block's (215.1 to 351.2 ps at SS, 173.1 to 269.9 at TT, 148.6 to 227.9 at FF); with the drivers, reported only: outputs within 0.1 ps, inputs -3.6 to +4.6 ps (35, 44 and 53 earliest allowed arrivals of `fetch_data` more than 1 ps optimistic) | `make views` |
 | Supply pins against the IR check's feed points | every feed point on a pin, IR at most 3% | every M9 strap a pin (53 of `VDD`, 54 of `VSS`); all 540 and 425 feed points on a pin | `make views`, signoff `ir` |
 | Macro paths at SS | reported | register to macro input +32.1 ps setup (`u_marker.group_entry` to lane 3, bank 3 `addr_in[4]`), macro read data onward +83.2 ps | `make views` |
-
-### Main, after release 1.6
-
-The bench figures of main's RTL (commit 7ed6da2; the twelve bench runs in
-Verilator and `make bench`, run record *Latency credit with a known bound*)
-and its synthesis in the project's flow (the first stage of run layout-6),
-read in OpenSTA on the SS LVT libraries with ideal clocks.
-No layout of this RTL has been run.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload, rate, random and imm32 runs; idle case 0.9960 (1,259 windows in 1,264 cycles with five idle cycles); recover case 0.9620 (405 windows in 421 cycles, the light windows one a cycle behind four heavy ones, a mode read and a redirect) | bench lines, `make bench` |
-| Latency with `hop_ready` high | at most 10 cycles | 10 in the dense, latency and mixed cases, 9 in heavy, turn and the length sweep, 8 in forecast and recover, 4 in the workload, rate, idle, random and imm32 cases; with three lanes at most 14 and with five at most 10 (builds outside the committed runs) | bench lines |
-| Bench, coverage, mutants, faults | every run passes; 90% lines and branches; 26 of 30, 14 of 20 | 15 of 15 items (12 runs); 100% lines (588 of 588), 99.79% branches (481 of 482, not the stack-size rule of field fill without a counted `66`); 27 of 30 and 19 of 20 mutants caught; the four faults caught | `make bench` |
-| Synthesis | timing met with ideal clocks | 84,672 cells at commit 7ed6da2 (71,544 at caac113); `fetch_ready` +155.7 ps with its cone mapped alone for delay, the start-to-start loop +370.6 ps, LA +212.1 ps, the worst path +126.3 ps (into the output buffer) | `make synth`, OpenSTA |
-| Layout-6 through global routing | 0 ps at sign-off | placement -1.6 ps (`fetch_ready`), tree stage +10.5 ps (885 hold buffers), global route +19.7 ps after its repair, 0 overflow, 25.64% of M2 to M7; `fetch_ready` +21.6 ps and the start-to-start loop +48.8 ps on global routing's parasitics; starting utilization 55.3% | flow logs, OpenROAD on the global route's database, run record *Layout of the known-bound credit* |
 
 ### Release 1.4, the lock rule's ECO
 
@@ -299,29 +279,41 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   (mixed), `mov eax, 0xB0909090` repeated ran at 0.3155 windows a cycle
   (imm32) and light windows after windows of 12 starts lost 8 cycles
   (recover). Each of these cases failed on the RTL before and passes now
-  (9, 9, 10, 1.0 and one window a cycle after the heavy ones). The layout
-  of this RTL is open.
+  (9, 9, 10, 1.0 and one window a cycle after the heavy ones). Release 1.7
+  is the layout of this RTL.
+- Slew at SS after the ECO (`make signoff` at commit 1424c16:
+  `place25619/A` 0.3512 ns and `wire32786/Y` 0.3445 ns, limit 0.32 ns).
+  The swap stage's slew step swapped the net's driver, an `HB1xp67` that the
+  ECO's design repair had put in as a wire buffer, and the two cells before
+  it to SLVT; in run layout-7 no pin is over its limit (worst 0.305 ns of 0.32 at SS). The
+  record in `runs/signoff.csv` holds layout-7's figures.
 
 ## Open items
 
-- Main is not signed off and no release has been made from it. At commit
-  1424c16 `make signoff` failed the slew limit at SS on two pins of one net
-  (0.3512 ns at `place25619/A`, 0.3445 ns at `wire32786/Y`, limit 0.32 ns)
-  and the record check on three moved figures; run layout-7 on the swap
-  stage's slew step (commit 944b37e) ended SIGNOFF PASS in `make signoff
-  SIGNOFF_ARGS=--record`, and `runs/signoff.csv` holds its figures; its
-  `signoff run --release` had not ended when this was written.
 - Main's netlist fills 55.3% of the frozen core at the floorplan, against
-  52% for the netlist of the RTL freeze (the predecode entries now hold
-  each window's starts and the previous window's completed ones, and
-  84,672 cells at synthesis against 71,544 at caac113). The outline stays
+  52% for the netlist of the RTL freeze (the predecode entries hold each
+  window's starts and the previous window's completed ones; 84,656 standard
+  cells at synthesis against 72,697 in release 1.6). The outline stays
   fixed, as the specification's die-area goal requires, so the floorplan
-  check (`scripts/check_floorplan.py`) now holds the core to the frozen one
-  and that core to 52% of the freeze's area, and reports the netlist's own
-  utilization; it had failed the 52% item on layout-6's placement at
-  7ed6da2. Global routing had 0 overflow at 25.64% of M2 to M7 (layout-5:
-  20.67%), and detailed routing left 29,578 violations after its first
-  iteration (layout-5: 23,836); whether it converges is open.
+  check (`scripts/check_floorplan.py`) holds the core to the frozen one and
+  that core to 52% of the freeze's area, and reports the netlist's own
+  utilization. In layout-7 global routing used 25.64% of M2 to M7 with 0
+  overflow, and detailed routing converged in 1 h 35 min 40 s (29,578
+  violations after its first iteration) and the ECO's in 1 h 43 min 31 s.
+- The ECO's repair session reads extracted parasitics and then adds cells,
+  whose nets have none (OpenROAD's EST-0027, "no estimated parasitics"), so
+  its design repair judges a new buffer's net without its wire; that is how
+  `wire32786`'s net left the ECO over the slew limit. The session also runs
+  without the flow's dont-use list, which bars the `*xp*` cells: release
+  1.7's netlist holds 11 `HB1xp67` and 67 `HB4xp67` delay cells, all from
+  the ECO, `wire32786` among them. The swap stage's slew step stands in; a
+  mend of the ECO changes its result and needs a new layout.
+- The swap stage's own view leaves `scan_en` free, as the flow does, and
+  its worst setup in layout-7 was -38.34 ps, from `scan_en` through the
+  ECO's hold buffer `hold32796` (`HB4xp67`) into the clock gates' `SE`
+  pins. Sign-off holds the scan enable constant in every mode and does not
+  judge these paths. The stage swapped 223 cells to SLVT on them, which
+  stay.
 - With three lanes the credit holds every window to 14 cycles, not 10
   (*Plan of the decode unit*, section "Latency"): a credit that met 10 would
   have to hold back light windows behind any window whose bytes alone could
