@@ -357,11 +357,12 @@ replace every other view: the GDS, both netlists, the parasitics, the timing
 models and the constraints of each mode, and the clock insertion delay above,
 which fell by 26.4 ps at SS.
 
-Main after release 1.6
-----------------------
+Release 1.7
+-----------
 
-Main's RTL has not been laid out or released. It changes no port, pin or
-mode. ``fetch_ready`` is formed within its cycle from the predecode, marker
+Release 1.7 (commit 7d253d3, run layout-7) changes no port, pin or mode
+from release 1.6. Its hand-off views were written by ``make signoff`` but
+their figures are not given here. ``fetch_ready`` is formed within its cycle from the predecode, marker
 and credit registers and keeps its output delay of 560 ps. A window is
 presented 4 cycles after its transfer, alone or in a back-to-back stream
 (5 in release 1.6), and with ``hop_ready`` high every window within 10
