@@ -361,8 +361,8 @@ Release 1.7
 -----------
 
 Release 1.7 (commit 7d253d3, run layout-7) changes no port, pin or mode
-from release 1.6. Its hand-off views were written by ``make signoff`` but
-their figures are not given here. ``fetch_ready`` is formed within its cycle from the predecode, marker
+from release 1.6. ``make signoff``'s views step was still running when
+this was written, so no view of release 1.7 is described here. ``fetch_ready`` is formed within its cycle from the predecode, marker
 and credit registers and keeps its output delay of 560 ps. A window is
 presented 4 cycles after its transfer, alone or in a back-to-back stream
 (5 in release 1.6), and with ``hop_ready`` high every window within 10

@@ -140,3 +140,6 @@ would not reach its record check first; its tools ran on. This is release
    slew     place25619/A 0.305045 ns against 0.32 at SS (the worst pin)
    cap      wire32786/Y 18.16 fF against 23.04 at FF (the worst pin)
 
+
+``make signoff``'s views step, which follows its sign-off run, was still
+running when this record was written; its result is not given here.
