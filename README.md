@@ -308,6 +308,12 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   1.7's netlist holds 11 `HB1xp67` and 67 `HB4xp67` delay cells, all from
   the ECO, `wire32786` among them. The swap stage's slew step stands in; a
   mend of the ECO changes its result and needs a new layout.
+- Release 1.7's hand-off views: `make signoff`'s views step had not ended
+  when this was written, so no view, model or clock-latency figure of
+  release 1.7 has been read.
+- In `flow/vt_swap.tcl` the slew step's `slvt_swap` repeats the setup loop's
+  own swap (twin lookup, hold check, take-back); the loop does not call it.
+  Folding them changes the stage's script and so its stamp.
 - The swap stage's own view leaves `scan_en` free, as the flow does, and
   its worst setup in layout-7 was -38.34 ps, from `scan_en` through the
   ECO's hold buffer `hold32796` (`HB4xp67`) into the clock gates' `SE`
