@@ -153,6 +153,8 @@ include scripts/views.mk
 include scripts/hold.mk
 include scripts/unit_image.mk
 include scripts/route_trial.mk
+include eco/held_group.mk
+include scripts/latency.mk
 
 export ROUTE_VARIANT
 
@@ -173,21 +175,30 @@ bench:
 	  --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # the test command of continuous integration
-ci: model reset-sim bench flow-ci floorplan-bad constraints-bad hold-repair-bad netlist-checks netlist-checks-bad \
-  stamp-test stamp-test-bad
+ci: model reset-sim bench held-group-bench-ci held-group-copy-bad latency-cases latency-cases-bad flow-ci floorplan-bad \
+  constraints-bad hold-repair-bad netlist-checks netlist-checks-bad stamp-test stamp-test-bad
 
-# from a clean checkout to GDS through the ECO on extracted parasitics and the threshold-voltage
-# swap, then the project's own checks, the whole sign-off run and the hand-off views; every part
-# runs, and the target fails at the end if any part failed. SIGNOFF_VARIANT=eco or route judges an
-# earlier database, and SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# from a clean checkout to GDS through the ECO on extracted parasitics, the threshold-voltage swap
+# and the held-group ECO, then the project's own checks, the whole sign-off run and the hand-off
+# views; every part runs, and the target fails at the end if any part failed. SIGNOFF_VARIANT=vt
+# builds and judges release 1.7's database as released, eco or route an earlier database, and
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 .PHONY: signoff
 
-SIGNOFF_VARIANT ?= vt
+SIGNOFF_VARIANT ?= held_group
 SIGNOFF_ARGS ?=
+
+ifeq ($(SIGNOFF_VARIANT),held_group)
+SIGNOFF_BUILD := held-group held-group-synth
+SIGNOFF_CONFIG := signoff/held_group.toml
+SIGNOFF_OUT := build/signoff/held_group
+SIGNOFF_RESET_SIM := held-group-reset-sim latency-cases
+else
 SIGNOFF_BUILD := $(or $(filter vt-swap eco,$(SIGNOFF_VARIANT:vt=vt-swap)),gds)
 SIGNOFF_CONFIG := signoff/idu.toml -D variant=$(SIGNOFF_VARIANT)
 SIGNOFF_OUT := build/signoff/idu
 SIGNOFF_RESET_SIM := reset-sim
+endif
 
 signoff: $(SIGNOFF_BUILD)
 	status=0; \
