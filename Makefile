@@ -175,7 +175,7 @@ bench:
 	  --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # the test command of continuous integration
-ci: model reset-sim bench held-group-bench-ci held-group-copy-bad latency-cases latency-cases-bad flow-ci floorplan-bad \
+ci: model reset-sim bench held-group-bench-ci latency-cases latency-cases-bad held-group-copy-bad flow-ci floorplan-bad \
   constraints-bad hold-repair-bad netlist-checks netlist-checks-bad stamp-test stamp-test-bad
 
 # from a clean checkout to GDS through the ECO on extracted parasitics, the threshold-voltage swap

@@ -75,7 +75,8 @@ held-group-bench-ci: held-group-copy
 	signoff run signoff/held_group.toml --only lock,design,bench \
 	  --out build/signoff/held_group.bench -j $(SIGNOFF_JOBS)
 
-# the copy must fail on a patch whose context no longer matches the checkout
+# the copy must fail on a patch whose context no longer matches the checkout; the failed copy is then
+# made again from the committed patch, since later targets read it
 HELD_GROUP_BAD := build/held_group/bad
 
 held-group-copy-bad:
@@ -89,6 +90,7 @@ held-group-copy-bad:
 	cat $(HELD_GROUP_BAD)/copy.log
 	grep -q "does not apply to this checkout" $(HELD_GROUP_BAD)/copy.log
 	@echo "The copy script failed on the stale patch, as it must."
+	eco/held_group_copy.sh
 
 # picture of the region that the ECO changed: new cells, the nets routed again and the cells around them
 .PHONY: held-group-image
