@@ -100,4 +100,4 @@ HELD_GROUP_IMAGE ?= $(FLOW_WORK)/held_group.png
 held-group-image:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 klayout -zz -rd layout_def=$(HELD_GROUP_RESULTS)/6_final.def \
 	  -rd released=$(HELD_GROUP_RESULTS)/held_group_routed.txt -rd image=$(abspath $(HELD_GROUP_IMAGE)) \
-	  -r eco/lock_rule_image.py
+	  -r eco/held_group_image.py
