@@ -8,7 +8,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-COPIED = ["Makefile", "flow", "scripts", "rtl", "constraints"]
+COPIED = ["Makefile", "flow", "scripts", "rtl", "constraints", "eco"]
 
 parser = argparse.ArgumentParser(description="make with stand-in tools over a copy of the checkout")
 parser.add_argument("--stamp", type=Path, default=ROOT / "scripts/stamp.py",
