@@ -26,6 +26,10 @@ cp -r rtl model tb models "$copy"/
 cp -r tests/cases tests/test_model.py "$copy/tests"/
 cp scripts/reset_sim.sh "$copy/scripts"/
 
+# A fault planted in the checkout can leave patch backups beside the sources (idu.v.orig when its
+# hunk applies at an offset); they are no source, and must not pass for rejects of the change.
+find "$copy" \( -name '*.rej' -o -name '*.orig' \) -delete
+
 # the change
 if ! patch -d "$copy" -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < "$patch_file" > build/held_group/patch.log 2>&1; then
   cat build/held_group/patch.log >&2
