@@ -361,12 +361,44 @@ Release 1.7
 -----------
 
 Release 1.7 (commit 7d253d3, run layout-7) changes no port, pin or mode
-from release 1.6. ``make signoff``'s views step was still running when
-this was written, so no view of release 1.7 is described here. ``fetch_ready`` is formed within its cycle from the predecode, marker
+from release 1.6. Its views were not read, since its ``make signoff``'s
+views step had not ended. ``fetch_ready`` is formed within its cycle from the predecode, marker
 and credit registers and keeps its output delay of 560 ps. A window is
 presented 4 cycles after its transfer, alone or in a back-to-back stream
-(5 in release 1.6), and with ``hop_ready`` high every window within 10
-cycles (*Interface of the decode unit*, section "Latency and throughput").
+(5 in release 1.6). With ``hop_ready`` high from a window's transfer a window
+is presented within 10 cycles, except one taken in the cycle in which
+``hop_ready`` rises after a cycle low, which can take 11; its RTL also
+elaborates with three lanes, where a window can take 14 cycles with
+``hop_ready`` high throughout (README, "Open items").
+
+Release 1.8
+-----------
+
+Release 1.8 is the held-group ECO on release 1.7's routed database, which
+``make signoff`` builds by default. It is not yet released: run
+``held-group-1`` (commit 46ed079) passed its sign-off and ``signoff run
+--release`` over a copy of release 1.7's build folder, and the whole run from
+an empty build folder has not ended (README, "Releases"). Until then release
+1.7 is the block to integrate.
+
+The ECO changes no port, pin, mode, constraint or supply strap; the
+outline, the macro places and the pin order are release 1.7's (``make
+pin-order-current`` and sign-off's frozen check passed in run
+``held-group-1``). At the ports it changes two things:
+
+- ``LANES`` must be 4 or 5. The RTL does not elaborate with any other value,
+  so a top that instantiates the RTL with three lanes stops at elaboration.
+- ``fetch_ready`` is also low in a cycle in which the output buffer holds a
+  group that ``hop_ready`` has not taken and a further window could not meet
+  10 cycles. With ``hop_ready`` high from a window's transfer every window is
+  then presented within 10 cycles, whatever ``hop_ready`` did before
+  (*Interface of the decode unit*, section "Latency and throughput").
+  ``fetch_ready`` keeps its output delay of 560 ps; in run ``held-group-1``
+  its output path had 22.7 ps of slack at SS.
+
+The ECO's views were not read: the views step of run ``held-group-1`` had
+not ended when its build folder was last read, and that folder is no longer
+available. No view, model or clock-latency figure of the ECO is given here.
 
 Hand-off views
 --------------

@@ -8,7 +8,7 @@ operations on the host-operation link. Configuration packets share the fetch
 link with the windows and are answered on the host-operation link, in order
 with the operations. This document gives everything that can be seen at the
 ports and in the registers that packets reach. ``L`` stands for ``LANES``
-(3 to 5; 4 is the implemented value unless the README states otherwise).
+(4 or 5; 4 is the implemented value unless the README states otherwise).
 
 Ports
 -----
@@ -729,13 +729,16 @@ A window is taken at the clock edge that ends the cycle of its transfer
 is first presented after edge ``N``. An instruction belongs to the window
 that holds its last byte. With ``hop_ready`` high from a window's transfer
 until its last instruction is presented, and no packet ahead of it still
-unanswered, every window has a latency of at most ``2G + 2`` cycles, where
-``G = ceil(16/L)``. That is 10 cycles with four or five lanes and 14 with
-three.
+unanswered, every window has a latency of at most 10 cycles. The longest
+latency measured was 10 cycles, with four and five lanes, in the directed
+latency cases with ``hop_ready`` low before the transfer (``make
+latency-cases``, run ``held-group-1``), and in the bench runs with
+``hop_ready`` high throughout.
 
 ``fetch_ready`` is low where a further window could not meet that, for
-example because the windows ahead hold more than ``L`` instruction starts.
-This is backpressure on the fetch link, and the time a window waits to be
+example because the windows ahead hold more than ``L`` instruction starts or
+because a group that ``hop_ready`` has not taken is held in the output
+buffer. This is backpressure on the fetch link, and the time a window waits to be
 taken does not count towards its latency, so every window that is taken
 meets that bound. With ``hop_ready`` high and at most ``L`` instruction
 starts in each window, one window is taken every cycle, also after heavier

@@ -15,8 +15,10 @@ estimate of about
 
 The ports, packets, ordering rules and template format are specified in
 *Interface of the decode unit* and are not repeated here. The number of
-decode lanes is the parameter ``LANES``. Three to five are accepted, with four
-macros for each lane and throughput in proportion. Four lanes are
+decode lanes is the parameter ``LANES``, with four macros for each lane and
+throughput in proportion. Four and five are accepted, and elaboration stops
+for any other count, since the latency credit meets 10 cycles with those two
+alone (section *Latency*). Four lanes are
 implemented, and every figure below is for four lanes. Trial synthesis of
 the RTL of commit 621c3e8 gave 68,404 cells at four lanes (62,027 without
 buffers, 7,340 flip-flops and 22 clock gates) and 59,892 cells at three. The
@@ -157,9 +159,14 @@ step, then a table of two steps), and the first start selects its own. So
 the window the marker finishes in a cycle counts as exactly the group it
 makes. Synthesis maps the cone of ``fetch_ready`` alone and for delay, since
 ABC takes every output as due at the period.
-``fetch_ready`` is high while at most ``G + 1`` groups are owed and the queue
-has a free entry. It is formed in its own cycle from the credit, the
-marker's end signal and the queue count, and a redirect clears the credit
+``fetch_ready`` is high while at most ``G + 1`` groups are owed, or ``G``
+while a group waits in the output buffer's second entry with its ready low,
+and the queue has a free entry. The output buffer's registered ready, inverted,
+reaches the fetch buffer as ``group_held`` and lowers the limit by one
+(``eco/held_group.patch`` on the RTL in ``rtl/``, laid out as an ECO on
+release 1.7's database).
+``fetch_ready`` is formed in its own cycle from the credit, the marker's end
+signal, ``group_held`` and the queue count, and a redirect clears the credit
 with the windows.
 
 The credit bounds the latency of every window. A window taken at edge 0 can
@@ -167,8 +174,12 @@ have its first group at edge 2, when the groups owed at its transfer have
 been made. With at most ``G + 1`` owed, of which the window taken at edge -1
 can need ``G`` that cannot start before edge 1, its first group comes by edge
 ``G + 1``, its last by edge ``2G`` and its last instruction is presented after
-edge ``2G + 2``, which is 10 with four or five lanes and 14 with three. A
-stream of at most ``L`` starts a window owes exactly ``G + 1`` in every cycle:
+edge ``2G + 2``: 10 cycles. A group held in the output buffer's second
+entry while ``hop_ready`` is low stalls LA and the stages after it, and in
+the cycle in which ``hop_ready`` rises it is still ahead of every group the
+marker makes; the lower limit leaves room for it, so the bound of 10 cycles
+holds whatever ``hop_ready`` did before the transfer. A stream of at most
+``L`` starts a window owes exactly ``G + 1`` in every cycle:
 one for the window the marker finishes and ``G`` for the one taken in the
 last cycle. So it is taken one window a cycle, after heavier windows too,
 once their groups have been made.
@@ -577,8 +588,9 @@ one-byte instructions takes three more than a window with up to four.
 
 Marker groups owed by the windows ahead add to the latency of a new window,
 and the latency credit (see *Pipeline*) keeps them to at most ``G + 1`` when
-a window is taken. That bounds every window to ``2G + 2`` cycles whatever the
-stream, 10 with four or five lanes and 14 with three. A stream of at most
+a window is taken, or to ``G`` while a group is held in the output buffer.
+That bounds every window to 10 cycles whatever the stream and whatever
+``hop_ready`` did before the window's transfer. A stream of at most
 ``L`` starts a window is taken one window a cycle, also after an idle cycle of
 the link and after heavier windows.
 
@@ -647,19 +659,44 @@ recover case the cycles of its heavy windows, the mode read, its response and
 the redirect between the two streams. The light windows of both are taken
 one a cycle.
 
-With three lanes ``G`` is 6, so the credit takes a window while at most 7
-groups are owed and holds every window to 14 cycles. The committed cases
-generated for three lanes, in a bench build with three lanes at commit
-7ed6da2 that is not part of the committed runs, gave at most 14 cycles (dense, latency and mixed), 12
-(turn and length sweep), 11 (heavy) and 10 (forecast and recover), and one
-window a cycle on the workload, rate and random cases, whose windows hold at
-most three starts. The imm32 case holds four starts in 20 of its windows,
-so with three lanes it is not a light stream (100 windows in 120 cycles).
-A credit that held three lanes to 10 cycles could take a window only while
-at most 3 groups are owed, and the window taken in the cycle before may owe
-6 by itself, so it would hold back a light window behind any window whose
-bytes alone could hold more than six starts. With five lanes ``G`` is 4 as
-with four, and the same build with five lanes gave at most 10 cycles.
+The bench keeps ``hop_ready`` high in the runs that measure latency, so the
+directed latency bench (``tests/latency_tb.sv``, run by ``make
+latency-cases``) takes the cases where ``hop_ready`` falls before a window's
+transfer. Each case follows a mode write to 32-bit mode with ``d32`` set and
+a redirect to 0x10000 at cycle 0. It builds the RTL with four, five and three
+lanes and measures latency as the bench does, over the windows with
+``hop_ready`` high from their transfer to their last instruction and no
+packet ahead. The figures are those of ``make latency-cases`` in run
+``held-group-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lanes
+     - Longest latency (cycles)
+   * - ready rise, 30 windows of sixteen ``90`` from cycle 1, ``hop_ready``
+       low in cycle 9, 13, 17 or 21 alone
+     - 4 and 5
+     - 10
+   * - random, 20,000 cycles of mixed windows, random ``hop_ready`` and
+       redirects, seeds 1 and 2
+     - 4 and 5
+     - 10
+   * - ready rise with ``hop_ready`` low in cycle 7, 13 or 19, and three
+       windows of sixteen ``90`` with ``hop_ready`` high
+     - 3
+     - refused at elaboration
+
+With ``hop_ready`` low in cycle 9 the windows are taken in cycles 1, 2, 6
+and 11, and in every ready-rise run the first two windows are taken back to
+back in cycles 1 and 2. The random runs qualify 4,763 to 5,141 windows each.
+
+Three lanes are refused: with three lanes ``G`` is 6, and a credit that held
+them to 10 cycles could take a window only while at most 3 groups are owed,
+while the window taken in the cycle before may owe 6 by itself, so light
+windows would wait behind any window whose bytes could hold more than six
+starts. With five lanes ``G`` is 4, as with four.
 
 Marker loop
 ~~~~~~~~~~~

@@ -42,7 +42,7 @@ The model uses the Python 3 standard library only.
      - prints a case in readable form for debugging
 
 The generator writes every case from fixed seeds, so a run reproduces the
-committed files exactly. Its ``--lanes`` option (3 to 5, default 4) sets
+committed files exactly. Its ``--lanes`` option (3 to 5, default 4, while the RTL takes 4 or 5) sets
 ``LANES``, on which the BIST pass bits, the template reads of lanes that do
 not exist and the start limit of the workload case depend. The committed
 cases are for four lanes.
@@ -747,11 +747,63 @@ flagged.
        count of every window. It runs in the latency run (10 cycles).
      - 10,736, 9,364, 40,073, 1,026
 
+Latency cases
+-------------
+
+The testbench measures latency only in runs with ``hop_ready`` high
+throughout, so a directed bench, ``tests/latency_tb.sv``, takes the cases in
+which ``hop_ready`` falls before a window's transfer. It counts cycles and
+measures latency as the testbench does, over the windows that have
+``hop_ready`` high from their transfer until their last instruction is first
+shown and no packet ahead of them unanswered. It checks each lane's length
+against its own table, program order, that a held entry stays unchanged and
+where the responses fall, and not the operations or flags, since the cases
+write no templates. Its inputs are short command lists in
+``tests/cases/latency_*.txt``.
+
+``scripts/latency_cases.sh`` builds the RTL of one folder with Verilator for
+four, five and three lanes and runs every case, and ends with ``LATENCY
+PASS`` when every window of four and five lanes meets 10 cycles and the
+three-lane build is refused at elaboration. ``make latency-cases`` runs it on
+the held-group ECO's patched copy, and ``make latency-cases-bad`` requires it
+to fail on ``rtl/``, the RTL before the change, with the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Case
+     - Lanes
+     - ``rtl/`` (cycles)
+     - Patched copy (cycles)
+   * - ready rise: a mode write to 32-bit mode with ``d32`` set, ten idle
+       cycles, a redirect to 0x10000 at cycle 0 and 30 windows of sixteen
+       ``90`` from cycle 1, with ``hop_ready`` low in cycle 9, 13, 17 or 21
+       alone
+     - 4 and 5
+     - 11 (windows taken in cycles 1, 2, 6 and 10 with the low cycle 9)
+     - 10 (the fourth window taken in cycle 11)
+   * - random: 20,000 cycles of mixed windows of 1 to 16 starts, random
+       ``hop_ready`` with stretches low and redirects, seeds 1 and 2
+     - 4 and 5
+     - 11
+     - 10
+   * - ready rise with ``hop_ready`` low in cycle 7, 13 or 19
+     - 3
+     - 15
+     - refused
+   * - three windows of sixteen ``90`` after the same start, ``hop_ready``
+       high, then a mode read
+     - 3
+     - 14 (windows taken in cycles 1, 2 and 8)
+     - refused
+
 Planted faults
 --------------
 
-The sign-off command plants each fault of ``signoff/idu.toml`` in a copy of
-the project and requires a check to fail on the copy. The delivered RTL and
+The sign-off command plants each fault of ``signoff/idu.toml`` and
+``signoff/held_group.toml`` in a copy of the project and requires a check to
+fail on the copy. The delivered RTL and
 memory model stay unchanged.
 
 .. list-table::

@@ -39,3 +39,5 @@ layout-5,2026-12-26,caac113,"threshold-voltage swap, own checks (pass) and signo
 bench-credit-3,2026-12-27,7ed6da2,"bench and synthesis only (Verilator bench runs, make bench, and the flow's synthesis read in OpenSTA with ideal clocks; no layout)",0.1263 at synthesis (ideal clocks),not run,not run,not run,not run,not run,84672 at synthesis,"known-bound credit: LA takes each window without waiting for the next, every window charged its most groups and refunded at the marker's early end of window; turn 16 to 9 cycles, heavy 15 to 9, mixed 14 to 10, imm32 0.3155 to 1.0, recover 12 cycles and 0.9441 to 8 and 0.9620; fetch_ready -318.6 to +155.7 ps at synthesis over six syntheses"
 layout-6,2026-12-27,"7ed6da2, then 3199a50 over the same build folder","detailed routing (running when recorded); ECO, swap, own checks and the signoff run not reached",0.019677 after global routing's repair,0 after global routing's repair,not read,0,not run,59301,84672 at synthesis,"first layout of the known-bound credit: fetch_ready +155.7 ps at synthesis with its cone mapped for delay, -1.6 ps at placement, +21.6 ps after global routing; starting utilization 55.3% of the frozen core (the floorplan check's 52% item failed at 7ed6da2 and holds the frozen core from 3199a50); tree stage +10.5 ps with 885 hold buffers; global route 0 overflow 25.64%; starts at 2750e1e and 0ca32fa stopped after synthesis"
 layout-7,2026-12-28,"1424c16 through the ECO, then a3f75ae over the same checkout","make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (29 passed), record renewed; signoff run --release beside it SIGNOFF PASS (30 passed); release 1.7",0.010297 at SS (signoff slack),0 (signoff),0.004116 at FF (signoff slack),0,0 after detailed route and after the ECO's routing,59301,"84656 standard cells at synthesis, 89151 in the final netlist","first layout of the known-bound credit; swap stage slew step: 2 pins over (worst -31.17 ps slack) to 0, 3 cells to SLVT (wire32786, an HB1xp67 the ECO added as a wire buffer, and two cells before it); worst slew 0.305 ns of 0.32; global route 0 overflow 25.64%; detailed route 0 violations in 1 h 35 min 40 s, the ECO's in 1 h 43 min 31 s; power 104.34 mW"
+held-group-t1,2026-12-28,working tree before 7a51197 (scripts of the held-group ECO as they were written),held-group ECO's edit and routing passes on a copy of layout-7's build folder; signoff run --only equiv and --only routing,not read,not read,not read,not run (ECO routes changed nets only),router reported the wiring clean in a third pass; 5 single-net markers on net31257 after pass 2,59301,10 cells added to 89151,"trial of the held-group ECO: the edit's database passed sign-off's equivalence check against the patched RTL's synthesis before routing; the rule check's single box over every net routed again was stopped by the system at about 48 GB in pass 2, so the check now runs one region a net, merged by area; signoff run --only routing on the pass-2 database passed (1,492 s) with the five markers in place"
+held-group-1,2026-12-28,"7a51197, then 46ed079 over the same checkout","make signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL at 7a51197 (29 passed, faults failed on the copy script), SIGNOFF PASS at 46ed079 (30 passed, record rewritten unchanged); signoff run --release at 46ed079 SIGNOFF PASS (31 passed); views step not read",0.010298 at SS (signoff slack),0 (signoff),0.0041 at FF (signoff slack),not run (ECO routes 28 nets),"0 router violations in both passes; drc 3 of 3, routing passed",59301,"84518 at synthesis of the patched copy, 89161 placed","held-group ECO over a copy of layout-7's build folder (every frozen stage current by its stamp): 10 cells added, 0 moved, 28 nets routed again (22 changed, 6 neighbours); ECO stage 27 min 56 s; power 104.34 mW; IR 2.46% VDD, 2.28% VSS; latency cases 10 cycles with four and five lanes; build folder and logs no longer available"
