@@ -369,22 +369,16 @@ presented 4 cycles after its transfer, alone or in a back-to-back stream
 is presented within 10 cycles, except one taken in the cycle in which
 ``hop_ready`` rises after a cycle low, which can take 11; its RTL also
 elaborates with three lanes, where a window can take 14 cycles with
-``hop_ready`` high throughout (README, "Open items").
+``hop_ready`` high throughout; release 1.8 mends both.
 
 Release 1.8
 -----------
 
-Release 1.8 is the held-group ECO on release 1.7's routed database, which
-``make signoff`` builds by default. It is not yet released: run
-``held-group-1`` (commit 46ed079) passed its sign-off and ``signoff run
---release`` over a copy of release 1.7's build folder, and the whole run from
-an empty build folder has not ended (README, "Releases"). Until then release
-1.7 is the block to integrate.
-
-The ECO changes no port, pin, mode, constraint or supply strap; the
-outline, the macro places and the pin order are release 1.7's (``make
-pin-order-current`` and sign-off's frozen check passed in run
-``held-group-1``). At the ports it changes two things:
+Release 1.8 (commit 46ed079, run ``held-group-2``) is an ECO on release
+1.7's routed database and changes no port, pin, mode, constraint or supply
+strap; the outline, the macro places and the pin order are release 1.7's
+(``make pin-order-current`` and sign-off's frozen check pass). At the ports
+it changes two things:
 
 - ``LANES`` must be 4 or 5. The RTL does not elaborate with any other value,
   so a top that instantiates the RTL with three lanes stops at elaboration.
@@ -393,12 +387,21 @@ pin-order-current`` and sign-off's frozen check passed in run
   10 cycles. With ``hop_ready`` high from a window's transfer every window is
   then presented within 10 cycles, whatever ``hop_ready`` did before
   (*Interface of the decode unit*, section "Latency and throughput").
-  ``fetch_ready`` keeps its output delay of 560 ps; in run ``held-group-1``
-  its output path had 22.7 ps of slack at SS.
+  ``fetch_ready`` keeps its output delay of 560 ps, with 22.7 ps of slack at
+  SS.
 
-The ECO's views were not read: the views step of run ``held-group-1`` had
-not ended when its build folder was last read, and that folder is no longer
-available. No view, model or clock-latency figure of the ECO is given here.
+Its views, from ``make signoff``'s views step in run ``held-group-2``, all
+read back. The abstract is 217.35 x 282.69 um with 798 signal pins, and
+every feed point of the IR check lies on a supply pin (540 of 540 on VDD's
+53 M9 straps, 425 of 425 on VSS's 54). Without the input drivers the models
+equal the block within 0.0 ps on every port at SS, TT and FF; with them the
+earliest ``fetch_data`` arrival is 3.6 ps optimistic at SS, as in release
+1.6. The clock insertion delay to the registers, from the pin with the
+input drivers, is 320.6 ps mean at SS (276.4 to 384.8), 252.2 ps at TT and
+214.8 ps at FF, and to the macros 293.9, 236.7 and 204.7 ps. A top that
+holds release 1.7's views must take every view of release 1.8: the GDS, both
+netlists, the parasitics, the timing models and the constraints of each
+mode.
 
 Hand-off views
 --------------

@@ -732,7 +732,7 @@ until its last instruction is presented, and no packet ahead of it still
 unanswered, every window has a latency of at most 10 cycles. The longest
 latency measured was 10 cycles, with four and five lanes, in the directed
 latency cases with ``hop_ready`` low before the transfer (``make
-latency-cases``, run ``held-group-1``), and in the bench runs with
+latency-cases``, run ``held-group-2``), and in the bench runs with
 ``hop_ready`` high throughout.
 
 ``fetch_ready`` is low where a further window could not meet that, for

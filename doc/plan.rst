@@ -164,7 +164,7 @@ while a group waits in the output buffer's second entry with its ready low,
 and the queue has a free entry. The output buffer's registered ready, inverted,
 reaches the fetch buffer as ``group_held`` and lowers the limit by one
 (``eco/held_group.patch`` on the RTL in ``rtl/``, laid out as an ECO on
-release 1.7's database).
+release 1.7's database: release 1.8).
 ``fetch_ready`` is formed in its own cycle from the credit, the marker's end
 signal, ``group_held`` and the queue count, and a redirect clears the credit
 with the windows.
@@ -667,7 +667,7 @@ a redirect to 0x10000 at cycle 0. It builds the RTL with four, five and three
 lanes and measures latency as the bench does, over the windows with
 ``hop_ready`` high from their transfer to their last instruction and no
 packet ahead. The figures are those of ``make latency-cases`` in run
-``held-group-1``.
+``held-group-2`` (release 1.8).
 
 .. list-table::
    :header-rows: 1

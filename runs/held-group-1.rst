@@ -1,7 +1,7 @@
 Held group as an ECO
 ====================
 
-Run ``held-group-1`` builds release 1.8 in a clean checkout over a copy of
+Run ``held-group-1`` builds the held-group ECO in a clean checkout over a copy of
 the build folder of ``layout-7`` (release 1.7). Every stamp of the frozen
 stages matched (base, route, closure ECO and swap variants all current), so
 the run started at the held-group ECO on the swap's database
@@ -21,8 +21,9 @@ among them, in 92 min 8 s. The views step had not ended when the build
 folder was last read, and the build folder and logs of this run are no
 longer available, so this record gives the figures read from them when each
 run ended and does not quote the tools' lines. The run started over a copy
-of release 1.7's build folder, not an empty one, so it does not release 1.8
-(see the README).
+of release 1.7's build folder, not an empty one; release 1.8 is run
+``held-group-2`` (run record *Release 1.8 from an empty build folder*),
+from an empty build folder, whose figures equal these.
 
 The fault
 ---------

@@ -41,3 +41,4 @@ layout-6,2026-12-27,"7ed6da2, then 3199a50 over the same build folder","detailed
 layout-7,2026-12-28,"1424c16 through the ECO, then a3f75ae over the same checkout","make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (29 passed), record renewed; signoff run --release beside it SIGNOFF PASS (30 passed); release 1.7",0.010297 at SS (signoff slack),0 (signoff),0.004116 at FF (signoff slack),0,0 after detailed route and after the ECO's routing,59301,"84656 standard cells at synthesis, 89151 in the final netlist","first layout of the known-bound credit; swap stage slew step: 2 pins over (worst -31.17 ps slack) to 0, 3 cells to SLVT (wire32786, an HB1xp67 the ECO added as a wire buffer, and two cells before it); worst slew 0.305 ns of 0.32; global route 0 overflow 25.64%; detailed route 0 violations in 1 h 35 min 40 s, the ECO's in 1 h 43 min 31 s; power 104.34 mW"
 held-group-t1,2026-12-28,working tree before 7a51197 (scripts of the held-group ECO as they were written),held-group ECO's edit and routing passes on a copy of layout-7's build folder; signoff run --only equiv and --only routing,not read,not read,not read,not run (ECO routes changed nets only),router reported the wiring clean in a third pass; 5 single-net markers on net31257 after pass 2,59301,10 cells added to 89151,"trial of the held-group ECO: the edit's database passed sign-off's equivalence check against the patched RTL's synthesis before routing; the rule check's single box over every net routed again was stopped by the system at about 48 GB in pass 2, so the check now runs one region a net, merged by area; signoff run --only routing on the pass-2 database passed (1,492 s) with the five markers in place"
 held-group-1,2026-12-28,"7a51197, then 46ed079 over the same checkout","make signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL at 7a51197 (29 passed, faults failed on the copy script), SIGNOFF PASS at 46ed079 (30 passed, record rewritten unchanged); signoff run --release at 46ed079 SIGNOFF PASS (31 passed); views step not read",0.010298 at SS (signoff slack),0 (signoff),0.0041 at FF (signoff slack),not run (ECO routes 28 nets),"0 router violations in both passes; drc 3 of 3, routing passed",59301,"84518 at synthesis of the patched copy, 89161 placed","held-group ECO over a copy of layout-7's build folder (every frozen stage current by its stamp): 10 cells added, 0 moved, 28 nets routed again (22 changed, 6 neighbours); ECO stage 27 min 56 s; power 104.34 mW; IR 2.46% VDD, 2.28% VSS; latency cases 10 cycles with four and five lanes; build folder and logs no longer available"
+held-group-2,2026-12-28,46ed079,"make signoff SIGNOFF_ARGS=--record from an empty build folder to its end, views step included: SIGNOFF PASS (29 passed, lock not applicable in the clone), record equal to the committed one; signoff run --release SIGNOFF PASS (31 passed) twice, the second started after the record run ended; release 1.8",0.010298 at SS (signoff slack),0 (signoff),0.004116 at FF (signoff slack),0,"0 after detailed route, the closure ECO's and both held-group passes",59301,"84518 at synthesis of the patched copy (84672 of rtl/), 89161 placed","release 1.8: every stage of layout-7 rebuilt with its figures (885 hold buffers, 25.64% global route, detailed route 44 min 55 s, closure ECO routing 37 min 18 s, 226 cells swapped) and the held-group ECO of held-group-1 (10 cells, 28 nets, 7 min 46 s); make signoff 3 h 48 min; views read back (clock latency 320.6 ps at SS, models within 0.0 ps without the input drivers, 540 and 425 feed points on pins); layout pictures equal to held-group-1's"

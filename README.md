@@ -8,33 +8,49 @@ one flat block, `idu`, in ASAP7 at 800 MHz, with 16 `fakeram_256x128`
 macros (four per lane), a March C- memory BIST and full scan, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-<img src="runs/layout-7.png" alt="Routed design, run layout-7 (release 1.7)" width="300">
+<img src="runs/held-group-1.png" alt="Routed design of the held-group ECO, runs held-group-1 and held-group-2 (release 1.8)" width="300">
 
-Release 1.7 is the latest signed-off release: commit 7d253d3, run layout-7,
-the first layout of the RTL after release 1.6 (run records *Latency credit
-with a known bound* and *Layout with the slew step*). LA takes each window
-in the cycle after its transfer, with the window before it as lookbehind,
-and completes that window's last instruction from the new one, so a window
-is presented 4 cycles after its transfer, alone or back to back. The latency
-credit charges every window the four marker groups it can need and returns
-the rest as soon as the marker finds the window's end, early in the cycle
-that sets `fetch_ready`. This bounds every window to 10 cycles with four
-lanes (14 with three) on any stream, and a stream of at most four starts a
-window is taken one window a cycle, after heavier windows too. The
-dense-window flag and the group forecast are gone. Every bench run meets 10
-cycles, and the workload, rate, random and imm32 runs take one window a
-cycle. The threshold-voltage swap after the ECO now also swaps the driver of
-every net over 95% of its slew limit at SS, and up to two levels of the
-cells before it, to SLVT; in layout-7 it took the one net that the ECO
-left over the limit (`place25619/A`, 0.3512 ns against 0.32) to 0.305 ns.
-The netlist fills 55.3% of the frozen core, and the floorplan check holds
-the frozen core instead of 52% of it (see "Open items").
-`make signoff SIGNOFF_ARGS=--record` at commit 7d253d3 rebuilds release 1.7,
-followed by `signoff run signoff/idu.toml -D variant=vt --release`, since
-one run may not both record and release. `make signoff` at commit 8e0c17c
-rebuilds release 1.6 (with the two `signoff run` commands that its run
-record gives), at 6426172 release 1.4, and `make signoff
-SIGNOFF_VARIANT=vt` there release 1.3.
+Release 1.8 is the latest signed-off release: commit 46ed079, run
+held-group-2, an ECO on release 1.7's routed database (run records *Held
+group as an ECO* and *Release 1.8 from an empty build folder*). `make signoff
+SIGNOFF_ARGS=--record` ran from a clean checkout and an empty build folder to
+its end, views step included, and ended SIGNOFF PASS (29 passed); `signoff
+run signoff/held_group.toml --release`, started after it had written the
+record, ended SIGNOFF PASS (31 passed, lock and record among them). The
+latency credit now counts a group that waits in the output buffer's second
+entry while the buffer's ready is low, so a window taken in the cycle in
+which `hop_ready` rises is presented within 10 cycles too, and the RTL
+refuses every lane count but 4 and 5, the ones with which the credit meets
+10 cycles. The change is ten cells on the `fetch_ready` cone and 28 nets
+routed again; setup (+10.3 ps at SS), hold (+4.1 ps at FF), IR drop and
+power are release 1.7's. `rtl/` holds the RTL of release 1.7 unchanged, and
+`eco/held_group.patch` the change, which `make` applies to a copy for the
+bench, the synthesis that equivalence compares with, the reset simulation
+and the latency cases.
+
+LA takes each window in the cycle after its transfer, with the window
+before it as lookbehind, and completes that window's last instruction from
+the new one, so a window is presented 4 cycles after its transfer, alone or
+back to back. The latency credit charges every window the four marker
+groups it can need and returns the rest as soon as the marker finds the
+window's end, early in the cycle that sets `fetch_ready`. This bounds every
+window to 10 cycles on any stream, and a stream of at most four starts a
+window is taken one window a cycle, after heavier windows too. Every bench
+run meets 10 cycles, and the workload, rate, random and imm32 runs take one
+window a cycle. The threshold-voltage swap after the closure ECO swaps the
+driver of every net over 95% of its slew limit at SS, and up to two levels
+of the cells before it, to SLVT. The netlist fills 55.3% of the frozen
+core, and the floorplan check holds the frozen core instead of 52% of it
+(see "Open items").
+
+`make signoff SIGNOFF_ARGS=--record` at commit 46ed079, or on main, rebuilds
+release 1.8 from a clean checkout, followed by `signoff run
+signoff/held_group.toml --release`, since one run may not both record and
+release. `make signoff` at commit 7d253d3, or `make signoff
+SIGNOFF_VARIANT=vt` on main, rebuilds release 1.7, `make signoff` at commit
+8e0c17c release 1.6 (with the two `signoff run` commands that its run record
+gives), at 6426172 release 1.4, and `make signoff SIGNOFF_VARIANT=vt` there
+release 1.3.
 
 ## Releases
 
@@ -43,6 +59,7 @@ signoff`. The repository carries no tags.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
+| 1.8 | 46ed079 | held-group-2 | SIGNOFF PASS from `make signoff SIGNOFF_ARGS=--record` from an empty build folder (29 passed; lock not applicable in that checkout) and from `--release` (31 passed, lock and record among them); run held-group-1, over a copy of release 1.7's build folder, had passed both too | the held group in the latency credit as an ECO on release 1.7's database: every window within 10 cycles whatever `hop_ready` did before its transfer, lane counts other than 4 and 5 refused; ten cells, 28 nets routed again |
 | 1.7 | 7d253d3 | layout-7 | SIGNOFF PASS from `make signoff SIGNOFF_ARGS=--record` (29 passed) and from `--release` (30 passed, the record check among them) | first layout of the RTL after 1.6: LA without the lookahead wait, the latency credit with a known bound (every window within 10 cycles with four lanes, windows of at most four starts one a cycle), `fetch_ready` through the marker's early end of window; the swap stage's slew step; the floorplan check holds the frozen core (55.3% utilization) |
 | 1.6 | 8e0c17c | layout-3 | SIGNOFF PASS from `--release`; the record run of the figure checks SIGNOFF PARTIAL with all 14 passed | new layout: MOV to and from control and debug registers without SIB or displacement, latency credit by owed marker groups, refuted dense-window flag in a register of its own; the back end of *Changes of release 1.5*; `make signoff`'s own `signoff run` stopped on `--record` with `--release` in one run |
 | 1.4 | 6426172 | lock-rule-2 | SIGNOFF PASS from `make signoff` and from `--release` | the lock rule as an ECO on release 1.3's database: `F0` passes only on the memory form with bit 30 set; two cells a lane, 30 nets routed again (24 changed, 6 neighbours moved by the router's repair); lock-rule-1 at a604d04 had failed on corner spacing to held wiring |
@@ -57,7 +74,9 @@ The RTL was frozen at commit a04e907 for releases 1.0 to 1.4. Commit
 2040474 folds in the lock rule of release 1.4, which changes the form check
 alone (`rtl/idu_form_check.v`). Release 1.6 is laid out from the RTL of
 commit 8e0c17c, with the three mends and the dense register, and release 1.7 from the RTL of
-commit 7ed6da2 (unchanged since), whose netlist fills 55.3% of the same core. The outline that 52% starting utilization at
+commit 7ed6da2, whose netlist fills 55.3% of the same core. That RTL stays
+in `rtl/` for release 1.8, whose change to the fetch buffer and the top
+(`eco/held_group.patch`) is an ECO on release 1.7's database. The outline that 52% starting utilization at
 1:1.3 gave in run place-5 stays fixed in `flow/config.mk` (`FROZEN_CORE`),
 and the specification's limits hold it as a goal on the die area:
 
@@ -67,6 +86,36 @@ and the specification's limits hold it as a goal on the die area:
 | Core | 213.03 | 278.37 | 59,301.2 |
 
 ## Targets and results
+
+### Release 1.8, the held group's ECO
+
+Run held-group-2 (commit 46ed079, `make signoff SIGNOFF_ARGS=--record` from
+a clean checkout and an empty build folder, views step included, then
+`signoff run signoff/held_group.toml --release`; run record *Release 1.8
+from an empty build folder*), judged by `signoff/held_group.toml` with the
+same locked limits. Every figure below equals that of run held-group-1 (run
+record *Held group as an ECO*), which started over a copy of release 1.7's
+build folder. The rows of release 1.7's table below hold for release 1.8 too
+unless this table gives another figure.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sign-off of `signoff/held_group.toml` | SIGNOFF PASS | SIGNOFF PASS in `make signoff SIGNOFF_ARGS=--record` (29 passed; not applicable: lock, antenna, rebuilt, levels, record; the checkout had no lock to compare) and from `signoff run --release` (31 passed; lock 2 of 2, record 16 of 16); the record it wrote equals the one committed in 46ed079 | signoff |
+| Frozen against release 1.7's swapped database | ports, pins, pin order, outline, clock tree, placement kept | all kept; 10 cells added (two `AO31x2` on `fetch_ready`'s gate, an `AND5x1`, four `XNOR2x1`, two `XOR2x1` and a `NAND2x1` for `owed = left + 4`), 0 removed, 0 resized, 0 moved | signoff `frozen`, `goals` |
+| Nets routed again | at most 100 | 28: the 22 whose connections changed and 6 neighbours made ordinary after the first pass's rule check | signoff `goals` |
+| Routing and DRC of the ECO's wires | no violation | router 0 violations in both passes; no judged marker of the rule check after pass 2 (5 single-net markers on `net31257` of classes that the unchanged nets also have, not judged); signoff `routing` and `drc` pass | flow logs, signoff |
+| Equivalence and RTL match with the patched RTL | pass | both pass (the patched RTL synthesised to 84,518 cells) | signoff `equiv`, `rtl` |
+| Setup at SS, hold at FF | within 2 ps of +10.3 and +4.1 ps | setup +10.3 ps at SS in `func` and `bist`, TT +120.2 ps, FF +166.1 ps, `shift` +4,332.7 ps; hold +4.1 ps at FF, +9.6 ps at TT, +18.6 ps at SS | signoff `slack`, `goals` |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.305 ns of 0.32 at SS (`place25619/A`), worst capacitance 18.16 fF of 23.04 at FF (`wire32786/Y`); `fetch_ready`'s output path +22.7 ps at SS | signoff `electrical`, `slack` |
+| Latency, `hop_ready` high from the transfer | at most 10 cycles | 10 in every directed case with four and five lanes, whatever `hop_ready` did before the transfer (release 1.7: 11); three lanes refused at elaboration; 10 at most over the bench runs, 4 in the workload | `make latency-cases`, signoff `bench` |
+| Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload, rate, random and imm32 runs; idle 0.9960; recover 0.9620 | signoff `bench` |
+| Cells, area | 100,000 bar | 89,161 placed (release 1.7: 89,151), 10,857.0 um2 of cells | signoff `placement` |
+| Static IR drop, power | 3% per rail; reported | 2.46% on VDD (17.2 mV), 2.28% on VSS (15.9 mV); 104.34 mW on the workload at TT | signoff `ir`, `power` |
+| DRC, LVS | clean | `drc` 3 of 3 (258 rules; 52,089 markers in 19 rules that stock blocks break too, against 52,075 in release 1.7); LVS 0 shorts, 0 of 91,450 nets open, 0 of 800 ports without their label | signoff `drc`, `lvs` |
+| Bench, coverage, mutants, faults, gate-level | as release 1.7's bars | 15 of 15 on the patched copy; 100% lines, 99.79% branches; 27 of 30 and 19 of 20 mutants; all four faults caught; gate-level bench passes | signoff |
+| Own checks on the ECO's database | pass | feed points and pin order equal the committed files, scan shift (eight chains), four-state reset on the copy's RTL and the routed netlist, latency cases, netlist and floorplan checks pass | `make signoff` |
+| ECO stage time | reported | 7 min 46 s from the start database to the GDS (edit 34 s, two routing passes of 117 and 145 s with rule checks of 43 and 69 s, final step and GDS); the whole `make signoff` took 3 h 48 min, of which the flow to the ECO's GDS took 2 h 42 min | flow logs |
+| Hand-off views | read back | all read back; LEF 217.35 x 282.69 um with 798 signal pins, all 540 VDD and 425 VSS feed points on a pin shape (53 and 54 M9 straps); models within 0.0 ps of the block without the input drivers at SS, TT and FF (with them, 33 figures outside -1 to +10 ps, worst `fetch_data` earliest -3.6 ps, as in release 1.6); clock latency at SS mean 320.6 ps to the registers (with the input drivers; 309.8 without), 252.2 at TT, 214.8 at FF; macro paths at SS +29.5 ps setup into the macros and +45.9 ps out of them, at FF +26.4 ps hold into them | `make views` |
 
 ### Release 1.7
 
@@ -85,7 +134,7 @@ given for release 1.7 here.
 | Hold at every corner, 10 ps uncertainty | 0 ps | +4.1 ps at FF, +9.6 ps at TT, +18.6 ps at SS | signoff `slack` |
 | Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.305 ns of 0.32 at SS (`place25619/A`, after the swap stage's slew step), worst capacitance 18.16 fF of 23.04 at FF (`wire32786/Y`) | signoff `electrical` |
 | Window rate, windows of at most four starts | one window a cycle (1.0) | 1.0 in the workload, rate, random and imm32 runs; idle 0.9960; recover 0.9620 (the light windows one a cycle behind four heavy ones, a mode read and a redirect) | signoff `bench`; bench lines of run record *Latency credit with a known bound* |
-| Latency with `hop_ready` high | at most 10 cycles | 10 at most over the bench runs (dense, latency and mixed cases), 4 in the workload; with three lanes at most 14 (a build outside the committed runs) | signoff `bench`; run record *Latency credit with a known bound* |
+| Latency with `hop_ready` high | at most 10 cycles | 10 at most over the bench runs (dense, latency and mixed cases), 4 in the workload (11 with `hop_ready` low in the cycle before a transfer; see "Closed") | signoff `bench`; run record *Latency credit with a known bound* |
 | Cells | about 50,000 planned, 100,000 bar | 84,656 standard cells at synthesis; 89,151 in the final netlist | signoff `size`; `make netlist-checks` |
 | SLVT share | at most 25% of cells | 2.94% of 89,151 (2,625: the clock tree, repair's choices, 226 cells of the swap stage) | `make netlist-checks` |
 | Outline | 1:1.3, long edges west and east, die 61,442 to 61,443 um2 | die 217.35 x 282.69 um, core 213.03 x 278.37 um, frozen; 55.3% starting utilization | signoff `goals`, `placement`; `make final-floorplan` |
@@ -288,6 +337,16 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   it to SLVT; in run layout-7 no pin is over its limit (worst 0.305 ns of 0.32 at SS). The
   record in `runs/signoff.csv` holds layout-7's figures.
 
+- A window taken in the cycle in which `hop_ready` rises (release 1.7: 11
+  cycles with four lanes, 15 with three). A group that the marker had made
+  and that waited in the output buffer's second entry while `hop_ready` was
+  low was in no term of the credit. The credit now counts it while the
+  output buffer's ready is low (`eco/held_group.patch`, release 1.8); the
+  latency cases fail on `rtl/` (11 cycles) and pass on the patched copy (10).
+- Three lanes (14 cycles with `hop_ready` high). The RTL refuses every lane
+  count but 4 and 5 at elaboration, and *Interface of the decode unit*
+  accepts those two, with which the credit meets 10 cycles.
+
 ## Open items
 
 - Main's netlist fills 55.3% of the frozen core at the floorplan, against
@@ -308,9 +367,8 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   1.7's netlist holds 11 `HB1xp67` and 67 `HB4xp67` delay cells, all from
   the ECO, `wire32786` among them. The swap stage's slew step stands in; a
   mend of the ECO changes its result and needs a new layout.
-- Release 1.7's hand-off views: `make signoff`'s views step had not ended
-  when this was written, so no view, model or clock-latency figure of
-  release 1.7 has been read.
+- Release 1.7's hand-off views were not read, since its `make signoff`'s
+  views step had not ended; release 1.8's are those of run held-group-2.
 - In `flow/vt_swap.tcl` the slew step's `slvt_swap` repeats the setup loop's
   own swap (twin lookup, hold check, take-back); the loop does not call it.
   Folding them changes the stage's script and so its stamp.
@@ -320,10 +378,16 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
   pins. Sign-off holds the scan enable constant in every mode and does not
   judge these paths. The stage swapped 223 cells to SLVT on them, which
   stay.
-- With three lanes the credit holds every window to 14 cycles, not 10
-  (*Plan of the decode unit*, section "Latency"): a credit that met 10 would
-  have to hold back light windows behind any window whose bytes alone could
-  hold more than six starts. The lane count is 4.
+- The held-group ECO's rule check between routing passes does not judge a
+  marker on a net routed again alone whose class the unchanged nets of its
+  region also have. In held-group-1 and held-group-2 this left out five markers on
+  `net31257`'s own M5 shapes at one via stack, which the router reported
+  clean. Sign-off's routing check judged the whole database (see the
+  release 1.8 table).
+- The latency cases with `hop_ready` low before a transfer run in the
+  directed bench (`make latency-cases`), outside the sign-off command's
+  bench, since the locked testbench measures latency only with `hop_ready`
+  high throughout.
 - Four mutants of main's draw survive, and no test can catch them, by the
   reasoning below, which no tool has checked. Survivor 2 changes the
   ModRM slot of a `0F` opcode at position 30 of LA's span (byte 14 of the
@@ -349,8 +413,10 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 - The tree stage's hold repair by class inserted 506 buffers in layout-3
   (602 in the tree trial, 307 of them at port registers), and hold at FF
   is +4.9 ps at sign-off, against +9.7 ps in release 1.3.
-- CI took 52 min 13 s at commit 3199a50, beside layout-6 (synthesis took
-  14 min 16 s of it), against about 20 minutes; earlier it took
+- CI took 32 min 52 s at commit 46ed079 (`.ci/run` with an empty HOME in a
+  clean clone, beside run held-group-2), against about 20 minutes; earlier
+  52 min 13 s at commit 3199a50, beside layout-6 (synthesis took 14 min 16 s
+  of it),
   34 min 53 s at commit 0292aac, 39 min 40 s at caac113, 34 min 50 s at
   4a16fcd and 32 min 54 s at fc6c6db (each beside a layout run),
   38 min 23 s at 38ac7dd and 31 min 22 s on an idle machine at 19c3aad.
@@ -413,7 +479,8 @@ signoff/lock_rule.toml --release` and `make views-bad`), judged by
 ## Using it
 
 The sign-off tool `signoff` (version 1.6d) is required: it is the project's
-sign-off, configured in `signoff/idu.toml`, with the specification's limits in
+sign-off, configured in `signoff/held_group.toml` for release 1.8 and in
+`signoff/idu.toml` for the database it starts from, with the specification's limits in
 `signoff/idu.limits.toml` and the IR check's feed points in
 `signoff/idu.sources.toml`. OpenROAD-flow-scripts is expected in
 `$FLOW_HOME` with its ASAP7 platform, and Yosys, OpenROAD, Verilator and
@@ -421,7 +488,7 @@ Icarus Verilog on the path.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, the stamp test with stand-in tools, and the bad-input runs of the floorplan, constraint, hold-repair, chain and stamp checks |
+| `make ci` | the test command: model tests, case check, reset simulation, bench with coverage, mutants and faults, the bench of the held-group ECO's patched copy, the stale-patch check, the latency cases on the patched copy and on `rtl/` (which must fail), flow through global placement with its checks and `signoff run --early`, the scan chains of a stitched stand-in, the stamp test with stand-in tools, and the bad-input runs of the floorplan, constraint, hold-repair, chain and stamp checks |
 | `make model` | the reference model's unit tests and a check that the committed cases are current |
 | `make bench` | `signoff run` of lock, design, bench, coverage, mutants and faults |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
@@ -437,7 +504,10 @@ Icarus Verilog on the path.
 | `make route-trial` | the router's first iteration on a window of a placed database (`TRIAL_DB`, default the base placement; x = 45 to 145 um), with its markers by type, layer, unit and the utilization of the bin around each (`build/trial/NAME.txt`) |
 | `make unit-image`, `make route-image` | pictures of the routed design, with the cells coloured by unit, and of its layout |
 | `make views-bad`, `make pin-order-bad` | the read-back on a truncated Liberty model, on a model with one arc 2 ps early and on an abstract that lost one supply strap, and the pin-order comparison on a changed table, each of which must fail |
-| `make signoff` | everything from a clean checkout to GDS, through the ECO and the threshold-voltage swap, the own checks above, the whole `signoff run` of `signoff/idu.toml` on the swap's database and its views; `SIGNOFF_VARIANT=eco` or `route` judges an earlier database, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` (detailed routing at fourteen threads and every other stage at eight); the release bars need a `signoff run --release` of their own, since the command refuses `--record` with `--release` |
+| `make held-group` | the held-group ECO on the swap's database: the edit of `eco/held_group.tcl`, routing passes of the changed nets with a rule check of their regions after each, the final database and GDS (variant `held_group`) |
+| `make held-group-copy`, `make held-group-synth`, `make held-group-bench` | the patched copy of the sources in `build/held_group/src` (`eco/held_group.patch`), its synthesis for the equivalence check, and its bench with coverage, mutants and faults |
+| `make latency-cases`, `make latency-cases-bad` | the directed latency bench on the patched copy (`LATENCY_RTL`), and on `rtl/`, where it must fail |
+| `make signoff` | everything from a clean checkout to GDS, through the ECO, the threshold-voltage swap and the held-group ECO, the own checks above, the whole `signoff run` of `signoff/held_group.toml` and the views; `SIGNOFF_VARIANT=vt` builds and judges release 1.7's database with `signoff/idu.toml`, `eco` or `route` an earlier one, and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` (detailed routing at fourteen threads and every other stage at eight); the release bars need a `signoff run --release` of their own, since the command refuses `--record` with `--release` |
 
 Each flow stage records a stamp of its inputs in `build/flow/stamps`: the content of
 its RTL files, hooks and constraints, its sections of `flow/config.mk` and the stamp
